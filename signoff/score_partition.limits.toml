@@ -1,0 +1,30 @@
+# Score partition of Selenge-IDX: the specification's limits.
+# Eight identical hardened copies sit in the slice; port budgets follow the
+# slice's own and are not locked here.
+kind = "block"
+kit = "asap7"
+cells = 44000                      # twice the planned 22,000 placed cells
+
+[limits]
+ir_drop_pct = 0.7                  # the partition's share of the 3% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x64 = 4.0      # estimate for each accessed 256x64 macro; it has no power model
+
+# Core clock, functional mode: 1.0 GHz, setup uncertainty 3% of the period, hold 8 ps
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+# Scan shift: 100 MHz on every clock port
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
