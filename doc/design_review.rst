@@ -1,0 +1,152 @@
+==========================
+Selenge-IDX design review
+==========================
+
+The plan was reviewed against the requirements before design work, by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and
+power plans, and the design's own hazards. Each row below is a fault that a case showed, with the fix
+now in the plan and the test or run that covers it. Rows R1 to R11 come from the first review of the
+plan, rows S1 to S3 from a second one.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 26 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A broadcast register in the middle of the spine must feed columns 0 and 1 through a second
+       bundle running back west. Between x = 20 and 246 um that puts about 550 wires on 437 M4 and
+       M6 tracks, 125% of the channel.
+     - One broadcast register where the spine leaves the west region drives all eight partitions'
+       input registers, about 470 um in one cycle.
+     - Top placement and global route (spine overflow, broadcast slack at SS); channel wire count in
+       the top floorplan script. Not run yet.
+   * - R2
+     - high
+     - If 32 columns synthesize to 27,000 cells, a "nearest to 22,000" rule over all widths picks
+       about 24 columns. 64 values then split 24, 24 and 16, a row takes six cycles, and the chunk,
+       column-to-macro map and four-cycle slot all break.
+     - ``COLUMNS`` may only be 32 or 16. It is fixed at 32 (see S3).
+     - First-synthesis cell counts at 32 and 16 columns in the run table; ``FIGURE tokens_per_cycle``
+       of the workload run.
+   * - R3
+     - medium
+     - The sign-off cell ceiling of 44,000 lets synthesis produce 66,000 cells, three times the
+       estimate, before the size check fails.
+     - The ceiling stays, because synthesis settings alone move the count by half. The outline is
+       derived from the measured count at RTL freeze, and every synthesis reports its count against
+       22,000 and 18,000.
+     - Cell counts in the run table at every synthesis.
+   * - R4
+     - medium
+     - A column group (8 multipliers, alignment, group adder and 128 key bits, about 3,000 cells)
+       plus five hold buffers on each of 150 macro inputs fills a 14 x 42 um channel to 70 to 90%,
+       while the inner strip stays under 20% full.
+     - Channels widen to about 18 um and hold only the key register slice, the chunk multiplexer and
+       the hold buffers. Multipliers, alignment and the adder tree move to the inner strip.
+     - Partition placement density map and global route overflow.
+   * - R5
+     - medium
+     - Three 26-bit compare-exchange levels in one cycle of the batch sorter take about 1.03 ns at SS,
+       before clock-to-output, setup, uncertainty and OCV.
+     - Three stages of two levels. The latency table becomes 25 of 28 cycles.
+     - Placed timing at SS; ``FIGURE latency_cycles`` of the workload run.
+   * - R6
+     - medium
+     - At 45 to 70 mW a partition, with the macro clock energy on top of the 4 mW estimate, the slice
+       is 2.4 to 3.6 W/mm2, and a stock-like top grid drops 2.0 to 2.9% against a 2.0% share.
+     - The limit is split 0.7% to the partition and 2.3% to the top. Macro clocks are gated. The
+       density is derived in the specification, and the top's M8 and M9 straps and feed points are
+       sized from an early drop run.
+     - Sign-off IR drop at both levels and an early power and drop run. Not run yet.
+   * - R7
+     - high
+     - A core reset after beat 2 of a query, with the source not reset, leaves a five-beat count that
+       never realigns, so every later query and list is wrong. A query on an empty half after reset
+       had no outcome and could hold the port.
+     - Framing restarts at ``west_last``, separately for each kind. A malformed query or refill and a
+       query on an empty half are dropped with a sticky error.
+     - Testbench runs with a core reset in mid-message and with malformed messages and a query on an
+       empty half, each followed by a checked list.
+   * - R8
+     - high
+     - The source sends five queries and then 2,048 keys. Queries 3 to 5 wait at the head of the
+       one-lane port, keys start at cycle 1,541, and the slice idles 1,034 cycles a tile
+       (1.42 tokens per cycle).
+     - ``west_query_credit`` is high while a query register is free and a query starts only then.
+       Keys are refused only during the swap hold, and extra keys are dropped with a sticky error.
+     - Workload run (five queries per tile, at least two swaps, a source that prefers queries):
+       ``FIGURE tokens_per_cycle`` of at least 2.0.
+   * - R9
+     - high
+     - The fabric reset ends at F0 and the AHB master issues at F2, while a two-stage synchronizer
+       still holds the register port in reset, so a write is lost and an ID read returns 0.
+     - The register port uses ``ahb_hresetn`` directly, deasserted synchronously as on any AHB-Lite
+       bus.
+     - Testbench run with an AHB write and read in the first cycle after a fabric reset, and after a
+       core reset.
+   * - R10
+     - medium
+     - A one-cycle core error pulse sampled by a synchronizer on the 2.5 ns fabric clock is caught
+       about 40% of the time, and a core-side sticky level has no path for write-one-to-clear.
+     - Errors cross by a four-phase request and acknowledge per class (see S2), and the sticky bit
+       lives in the fabric domain.
+     - Testbench run that raises each error at several phase offsets and clears it; the sign-off
+       crossings check.
+   * - R11
+     - medium
+     - A core reset at row 60 leaves the merger holding the abandoned pass's candidates, because its
+       synchronous reset sits behind a clock gate that the same reset disables, and the first list
+       after reset merges against them.
+     - The merger restarts on the first batch of every pass. Every ``clock_gate`` enable includes its
+       domain's reset.
+     - Testbench run with a core reset mid-pass followed by a checked pass; the four-state simulation
+       with no unknown control output after reset (not run yet).
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 26 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - With five queries per tile, queries 3 and 4 must load by cycles 1,024 and 1,536, inside the
+       next tile's 2,048-beat refill. If ``west_last`` of a query ended the refill's beat count, a
+       query could never come between key beats, so a source must hold it back until the refill
+       ends near cycle 2,053, and the slice idles about 1,030 cycles a tile (1.42 tokens per cycle).
+     - Query and key beats are framed separately, ``west_last`` ends only its own kind, and any
+       interleaving is legal. The source sends a waiting query ahead of keys whenever credit is high.
+     - Workload run, whose source interleaves queries with key beats.
+   * - S2
+     - high
+     - With one toggle per error event, two events in consecutive core cycles make a 1 ns pulse on
+       the toggle that the 2.5 ns fabric clock can miss, so an error goes unreported. After a reset of
+       one side alone, a toggle left at 1 shows an edge and sets a false error bit.
+     - A four-phase request and acknowledge per error class. Events are merged while a request is
+       pending, and request and acknowledge both reset to zero.
+     - Testbench run with two events one core cycle apart and with one-sided resets after an odd
+       number of events.
+   * - S3
+     - high
+     - If the first synthesis gave 31,000 cells at 32 columns and 17,000 at 16, choosing the count
+       nearer 22,000 would take 16 columns. The slice then scores one token per cycle, and the last
+       chunk enters the multipliers at cycle 9, so the last east beat moves from cycle 25 to 29,
+       beyond the 28-cycle bound.
+     - ``COLUMNS`` is fixed at 32. A partition that comes out large is reduced or resized before RTL
+       freeze, within the 44,000-cell ceiling.
+     - Workload run figures, and the cell counts at both widths in the run table.
