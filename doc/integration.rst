@@ -1,0 +1,100 @@
+=======================
+Selenge-IDX integration
+=======================
+
+The slice is closed in two levels. Each ``score_partition`` is hardened once and placed eight times
+in the top level ``selenge_idx``, which holds its own logic in a west and an east region and the
+wires between them along a spine and two edge channels. This note gives the constraints of both
+levels and how the partition's port budgets follow from the top's, and the floorplan derivations.
+The timing targets themselves are the specification's (clocks, uncertainty, corners, I/O budgets).
+
+Constraints
+===========
+
+Both levels have one SDC file in ``constraints/``, read in every mode. ``SIGNOFF_MODE`` selects the
+mode (``func`` when it is not set):
+
+=========  ===========================  ====================================
+Mode       ``scan_en``                  Clocks
+=========  ===========================  ====================================
+func       held 0 by case analysis      ``core_clk`` 1.0 ns, ``fabric_clk`` 2.5 ns
+shift      held 1 by case analysis      both 10 ns
+=========  ===========================  ====================================
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Every cell and wire is derated
+5% early and late. The ``fakeram_256x64`` key macro has only a typical view, so its cell delays take
+10% either way. Port delays are written through ``at_mean_arrival``, so after the clock tree they
+count from the register whose clock arrival is nearest the mean of the level's registers. Times are
+in ps and capacitances in fF.
+
+Top level
+---------
+
+========================================  ==========  ==============  ===============  ========
+Ports                                     Clock       func            shift            Driver, load
+========================================  ==========  ==============  ===============  ========
+``west_valid``, ``west_kind``,            core_clk    450 ps in       2.5 ns in        BUFx2, 5 fF
+``west_last``, ``west_data``
+``west_ready``, ``west_query_credit``     core_clk    250 ps out      2.5 ns out       BUFx2, 5 fF
+``east_valid``, ``east_last``,            core_clk    400 ps out      2.5 ns out       BUFx2, 5 fF
+``east_data``
+``ahb_*`` (``ahb_hresetn`` included)      fabric_clk  1.375 ns        2.5 ns           BUFx2, 5 fF
+``scan_in``, ``scan_out`` 0 to 16         core_clk    250 ps          2.5 ns           BUFx2, 5 fF
+``scan_in``, ``scan_out`` 17              fabric_clk  625 ps          2.5 ns           BUFx2, 5 fF
+``core_rst_n``                            none        1.0 ns bound    10 ns bound      BUFx2
+========================================  ==========  ==============  ===============  ========
+
+Ports that the specification gives no budget keep a quarter of their clock's period outside. Every
+minimum delay is 0.
+
+The core and fabric clocks are asynchronous. Every crossing goes through ``sync_bit`` or a four-phase
+handshake whose data is held until the synchronized request is seen, so the crossings have no hold
+check (``set_false_path -hold``) and a maximum delay of one core period with clock latency ignored.
+That keeps the bits of a crossing word within one cycle of the faster clock of each other, well
+inside the two synchronizer stages that the request takes. ``core_rst_n`` enters ``reset_sync``
+only and gets the same bound from its pin. There is no other exception.
+
+Partition
+---------
+
+The partition's budgets are its own, taken from the wires of the top that feed it, and hold in both
+modes as shares of the period.
+
+==================================================  ====================  ===========  ============
+Ports                                               Edge                  Outside      Inside (func)
+==================================================  ====================  ===========  ============
+``query_start``, ``query_half``, ``query_chunk``,   inner (north)         60%          370 ps
+``query_weight``, ``core_rst_n``
+``refill_valid``, ``refill_address``,               outer (south)         60%          370 ps
+``refill_beat``, ``refill_data``
+``score_valid``, ``score_value``                    outer (south)         60%          370 ps
+``scan_in``, ``scan_out``                           outer (south)         40%          570 ps
+==================================================  ====================  ===========  ============
+
+Inputs are driven by a BUFx4 and outputs load 8 fF. Every minimum delay is 0.
+
+The query chunk, weight, start and half are registered once where the spine leaves the west region.
+That register drives the input registers of all eight partitions in one cycle, over about 470 um of
+buffered M6 to the far end of column 3. At SS a DFFHQNx1 gives its output after about 65 ps, and a
+BUFx6f that drives 100 um of M6 (0.0119 kohm and 0.176 fF a micron) takes about 54 ps plus 8 ps for
+the wire itself, so the spine costs about 290 ps. With about 30 ps of skew between the top's and a
+partition's registers and 5% of variation, the top needs about 400 ps of its 600. The partition keeps
+370 ps (after 30 ps of uncertainty) from its pin to the input register, which sits at the pin and
+needs under 100 ps.
+
+The synchronized core reset reaches the partitions from a top register in the same way, and the
+refill buses run along the outer edge channel of each row from the west region, about as far as the
+spine. The scores leave an output register at the outer edge and run along the same channel to the
+top's input register in the east region, up to about 460 um for partition 0. Both get the same 60%.
+
+Inputs are driven by the last repeater of a spine or channel wire (taken as a BUFx4), and each output
+loads the first repeater of its channel (about 1 fF) through a stub of up to 40 um of M4 (about
+7 fF), so 8 fF.
+
+The scan ports connect straight to the top's ``scan_in`` and ``scan_out``, which keep a quarter of
+their period outside the top. The wire from the top's pins to the far partition takes up to another
+15%, so a partition keeps 40% outside for them.
+
+The abstract views of the partition (LEF and Liberty, one corner a session) are written with
+``SDC_NO_DRIVERS`` set, which leaves the driving cells out. A timing model counts the driving cell of
+the clock port into every arc, so it is left for the top to add.
