@@ -57,6 +57,9 @@ LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 # latches, falling-edge or asynchronous set and reset flops.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 
+# Layout may size the scan flops but never bring a plain flop back
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFH* DFFL* DFFASR* DHL* DLL*
+
 # Settings that synthesis reads from the environment
 synth_env = THREADS=$(THREADS) SDC_DIR=/opt/signoff SIGNOFF_MODE=func \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEF_FILES)" DONT_USE="$(DONT_USE)"
@@ -69,3 +72,72 @@ test-flow: test-withdrawn-macro
 # A design on the withdrawn 256x128 macro must fail synthesis
 test-withdrawn-macro: $(PLATFORM_STAMP)
 	@$(synth_env) SYNTH_CMD="$(SYNTH_CMD)" tests/flow/withdrawn_macro.sh $(BUILD)/flow/tests/withdrawn_macro
+
+# ---------------------------------------------------------------- Layout stages
+
+# Each stage is a fresh session that opens the database of the stage before
+# it and saves its own, so a change reruns only the stages from there on.
+#   1_synth      netlist and cell count
+#   2_floorplan  die, key macros, taps, power grid, pins
+#   3_scan       flops swapped to scan flops
+#   4_gplace     global placement
+#   5_stitch     scan chains by location
+#   6_place      repair, detailed placement, DEF
+
+# Run a stage script with the level's settings, keeping its log
+define run_stage
+	@mkdir -p $(@D)
+	@echo "$(1): $(2)"
+	@$(3) $(PNR_CMD) $(2) > $(@D)/$(1).log 2>&1 || (tail -20 $(@D)/$(1).log; exit 1)
+	@grep -h "worst setup slack" $(@D)/$(1).log || true
+endef
+
+# ---------------------------------------------------------------- score_partition
+
+P_DIR := $(BUILD)/flow/score_partition
+P_SDC := constraints/score_partition.sdc
+P_RTL := rtl/selenge_pkg.sv rtl/clock_gate.sv rtl/key_ram.sv rtl/key_store.sv \
+	rtl/partition_control.sv rtl/dot_product.sv rtl/score_unit.sv rtl/score_partition.sv
+
+partition_env = DESIGN=score_partition STAGE_DIR=$(P_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SDC=$(P_SDC) SIGNOFF_MODE=func LIB_FILES="$(SLOW_LIBS)" LEF_FILES="$(LEF_FILES)" \
+	DONT_USE="$(LAYOUT_DONT_USE)" ROUTING_LAYERS=M2-M6 PLACE_DENSITY=0.55 SETUP_MARGIN=0 \
+	SCAN_CHAINS="0 core_clk 1 core_clk"
+
+$(P_DIR)/1_synth.v: $(P_RTL) $(P_SDC) $(TOOLS_DIR)/synth.tcl $(PLATFORM_STAMP)
+	@mkdir -p $(@D)
+	@echo "1_synth: score_partition"
+	@$(synth_env) DESIGN=score_partition RTL_FILES="$(P_RTL)" SDC=$(P_SDC) NETLIST=$@ \
+		CELL_COUNT=$(P_DIR)/1_synth.count $(SYNTH_CMD) > $(P_DIR)/1_synth.log 2>&1 \
+		|| (tail -20 $(P_DIR)/1_synth.log; exit 1)
+	@head -2 $(P_DIR)/1_synth.count
+
+$(P_DIR)/2_floorplan.odb: $(P_DIR)/1_synth.v flow/score_partition/floorplan.tcl flow/common.tcl $(PLATFORM_STAMP)
+	$(call run_stage,2_floorplan,flow/score_partition/floorplan.tcl,$(partition_env) NETLIST=$<)
+
+$(P_DIR)/3_scan.odb: $(P_DIR)/2_floorplan.odb flow/scan_swap.tcl
+	$(call run_stage,3_scan,flow/scan_swap.tcl,$(partition_env))
+
+$(P_DIR)/4_gplace.odb: $(P_DIR)/3_scan.odb flow/global_place.tcl
+	$(call run_stage,4_gplace,flow/global_place.tcl,$(partition_env))
+
+$(P_DIR)/5_stitch.odb: $(P_DIR)/4_gplace.odb flow/scan_stitch.tcl
+	$(call run_stage,5_stitch,flow/scan_stitch.tcl,$(partition_env))
+
+$(P_DIR)/6_place.odb: $(P_DIR)/5_stitch.odb flow/detail_place.tcl
+	$(call run_stage,6_place,flow/detail_place.tcl,$(partition_env))
+
+$(P_DIR)/6_place.png: $(P_DIR)/6_place.odb flow/picture.tcl
+	@$(partition_env) PICTURE_DEF=$(P_DIR)/6_place.def PICTURE=$@ PICTURE_RESOLUTION=0.1 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(P_DIR)/picture.log 2>&1
+
+.PHONY: synth-score_partition floorplan-score_partition scan-score_partition \
+	gplace-score_partition stitch-score_partition place-score_partition picture-score_partition
+synth-score_partition: $(P_DIR)/1_synth.v
+floorplan-score_partition: $(P_DIR)/2_floorplan.odb
+scan-score_partition: $(P_DIR)/3_scan.odb
+gplace-score_partition: $(P_DIR)/4_gplace.odb
+stitch-score_partition: $(P_DIR)/5_stitch.odb
+place-score_partition: $(P_DIR)/6_place.odb
+picture-score_partition: $(P_DIR)/6_place.png
+

@@ -1,0 +1,68 @@
+# Shared by the layout stages: settings, libraries and checkpoints
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "flow: $name is not set"
+    }
+    return $::env($name)
+}
+
+proc stage_file {name} {
+    return [file join [setting STAGE_DIR] $name]
+}
+
+proc read_libraries {} {
+    foreach lib [setting LIB_FILES] {
+        read_liberty $lib
+    }
+}
+
+proc read_constraints {} {
+    set_dont_use [setting DONT_USE]
+    read_sdc [setting SDC]
+    source [file join [setting PLATFORM_DIR] setRC.tcl]
+}
+
+proc set_layers {} {
+    set_routing_layers -signal [setting ROUTING_LAYERS] -clock [setting ROUTING_LAYERS]
+}
+
+# A stage starts from the database that the stage before it saved
+proc open_stage {previous} {
+    read_libraries
+    read_db [stage_file $previous.odb]
+    read_constraints
+    set_layers
+}
+
+proc save_stage {stage} {
+    write_db [stage_file $stage.odb]
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc instances_of {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc report_timing_summary {stage} {
+    set report [stage_file reports/$stage.timing.rpt]
+    file mkdir [file dirname $report]
+    report_worst_slack -max > $report
+    report_tns >> $report
+    report_checks -path_delay max -group_path_count 5 -format end >> $report
+    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
+    puts "$stage: worst setup slack [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps"
+}

@@ -1,0 +1,9 @@
+# Picture of a placed DEF, drawn by OpenROAD (QT_QPA_PLATFORM=offscreen)
+
+source [file join [file dirname [info script]] common.tcl]
+
+foreach lef [setting LEF_FILES] {
+    read_lef $lef
+}
+read_def [setting PICTURE_DEF]
+save_image -resolution [setting PICTURE_RESOLUTION] [setting PICTURE]
