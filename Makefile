@@ -141,3 +141,18 @@ stitch-score_partition: $(P_DIR)/5_stitch.odb
 place-score_partition: $(P_DIR)/6_place.odb
 picture-score_partition: $(P_DIR)/6_place.png
 
+# ---------------------------------------------------------------- Floorplan check
+
+check_floorplan_env = $(partition_env) LIMITS=signoff/score_partition.limits.toml \
+	CHECK_CMD="openroad -no_splash -exit scripts/check_floorplan.tcl"
+
+.PHONY: check-floorplan test-check-floorplan
+check-floorplan: $(P_DIR)/6_place.odb scripts/check_floorplan.tcl
+	@$(check_floorplan_env) CHECK_DEF=$(P_DIR)/6_place.def \
+		openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL|check_floorplan)"
+
+# The check must fail on spoiled copies of the placed partition
+test-check-floorplan: $(P_DIR)/6_place.odb scripts/check_floorplan.tcl
+	@$(check_floorplan_env) tests/flow/check_floorplan_bad.sh $(P_DIR)/6_place.def $(BUILD)/flow/tests/check_floorplan
+
+test-flow: test-check-floorplan
