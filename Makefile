@@ -141,6 +141,29 @@ stitch-score_partition: $(P_DIR)/5_stitch.odb
 place-score_partition: $(P_DIR)/6_place.odb
 picture-score_partition: $(P_DIR)/6_place.png
 
+# ---------------------------------------------------------------- Column count
+
+# Partition cell count at each COLUMNS value, synthesized from a scratch copy
+# of the RTL whose package takes the value; rtl/ itself is not touched.
+COLUMN_DIR := $(BUILD)/flow/columns
+
+$(COLUMN_DIR)/%/1_synth.count: $(P_RTL) $(P_SDC) $(TOOLS_DIR)/synth.tcl $(PLATFORM_STAMP)
+	@rm -rf $(@D) && mkdir -p $(@D)/rtl
+	@cp $(P_RTL) $(@D)/rtl/
+	@sed -i -E 's/(localparam int COLUMNS = )[0-9]+;/\1$*;/' $(@D)/rtl/selenge_pkg.sv
+	@grep -q "localparam int COLUMNS = $*;" $(@D)/rtl/selenge_pkg.sv
+	@echo "1_synth: score_partition at COLUMNS = $*"
+	@$(synth_env) DESIGN=score_partition RTL_FILES="$(addprefix $(@D)/rtl/,$(notdir $(P_RTL)))" \
+		SDC=$(P_SDC) NETLIST=$(@D)/1_synth.v CELL_COUNT=$@.partial $(SYNTH_CMD) > $(@D)/1_synth.log 2>&1 \
+		|| (tail -20 $(@D)/1_synth.log; exit 1)
+	@mv $@.partial $@
+
+.PHONY: column-counts
+column-counts: $(COLUMN_DIR)/32/1_synth.count $(COLUMN_DIR)/16/1_synth.count
+	@for columns in 32 16; do \
+		echo "COLUMNS=$$columns $$(grep -m1 '^cells' $(COLUMN_DIR)/$$columns/1_synth.count)"; \
+	done
+
 # ---------------------------------------------------------------- Floorplan check
 
 check_floorplan_env = $(partition_env) LIMITS=signoff/score_partition.limits.toml \

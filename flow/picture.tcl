@@ -6,4 +6,6 @@ foreach lef [setting LEF_FILES] {
     read_lef $lef
 }
 read_def [setting PICTURE_DEF]
-save_image -resolution [setting PICTURE_RESOLUTION] [setting PICTURE]
+# Cells and macros without the grid, which would hide them
+save_image -resolution [setting PICTURE_RESOLUTION] -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} [setting PICTURE]

@@ -88,6 +88,19 @@ foreach inst [dict values $macros] {
     $inst setPlacementStatus FIRM
 }
 
+# The channels take only the key register slices and the macros' hold
+# buffers, so global placement may fill them to a quarter at most and the
+# multipliers and adder trees go to the inner strip. These partial blockages
+# steer global placement only and are removed after it.
+set channel_density 25
+foreach column {0 1} {
+    set x0 [expr {$margin + $column * (2 * $macro_width + $channel) + $macro_width}]
+    set x1 [expr {$x0 + $channel}]
+    set y1 [expr {$margin + 2 * $macro_row_pitch}]
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $x0] [dbu $margin] [dbu $x1] [dbu $y1]]
+    $blockage setMaxDensity $channel_density
+}
+
 # ---------------------------------------------------------------- Taps
 
 # Rows stop 2 um short of the macros, which keeps their pin edges clear
