@@ -61,8 +61,10 @@ proc report_timing_summary {stage} {
     set report [stage_file reports/$stage.timing.rpt]
     file mkdir [file dirname $report]
     report_worst_slack -max > $report
+    report_worst_slack -min >> $report
     report_tns >> $report
     report_checks -path_delay max -group_path_count 5 -format end >> $report
     report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
-    puts "$stage: worst setup slack [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps"
+    puts [format "%s: worst setup slack %.1f ps, TNS %.1f ps, worst hold slack %.1f ps" $stage \
+        [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 }
