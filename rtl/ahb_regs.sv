@@ -6,12 +6,16 @@ module ahb_regs (
     input  logic        fabric_clk,
     input  logic        ahb_hresetn,
     input  logic        ahb_hsel,
+    // Every access is a word access, SEQ and NONSEQ are alike, and ERROR has
+    // six bits, so parts of these are not read
+    // verilator lint_off UNUSEDSIGNAL
     input  logic [11:0] ahb_haddr,
     input  logic [1:0]  ahb_htrans,
     input  logic        ahb_hwrite,
     input  logic [2:0]  ahb_hsize,
     input  logic        ahb_hready,
     input  logic [31:0] ahb_hwdata,
+    // verilator lint_on UNUSEDSIGNAL
     output logic [31:0] ahb_hrdata,
     output logic        ahb_hreadyout,
     output logic        ahb_hresp,

@@ -9,7 +9,10 @@ module batch_sorter (
     input  logic         batch_valid,
     input  logic         batch_first,
     input  logic         batch_last,
+    // Tile and row are read from entry 0 only
+    // verilator lint_off UNUSEDSIGNAL
     input  logic [247:0] batch_entries,
+    // verilator lint_on UNUSEDSIGNAL
     output logic         sorted_valid,
     output logic         sorted_first,
     output logic         sorted_last,

@@ -12,7 +12,10 @@ module topk_merger (
     input  logic         sorted_valid,
     input  logic         sorted_first,
     input  logic         sorted_last,
+    // The tile is read from entry 0 only
+    // verilator lint_off UNUSEDSIGNAL
     input  logic [247:0] sorted_entries,
+    // verilator lint_on UNUSEDSIGNAL
     output logic         list_valid,
     output logic [495:0] list_entries
 );
