@@ -1,0 +1,2 @@
+rtl/ahb_regs.sv
+tests/unit/ahb_regs_tb.sv
