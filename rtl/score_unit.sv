@@ -129,11 +129,13 @@ module score_unit
   logic [6:0]               plan_spread;
   logic [EXPONENT_BITS-1:0] plan_frame;
   logic [EXPONENT_BITS-1:0] plan_alone_frame;
+  logic [EXPONENT_BITS-1:0] plan_middle_frame;
   logic                     plan_sign0;
   logic                     plan_sign1;
   logic                     plan_infinite0;
   logic                     plan_infinite1;
   logic                     plan_weight_nan;
+  logic                     plan_zero0;
   logic                     plan_zero1;
 
   assign delta = $signed({2'b00, exponent0}) - $signed({2'b00, exponent1});
@@ -174,11 +176,13 @@ module score_unit
     plan_spread <= spread_next;
     plan_frame <= frame_next;
     plan_alone_frame <= EXPONENT_BITS'(exponent0) + EXPONENT_BITS'(FRAME_BASE - NEAR_OFFSET);
+    plan_middle_frame <= EXPONENT_BITS'(exponent1) + EXPONENT_BITS'(FRAME_BASE - MIDDLE_OFFSET);
     plan_sign0 <= weight0[15];
     plan_sign1 <= weight1[15];
     plan_infinite0 <= (weight0[14:7] == 8'hFF) & (weight0[6:0] == 7'd0);
     plan_infinite1 <= (weight1[14:7] == 8'hFF) & (weight1[6:0] == 7'd0);
     plan_weight_nan <= ((weight0[14:7] == 8'hFF) & (weight0[6:0] != 7'd0)) | ((weight1[14:7] == 8'hFF) & (weight1[6:0] != 7'd0));
+    plan_zero0 <= significand0 == 8'd0;
     plan_zero1 <= significand1 == 8'd0;
   end
 
@@ -281,28 +285,42 @@ module score_unit
     product0 <= product;
   end
 
-  // Placement of both terms in the window
+  // Placement of both terms in the window. The far window only holds when
+  // head 0's term is nonzero; otherwise head 1 is placed as in the middle case.
   logic                     alone;
+  logic                     far_used;
   logic                     difference;
   logic [SPREAD_BITS-1:0]   spread;
   logic [WINDOW-1:0]        placed0;
   logic [WINDOW-1:0]        term0_next;
   logic [WINDOW-1:0]        term1_next;
+  logic [EXPONENT_BITS-1:0] frame;
   logic                     nan_next;
 
   assign alone = relu_zero1 | plan_zero1;
+  assign far_used = plan_far & ~relu_zero0 & ~plan_zero0;
   assign difference = plan_sign0 ^ plan_sign1;
   assign spread = SPREAD_BITS'(product0) << plan_spread;
   assign placed0 = alone ? (WINDOW'(product0) << NEAR_OFFSET) : {spread[SPREAD_BITS-1:PRODUCT_BITS+1], |spread[PRODUCT_BITS:0]};
   assign term0_next = placed0 ^ {WINDOW{difference}};
 
   always_comb begin
-    if (plan_far) begin
+    if (far_used) begin
       term1_next = WINDOW'({~alone, 1'b0});
     end else if (plan_near) begin
       term1_next = WINDOW'(product) << NEAR_OFFSET;
     end else begin
       term1_next = WINDOW'(product) << MIDDLE_OFFSET;
+    end
+  end
+
+  always_comb begin
+    if (alone) begin
+      frame = plan_alone_frame;
+    end else if (plan_far & ~far_used) begin
+      frame = plan_middle_frame;
+    end else begin
+      frame = plan_frame;
     end
   end
 
@@ -341,7 +359,7 @@ module score_unit
     sum_difference <= difference;
     sum_sign0 <= plan_sign0;
     sum_sign1 <= plan_sign1;
-    sum_frame <= alone ? plan_alone_frame : plan_frame;
+    sum_frame <= frame;
     result_nan <= nan_next;
     result_infinite <= plan_infinite0 | plan_infinite1;
     infinite_sign <= plan_infinite0 ? plan_sign0 : plan_sign1;

@@ -1,0 +1,710 @@
+// Unit testbench of dot_product and score_unit against a bit-exact score
+`timescale 1ns / 1ps
+
+module score_tb;
+  import selenge_pkg::*;
+
+  typedef logic [7:0] vector_t [KEY_VALUES];
+
+  typedef struct {
+    vector_t     head0;
+    vector_t     head1;
+    vector_t     key;
+    logic [15:0] weight0;
+    logic [15:0] weight1;
+    logic [15:0] expected;
+    logic        check_model;
+    logic [15:0] model_ordered;
+    int          number;
+  } case_t;
+
+  localparam logic [7:0] E4M3_ONE = 8'h38;
+
+  // Clock, reset and the signals of the partition input register stage
+  logic                  clock = 1'b0;
+  logic                  reset_n = 1'b0;
+  logic                  chunk_valid = 1'b0;
+  logic [CHUNK_BITS-1:0] chunk_index = '0;
+  logic [COLUMNS*8-1:0]  query_chunk = '0;
+  logic [KEY_BITS-1:0]   key = '0;
+  logic [15:0]           weight = '0;
+  logic                  dot_valid;
+  logic                  dot_head;
+  logic                  dot_nan;
+  logic [DOT_BITS-1:0]   dot_value;
+  logic                  score_valid;
+  logic [15:0]           score_value;
+
+  always #0.5 clock = ~clock;
+
+  dot_product u_dot_product (
+    .clock       (clock),
+    .reset_n     (reset_n),
+    .scan_enable (1'b0),
+    .chunk_valid (chunk_valid),
+    .chunk_index (chunk_index),
+    .query_chunk (query_chunk),
+    .key         (key),
+    .dot_valid   (dot_valid),
+    .dot_head    (dot_head),
+    .dot_nan     (dot_nan),
+    .dot_value   (dot_value)
+  );
+
+  score_unit u_score_unit (
+    .clock       (clock),
+    .reset_n     (reset_n),
+    .scan_enable (1'b0),
+    .chunk_valid (chunk_valid),
+    .chunk_index (chunk_index),
+    .weight      (weight),
+    .dot_valid   (dot_valid),
+    .dot_head    (dot_head),
+    .dot_nan     (dot_nan),
+    .dot_value   (dot_value),
+    .score_valid (score_valid),
+    .score_value (score_value)
+  );
+
+  // Reference score
+
+  function automatic longint e4m3_units(input logic [7:0] value);
+    longint magnitude;
+    if (value[6:3] == 4'd0) begin
+      magnitude = longint'(value[2:0]);
+    end else begin
+      magnitude = longint'({1'b1, value[2:0]}) << (value[6:3] - 1);
+    end
+    return value[7] ? -magnitude : magnitude;
+  endfunction
+
+  function automatic logic [15:0] reference_bf16(input vector_t head0, input vector_t head1,
+                                                 input vector_t key_values, input logic [15:0] weight0,
+                                                 input logic [15:0] weight1);
+    longint          relu [2];
+    logic [15:0]     weights [2];
+    logic            infinite [2];
+    logic [639:0]    total;
+    logic [639:0]    magnitude;
+    logic [639:0]    term;
+    logic [639:0]    rest;
+    logic [639:0]    half;
+    logic [639:0]    kept;
+    logic            negative;
+    int              top;
+    int              quantum;
+    int              code;
+    longint          dot;
+
+    for (int value = 0; value < KEY_VALUES; value++) begin
+      if (key_values[value][6:0] == 7'h7F || head0[value][6:0] == 7'h7F || head1[value][6:0] == 7'h7F) begin
+        return 16'hFFFF;
+      end
+    end
+
+    for (int head = 0; head < 2; head++) begin
+      dot = 0;
+      for (int value = 0; value < KEY_VALUES; value++) begin
+        dot += e4m3_units(head == 0 ? head0[value] : head1[value]) * e4m3_units(key_values[value]);
+      end
+      relu[head] = dot > 0 ? dot : 0;
+    end
+
+    weights[0] = weight0;
+    weights[1] = weight1;
+    for (int head = 0; head < 2; head++) begin
+      if (weights[head][14:7] == 8'hFF && weights[head][6:0] != 7'd0) begin
+        return 16'hFFFF;
+      end
+      infinite[head] = weights[head][14:7] == 8'hFF;
+      if (infinite[head] && relu[head] == 0) begin
+        return 16'hFFFF;
+      end
+    end
+    if (infinite[0] && infinite[1]) begin
+      return (weight0[15] != weight1[15]) ? 16'hFFFF : {weight0[15], 15'h7F80};
+    end
+    if (infinite[0] || infinite[1]) begin
+      return infinite[0] ? {weight0[15], 15'h7F80} : {weight1[15], 15'h7F80};
+    end
+
+    // Exact sum in units of 2^-320
+    total = '0;
+    for (int head = 0; head < 2; head++) begin
+      int exponent;
+      longint significand;
+      exponent = (weights[head][14:7] == 8'd0) ? 1 : int'(weights[head][14:7]);
+      significand = longint'({weights[head][14:7] != 8'd0, weights[head][6:0]});
+      term = 640'(relu[head] * significand) << (exponent - 152 + 320);
+      total = weights[head][15] ? total - term : total + term;
+    end
+
+    negative = total[639];
+    magnitude = negative ? -total : total;
+    if (magnitude == '0) begin
+      return 16'h0000;
+    end
+    top = 0;
+    for (int position = 0; position < 640; position++) begin
+      if (magnitude[position]) begin
+        top = position;
+      end
+    end
+
+    // Eight significant bits, never below the subnormal step 2^-133
+    quantum = (top - 7 > 187) ? top - 7 : 187;
+    kept = magnitude >> quantum;
+    rest = magnitude - (kept << quantum);
+    half = 640'(1) << (quantum - 1);
+    if (rest > half || (rest == half && kept[0])) begin
+      kept = kept + 1;
+    end
+    if (kept == '0) begin
+      return 16'h0000;
+    end
+    if (kept == 640'd256) begin
+      kept = 640'd128;
+      quantum = quantum + 1;
+    end
+    code = ((quantum - 187) << 7) + int'(kept[8:0]);
+    if (code >= 'h7F80) begin
+      code = 'h7F80;
+    end
+    return {negative, code[14:0]};
+  endfunction
+
+  function automatic logic [15:0] ordered_code(input logic [15:0] bf16);
+    return bf16[15] ? ~bf16 : {1'b1, bf16[14:0]};
+  endfunction
+
+  // Stimulus helpers
+
+  function automatic logic [7:0] random_e4m3(input int top_exponent, input int density);
+    logic [7:0] value;
+    if ($urandom_range(99) >= density) begin
+      return {1'($urandom), 7'd0};
+    end
+    value = 8'($urandom);
+    value[6:3] = 4'($urandom_range(top_exponent));
+    if (value[6:0] == 7'h7F) begin
+      value[0] = 1'b0;
+    end
+    return value;
+  endfunction
+
+  function automatic vector_t random_vector(input int top_exponent, input int density);
+    vector_t vector;
+    for (int value = 0; value < KEY_VALUES; value++) begin
+      vector[value] = random_e4m3(top_exponent, density);
+    end
+    return vector;
+  endfunction
+
+  function automatic logic [15:0] random_weight(input int exponent_low, input int exponent_high);
+    logic [15:0] value;
+    value = 16'($urandom);
+    value[14:7] = 8'($urandom_range(exponent_high, exponent_low));
+    if (value[14:7] == 8'hFF) begin
+      value[14:7] = 8'hFE;
+    end
+    return value;
+  endfunction
+
+  function automatic int clamp_exponent(input int exponent);
+    if (exponent < 0) begin
+      return 0;
+    end
+    if (exponent > 254) begin
+      return 254;
+    end
+    return exponent;
+  endfunction
+
+  // Weight exponent differences around the window's case borders
+  int deltas [] = '{-200, -120, -104, -103, -60, -56, -55, -54, -53, -52, -51, -50, -49, -48, -20,
+                    -9, -8, -1, 0, 1, 2, 8, 9, 30, 50, 51, 57, 58, 59, 60, 61, 70, 100, 150, 200};
+
+  // Products of two positive E4M3 codes, ascending and without repeats,
+  // for building a dot product of a chosen value
+  typedef struct {
+    longint     value;
+    logic [7:0] query;
+    logic [7:0] key;
+  } pair_t;
+
+  pair_t pairs [$];
+
+  initial begin
+    pair_t all [$];
+    for (int query = 1; query < 127; query++) begin
+      for (int key = 1; key < 127; key++) begin
+        all.push_back('{e4m3_units(8'(query)) * e4m3_units(8'(key)), 8'(query), 8'(key)});
+      end
+    end
+    all.sort(pair) with (pair.value);
+    foreach (all[index]) begin
+      if (pairs.size() == 0 || pairs[$].value != all[index].value) begin
+        pairs.push_back(all[index]);
+      end
+    end
+  end
+
+  // Greedy split of a dot product into positive pairs, leaving one position free
+  function automatic bit decompose(input longint target, input int skip, ref vector_t head, ref vector_t key_values);
+    longint rest;
+    int     low;
+    int     high;
+    int     middle;
+    rest = target;
+    for (int value = 0; value < KEY_VALUES; value++) begin
+      head[value] = 8'h00;
+      key_values[value] = random_e4m3(15, 100);
+      if (value != skip && rest > 0) begin
+        low = 0;
+        high = pairs.size() - 1;
+        while (low < high) begin
+          middle = (low + high + 1) / 2;
+          if (pairs[middle].value <= rest) begin
+            low = middle;
+          end else begin
+            high = middle - 1;
+          end
+        end
+        head[value] = pairs[low].query;
+        key_values[value] = pairs[low].key;
+        rest = rest - pairs[low].value;
+      end
+    end
+    return rest == 0;
+  endfunction
+
+  function automatic case_t random_case(input int kind);
+    case_t test;
+    int top_exponent;
+    int base;
+    int delta;
+    top_exponent = $urandom_range(15);
+    test.check_model = 1'b0;
+    test.model_ordered = '0;
+    test.head0 = random_vector(top_exponent, $urandom_range(100));
+    test.head1 = random_vector(top_exponent, $urandom_range(100));
+    test.key = random_vector(top_exponent, $urandom_range(100));
+    case (kind)
+      0: begin
+        // anything finite
+        test.weight0 = random_weight(0, 254);
+        test.weight1 = random_weight(0, 254);
+      end
+      1: begin
+        // exponent differences at the borders of the window cases
+        delta = deltas[$urandom_range(deltas.size() - 1)];
+        base = $urandom_range(254);
+        test.weight0 = random_weight(clamp_exponent(base), clamp_exponent(base));
+        test.weight1 = random_weight(clamp_exponent(base - delta), clamp_exponent(base - delta));
+      end
+      2: begin
+        // equal heads and nearly opposite weights: deep cancellation
+        test.head1 = test.head0;
+        if ($urandom_range(1) == 1) begin
+          test.head1[$urandom_range(KEY_VALUES - 1)] = random_e4m3(top_exponent, 100);
+        end
+        test.weight0 = random_weight(0, 254);
+        test.weight1 = test.weight0 ^ 16'h8000;
+        if ($urandom_range(2) != 0) begin
+          test.weight1[6:0] = test.weight1[6:0] ^ 7'(1 << $urandom_range(6));
+        end
+      end
+      3: begin
+        // results near the smallest normal and in the subnormal range
+        test.weight0 = random_weight(0, 30);
+        test.weight1 = random_weight(0, 30);
+      end
+      4: begin
+        // results near overflow
+        test.head0 = random_vector(15, 100);
+        test.head1 = random_vector(15, 100);
+        test.key = random_vector(15, 100);
+        test.weight0 = random_weight(200, 254);
+        test.weight1 = random_weight(200, 254);
+      end
+      5: begin
+        // zero weights, zero heads, positive dot products
+        test.weight0 = random_weight(0, 254);
+        test.weight1 = random_weight(0, 254);
+        if ($urandom_range(1) == 1) begin
+          test.weight0[14:0] = '0;
+        end else begin
+          test.weight1[14:0] = '0;
+        end
+        if ($urandom_range(3) == 0) begin
+          test.head1 = test.key;
+        end
+        if ($urandom_range(3) == 0) begin
+          test.head0 = test.key;
+        end
+      end
+      6: begin
+        // infinite and NaN weights, NaN codes
+        test.weight0 = random_weight(0, 254);
+        test.weight1 = random_weight(0, 254);
+        case ($urandom_range(5))
+          0: test.weight0[14:0] = 15'h7F80;
+          1: test.weight1[14:0] = 15'h7F80;
+          2: begin
+            test.weight0[14:0] = 15'h7F80;
+            test.weight1[14:0] = 15'h7F80;
+          end
+          3: test.weight1[14:0] = 15'h7F80 | 15'($urandom_range(127, 1));
+          4: test.head1[$urandom_range(KEY_VALUES - 1)] = {1'($urandom), 7'h7F};
+          default: test.key[$urandom_range(KEY_VALUES - 1)] = {1'($urandom), 7'h7F};
+        endcase
+        if ($urandom_range(1) == 1) begin
+          test.head0 = test.key;
+        end
+      end
+      7: begin
+        // heads equal but for one small value, opposite weights of one
+        // magnitude: the terms cancel down to a few bits
+        test.head0 = random_vector(15, 100);
+        test.key = random_vector(15, 100);
+        test.head1 = test.head0;
+        base = $urandom_range(KEY_VALUES - 1);
+        test.head0[base] = random_e4m3(2, 100);
+        test.head1[base] = random_e4m3(2, 100);
+        test.weight0 = random_weight(0, 254);
+        test.weight1 = test.weight0 ^ 16'h8000;
+      end
+      8: begin
+        // far border: head 0's term is a few bits, head 1's as wide as it
+        // gets, and the exponent difference keeps head 1 within reach of the
+        // rounding position
+        base = $urandom_range(KEY_VALUES - 1);
+        test.key = '{default: 8'h7E};
+        test.head0 = '{default: 8'h00};
+        test.head1 = '{default: 8'h7E};
+        test.key[base] = 8'h01;
+        test.head0[base] = 8'h01 + 8'($urandom_range(1));
+        test.head1[base] = 8'h00;
+        delta = $urandom_range(62, 44);
+        top_exponent = $urandom_range(254, delta + 1);
+        test.weight0 = random_weight(top_exponent, top_exponent);
+        test.weight1 = random_weight(top_exponent - delta, top_exponent - delta);
+        if ($urandom_range(1) == 1) begin
+          test.weight0[6:0] = 7'd0;
+          test.weight1[15] = ~test.weight0[15];
+        end
+      end
+      9: begin
+        // near border: head 1's term is one unit times its weight and head
+        // 0's 50-bit term cancels it 42 bits further down, leaving a few
+        // low bits of head 0's product
+        longint product0;
+        int     significand1;
+        int     residue;
+        base = $urandom_range(KEY_VALUES - 1);
+        significand1 = 128 + $urandom_range(22);
+        delta = 42;
+        top_exponent = $urandom_range(254 - delta, 1);
+        test.weight0 = {1'($urandom), 8'(top_exponent), 7'h7F};
+        test.weight1 = {~test.weight0[15], 8'(top_exponent + delta), 7'(significand1)};
+        residue = $urandom_range(8191) - 4096;
+        product0 = (longint'(significand1) << delta) + longint'(residue);
+        product0 = product0 - (product0 % 255);
+        test.head1 = '{default: 8'h00};
+        test.head1[base] = 8'h01;
+        if (!decompose(product0 / 255, base, test.head0, test.key)) begin
+          $fatal(1, "no decomposition of %0d", product0 / 255);
+        end
+        test.key[base] = 8'h01;
+        test.head0[base] = 8'h00;
+      end
+      default: begin
+        // one-hot heads against a unit key: small exact products
+        test.key = '{default: E4M3_ONE};
+        test.head0 = '{default: 8'h00};
+        test.head1 = '{default: 8'h00};
+        test.head0[$urandom_range(KEY_VALUES - 1)] = random_e4m3(15, 100);
+        test.head1[$urandom_range(KEY_VALUES - 1)] = random_e4m3(15, 100);
+        delta = deltas[$urandom_range(deltas.size() - 1)];
+        base = $urandom_range(254);
+        test.weight0 = random_weight(clamp_exponent(base), clamp_exponent(base));
+        test.weight1 = random_weight(clamp_exponent(base - delta), clamp_exponent(base - delta));
+      end
+    endcase
+    test.expected = ordered_code(reference_bf16(test.head0, test.head1, test.key, test.weight0, test.weight1));
+    return test;
+  endfunction
+
+  // Cases of the reference model, one record of 1,600 bits a line
+  logic [1599:0] records [0:4095];
+  int            record_count;
+
+  function automatic case_t model_case(input logic [1599:0] record);
+    case_t test;
+    for (int value = 0; value < KEY_VALUES; value++) begin
+      test.head0[value] = record[8 * value +: 8];
+      test.head1[value] = record[512 + 8 * value +: 8];
+      test.key[value] = record[1024 + 8 * value +: 8];
+    end
+    test.weight0 = record[1551:1536];
+    test.weight1 = record[1567:1552];
+    test.check_model = 1'b1;
+    test.model_ordered = record[1599:1584];
+    test.expected = ordered_code(reference_bf16(test.head0, test.head1, test.key, test.weight0, test.weight1));
+    return test;
+  endfunction
+
+  // Expected scores in flight
+  case_t   pending [$];
+  int      due [$];
+  longint  cycle = 0;
+  int      checked = 0;
+  int      failed = 0;
+  int      model_disagreements = 0;
+
+  always @(posedge clock) begin
+    cycle <= cycle + 1;
+  end
+
+  // Outputs are compared just after each edge
+  always @(posedge clock) begin
+    #0.1;
+    if (score_valid) begin
+      if (pending.size() == 0) begin
+        failed++;
+        $error("score_valid with no row in flight at cycle %0d", cycle);
+      end else begin
+        case_t test;
+        int when;
+        test = pending.pop_front();
+        when = due.pop_front();
+        checked++;
+        if (when != cycle) begin
+          failed++;
+          $error("case %0d: score at cycle %0d, expected at cycle %0d", test.number, cycle, when);
+        end
+        if (score_value !== test.expected) begin
+          failed++;
+          $error("case %0d: score %04h, expected %04h (weights %04h %04h)", test.number, score_value, test.expected,
+                 test.weight0, test.weight1);
+        end
+      end
+    end else if (pending.size() != 0 && due[0] < cycle) begin
+      case_t test;
+      test = pending.pop_front();
+      void'(due.pop_front());
+      failed++;
+      $error("case %0d: no score by cycle %0d", test.number, cycle);
+    end
+  end
+
+  // Coverage of the score unit's window cases and rounding, sampled inside
+  // the unit; every bin must be hit or the run fails
+  typedef enum int {
+    NEAR_CASE, MIDDLE_CASE, FAR_CASE, FAR_FALLBACK, ALONE_CASE, NEAR_STICKY, DEEP_CANCEL, EXACT_CANCEL,
+    SUBNORMAL, ROUND_TO_NORMAL, ROUND_TO_INFINITY, TIE_EVEN, TIE_UP, ROUND_UP, NAN_SCORE, INFINITE_SCORE,
+    ZERO_SCORE, BINS
+  } bin_t;
+
+  int coverage [BINS];
+
+  function automatic int top_bit(input logic [109:0] value);
+    for (int position = 109; position >= 0; position--) begin
+      if (value[position]) begin
+        return position;
+      end
+    end
+    return -1;
+  endfunction
+
+  always @(posedge clock) begin
+    if (reset_n && u_score_unit.stage9_valid) begin
+      if (u_score_unit.alone) begin
+        coverage[ALONE_CASE]++;
+      end else if (u_score_unit.far_used) begin
+        coverage[FAR_CASE]++;
+      end else if (u_score_unit.plan_far) begin
+        coverage[FAR_FALLBACK]++;
+      end else if (u_score_unit.plan_near) begin
+        coverage[NEAR_CASE]++;
+        if (u_score_unit.placed0[0]) begin
+          coverage[NEAR_STICKY]++;
+        end
+      end else begin
+        coverage[MIDDLE_CASE]++;
+      end
+    end
+    if (reset_n && u_score_unit.stage11_valid && u_score_unit.sum_difference) begin
+      logic [109:0] term0;
+      term0 = ~u_score_unit.term0;
+      if (term0 != '0 && u_score_unit.term1 != '0) begin
+        if (u_score_unit.magnitude == '0) begin
+          coverage[EXACT_CANCEL]++;
+        end else if (top_bit(u_score_unit.magnitude) + 16 < top_bit(u_score_unit.term1)) begin
+          coverage[DEEP_CANCEL]++;
+        end
+      end
+    end
+    if (reset_n && u_score_unit.stage13_valid && !u_score_unit.result_nan && !u_score_unit.result_infinite) begin
+      if (u_score_unit.round_exponent == 8'd0 && u_score_unit.round_fraction != 7'd0) begin
+        coverage[SUBNORMAL]++;
+      end
+      if (u_score_unit.increment) begin
+        coverage[ROUND_UP]++;
+        if (u_score_unit.round_exponent == 8'd0 && u_score_unit.round_fraction == 7'h7F) begin
+          coverage[ROUND_TO_NORMAL]++;
+        end
+        if (u_score_unit.round_exponent == 8'hFE && u_score_unit.round_fraction == 7'h7F) begin
+          coverage[ROUND_TO_INFINITY]++;
+        end
+      end
+      if (u_score_unit.round_bit && !u_score_unit.sticky_bit) begin
+        if (u_score_unit.round_fraction[0]) begin
+          coverage[TIE_UP]++;
+        end else begin
+          coverage[TIE_EVEN]++;
+        end
+      end
+    end
+    if (reset_n && score_valid) begin
+      if (score_value == 16'h0000) begin
+        coverage[NAN_SCORE]++;
+      end
+      if (score_value == 16'hFF80 || score_value == 16'h007F) begin
+        coverage[INFINITE_SCORE]++;
+      end
+      if (score_value == 16'h8000) begin
+        coverage[ZERO_SCORE]++;
+      end
+    end
+  end
+
+  // Drive one row: chunk c in the input register on the edge c cycles after
+  // the first; the key register holds the row from the first chunk on. The
+  // edge that loads chunk 0 is R+1, so the score is due 13 edges later (the
+  // cycle count read here is still the one before this edge).
+  task automatic send_row(input case_t test);
+    logic [7:0] query [QUERY_VALUES];
+    for (int value = 0; value < KEY_VALUES; value++) begin
+      query[value] = test.head0[value];
+      query[KEY_VALUES + value] = test.head1[value];
+    end
+    for (int chunk = 0; chunk < CHUNKS; chunk++) begin
+      @(posedge clock);
+      chunk_valid <= 1'b1;
+      chunk_index <= CHUNK_BITS'(chunk);
+      for (int column = 0; column < COLUMNS; column++) begin
+        query_chunk[8 * column +: 8] <= query[COLUMNS * chunk + column];
+      end
+      weight <= (chunk < HEAD_CHUNKS) ? test.weight0 : test.weight1;
+      if (chunk == 0) begin
+        for (int value = 0; value < KEY_VALUES; value++) begin
+          key[8 * value +: 8] <= test.key[value];
+        end
+        pending.push_back(test);
+        due.push_back(int'(cycle) + 14);
+      end
+    end
+  endtask
+
+  task automatic idle(input int cycles);
+    for (int step = 0; step < cycles; step++) begin
+      @(posedge clock);
+      chunk_valid <= 1'b0;
+      query_chunk <= {(COLUMNS * 8){1'bx}};
+      weight <= 16'hxxxx;
+    end
+  endtask
+
+  initial begin
+    string  path;
+    int     randoms;
+    int     number;
+    case_t  test;
+
+    if (!$value$plusargs("scores=%s", path)) begin
+      path = "tests/cases/scores.hex";
+    end
+    if (!$value$plusargs("randoms=%d", randoms)) begin
+      randoms = 20000;
+    end
+    records = '{default: 'x};
+    $readmemh(path, records);
+    record_count = 0;
+    while (record_count < 4096 && records[record_count][0] !== 1'bx) begin
+      record_count++;
+    end
+    if (record_count == 0) begin
+      $fatal(1, "no score records in %s", path);
+    end
+
+    repeat (4) @(posedge clock);
+    reset_n <= 1'b1;
+    repeat (2) @(posedge clock);
+
+    // Reference model cases, back to back
+    number = 0;
+    for (int record = 0; record < record_count; record++) begin
+      test = model_case(records[record]);
+      test.number = number++;
+      if (test.model_ordered !== test.expected) begin
+        model_disagreements++;
+        $error("record %0d: bench reference %04h, model %04h", record, test.expected, test.model_ordered);
+      end
+      send_row(test);
+    end
+
+    // Random cases, with gaps between some rows
+    for (int step = 0; step < randoms; step++) begin
+      test = random_case($urandom_range(10));
+      test.number = number++;
+      send_row(test);
+      if ($urandom_range(15) == 0) begin
+        idle($urandom_range(9));
+      end
+    end
+    idle(20);
+
+    // A reset drops the rows in flight and nothing comes out after it
+    for (int step = 0; step < 3; step++) begin
+      test = random_case(0);
+      test.number = number++;
+      send_row(test);
+    end
+    reset_n <= 1'b0;
+    chunk_valid <= 1'b0;
+    pending.delete();
+    due.delete();
+    repeat (3) @(posedge clock);
+    reset_n <= 1'b1;
+    idle(20);
+    for (int step = 0; step < 8; step++) begin
+      test = random_case(0);
+      test.number = number++;
+      send_row(test);
+    end
+    idle(20);
+
+    if (pending.size() != 0) begin
+      failed++;
+      $error("%0d rows never scored", pending.size());
+    end
+    for (int bin = 0; bin < BINS; bin++) begin
+      bin_t name;
+      name = bin_t'(bin);
+      $display("coverage %s %0d", name.name(), coverage[bin]);
+      if (coverage[bin] == 0) begin
+        failed++;
+        $error("coverage bin %s never hit", name.name());
+      end
+    end
+    $display("score_tb: %0d model records, %0d random rows, %0d scores checked, %0d failures, %0d model disagreements",
+             record_count, randoms, checked, failed, model_disagreements);
+    if (failed != 0 || model_disagreements != 0) begin
+      $fatal(1, "score_tb failed");
+    end
+    $display("%0d passed, %0d failed", checked, failed);
+    $finish;
+  end
+
+endmodule
