@@ -141,6 +141,73 @@ stitch-score_partition: $(P_DIR)/5_stitch.odb
 place-score_partition: $(P_DIR)/6_place.odb
 picture-score_partition: $(P_DIR)/6_place.png
 
+# Abstract views of the placed partition for the top, one corner a session
+P_VIEWS := $(P_DIR)/views
+
+$(P_VIEWS)/score_partition_ss.lib $(P_VIEWS)/score_partition.lef &: $(P_DIR)/6_place.odb flow/partition_views.tcl
+	$(call run_stage,views_ss,flow/partition_views.tcl,$(partition_env) VIEW_CORNER=ss VIEW_LEF_CORNER=ss)
+
+$(P_VIEWS)/score_partition_ff.lib: $(P_DIR)/6_place.odb flow/partition_views.tcl
+	$(call run_stage,views_ff,flow/partition_views.tcl,$(partition_env) LIB_FILES="$(FAST_LIBS)" VIEW_CORNER=ff VIEW_LEF_CORNER=ss)
+
+.PHONY: views-score_partition
+views-score_partition: $(P_VIEWS)/score_partition_ss.lib $(P_VIEWS)/score_partition_ff.lib $(P_VIEWS)/score_partition.lef
+
+# ---------------------------------------------------------------- selenge_idx
+
+# The top on the partition's abstract views
+T_DIR := $(BUILD)/flow/selenge_idx
+T_SDC := constraints/selenge_idx.sdc
+T_RTL := rtl/selenge_pkg.sv rtl/clock_gate.sv rtl/sync_bit.sv rtl/reset_sync.sv \
+	rtl/register_sync.sv rtl/ahb_regs.sv rtl/west_port.sv rtl/query_buffer.sv \
+	rtl/query_broadcast.sv rtl/refill_router.sv rtl/pass_control.sv rtl/score_collect.sv \
+	rtl/batch_sorter.sv rtl/topk_merger.sv rtl/east_port.sv rtl/selenge_idx.sv
+T_LIBS := $(SLOW_LIBS) $(P_VIEWS)/score_partition_ss.lib
+T_LEFS := $(LEF_FILES) $(P_VIEWS)/score_partition.lef
+
+top_env = DESIGN=selenge_idx STAGE_DIR=$(T_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SDC=$(T_SDC) SIGNOFF_MODE=func LIB_FILES="$(T_LIBS)" LEF_FILES="$(T_LEFS)" \
+	DONT_USE="$(LAYOUT_DONT_USE)" ROUTING_LAYERS=M2-M7 PLACE_DENSITY=0.55 SETUP_MARGIN=0 \
+	SCAN_CHAINS="16 core_clk 17 fabric_clk" \
+	SCAN_SYNC_FIRST="*.first_stage *u_reset_sync.stage_1_n"
+
+$(T_DIR)/1_synth.v: $(T_RTL) $(T_SDC) $(TOOLS_DIR)/synth.tcl $(P_VIEWS)/score_partition_ss.lib $(P_VIEWS)/score_partition.lef
+	@mkdir -p $(@D)
+	@echo "1_synth: selenge_idx"
+	@$(synth_env) SYNTH_LIBS="$(T_LIBS)" SYNTH_LEFS="$(T_LEFS)" DESIGN=selenge_idx \
+		RTL_FILES="$(T_RTL)" SDC=$(T_SDC) NETLIST=$@ CELL_COUNT=$(T_DIR)/1_synth.count \
+		$(SYNTH_CMD) > $(T_DIR)/1_synth.log 2>&1 || (tail -20 $(T_DIR)/1_synth.log; exit 1)
+	@head -2 $(T_DIR)/1_synth.count
+
+$(T_DIR)/2_floorplan.odb: $(T_DIR)/1_synth.v flow/selenge_idx/floorplan.tcl flow/common.tcl $(PLATFORM_STAMP)
+	$(call run_stage,2_floorplan,flow/selenge_idx/floorplan.tcl,$(top_env) NETLIST=$<)
+
+$(T_DIR)/3_scan.odb: $(T_DIR)/2_floorplan.odb flow/scan_swap.tcl
+	$(call run_stage,3_scan,flow/scan_swap.tcl,$(top_env))
+
+$(T_DIR)/4_gplace.odb: $(T_DIR)/3_scan.odb flow/global_place.tcl
+	$(call run_stage,4_gplace,flow/global_place.tcl,$(top_env))
+
+$(T_DIR)/5_stitch.odb: $(T_DIR)/4_gplace.odb flow/scan_stitch.tcl
+	$(call run_stage,5_stitch,flow/scan_stitch.tcl,$(top_env))
+
+$(T_DIR)/6_place.odb: $(T_DIR)/5_stitch.odb flow/detail_place.tcl
+	$(call run_stage,6_place,flow/detail_place.tcl,$(top_env))
+
+$(T_DIR)/6_place.png: $(T_DIR)/6_place.odb flow/picture.tcl
+	@$(top_env) PICTURE_DEF=$(T_DIR)/6_place.def PICTURE=$@ PICTURE_RESOLUTION=0.3 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(T_DIR)/picture.log 2>&1
+
+.PHONY: synth-selenge_idx floorplan-selenge_idx scan-selenge_idx gplace-selenge_idx \
+	stitch-selenge_idx place-selenge_idx picture-selenge_idx
+synth-selenge_idx: $(T_DIR)/1_synth.v
+floorplan-selenge_idx: $(T_DIR)/2_floorplan.odb
+scan-selenge_idx: $(T_DIR)/3_scan.odb
+gplace-selenge_idx: $(T_DIR)/4_gplace.odb
+stitch-selenge_idx: $(T_DIR)/5_stitch.odb
+place-selenge_idx: $(T_DIR)/6_place.odb
+picture-selenge_idx: $(T_DIR)/6_place.png
+
 # ---------------------------------------------------------------- Column count
 
 # Partition cell count at each COLUMNS value, synthesized from a scratch copy

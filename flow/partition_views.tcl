@@ -1,0 +1,16 @@
+# Abstract views of the placed partition for the top: LEF, and Liberty for one corner a session
+
+source [file join [file dirname [info script]] common.tcl]
+
+# One corner a session, and constraints without drivers: with several corners
+# loaded every view takes the slow clock-to-output, and a driving cell on the
+# clock port would count into every arc.
+set ::env(SDC_NO_DRIVERS) 1
+open_stage 6_place
+estimate_parasitics -placement
+
+set corner [setting VIEW_CORNER]
+write_timing_model -library_name score_partition_$corner [stage_file views/score_partition_$corner.lib]
+if {$corner eq [setting VIEW_LEF_CORNER]} {
+    write_abstract_lef -bloat_occupied_layers [stage_file views/score_partition.lef]
+}
