@@ -1,7 +1,4 @@
-// Unit bench of the AHB-Lite register file: directed cases for reset, the
-// first transfer after reset, write-one-to-clear against a set and the ERROR
-// response, then random traffic with wait states of other slaves, checked
-// against a model of the register map.
+// Unit bench of the AHB-Lite register file against a model of its map
 module ahb_regs_tb;
 
     timeunit 1ns;

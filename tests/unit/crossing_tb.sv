@@ -1,7 +1,4 @@
-// Unit bench of the crossings: register_sync with ahb_regs. Error events come
-// alone, in bursts one core cycle apart and around one-sided resets; counts and
-// status levels are checked against the bounds of the interface document. The
-// fabric clock drifts slowly against the core clock so that every phase is met.
+// Unit bench of the core-to-fabric crossings and the ERROR register
 module crossing_tb;
 
     timeunit 1ns;

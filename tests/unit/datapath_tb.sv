@@ -1,5 +1,4 @@
-// Unit bench of the east datapath: score_collect, batch_sorter, topk_merger
-// and east_port, checked against a plain sort of every batch and of every pass.
+// Unit bench of the east datapath against a plain sort of every batch and pass
 module datapath_tb;
 
     timeunit 1ns;
