@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# Unit benches of the top datapath and register file: lint of each unit in
-# Verilator, then every bench in poppy over a few seeds and clock phases, and
-# once more from a random start state. Run from the repository's root.
+# Lint and unit benches of the top datapath and register units, from the root
 set -u
 
 build=build/unit
