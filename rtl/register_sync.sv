@@ -1,9 +1,8 @@
 // Crossings between the core and the register file. Status levels go through
-// sync_bit. Each error class has its own four-phase request and acknowledge:
-// an event raises the request when the handshake is idle, and events that come
-// while it is busy are kept pending and raise it again once the acknowledge has
-// fallen. The pass and list counts are counted in the core and cross together
-// as a snapshot that is held while its request is high.
+// sync_bit. Each error class has a four-phase request and acknowledge, and
+// events that come while it is busy are kept pending and raise the request
+// again once the acknowledge has fallen. The pass and list counts cross
+// together as a snapshot that is held while its request is high.
 module register_sync (
     input  logic        core_clk,
     input  logic        core_reset,
@@ -66,9 +65,10 @@ module register_sync (
         );
     end
 
-    // Fabric side: the sticky bit is set in the cycle before the acknowledge
-    // rises. The acknowledge stays low during a fabric reset, so a request
-    // still high then is reported once the reset ends.
+    // Fabric side: error_set is high for the one cycle before the acknowledge
+    // rises, and the sticky bit is set at that edge. The acknowledge stays low
+    // during a fabric reset, so a request still high then is reported once the
+    // reset ends.
     always_ff @(posedge fabric_clk) begin
         if (!ahb_hresetn) begin
             error_acknowledge <= '0;
