@@ -46,6 +46,8 @@ module dot_product
   localparam int HEAD_CHUNK_BITS = CHUNK_BITS - 1;
   localparam int MAGNITUDE_BITS = 36;
   localparam int SHIFT_BITS = 5;
+  localparam int FINE_BITS = 2;
+  localparam int PRODUCT_BITS = 8 + (1 << FINE_BITS) - 1;
   localparam int COUNT_BITS = $clog2(COLUMNS + 1);
   localparam int TERMS = COLUMNS + 1;
   localparam int LEVELS_A = 4;
@@ -65,9 +67,12 @@ module dot_product
   logic [HEAD_CHUNK_BITS-1:0] key_select;
   logic [7:0]                 query_value [COLUMNS];
   logic [7:0]                 key_value [COLUMNS];
-  logic [7:0]                 product_next [COLUMNS];
-  logic [SHIFT_BITS-1:0]      shift_next [COLUMNS];
+  logic [7:0]                 significand_product [COLUMNS];
+  logic [SHIFT_BITS-1:0]      shift_sum [COLUMNS];
+  logic [PRODUCT_BITS-1:0]    product_next [COLUMNS];
+  logic [SHIFT_BITS-FINE_BITS-1:0] shift_next [COLUMNS];
   logic [COLUMNS-1:0]         sign_next;
+  logic [COUNT_BITS-1:0]      sign_count_next;
   logic [COLUMNS-1:0]         nan_column;
 
   assign key_select = chunk_index[HEAD_CHUNK_BITS-1:0];
@@ -84,22 +89,34 @@ module dot_product
     end
   end
 
-  // Multipliers
+  // Multipliers, with the low bits of the shift applied here to shorten the
+  // alignment stage
   always_comb begin
     for (int column = 0; column < COLUMNS; column++) begin
-      product_next[column] = 8'(e4m3_significand(query_value[column][6:0])) * 8'(e4m3_significand(key_value[column][6:0]));
-      shift_next[column] = SHIFT_BITS'(e4m3_shift(query_value[column][6:3])) + SHIFT_BITS'(e4m3_shift(key_value[column][6:3]));
+      significand_product[column] = 8'(e4m3_significand(query_value[column][6:0])) * 8'(e4m3_significand(key_value[column][6:0]));
+      shift_sum[column] = SHIFT_BITS'(e4m3_shift(query_value[column][6:3])) + SHIFT_BITS'(e4m3_shift(key_value[column][6:3]));
+      product_next[column] = PRODUCT_BITS'(significand_product[column]) << shift_sum[column][FINE_BITS-1:0];
+      shift_next[column] = shift_sum[column][SHIFT_BITS-1:FINE_BITS];
       sign_next[column] = query_value[column][7] ^ key_value[column][7];
       nan_column[column] = e4m3_nan(query_value[column][6:0]) | e4m3_nan(key_value[column][6:0]);
+    end
+  end
+
+  // Negative products, counted for the two's complement correction
+  always_comb begin
+    sign_count_next = '0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      sign_count_next = sign_count_next + COUNT_BITS'(sign_next[column]);
     end
   end
 
   // Product registers
   logic                  product_valid;
   logic [CHUNK_BITS-1:0] product_index;
-  logic [7:0]            product [COLUMNS];
-  logic [SHIFT_BITS-1:0] product_shift [COLUMNS];
+  logic [PRODUCT_BITS-1:0] product [COLUMNS];
+  logic [SHIFT_BITS-FINE_BITS-1:0] product_shift [COLUMNS];
   logic [COLUMNS-1:0]    product_sign;
+  logic [COUNT_BITS-1:0] product_sign_count;
   logic                  product_nan;
 
   clock_gate u_product_gate (
@@ -122,23 +139,21 @@ module dot_product
     product <= product_next;
     product_shift <= shift_next;
     product_sign <= sign_next;
+    product_sign_count <= sign_count_next;
     product_nan <= |nan_column;
   end
 
   // Alignment: magnitude in units of 2^-18, ones' complement for negative
   // products, and the inverted sign bit in place of the sign extension
   logic [MAGNITUDE_BITS-1:0] magnitude [COLUMNS];
-  logic [COUNT_BITS-1:0]     sign_count;
   logic [DOT_BITS-1:0]       terms [TERMS];
 
   always_comb begin
-    sign_count = '0;
     for (int column = 0; column < COLUMNS; column++) begin
-      magnitude[column] = MAGNITUDE_BITS'(product[column]) << product_shift[column];
+      magnitude[column] = MAGNITUDE_BITS'(product[column]) << {product_shift[column], FINE_BITS'(0)};
       terms[column] = {{(DOT_BITS - MAGNITUDE_BITS - 1){1'b0}}, ~product_sign[column], magnitude[column] ^ {MAGNITUDE_BITS{product_sign[column]}}};
-      sign_count = sign_count + COUNT_BITS'(product_sign[column]);
     end
-    terms[COLUMNS] = SIGN_CONSTANT | DOT_BITS'(sign_count);
+    terms[COLUMNS] = SIGN_CONSTANT | DOT_BITS'(product_sign_count);
   end
 
   // Carry-save tree, first stage

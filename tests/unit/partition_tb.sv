@@ -1,0 +1,287 @@
+// Testbench of score_partition at its ports: refills of both halves, passes
+// back to back and with gaps, refill beats that meet macro reads, and a reset
+// in the middle of a pass. Every score is checked against the bit-exact
+// reference at its exact edge.
+`timescale 1ns / 1ps
+
+module partition_tb;
+  import selenge_pkg::*;
+  import score_reference::*;
+
+  typedef struct {
+    vector_t     head0;
+    vector_t     head1;
+    logic [15:0] weight0;
+    logic [15:0] weight1;
+  } query_t;
+
+  logic                        clock = 1'b0;
+  logic                        reset_n = 1'b0;
+  logic                        query_start = 1'b0;
+  logic                        query_half = 1'b0;
+  logic [COLUMNS*8-1:0]        query_chunk = '0;
+  logic [BF16_BITS-1:0]        query_weight = '0;
+  logic                        refill_valid = 1'b0;
+  logic [KEY_ADDRESS_BITS-1:0] refill_address = '0;
+  logic [BEAT_BITS-1:0]        refill_beat = '0;
+  logic [REFILL_BITS-1:0]      refill_data = '0;
+  logic                        score_valid;
+  logic [BF16_BITS-1:0]        score_value;
+  logic [1:0]                  scan_out;
+
+  always #0.5 clock = ~clock;
+
+  score_partition u_score_partition (
+    .core_clk       (clock),
+    .core_rst_n     (reset_n),
+    .query_start    (query_start),
+    .query_half     (query_half),
+    .query_chunk    (query_chunk),
+    .query_weight   (query_weight),
+    .refill_valid   (refill_valid),
+    .refill_address (refill_address),
+    .refill_beat    (refill_beat),
+    .refill_data    (refill_data),
+    .score_valid    (score_valid),
+    .score_value    (score_value),
+    .scan_en        (1'b0),
+    .scan_in        (2'b00),
+    .scan_out       (scan_out)
+  );
+
+  // Keys as the bench wrote them, per half and row
+  vector_t keys [2][ROWS];
+
+  // Edge count. Pins are driven at an edge (where this count still reads the
+  // edge before) and taken by the input registers at the next edge.
+  longint cycle = 0;
+
+  always @(posedge clock) begin
+    cycle <= cycle + 1;
+  end
+
+  // Expected scores with the edge at which each must appear
+  logic [15:0] expected [$];
+  longint      due [$];
+  int          checked = 0;
+  int          failed = 0;
+  int          holds = 0;
+
+  always @(posedge clock) begin
+    #0.1;
+    if (score_valid) begin
+      if (expected.size() == 0) begin
+        failed++;
+        $error("score_valid with nothing expected at edge %0d", cycle);
+      end else begin
+        logic [15:0] value;
+        longint      when;
+        value = expected.pop_front();
+        when = due.pop_front();
+        checked++;
+        if (when != cycle || score_value !== value) begin
+          failed++;
+          $error("score %04h at edge %0d, expected %04h at edge %0d", score_value, cycle, value, when);
+        end
+      end
+    end else if (due.size() != 0 && due[0] < cycle) begin
+      failed++;
+      $error("no score at edge %0d", due[0]);
+      void'(expected.pop_front());
+      void'(due.pop_front());
+    end
+    if (u_score_partition.u_key_store.hold_load) begin
+      holds++;
+    end
+  end
+
+  function automatic logic [7:0] random_e4m3(input int top_exponent, input int density);
+    logic [7:0] value;
+    if ($urandom_range(99) >= density) begin
+      return {1'($urandom), 7'd0};
+    end
+    value = 8'($urandom);
+    value[6:3] = 4'($urandom_range(top_exponent));
+    if (value[6:0] == 7'h7F) begin
+      value[0] = 1'b0;
+    end
+    return value;
+  endfunction
+
+  function automatic vector_t random_vector();
+    vector_t vector;
+    int top_exponent;
+    int density;
+    top_exponent = $urandom_range(15);
+    density = $urandom_range(100);
+    for (int value = 0; value < KEY_VALUES; value++) begin
+      vector[value] = random_e4m3(top_exponent, density);
+    end
+    if ($urandom_range(40) == 0) begin
+      vector[$urandom_range(KEY_VALUES - 1)] = 8'h7F;
+    end
+    return vector;
+  endfunction
+
+  function automatic query_t random_query();
+    query_t query;
+    query.head0 = random_vector();
+    query.head1 = random_vector();
+    query.weight0 = {1'($urandom), 8'($urandom_range(180, 60)), 7'($urandom)};
+    query.weight1 = {1'($urandom), 8'($urandom_range(180, 60)), 7'($urandom)};
+    return query;
+  endfunction
+
+  // Refill: four beats of one key on consecutive cycles, keys at least 16
+  // cycles apart, running beside the passes
+  logic       refill_busy = 1'b0;
+  logic       refill_request = 1'b0;
+  logic       refill_target = 1'b0;
+  int         refill_done = 0;
+
+  task automatic refill_half(input logic half, input int extra_gap);
+    for (int row = 0; row < ROWS; row++) begin
+      vector_t key_values;
+      logic [KEY_BITS-1:0] bits;
+      key_values = random_vector();
+      for (int value = 0; value < KEY_VALUES; value++) begin
+        bits[8 * value +: 8] = key_values[value];
+      end
+      keys[half][row] = key_values;
+      for (int beat = 0; beat < REFILL_BEATS; beat++) begin
+        @(posedge clock);
+        refill_valid <= 1'b1;
+        refill_address <= {half, ROW_BITS'(row)};
+        refill_beat <= BEAT_BITS'(beat);
+        refill_data <= bits[REFILL_BITS * beat +: REFILL_BITS];
+      end
+      for (int gap = 0; gap < 12 + $urandom_range(extra_gap); gap++) begin
+        @(posedge clock);
+        refill_valid <= 1'b0;
+        refill_address <= 'x;
+        refill_beat <= 'x;
+        refill_data <= 'x;
+      end
+    end
+  endtask
+
+  // A pass: query_start for one cycle at edge t (taken at S = t+1), chunks
+  // from edge t+3 on, in the background. Row r is read at S+2+4r and scored
+  // at S+16+4r. The task returns at edge t+511, so that a pass called at once
+  // after it starts exactly 512 cycles after this one.
+  task automatic run_pass(input logic half, input query_t query);
+    longint start_edge;
+    @(posedge clock);
+    query_start <= 1'b1;
+    query_half <= half;
+    start_edge = cycle + 2;
+    $display("pass on half %0d: query_start taken at edge %0d", half, start_edge);
+    for (int row = 0; row < ROWS; row++) begin
+      expected.push_back(ordered_code(reference_bf16(query.head0, query.head1, keys[half][row], query.weight0,
+                                                     query.weight1)));
+      due.push_back(start_edge + 16 + CHUNKS * row);
+    end
+    fork
+      send_chunks(query);
+    join_none
+    @(posedge clock);
+    query_start <= 1'b0;
+    query_half <= 1'bx;
+    repeat (CHUNKS * ROWS - 2) @(posedge clock);
+  endtask
+
+  int streams = 0;
+
+  task automatic send_chunks(input query_t query);
+    logic [7:0] values [QUERY_VALUES];
+    int         stream;
+    streams++;
+    stream = streams;
+    for (int value = 0; value < KEY_VALUES; value++) begin
+      values[value] = query.head0[value];
+      values[KEY_VALUES + value] = query.head1[value];
+    end
+    repeat (3) @(posedge clock);
+    for (int row = 0; row < ROWS; row++) begin
+      for (int chunk = 0; chunk < CHUNKS; chunk++) begin
+        if (row != 0 || chunk != 0) begin
+          @(posedge clock);
+        end
+        for (int column = 0; column < COLUMNS; column++) begin
+          query_chunk[8 * column +: 8] <= values[COLUMNS * chunk + column];
+        end
+        query_weight <= (chunk < HEAD_CHUNKS) ? query.weight0 : query.weight1;
+      end
+    end
+    @(posedge clock);
+    if (stream == streams) begin
+      query_chunk <= 'x;
+      query_weight <= 'x;
+    end
+  endtask
+
+  initial begin
+    query_t query;
+
+    repeat (4) @(posedge clock);
+    reset_n <= 1'b1;
+    repeat (4) @(posedge clock);
+
+    // Half 1 first, alone
+    refill_half(1'b1, 8);
+
+    // Two passes on half 1 back to back while half 0 is refilled
+    fork
+      refill_half(1'b0, 4);
+      begin
+        run_pass(1'b1, random_query());
+        run_pass(1'b1, random_query());
+      end
+    join
+
+    // Alternating halves back to back, refilling the half not read
+    fork
+      run_pass(1'b0, random_query());
+      refill_half(1'b1, 0);
+    join
+    repeat (30) @(posedge clock);
+    run_pass(1'b1, random_query());
+    run_pass(1'b0, random_query());
+    repeat (60) @(posedge clock);
+
+    // Reset in the middle of a pass: the rows scored before it are checked,
+    // nothing comes out after it until the next pass
+    fork
+      run_pass(1'b1, random_query());
+      begin
+        repeat (3 + 30 * CHUNKS) @(posedge clock);
+        reset_n <= 1'b0;
+        while (due.size() != 0 && due[$] > cycle + 2) begin
+          void'(due.pop_back());
+          void'(expected.pop_back());
+        end
+        repeat (2) @(posedge clock);
+        reset_n <= 1'b1;
+      end
+    join
+    repeat (40) @(posedge clock);
+    run_pass(1'b0, random_query());
+    repeat (40) @(posedge clock);
+
+    if (due.size() != 0) begin
+      failed++;
+      $error("%0d scores never came", due.size());
+    end
+    if (holds == 0) begin
+      failed++;
+      $error("no refill beat ever waited in the hold register");
+    end
+    $display("partition_tb: %0d scores checked, %0d refill beats held, %0d failures", checked, holds, failed);
+    if (failed != 0) begin
+      $fatal(1, "partition_tb failed");
+    end
+    $display("%0d passed, %0d failed", checked, failed);
+    $finish;
+  end
+
+endmodule
