@@ -98,3 +98,74 @@ their period outside the top. The wire from the top's pins to the far partition 
 The abstract views of the partition (LEF and Liberty, one corner a session) are written with
 ``SDC_NO_DRIVERS`` set, which leaves the driving cells out. A timing model counts the driving cell of
 the clock port into every arc, so it is left for the top to add.
+
+Floorplans
+==========
+
+Partition
+---------
+
+The floorplan script sizes the die from the netlist. The first netlist holds 2,266 um2 of standard
+cells and eight macros of 16.72 x 42.0 um (5,618 um2), so at 54% the core is 14,625 um2, which at
+1:1.3 is 106.0 x 138.0 um. Four rows (1.08 um) of margin keep the M1 and M2 rails off the die edge,
+so only the M6 straps become supply pins, and the die is 108.2 x 140.1 um. These figures come from
+the run recorded in runs/ and move with each netlist.
+
+The macros fill the outer edge in two rows of two pairs. Macro ``g`` (MY, pins east) stands at the
+core's west edge or in the middle, and macro ``g+4`` (R0, pins west) faces it across a channel, so
+every macro pin edge looks into a channel. The two pairs of a row sit back to back. With the macros
+flush with the core's west and east edges, a channel is ``(106.0 - 4 x 16.72) / 2 = 19.6 um`` wide,
+and the macro rows reach 85.2 um from the die's outer edge. Rows stop 2 um short of every macro,
+which leaves 15.6 um of tapped rows in each channel.
+
+==========  ===========  =================  ======================================
+Row         Pair         Channel holds      Macros (west, east)
+==========  ===========  =================  ======================================
+outer       west         group 0            ``u_key_ram_0`` MY, ``u_key_ram_4`` R0
+outer       east         group 1            ``u_key_ram_1`` MY, ``u_key_ram_5`` R0
+inner       west         group 2            ``u_key_ram_2`` MY, ``u_key_ram_6`` R0
+inner       east         group 3            ``u_key_ram_3`` MY, ``u_key_ram_7`` R0
+==========  ===========  =================  ======================================
+
+A channel holds its group's slice of the key register (128 flops, about 47 um2) and the macros'
+hold buffers, a few percent of its 1,300 um2. During global placement a partial blockage holds both
+channels to 25%, so the multipliers and adder trees go to the inner strip (106 x 52 um) as planned.
+The blockages are removed before legalization.
+
+The grid has M1 and M2 rails, M5 straps (0.12 um wide, 5.4 um pitch) and M6 straps (0.288 um,
+5.4 um). The macros' M4 supply bars connect to the M5 straps that cross them. Taps stand every
+25 um in each row. Signal pins are on M5: the inner (north) edge takes ``query_*``, ``core_clk``,
+``core_rst_n`` and ``scan_en``, the outer (south) edge ``refill_*``, ``score_*``, ``scan_in`` and
+``scan_out``. Signals route on M2 to M6.
+
+Top
+---
+
+The top follows from the partition's outline. Four columns of 108.2 um with 10 um channels between
+them and a 20 um region at each side make 502.6 um. Two rows of 140.1 um with the 12 um spine between
+them and a 12 um channel along each outer edge make 316.4 um. With the same four-row margin the die
+is 504.8 x 318.6 um.
+
+Partition ``p`` stands in column ``p / 2`` (0 at the west) and row ``p mod 2`` (0 in the north). The
+north row is mirrored (MX), so both rows turn their inner edge, with the query pins, to the spine,
+and their outer edge, with refill and score pins, to the edge channels. The spine, the column
+channels and the edge channels are held to 25% during global placement, which leaves them to the
+repeaters of the broadcast and channel wires and keeps the units in the west and east regions.
+
+The grid has M1 and M2 rails, M5 and M6 straps as in the partition where the top's own cells
+stand, M7 straps (0.544 um, 10.8 um pitch) over the whole array to meet the partitions' M6 straps,
+and M8 and M9 straps (1.6 um, 32.4 um) that carry the supply only. The M9 straps are the supply pins.
+The west port with ``core_clk``, ``core_rst_n`` and the scan pins is on the west edge, the east
+port on the east edge, and the AHB-Lite port with ``fabric_clk`` on the north edge. Signals route
+on M2 to M7.
+
+Scan
+====
+
+Synthesis maps every flop to DFFHQN (DFFHQx4 is kept out, as it has no scan twin). After the
+floorplan each DFFHQN becomes the SDFH of the same size and threshold, with SE on ``scan_en``. After
+global placement the flops are cut into chains by location: the partition's into two chains of
+equal length, each running up one half of its strip and back down the other, so that both ends lie
+by the outer edge. At the top, the core flops form chain 16 and the fabric flops chain 17, and
+no chain ends on a synchronizer's first stage (``*.first_stage`` of ``sync_bit``,
+``u_reset_sync.stage_1_n``). ``scan_en`` gets its buffer tree from the repair after placement.
