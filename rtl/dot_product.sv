@@ -64,16 +64,16 @@ module dot_product
   logic                  stage_c_clock;
 
   // Column operands for the chunk in the input register
-  logic [HEAD_CHUNK_BITS-1:0] key_select;
-  logic [7:0]                 query_value [COLUMNS];
-  logic [7:0]                 key_value [COLUMNS];
-  logic [7:0]                 significand_product [COLUMNS];
-  logic [SHIFT_BITS-1:0]      shift_sum [COLUMNS];
-  logic [PRODUCT_BITS-1:0]    product_next [COLUMNS];
+  logic [HEAD_CHUNK_BITS-1:0]      key_select;
+  logic [7:0]                      query_value [COLUMNS];
+  logic [7:0]                      key_value [COLUMNS];
+  logic [7:0]                      significand_product [COLUMNS];
+  logic [SHIFT_BITS-1:0]           shift_sum [COLUMNS];
+  logic [PRODUCT_BITS-1:0]         product_next [COLUMNS];
   logic [SHIFT_BITS-FINE_BITS-1:0] shift_next [COLUMNS];
-  logic [COLUMNS-1:0]         sign_next;
-  logic [COUNT_BITS-1:0]      sign_count_next;
-  logic [COLUMNS-1:0]         nan_column;
+  logic [COLUMNS-1:0]              sign_next;
+  logic [COUNT_BITS-1:0]           sign_count_next;
+  logic [COLUMNS-1:0]              nan_column;
 
   assign key_select = chunk_index[HEAD_CHUNK_BITS-1:0];
 
@@ -111,13 +111,13 @@ module dot_product
   end
 
   // Product registers
-  logic                  product_valid;
-  logic [CHUNK_BITS-1:0] product_index;
-  logic [PRODUCT_BITS-1:0] product [COLUMNS];
+  logic                            product_valid;
+  logic [CHUNK_BITS-1:0]           product_index;
+  logic [PRODUCT_BITS-1:0]         product [COLUMNS];
   logic [SHIFT_BITS-FINE_BITS-1:0] product_shift [COLUMNS];
-  logic [COLUMNS-1:0]    product_sign;
-  logic [COUNT_BITS-1:0] product_sign_count;
-  logic                  product_nan;
+  logic [COLUMNS-1:0]              product_sign;
+  logic [COUNT_BITS-1:0]           product_sign_count;
+  logic                            product_nan;
 
   clock_gate u_product_gate (
     .clock       (clock),

@@ -1,12 +1,11 @@
 // Weighted score of a row: ReLU on each head's dot product, the exact
-// product with the head's BF16 weight, the exact two-term sum and a single
-// round to nearest even BF16, then the ordered mapping. Head 0 arrives two
-// cycles before head 1, so its product is placed into a 110-bit window in
-// the frame of head 1's product before head 1's product is resolved; head 1
-// itself is never shifted. The window is chosen from the weight exponents
-// alone (near, middle, far), or around head 0 when head 1's term is zero,
-// and it always holds enough of the sum for exact rounding. A leading zero
-// count with a marker at the smallest normal exponent normalizes the sum.
+// product with the head's BF16 weight, the exact two-term sum with a single
+// round to nearest even BF16, and the ordered code. Head 0 arrives two cycles
+// before head 1, so its product is placed early into a 110-bit window in the
+// frame of head 1's product, which is never shifted; the window is chosen from
+// the weight exponents alone, or around head 0 when head 1's term is zero,
+// and always keeps enough of the sum for exact rounding. A leading zero count
+// with a marker at the smallest normal exponent then normalizes the sum.
 module score_unit
   import selenge_pkg::*;
 (
@@ -59,6 +58,14 @@ module score_unit
   localparam int PRODUCT_BITS = RELU_BITS + 8;
   localparam int WINDOW = 110;
   localparam int SPREAD_BITS = WINDOW + PRODUCT_BITS;
+
+  // Window cases by delta, head 0's weight exponent less head 1's. Near
+  // (delta <= 0): head 1's product sits at bit 54 and head 0's is shifted down
+  // by -delta; a head 0 term that can cancel head 1's keeps its bits above bit
+  // 11, and lower bits only reach the sticky bit 0. Middle (1 to 58): head 1's
+  // product at bit 1 and head 0's at bit 1 + delta, both exact. Far (59 and up):
+  // head 0's product at bit 60, and head 1's term, below half an ulp of any
+  // result, counts as one unit at bit 1.
   localparam int NEAR_OFFSET = 54;
   localparam int MIDDLE_OFFSET = 1;
   localparam int FAR_OFFSET = 60;

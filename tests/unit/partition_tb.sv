@@ -166,9 +166,9 @@ module partition_tb;
   endtask
 
   // A pass: query_start for one cycle at edge t (taken at S = t+1), chunks
-  // from edge t+3 on, in the background. Row r is read at S+2+4r and scored
-  // at S+16+4r. The task returns at edge t+511, so that a pass called at once
-  // after it starts exactly 512 cycles after this one.
+  // from edge t+3 on, in the background. At 32 columns row r is read at
+  // S+2+4r and scored at S+16+4r. The task returns at edge t+511, so that a
+  // pass called at once after it starts exactly 512 cycles after this one.
   task automatic run_pass(input logic half, input query_t query);
     longint start_edge;
     @(posedge clock);
@@ -179,7 +179,7 @@ module partition_tb;
     for (int row = 0; row < ROWS; row++) begin
       expected.push_back(ordered_code(reference_bf16(query.head0, query.head1, keys[half][row], query.weight0,
                                                      query.weight1)));
-      due.push_back(start_edge + 16 + CHUNKS * row);
+      due.push_back(start_edge + 16 + (CHUNKS - 4) + CHUNKS * row);
     end
     fork
       send_chunks(query);

@@ -469,8 +469,9 @@ module score_tb;
 
   // Drive one row: chunk c in the input register on the edge c cycles after
   // the first; the key register holds the row from the first chunk on. The
-  // edge that loads chunk 0 is R+1, so the score is due 13 edges later (the
-  // cycle count read here is still the one before this edge).
+  // edge that loads chunk 0 is R+1, so the score is due 13 edges later at 32
+  // columns, and one more for each further chunk (the cycle count read here
+  // is still the one before this edge).
   task automatic send_row(input case_t test);
     logic [7:0] query [QUERY_VALUES];
     for (int value = 0; value < KEY_VALUES; value++) begin
@@ -490,7 +491,7 @@ module score_tb;
           key[8 * value +: 8] <= test.key[value];
         end
         pending.push_back(test);
-        due.push_back(int'(cycle) + 14);
+        due.push_back(int'(cycle) + 14 + CHUNKS - 4);
       end
     end
   endtask
