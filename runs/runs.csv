@@ -1,5 +1,7 @@
-run,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),placement overflow,router DRC,cells,area with macros (um2),record
-columns-32,score_partition,synthesis,,,,,,15639,7766.5,column_count.rst
-columns-16,score_partition,synthesis,,,,,,11208,7151.4,column_count.rst
-place-1,score_partition,placement (SS; ideal clocks),+32.6,0.0,,,,,,score_partition_placement.rst
-place-2,score_partition,placement (SS; ideal clocks),+40.7,0.0,-6.7,0.099,,16605,8202,score_partition_placement.rst
+run,level,rtl,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),placement overflow,router DRC,cells,area with macros (um2),record
+columns-32,score_partition,f588b02,synthesis,,,,,,15731,7780.7,column_count.rst
+columns-16,score_partition,f588b02,synthesis,,,,,,11181,7160.3,column_count.rst
+place-1,score_partition,48fb851,placement (SS; ideal clocks),+32.6,0.0,,,,,,score_partition_placement.rst
+place-2,score_partition,48fb851,placement (SS; ideal clocks),+40.7,0.0,-6.7,0.099,,16605,8202,score_partition_placement.rst
+place-3,score_partition,f588b02,placement (SS; ideal clocks),+47.6,0.0,-6.7,0.100,,16550,8212,score_partition_placement.rst
+top-1,selenge_idx,f588b02,placement on partition views (SS; ideal clocks),-33.9,-1930.2,-5.4,0.100,,29048,126251,selenge_idx_placement.rst

@@ -39,6 +39,16 @@ place-2      +40.7 ps       0             -6.7 ps        0.099
 place-1 ran on a slightly older netlist (15,708 cells against 15,639), so the two are close but not
 the same design. Hold is shown with ideal clocks only, and is repaired after the clock tree.
 
+place-3 is the same flow on the RTL of commit f588b02, from a clean checkout (15,731 cells). The
+die is 108.2 x 140.1 um, the channels 19.6 um, and after repair the core is 56.1% full. The
+chains hold 1,326 flops each, and every item of the floorplan check passes::
+
+    6_place: worst setup slack 47.6 ps, TNS 0.0 ps, worst hold slack -6.7 ps
+
+The worst endpoints are now the score unit's ``magnitude`` register (47.6 ps) and the
+``dot_value`` head sum (56.4 ps). Of 16,550 placed standard cells, 80.6% are RVT, 15.0% LVT and
+4.4% SLVT.
+
 Paths
 =====
 
