@@ -105,11 +105,11 @@ Floorplans
 Partition
 ---------
 
-The floorplan script sizes the die from the netlist. The first netlist holds 2,266 um2 of standard
-cells and eight macros of 16.72 x 42.0 um (5,618 um2), so at 54% the core is 14,625 um2, which at
+The floorplan script sizes the die from the netlist. The netlist of run place-3 holds 2,277 um2 of standard
+cells and eight macros of 16.72 x 42.0 um (5,618 um2), so at 54% the core is 14,620 um2, which at
 1:1.3 is 106.0 x 138.0 um. Four rows (1.08 um) of margin keep the M1 and M2 rails off the die edge,
-so only the M6 straps become supply pins, and the die is 108.2 x 140.1 um. These figures come from
-the run recorded in runs/ and move with each netlist.
+so only the M6 straps become supply pins, and the die is 108.2 x 140.1 um. These figures move with each
+netlist.
 
 The macros fill the outer edge in two rows of two pairs. Macro ``g`` (MY, pins east) stands at the
 core's west edge or in the middle, and macro ``g+4`` (R0, pins west) faces it across a channel, so
