@@ -52,8 +52,8 @@ module partition_tb;
   // Keys as the bench wrote them, per half and row
   vector_t keys [2][ROWS];
 
-  // Edge count. Pins are driven at an edge (where this count still reads the
-  // edge before) and taken by the input registers at the next edge.
+  // Edge count. Pins driven after edge n are taken by the input registers at
+  // edge n+1.
   longint cycle = 0;
 
   always @(posedge clock) begin
@@ -95,6 +95,12 @@ module partition_tb;
     end
   end
 
+  // Drivers change pins a little after an edge, clear of the edge itself
+  task automatic next_cycle();
+    @(posedge clock);
+    #0.2;
+  endtask
+
   function automatic logic [7:0] random_e4m3(input int top_exponent, input int density);
     logic [7:0] value;
     if ($urandom_range(99) >= density) begin
@@ -133,11 +139,21 @@ module partition_tb;
   endfunction
 
   // Refill: four beats of one key on consecutive cycles, keys at least 16
-  // cycles apart, running beside the passes
-  logic       refill_busy = 1'b0;
-  logic       refill_request = 1'b0;
-  logic       refill_target = 1'b0;
-  int         refill_done = 0;
+  // cycles apart, run by its own process beside the passes
+  logic refill_jobs [$];
+  int   refill_gaps [$];
+  int   refills_done = 0;
+
+  task automatic start_refill(input logic half, input int extra_gap);
+    refill_jobs.push_back(half);
+    refill_gaps.push_back(extra_gap);
+  endtask
+
+  task automatic wait_refills(input int count);
+    while (refills_done < count) begin
+      next_cycle();
+    end
+  endtask
 
   task automatic refill_half(input logic half, input int extra_gap);
     for (int row = 0; row < ROWS; row++) begin
@@ -149,14 +165,14 @@ module partition_tb;
       end
       keys[half][row] = key_values;
       for (int beat = 0; beat < REFILL_BEATS; beat++) begin
-        @(posedge clock);
+        next_cycle();
         refill_valid <= 1'b1;
         refill_address <= {half, ROW_BITS'(row)};
         refill_beat <= BEAT_BITS'(beat);
         refill_data <= bits[REFILL_BITS * beat +: REFILL_BITS];
       end
       for (int gap = 0; gap < 12 + $urandom_range(extra_gap); gap++) begin
-        @(posedge clock);
+        next_cycle();
         refill_valid <= 1'b0;
         refill_address <= 'x;
         refill_beat <= 'x;
@@ -165,108 +181,119 @@ module partition_tb;
     end
   endtask
 
-  // A pass: query_start for one cycle at edge t (taken at S = t+1), chunks
-  // from edge t+3 on, in the background. At 32 columns row r is read at
-  // S+2+4r and scored at S+16+4r. The task returns at edge t+511, so that a
-  // pass called at once after it starts exactly 512 cycles after this one.
-  task automatic run_pass(input logic half, input query_t query);
+  // A pass: query_start for one cycle after edge t (taken at S = t+1), chunks
+  // from edge t+3 on. At 32 columns row r is read at S+2+4r and scored at
+  // S+16+4r. The task returns after edge t+511, so that a pass called at once
+  // after it starts exactly 512 cycles after this one. With reset_after set,
+  // the core reset is pulsed for reset_cycles that many cycles after the start.
+  query_t stream_queries [$];
+  longint stream_edges [$];
+  query_t stream_query;
+  int     stream_position = CHUNKS * ROWS;
+
+  task automatic run_pass(input logic half, input query_t query, input int reset_after = -1,
+                         input int reset_cycles = 2);
     longint start_edge;
-    @(posedge clock);
+    next_cycle();
     query_start <= 1'b1;
     query_half <= half;
-    start_edge = cycle + 2;
+    start_edge = cycle + 1;
     $display("pass on half %0d: query_start taken at edge %0d", half, start_edge);
     for (int row = 0; row < ROWS; row++) begin
       expected.push_back(ordered_code(reference_bf16(query.head0, query.head1, keys[half][row], query.weight0,
                                                      query.weight1)));
       due.push_back(start_edge + 16 + (CHUNKS - 4) + CHUNKS * row);
     end
-    fork
-      send_chunks(query);
-    join_none
-    @(posedge clock);
+    stream_queries.push_back(query);
+    stream_edges.push_back(cycle + 3);
+    next_cycle();
     query_start <= 1'b0;
     query_half <= 1'bx;
-    repeat (CHUNKS * ROWS - 2) @(posedge clock);
-  endtask
-
-  int streams = 0;
-
-  task automatic send_chunks(input query_t query);
-    logic [7:0] values [QUERY_VALUES];
-    int         stream;
-    streams++;
-    stream = streams;
-    for (int value = 0; value < KEY_VALUES; value++) begin
-      values[value] = query.head0[value];
-      values[KEY_VALUES + value] = query.head1[value];
-    end
-    repeat (3) @(posedge clock);
-    for (int row = 0; row < ROWS; row++) begin
-      for (int chunk = 0; chunk < CHUNKS; chunk++) begin
-        if (row != 0 || chunk != 0) begin
-          @(posedge clock);
-        end
-        for (int column = 0; column < COLUMNS; column++) begin
-          query_chunk[8 * column +: 8] <= values[COLUMNS * chunk + column];
-        end
-        query_weight <= (chunk < HEAD_CHUNKS) ? query.weight0 : query.weight1;
-      end
-    end
-    @(posedge clock);
-    if (stream == streams) begin
-      query_chunk <= 'x;
-      query_weight <= 'x;
-    end
-  endtask
-
-  initial begin
-    query_t query;
-
-    repeat (4) @(posedge clock);
-    reset_n <= 1'b1;
-    repeat (4) @(posedge clock);
-
-    // Half 1 first, alone
-    refill_half(1'b1, 8);
-
-    // Two passes on half 1 back to back while half 0 is refilled
-    fork
-      refill_half(1'b0, 4);
-      begin
-        run_pass(1'b1, random_query());
-        run_pass(1'b1, random_query());
-      end
-    join
-
-    // Alternating halves back to back, refilling the half not read
-    fork
-      run_pass(1'b0, random_query());
-      refill_half(1'b1, 0);
-    join
-    repeat (30) @(posedge clock);
-    run_pass(1'b1, random_query());
-    run_pass(1'b0, random_query());
-    repeat (60) @(posedge clock);
-
-    // Reset in the middle of a pass: the rows scored before it are checked,
-    // nothing comes out after it until the next pass
-    fork
-      run_pass(1'b1, random_query());
-      begin
-        repeat (3 + 30 * CHUNKS) @(posedge clock);
+    for (int wait_cycle = 2; wait_cycle < CHUNKS * ROWS; wait_cycle++) begin
+      next_cycle();
+      if (wait_cycle == reset_after) begin
         reset_n <= 1'b0;
-        while (due.size() != 0 && due[$] > cycle + 2) begin
+        while (due.size() != 0 && due[$] > cycle + 1) begin
           void'(due.pop_back());
           void'(expected.pop_back());
         end
-        repeat (2) @(posedge clock);
+      end
+      if (wait_cycle == reset_after + reset_cycles) begin
         reset_n <= 1'b1;
       end
-    join
-    repeat (40) @(posedge clock);
+    end
+  endtask
+
+  // Chunk stream: chunks 0 to CHUNKS-1 of every row, one a cycle
+  always @(posedge clock) begin
+    #0.3;
+    if (stream_edges.size() != 0 && stream_edges[0] == cycle) begin
+      stream_query = stream_queries.pop_front();
+      void'(stream_edges.pop_front());
+      stream_position = 0;
+    end
+    if (stream_position < CHUNKS * ROWS) begin
+      for (int column = 0; column < COLUMNS; column++) begin
+        int value;
+        value = COLUMNS * (stream_position % CHUNKS) + column;
+        query_chunk[8 * column +: 8] <= (value < KEY_VALUES) ? stream_query.head0[value] : stream_query.head1[value - KEY_VALUES];
+      end
+      query_weight <= (stream_position % CHUNKS < HEAD_CHUNKS) ? stream_query.weight0 : stream_query.weight1;
+      stream_position++;
+    end else begin
+      query_chunk <= 'x;
+      query_weight <= 'x;
+    end
+  end
+
+  initial begin
+    forever begin
+      next_cycle();
+      if (refill_jobs.size() != 0) begin
+        logic half;
+        int   gap;
+        half = refill_jobs.pop_front();
+        gap = refill_gaps.pop_front();
+        refill_half(half, gap);
+        refills_done++;
+      end
+    end
+  end
+
+  initial begin
+
+    repeat (4) next_cycle();
+    reset_n <= 1'b1;
+    repeat (4) next_cycle();
+
+    // Half 1 first, alone
+    start_refill(1'b1, 8);
+    wait_refills(1);
+
+    // Two passes on half 1 back to back while half 0 is refilled
+    start_refill(1'b0, 4);
+    run_pass(1'b1, random_query());
+    run_pass(1'b1, random_query());
+    wait_refills(2);
+
+    // A pass on half 0 while half 1 is refilled, then alternating halves
+    start_refill(1'b1, 0);
     run_pass(1'b0, random_query());
-    repeat (40) @(posedge clock);
+    wait_refills(3);
+    repeat (30) next_cycle();
+    run_pass(1'b1, random_query());
+    run_pass(1'b0, random_query());
+    repeat (60) next_cycle();
+
+    // Reset in the middle of a pass, one and two cycles long at each phase of
+    // a row: the rows scored before it are checked, nothing comes out after
+    // it until the next pass
+    for (int phase = 0; phase < 2 * CHUNKS; phase++) begin
+      run_pass(1'b1, random_query(), 30 * CHUNKS + phase, 1 + phase / CHUNKS);
+      repeat (40) next_cycle();
+    end
+    run_pass(1'b0, random_query());
+    repeat (40) next_cycle();
 
     if (due.size() != 0) begin
       failed++;

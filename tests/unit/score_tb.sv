@@ -138,7 +138,8 @@ module score_tb;
   end
 
   // Greedy split of a dot product into positive pairs, leaving one position free
-  function automatic bit decompose(input longint target, input int skip, ref vector_t head, ref vector_t key_values);
+  function automatic bit decompose(input pair_t products [$], input longint target, input int skip, ref vector_t head,
+                                  ref vector_t key_values);
     longint rest;
     int     low;
     int     high;
@@ -149,18 +150,18 @@ module score_tb;
       key_values[value] = random_e4m3(15, 100);
       if (value != skip && rest > 0) begin
         low = 0;
-        high = pairs.size() - 1;
+        high = products.size() - 1;
         while (low < high) begin
           middle = (low + high + 1) / 2;
-          if (pairs[middle].value <= rest) begin
+          if (products[middle].value <= rest) begin
             low = middle;
           end else begin
             high = middle - 1;
           end
         end
-        head[value] = pairs[low].query;
-        key_values[value] = pairs[low].key;
-        rest = rest - pairs[low].value;
+        head[value] = products[low].query;
+        key_values[value] = products[low].key;
+        rest = rest - products[low].value;
       end
     end
     return rest == 0;
@@ -300,7 +301,7 @@ module score_tb;
         product0 = product0 - (product0 % 255);
         test.head1 = '{default: 8'h00};
         test.head1[base] = 8'h01;
-        if (!decompose(product0 / 255, base, test.head0, test.key)) begin
+        if (!decompose(pairs, product0 / 255, base, test.head0, test.key)) begin
           $fatal(1, "no decomposition of %0d", product0 / 255);
         end
         test.key[base] = 8'h01;
@@ -387,7 +388,7 @@ module score_tb;
   end
 
   // Coverage of the score unit's window cases and rounding, sampled inside
-  // the unit; every bin must be hit or the run fails
+  // the unit between edges; every bin must be hit or the run fails
   typedef enum int {
     NEAR_CASE, MIDDLE_CASE, FAR_CASE, FAR_FALLBACK, ALONE_CASE, NEAR_STICKY, DEEP_CANCEL, EXACT_CANCEL,
     SUBNORMAL, ROUND_TO_NORMAL, ROUND_TO_INFINITY, TIE_EVEN, TIE_UP, ROUND_UP, NAN_SCORE, INFINITE_SCORE,
@@ -405,7 +406,7 @@ module score_tb;
     return -1;
   endfunction
 
-  always @(posedge clock) begin
+  always @(negedge clock) begin
     if (reset_n && u_score_unit.stage9_valid) begin
       if (u_score_unit.alone) begin
         coverage[ALONE_CASE]++;
@@ -467,11 +468,16 @@ module score_tb;
     end
   end
 
+  // Drivers change inputs a little after an edge, clear of the edge itself
+  task automatic next_cycle();
+    @(posedge clock);
+    #0.2;
+  endtask
+
   // Drive one row: chunk c in the input register on the edge c cycles after
-  // the first; the key register holds the row from the first chunk on. The
-  // edge that loads chunk 0 is R+1, so the score is due 13 edges later at 32
-  // columns, and one more for each further chunk (the cycle count read here
-  // is still the one before this edge).
+  // the first; the key register holds the row from the first chunk on. Chunk
+  // 0 stands for the input register loaded at edge R+1, so the score is due
+  // 13 edges later at 32 columns, and one more for each further chunk.
   task automatic send_row(input case_t test);
     logic [7:0] query [QUERY_VALUES];
     for (int value = 0; value < KEY_VALUES; value++) begin
@@ -479,7 +485,7 @@ module score_tb;
       query[KEY_VALUES + value] = test.head1[value];
     end
     for (int chunk = 0; chunk < CHUNKS; chunk++) begin
-      @(posedge clock);
+      next_cycle();
       chunk_valid <= 1'b1;
       chunk_index <= CHUNK_BITS'(chunk);
       for (int column = 0; column < COLUMNS; column++) begin
@@ -491,14 +497,14 @@ module score_tb;
           key[8 * value +: 8] <= test.key[value];
         end
         pending.push_back(test);
-        due.push_back(int'(cycle) + 14 + CHUNKS - 4);
+        due.push_back(int'(cycle) + 13 + CHUNKS - 4);
       end
     end
   endtask
 
   task automatic idle(input int cycles);
     for (int step = 0; step < cycles; step++) begin
-      @(posedge clock);
+      next_cycle();
       chunk_valid <= 1'b0;
       query_chunk <= {(COLUMNS * 8){1'bx}};
       weight <= 16'hxxxx;
@@ -507,6 +513,8 @@ module score_tb;
 
   initial begin
     string  path;
+    string  line;
+    int     file;
     int     randoms;
     int     number;
     case_t  test;
@@ -517,19 +525,29 @@ module score_tb;
     if (!$value$plusargs("randoms=%d", randoms)) begin
       randoms = 20000;
     end
-    records = '{default: 'x};
-    $readmemh(path, records);
     record_count = 0;
-    while (record_count < 4096 && records[record_count][0] !== 1'bx) begin
-      record_count++;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $fatal(1, "cannot open %s", path);
     end
+    while (!$feof(file) && record_count < 4096) begin
+      line = "";
+      void'($fgets(line, file));
+      if (line.len() > 2 && line.substr(0, 1) != "//") begin
+        if ($sscanf(line, "%h", records[record_count]) != 1) begin
+          $fatal(1, "unreadable record line in %s: %s", path, line);
+        end
+        record_count++;
+      end
+    end
+    $fclose(file);
     if (record_count == 0) begin
       $fatal(1, "no score records in %s", path);
     end
 
-    repeat (4) @(posedge clock);
+    repeat (4) next_cycle();
     reset_n <= 1'b1;
-    repeat (2) @(posedge clock);
+    repeat (2) next_cycle();
 
     // Reference model cases, back to back
     number = 0;
@@ -564,7 +582,7 @@ module score_tb;
     chunk_valid <= 1'b0;
     pending.delete();
     due.delete();
-    repeat (3) @(posedge clock);
+    repeat (3) next_cycle();
     reset_n <= 1'b1;
     idle(20);
     for (int step = 0; step < 8; step++) begin
