@@ -12,6 +12,7 @@ module dot_product
   input  logic                  scan_enable,
   input  logic                  chunk_valid,
   input  logic [CHUNK_BITS-1:0] chunk_index,
+  input  logic [HEAD_CHUNK_BITS-1:0] key_select [COLUMN_GROUPS],
   input  logic [COLUMNS*8-1:0]  query_chunk,
   input  logic [KEY_BITS-1:0]   key,
   output logic                  dot_valid,
@@ -43,7 +44,6 @@ module dot_product
     return levels;
   endfunction
 
-  localparam int HEAD_CHUNK_BITS = CHUNK_BITS - 1;
   localparam int MAGNITUDE_BITS = 36;
   localparam int SHIFT_BITS = 5;
   localparam int FINE_BITS = 2;
@@ -64,7 +64,6 @@ module dot_product
   logic                  stage_c_clock;
 
   // Column operands for the chunk in the input register
-  logic [HEAD_CHUNK_BITS-1:0]      key_select;
   logic [7:0]                      query_value [COLUMNS];
   logic [7:0]                      key_value [COLUMNS];
   logic [7:0]                      significand_product [COLUMNS];
@@ -72,17 +71,16 @@ module dot_product
   logic [PRODUCT_BITS-1:0]         product_next [COLUMNS];
   logic [SHIFT_BITS-FINE_BITS-1:0] shift_next [COLUMNS];
   logic [COLUMNS-1:0]              sign_next;
+  logic [COUNT_BITS-1:0]           sign_count [HEAD_CHUNKS];
   logic [COUNT_BITS-1:0]           sign_count_next;
   logic [COLUMNS-1:0]              nan_column;
-
-  assign key_select = chunk_index[HEAD_CHUNK_BITS-1:0];
 
   always_comb begin
     for (int column = 0; column < COLUMNS; column++) begin
       query_value[column] = query_chunk[8 * column +: 8];
       key_value[column] = '0;
       for (int part = 0; part < HEAD_CHUNKS; part++) begin
-        if (key_select == HEAD_CHUNK_BITS'(part)) begin
+        if (key_select[column / 8] == HEAD_CHUNK_BITS'(part)) begin
           key_value[column] = key[8 * (COLUMNS * part + column) +: 8];
         end
       end
@@ -102,11 +100,18 @@ module dot_product
     end
   end
 
-  // Negative products, counted for the two's complement correction
+  // Negative products, counted for the two's complement correction. Each
+  // key part has its own count, so that the key select only picks the result.
   always_comb begin
     sign_count_next = '0;
-    for (int column = 0; column < COLUMNS; column++) begin
-      sign_count_next = sign_count_next + COUNT_BITS'(sign_next[column]);
+    for (int part = 0; part < HEAD_CHUNKS; part++) begin
+      sign_count[part] = '0;
+      for (int column = 0; column < COLUMNS; column++) begin
+        sign_count[part] = sign_count[part] + COUNT_BITS'(query_value[column][7] ^ key[8 * (COLUMNS * part + column) + 7]);
+      end
+      if (key_select[0] == HEAD_CHUNK_BITS'(part)) begin
+        sign_count_next = sign_count[part];
+      end
     end
   end
 

@@ -15,6 +15,7 @@ module partition_control
   output logic [KEY_ADDRESS_BITS-1:0] read_address,
   output logic                        chunk_valid,
   output logic [CHUNK_BITS-1:0]       chunk_index,
+  output logic [HEAD_CHUNK_BITS-1:0]  key_select [COLUMN_GROUPS],
   output logic                        chunk_valid_next
 );
 
@@ -86,6 +87,17 @@ module partition_control
       chunk_index <= '0;
     end else if (chunk_valid) begin
       chunk_index <= chunk_index + CHUNK_BITS'(1);
+    end
+  end
+
+  // Key half select, one copy for each column group's multiplexers
+  always_ff @(posedge clock) begin
+    for (int group = 0; group < COLUMN_GROUPS; group++) begin
+      if (read_done) begin
+        key_select[group] <= '0;
+      end else if (chunk_valid) begin
+        key_select[group] <= key_select[group] + HEAD_CHUNK_BITS'(1);
+      end
     end
   end
 

@@ -36,6 +36,7 @@ module score_partition
   logic [KEY_ADDRESS_BITS-1:0] read_address;
   logic                        chunk_valid;
   logic [CHUNK_BITS-1:0]       chunk_index;
+  logic [HEAD_CHUNK_BITS-1:0]  key_select [COLUMN_GROUPS];
   logic                        chunk_valid_next;
   logic [KEY_BITS-1:0]         key;
   logic                        dot_valid;
@@ -91,6 +92,7 @@ module score_partition
     .read_address     (read_address),
     .chunk_valid      (chunk_valid),
     .chunk_index      (chunk_index),
+    .key_select       (key_select),
     .chunk_valid_next (chunk_valid_next)
   );
 
@@ -113,6 +115,7 @@ module score_partition
     .scan_enable (scan_en),
     .chunk_valid (chunk_valid),
     .chunk_index (chunk_index),
+    .key_select  (key_select),
     .query_chunk (chunk),
     .key         (key),
     .dot_valid   (dot_valid),

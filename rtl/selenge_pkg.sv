@@ -9,6 +9,8 @@ package selenge_pkg;
   localparam int CHUNKS = QUERY_VALUES / COLUMNS;
   localparam int HEAD_CHUNKS = CHUNKS / HEADS;
   localparam int CHUNK_BITS = $clog2(CHUNKS);
+  localparam int HEAD_CHUNK_BITS = $clog2(HEAD_CHUNKS);
+  localparam int COLUMN_GROUPS = COLUMNS / 8;
   localparam int ROWS = 128;
   localparam int ROW_BITS = $clog2(ROWS);
   localparam int KEY_ADDRESS_BITS = ROW_BITS + 1;

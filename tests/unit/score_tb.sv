@@ -24,6 +24,7 @@ module score_tb;
   logic                  reset_n = 1'b0;
   logic                  chunk_valid = 1'b0;
   logic [CHUNK_BITS-1:0] chunk_index = '0;
+  logic [HEAD_CHUNK_BITS-1:0] key_select [COLUMN_GROUPS];
   logic [COLUMNS*8-1:0]  query_chunk = '0;
   logic [KEY_BITS-1:0]   key = '0;
   logic [15:0]           weight = '0;
@@ -36,12 +37,19 @@ module score_tb;
 
   always #0.5 clock = ~clock;
 
+  always_comb begin
+    for (int group = 0; group < COLUMN_GROUPS; group++) begin
+      key_select[group] = chunk_index[HEAD_CHUNK_BITS-1:0];
+    end
+  end
+
   dot_product u_dot_product (
     .clock       (clock),
     .reset_n     (reset_n),
     .scan_enable (1'b0),
     .chunk_valid (chunk_valid),
     .chunk_index (chunk_index),
+    .key_select  (key_select),
     .query_chunk (query_chunk),
     .key         (key),
     .dot_valid   (dot_valid),
