@@ -1,6 +1,6 @@
 # gatesyn script: synthesis of one level, driven by tools.mk
 # Settings arrive in the environment: DESIGN, RTL_FILES, SYNTH_LIBS, SYNTH_LEFS,
-# DONT_USE, SDC, SDC_DIR, NETLIST, CELL_COUNT, THREADS.
+# DONT_USE, SDC, SDC_DIR, NETLIST, CELL_COUNT, THREADS and, where wanted, SYNTH_STAGES.
 
 proc setting {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -29,7 +29,13 @@ set_keep_registers
 read_rtl -top [setting DESIGN] [setting RTL_FILES]
 read_sdc -read_dir [setting SDC_DIR] [setting SDC]
 
-synthesize
+# Inner stages guide the equivalence check and leave the netlist as it is
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+    file delete -force $::env(SYNTH_STAGES)
+    synthesize -stages $::env(SYNTH_STAGES)
+} else {
+    synthesize
+}
 report_results
 write_netlist [setting NETLIST]
 

@@ -9,5 +9,13 @@ SYNTH_CMD = $(SYNTH) $(TOOLS_DIR)/synth.tcl
 # One layout stage: a fresh session that runs one script of flow/ and exits
 PNR_CMD = $(PNR) -no_splash -exit -threads $(THREADS)
 
+# Equivalence of a layout netlist with the RTL: reference by the synthesis
+# tool, proof by eqcheck, settings from the environment (tools/equiv.sh)
+EQUIV     := eqcheck
+EQUIV_CMD = $(TOOLS_DIR)/equiv.sh
+
+# CI asks for the equivalence check (ci-equivalence) by the checker's name
+CI_EQUIV_TARGET := ci-eqcheck
+
 # Versions for the run records
-TOOL_VERSIONS = $(SYNTH) --version && $(PNR) --version
+TOOL_VERSIONS = $(SYNTH) --version && $(PNR) --version && $(EQUIV) --version
