@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-BUILD     := build
+BUILD     ?= build
 TOOLS_DIR := tools
 THREADS   ?= 8
 
@@ -46,6 +46,7 @@ corner_libs = $(foreach vt,$(VT_FLAVOURS), \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
 	$(LIB_DIR)/$(MACRO).lib
 SLOW_LIBS := $(strip $(call corner_libs,SS))
+TYPICAL_LIBS := $(strip $(call corner_libs,TT))
 FAST_LIBS := $(strip $(call corner_libs,FF))
 
 LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
@@ -108,7 +109,8 @@ $(P_DIR)/1_synth.v: $(P_RTL) $(P_SDC) $(TOOLS_DIR)/synth.tcl $(PLATFORM_STAMP)
 	@mkdir -p $(@D)
 	@echo "1_synth: score_partition"
 	@$(synth_env) DESIGN=score_partition RTL_FILES="$(P_RTL)" SDC=$(P_SDC) NETLIST=$@ \
-		CELL_COUNT=$(P_DIR)/1_synth.count $(SYNTH_CMD) > $(P_DIR)/1_synth.log 2>&1 \
+		CELL_COUNT=$(P_DIR)/1_synth.count SYNTH_STAGES=$(P_DIR)/1_synth.stages \
+		$(SYNTH_CMD) > $(P_DIR)/1_synth.log 2>&1 \
 		|| (tail -20 $(P_DIR)/1_synth.log; exit 1)
 	@head -2 $(P_DIR)/1_synth.count
 
@@ -121,7 +123,7 @@ $(P_DIR)/3_scan.odb: $(P_DIR)/2_floorplan.odb flow/scan_swap.tcl
 $(P_DIR)/4_gplace.odb: $(P_DIR)/3_scan.odb flow/global_place.tcl
 	$(call run_stage,4_gplace,flow/global_place.tcl,$(partition_env))
 
-$(P_DIR)/5_stitch.odb: $(P_DIR)/4_gplace.odb flow/scan_stitch.tcl
+$(P_DIR)/5_stitch.odb $(P_DIR)/5_stitch.def $(P_DIR)/5_stitch.v &: $(P_DIR)/4_gplace.odb flow/scan_stitch.tcl
 	$(call run_stage,5_stitch,flow/scan_stitch.tcl,$(partition_env))
 
 $(P_DIR)/6_place.odb: $(P_DIR)/5_stitch.odb flow/detail_place.tcl
@@ -147,11 +149,15 @@ P_VIEWS := $(P_DIR)/views
 $(P_VIEWS)/score_partition_ss.lib $(P_VIEWS)/score_partition.lef &: $(P_DIR)/6_place.odb flow/partition_views.tcl
 	$(call run_stage,views_ss,flow/partition_views.tcl,$(partition_env) VIEW_CORNER=ss VIEW_LEF_CORNER=ss)
 
+$(P_VIEWS)/score_partition_tt.lib: $(P_DIR)/6_place.odb flow/partition_views.tcl
+	$(call run_stage,views_tt,flow/partition_views.tcl,$(partition_env) LIB_FILES="$(TYPICAL_LIBS)" VIEW_CORNER=tt VIEW_LEF_CORNER=ss)
+
 $(P_VIEWS)/score_partition_ff.lib: $(P_DIR)/6_place.odb flow/partition_views.tcl
 	$(call run_stage,views_ff,flow/partition_views.tcl,$(partition_env) LIB_FILES="$(FAST_LIBS)" VIEW_CORNER=ff VIEW_LEF_CORNER=ss)
 
 .PHONY: views-score_partition
-views-score_partition: $(P_VIEWS)/score_partition_ss.lib $(P_VIEWS)/score_partition_ff.lib $(P_VIEWS)/score_partition.lef
+views-score_partition: $(P_VIEWS)/score_partition_ss.lib $(P_VIEWS)/score_partition_tt.lib \
+	$(P_VIEWS)/score_partition_ff.lib $(P_VIEWS)/score_partition.lef
 
 # ---------------------------------------------------------------- selenge_idx
 
@@ -246,3 +252,121 @@ test-check-floorplan: $(P_DIR)/6_place.odb scripts/check_floorplan.tcl
 	@$(check_floorplan_env) tests/flow/check_floorplan_bad.sh $(P_DIR)/6_place.def $(BUILD)/flow/tests/check_floorplan
 
 test-flow: test-check-floorplan
+
+# ============================================================================
+# CI
+# ============================================================================
+
+# CI runs these from a clean build folder at every landing:
+#   ci-flow     the partition through global placement and scan stitching,
+#               held to its constraint, floorplan and supply checks
+#   ci-equivalence  the stitched netlist proved equal to the partition's RTL
+#               (also by the name that tools.mk gives it, CI_EQUIV_TARGET)
+#   ci-early    the sign-off command's early run on both levels
+# test-flow-gates spoils the input of each check and expects the failure.
+
+.PHONY: ci ci-flow ci-equivalence $(CI_EQUIV_TARGET) ci-early test-flow-gates
+ci: ci-flow ci-equivalence ci-early
+
+# ---------------------------------------------------------------- Layout checks
+
+# The partition is checked at the end of its CI flow: scan flops swapped,
+# globally placed, chains stitched. The inputs of each check can be set on
+# the command line, which the check tests use to hand them spoiled copies.
+P_GATE         := 5_stitch
+P_GATE_DIR     ?= $(P_DIR)/gates
+GATE_STAGE_DIR ?= $(P_DIR)
+GATE_SDC       ?= $(P_SDC)
+GATE_DEF       ?= $(P_DIR)/$(P_GATE).def
+GATE_NETLIST   ?= $(P_DIR)/$(P_GATE).v
+
+# Run one check, keep its log, print its items, and stop on a failure
+define run_gate
+	@mkdir -p $(P_GATE_DIR)
+	@status=0; $(3) > $(2) 2>&1 || status=$$?; \
+	grep -E "^(PASS|FAIL|SKIP) |^    " $(2) || true; \
+	if [ $$status -ne 0 ]; then echo "CHECK FAILED: $(1) (exit $$status), see $(2)"; exit 1; fi
+endef
+
+gate_env = $(partition_env) CHECK_STAGE=$(P_GATE) STAGE_DIR=$(GATE_STAGE_DIR)
+
+.PHONY: gate-constraints-func gate-constraints-shift gate-floorplan gate-supply
+
+# Strict SDC reading and no unconstrained endpoint, one mode a session
+gate-constraints-func gate-constraints-shift: gate-constraints-%: $(P_DIR)/$(P_GATE).odb \
+		scripts/check_constraints.tcl $(GATE_SDC)
+	@echo "check: constraints in the $* mode"
+	$(call run_gate,constraints in the $* mode,$(P_GATE_DIR)/constraints_$*.log,$(gate_env) SIGNOFF_MODE=$* SDC=$(GATE_SDC) $(PNR_CMD) scripts/check_constraints.tcl)
+
+# Macros, pins and scan chains. The keep-out around the macros is judged on
+# the legalized layout only (check-floorplan): global placement leaves cells
+# in the halo, and legalization moves them out.
+gate-floorplan: $(P_DIR)/$(P_GATE).def scripts/check_floorplan.tcl
+	@echo "check: floorplan and macros"
+	$(call run_gate,floorplan and macros,$(P_GATE_DIR)/floorplan.log,$(check_floorplan_env) CHECK_DEF=$(GATE_DEF) CHECK_SKIP=keepout openroad -no_splash -exit scripts/check_floorplan.tcl)
+
+# Supply pins on their nets and both grids in one piece
+gate-supply: $(P_DIR)/$(P_GATE).odb scripts/check_supply.tcl
+	@echo "check: supply connections"
+	$(call run_gate,supply connections,$(P_GATE_DIR)/supply.log,$(gate_env) $(PNR_CMD) scripts/check_supply.tcl)
+
+ci-flow: gate-constraints-func gate-constraints-shift gate-floorplan gate-supply
+	@echo "ci-flow: score_partition passes every check at $(P_GATE)"
+
+# ---------------------------------------------------------------- Equivalence
+
+# The netlist at the end of the CI flow against the partition's RTL, in the
+# file order of its design description. scan_en is held 0, and the scan
+# outputs, which the RTL ties off and the layout stitches, are compared on
+# neither side.
+P_DESIGN := designs/score_partition.json
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+equiv_env = TOP=score_partition RTL_FILES="$(call design_files,$(P_DESIGN))" LIB_FILES="$(SLOW_LIBS)" \
+	NETLIST=$(GATE_NETLIST) STAGES=$(P_DIR)/1_synth.stages CLOCKS=core_clk \
+	HOLD="scan_en=0" REMOVED_PORTS=scan_out WORK=$(P_GATE_DIR)/equiv THREADS=$(THREADS)
+
+ci-equivalence: $(P_DIR)/$(P_GATE).v $(P_DIR)/1_synth.v $(P_DESIGN) $(TOOLS_DIR)/equiv.sh
+	@echo "check: equivalence of score_partition at $(P_GATE) with its RTL"
+	@$(equiv_env) $(EQUIV_CMD) || (echo "CHECK FAILED: equivalence of score_partition"; exit 1)
+
+$(CI_EQUIV_TARGET): ci-equivalence
+
+# ---------------------------------------------------------------- Early sign-off
+
+# The sign-off command's constraint and tap checks before routing: the
+# partition on its placed DEF, the top on its netlist. An early run passes
+# at best as PARTIAL; a run empties its own output folder first.
+SIGNOFF   ?= signoff
+EARLY_DIR := $(BUILD)/signoff
+
+define run_early
+	@mkdir -p $(EARLY_DIR)
+	@echo "early sign-off: $(1) on $(2)"
+	@status=0; $(SIGNOFF) run signoff/$(1).toml --early $(2) --out $(EARLY_DIR)/$(1).early -j $(THREADS) \
+		> $(EARLY_DIR)/$(1).early.log 2>&1 || status=$$?; \
+	grep -E "^[A-Z/]+ +[a-z]+ |^ +(fail|error) |^SIGNOFF " $(EARLY_DIR)/$(1).early.log || true; \
+	if [ $$status -ne 0 ] || ! grep -q "^SIGNOFF PARTIAL" $(EARLY_DIR)/$(1).early.log; then \
+		echo "CHECK FAILED: early sign-off of $(1) (exit $$status), see $(EARLY_DIR)/$(1).early.log"; exit 1; fi
+endef
+
+.PHONY: ci-early-score_partition ci-early-selenge_idx
+ci-early-score_partition: $(P_DIR)/6_place.odb $(P_SDC)
+	$(call run_early,score_partition,$(P_DIR)/6_place.def)
+
+ci-early-selenge_idx: $(T_DIR)/1_synth.v $(P_VIEWS)/score_partition_tt.lib $(P_VIEWS)/score_partition_ff.lib $(T_SDC)
+	$(call run_early,selenge_idx,$(T_DIR)/1_synth.v)
+
+ci-early: ci-early-score_partition ci-early-selenge_idx
+
+# ---------------------------------------------------------------- Check tests
+
+# Every check above must fail through its make target on a spoiled copy of
+# its input, and pass on the input itself
+test-flow-gates: $(P_DIR)/$(P_GATE).odb $(P_DIR)/$(P_GATE).def $(P_DIR)/$(P_GATE).v $(P_DIR)/1_synth.v \
+		scripts/check_constraints.tcl scripts/check_floorplan.tcl scripts/check_supply.tcl $(TOOLS_DIR)/equiv.sh
+	@$(gate_env) PNR_CMD="$(PNR_CMD)" SDC=$(P_SDC) \
+		GATE_MAKE="$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS)" \
+		tests/flow/flow_gates_bad.sh $(P_DIR) $(BUILD)/flow/tests/gates
+
+test-flow: test-flow-gates

@@ -237,3 +237,7 @@ close $report
 global_connect
 
 save_stage 5_stitch
+
+# Placed layout and netlist for the checks that read no database
+write_def [stage_file 5_stitch.def]
+write_verilog [stage_file 5_stitch.v]

@@ -8,9 +8,17 @@ proc setting {name} {
     return $::env($name)
 }
 
+# CHECK_SKIP names items that a stage cannot meet yet; they are printed, not judged
+set skipped {}
+if {[info exists ::env(CHECK_SKIP)]} {
+    set skipped $::env(CHECK_SKIP)
+}
+
 set failures 0
 proc verdict {item ok detail} {
-    if {$ok} {
+    if {$item in $::skipped} {
+        puts "SKIP $item: not judged at this stage ($detail)"
+    } elseif {$ok} {
         puts "PASS $item: $detail"
     } else {
         puts "FAIL $item: $detail"
@@ -112,6 +120,73 @@ foreach inst $macros {
 }
 verdict macro_band [expr {$highest <= $outer_band}] \
     [format "macros reach %.2f um from the outer edge (at most %.1f)" $highest $outer_band]
+
+# Inside the core, apart from each other, and signal pins on their layer's tracks
+set outside {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend outside [$inst getName]
+    }
+}
+verdict macro_inside [expr {[llength $macros] > 0 && [llength $outside] == 0}] \
+    [expr {[llength $outside] ? "[llength $outside] macros reach outside the core: [lrange $outside 0 3]" : "[llength $macros] macros inside the core"}]
+
+set overlaps {}
+for {set first 0} {$first < [llength $macros]} {incr first} {
+    set one [[lindex $macros $first] getBBox]
+    for {set second [expr {$first + 1}]} {$second < [llength $macros]} {incr second} {
+        set other [[lindex $macros $second] getBBox]
+        if {[$one xMax] > [$other xMin] && [$other xMax] > [$one xMin] && [$one yMax] > [$other yMin] && [$other yMax] > [$one yMin]} {
+            lappend overlaps "[[lindex $macros $first] getName] and [[lindex $macros $second] getName]"
+        }
+    }
+}
+verdict macro_overlap [expr {[llength $overlaps] == 0}] \
+    [expr {[llength $overlaps] ? "[llength $overlaps] pairs overlap: [lrange $overlaps 0 1]" : "no two macros overlap"}]
+
+# A pin is on the grid when its centre lies on a track of its layer across
+# the layer's preferred direction, so the router reaches it without a jog.
+proc on_track {layer coordinate across} {
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+        return 0
+    }
+    if {$across eq "y"} {
+        set tracks [$grid getGridY]
+    } else {
+        set tracks [$grid getGridX]
+    }
+    return [expr {[lsearch -exact -integer -sorted $tracks $coordinate] >= 0}]
+}
+set off_grid {}
+set pin_count 0
+foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+            break
+        }
+        set box [$iterm getBBox]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+            set coordinate [expr {([$box yMin] + [$box yMax]) / 2}]
+            set across y
+        } else {
+            set coordinate [expr {([$box xMin] + [$box xMax]) / 2}]
+            set across x
+        }
+        incr pin_count
+        if {![on_track $layer $coordinate $across]} {
+            lappend off_grid "[$inst getName]/[$mterm getName] on [$layer getName] at $across [um $coordinate]"
+        }
+    }
+}
+verdict macro_grid [expr {$pin_count > 0 && [llength $off_grid] == 0}] \
+    [expr {[llength $off_grid] ? "[llength $off_grid] of $pin_count macro pins off their tracks: [lrange $off_grid 0 2]" : "$pin_count macro signal pins on their layers' tracks"}]
 
 # Keep-out: no standard cell within the keep-out of a macro
 set intruders {}
@@ -316,5 +391,5 @@ verdict chain_cover [expr {$unchained == 0}] "[dict size $chained] of [llength $
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
 verdict chain_balance [expr {$spread <= 1}] "chain lengths $lengths"
 
-puts [expr {$failures ? "check_floorplan: $failures FAIL" : "check_floorplan: all PASS"}]
+puts [expr {$failures ? "check_floorplan: $failures FAIL" : "check_floorplan: all PASS[expr {[llength $skipped] ? " but $skipped, not judged" : ""}]"}]
 exit [expr {$failures ? 1 : 0}]
