@@ -1,0 +1,25 @@
+# Selenge-IDX slice, top level: what follows the implementation
+include = "signoff/selenge_idx.limits.toml"
+design = "designs/selenge_idx.json"
+
+[files]
+synth = "build/flow/selenge_idx/1_synth.v"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/selenge_idx.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/selenge_idx.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
