@@ -340,24 +340,31 @@ $(CI_EQUIV_TARGET): ci-equivalence
 SIGNOFF   ?= signoff
 EARLY_DIR := $(BUILD)/signoff
 
-define run_early
-	@mkdir -p $(EARLY_DIR)
-	@echo "early sign-off: $(1) on $(2)"
-	@status=0; $(SIGNOFF) run signoff/$(1).toml --early $(2) --out $(EARLY_DIR)/$(1).early -j $(THREADS) \
+# One early run: its log, its items, and a status that only PARTIAL passes
+early_run = ( echo "early sign-off: $(1) on $(2)"; mkdir -p $(EARLY_DIR); status=0; \
+	$(SIGNOFF) run signoff/$(1).toml --early $(2) --out $(EARLY_DIR)/$(1).early -j $(THREADS) \
 		> $(EARLY_DIR)/$(1).early.log 2>&1 || status=$$?; \
 	grep -E "^[A-Z/]+ +[a-z]+ |^ +(fail|error) |^SIGNOFF " $(EARLY_DIR)/$(1).early.log || true; \
-	if [ $$status -ne 0 ] || ! grep -q "^SIGNOFF PARTIAL" $(EARLY_DIR)/$(1).early.log; then \
-		echo "CHECK FAILED: early sign-off of $(1) (exit $$status), see $(EARLY_DIR)/$(1).early.log"; exit 1; fi
-endef
+	[ $$status -eq 0 ] && grep -q "^SIGNOFF PARTIAL" $(EARLY_DIR)/$(1).early.log \
+		|| { echo "CHECK FAILED: early sign-off of $(1) (exit $$status), see $(EARLY_DIR)/$(1).early.log"; false; } )
+
+P_EARLY_INPUTS := $(P_DIR)/6_place.odb $(P_SDC)
+T_EARLY_INPUTS := $(T_DIR)/1_synth.v $(P_VIEWS)/score_partition_tt.lib $(P_VIEWS)/score_partition_ff.lib $(T_SDC)
 
 .PHONY: ci-early-score_partition ci-early-selenge_idx
-ci-early-score_partition: $(P_DIR)/6_place.odb $(P_SDC)
-	$(call run_early,score_partition,$(P_DIR)/6_place.def)
+ci-early-score_partition: $(P_EARLY_INPUTS)
+	@$(call early_run,score_partition,$(P_DIR)/6_place.def)
 
-ci-early-selenge_idx: $(T_DIR)/1_synth.v $(P_VIEWS)/score_partition_tt.lib $(P_VIEWS)/score_partition_ff.lib $(T_SDC)
-	$(call run_early,selenge_idx,$(T_DIR)/1_synth.v)
+ci-early-selenge_idx: $(T_EARLY_INPUTS)
+	@$(call early_run,selenge_idx,$(T_DIR)/1_synth.v)
 
-ci-early: ci-early-score_partition ci-early-selenge_idx
+# Both levels run, whichever fails first
+ci-early: $(P_EARLY_INPUTS) $(T_EARLY_INPUTS)
+	@failed=""; \
+	$(call early_run,score_partition,$(P_DIR)/6_place.def) || failed="$$failed score_partition"; \
+	$(call early_run,selenge_idx,$(T_DIR)/1_synth.v) || failed="$$failed selenge_idx"; \
+	if [ -n "$$failed" ]; then echo "ci-early: failed for$$failed"; exit 1; fi; \
+	echo "ci-early: both levels PARTIAL, nothing failed"
 
 # ---------------------------------------------------------------- Check tests
 
