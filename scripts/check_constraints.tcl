@@ -130,8 +130,12 @@ foreach line [split $path_report \n] {
     }
 }
 set endpoints [lsort -unique $endpoints]
-verdict unconstrained/$mode [expr {[llength $endpoints] == 0}] \
-    [expr {[llength $endpoints] ? "[llength $endpoints] endpoints have no constraint: [lrange $endpoints 0 9]" : "every endpoint is constrained"}]
+
+# With no path the report says so; a report with neither is not read as a pass
+set read_report [expr {[llength $endpoints] > 0 || [string match "*No paths found*" $path_report]}]
+verdict unconstrained/$mode [expr {$read_report && [llength $endpoints] == 0}] \
+    [expr {!$read_report ? "the unconstrained path report could not be read:\n    [first_lines $path_report 4]" :
+           [llength $endpoints] ? "[llength $endpoints] endpoints have no constraint: [lrange $endpoints 0 9]" : "every endpoint is constrained"}]
 
 puts [expr {$failures ? "check_constraints: $failures FAIL" : "check_constraints: all PASS"}]
 exit [expr {$failures ? 1 : 0}]
