@@ -9,6 +9,22 @@ def = "build/flow/score_partition/6_place.def"
 [[macro]]
 name = "fakeram_256x64"
 
+# Port budgets, derived from the slice's own (see the integration notes). The
+# top's broadcast register and edge-channel wires take 60% of the cycle outside
+# the partition, and the scan wires from the slice's pins 40%. Inputs are driven
+# by the last repeater of a top wire and outputs load the first one.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/score_partition.sdc"]

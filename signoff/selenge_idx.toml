@@ -8,6 +8,12 @@ synth = "build/flow/selenge_idx/1_synth.v"
 [[macro]]
 name = "fakeram_256x64"
 
+# The hardened partition, from its placed database until it is routed
+[[macro]]
+name = "score_partition"
+lef = "build/flow/score_partition/views/score_partition.lef"
+lib = { slow = "build/flow/score_partition/views/score_partition_ss.lib", typical = "build/flow/score_partition/views/score_partition_tt.lib", fast = "build/flow/score_partition/views/score_partition_ff.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["constraints/selenge_idx.sdc"]

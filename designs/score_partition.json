@@ -1,0 +1,76 @@
+{
+  "top": "score_partition",
+  "files": [
+    "rtl/selenge_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/key_ram.sv",
+    "rtl/key_store.sv",
+    "rtl/partition_control.sv",
+    "rtl/dot_product.sv",
+    "rtl/score_unit.sv",
+    "rtl/score_partition.sv"
+  ],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "selenge_idx_tb",
+    "files": [
+      "rtl/sync_bit.sv",
+      "rtl/reset_sync.sv",
+      "rtl/west_port.sv",
+      "rtl/query_buffer.sv",
+      "rtl/query_broadcast.sv",
+      "rtl/refill_router.sv",
+      "rtl/pass_control.sv",
+      "rtl/score_collect.sv",
+      "rtl/batch_sorter.sv",
+      "rtl/topk_merger.sv",
+      "rtl/east_port.sv",
+      "rtl/register_sync.sv",
+      "rtl/ahb_regs.sv",
+      "rtl/selenge_idx.sv",
+      "tb/selenge_idx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/*.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=model_cases",
+      "+test=random +seed=1"
+    ],
+    "instance": "dut.u_partition_0"
+  },
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/score_partition.sdc"
+    ]
+  },
+  "inc": [],
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "model": "model/selenge_model.py",
+  "spec": "doc/specification.rst",
+  "goal": {
+    "figure": "bench_tokens_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
