@@ -39,6 +39,7 @@
       "rtl/register_sync.sv",
       "rtl/ahb_regs.sv",
       "rtl/selenge_idx.sv",
+      "tb/selenge_idx_score_model.sv",
       "tb/selenge_idx_tb.sv"
     ],
     "inc": [],
@@ -47,8 +48,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=model_cases",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=swap +seed=3",
+      "+test=workload",
+      "+test=core_reset +seed=4",
+      "+test=fabric_reset +seed=5",
+      "+test=errors +seed=6",
+      "+test=crossing +seed=7 +fabric_ppm=2000",
+      "+test=vectors"
     ],
     "instance": "dut.u_partition_0"
   },

@@ -51,6 +51,7 @@
   "bench": {
     "top": "selenge_idx_tb",
     "files": [
+      "tb/selenge_idx_score_model.sv",
       "tb/selenge_idx_tb.sv"
     ],
     "inc": [],
@@ -59,8 +60,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=model_cases",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=swap +seed=3",
+      "+test=workload",
+      "+test=core_reset +seed=4",
+      "+test=fabric_reset +seed=5",
+      "+test=errors +seed=6",
+      "+test=crossing +seed=7 +fabric_ppm=2000",
+      "+test=vectors"
     ]
   },
   "flow": {
@@ -71,7 +79,8 @@
   },
   "inc": [],
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "score_partition"
   ],
   "platform": "asap7",
   "model": "model/selenge_model.py",
