@@ -1,0 +1,23 @@
+rtl/selenge_pkg.sv
+rtl/clock_gate.sv
+rtl/sync_bit.sv
+rtl/key_ram.sv
+rtl/key_store.sv
+rtl/partition_control.sv
+rtl/dot_product.sv
+rtl/score_unit.sv
+rtl/score_partition.sv
+rtl/reset_sync.sv
+rtl/west_port.sv
+rtl/query_buffer.sv
+rtl/query_broadcast.sv
+rtl/refill_router.sv
+rtl/pass_control.sv
+rtl/score_collect.sv
+rtl/batch_sorter.sv
+rtl/topk_merger.sv
+rtl/east_port.sv
+rtl/register_sync.sv
+rtl/ahb_regs.sv
+rtl/selenge_idx.sv
+tests/unit/top_control_tb.sv
