@@ -662,6 +662,34 @@ module top_control_tb;
         end
     endtask
 
+    // Outcome order where two checks apply (credit low against the swap
+    // check, framing against credit), and extra keys before a swap. Query
+    // beats wait out a swap hold too, so an overrun needs a waiting non-swap
+    // query.
+    task automatic queue_directed();
+        queue_query(0, 1'b0, 5, 4, 1'b0);
+        queue_query(0, 1'b1, 5, 4, 1'b0);
+        queue_refill(query_messages_queued, 2048, 2047);
+        queue_refill(query_messages_queued, 3, 2);
+        queue_query(2, 1'b1, 5, 4, 1'b0);
+        queue_query(0, 1'b0, 5, 4, 1'b0);
+        queue_query(0, 1'b0, 5, 4, 1'b1);
+        queue_query(0, 1'b1, 5, 4, 1'b1);
+        queue_query(0, 1'b0, 1, 0, 1'b1);
+        queue_query(0, 1'b0, 7, 99, 1'b1);
+        queue_query(0, 1'b1, 5, 4, 1'b0);
+        queue_refill(query_messages_queued, 100, 99);
+        queue_refill(query_messages_queued, 2048, 2047);
+        queue_query(4, 1'b1, 5, 4, 1'b0);
+        queue_query(0, 1'b0, 5, 4, 1'b0);
+    endtask
+
+    function automatic bit directed_counts_match();
+        return event_count[QUERY_FRAME] == 2 && event_count[KEY_FRAME] == 1 && event_count[EARLY_SWAP] == 2 &&
+            event_count[EXTRA_KEY] == 3 && event_count[EMPTY_HALF] == 1 && event_count[OVERRUN] == 2 &&
+            passes_accepted == 4;
+    endfunction
+
     initial begin
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "workload";
@@ -702,7 +730,11 @@ module top_control_tb;
         ahb_hresetn = 1'b1;
         core_rst_n = 1'b1;
 
-        queue_workload();
+        if (test_name == "directed") begin
+            queue_directed();
+        end else begin
+            queue_workload();
+        end
 
         if (test_name == "reset") begin
             for (int r = 0; r < 4; r++) begin
@@ -722,6 +754,9 @@ module top_control_tb;
         end
         if (bus_expected[0].size() + bus_expected[1].size() != 0) begin
             fail("key writes still due on the refill buses");
+        end
+        if (test_name == "directed" && !directed_counts_match()) begin
+            fail("outcome counts of the directed sequence differ");
         end
         if (test_name == "workload" && pass_gaps_over != 0) begin
             fail($sformatf("%0d passes did not follow the previous one at 512 cycles", pass_gaps_over));
