@@ -1,7 +1,7 @@
 // Refill router: key beats onto the north (even partitions) and south (odd) refill buses.
 // A key is two 256-bit west beats and four 128-bit bus beats, which a partition must receive on
-// consecutive cycles. Each bus therefore keeps the key's first west beat, and sends the four bus
-// beats from the edge after the second one has reached the input register.
+// consecutive cycles. Each bus therefore keeps both west beats of its current key, and sends the
+// four bus beats from the second edge after the key's second beat has reached the input register.
 module refill_router (
     input  logic         core_clk,
     input  logic         core_reset,
@@ -11,6 +11,7 @@ module refill_router (
     input  logic         key_write,
     input  logic [10:0]  key_index,
     input  logic         refill_half,
+    input  logic         refill_drop,
 
     output logic [3:0]   north_valid,
     output logic [7:0]   north_address,
@@ -45,7 +46,10 @@ module refill_router (
         logic         data_clock;
         logic [255:0] lower_beat;
         logic [255:0] upper_beat;
-        logic [2:0]   step;
+        logic [3:0]   key_select;
+        logic [7:0]   key_address;
+        logic [3:0]   step;
+        logic [127:0] data;
 
         assign lower_load = key_write & ~key_index[0] & (key_index[1] == b[0]);
         assign key_start = key_write & key_index[0] & (key_index[1] == b[0]);
@@ -72,56 +76,66 @@ module refill_router (
 
         always_ff @(posedge upper_clock) begin
             upper_beat <= beat_data;
+            key_select <= partition_select;
+            key_address <= {refill_half, key_index[10:4]};
         end
 
-        // Beat sequence: beat 0 at the start, then beats 1 to 3
+        // Beat sequence. Within a refill the next key of a bus comes at
+        // least four cycles later, so its upper beat is loaded no earlier
+        // than the edge that sends this key's last bus beat. A refill that is
+        // dropped sends none of the keys it has not started, because the next
+        // refill's first key may follow its last north key by three cycles.
+
+        logic [3:0] step_next;
+
+        assign step_next = {step[2:1], step[0] & ~refill_drop, key_start & ~refill_drop};
 
         always_ff @(posedge core_clk) begin
             if (core_reset) begin
-                step <= 3'b000;
+                step <= 4'b0000;
             end else begin
-                step <= {step[1:0], key_start};
+                step <= step_next;
             end
         end
 
         always_ff @(posedge core_clk) begin
             if (core_reset) begin
                 bus_valid[b] <= 4'd0;
-            end else if (key_start) begin
-                bus_valid[b] <= partition_select;
-            end else if (~|step) begin
-                bus_valid[b] <= 4'd0;
-            end
-        end
-
-        always_ff @(posedge core_clk) begin
-            if (core_reset) begin
-                bus_beat[b] <= 2'd0;
                 bus_address[b] <= 8'd0;
-            end else if (key_start) begin
-                bus_beat[b] <= 2'd0;
-                bus_address[b] <= {refill_half, key_index[10:4]};
-            end else if (|step) begin
-                bus_beat[b] <= bus_beat[b] + 2'd1;
+            end else if (step_next[1]) begin
+                bus_valid[b] <= key_select;
+                bus_address[b] <= key_address;
+            end else if (~|step[3:1]) begin
+                bus_valid[b] <= 4'd0;
             end
         end
 
-        // Bus data
+        always_ff @(posedge core_clk) begin
+            if (core_reset) begin
+                bus_beat[b] <= 2'd0;
+            end else begin
+                bus_beat[b] <= {step[3] | step[2], step[3] | step[1]};
+            end
+        end
+
+        // Bus data, every select a register
 
         clock_gate u_data_gate (
             .clock       (core_clk),
-            .enable      (key_start | (|step) | core_reset),
+            .enable      ((|step) | core_reset),
             .test_enable (scan_en),
             .gated_clock (data_clock)
         );
 
         always_ff @(posedge data_clock) begin
-            bus_data[b] <=
-                ({128{key_start}} & lower_beat[127:0]) |
-                ({128{step[0]}} & lower_beat[255:128]) |
-                ({128{step[1]}} & upper_beat[127:0]) |
-                ({128{step[2]}} & upper_beat[255:128]);
+            data <=
+                ({128{step[0]}} & lower_beat[127:0]) |
+                ({128{step[1]}} & lower_beat[255:128]) |
+                ({128{step[2]}} & upper_beat[127:0]) |
+                ({128{step[3]}} & upper_beat[255:128]);
         end
+
+        assign bus_data[b] = data;
     end
 
     assign north_valid = bus_valid[0];

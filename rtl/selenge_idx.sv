@@ -194,6 +194,7 @@ module selenge_idx (
         .key_write     (key_write),
         .key_index     (key_index),
         .refill_half   (~active_half),
+        .refill_drop   (error_event[1]),
         .north_valid   (north_valid),
         .north_address (north_address),
         .north_beat    (north_beat),

@@ -208,9 +208,6 @@ module west_port (
         key_index <= key_count;
     end
 
-    // A key beat that drops its refill is not passed on. Its write could never
-    // be read, and leaving it out keeps the aborted key off the bus that the
-    // next refill's first key may need within four cycles.
     always_ff @(posedge core_clk) begin
         if (core_reset) begin
             query_write <= 5'd0;
@@ -218,7 +215,7 @@ module west_port (
         end else begin
             query_write[0] <= query_head & west_query_credit;
             query_write[4:1] <= {4{query_beat & ~query_overrun}} & query_expect[4:1];
-            key_write <= key_counted & ~key_frame_error;
+            key_write <= key_counted;
         end
     end
 
