@@ -268,6 +268,7 @@ module top_control_tb;
     } pass_t;
 
     typedef struct packed {
+        logic [63:0]  accepted;
         logic [3:0]   select;
         logic [7:0]   address;
         logic [511:0] key;
@@ -410,6 +411,16 @@ module top_control_tb;
         end
     endtask
 
+    // A dropped refill sends no key that it has not started: the one whose
+    // second beat came at this edge or the edge before.
+    task automatic model_refill_drop();
+        for (int bus = 0; bus < 2; bus++) begin
+            while (bus_expected[bus].size() > 0 && bus_expected[bus][$].accepted >= edge_index - 1) begin
+                void'(bus_expected[bus].pop_back());
+            end
+        end
+    endtask
+
     task automatic model_key_beat(logic last, logic [255:0] data);
         int bus;
         key_write_t write;
@@ -425,8 +436,9 @@ module top_control_tb;
         end
         if (model_key_count % 2 == 0) begin
             model_lower_beat = data;
-        end else if (last == (model_key_count == 2047)) begin
+        end else begin
             bus = (model_key_count / 2) % 2;
+            write.accepted = edge_index;
             write.select = 4'b0001 << ((model_key_count / 4) % 4);
             write.address = {!model_active_half, 7'(model_key_count / 16)};
             write.key = {data, model_lower_beat};
@@ -440,11 +452,13 @@ module top_control_tb;
                 expected_event[KEY_FRAME] = 1'b1;
                 last_key_frame = edge_index;
                 model_key_discard = 1'b1;
+                model_refill_drop();
             end
         end else if (last) begin
             expected_event[KEY_FRAME] = 1'b1;
             last_key_frame = edge_index;
             model_key_count = 0;
+            model_refill_drop();
         end else begin
             model_key_count++;
         end
@@ -663,7 +677,8 @@ module top_control_tb;
     endtask
 
     // Outcome order where two checks apply (credit low against the swap
-    // check, framing against credit), and extra keys before a swap. Query
+    // check, framing against credit), extra keys before a swap, and a refill
+    // dropped one beat after a north key, straight before a good one. Query
     // beats wait out a swap hold too, so an overrun needs a waiting non-swap
     // query.
     task automatic queue_directed();
@@ -678,7 +693,7 @@ module top_control_tb;
         queue_query(0, 1'b0, 1, 0, 1'b1);
         queue_query(0, 1'b0, 7, 99, 1'b1);
         queue_query(0, 1'b1, 5, 4, 1'b0);
-        queue_refill(query_messages_queued, 100, 99);
+        queue_refill(query_messages_queued, 103, 102);
         queue_refill(query_messages_queued, 2048, 2047);
         queue_query(4, 1'b1, 5, 4, 1'b0);
         queue_query(0, 1'b0, 5, 4, 1'b0);
