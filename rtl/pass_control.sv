@@ -56,7 +56,6 @@ module pass_control (
     logic [8:0] slot_count;
 
     assign start_now = pending & slot_free;
-    assign pass_running = ~slot_free;
 
     always_ff @(posedge core_clk) begin
         if (core_reset) begin
@@ -70,6 +69,17 @@ module pass_control (
             if (slot_count == 9'd511) begin
                 slot_free <= 1'b1;
             end
+        end
+    end
+
+    // Running from the start through the last key read, 512 edges later
+    always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+            pass_running <= 1'b0;
+        end else if (start_now) begin
+            pass_running <= 1'b1;
+        end else if (slot_free) begin
+            pass_running <= 1'b0;
         end
     end
 
