@@ -522,6 +522,7 @@ module top_control_tb;
 
     always @(posedge core_clk) begin
         bit start_due;
+        bit running_due;
         edge_index++;
 
         if (dut.reset_west) begin
@@ -550,6 +551,17 @@ module top_control_tb;
             if (dut.active_half !== model_active_half || dut.active_has_tile !== model_has_tile ||
                 dut.refill_complete !== model_refill_complete || dut.swap_hold !== model_swap_hold) begin
                 fail("half state differs from the model");
+            end
+
+            // Pass running from the start decision through the last key read
+            running_due = 1'b0;
+            foreach (passes[i]) begin
+                if (passes[i].first_read - 3 <= edge_index && edge_index <= passes[i].first_read + 508) begin
+                    running_due = 1'b1;
+                end
+            end
+            if (dut.pass_running !== running_due) begin
+                fail($sformatf("pass_running %b, expected %b", dut.pass_running, running_due));
             end
 
             // Broadcast register, sampled here as the partitions' input registers take it
