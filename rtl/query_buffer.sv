@@ -57,6 +57,7 @@ module query_buffer (
         logic         loading_clock;
         logic         scored_clock;
         logic [255:0] loading_chunk;
+        logic [255:0] scored_chunk;
 
         clock_gate u_loading_gate (
             .clock       (core_clk),
@@ -77,8 +78,10 @@ module query_buffer (
         );
 
         always_ff @(posedge scored_clock) begin
-            scored_chunks[c] <= loading_chunk;
+            scored_chunk <= loading_chunk;
         end
+
+        assign scored_chunks[c] = scored_chunk;
     end
 
     // Chunk sequencer
@@ -101,15 +104,17 @@ module query_buffer (
         end
     end
 
-    // One-hot and all zero in reset, so that the broadcast register loads
-    // zeros then and not the unknown contents of the scored register.
+    // All zero from reset to the first transfer, so that the broadcast
+    // register loads zeros in reset and not the unknown scored register.
+    // Between passes the select keeps turning, which only the gated
+    // broadcast register could see, and that saves an enable on 32 flops.
     always_ff @(posedge core_clk) begin
         for (int i = 0; i < SELECT_COPIES; i++) begin
             if (core_reset) begin
                 chunk_select[i] <= 4'b0000;
             end else if (transfer) begin
                 chunk_select[i] <= 4'b0001;
-            end else if (chunk_valid) begin
+            end else begin
                 chunk_select[i] <= {chunk_select[i][2:0], chunk_select[i][3]};
             end
         end
