@@ -82,19 +82,18 @@ module refill_router (
 
         // Beat sequence. Within a refill the next key of a bus comes at
         // least four cycles later, so its upper beat is loaded no earlier
-        // than the edge that sends this key's last bus beat. A refill that is
-        // dropped sends none of the keys it has not started, because the next
-        // refill's first key may follow its last north key by three cycles.
-
-        logic [3:0] step_next;
-
-        assign step_next = {step[2:1], step[0] & ~refill_drop, key_start & ~refill_drop};
-
+        // than the edge that sends this key's last bus beat.
+        //
+        // A dropped refill stops at once on both buses: keys it has begun are
+        // cut short and keys it has not begun are not sent. Its writes are
+        // never read, and the next refill's first key can otherwise reach
+        // partition 0 on the cycle after an aborted key's last beat, where
+        // the partition's hold register would write it to the aborted row.
         always_ff @(posedge core_clk) begin
-            if (core_reset) begin
+            if (core_reset | refill_drop) begin
                 step <= 4'b0000;
             end else begin
-                step <= step_next;
+                step <= {step[2:0], key_start};
             end
         end
 
@@ -102,7 +101,9 @@ module refill_router (
             if (core_reset) begin
                 bus_valid[b] <= 4'd0;
                 bus_address[b] <= 8'd0;
-            end else if (step_next[1]) begin
+            end else if (refill_drop) begin
+                bus_valid[b] <= 4'd0;
+            end else if (step[0]) begin
                 bus_valid[b] <= key_select;
                 bus_address[b] <= key_address;
             end else if (~|step[3:1]) begin
