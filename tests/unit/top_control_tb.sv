@@ -276,6 +276,8 @@ module top_control_tb;
 
     // Refill bus monitor state
     int           bus_step [2];
+    logic [511:0] written_key [8][256];
+    bit           written [8][256];
     longint       last_key_frame;
     int           unknown_scores;
     int           short_after_drop;
@@ -337,7 +339,146 @@ module top_control_tb;
         end
         for (int p = 0; p < 8; p++) begin
             partition_start[p] = -100;
+            for (int a = 0; a < 256; a++) begin
+                written[p][a] = 1'b0;
+            end
         end
+    endtask
+
+    // Macro contents, macro m holding key bits 64m+63:64m
+
+    function automatic logic [511:0] stored_row_0(int address);
+        logic [511:0] key;
+        key[63:0] = dut.u_partition_0.u_key_store.u_key_ram_0.u_macro.mem[address];
+        key[127:64] = dut.u_partition_0.u_key_store.u_key_ram_1.u_macro.mem[address];
+        key[191:128] = dut.u_partition_0.u_key_store.u_key_ram_2.u_macro.mem[address];
+        key[255:192] = dut.u_partition_0.u_key_store.u_key_ram_3.u_macro.mem[address];
+        key[319:256] = dut.u_partition_0.u_key_store.u_key_ram_4.u_macro.mem[address];
+        key[383:320] = dut.u_partition_0.u_key_store.u_key_ram_5.u_macro.mem[address];
+        key[447:384] = dut.u_partition_0.u_key_store.u_key_ram_6.u_macro.mem[address];
+        key[511:448] = dut.u_partition_0.u_key_store.u_key_ram_7.u_macro.mem[address];
+        return key;
+    endfunction
+
+    function automatic logic [511:0] stored_row_1(int address);
+        logic [511:0] key;
+        key[63:0] = dut.u_partition_1.u_key_store.u_key_ram_0.u_macro.mem[address];
+        key[127:64] = dut.u_partition_1.u_key_store.u_key_ram_1.u_macro.mem[address];
+        key[191:128] = dut.u_partition_1.u_key_store.u_key_ram_2.u_macro.mem[address];
+        key[255:192] = dut.u_partition_1.u_key_store.u_key_ram_3.u_macro.mem[address];
+        key[319:256] = dut.u_partition_1.u_key_store.u_key_ram_4.u_macro.mem[address];
+        key[383:320] = dut.u_partition_1.u_key_store.u_key_ram_5.u_macro.mem[address];
+        key[447:384] = dut.u_partition_1.u_key_store.u_key_ram_6.u_macro.mem[address];
+        key[511:448] = dut.u_partition_1.u_key_store.u_key_ram_7.u_macro.mem[address];
+        return key;
+    endfunction
+
+    function automatic logic [511:0] stored_row_2(int address);
+        logic [511:0] key;
+        key[63:0] = dut.u_partition_2.u_key_store.u_key_ram_0.u_macro.mem[address];
+        key[127:64] = dut.u_partition_2.u_key_store.u_key_ram_1.u_macro.mem[address];
+        key[191:128] = dut.u_partition_2.u_key_store.u_key_ram_2.u_macro.mem[address];
+        key[255:192] = dut.u_partition_2.u_key_store.u_key_ram_3.u_macro.mem[address];
+        key[319:256] = dut.u_partition_2.u_key_store.u_key_ram_4.u_macro.mem[address];
+        key[383:320] = dut.u_partition_2.u_key_store.u_key_ram_5.u_macro.mem[address];
+        key[447:384] = dut.u_partition_2.u_key_store.u_key_ram_6.u_macro.mem[address];
+        key[511:448] = dut.u_partition_2.u_key_store.u_key_ram_7.u_macro.mem[address];
+        return key;
+    endfunction
+
+    function automatic logic [511:0] stored_row_3(int address);
+        logic [511:0] key;
+        key[63:0] = dut.u_partition_3.u_key_store.u_key_ram_0.u_macro.mem[address];
+        key[127:64] = dut.u_partition_3.u_key_store.u_key_ram_1.u_macro.mem[address];
+        key[191:128] = dut.u_partition_3.u_key_store.u_key_ram_2.u_macro.mem[address];
+        key[255:192] = dut.u_partition_3.u_key_store.u_key_ram_3.u_macro.mem[address];
+        key[319:256] = dut.u_partition_3.u_key_store.u_key_ram_4.u_macro.mem[address];
+        key[383:320] = dut.u_partition_3.u_key_store.u_key_ram_5.u_macro.mem[address];
+        key[447:384] = dut.u_partition_3.u_key_store.u_key_ram_6.u_macro.mem[address];
+        key[511:448] = dut.u_partition_3.u_key_store.u_key_ram_7.u_macro.mem[address];
+        return key;
+    endfunction
+
+    function automatic logic [511:0] stored_row_4(int address);
+        logic [511:0] key;
+        key[63:0] = dut.u_partition_4.u_key_store.u_key_ram_0.u_macro.mem[address];
+        key[127:64] = dut.u_partition_4.u_key_store.u_key_ram_1.u_macro.mem[address];
+        key[191:128] = dut.u_partition_4.u_key_store.u_key_ram_2.u_macro.mem[address];
+        key[255:192] = dut.u_partition_4.u_key_store.u_key_ram_3.u_macro.mem[address];
+        key[319:256] = dut.u_partition_4.u_key_store.u_key_ram_4.u_macro.mem[address];
+        key[383:320] = dut.u_partition_4.u_key_store.u_key_ram_5.u_macro.mem[address];
+        key[447:384] = dut.u_partition_4.u_key_store.u_key_ram_6.u_macro.mem[address];
+        key[511:448] = dut.u_partition_4.u_key_store.u_key_ram_7.u_macro.mem[address];
+        return key;
+    endfunction
+
+    function automatic logic [511:0] stored_row_5(int address);
+        logic [511:0] key;
+        key[63:0] = dut.u_partition_5.u_key_store.u_key_ram_0.u_macro.mem[address];
+        key[127:64] = dut.u_partition_5.u_key_store.u_key_ram_1.u_macro.mem[address];
+        key[191:128] = dut.u_partition_5.u_key_store.u_key_ram_2.u_macro.mem[address];
+        key[255:192] = dut.u_partition_5.u_key_store.u_key_ram_3.u_macro.mem[address];
+        key[319:256] = dut.u_partition_5.u_key_store.u_key_ram_4.u_macro.mem[address];
+        key[383:320] = dut.u_partition_5.u_key_store.u_key_ram_5.u_macro.mem[address];
+        key[447:384] = dut.u_partition_5.u_key_store.u_key_ram_6.u_macro.mem[address];
+        key[511:448] = dut.u_partition_5.u_key_store.u_key_ram_7.u_macro.mem[address];
+        return key;
+    endfunction
+
+    function automatic logic [511:0] stored_row_6(int address);
+        logic [511:0] key;
+        key[63:0] = dut.u_partition_6.u_key_store.u_key_ram_0.u_macro.mem[address];
+        key[127:64] = dut.u_partition_6.u_key_store.u_key_ram_1.u_macro.mem[address];
+        key[191:128] = dut.u_partition_6.u_key_store.u_key_ram_2.u_macro.mem[address];
+        key[255:192] = dut.u_partition_6.u_key_store.u_key_ram_3.u_macro.mem[address];
+        key[319:256] = dut.u_partition_6.u_key_store.u_key_ram_4.u_macro.mem[address];
+        key[383:320] = dut.u_partition_6.u_key_store.u_key_ram_5.u_macro.mem[address];
+        key[447:384] = dut.u_partition_6.u_key_store.u_key_ram_6.u_macro.mem[address];
+        key[511:448] = dut.u_partition_6.u_key_store.u_key_ram_7.u_macro.mem[address];
+        return key;
+    endfunction
+
+    function automatic logic [511:0] stored_row_7(int address);
+        logic [511:0] key;
+        key[63:0] = dut.u_partition_7.u_key_store.u_key_ram_0.u_macro.mem[address];
+        key[127:64] = dut.u_partition_7.u_key_store.u_key_ram_1.u_macro.mem[address];
+        key[191:128] = dut.u_partition_7.u_key_store.u_key_ram_2.u_macro.mem[address];
+        key[255:192] = dut.u_partition_7.u_key_store.u_key_ram_3.u_macro.mem[address];
+        key[319:256] = dut.u_partition_7.u_key_store.u_key_ram_4.u_macro.mem[address];
+        key[383:320] = dut.u_partition_7.u_key_store.u_key_ram_5.u_macro.mem[address];
+        key[447:384] = dut.u_partition_7.u_key_store.u_key_ram_6.u_macro.mem[address];
+        key[511:448] = dut.u_partition_7.u_key_store.u_key_ram_7.u_macro.mem[address];
+        return key;
+    endfunction
+
+    function automatic logic [511:0] stored_key(int partition, int address);
+        case (partition)
+            0: return stored_row_0(address);
+            1: return stored_row_1(address);
+            2: return stored_row_2(address);
+            3: return stored_row_3(address);
+            4: return stored_row_4(address);
+            5: return stored_row_5(address);
+            6: return stored_row_6(address);
+            default: return stored_row_7(address);
+        endcase
+    endfunction
+
+    // Key memories against every key seen on the buses since the last reset
+    task automatic check_key_memories();
+        int checked;
+        checked = 0;
+        for (int p = 0; p < 8; p++) begin
+            for (int a = 0; a < 256; a++) begin
+                if (written[p][a]) begin
+                    checked++;
+                    if (stored_key(p, a) !== written_key[p][a]) begin
+                        fail($sformatf("partition %0d holds another key at address %h", p, a));
+                    end
+                end
+            end
+        end
+        $display("key rows checked in the macros %0d", checked);
     endtask
 
     task automatic model_query_beat(logic last, logic [255:0] data);
@@ -411,12 +552,19 @@ module top_control_tb;
         end
     endtask
 
-    // A dropped refill sends no key that it has not started: the one whose
-    // second beat came at this edge or the edge before.
+    // A dropped refill stops both buses at once. Keys whose second beat came
+    // at this edge or the one before are not sent, and the three before them
+    // are cut short, so the rows they began to write are no longer known.
     task automatic model_refill_drop();
+        key_write_t write;
         for (int bus = 0; bus < 2; bus++) begin
-            while (bus_expected[bus].size() > 0 && bus_expected[bus][$].accepted >= edge_index - 1) begin
-                void'(bus_expected[bus].pop_back());
+            while (bus_expected[bus].size() > 0 && bus_expected[bus][$].accepted >= edge_index - 4) begin
+                write = bus_expected[bus].pop_back();
+                for (int i = 0; i < 4; i++) begin
+                    if (write.select[i]) begin
+                        written[2 * i + bus][write.address] = 1'b0;
+                    end
+                end
             end
         end
     endtask
@@ -471,7 +619,9 @@ module top_control_tb;
         int partition;
         if (valid == 4'd0) begin
             if (bus_step[bus] != 0) begin
-                fail($sformatf("bus %0d stopped after beat %0d", bus, bus_step[bus] - 1));
+                if (edge_index - last_key_frame > 2) begin
+                    fail($sformatf("bus %0d stopped after beat %0d", bus, bus_step[bus] - 1));
+                end
                 bus_step[bus] = 0;
             end
             return;
@@ -509,6 +659,12 @@ module top_control_tb;
                 fail($sformatf("bus %0d wrote a key that was not due", bus));
             end else begin
                 write = bus_expected[bus].pop_front();
+                for (int i = 0; i < 4; i++) begin
+                    if (bus_select[bus][i]) begin
+                        written_key[2 * i + bus][bus_address[bus]] = bus_key[bus];
+                        written[2 * i + bus][bus_address[bus]] = 1'b1;
+                    end
+                end
                 if (write.select != bus_select[bus] || write.address != bus_address[bus] || write.key != bus_key[bus]) begin
                     fail($sformatf("bus %0d key to %b at %h differs from the expected one to %b at %h", bus,
                         bus_select[bus], bus_address[bus], write.select, write.address));
@@ -689,8 +845,9 @@ module top_control_tb;
     endtask
 
     // Outcome order where two checks apply (credit low against the swap
-    // check, framing against credit), extra keys before a swap, and a refill
-    // dropped one beat after a north key, straight before a good one. Query
+    // check, framing against credit), extra keys before a swap, and refills
+    // dropped one beat after a north key and one beat after partition 1's
+    // key, straight before a good one, with a pass reading. Query
     // beats wait out a swap hold too, so an overrun needs a waiting non-swap
     // query.
     task automatic queue_directed();
@@ -706,13 +863,15 @@ module top_control_tb;
         queue_query(0, 1'b0, 7, 99, 1'b1);
         queue_query(0, 1'b1, 5, 4, 1'b0);
         queue_refill(query_messages_queued, 103, 102);
+        queue_refill(query_messages_queued, 2, 1);
+        queue_refill(query_messages_queued, 20, 19);
         queue_refill(query_messages_queued, 2048, 2047);
-        queue_query(4, 1'b1, 5, 4, 1'b0);
+        queue_query(6, 1'b1, 5, 4, 1'b0);
         queue_query(0, 1'b0, 5, 4, 1'b0);
     endtask
 
     function automatic bit directed_counts_match();
-        return event_count[QUERY_FRAME] == 2 && event_count[KEY_FRAME] == 1 && event_count[EARLY_SWAP] == 2 &&
+        return event_count[QUERY_FRAME] == 2 && event_count[KEY_FRAME] == 3 && event_count[EARLY_SWAP] == 2 &&
             event_count[EXTRA_KEY] == 3 && event_count[EMPTY_HALF] == 1 && event_count[OVERRUN] == 2 &&
             passes_accepted == 4;
     endfunction
@@ -776,6 +935,7 @@ module top_control_tb;
         end while (key_beats.size() != 0 || query_beats.size() != 0 || west_valid);
         repeat (1200) @(negedge core_clk);
 
+        check_key_memories();
         if (passes.size() != 0) begin
             fail($sformatf("%0d passes never ran", passes.size()));
         end
