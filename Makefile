@@ -58,6 +58,10 @@ LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 # latches, falling-edge or asynchronous set and reset flops.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 
+# Fillers and decap cells of every threshold, as the platform lists them
+FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+	$(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+
 # Layout may size the scan flops but never bring a plain flop back
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFH* DFFL* DFFASR* DHL* DLL*
 
@@ -84,6 +88,10 @@ test-withdrawn-macro: $(PLATFORM_STAMP)
 #   4_gplace     global placement
 #   5_stitch     scan chains by location
 #   6_place      repair, detailed placement, DEF
+#   7_cts        clock tree, port budgets on the tree, hold and setup repair
+#   8_groute     global routes, repair on them, antenna check
+#   9_route      fillers, detailed routes, DEF, netlist and SPEF
+#   10_final     GDS with the cells' layouts
 
 # Run a stage script with the level's settings, keeping its log
 define run_stage
@@ -133,8 +141,39 @@ $(P_DIR)/6_place.png: $(P_DIR)/6_place.odb flow/picture.tcl
 	@$(partition_env) PICTURE_DEF=$(P_DIR)/6_place.def PICTURE=$@ PICTURE_RESOLUTION=0.1 \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(P_DIR)/picture.log 2>&1
 
+# From the clock tree on, setup is repaired at SS and hold at SS and FF in
+# one session; the clock's trunks keep to M4 and up.
+partition_closing_env = $(partition_env) FAST_LIB_FILES="$(FAST_LIBS)" CLOCK_ROUTING_LAYERS=M4-M6 \
+	HOLD_MARGIN=10 FILL_CELLS="$(FILL_CELLS)"
+
+$(P_DIR)/7_cts.odb: $(P_DIR)/6_place.odb flow/clock_tree.tcl
+	$(call run_stage,7_cts,flow/clock_tree.tcl,$(partition_closing_env))
+
+$(P_DIR)/8_groute.odb: $(P_DIR)/7_cts.odb flow/global_route.tcl
+	$(call run_stage,8_groute,flow/global_route.tcl,$(partition_closing_env))
+
+$(P_DIR)/9_route.odb $(P_DIR)/9_route.def $(P_DIR)/9_route.v $(P_DIR)/9_route.spef &: \
+		$(P_DIR)/8_groute.odb flow/detail_route.tcl
+	$(call run_stage,9_route,flow/detail_route.tcl,$(partition_closing_env))
+
+# GDS: the routed DEF with the platform's cell layouts merged in. The key
+# macro has no layout in the platform and stays an empty cell, as there.
+PYTHON_EXE ?= python3
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram_*
+
+$(P_DIR)/10_final.gds: $(P_DIR)/9_route.def scripts/def_to_gds.py
+	@echo "10_final: GDS"
+	@$(PYTHON_EXE) scripts/def_to_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(LEF_FILES) --cells $(GDS_CELLS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+		--output $@ > $(P_DIR)/10_final.log 2>&1 || (tail -20 $(P_DIR)/10_final.log; exit 1)
+	@! grep -E "Macro not found|Invalid via|Cannot determine|not found in LEF" $(P_DIR)/10_final.log | head -5 \
+		|| (rm -f $@; echo "10_final: the LEF or DEF was not read in full"; exit 1)
+	@tail -2 $(P_DIR)/10_final.log
+
 .PHONY: synth-score_partition floorplan-score_partition scan-score_partition \
-	gplace-score_partition stitch-score_partition place-score_partition picture-score_partition
+	gplace-score_partition stitch-score_partition place-score_partition picture-score_partition \
+	cts-score_partition groute-score_partition route-score_partition gds-score_partition
 synth-score_partition: $(P_DIR)/1_synth.v
 floorplan-score_partition: $(P_DIR)/2_floorplan.odb
 scan-score_partition: $(P_DIR)/3_scan.odb
@@ -142,17 +181,22 @@ gplace-score_partition: $(P_DIR)/4_gplace.odb
 stitch-score_partition: $(P_DIR)/5_stitch.odb
 place-score_partition: $(P_DIR)/6_place.odb
 picture-score_partition: $(P_DIR)/6_place.png
+cts-score_partition: $(P_DIR)/7_cts.odb
+groute-score_partition: $(P_DIR)/8_groute.odb
+route-score_partition: $(P_DIR)/9_route.odb
+gds-score_partition: $(P_DIR)/10_final.gds
 
-# Abstract views of the placed partition for the top, one corner a session
+# Abstract views of the routed partition for the top, one corner a session,
+# timed on its extracted wires
 P_VIEWS := $(P_DIR)/views
 
-$(P_VIEWS)/score_partition_ss.lib $(P_VIEWS)/score_partition.lef &: $(P_DIR)/6_place.odb flow/partition_views.tcl
+$(P_VIEWS)/score_partition_ss.lib $(P_VIEWS)/score_partition.lef &: $(P_DIR)/9_route.odb $(P_DIR)/9_route.spef flow/partition_views.tcl
 	$(call run_stage,views_ss,flow/partition_views.tcl,$(partition_env) VIEW_CORNER=ss VIEW_LEF_CORNER=ss)
 
-$(P_VIEWS)/score_partition_tt.lib: $(P_DIR)/6_place.odb flow/partition_views.tcl
+$(P_VIEWS)/score_partition_tt.lib: $(P_DIR)/9_route.odb $(P_DIR)/9_route.spef flow/partition_views.tcl
 	$(call run_stage,views_tt,flow/partition_views.tcl,$(partition_env) LIB_FILES="$(TYPICAL_LIBS)" VIEW_CORNER=tt VIEW_LEF_CORNER=ss)
 
-$(P_VIEWS)/score_partition_ff.lib: $(P_DIR)/6_place.odb flow/partition_views.tcl
+$(P_VIEWS)/score_partition_ff.lib: $(P_DIR)/9_route.odb $(P_DIR)/9_route.spef flow/partition_views.tcl
 	$(call run_stage,views_ff,flow/partition_views.tcl,$(partition_env) LIB_FILES="$(FAST_LIBS)" VIEW_CORNER=ff VIEW_LEF_CORNER=ss)
 
 .PHONY: views-score_partition

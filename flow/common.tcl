@@ -35,6 +35,32 @@ proc open_stage {previous} {
     set_layers
 }
 
+# Timing and repair after the clock tree see two corners: setup at SS, hold at
+# SS and FF. The key macro's one typical view stands in both lists.
+proc open_stage_corners {previous} {
+    define_corners ss ff
+    foreach lib [setting LIB_FILES] {
+        read_liberty -corner ss $lib
+    }
+    foreach lib [setting FAST_LIB_FILES] {
+        read_liberty -corner ff $lib
+    }
+    read_db [stage_file $previous.odb]
+    read_constraints
+    set_layers
+}
+
+# Behind the tree, port budgets count from the register nearest the mean
+# clock arrival, which is picked when the SDC is read: read it again once the
+# wires are known. Output loads that the SDC sets are timed right only after
+# the wires are read once more.
+proc time_on_wires {wires} {
+    set ::clock_tree_built 1
+    {*}$wires
+    read_sdc [setting SDC]
+    {*}$wires
+}
+
 proc save_stage {stage} {
     write_db [stage_file $stage.odb]
 }
@@ -67,4 +93,22 @@ proc report_timing_summary {stage} {
     report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
     puts [format "%s: worst setup slack %.1f ps, TNS %.1f ps, worst hold slack %.1f ps" $stage \
         [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+}
+
+# Setup at SS, hold at SS and FF, with the worst hold paths of each
+proc report_corners {stage} {
+    set report [stage_file reports/$stage.corners.rpt]
+    file mkdir [file dirname $report]
+    set line [format "%s: setup at SS %.1f ps (TNS %.1f ps), hold at SS %.1f ps (TNS %.1f ps), at FF %.1f ps (TNS %.1f ps)" \
+        $stage [sta::worst_slack -max -corner ss] [sta::total_negative_slack -max -corner ss] \
+        [sta::worst_slack -min -corner ss] [sta::total_negative_slack -min -corner ss] \
+        [sta::worst_slack -min -corner ff] [sta::total_negative_slack -min -corner ff]]
+    set file [open $report w]
+    puts $file $line
+    close $file
+    foreach corner {ss ff} {
+        report_checks -path_delay min -scenes $corner -group_path_count 5 -format end >> $report
+        report_checks -path_delay min -scenes $corner -group_path_count 2 -fields {slew cap} -digits 1 >> $report
+    }
+    puts $line
 }

@@ -1,4 +1,4 @@
-# Abstract views of the placed partition for the top: LEF, and Liberty for one corner a session
+# Abstract views of the routed partition for the top: LEF, and Liberty for one corner a session
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -6,8 +6,8 @@ source [file join [file dirname [info script]] common.tcl]
 # loaded every view takes the slow clock-to-output, and a driving cell on the
 # clock port would count into every arc.
 set ::env(SDC_NO_DRIVERS) 1
-open_stage 6_place
-estimate_parasitics -placement
+open_stage 9_route
+time_on_wires [list read_spef [stage_file 9_route.spef]]
 
 set corner [setting VIEW_CORNER]
 write_timing_model -library_name score_partition_$corner [stage_file views/score_partition_$corner.lib]

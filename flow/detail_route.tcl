@@ -1,0 +1,37 @@
+# Fillers, detailed routing, DEF and netlist; then extraction and timing
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage_corners 8_groute
+set_routing_layers -clock [setting CLOCK_ROUTING_LAYERS]
+
+# ---------------------------------------------------------------- Fillers
+
+# Every gap of every row is filled before routing, so that the router sees
+# the decap cells' M1
+filler_placement [setting FILL_CELLS]
+global_connect
+check_placement -verbose
+
+# ---------------------------------------------------------------- Route
+
+lassign [split [setting ROUTING_LAYERS] -] bottom_layer top_layer
+detailed_route -output_drc [stage_file reports/9_route.drc.rpt] \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+check_antennas -report_file [stage_file reports/9_route.antenna.rpt]
+check_wiring
+
+# The database and DEF are written before extraction, which drops the
+# router's patches
+save_stage 9_route
+write_def [stage_file 9_route.def]
+write_verilog [stage_file 9_route.v]
+report_design_area
+
+# ---------------------------------------------------------------- Timing
+
+extract_parasitics -ext_model_file [file join [setting PLATFORM_DIR] rcx_patterns.rules]
+write_spef [stage_file 9_route.spef]
+time_on_wires [list read_spef [stage_file 9_route.spef]]
+report_timing_summary 9_route
+report_corners 9_route

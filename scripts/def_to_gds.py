@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+"""Stream a routed DEF to GDS, with the cells' own layouts merged in."""
+
+import argparse
+import fnmatch
+import os
+import sys
+
+import klayout.db as db
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--tech", required=True, help="KLayout technology file (.lyt)")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
+    parser.add_argument("--cells", nargs="+", required=True, help="GDS files of the cells")
+    parser.add_argument("--allow-empty", default="", help="glob of cells that may have no layout")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    technology = db.Technology()
+    technology.load(args.tech)
+    options = technology.load_layout_options
+
+    # Routing, vias, pins and labels from the DEF; every cell stays an empty
+    # instance to be filled from its GDS, never from its LEF
+    lefdef = options.lefdef_config
+    # LEF paths would count from the DEF's folder
+    lefdef.lef_files = [os.path.abspath(lef) for lef in args.lef]
+    lefdef.read_lef_with_def = False
+    lefdef.macro_resolution_mode = 2
+    options.lefdef_config = lefdef
+
+    layout = db.Layout()
+    layout.read(args.def_file, options)
+    top = layout.top_cells()
+    if len(top) != 1:
+        sys.exit(f"def_to_gds: the DEF gave {len(top)} top cells")
+    design = top[0].name
+
+    # Each cell file adds the layouts of its cells to the empty cells of the
+    # same name
+    merge = db.LoadLayoutOptions()
+    merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.AddToCell
+    for cells in args.cells:
+        layout.read(cells, merge)
+
+    # Cells of the libraries that the design does not use
+    used = {design} | {layout.cell(index).name for index in layout.cell(design).called_cells()}
+    for cell in list(layout.each_cell()):
+        if cell.name not in used:
+            cell.delete()
+
+    empty = sorted(cell.name for cell in layout.each_cell()
+                   if cell.name != design and cell.is_empty() and cell.child_instances() == 0)
+    missing = [name for name in empty
+               if not (args.allow_empty and fnmatch.fnmatch(name, args.allow_empty))]
+    if missing:
+        sys.exit("def_to_gds: no layout for " + ", ".join(missing))
+    for name in empty:
+        print(f"def_to_gds: {name} has no layout and is kept as an empty cell")
+
+    if len(layout.top_cells()) != 1:
+        names = ", ".join(cell.name for cell in layout.top_cells())
+        sys.exit(f"def_to_gds: more than one top cell after the merge: {names}")
+
+    layout.write(args.output, technology.save_layout_options)
+    print(f"def_to_gds: wrote {args.output}, top cell {design}, {layout.cells()} cells")
+
+
+if __name__ == "__main__":
+    main()
