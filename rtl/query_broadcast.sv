@@ -16,21 +16,32 @@ module query_broadcast (
     output logic [15:0]  query_weight
 );
 
+    // Every flop here is stored inverted, so that its own inverted output
+    // drives the spine with no inverter behind it.
+
     // Start and half
+
+    logic query_start_n;
+    logic query_half_n;
 
     always_ff @(posedge core_clk) begin
         if (core_reset) begin
-            query_start <= 1'b0;
-            query_half <= 1'b0;
+            query_start_n <= 1'b1;
+            query_half_n <= 1'b1;
         end else begin
-            query_start <= pass_start;
-            query_half <= pass_half;
+            query_start_n <= ~pass_start;
+            query_half_n <= ~pass_half;
         end
     end
 
+    assign query_start = ~query_start_n;
+    assign query_half = ~query_half_n;
+
     // Chunk and weight, idle between passes
 
-    logic chunk_clock;
+    logic         chunk_clock;
+    logic [255:0] query_chunk_n;
+    logic [15:0]  query_weight_n;
 
     clock_gate u_chunk_gate (
         .clock       (core_clk),
@@ -40,8 +51,11 @@ module query_broadcast (
     );
 
     always_ff @(posedge chunk_clock) begin
-        query_chunk <= chunk;
-        query_weight <= weight;
+        query_chunk_n <= ~chunk;
+        query_weight_n <= ~weight;
     end
+
+    assign query_chunk = ~query_chunk_n;
+    assign query_weight = ~query_weight_n;
 
 endmodule

@@ -20,11 +20,15 @@ module query_buffer (
     localparam int SELECT_COPIES = 8;
     localparam int COPY_BITS = 32;
 
+    // The loading register is stored inverted. The kit's flops have only an
+    // inverted output, so the copy from the input register and on to the
+    // scored register then needs no inverter on any of its 1,056 bits.
+
     // Loading and scored weights
 
     logic        loading_weight_clock;
     logic        scored_weight_clock;
-    logic [31:0] loading_weights;
+    logic [31:0] loading_weights_n;
     logic [31:0] scored_weights;
 
     clock_gate u_loading_weight_gate (
@@ -35,7 +39,7 @@ module query_buffer (
     );
 
     always_ff @(posedge loading_weight_clock) begin
-        loading_weights <= beat_data[31:0];
+        loading_weights_n <= ~beat_data[31:0];
     end
 
     clock_gate u_scored_weight_gate (
@@ -46,7 +50,7 @@ module query_buffer (
     );
 
     always_ff @(posedge scored_weight_clock) begin
-        scored_weights <= loading_weights;
+        scored_weights <= ~loading_weights_n;
     end
 
     // Loading and scored chunks, chunk c from query beat c + 1
@@ -56,7 +60,7 @@ module query_buffer (
     for (genvar c = 0; c < 4; c++) begin : g_chunk
         logic         loading_clock;
         logic         scored_clock;
-        logic [255:0] loading_chunk;
+        logic [255:0] loading_chunk_n;
         logic [255:0] scored_chunk;
 
         clock_gate u_loading_gate (
@@ -67,7 +71,7 @@ module query_buffer (
         );
 
         always_ff @(posedge loading_clock) begin
-            loading_chunk <= beat_data;
+            loading_chunk_n <= ~beat_data;
         end
 
         clock_gate u_scored_gate (
@@ -78,7 +82,7 @@ module query_buffer (
         );
 
         always_ff @(posedge scored_clock) begin
-            scored_chunk <= loading_chunk;
+            scored_chunk <= ~loading_chunk_n;
         end
 
         assign scored_chunks[c] = scored_chunk;

@@ -44,17 +44,23 @@ module refill_router (
         logic         lower_clock;
         logic         upper_clock;
         logic         data_clock;
-        logic [255:0] lower_beat;
-        logic [255:0] upper_beat;
+        logic [255:0] lower_beat_n;
+        logic [255:0] upper_beat_n;
         logic [3:0]   key_select;
         logic [7:0]   key_address;
         logic [3:0]   step;
-        logic [127:0] data;
+        logic [3:0]   valid_n;
+        logic [7:0]   address_n;
+        logic [1:0]   beat_n;
+        logic [127:0] data_n;
 
         assign lower_load = key_write & ~key_index[0] & (key_index[1] == b[0]);
         assign key_start = key_write & key_index[0] & (key_index[1] == b[0]);
 
-        // Key buffer
+        // Key buffer. It and the bus registers are stored inverted: the
+        // kit's flops have only an inverted output, and the copies from the
+        // input register to the buffer and from the buffer to the partition
+        // pins then need no inverter.
 
         clock_gate u_lower_gate (
             .clock       (core_clk),
@@ -64,7 +70,7 @@ module refill_router (
         );
 
         always_ff @(posedge lower_clock) begin
-            lower_beat <= beat_data;
+            lower_beat_n <= ~beat_data;
         end
 
         clock_gate u_upper_gate (
@@ -75,7 +81,7 @@ module refill_router (
         );
 
         always_ff @(posedge upper_clock) begin
-            upper_beat <= beat_data;
+            upper_beat_n <= ~beat_data;
             key_select <= partition_select;
             key_address <= {refill_half, key_index[10:4]};
         end
@@ -99,25 +105,29 @@ module refill_router (
 
         always_ff @(posedge core_clk) begin
             if (core_reset) begin
-                bus_valid[b] <= 4'd0;
-                bus_address[b] <= 8'd0;
+                valid_n <= 4'b1111;
+                address_n <= 8'hFF;
             end else if (refill_drop) begin
-                bus_valid[b] <= 4'd0;
+                valid_n <= 4'b1111;
             end else if (step[0]) begin
-                bus_valid[b] <= key_select;
-                bus_address[b] <= key_address;
+                valid_n <= ~key_select;
+                address_n <= ~key_address;
             end else if (~|step[3:1]) begin
-                bus_valid[b] <= 4'd0;
+                valid_n <= 4'b1111;
             end
         end
 
         always_ff @(posedge core_clk) begin
             if (core_reset) begin
-                bus_beat[b] <= 2'd0;
+                beat_n <= 2'b11;
             end else begin
-                bus_beat[b] <= {step[3] | step[2], step[3] | step[1]};
+                beat_n <= ~{step[3] | step[2], step[3] | step[1]};
             end
         end
+
+        assign bus_valid[b] = ~valid_n;
+        assign bus_address[b] = ~address_n;
+        assign bus_beat[b] = ~beat_n;
 
         // Bus data, every select a register
 
@@ -129,14 +139,14 @@ module refill_router (
         );
 
         always_ff @(posedge data_clock) begin
-            data <=
-                ({128{step[0]}} & lower_beat[127:0]) |
-                ({128{step[1]}} & lower_beat[255:128]) |
-                ({128{step[2]}} & upper_beat[127:0]) |
-                ({128{step[3]}} & upper_beat[255:128]);
+            data_n <= ~(
+                ({128{step[0]}} & ~lower_beat_n[127:0]) |
+                ({128{step[1]}} & ~lower_beat_n[255:128]) |
+                ({128{step[2]}} & ~upper_beat_n[127:0]) |
+                ({128{step[3]}} & ~upper_beat_n[255:128]));
         end
 
-        assign bus_data[b] = data;
+        assign bus_data[b] = ~data_n;
     end
 
     assign north_valid = bus_valid[0];
