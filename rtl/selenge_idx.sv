@@ -34,9 +34,6 @@ module selenge_idx (
     output logic [17:0]  scan_out
 );
 
-    // Chains are stitched in layout
-    assign scan_out = 18'd0;
-
     // Core reset tree
 
     logic       core_reset_sync_n;
@@ -210,6 +207,10 @@ module selenge_idx (
     logic [7:0]   score_valid;
     logic [127:0] score_value;
     logic [15:0]  partition_scan_out;
+
+    // The top's own two chains are stitched in layout
+    assign scan_out[15:0] = partition_scan_out;
+    assign scan_out[17:16] = 2'd0;
 
     score_partition u_partition_0 (
         .core_clk       (core_clk),
