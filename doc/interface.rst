@@ -260,5 +260,8 @@ Let ``S`` be the edge at which the input register takes ``query_start``. The mac
 ``R = S + 2``, and row ``r`` at ``R + 4r``. Chunk ``c`` of row ``r`` is taken at ``R + 1 + 4r + c``.
 ``query_weight`` carries weight 0 with chunks 0 and 1 and weight 1 with chunks 2 and 3. The score of
 row ``r`` is taken into the output register at ``R + 4r + 14``. The next ``query_start`` comes 512 or
-more cycles after the last. A refill beat comes with its four beats of one key on consecutive cycles,
-and the next key of the same partition at least 16 cycles later.
+more cycles after the last. The four refill beats of one key come on consecutive cycles, and the next
+key of the same partition at least 16 cycles later. The one exception is a refill that the top drops:
+keys it has begun may stop short, and the next refill's first beat may come sooner, though never
+within three cycles of the last beat of the dropped one. Those writes go to the refill half, which no
+pass reads, and the next complete refill overwrites them.
