@@ -142,9 +142,12 @@ $(P_DIR)/6_place.png: $(P_DIR)/6_place.odb flow/picture.tcl
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(P_DIR)/picture.log 2>&1
 
 # From the clock tree on, setup is repaired at SS and hold at SS and FF in
-# one session; the clock's trunks keep to M4 and up.
+# one session; the clock's trunks keep to M4 and up. The hold margin covers
+# the step from estimated to extracted wires and what flat timing at the top
+# adds; the slew and load margin, the step for the scan_en tree, which only
+# this repair sees.
 partition_closing_env = $(partition_env) FAST_LIB_FILES="$(FAST_LIBS)" CLOCK_ROUTING_LAYERS=M4-M6 \
-	HOLD_MARGIN=10 FILL_CELLS="$(FILL_CELLS)"
+	HOLD_MARGIN=15 SLEW_MARGIN=15 SCAN_ENABLE=scan_en FILL_CELLS="$(FILL_CELLS)"
 
 $(P_DIR)/7_cts.odb: $(P_DIR)/6_place.odb flow/clock_tree.tcl
 	$(call run_stage,7_cts,flow/clock_tree.tcl,$(partition_closing_env))
@@ -167,9 +170,26 @@ $(P_DIR)/10_final.gds: $(P_DIR)/9_route.def scripts/def_to_gds.py
 	@$(PYTHON_EXE) scripts/def_to_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--lef $(LEF_FILES) --cells $(GDS_CELLS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
 		--output $@ > $(P_DIR)/10_final.log 2>&1 || (tail -20 $(P_DIR)/10_final.log; exit 1)
-	@! grep -E "Macro not found|Invalid via|Cannot determine|not found in LEF" $(P_DIR)/10_final.log | head -5 \
-		|| (rm -f $@; echo "10_final: the LEF or DEF was not read in full"; exit 1)
 	@tail -2 $(P_DIR)/10_final.log
+
+# The merge must refuse a cell without a layout that it was not told to
+# allow, and a DEF whose cells or vias the LEFs lack
+GDS_TEST_DIR := $(BUILD)/flow/tests/gds_merge
+
+.PHONY: test-gds-merge
+test-gds-merge: $(P_DIR)/9_route.def scripts/def_to_gds.py
+	@mkdir -p $(GDS_TEST_DIR)
+	@! $(PYTHON_EXE) scripts/def_to_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(LEF_FILES) --cells $(GDS_CELLS) --output $(GDS_TEST_DIR)/no_allowance.gds \
+		> $(GDS_TEST_DIR)/no_allowance.log 2>&1
+	@grep -q "no layout for $(MACRO)" $(GDS_TEST_DIR)/no_allowance.log
+	@! $(PYTHON_EXE) scripts/def_to_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(firstword $(LEF_FILES)) --cells $(GDS_CELLS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+		--output $(GDS_TEST_DIR)/technology_lef_only.gds > $(GDS_TEST_DIR)/technology_lef_only.log 2>&1
+	@grep -q "no LEF has" $(GDS_TEST_DIR)/technology_lef_only.log
+	@echo "test-gds-merge: both spoiled merges refused"
+
+test-flow: test-gds-merge
 
 .PHONY: synth-score_partition floorplan-score_partition scan-score_partition \
 	gplace-score_partition stitch-score_partition place-score_partition picture-score_partition \

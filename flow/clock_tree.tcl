@@ -9,6 +9,13 @@ set_routing_layers -clock [setting CLOCK_ROUTING_LAYERS]
 # M5 and M6, which have well under half of it.
 set_wire_rc -clock -layer M5
 
+# ---------------------------------------------------------------- Ports
+
+# Every switching port meets a buffer of its own, never logic; scan_en is
+# held by case analysis and keeps its own tree
+buffer_ports -inputs -outputs
+detailed_placement
+
 # ---------------------------------------------------------------- Tree
 
 estimate_parasitics -placement
@@ -20,7 +27,7 @@ report_cts -out_file [stage_file reports/7_cts.tree.rpt]
 # Port budgets count from the mean arrival at the registers, which exists
 # only now
 time_on_wires {estimate_parasitics -placement}
-repair_design -case_ports
+repair_limits {estimate_parasitics -placement}
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
 repair_timing -hold -hold_margin [setting HOLD_MARGIN]
 

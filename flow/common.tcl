@@ -61,6 +61,17 @@ proc time_on_wires {wires} {
     {*}$wires
 }
 
+# Slew, load and fanout with a margin for the wires to come. The scan enable
+# is held by case analysis in every mode, which leaves its tree without
+# wires or slews, so it is repaired with the port free and the SDC read
+# again after.
+proc repair_limits {wires} {
+    unset_case_analysis [get_ports [setting SCAN_ENABLE]]
+    {*}$wires
+    repair_design -case_ports -slew_margin [setting SLEW_MARGIN] -cap_margin [setting SLEW_MARGIN]
+    time_on_wires $wires
+}
+
 proc save_stage {stage} {
     write_db [stage_file $stage.odb]
 }

@@ -17,7 +17,7 @@ report_corners 8_groute_before_repair
 
 # New and moved cells get their routes at the end of the increment
 global_route -start_incremental
-repair_design
+repair_limits {estimate_parasitics -global_routing}
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
 repair_timing -hold -hold_margin [setting HOLD_MARGIN]
 

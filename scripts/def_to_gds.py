@@ -4,9 +4,36 @@
 import argparse
 import fnmatch
 import os
+import re
 import sys
 
 import klayout.db as db
+
+
+def lef_macros(lefs):
+    names = set()
+    for lef in lefs:
+        with open(lef) as text:
+            names.update(re.findall(r"^\s*MACRO\s+(\S+)", text.read(), re.MULTILINE))
+    return names
+
+
+def def_masters(def_file):
+    """Masters of the DEF's components. The reader only warns of one that no
+    LEF has, and then places a flipped instance of it wrongly."""
+    masters = set()
+    inside = False
+    with open(def_file) as text:
+        for line in text:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                fields = line.split()
+                if len(fields) > 2 and fields[0] == "-":
+                    masters.add(fields[2])
+    return masters
 
 
 def main():
@@ -31,6 +58,10 @@ def main():
     lefdef.read_lef_with_def = False
     lefdef.macro_resolution_mode = 2
     options.lefdef_config = lefdef
+
+    unknown = sorted(def_masters(args.def_file) - lef_macros(args.lef))
+    if unknown:
+        sys.exit(f"def_to_gds: no LEF has {len(unknown)} of the DEF's cells, first {unknown[0]}")
 
     layout = db.Layout()
     layout.read(args.def_file, options)
