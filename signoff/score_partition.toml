@@ -4,7 +4,8 @@ design = "designs/score_partition.json"
 
 [files]
 synth = "build/flow/score_partition/1_synth.v"
-def = "build/flow/score_partition/6_place.def"
+def = "build/flow/score_partition/9_route.def"
+gds = "build/flow/score_partition/10_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
