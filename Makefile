@@ -441,3 +441,5 @@ test-flow-gates: $(P_DIR)/$(P_GATE).odb $(P_DIR)/$(P_GATE).def $(P_DIR)/$(P_GATE
 		tests/flow/flow_gates_bad.sh $(P_DIR) $(BUILD)/flow/tests/gates
 
 test-flow: test-flow-gates
+
+include make/verification.mk
