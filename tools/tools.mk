@@ -19,3 +19,11 @@ CI_EQUIV_TARGET := ci-eqcheck
 
 # Versions for the run records
 TOOL_VERSIONS = $(SYNTH) --version && $(PNR) --version && $(EQUIV) --version
+
+# Every tool that the flow and the unit benches call must be on the path
+SIM := poppy
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH) $(PNR) $(EQUIV) $(SIM); do \
+		command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
