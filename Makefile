@@ -141,6 +141,10 @@ $(P_DIR)/6_place.png: $(P_DIR)/6_place.odb flow/picture.tcl
 	@$(partition_env) PICTURE_DEF=$(P_DIR)/6_place.def PICTURE=$@ PICTURE_RESOLUTION=0.1 \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(P_DIR)/picture.log 2>&1
 
+$(P_DIR)/9_route.png: $(P_DIR)/9_route.def flow/picture.tcl
+	@$(partition_env) PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=0.1 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(P_DIR)/picture_route.log 2>&1
+
 # From the clock tree on, setup is repaired at SS and hold at SS and FF in
 # one session; the clock's trunks keep to M4 and up. The hold margin covers
 # the step from estimated to extracted wires and what flat timing at the top
@@ -193,7 +197,8 @@ test-flow: test-gds-merge
 
 .PHONY: synth-score_partition floorplan-score_partition scan-score_partition \
 	gplace-score_partition stitch-score_partition place-score_partition picture-score_partition \
-	cts-score_partition groute-score_partition route-score_partition gds-score_partition
+	cts-score_partition groute-score_partition route-score_partition gds-score_partition \
+	picture-route-score_partition
 synth-score_partition: $(P_DIR)/1_synth.v
 floorplan-score_partition: $(P_DIR)/2_floorplan.odb
 scan-score_partition: $(P_DIR)/3_scan.odb
@@ -205,6 +210,7 @@ cts-score_partition: $(P_DIR)/7_cts.odb
 groute-score_partition: $(P_DIR)/8_groute.odb
 route-score_partition: $(P_DIR)/9_route.odb
 gds-score_partition: $(P_DIR)/10_final.gds
+picture-route-score_partition: $(P_DIR)/9_route.png
 
 # Abstract views of the routed partition for the top, one corner a session,
 # timed on its extracted wires
