@@ -5,3 +5,6 @@ place-1,score_partition,48fb851,placement (SS; ideal clocks),+32.6,0.0,,,,,,scor
 place-2,score_partition,48fb851,placement (SS; ideal clocks),+40.7,0.0,-6.7,0.099,,16605,8202,score_partition_placement.rst
 place-3,score_partition,f588b02,placement (SS; ideal clocks),+47.6,0.0,-6.7,0.100,,16550,8212,score_partition_placement.rst
 top-1,selenge_idx,f588b02,placement on partition views (SS; ideal clocks),-33.9,-1930.2,-5.4,0.100,,29048,126251,selenge_idx_placement.rst
+route-1,score_partition,c010154,routed and streamed (sign-off; SS setup; hold worst corner),+45.1,0.0,+3.6,0.100,0,,8391,score_partition_routing.rst
+route-2,score_partition,c010154,routed and streamed (sign-off; SS setup; hold worst corner),+47.2,0.0,+7.7,0.100,0,,8426,score_partition_routing.rst
+route-3,score_partition,c010154,routed and streamed (sign-off; SS setup; hold worst corner),+57.0,0.0,+11.5,0.100,0,18755,8426,score_partition_routing.rst
