@@ -168,6 +168,37 @@ dict for {clock chains} $chains_by_clock {
 
 # ---------------------------------------------------------------- Stitch
 
+# A net that nothing reads goes, with the tie or buffer that drives it, and
+# so on back along the buffers. Left in place, the old net of a scan output
+# keeps the port's name, and a netlist written from the layout then gives
+# the port two drivers.
+proc remove_unread {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            }
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set upstream NULL
+        if {$driver ne "NULL"} {
+            set master [[$driver getMaster] getName]
+            if {![string match TIE* $master] && ![string match BUF* $master]} {
+                return
+            }
+            if {[string match BUF* $master]} {
+                set upstream [[$driver findITerm A] getNet]
+            }
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
 proc output_net {inst} {
     set iterm [$inst findITerm QN]
     set net [$iterm getNet]
@@ -197,20 +228,11 @@ dict for {chain order} $orders {
         set previous_net [output_net $flop]
     }
 
-    # Tail: the last flop through a buffer to scan_out[i]. A tie cell that
-    # stood in for the chain in the RTL goes.
+    # Tail: the last flop through a buffer to scan_out[i]. The tie that
+    # stood in for the chain in the RTL goes, with any buffer behind it.
     set old_net [$scan_out getNet]
     $scan_out disconnect
-    if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-        foreach iterm [$old_net getITerms] {
-            if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-                odb::dbInst_destroy [$iterm getInst]
-            }
-        }
-        if {[llength [$old_net getITerms]] == 0} {
-            odb::dbNet_destroy $old_net
-        }
-    }
+    remove_unread $old_net
     set out_net [odb::dbNet_create $block "scan_out_chain_$chain"]
     $scan_out connect $out_net
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
