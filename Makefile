@@ -149,9 +149,10 @@ $(P_DIR)/9_route.png: $(P_DIR)/9_route.def flow/picture.tcl
 # one session; the clock's trunks keep to M4 and up. The hold margin covers
 # the step from estimated to extracted wires and what flat timing at the top
 # adds; the slew and load margin, the step for the scan_en tree, which only
-# this repair sees.
+# this repair sees. The setup margin (2% of the period) keeps paths that the
+# tree's skew has cut short from being left to chance.
 partition_closing_env = $(partition_env) FAST_LIB_FILES="$(FAST_LIBS)" CLOCK_ROUTING_LAYERS=M4-M6 \
-	HOLD_MARGIN=15 SLEW_MARGIN=15 SCAN_ENABLE=scan_en FILL_CELLS="$(FILL_CELLS)"
+	SETUP_MARGIN=20 HOLD_MARGIN=15 SLEW_MARGIN=15 SCAN_ENABLE=scan_en FILL_CELLS="$(FILL_CELLS)"
 
 $(P_DIR)/7_cts.odb: $(P_DIR)/6_place.odb flow/clock_tree.tcl
 	$(call run_stage,7_cts,flow/clock_tree.tcl,$(partition_closing_env))
