@@ -38,9 +38,9 @@ wires (estimated or extracted) are loaded, and then the wires once more for the 
 
 The macros' clock pins sit behind their clock gates in ``key_ram``, and the tree takes those gates
 as branches of the register tree. At SS the macros are clocked between 160 and 203 ps (early and
-late), around the registers' mean of 183 ps, and at FF between 90 and 118 ps around 100 ps. The
-tree has 131 buffers and a latency of 182 ps at SS, with 16.7 ps of skew and 31 ps of slew at
-the clock pins by sign-off's count.
+late), around the registers' mean of 183 ps, and at FF between 90 and 118 ps around 100 ps. In
+route-3 the tree had 131 buffers and a latency of 182 ps at SS, with 16.7 ps of skew and 31 ps of
+slew at the clock pins by sign-off's count.
 
 Runs
 ====
@@ -92,7 +92,31 @@ All five groups pass::
 
 A later run of ``--only macros,grid,antenna,drc,lvs`` on the same GDS passed all four of them
 (antenna is not applicable, as the kit has no antenna rules). The DRC deck ran on 36 of the die's
-165 windows; its 11,681 markers lie in the 12 rules that stock blocks break too.
+165 windows, and its 11,681 markers lie in the 12 rules that stock blocks break too.
+
+route-4: dead scan output buffers, setup margin
+-----------------------------------------------
+
+Sign-off's structure check, run once on route-3, failed::
+
+    FAIL  structure    5 of 6 items passed
+            fail drivers: 2 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0], scan_out[1]
+
+Scan stitching disconnects each scan output port from the tie that the RTL gave it, but removed
+only a tie that sat on the port's own net. Here synthesis had put a buffer between the tie and the
+port, so the buffer and its net, still named ``scan_out[0]``, stayed. Written out as a netlist,
+that net and the port are one name with two drivers. Stitching now removes the unread net with
+the buffers and tie behind it, and the check passes.
+
+That change alone moved the routed setup slack from +54.8 to +23.6 ps. The path from
+``u_score_unit.term0[16]`` to ``u_score_unit.magnitude[61]`` (the exact two-term sum) was launched
+at 199.7 ps and captured at 162.0 ps, and no repair touched it since it met with the margin at 0.
+The closing stages now repair setup with 20 ps (2% of the period) in hand, and the route reads
++40.6 ps, for 1 um2 more cells.
+
+On route-4 the five groups pass again (setup +45.4 ps, hold +6.3 ps), the structure check passes,
+and ``--only macros,grid,antenna,drc,lvs`` passes as on route-3 (11,720 markers in the stock
+rules, not judged).
 
 Results
 =======
@@ -103,28 +127,37 @@ Run        Setup at SS     Hold (worst)    Flow setup, SS   Flow hold, FF    Ele
 route-1    +45.1 ps        +3.6 ps (FF)    +36.0 ps         +6.1 ps          fail
 route-2    +47.2 ps        +7.7 ps         +39.7 ps         +9.1 ps          fail
 route-3    +57.0 ps        +11.5 ps (FF)   +54.8 ps         +10.9 ps         pass
+route-4    +45.4 ps        +6.3 ps (FF)    +40.6 ps         +6.8 ps          pass
 =========  ==============  ==============  ===============  ===============  ===========
 
 The first two columns are sign-off's, the next two the flow's own reading of the extracted SPEF.
 TNS is 0 everywhere. Global placement ended at an overflow of 0.100 in every run, and global
-routing with none. In route-3 hold is +22.4 ps at SS and +14.7 ps at TT, and the shift mode has
-+3.45 ns of setup. The worst setup path runs from ``u_score_unit.product_carry[0]`` to
-``u_score_unit.term1[103]``, and the worst hold path from ``u_key_store.hold_address[1]`` to
-``u_key_store.address[1]`` at FF. The macros' inputs keep at least 14.9 ps beyond their 50 ps
-hold at FF, and their read paths have 657 ps to spare at SS.
+routing with none.
 
-Global routing used 13.6% of the tracks on M2 to M6 with no overflow (the tightest gcell at 84%),
-and detailed routing ended with no violation after six iterations. The route has 150,334 um of
-wire and 171,340 vias, none above M6. Of the final layout's 18,755 placed cells (fillers and taps
-aside, 2,748.6 um2), 1,525 are hold buffers and 424 port buffers. With the macros and taps the
-cells fill 57.6% of the 106.1 x 138.0 um core.
+Route-4 is the layout that the committed flow builds. Its hold is +13.5 ps at SS, +10.0 ps at TT
+and +6.3 ps at FF, the last on the input ``refill_address[4]`` to ``address[4]``. A port path like
+this one counts from the register nearest the mean clock arrival, which changes between the flow's
+estimates and the extraction: it lost 8 ps from global route to sign-off where the other paths
+lost about 4. The shift mode has +3.44 ns of setup. The worst setup path runs from
+``u_score_unit.term0[0]`` to ``u_score_unit.magnitude[73]``. In route-3 the macros' inputs kept at
+least 14.9 ps beyond their 50 ps hold at FF, and their read paths had 657 ps to spare at SS.
+
+Global routing used 13.7% of the tracks on M2 to M6 with no overflow (the tightest gcell at 87%),
+and detailed routing ended with no violation after seven iterations. The route has 150,809 um of
+wire and 172,021 vias, none above M6. Of the layout's 18,767 placed cells (fillers and taps aside,
+2,749.0 um2), 1,540 are hold buffers and 424 port buffers. By threshold 81.4% are RVT, 13.4% LVT
+and 5.2% SLVT. With the macros and taps the cells fill 57.6% of the 106.1 x 138.0 um core. The
+clock tree's latency is 183 ps at SS, with 18.5 ps of skew and 31 ps of slew at the clock pins.
 
 Not done or not judged
 ======================
 
-* The hold buffers are many: 862 sit in front of plain D inputs (the input registers behind the
-  port buffers among them), 260 on scan paths, 361 before logic and 42 before macro pins. No
-  attempt was made to trade the hold margin or the tree's skew against them.
+* The hold buffers are many. In route-3, 862 sat in front of plain D inputs (the input registers
+  behind the port buffers among them), 260 on scan paths, 361 before logic and 42 before macro
+  pins. No attempt was made to trade the hold margin, the tree's skew or the platform's bar on
+  the small delay cells against them.
+* Hold is not repaired after detailed routing, so the step from global-route estimates to the
+  extraction comes off the 15 ps margin, and the worst port path keeps 6.3 ps.
 * Only the groups named above and the layout decks were run; the rest of sign-off (function,
   logic, power, drop, SDC and exception checks) was not run here.
 * Timing into and out of the macros rests on their typical view with a 10% derate.
