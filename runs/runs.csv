@@ -9,3 +9,4 @@ route-1,score_partition,c010154,routed and streamed (sign-off; SS setup; hold wo
 route-2,score_partition,c010154,routed and streamed (sign-off; SS setup; hold worst corner),+47.2,0.0,+7.7,0.100,0,,8426,score_partition_routing.rst
 route-3,score_partition,c010154,routed and streamed (sign-off; SS setup; hold worst corner),+57.0,0.0,+11.5,0.100,0,18755,8426,score_partition_routing.rst
 route-4,score_partition,c010154,routed and streamed (sign-off; SS setup; hold worst corner),+45.4,0.0,+6.3,0.100,0,18767,8427,score_partition_routing.rst
+route-5,score_partition,c010154,routed (flow; SS setup; FF hold; not adopted),+39.4,0.0,+4.9,0.100,0,17974,8349,score_partition_routing.rst

@@ -118,6 +118,21 @@ On route-4 the five groups pass again (setup +45.4 ps, hold +6.3 ps), the struct
 and ``--only macros,grid,antenna,drc,lvs`` passes as on route-3 (11,720 markers in the stock
 rules, not judged).
 
+route-5: delay cells for hold (not adopted)
+-------------------------------------------
+
+With the platform's small hold delay cells (``HB*``) freed for hold repair alone, the hold
+buffers fell from 1,540 to 707 (1,035 ``HB`` cells among the remaining repair cells), the placed
+cells from 18,767 to 17,974 and the cell area by 78 um2, with setup at +39.4 ps on the route. Hold
+at FF fell from +6.8 to +4.9 ps on the same kind of port path. The buffers are cheap here (about
+0.1 mW for the ones on the query inputs), so the flow keeps the platform's bar on all small cells.
+
+The port paths lose more hold than the rest between global route and extraction because their
+input delay counts from the early clock arrival of the reference register, with no common path
+credited against the capture register. The reference for ``refill_address[7]`` moved from a
+register at 100.8 ps (global-route estimate, FF) to one at 91.2 ps (extraction), since the
+estimate priced the clock tree about 10 ps later than the extracted wires.
+
 Results
 =======
 
