@@ -1,9 +1,11 @@
 // Top-16 merger. A sorted 16-entry buffer takes one sorted batch every four
 // cycles through a loop of four stages: the buffer's lower eight split against
 // the reversed batch (keep the larger), the resulting bitonic eight sorted, and
-// that merged with the buffer's upper eight, which always survive. Each entry
-// carries a valid bit as its most significant rank bit, and the first batch of
-// a pass masks the buffer's valid bits so nothing of an earlier pass survives.
+// that merged with the buffer's upper eight, which always survive. A stage's
+// two compare levels cost one comparator delay, since each group of four keys
+// is compared pairwise at once. Each entry carries a valid bit as its most
+// significant rank bit, and the first batch of a pass masks the buffer's valid
+// bits so nothing of an earlier pass survives.
 // The list is the buffer after the merge of the batch flagged last.
 module topk_merger (
     input  logic         core_clk,
@@ -23,18 +25,80 @@ module topk_merger (
     // A key is {valid, ordered_score, ~row, ~p}; one tile per pass is kept apart
     typedef logic [26:0] key_t;
 
-    function automatic logic [53:0] exchange(input key_t first, input key_t second);
-        if (first > second) begin
-            return {first, second};
-        end
-        return {second, first};
-    endfunction
+    // Two compare-exchange levels on four keys. The first level exchanges
+    // (x0, x1) and (x2, x3), and the second the two uppers and the two
+    // lowers. Both comparisons of the second level are picked from the four
+    // comparisons across the pairs, which run beside the first level's, and
+    // the result is that of the two levels in series, ties included.
+    function automatic logic [107:0] exchange_twice(input key_t x0, input key_t x1, input key_t x2, input key_t x3);
+        logic         first_over;
+        logic         second_over;
+        logic         x0_over_x2;
+        logic         x0_over_x3;
+        logic         x1_over_x2;
+        logic         x1_over_x3;
+        logic         upper_wins;
+        logic         lower_wins;
+        key_t         upper_1;
+        key_t         lower_1;
+        key_t         upper_2;
+        key_t         lower_2;
+        logic [107:0] result;
 
-    function automatic key_t larger(input key_t first, input key_t second);
-        if (first > second) begin
-            return first;
+        first_over = x0 > x1;
+        second_over = x2 > x3;
+        x0_over_x2 = x0 > x2;
+        x0_over_x3 = x0 > x3;
+        x1_over_x2 = x1 > x2;
+        x1_over_x3 = x1 > x3;
+
+        // First level
+        if (first_over) begin
+            upper_1 = x0;
+            lower_1 = x1;
+        end else begin
+            upper_1 = x1;
+            lower_1 = x0;
         end
-        return second;
+        if (second_over) begin
+            upper_2 = x2;
+            lower_2 = x3;
+        end else begin
+            upper_2 = x3;
+            lower_2 = x2;
+        end
+
+        // Second level comparisons from the cross terms
+        if (first_over) begin
+            if (second_over) begin
+                upper_wins = x0_over_x2;
+                lower_wins = x1_over_x3;
+            end else begin
+                upper_wins = x0_over_x3;
+                lower_wins = x1_over_x2;
+            end
+        end else begin
+            if (second_over) begin
+                upper_wins = x1_over_x2;
+                lower_wins = x0_over_x3;
+            end else begin
+                upper_wins = x1_over_x3;
+                lower_wins = x0_over_x2;
+            end
+        end
+
+        // Second level
+        if (upper_wins) begin
+            result[107:54] = {upper_1, upper_2};
+        end else begin
+            result[107:54] = {upper_2, upper_1};
+        end
+        if (lower_wins) begin
+            result[53:0] = {lower_1, lower_2};
+        end else begin
+            result[53:0] = {lower_2, lower_1};
+        end
+        return result;
     endfunction
 
     // Keys of the batch
@@ -89,22 +153,25 @@ module topk_merger (
     // Stage 1: split the lower eight against the reversed batch, then the
     // first level of sorting that bitonic eight
     key_t       lower_key [8];
-    key_t       level_1 [8];
     key_t       level_2 [8];
     key_t       stage_1_key [8];
     logic [4:0] stage_1_tile;
     logic       stage_1_enable;
     logic       stage_1_clock;
 
-    for (genvar i = 0; i < 8; i++) begin : g_split
+    for (genvar i = 0; i < 8; i++) begin : g_lower
         assign lower_key[i] = {buffer_valid[8+i] & ~sorted_first, buffer_data[8+i]};
-        assign level_1[i] = larger(lower_key[i], batch_key[7-i]);
     end
 
-    assign {level_2[0], level_2[4]} = exchange(level_1[0], level_1[4]);
-    assign {level_2[1], level_2[5]} = exchange(level_1[1], level_1[5]);
-    assign {level_2[2], level_2[6]} = exchange(level_1[2], level_1[6]);
-    assign {level_2[3], level_2[7]} = exchange(level_1[3], level_1[7]);
+    // Group j: lower j and batch 7-j, lower j+4 and batch 3-j; the smaller of
+    // each split pair is dropped
+    for (genvar j = 0; j < 4; j++) begin : g_split
+        key_t unused_1;
+        key_t unused_2;
+
+        assign {level_2[j], level_2[j+4], unused_1, unused_2} =
+            exchange_twice(lower_key[j], batch_key[7-j], lower_key[j+4], batch_key[3-j]);
+    end
 
     assign stage_1_enable = sorted_valid | core_reset;
 
@@ -121,22 +188,16 @@ module topk_merger (
     end
 
     // Stage 2: the bitonic eight sorted
-    key_t       level_3 [8];
     key_t       level_4 [8];
     key_t       stage_2_key [8];
     logic [4:0] stage_2_tile;
     logic       stage_2_enable;
     logic       stage_2_clock;
 
-    assign {level_3[0], level_3[2]} = exchange(stage_1_key[0], stage_1_key[2]);
-    assign {level_3[1], level_3[3]} = exchange(stage_1_key[1], stage_1_key[3]);
-    assign {level_3[4], level_3[6]} = exchange(stage_1_key[4], stage_1_key[6]);
-    assign {level_3[5], level_3[7]} = exchange(stage_1_key[5], stage_1_key[7]);
-
-    assign {level_4[0], level_4[1]} = exchange(level_3[0], level_3[1]);
-    assign {level_4[2], level_4[3]} = exchange(level_3[2], level_3[3]);
-    assign {level_4[4], level_4[5]} = exchange(level_3[4], level_3[5]);
-    assign {level_4[6], level_4[7]} = exchange(level_3[6], level_3[7]);
+    for (genvar b = 0; b < 8; b += 4) begin : g_sort
+        assign {level_4[b], level_4[b+1], level_4[b+2], level_4[b+3]} =
+            exchange_twice(stage_1_key[b], stage_1_key[b+2], stage_1_key[b+1], stage_1_key[b+3]);
+    end
 
     assign stage_2_enable = stage_1_valid | core_reset;
 
@@ -155,26 +216,21 @@ module topk_merger (
     // Stage 3: the upper eight against the reversed sorted eight, then the
     // first level of each half
     key_t       upper_key [8];
-    key_t       level_5 [16];
     key_t       level_6 [16];
     key_t       stage_3_key [16];
     logic [4:0] stage_3_tile;
     logic       stage_3_enable;
     logic       stage_3_clock;
 
-    for (genvar i = 0; i < 8; i++) begin : g_merge
+    for (genvar i = 0; i < 8; i++) begin : g_upper
         assign upper_key[i] = {buffer_valid[i] & ~stage_2_first, buffer_data[i]};
-        assign {level_5[i], level_5[8+i]} = exchange(upper_key[i], stage_2_key[7-i]);
     end
 
-    assign {level_6[0], level_6[4]} = exchange(level_5[0], level_5[4]);
-    assign {level_6[1], level_6[5]} = exchange(level_5[1], level_5[5]);
-    assign {level_6[2], level_6[6]} = exchange(level_5[2], level_5[6]);
-    assign {level_6[3], level_6[7]} = exchange(level_5[3], level_5[7]);
-    assign {level_6[8], level_6[12]} = exchange(level_5[8], level_5[12]);
-    assign {level_6[9], level_6[13]} = exchange(level_5[9], level_5[13]);
-    assign {level_6[10], level_6[14]} = exchange(level_5[10], level_5[14]);
-    assign {level_6[11], level_6[15]} = exchange(level_5[11], level_5[15]);
+    // Group j: upper j and sorted 7-j, upper j+4 and sorted 3-j
+    for (genvar j = 0; j < 4; j++) begin : g_merge
+        assign {level_6[j], level_6[j+4], level_6[8+j], level_6[12+j]} =
+            exchange_twice(upper_key[j], stage_2_key[7-j], upper_key[j+4], stage_2_key[3-j]);
+    end
 
     assign stage_3_enable = stage_2_valid | core_reset;
 
@@ -191,28 +247,14 @@ module topk_merger (
     end
 
     // Stage 4: last two levels into the buffer
-    key_t level_7 [16];
     key_t level_8 [16];
     logic buffer_enable;
     logic buffer_clock;
 
-    assign {level_7[0], level_7[2]} = exchange(stage_3_key[0], stage_3_key[2]);
-    assign {level_7[1], level_7[3]} = exchange(stage_3_key[1], stage_3_key[3]);
-    assign {level_7[4], level_7[6]} = exchange(stage_3_key[4], stage_3_key[6]);
-    assign {level_7[5], level_7[7]} = exchange(stage_3_key[5], stage_3_key[7]);
-    assign {level_7[8], level_7[10]} = exchange(stage_3_key[8], stage_3_key[10]);
-    assign {level_7[9], level_7[11]} = exchange(stage_3_key[9], stage_3_key[11]);
-    assign {level_7[12], level_7[14]} = exchange(stage_3_key[12], stage_3_key[14]);
-    assign {level_7[13], level_7[15]} = exchange(stage_3_key[13], stage_3_key[15]);
-
-    assign {level_8[0], level_8[1]} = exchange(level_7[0], level_7[1]);
-    assign {level_8[2], level_8[3]} = exchange(level_7[2], level_7[3]);
-    assign {level_8[4], level_8[5]} = exchange(level_7[4], level_7[5]);
-    assign {level_8[6], level_8[7]} = exchange(level_7[6], level_7[7]);
-    assign {level_8[8], level_8[9]} = exchange(level_7[8], level_7[9]);
-    assign {level_8[10], level_8[11]} = exchange(level_7[10], level_7[11]);
-    assign {level_8[12], level_8[13]} = exchange(level_7[12], level_7[13]);
-    assign {level_8[14], level_8[15]} = exchange(level_7[14], level_7[15]);
+    for (genvar b = 0; b < 16; b += 4) begin : g_final
+        assign {level_8[b], level_8[b+1], level_8[b+2], level_8[b+3]} =
+            exchange_twice(stage_3_key[b], stage_3_key[b+2], stage_3_key[b+1], stage_3_key[b+3]);
+    end
 
     assign buffer_enable = stage_3_valid | core_reset;
 
