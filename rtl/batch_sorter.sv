@@ -1,7 +1,9 @@
 // Bitonic sort of one batch of eight, best first, in six compare-exchange
 // levels with a register after every second level. All entries of a batch
 // share their tile and row, so we sort on {ordered_score, ~p} alone and carry
-// tile and row once per stage. That ranks exactly as {ordered_score, ~k}.
+// tile and row once per stage. That ranks exactly as {ordered_score, ~k}. A
+// stage's two compare levels cost one comparator delay, since each group of
+// four keys is compared pairwise at once.
 module batch_sorter (
     input  logic         core_clk,
     input  logic         core_reset,
@@ -21,12 +23,108 @@ module batch_sorter (
 
     typedef logic [18:0] key_t;
 
-    // Larger key first
-    function automatic logic [37:0] exchange(input key_t first, input key_t second);
-        if (first > second) begin
-            return {first, second};
+    // Two compare-exchange levels on four keys. The first level exchanges
+    // (x0, x1) and (x2, x3). The second exchanges the two uppers and the two
+    // lowers or, when crossed, the upper of the first pair with the lower of
+    // the second and the other two. Its comparisons are picked from the four
+    // comparisons across the pairs, which run beside the first level's, and
+    // the result is that of the two levels in series, ties included. It
+    // returns the larger and the smaller of the pair that holds the first
+    // pair's upper, then those of the other pair.
+    function automatic logic [75:0] exchange_twice(input key_t x0, input key_t x1, input key_t x2, input key_t x3, input logic crossed);
+        logic        first_over;
+        logic        second_over;
+        logic        x0_over_x2;
+        logic        x0_over_x3;
+        logic        x1_over_x2;
+        logic        x1_over_x3;
+        logic        upper_over_upper;
+        logic        upper_over_lower;
+        logic        lower_over_upper;
+        logic        lower_over_lower;
+        logic        upper_wins;
+        logic        lower_wins;
+        key_t        upper_1;
+        key_t        lower_1;
+        key_t        upper_2;
+        key_t        lower_2;
+        key_t        upper_partner;
+        key_t        lower_partner;
+        logic [75:0] result;
+
+        first_over = x0 > x1;
+        second_over = x2 > x3;
+        x0_over_x2 = x0 > x2;
+        x0_over_x3 = x0 > x3;
+        x1_over_x2 = x1 > x2;
+        x1_over_x3 = x1 > x3;
+
+        // First level
+        if (first_over) begin
+            upper_1 = x0;
+            lower_1 = x1;
+        end else begin
+            upper_1 = x1;
+            lower_1 = x0;
         end
-        return {second, first};
+        if (second_over) begin
+            upper_2 = x2;
+            lower_2 = x3;
+        end else begin
+            upper_2 = x3;
+            lower_2 = x2;
+        end
+
+        // Second level comparisons from the cross terms
+        if (first_over) begin
+            if (second_over) begin
+                upper_over_upper = x0_over_x2;
+                upper_over_lower = x0_over_x3;
+                lower_over_upper = x1_over_x2;
+                lower_over_lower = x1_over_x3;
+            end else begin
+                upper_over_upper = x0_over_x3;
+                upper_over_lower = x0_over_x2;
+                lower_over_upper = x1_over_x3;
+                lower_over_lower = x1_over_x2;
+            end
+        end else begin
+            if (second_over) begin
+                upper_over_upper = x1_over_x2;
+                upper_over_lower = x1_over_x3;
+                lower_over_upper = x0_over_x2;
+                lower_over_lower = x0_over_x3;
+            end else begin
+                upper_over_upper = x1_over_x3;
+                upper_over_lower = x1_over_x2;
+                lower_over_upper = x0_over_x3;
+                lower_over_lower = x0_over_x2;
+            end
+        end
+
+        // Second level
+        if (crossed) begin
+            upper_partner = lower_2;
+            lower_partner = upper_2;
+            upper_wins = upper_over_lower;
+            lower_wins = lower_over_upper;
+        end else begin
+            upper_partner = upper_2;
+            lower_partner = lower_2;
+            upper_wins = upper_over_upper;
+            lower_wins = lower_over_lower;
+        end
+        if (upper_wins) begin
+            result[75:38] = {upper_1, upper_partner};
+        end else begin
+            result[75:38] = {upper_partner, upper_1};
+        end
+        if (lower_wins) begin
+            result[37:0] = {lower_1, lower_partner};
+        end else begin
+            result[37:0] = {lower_partner, lower_1};
+        end
+        return result;
     endfunction
 
     // Keys of the batch
@@ -74,7 +172,6 @@ module batch_sorter (
     end
 
     // Stage 1: sort pairs, then the first level of the four-merge
-    key_t       level_1 [8];
     key_t       level_2 [8];
     key_t       stage_1_key [8];
     logic [4:0] stage_1_tile;
@@ -82,15 +179,12 @@ module batch_sorter (
     logic       stage_1_enable;
     logic       stage_1_clock;
 
-    assign {level_1[0], level_1[1]} = exchange(batch_key[0], batch_key[1]);
-    assign {level_1[3], level_1[2]} = exchange(batch_key[2], batch_key[3]);
-    assign {level_1[4], level_1[5]} = exchange(batch_key[4], batch_key[5]);
-    assign {level_1[7], level_1[6]} = exchange(batch_key[6], batch_key[7]);
-
-    assign {level_2[0], level_2[2]} = exchange(level_1[0], level_1[2]);
-    assign {level_2[1], level_2[3]} = exchange(level_1[1], level_1[3]);
-    assign {level_2[6], level_2[4]} = exchange(level_1[4], level_1[6]);
-    assign {level_2[7], level_2[5]} = exchange(level_1[5], level_1[7]);
+    // Pairs of the first level sort down in 0-1 and 4-5 and up in 2-3 and
+    // 6-7, so the second level meets each upper with the other pair's lower
+    assign {level_2[0], level_2[2], level_2[1], level_2[3]} =
+        exchange_twice(batch_key[0], batch_key[1], batch_key[2], batch_key[3], 1'b1);
+    assign {level_2[6], level_2[4], level_2[7], level_2[5]} =
+        exchange_twice(batch_key[4], batch_key[5], batch_key[6], batch_key[7], 1'b1);
 
     assign stage_1_enable = batch_valid | core_reset;
 
@@ -108,7 +202,6 @@ module batch_sorter (
     end
 
     // Stage 2: end of the four-merge, then the first level of the eight-merge
-    key_t       level_3 [8];
     key_t       level_4 [8];
     key_t       stage_2_key [8];
     logic [4:0] stage_2_tile;
@@ -116,15 +209,11 @@ module batch_sorter (
     logic       stage_2_enable;
     logic       stage_2_clock;
 
-    assign {level_3[0], level_3[1]} = exchange(stage_1_key[0], stage_1_key[1]);
-    assign {level_3[2], level_3[3]} = exchange(stage_1_key[2], stage_1_key[3]);
-    assign {level_3[5], level_3[4]} = exchange(stage_1_key[4], stage_1_key[5]);
-    assign {level_3[7], level_3[6]} = exchange(stage_1_key[6], stage_1_key[7]);
-
-    assign {level_4[0], level_4[4]} = exchange(level_3[0], level_3[4]);
-    assign {level_4[1], level_4[5]} = exchange(level_3[1], level_3[5]);
-    assign {level_4[2], level_4[6]} = exchange(level_3[2], level_3[6]);
-    assign {level_4[3], level_4[7]} = exchange(level_3[3], level_3[7]);
+    // Here 0-1 and 2-3 sort down and 4-5 and 6-7 up
+    assign {level_4[0], level_4[4], level_4[1], level_4[5]} =
+        exchange_twice(stage_1_key[0], stage_1_key[1], stage_1_key[4], stage_1_key[5], 1'b1);
+    assign {level_4[2], level_4[6], level_4[3], level_4[7]} =
+        exchange_twice(stage_1_key[2], stage_1_key[3], stage_1_key[6], stage_1_key[7], 1'b1);
 
     assign stage_2_enable = stage_1_valid | core_reset;
 
@@ -142,7 +231,6 @@ module batch_sorter (
     end
 
     // Stage 3: end of the eight-merge
-    key_t       level_5 [8];
     key_t       level_6 [8];
     key_t       sorted_key [8];
     logic [4:0] sorted_tile;
@@ -150,15 +238,10 @@ module batch_sorter (
     logic       stage_3_enable;
     logic       stage_3_clock;
 
-    assign {level_5[0], level_5[2]} = exchange(stage_2_key[0], stage_2_key[2]);
-    assign {level_5[1], level_5[3]} = exchange(stage_2_key[1], stage_2_key[3]);
-    assign {level_5[4], level_5[6]} = exchange(stage_2_key[4], stage_2_key[6]);
-    assign {level_5[5], level_5[7]} = exchange(stage_2_key[5], stage_2_key[7]);
-
-    assign {level_6[0], level_6[1]} = exchange(level_5[0], level_5[1]);
-    assign {level_6[2], level_6[3]} = exchange(level_5[2], level_5[3]);
-    assign {level_6[4], level_6[5]} = exchange(level_5[4], level_5[5]);
-    assign {level_6[6], level_6[7]} = exchange(level_5[6], level_5[7]);
+    assign {level_6[0], level_6[1], level_6[2], level_6[3]} =
+        exchange_twice(stage_2_key[0], stage_2_key[2], stage_2_key[1], stage_2_key[3], 1'b0);
+    assign {level_6[4], level_6[5], level_6[6], level_6[7]} =
+        exchange_twice(stage_2_key[4], stage_2_key[6], stage_2_key[5], stage_2_key[7], 1'b0);
 
     assign stage_3_enable = stage_2_valid | core_reset;
 
