@@ -10,3 +10,6 @@ route-2,score_partition,c010154,routed and streamed (sign-off; SS setup; hold wo
 route-3,score_partition,c010154,routed and streamed (sign-off; SS setup; hold worst corner),+57.0,0.0,+11.5,0.100,0,18755,8426,score_partition_routing.rst
 route-4,score_partition,c010154,routed and streamed (sign-off; SS setup; hold worst corner),+45.4,0.0,+6.3,0.100,0,18767,8427,score_partition_routing.rst
 route-5,score_partition,c010154,routed (flow; SS setup; FF hold; not adopted),+39.4,0.0,+4.9,0.100,0,17974,8349,score_partition_routing.rst
+top-2,selenge_idx,099499b,placement on partition views (SS; ideal clocks),+52.3,0.0,-6.9,0.098,,26394,126137,selenge_idx_timing.rst
+top-3,selenge_idx,78a1e9c,placement on partition views (SS; ideal clocks),+71.6,0.0,-10.3,0.098,,25377,126023,selenge_idx_timing.rst
+top-4,selenge_idx,9c6163a,placement on partition views (SS; ideal clocks),+62.2,0.0,-10.0,0.100,,25484,126046,selenge_idx_timing.rst
