@@ -178,11 +178,12 @@ $(P_DIR)/10_final.gds: $(P_DIR)/9_route.def scripts/def_to_gds.py
 	@tail -2 $(P_DIR)/10_final.log
 
 # The merge must refuse a cell without a layout that it was not told to
-# allow, and a DEF whose cells or vias the LEFs lack
+# allow, a DEF whose cells or vias the LEFs lack, and a block that the DEF
+# does not place
 GDS_TEST_DIR := $(BUILD)/flow/tests/gds_merge
 
 .PHONY: test-gds-merge
-test-gds-merge: $(P_DIR)/9_route.def scripts/def_to_gds.py
+test-gds-merge: $(P_DIR)/9_route.def $(P_DIR)/10_final.gds scripts/def_to_gds.py
 	@mkdir -p $(GDS_TEST_DIR)
 	@! $(PYTHON_EXE) scripts/def_to_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--lef $(LEF_FILES) --cells $(GDS_CELLS) --output $(GDS_TEST_DIR)/no_allowance.gds \
@@ -192,7 +193,11 @@ test-gds-merge: $(P_DIR)/9_route.def scripts/def_to_gds.py
 		--lef $(firstword $(LEF_FILES)) --cells $(GDS_CELLS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
 		--output $(GDS_TEST_DIR)/technology_lef_only.gds > $(GDS_TEST_DIR)/technology_lef_only.log 2>&1
 	@grep -q "no LEF has" $(GDS_TEST_DIR)/technology_lef_only.log
-	@echo "test-gds-merge: both spoiled merges refused"
+	@! $(PYTHON_EXE) scripts/def_to_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(LEF_FILES) --cells $(GDS_CELLS) --blocks $(P_DIR)/10_final.gds --allow-empty '$(GDS_ALLOW_EMPTY)' \
+		--output $(GDS_TEST_DIR)/block_not_placed.gds > $(GDS_TEST_DIR)/block_not_placed.log 2>&1
+	@grep -q "has no instance of block score_partition" $(GDS_TEST_DIR)/block_not_placed.log
+	@echo "test-gds-merge: all three spoiled merges refused"
 
 test-flow: test-gds-merge
 

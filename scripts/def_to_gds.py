@@ -42,6 +42,8 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file (.lyt)")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--cells", nargs="+", required=True, help="GDS files of the cells")
+    parser.add_argument("--blocks", nargs="*", default=[],
+                        help="GDS files of hardened blocks, each with its own cells inside")
     parser.add_argument("--allow-empty", default="", help="glob of cells that may have no layout")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
@@ -76,6 +78,27 @@ def main():
     merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.AddToCell
     for cells in args.cells:
         layout.read(cells, merge)
+
+    # A block's GDS holds its own copies of the library cells. Those that the
+    # top already has are skipped, so that no cell gets its shapes twice;
+    # the block's own cell, still empty, takes the block's layout.
+    keep = db.LoadLayoutOptions()
+    keep.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+    for block in args.blocks:
+        probe = db.Layout()
+        probe.read(block)
+        if len(probe.top_cells()) != 1:
+            sys.exit(f"def_to_gds: {block} has {len(probe.top_cells())} top cells")
+        name = probe.top_cells()[0].name
+        target = layout.cell(name)
+        if target is None or target.cell_index() not in layout.cell(design).called_cells():
+            sys.exit(f"def_to_gds: the DEF has no instance of block {name}")
+        if not target.is_empty():
+            sys.exit(f"def_to_gds: block {name} already has a layout before {block}")
+        layout.read(block, keep)
+        if layout.cell(name).is_empty():
+            sys.exit(f"def_to_gds: block {name} took no layout from {block}")
+        print(f"def_to_gds: block {name} from {block}")
 
     # Cells of the libraries that the design does not use
     used = {design} | {layout.cell(index).name for index in layout.cell(design).called_cells()}
