@@ -290,6 +290,49 @@ stitch-selenge_idx: $(T_DIR)/5_stitch.odb
 place-selenge_idx: $(T_DIR)/6_place.odb
 picture-selenge_idx: $(T_DIR)/6_place.png
 
+# From the clock tree on, as in the partition: setup at SS, hold at SS and
+# FF, with each corner's view of the partition, and the same margins. The
+# tree's trunks keep to M4 and up, and its skew is held to 40 ps, since the
+# tree builder otherwise spends skew on timing.
+T_FAST_LIBS := $(FAST_LIBS) $(P_VIEWS)/score_partition_ff.lib
+
+top_closing_env = $(top_env) FAST_LIB_FILES="$(T_FAST_LIBS)" CLOCK_ROUTING_LAYERS=M4-M7 \
+	CLOCK_MAX_SKEW=40 SETUP_MARGIN=20 HOLD_MARGIN=15 SLEW_MARGIN=15 SCAN_ENABLE=scan_en \
+	FILL_CELLS="$(FILL_CELLS)"
+
+$(T_DIR)/7_cts.odb: $(T_DIR)/6_place.odb flow/selenge_idx/clock_tree.tcl $(P_VIEWS)/score_partition_ff.lib
+	$(call run_stage,7_cts,flow/selenge_idx/clock_tree.tcl,$(top_closing_env))
+
+$(T_DIR)/8_groute.odb: $(T_DIR)/7_cts.odb flow/global_route.tcl
+	$(call run_stage,8_groute,flow/global_route.tcl,$(top_closing_env))
+
+$(T_DIR)/9_route.odb $(T_DIR)/9_route.def $(T_DIR)/9_route.v $(T_DIR)/9_route.spef &: \
+		$(T_DIR)/8_groute.odb flow/detail_route.tcl
+	$(call run_stage,9_route,flow/detail_route.tcl,$(top_closing_env))
+
+# GDS: the routed DEF with the cells' layouts and the routed partition's GDS
+# merged in; the partition brings its own cells, which are not doubled.
+P_GDS := $(P_DIR)/10_final.gds
+
+$(T_DIR)/10_final.gds: $(T_DIR)/9_route.def $(P_GDS) scripts/def_to_gds.py
+	@echo "10_final: GDS"
+	@$(PYTHON_EXE) scripts/def_to_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(T_LEFS) --cells $(GDS_CELLS) --blocks $(P_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+		--output $@ > $(T_DIR)/10_final.log 2>&1 || (tail -20 $(T_DIR)/10_final.log; exit 1)
+	@tail -2 $(T_DIR)/10_final.log
+
+$(T_DIR)/9_route.png: $(T_DIR)/9_route.def flow/picture.tcl
+	@$(top_env) PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=0.3 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(T_DIR)/picture_route.log 2>&1
+
+.PHONY: cts-selenge_idx groute-selenge_idx route-selenge_idx gds-selenge_idx \
+	picture-route-selenge_idx
+cts-selenge_idx: $(T_DIR)/7_cts.odb
+groute-selenge_idx: $(T_DIR)/8_groute.odb
+route-selenge_idx: $(T_DIR)/9_route.odb
+gds-selenge_idx: $(T_DIR)/10_final.gds
+picture-route-selenge_idx: $(T_DIR)/9_route.png
+
 # ---------------------------------------------------------------- Column count
 
 # Partition cell count at each COLUMNS value, synthesized from a scratch copy

@@ -1,0 +1,212 @@
+# selenge_idx clock trees, then hold and setup repair at the slow and fast corners
+
+source [file join [file dirname [info script]] .. common.tcl]
+
+open_stage_corners 6_place
+set_routing_layers -clock [setting CLOCK_ROUTING_LAYERS]
+
+# Clock wires are estimated at M5's resistance, as in the partition; the
+# trunks run on M4 to M7.
+set_wire_rc -clock -layer M5
+
+# ---------------------------------------------------------------- Ports
+
+buffer_ports -inputs -outputs
+detailed_placement
+
+# ---------------------------------------------------------------- Trees
+
+# The partitions' clock pins are sinks whose models carry the latency of
+# their own trees (max_clock_tree_path, about 183 ps at SS), so the tree
+# reaches those pins that much before the top's registers.
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew [setting CLOCK_MAX_SKEW]
+report_cts -out_file [stage_file reports/7_cts.tree.rpt]
+
+# ---------------------------------------------------------------- Scan order
+
+# The chains were stitched by location before there was a tree, so two
+# neighbours in a chain often hang on different leaves, and every such hop
+# needs hold buffers for the skew between them. Each chain of the top is
+# cut again so that the flops of one leaf follow each other: leaves are
+# taken in the order in which the chain first met them, and within a leaf
+# the flops keep their order. Head, tail and membership do not change.
+set block [ord::get_db_block]
+set sync_first [setting SCAN_SYNC_FIRST]
+
+proc is_flop {inst} {
+    return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+proc is_buffer {inst} {
+    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# Scan inputs on a net, through buffers only
+proc scan_inputs_behind {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found $iterm
+            } elseif {[is_buffer $inst]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# A net that nothing reads any more goes, with the buffers behind it
+proc remove_unread {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+            return
+        }
+        set buffer [$driver getInst]
+        set upstream [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
+set report [open [stage_file reports/7_cts.chains.rpt] w]
+foreach chain [dict keys [dict create {*}[setting SCAN_CHAINS]]] {
+    set scan_in [$block findBTerm scan_in\[$chain\]]
+    set tail [$block findInst scan_out_buffer_$chain]
+    if {$scan_in eq "NULL" || $tail eq "NULL"} {
+        error "scan order: chain $chain has no scan_in port or no scan_out_buffer_$chain"
+    }
+
+    # The chain as stitched, head first
+    set head [scan_inputs_behind [$scan_in getNet]]
+    if {[llength $head] != 1} {
+        error "scan order: scan_in\[$chain\] reaches [llength $head] scan inputs"
+    }
+    set head_net [[lindex $head 0] getNet]
+    set order {}
+    set flop [[lindex $head 0] getInst]
+    while {1} {
+        lappend order $flop
+        if {[llength $order] > [llength [instances_of SDFH*]]} {
+            error "scan order: chain $chain does not end"
+        }
+        set next [scan_inputs_behind [[$flop findITerm QN] getNet]]
+        if {[llength $next] == 0} {
+            break
+        }
+        if {[llength $next] > 1} {
+            error "scan order: [$flop getName] drives [llength $next] scan inputs"
+        }
+        set flop [[lindex $next 0] getInst]
+    }
+    set tail_flop [[[[$tail findITerm A] getNet] getFirstOutput] getInst]
+    while {[is_buffer $tail_flop]} {
+        set tail_flop [[[[$tail_flop findITerm A] getNet] getFirstOutput] getInst]
+    }
+    if {$tail_flop ne [lindex $order end]} {
+        error "scan order: chain $chain does not end at scan_out_buffer_$chain"
+    }
+
+    # Flops grouped by leaf, leaves in the order first met
+    set leaves {}
+    foreach flop $order {
+        dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set reordered [concat {*}[dict values $leaves]]
+
+    # The last flop that is no synchronizer's first stage ends the chain
+    set keeper [llength $reordered]
+    while {[incr keeper -1] >= 0} {
+        set name [[lindex $reordered $keeper] getName]
+        set first_stage 0
+        foreach pattern $sync_first {
+            if {[string match $pattern $name]} {
+                set first_stage 1
+            }
+        }
+        if {!$first_stage} {
+            break
+        }
+    }
+    set reordered [concat [lreplace $reordered $keeper $keeper] [list [lindex $reordered $keeper]]]
+
+    # Rewire: each scan input to the output of the flop before it
+    set old_nets {}
+    foreach flop $order {
+        set iterm [$flop findITerm SI]
+        lappend old_nets [$iterm getNet]
+        $iterm disconnect
+    }
+    lappend old_nets [[$tail findITerm A] getNet]
+    [$tail findITerm A] disconnect
+    set previous $head_net
+    foreach flop $reordered {
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+    [$tail findITerm A] connect $previous
+    foreach net [lsort -unique $old_nets] {
+        if {$net ne $head_net} {
+            remove_unread $net
+        }
+    }
+
+    set hops_before 0
+    set hops_after 0
+    foreach {list count} {order hops_before reordered hops_after} {
+        set last ""
+        foreach flop [set $list] {
+            set leaf [[$flop findITerm CLK] getNet]
+            if {$last ne "" && $leaf ne $last} {
+                incr $count
+            }
+            set last $leaf
+        }
+    }
+    puts $report [format "chain %d: %d flops on %d leaves, hops between leaves %d before, %d after" \
+        $chain [llength $order] [dict size $leaves] $hops_before $hops_after]
+}
+close $report
+
+# ---------------------------------------------------------------- Repair
+
+time_on_wires {estimate_parasitics -placement}
+repair_limits {estimate_parasitics -placement}
+repair_timing -setup -setup_margin [setting SETUP_MARGIN]
+repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+
+detailed_placement
+check_placement -verbose
+
+time_on_wires {estimate_parasitics -placement}
+report_timing_summary 7_cts
+report_corners 7_cts
+report_clock_skew >> [stage_file reports/7_cts.timing.rpt]
+report_design_area
+
+# Clock arrival at the partitions' pins against the top's own registers
+set report [stage_file reports/7_cts.partition_clocks.rpt]
+close [open $report w]
+foreach corner {ss ff} {
+    report_clock_latency -clock core_clk -scenes $corner >> $report
+    report_clock_latency -clock core_clk -scenes $corner -include_internal_latency >> $report
+    foreach pin [get_pins u_partition_*/core_clk] {
+        report_arrival -scene $corner [get_full_name $pin] >> $report
+    }
+}
+
+save_stage 7_cts
