@@ -325,13 +325,24 @@ $(T_DIR)/9_route.png: $(T_DIR)/9_route.def flow/picture.tcl
 	@$(top_env) PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=0.3 \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(T_DIR)/picture_route.log 2>&1
 
-.PHONY: cts-selenge_idx groute-selenge_idx route-selenge_idx gds-selenge_idx \
+# Early static drop on the tree's database at the typical corner. Each
+# partition counts its planned power, and each net is fed where its M9 and
+# M8 straps cross, at every second strap of both (see the integration notes).
+top_drop_env = $(top_env) LIB_FILES="$(TYPICAL_LIBS) $(P_VIEWS)/score_partition_tt.lib" \
+	DROP_STAGE=7_cts DROP_SUPPLY=0.7 DROP_PARTITION_POWER=0.065 DROP_FEED_STRIDE_X=2 DROP_FEED_STRIDE_Y=2
+
+$(T_DIR)/reports/drop.rpt: $(T_DIR)/7_cts.odb flow/selenge_idx/power_drop.tcl $(P_VIEWS)/score_partition_tt.lib
+	$(call run_stage,drop,flow/selenge_idx/power_drop.tcl,$(top_drop_env))
+	@cat $@
+
+.PHONY: cts-selenge_idx groute-selenge_idx route-selenge_idx gds-selenge_idx drop-selenge_idx \
 	picture-route-selenge_idx
 cts-selenge_idx: $(T_DIR)/7_cts.odb
 groute-selenge_idx: $(T_DIR)/8_groute.odb
 route-selenge_idx: $(T_DIR)/9_route.odb
 gds-selenge_idx: $(T_DIR)/10_final.gds
 picture-route-selenge_idx: $(T_DIR)/9_route.png
+drop-selenge_idx: $(T_DIR)/reports/drop.rpt
 
 # ---------------------------------------------------------------- Column count
 

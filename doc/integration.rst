@@ -154,10 +154,62 @@ repeaters of the broadcast and channel wires and keeps the units in the west and
 
 The grid has M1 and M2 rails, M5 and M6 straps as in the partition where the top's own cells
 stand, M7 straps (0.544 um, 10.8 um pitch) over the whole array to meet the partitions' M6 straps,
-and M8 and M9 straps (1.6 um, 32.4 um) that carry the supply only. The M9 straps are the supply pins.
-The west port with ``core_clk``, ``core_rst_n`` and the scan pins is on the west edge, the east
-port on the east edge, and the AHB-Lite port with ``fabric_clk`` on the north edge. Signals route
-on M2 to M7.
+and M8 and M9 straps (1.6 um, 16.2 um pitch) that carry the supply only. The M9 straps are the
+supply pins, and the supply enters at fixed feed points on them (see `Top supply grid`_). The west
+port with ``core_clk``, ``core_rst_n`` and the scan pins is on the west edge, the east port on the
+east edge, and the AHB-Lite port with ``fabric_clk`` on the north edge. Signals route on M2 to M7.
+
+Top supply grid
+---------------
+
+The top's share of the static drop is 2.3% of the supply on each rail, 16.1 mV at the typical
+corner's 0.70 V, where sign-off judges drop. The partition's own 0.7% comes on top of it, inside
+the partition.
+
+The load is eight partitions at 65 mW each, the top of the planned range (eight macros accessed at
+4 mW each, 2.7 mW on the macro clock pins and up to 30 mW of logic), and the top's own cells at
+37 to 38 mW, as the timer estimates them at an activity of 0.1 after the clock tree. That is
+0.56 W, or 0.80 A on each rail over 0.161 mm2 (3.5 W/mm2).
+
+M8 and M9 are no thicker than M7 in ASAP7. We price both at 0.4 ohm a square (10 ohm/um at the
+0.04 um minimum width, a little above the extraction rules' 8.4 and 8.9), so a 1.6 um strap is
+0.25 ohm/um, and the current spreads sideways through M8 and M9 from each feed point. The drop
+therefore follows the spacing of the feed points much more than the width of the straps. A feed
+point lies where an M9 strap crosses an M8 strap of the same net, which is where the grid has a
+node under it.
+
+The early drop runs (run record of the top's supply grid) gave, for the worst cell or partition
+pin of each rail:
+
+=======  ================  =============  =========================================  ======  ======
+Run      M8 and M9 straps  Feed points    Pattern of one net's feed points           VDD     VSS
+=======  ================  =============  =========================================  ======  ======
+drop-1   1.6 um, 32.4 um   80 a net       every M9 strap, every second M8 strap      2.95%   2.85%
+                                          (32.4 x 64.8 um)
+drop-2   1.6 um, 32.4 um   160 a net      every M9 and every M8 strap (32.4 x 32.4)  1.96%   1.95%
+drop-3   1.6 um, 16.2 um   80 a net       every second M9, every fourth M8           2.66%   2.51%
+                                          (32.4 x 64.8 um)
+drop-4   1.6 um, 16.2 um   160 a net      every second M9 and every second M8        1.60%   1.54%
+                                          (32.4 x 32.4 um)
+drop-5   2.0 um, 16.2 um   160 a net      as drop-4                                  1.49%   1.39%
+drop-6   2.0 um, 16.2 um   310 a net      every M9, every second M8 (16.2 x 32.4)    1.40%   1.26%
+=======  ================  =============  =========================================  ======  ======
+
+At 80 feed points a net the top misses its share with either grid. With more, the drop levels off
+near 1.3 to 1.4%, and the rest lies in the east region's own rails and M5 and M6 straps, where the
+sorter and the merger give the top its highest density: the worst cell is always at the east edge.
+Halving the pitch of the M8 and M9 straps saves about 0.35 points at 160 feed points, and widening
+them to 2.0 um (M8's maximum width) another 0.1, so the straps stay at 1.6 um, a width that has
+passed the DRC deck.
+
+The grid therefore has M8 and M9 straps of 1.6 um on a 16.2 um pitch, and 160 feed points a net.
+Each net is fed on a lattice of 32.4 x 32.4 um, at every second M9 strap and every second M8 strap,
+and the VSS lattice is shifted half a step along each column from the VDD one, so that the two nets
+alternate about every 16 um along a column. On the adopted layout (run drop-7) the drop is 1.53%
+(10.7 mV) on VDD and 1.52% on VSS, and 1.1% at the partitions' pins, which leaves 0.8 points for
+the power that the workload will show. The chip's bumps or redistribution layer must reach these 320 points. The sign-off
+configuration lists them as its feed points, written by the drop run, and they must be written
+again whenever the M8 or M9 straps move.
 
 Scan
 ====

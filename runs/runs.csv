@@ -13,3 +13,10 @@ route-5,score_partition,c010154,routed (flow; SS setup; FF hold; not adopted),+3
 top-2,selenge_idx,099499b,placement on partition views (SS; ideal clocks),+52.3,0.0,-6.9,0.098,,26394,126137,selenge_idx_timing.rst
 top-3,selenge_idx,78a1e9c,placement on partition views (SS; ideal clocks),+71.6,0.0,-10.3,0.098,,25377,126023,selenge_idx_timing.rst
 top-4,selenge_idx,9c6163a,placement on partition views (SS; ideal clocks),+62.2,0.0,-10.0,0.100,,25484,126046,selenge_idx_timing.rst
+drop-1,selenge_idx,9c6163a,"early static drop at TT (1.6 um at 32.4 um; 80 feed points a net): VDD 2.95%, VSS 2.85%",,,,,,,,selenge_idx_supply.rst
+drop-2,selenge_idx,9c6163a,"early static drop at TT (1.6 um at 32.4 um; 160 feed points a net): VDD 1.96%, VSS 1.95%",,,,,,,,selenge_idx_supply.rst
+drop-3,selenge_idx,9c6163a,"early static drop at TT (1.6 um at 16.2 um; 80 feed points a net): VDD 2.66%, VSS 2.51%",,,,,,,,selenge_idx_supply.rst
+drop-4,selenge_idx,9c6163a,"early static drop at TT (1.6 um at 16.2 um; 160 feed points a net): VDD 1.60%, VSS 1.54%",,,,,,,,selenge_idx_supply.rst
+drop-5,selenge_idx,9c6163a,"early static drop at TT (2.0 um at 16.2 um; 160 feed points a net): VDD 1.49%, VSS 1.39%",,,,,,,,selenge_idx_supply.rst
+drop-6,selenge_idx,9c6163a,"early static drop at TT (2.0 um at 16.2 um; 310 feed points a net): VDD 1.40%, VSS 1.26%",,,,,,,,selenge_idx_supply.rst
+drop-7,selenge_idx,9c6163a,"early static drop at TT (1.6 um at 16.2 um; 160 feed points a net; adopted): VDD 1.53%, VSS 1.52%",,,,,,,,selenge_idx_supply.rst

@@ -1,0 +1,52 @@
+=========================================
+selenge_idx, early static drop of the grid
+=========================================
+
+The top's M8 and M9 straps and its feed points were sized from early static drop runs
+(``make drop-selenge_idx``) on the database after the clock tree. Each run loads the typical
+corner (0.70 V), prices M8 and M9 at 0.4 ohm a square, gives each partition 65 mW and the top's
+own cells what the timer estimates at an activity of 0.1, and feeds each net at chosen crossings of
+its M9 and M8 straps. The RTL is that of commit 9c6163a. One run takes 3 s.
+
+Runs
+====
+
+drop-1 and drop-2 ran on the tree of top-route-1, with the grid that the floorplan had before
+(M8 and M9 of 1.6 um on a 32.4 um pitch). drop-3 to drop-6 ran on the same netlist and
+placement with the new straps, before the scan chains were reordered on the tree. drop-7 is the
+adopted grid on the layout of top-route-3.
+
+=======  ===========  ============  ==================================  ========  ========  ========
+Run      Straps       Feed points   Pattern of one net's points         Top       VDD       VSS
+=======  ===========  ============  ==================================  ========  ========  ========
+drop-1   1.6 / 32.4   80 a net      32.4 x 64.8 um                      38.0 mW   2.95%     2.85%
+drop-2   1.6 / 32.4   160 a net     32.4 x 32.4 um                      38.0 mW   1.96%     1.95%
+drop-3   1.6 / 16.2   80 a net      32.4 x 64.8 um                      38.0 mW   2.66%     2.51%
+drop-4   1.6 / 16.2   160 a net     32.4 x 32.4 um                      38.0 mW   1.60%     1.54%
+drop-5   2.0 / 16.2   160 a net     32.4 x 32.4 um                      38.0 mW   1.49%     1.39%
+drop-6   2.0 / 16.2   310 a net     16.2 x 32.4 um                      38.0 mW   1.40%     1.26%
+drop-7   1.6 / 16.2   160 a net     32.4 x 32.4 um                      37.1 mW   1.53%     1.52%
+=======  ===========  ============  ==================================  ========  ========  ========
+
+Straps are width and pitch in um. The drops are the worst at any cell's or partition's supply
+pin, against the top's share of 2.3% (16.1 mV). drop-7 reads::
+
+    partitions 65.0 mW each, supply 0.700 V, feed points on every 2 M9 and 2 M8 straps
+    VDD: 160 feed points, worst drop 10.7 mV (1.53% of 0.70 V) at rebuffer6587 at (500.5800, 198.4500)
+    VSS: 160 feed points, worst drop 10.7 mV (1.52% of 0.70 V) at rebuffer6752 at (500.2830, 210.0600)
+
+In drop-4 the worst partition pin read 7.8 mV (VDD) and 7.9 mV (VSS), the column channels 7.9 mV,
+the west region 5.7 mV and the east region 11.2 mV. Every run found its worst cell at the east edge,
+where the sorter and the merger stand densest, so once the feed points are close the rest of the
+drop lies in the east region's own rails and M5 and M6 straps.
+
+The first try fed VDD at five rows of points and VSS at four, which read 2.90% and 5.13%; the
+points of both nets now sit on the same number of rows.
+
+Not checked
+===========
+
+The power is the plan's, not a workload's: the partitions are not simulated, and the top's cells
+run at a flat activity. Sign-off's drop check, which takes the workload's power and the feed points
+listed in the sign-off configuration, was not run here. Current density is not judged by any
+check, and no decap cells were placed for drop.
