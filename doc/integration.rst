@@ -221,3 +221,22 @@ equal length, each running up one half of its strip and back down the other, so 
 by the outer edge. At the top, the core flops form chain 16 and the fabric flops chain 17, and
 no chain ends on a synchronizer's first stage (``*.first_stage`` of ``sync_bit``,
 ``u_reset_sync.stage_1_n``). ``scan_en`` gets its buffer tree from the repair after placement.
+
+The top's chains are cut again once its clock tree is built, so that the flops of one clock leaf
+follow each other. Leaves are taken in the order in which the stitched chain first meets them, and
+within a leaf the flops keep their order; head, tail and membership stay. A hop between two leaves
+needs hold buffers for the skew between them, and chain 16 had 4,295 such hops out of 6,646 as
+stitched, against 552 after (run record of the top from clock tree to GDS). Chains 0 to 15 run
+inside the partitions, from the top's ``scan_in`` pins to their own and back.
+
+Clock trees
+===========
+
+At the top, one tree of ``core_clk`` reaches the top's registers and the partitions' clock pins.
+Each partition's view carries the latency of its own tree (183 ps at SS, as a
+``max_clock_tree_path`` arc), and the tree builder counts it, so the partitions' pins are clocked
+about that much earlier than the top's registers, and the registers on both ends of the spine and
+channel wires see one clock. The tree's skew is held to 40 ps. On the routed top (run top-route-3)
+the partitions' pins are clocked at 344 to 405 ps at SS, their registers at about 530 to 590 ps,
+and the top's registers around a mean of 578 ps. The trunks run on M4 to M7, in the west region,
+the spine and the channels.

@@ -20,3 +20,6 @@ drop-4,selenge_idx,9c6163a,"early static drop at TT (1.6 um at 16.2 um; 160 feed
 drop-5,selenge_idx,9c6163a,"early static drop at TT (2.0 um at 16.2 um; 160 feed points a net): VDD 1.49%, VSS 1.39%",,,,,,,,selenge_idx_supply.rst
 drop-6,selenge_idx,9c6163a,"early static drop at TT (2.0 um at 16.2 um; 310 feed points a net): VDD 1.40%, VSS 1.26%",,,,,,,,selenge_idx_supply.rst
 drop-7,selenge_idx,9c6163a,"early static drop at TT (1.6 um at 16.2 um; 160 feed points a net; adopted): VDD 1.53%, VSS 1.52%",,,,,,,,selenge_idx_supply.rst
+top-route-1,selenge_idx,9c6163a,routed and streamed (sign-off; SS setup; hold worst corner),+38.1,0.0,+4.8,0.100,0,41433,127162,selenge_idx_routing.rst
+top-route-2,selenge_idx,9c6163a,routed and streamed (sign-off; SS setup; hold worst corner),+73.8,0.0,+7.9,0.100,0,42167,127219,selenge_idx_routing.rst
+top-route-3,selenge_idx,9c6163a,routed and streamed (sign-off; SS setup; hold worst corner),+79.1,0.0,+9.7,0.100,0,36189,126751,selenge_idx_routing.rst
