@@ -102,7 +102,8 @@ On top-route-3 hold is +28.7 ps at SS, +17.1 ps at TT and +9.7 ps at FF, and the
 +6.63 ns of setup. Cells, taps and partitions fill 79.8% of the 503.1 x 316.4 um core. Besides
 the 18,594 cells of synthesis the top holds 7,334 repeaters of the spine and channel wires and
 other long nets, 4,293 cells of setup repair, 4,150 hold buffers, 572 port buffers, 930 clock
-buffers and the ``scan_en`` tree (853 buffers, at most 32 loads each).
+buffers and the ``scan_en`` tree (853 buffers, at most 32 loads each). By threshold the cells
+are 64.2% RVT, 12.4% LVT and 23.4% SLVT.
 
 Global routing used 17% of M2, 13% of M3, 20% of M4, 12% of M5, 18% of M6 and 3% of M7, and ended
 with no overflow. Its tightest gcell (115% of what detailed routing can fill) lies in the spine
@@ -128,6 +129,8 @@ Not done or not judged
   exception checks and the levels check were not run here.
 * The partitions are timed by their views, so paths inside them and the flat timing across their
   boundary are not judged. Hold at the boundary rests on the views' clock latency.
-* The 7,334 repeaters on the spine and channel wires were not compared with a plan of their own.
+* The 7,334 repeaters of long wires stand 2,650 in the spine, 1,560 in the edge channels, 721 in
+  the column channels, 948 in the west region and 1,455 in the east region. They were not compared
+  with a plan of their own.
 * The clock latency of the top's registers (about 580 ps at SS) is set by the partitions' 183 ps
   and the way from the west pin to the far column. No attempt was made to shorten it.
