@@ -43,6 +43,12 @@ drop lies in the east region's own rails and M5 and M6 straps.
 The first try fed VDD at five rows of points and VSS at four, which read 2.90% and 5.13%; the
 points of both nets now sit on the same number of rows.
 
+Sign-off's grid and macros groups, run once on the layout of top-route-3 with the feed points in
+the sign-off configuration, pass::
+
+    PASS  grid         7 of 7 items passed, 98 s
+    PASS  macros       7 of 7 items passed, 115 s
+
 Not checked
 ===========
 
