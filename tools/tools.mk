@@ -27,3 +27,4 @@ tools-present:
 	@for tool in $(SYNTH) $(PNR) $(EQUIV) $(SIM); do \
 		command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+SCAN_SIM = $(TOOLS_DIR)/scan_shift_sim.sh
