@@ -59,3 +59,5 @@ readme-picture: $(P_DIR)/9_route.def flow/picture.tcl
 	@mkdir -p doc/images
 	@$(partition_env) PICTURE_DEF=$< PICTURE=doc/images/score_partition.png PICTURE_RESOLUTION=0.3 \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(P_DIR)/picture_readme.log 2>&1
+
+include make/own_checks.mk

@@ -1,0 +1,79 @@
+# ============================================================================
+# The project's own checks of the routed levels
+# ============================================================================
+
+OWN_DIR  := $(BUILD)/own_checks
+KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODEL := tests/scan/key_macro_stub.sv
+
+P_ROUTED_V := $(P_DIR)/9_route.v
+T_ROUTED_V := $(T_DIR)/9_route.v
+
+.PHONY: own-checks test-own-checks
+own-checks: scan-shift
+
+# ---------------------------------------------------------------- Scan shift
+
+# Chains traced on the routed DEFs give each chain's length and inversions;
+# the netlists then shift a random pattern with scan_en held 1, and every
+# chain must give it back after exactly its length, at its polarity.
+SCAN_DIR := $(OWN_DIR)/scan
+
+$(SCAN_DIR)/models/models.f: scripts/scan_shift.py $(P_ROUTED_V) $(T_ROUTED_V)
+	@rm -rf $(@D)
+	@$(PYTHON) scripts/scan_shift.py models --kit $(KIT_MODELS) --out $(@D) --netlist $(P_ROUTED_V) $(T_ROUTED_V)
+
+# Trace of one level: DEF, its chains file, the block's chains (or nothing)
+define scan_trace
+	@mkdir -p $(dir $(2))
+	@LEF_FILES="$(T_LEFS)" CHAIN_DEF=$(1) CHAIN_REPORT=$(2) BLOCK_CHAINS=$(3) \
+		openroad -no_splash -exit scripts/scan_chains.tcl > $(2).log 2>&1 \
+		|| { grep -E "^FAIL" $(2).log; echo "FAIL scan_trace: $(1) (see $(2).log)"; exit 1; }
+endef
+
+# Shift run of one level: chains, netlists, chain count, slice (0 or 1), name
+define scan_run
+	@cycles=$$($(PYTHON) scripts/scan_shift.py stimulus --chains $(1) --out $(SCAN_DIR)/$(5).stimulus) \
+		&& rm -f $(SCAN_DIR)/$(5).seen \
+		&& THREADS=$(THREADS) $(SCAN_SIM) $(SCAN_DIR)/$(5) $(3) $$cycles $(SCAN_DIR)/$(5).stimulus \
+			$(SCAN_DIR)/$(5).seen $(SCAN_DIR)/models/models.f $(4) $(2) $(MACRO_MODEL) > $(SCAN_DIR)/$(5).sim.log 2>&1 \
+		|| { tail -5 $(SCAN_DIR)/$(5).sim.log; echo "FAIL scan_shift: the simulation of $(5) stopped (see $(SCAN_DIR)/$(5).sim.log)"; exit 1; }
+	@$(PYTHON) scripts/scan_shift.py judge --chains $(1) --stimulus $(SCAN_DIR)/$(5).stimulus --seen $(SCAN_DIR)/$(5).seen
+endef
+
+.PHONY: scan-shift scan-shift-score_partition scan-shift-selenge_idx
+scan-shift: scan-shift-score_partition scan-shift-selenge_idx
+
+$(SCAN_DIR)/score_partition.chains: $(P_DIR)/9_route.def scripts/scan_chains.tcl
+	$(call scan_trace,$<,$@,)
+
+$(SCAN_DIR)/selenge_idx.chains: $(T_DIR)/9_route.def $(SCAN_DIR)/score_partition.chains scripts/scan_chains.tcl
+	$(call scan_trace,$<,$@,$(SCAN_DIR)/score_partition.chains)
+
+scan-shift-score_partition: $(SCAN_DIR)/score_partition.chains $(SCAN_DIR)/models/models.f tests/scan/scan_shift_tb.sv
+	@echo "check: scan shift through score_partition"
+	$(call scan_run,$<,$(P_ROUTED_V),2,0,score_partition)
+
+scan-shift-selenge_idx: $(SCAN_DIR)/selenge_idx.chains $(SCAN_DIR)/models/models.f tests/scan/scan_shift_tb.sv
+	@echo "check: scan shift through selenge_idx and its eight partitions"
+	$(call scan_run,$<,$(T_ROUTED_V) $(P_ROUTED_V),18,1,selenge_idx)
+
+# A partition netlist with one flop's scan enable tied low must fail the
+# shift at the top, in the chain that holds that flop
+SCAN_TEST_DIR := $(OWN_DIR)/tests/scan
+
+.PHONY: test-scan-shift
+test-scan-shift: $(SCAN_DIR)/selenge_idx.chains $(SCAN_DIR)/models/models.f tests/scan/scan_shift_tb.sv
+	@mkdir -p $(SCAN_TEST_DIR)
+	@awk '!done && /\.SE\(/ {sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b0)"); done = 1} {print}' $(P_ROUTED_V) > $(SCAN_TEST_DIR)/score_partition.v
+	@! cmp -s $(P_ROUTED_V) $(SCAN_TEST_DIR)/score_partition.v
+	@! $(MAKE) --no-print-directory scan-shift-selenge_idx BUILD=$(BUILD) P_ROUTED_V=$(SCAN_TEST_DIR)/score_partition.v \
+		SCAN_DIR=$(SCAN_TEST_DIR) > $(SCAN_TEST_DIR)/spoiled.log 2>&1 || \
+		{ echo "FAIL test-scan-shift: the shift passed with a scan enable tied low"; exit 1; }
+	@grep -E "^FAIL chain_" $(SCAN_TEST_DIR)/spoiled.log | head -3
+	@grep -qE "^FAIL chain_" $(SCAN_TEST_DIR)/spoiled.log || \
+		{ echo "FAIL test-scan-shift: no chain failed (see $(SCAN_TEST_DIR)/spoiled.log)"; exit 1; }
+	@echo "PASS test-scan-shift: a scan enable tied low fails the shift"
+
+test-own-checks: test-scan-shift
+test-flow: test-scan-shift

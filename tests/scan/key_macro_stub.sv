@@ -1,0 +1,13 @@
+// Key macro for the shift bench: no chain runs through it, so its read port stays unknown
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  assign rd_out = 'x;
+
+endmodule
