@@ -77,3 +77,47 @@ test-scan-shift: $(SCAN_DIR)/selenge_idx.chains $(SCAN_DIR)/models/models.f test
 
 test-own-checks: test-scan-shift
 test-flow: test-scan-shift
+
+# ---------------------------------------------------------------- Flat timing
+
+# The routed top with the routed partition's netlist and SPEF under each of
+# its eight instances, at SS and FF in both modes, one corner a session
+FLAT_DIR := $(OWN_DIR)/flat
+FLAT_RUNS := func_ss func_ff shift_ss shift_ff
+flat_libs = $(if $(filter ss,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_RUNS))
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+own-checks: flat-timing
+
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(T_ROUTED_V) $(P_ROUTED_V) $(T_DIR)/9_route.spef \
+		$(P_DIR)/9_route.spef scripts/flat_timing.tcl $(T_SDC)
+	@mkdir -p $(FLAT_DIR)
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	status=0; SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner SDC=$(T_SDC) LIB_FILES="$(call flat_libs,$(word 2,$(subst _, ,$*)))" \
+		TOP_NETLIST=$(T_ROUTED_V) BLOCK_NETLIST=$(P_ROUTED_V) TOP_SPEF=$(FLAT_TOP_SPEF) BLOCK_SPEF=$(FLAT_BLOCK_SPEF) \
+		$(PNR_CMD) scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 || status=$$?; \
+	grep -E "^(PASS|FAIL) " $(FLAT_DIR)/$*.log || true; \
+	if [ $$status -ne 0 ] || [ $$(grep -cE "^PASS flat_(setup|hold)/" $(FLAT_DIR)/$*.log) -ne 2 ]; then \
+		tail -3 $(FLAT_DIR)/$*.log; echo "FAIL flat_timing/$*: exit $$status (see $(FLAT_DIR)/$*.log)"; exit 1; fi
+
+FLAT_TOP_SPEF ?= $(T_DIR)/9_route.spef
+FLAT_BLOCK_SPEF ?= $(P_DIR)/9_route.spef
+
+# A core clock of 600 ps in a copy of the SDC must fail flat setup
+FLAT_TEST_DIR := $(OWN_DIR)/tests/flat
+
+.PHONY: test-flat-timing
+test-flat-timing: $(T_ROUTED_V) $(P_ROUTED_V) scripts/flat_timing.tcl $(T_SDC)
+	@mkdir -p $(FLAT_TEST_DIR)
+	@sed 's/set core_period 1000$$/set core_period 600/' $(T_SDC) > $(FLAT_TEST_DIR)/fast_clock.sdc
+	@! cmp -s $(T_SDC) $(FLAT_TEST_DIR)/fast_clock.sdc
+	@! $(MAKE) --no-print-directory flat-timing-func_ss BUILD=$(BUILD) T_SDC=$(FLAT_TEST_DIR)/fast_clock.sdc \
+		FLAT_DIR=$(FLAT_TEST_DIR) > $(FLAT_TEST_DIR)/spoiled.log 2>&1 || \
+		{ echo "FAIL test-flat-timing: flat timing passed at a 600 ps core clock"; exit 1; }
+	@grep -E "^FAIL flat_setup/func/ss" $(FLAT_TEST_DIR)/spoiled.log || \
+		{ echo "FAIL test-flat-timing: no setup failure (see $(FLAT_TEST_DIR)/spoiled.log)"; exit 1; }
+	@echo "PASS test-flat-timing: a 600 ps core clock fails flat setup"
+
+test-own-checks: test-flat-timing
+test-flow: test-flat-timing
