@@ -76,7 +76,6 @@ test-scan-shift: $(SCAN_DIR)/selenge_idx.chains $(SCAN_DIR)/models/models.f test
 	@echo "PASS test-scan-shift: a scan enable tied low fails the shift"
 
 test-own-checks: test-scan-shift
-test-flow: test-scan-shift
 
 # ---------------------------------------------------------------- Flat timing
 
@@ -120,4 +119,3 @@ test-flat-timing: $(T_ROUTED_V) $(P_ROUTED_V) scripts/flat_timing.tcl $(T_SDC)
 	@echo "PASS test-flat-timing: a 600 ps core clock fails flat setup"
 
 test-own-checks: test-flat-timing
-test-flow: test-flat-timing
