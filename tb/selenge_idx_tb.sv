@@ -580,9 +580,13 @@ module selenge_idx_tb;
 
   // ---------------------------------------------------------------- Error events
 
-  realtime error_early [ERROR_CLASSES][$];
-  realtime error_late [ERROR_CLASSES][$];
-  realtime error_wipes [ERROR_CLASSES][$];
+  // Flat queues: an unpacked array of queues loses pushes in Verilator
+  int event_class[$];
+  realtime event_early[$];
+  realtime event_late[$];
+  logic [5:0] wipe_bits[$];
+  bit wipe_clear[$];
+  realtime wipe_times[$];
   realtime fabric_reset_begins[$];
   realtime fabric_reset_ends[$];
   bit error_seen [ERROR_CLASSES];
@@ -590,8 +594,9 @@ module selenge_idx_tb;
   int error_counts [ERROR_CLASSES];
 
   function automatic void error_event(int class_bit, realtime early, realtime late);
-    error_early[class_bit].push_back(early);
-    error_late[class_bit].push_back(late);
+    event_class.push_back(class_bit);
+    event_early.push_back(early);
+    event_late.push_back(late);
     error_counts[class_bit]++;
   endfunction
 
@@ -699,7 +704,7 @@ module selenge_idx_tb;
       if (last) begin
         query_discard = 0;
         if (frame_event_index >= 0)
-          error_late[QUERY_FRAME][frame_event_index] = cycle_end_time();
+          event_late[frame_event_index] = cycle_end_time();
         frame_event_index = -1;
         if (slot == SLOT_UNKNOWN)
           slot_unknown_until = core_cycle + 1;
@@ -729,7 +734,7 @@ module selenge_idx_tb;
     end else if (query_count == QUERY_BEATS - 1) begin
       // beat 4 without west_last: reported by the end of the discard at the latest
       error_event(QUERY_FRAME, cycle_end_time(), NEVER);
-      frame_event_index = error_late[QUERY_FRAME].size() - 1;
+      frame_event_index = event_late.size() - 1;
       query_outcome[id] = QUERY_FRAME;
       query_discard = 1;
       query_count = 0;
@@ -1229,14 +1234,17 @@ module selenge_idx_tb;
       data_address_time = last_fabric_edge;
       data_time_due = 0;
     end
-    for (int b = 0; b < ERROR_CLASSES; b++)
-      if (wipes_due[b])
-        error_wipes[b].push_back(last_fabric_edge);
+    if (wipes_due != 0) begin
+      wipe_bits.push_back(wipes_due);
+      wipe_clear.push_back(1);
+      wipe_times.push_back(last_fabric_edge);
+    end
     wipes_due = '0;
     if (reset_begin_due) begin
       fabric_reset_begins.push_back(last_fabric_edge);
-      for (int b = 0; b < ERROR_CLASSES; b++)
-        error_wipes[b].push_back(last_fabric_edge);
+      wipe_bits.push_back('1);
+      wipe_clear.push_back(0);
+      wipe_times.push_back(last_fabric_edge);
       reset_begin_due = 0;
     end
     if (reset_end_due) begin
@@ -1390,6 +1398,16 @@ module selenge_idx_tb;
     return found;
   endfunction
 
+  // Last clear or fabric reset of an ERROR bit before a time
+  function automatic realtime wipe_before(int class_bit, realtime limit, bit clears_only);
+    realtime found;
+    found = -NEVER;
+    for (int i = 0; i < wipe_times.size(); i++)
+      if (wipe_bits[i][class_bit] && (wipe_clear[i] || !clears_only) && wipe_times[i] < limit && wipe_times[i] > found)
+        found = wipe_times[i];
+    return found;
+  endfunction
+
   function automatic bit core_reset_between(realtime from, realtime to);
     foreach (core_reset_times[i])
       if (core_reset_times[i] >= from && core_reset_times[i] <= to)
@@ -1413,27 +1431,40 @@ module selenge_idx_tb;
       fail($sformatf("ERROR read %08h has bits above 5", data));
     for (int b = 0; b < ERROR_CLASSES; b++) begin
       realtime wipe;
+      realtime previous_late;
       bit required;
       bit allowed;
-      wipe = last_before(error_wipes[b], read_time);
+      wipe = wipe_before(b, read_time, 0);
       required = 0;
       allowed = 0;
-      for (int i = 0; i < error_early[b].size(); i++) begin
+      previous_late = -NEVER;
+      for (int i = 0; i < event_class.size(); i++) begin
         realtime effective;
         realtime reset_end;
-        if (error_early[b][i] < read_time && error_late[b][i] + late_bound > wipe)
+        bit merged;
+        if (event_class[i] != b)
+          continue;
+        // an event that comes while an earlier one is still being reported waits for the next handshake
+        merged = previous_late + late_bound > event_early[i];
+        previous_late = event_late[i];
+        if (event_early[i] < read_time && event_late[i] + late_bound > wipe)
           allowed = 1;
-        if (error_early[b][i] >= wipe && !core_reset_between(error_early[b][i], error_late[b][i] + bound)) begin
-          effective = error_late[b][i];
+        if (event_early[i] >= wipe && !core_reset_between(event_early[i], event_late[i] + bound)) begin
+          effective = event_late[i];
           // reported after the fabric reset that it met
           for (int r = 0; r < fabric_reset_begins.size(); r++) begin
             reset_end = r < fabric_reset_ends.size() ? fabric_reset_ends[r] : NEVER;
             if (effective >= fabric_reset_begins[r] && effective < reset_end)
               effective = reset_end;
           end
-          if (read_time > effective + bound)
+          if (read_time > effective + (merged ? late_bound : bound))
             required = 1;
         end
+        // an event in the fabric cycle before a clear can't have been reported by then, so it shows after it
+        if (event_late[i] < wipe && wipe <= event_late[i] + fabric_period &&
+            wipe == wipe_before(b, read_time, 1) && read_time > wipe + late_bound &&
+            !core_reset_between(event_early[i], read_time))
+          required = 1;
       end
       if (data[b] !== 1'b1 && required)
         fail($sformatf("ERROR bit %0d clear at %0.3f ns, an event was due by then", b, read_time));
@@ -1443,7 +1474,7 @@ module selenge_idx_tb;
         error_seen[b] = 1;
         error_seen_time[b] = read_time;
       end else if (error_seen[b]) begin
-        if (last_before(error_wipes[b], read_time) < error_seen_time[b])
+        if (wipe_before(b, read_time, 0) < error_seen_time[b])
           fail($sformatf("ERROR bit %0d fell between %0.3f and %0.3f ns without a clear", b, error_seen_time[b], read_time));
         error_seen[b] = 0;
       end
@@ -1662,10 +1693,11 @@ module selenge_idx_tb;
     reset_entry_until = 10;
     release_cycle = -100;
     core_reset_times.push_back(0.0);
-    for (int b = 0; b < ERROR_CLASSES; b++) begin
-      error_wipes[b].push_back(0.0);
+    wipe_bits.push_back('1);
+    wipe_clear.push_back(0);
+    wipe_times.push_back(0.0);
+    for (int b = 0; b < ERROR_CLASSES; b++)
       error_counts[b] = 0;
-    end
     fabric_reset_begins.push_back(0.0);
 
     wait_cycles(12);
@@ -2204,6 +2236,29 @@ module selenge_idx_tb;
       clear_errors();
     end
 
+    // a second event near a clear, while the first is still being reported
+    for (int i = 0; i < 16; i++) begin
+      longint first_key;
+      first_key = keys_accepted;
+      fork
+        begin
+          queue_keys(0, 0, 1, -1);
+          wait_keys_sent();
+          wait_cycles(5 + i / 2);
+          queue_keys(0, 0, 1, -1);
+          wait_keys_sent();
+        end
+        begin
+          while (keys_accepted == first_key)
+            @(negedge fabric_clk);
+          repeat (2) @(negedge fabric_clk);
+          ahb_write(ERROR_ADDRESS, 32'h0000_0008);
+        end
+      join
+      ahb_poll(ERROR_ADDRESS, 24);
+      clear_errors();
+    end
+
     tile = source.below(32);
     swap_id = queue_query(source.random_query(seed, tile, 1, 0));
     id = queue_query(source.random_query(seed + 1, tile, 0, 0));
@@ -2353,7 +2408,7 @@ module selenge_idx_tb;
         run_errors();
       end
       "crossing": begin
-        cycle_limit = 10000;
+        cycle_limit = 16000;
         run_crossing();
       end
       "vectors": begin
