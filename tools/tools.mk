@@ -28,3 +28,4 @@ tools-present:
 		command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 SCAN_SIM = $(TOOLS_DIR)/scan_shift_sim.sh
+RESET_X_SIM = $(TOOLS_DIR)/reset_x_sim.sh
