@@ -119,3 +119,47 @@ test-flat-timing: $(T_ROUTED_V) $(P_ROUTED_V) scripts/flat_timing.tcl $(T_SDC)
 	@echo "PASS test-flat-timing: a 600 ps core clock fails flat setup"
 
 test-own-checks: test-flat-timing
+
+# ---------------------------------------------------------------- Control outputs after reset
+
+# The slice RTL in four states from an unknown start: both resets, a refill
+# and swap query, a core reset near row 60 of the pass, then a refill and
+# query again. Every control output must be 0 or 1 from a few cycles into
+# reset on, and exactly the second pass's list must come out.
+RESET_X_DIR := $(OWN_DIR)/reset_x
+RESET_X_RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/selenge_idx.json'))['files']))")
+RESET_X_MODELS := -v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(PLATFORM_DIR)/verilog/$(MACRO).v
+RESET_X_SEED ?= 1
+
+.PHONY: reset-x-check
+reset-x-check: tests/reset_x/reset_x_tb.sv $(PLATFORM_STAMP)
+	@mkdir -p $(RESET_X_DIR)
+	@echo "check: control outputs known after reset, seed $(RESET_X_SEED)"
+	@status=0; THREADS=4 $(RESET_X_SIM) $(RESET_X_SEED) $(RESET_X_MODELS) $(RESET_X_RTL) \
+		> $(RESET_X_DIR)/sim.log 2>&1 || status=$$?; \
+	grep -E "^(PASS|FAIL) |^checked " $(RESET_X_DIR)/sim.log || true; \
+	if [ $$status -ne 0 ] || ! grep -qE "^PASS reset_x:" $(RESET_X_DIR)/sim.log; then \
+		tail -3 $(RESET_X_DIR)/sim.log; echo "FAIL reset_x_check: exit $$status (see $(RESET_X_DIR)/sim.log)"; exit 1; fi
+
+own-checks: reset-x-check
+
+# A copy of the east port whose valid and last registers have lost their
+# reset must leave east_valid unknown
+RESET_X_TEST_DIR := $(OWN_DIR)/tests/reset_x
+
+.PHONY: test-reset-x-check
+test-reset-x-check: tests/reset_x/reset_x_tb.sv
+	@mkdir -p $(RESET_X_TEST_DIR)
+	@awk '!done && /if \(core_reset\) begin/ {sub(/core_reset/, "1'"'"'b0"); done = 1} {print}' rtl/east_port.sv \
+		> $(RESET_X_TEST_DIR)/east_port.sv
+	@! cmp -s rtl/east_port.sv $(RESET_X_TEST_DIR)/east_port.sv
+	@! $(MAKE) --no-print-directory reset-x-check BUILD=$(BUILD) RESET_X_DIR=$(RESET_X_TEST_DIR) \
+		RESET_X_RTL="$(subst rtl/east_port.sv,$(RESET_X_TEST_DIR)/east_port.sv,$(RESET_X_RTL))" \
+		> $(RESET_X_TEST_DIR)/spoiled.log 2>&1 || \
+		{ echo "FAIL test-reset-x-check: the check passed with east_valid out of reset"; exit 1; }
+	@grep -E "^FAIL reset_x: east_valid" $(RESET_X_TEST_DIR)/spoiled.log | head -2
+	@grep -qE "^FAIL reset_x: east_valid" $(RESET_X_TEST_DIR)/spoiled.log || \
+		{ echo "FAIL test-reset-x-check: east_valid was not seen unknown (see $(RESET_X_TEST_DIR)/spoiled.log)"; exit 1; }
+	@echo "PASS test-reset-x-check: an east port without reset leaves east_valid unknown"
+
+test-own-checks: test-reset-x-check
