@@ -141,10 +141,11 @@ The grid has M1 and M2 rails, M5 straps (0.12 um wide, 5.4 um pitch) and M6 stra
 Top
 ---
 
-The top follows from the partition's outline. Four columns of 108.2 um with 10 um channels between
-them and a 20 um region at each side make 502.6 um. Two rows of 140.1 um with the 12 um spine between
-them and a 12 um channel along each outer edge make 316.4 um. With the same four-row margin the die
-is 504.8 x 318.6 um.
+The top follows from the partition's outline of 108.27 x 140.13 um. Four columns with 10 um
+channels between them and a 20 um region at each side make 503.08 um. Two rows with the 12 um spine
+between them and a 12 um channel along each outer edge make 316.26 um, which is rounded down to
+1,171 rows of 0.27 um (316.17 um): the north channel takes the remainder and is 11.91 um wide. With
+the same four-row margin the die is 505.24 x 318.33 um.
 
 Partition ``p`` stands in column ``p / 2`` (0 at the west) and row ``p mod 2`` (0 in the north). The
 north row is mirrored (MX), so both rows turn their inner edge, with the query pins, to the spine,

@@ -14,7 +14,9 @@ read_constraints
 
 # Columns of partitions with 10 um channels between them, the west and east
 # regions beside them; two rows with the 12 um spine between their inner
-# edges and a 12 um channel along each outer edge.
+# edges and a 12 um channel along each outer edge. The core height is
+# rounded down to whole rows, so the north channel loses the remainder and
+# stays under 12 um.
 set site asap7sc7p5t
 set row_height 0.270
 set region_width 20.0
@@ -41,7 +43,7 @@ set partition_height [microns [$master getHeight]]
 set margin [expr {4 * $row_height}]
 set width [expr {2 * $region_width + 4 * $partition_width + 3 * $column_channel}]
 set height [expr {2 * $edge_channel + 2 * $partition_height + $spine}]
-set height [expr {ceil($height / $row_height) * $row_height}]
+set height [expr {floor($height / $row_height) * $row_height}]
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
 puts [format "floorplan: partitions %.3f x %.3f um, core %.3f x %.3f um, die %.3f x %.3f um" \
@@ -81,7 +83,8 @@ set wire_areas [list \
     [list $array_x0 $margin $array_x1 [expr {$margin + $edge_channel}]] \
     [list $array_x0 [expr {$margin + $edge_channel + $partition_height}] \
           $array_x1 [expr {$margin + $edge_channel + $partition_height + $spine}]] \
-    [list $array_x0 [expr {$margin + $height - $edge_channel}] $array_x1 [expr {$margin + $height}]]]
+    [list $array_x0 [expr {$margin + $edge_channel + 2 * $partition_height + $spine}] \
+          $array_x1 [expr {$margin + $height}]]]
 for {set column 1} {$column < 4} {incr column} {
     set x0 [expr {$array_x0 + $column * $partition_width + ($column - 1) * $column_channel}]
     lappend wire_areas [list $x0 $margin [expr {$x0 + $column_channel}] [expr {$margin + $height}]]
