@@ -310,11 +310,17 @@ $(T_DIR)/9_route.odb $(T_DIR)/9_route.def $(T_DIR)/9_route.v $(T_DIR)/9_route.sp
 		$(T_DIR)/8_groute.odb flow/detail_route.tcl
 	$(call run_stage,9_route,flow/detail_route.tcl,$(top_closing_env))
 
+# SLVT cells with slack to spare go back to LVT on the routed top, which
+# keeps a 10 ps guard above the setup margin for extraction at sign-off
+$(T_DIR)/9_threshold.odb $(T_DIR)/9_threshold.def $(T_DIR)/9_threshold.v $(T_DIR)/9_threshold.spef &: \
+		$(T_DIR)/9_route.odb $(T_DIR)/9_route.spef flow/threshold_recovery.tcl
+	$(call run_stage,9_threshold,flow/threshold_recovery.tcl,$(top_closing_env) RECOVERY_GUARD=10)
+
 # GDS: the routed DEF with the cells' layouts and the routed partition's GDS
 # merged in; the partition brings its own cells, which are not doubled.
 P_GDS := $(P_DIR)/10_final.gds
 
-$(T_DIR)/10_final.gds: $(T_DIR)/9_route.def $(P_GDS) scripts/def_to_gds.py
+$(T_DIR)/10_final.gds: $(T_DIR)/9_threshold.def $(P_GDS) scripts/def_to_gds.py
 	@echo "10_final: GDS"
 	@$(PYTHON_EXE) scripts/def_to_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--lef $(T_LEFS) --cells $(GDS_CELLS) --blocks $(P_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
@@ -335,11 +341,12 @@ $(T_DIR)/reports/drop.rpt: $(T_DIR)/7_cts.odb flow/selenge_idx/power_drop.tcl $(
 	$(call run_stage,drop,flow/selenge_idx/power_drop.tcl,$(top_drop_env))
 	@cat $@
 
-.PHONY: cts-selenge_idx groute-selenge_idx route-selenge_idx gds-selenge_idx drop-selenge_idx \
+.PHONY: cts-selenge_idx groute-selenge_idx route-selenge_idx threshold-selenge_idx gds-selenge_idx drop-selenge_idx \
 	picture-route-selenge_idx
 cts-selenge_idx: $(T_DIR)/7_cts.odb
 groute-selenge_idx: $(T_DIR)/8_groute.odb
 route-selenge_idx: $(T_DIR)/9_route.odb
+threshold-selenge_idx: $(T_DIR)/9_threshold.odb
 gds-selenge_idx: $(T_DIR)/10_final.gds
 picture-route-selenge_idx: $(T_DIR)/9_route.png
 drop-selenge_idx: $(T_DIR)/reports/drop.rpt

@@ -7,7 +7,7 @@ KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODEL := tests/scan/key_macro_stub.sv
 
 P_ROUTED_V := $(P_DIR)/9_route.v
-T_ROUTED_V := $(T_DIR)/9_route.v
+T_ROUTED_V := $(T_DIR)/9_threshold.v
 
 .PHONY: own-checks test-own-checks
 own-checks: scan-shift
@@ -47,7 +47,7 @@ scan-shift: scan-shift-score_partition scan-shift-selenge_idx
 $(SCAN_DIR)/score_partition.chains: $(P_DIR)/9_route.def scripts/scan_chains.tcl
 	$(call scan_trace,$<,$@,)
 
-$(SCAN_DIR)/selenge_idx.chains: $(T_DIR)/9_route.def $(SCAN_DIR)/score_partition.chains scripts/scan_chains.tcl
+$(SCAN_DIR)/selenge_idx.chains: $(T_DIR)/9_threshold.def $(SCAN_DIR)/score_partition.chains scripts/scan_chains.tcl
 	$(call scan_trace,$<,$@,$(SCAN_DIR)/score_partition.chains)
 
 scan-shift-score_partition: $(SCAN_DIR)/score_partition.chains $(SCAN_DIR)/models/models.f tests/scan/scan_shift_tb.sv
@@ -89,7 +89,7 @@ flat_libs = $(if $(filter ss,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
 flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 own-checks: flat-timing
 
-$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(T_ROUTED_V) $(P_ROUTED_V) $(T_DIR)/9_route.spef \
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(T_ROUTED_V) $(P_ROUTED_V) $(T_DIR)/9_threshold.spef \
 		$(P_DIR)/9_route.spef scripts/flat_timing.tcl $(T_SDC)
 	@mkdir -p $(FLAT_DIR)
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
@@ -100,7 +100,7 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(T_ROUTED_V) $(P_ROUTED_
 	if [ $$status -ne 0 ] || [ $$(grep -cE "^PASS flat_(setup|hold)/" $(FLAT_DIR)/$*.log) -ne 2 ]; then \
 		tail -3 $(FLAT_DIR)/$*.log; echo "FAIL flat_timing/$*: exit $$status (see $(FLAT_DIR)/$*.log)"; exit 1; fi
 
-FLAT_TOP_SPEF ?= $(T_DIR)/9_route.spef
+FLAT_TOP_SPEF ?= $(T_DIR)/9_threshold.spef
 FLAT_BLOCK_SPEF ?= $(P_DIR)/9_route.spef
 
 # A core clock of 600 ps in a copy of the SDC must fail flat setup
@@ -170,12 +170,12 @@ test-own-checks: test-reset-x-check
 # and pin sides, routing layers, and no withdrawn macro anywhere. The placed
 # partition's floorplan items stay with check-floorplan.
 TARGETS_DIR := $(OWN_DIR)/targets
-TARGETS_TOP_DEF ?= $(T_DIR)/9_route.def
+TARGETS_TOP_DEF ?= $(T_DIR)/9_threshold.def
 TARGETS_PARTITION_DEF ?= $(P_DIR)/9_route.def
 TARGETS_STAGE_DIRS ?= $(P_DIR) $(T_DIR)
 
 .PHONY: targets-check
-targets-check: scripts/check_targets.py $(P_DIR)/9_route.def $(P_ROUTED_V) $(T_DIR)/9_route.def $(T_ROUTED_V)
+targets-check: scripts/check_targets.py $(P_DIR)/9_route.def $(P_ROUTED_V) $(T_DIR)/9_threshold.def $(T_ROUTED_V)
 	@mkdir -p $(TARGETS_DIR)
 	@echo "check: targets of both routed levels"
 	@status=0; $(PYTHON) scripts/check_targets.py \
@@ -196,16 +196,16 @@ TARGETS_TEST_DIR := $(OWN_DIR)/tests/targets
 TARGETS_SPOILED := $(TARGETS_TEST_DIR)/score_partition
 
 .PHONY: test-targets-check
-test-targets-check: scripts/check_targets.py $(T_DIR)/9_route.def $(P_DIR)/9_route.def $(P_ROUTED_V)
+test-targets-check: scripts/check_targets.py $(T_DIR)/9_threshold.def $(P_DIR)/9_route.def $(P_ROUTED_V)
 	@mkdir -p $(TARGETS_SPOILED)
 	@awk '/^DIEAREA/ {east = $$7} /^ *- west_valid / {moving = 1} \
 		moving && /\+ (PLACED|FIXED) \(/ {sub(/\( -?[0-9]+ /, "( " east " "); moving = 0} {print}' \
-		$(T_DIR)/9_route.def > $(TARGETS_TEST_DIR)/west_pin_east.def
+		$(T_DIR)/9_threshold.def > $(TARGETS_TEST_DIR)/west_pin_east.def
 	@awk '/^NETS/ {nets = 1} nets && !done && /^ *NEW M4 \(/ {sub(/NEW M4/, "NEW M7"); done = 1} {print}' \
 		$(P_DIR)/9_route.def > $(TARGETS_SPOILED)/9_route.def
 	@awk '!done && /^ *fakeram_256x64 / {sub(/fakeram_256x64/, "fakeram_256x128"); done = 1} {print}' \
 		$(P_ROUTED_V) > $(TARGETS_SPOILED)/9_route.v
-	@! cmp -s $(T_DIR)/9_route.def $(TARGETS_TEST_DIR)/west_pin_east.def
+	@! cmp -s $(T_DIR)/9_threshold.def $(TARGETS_TEST_DIR)/west_pin_east.def
 	@! cmp -s $(P_DIR)/9_route.def $(TARGETS_SPOILED)/9_route.def
 	@! cmp -s $(P_ROUTED_V) $(TARGETS_SPOILED)/9_route.v
 	@! $(MAKE) --no-print-directory targets-check BUILD=$(BUILD) TARGETS_DIR=$(TARGETS_TEST_DIR) \
