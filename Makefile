@@ -516,3 +516,28 @@ test-flow-gates: $(P_DIR)/$(P_GATE).odb $(P_DIR)/$(P_GATE).def $(P_DIR)/$(P_GATE
 test-flow: test-flow-gates
 
 include make/verification.mk
+
+# ============================================================================
+# Sign-off of both levels
+# ============================================================================
+
+# From a clean checkout: each level to GDS, a whole sign-off run of the
+# partition and then of the top (which needs the partition's verdict), and
+# the project's own checks. A run that ends OPEN or FAIL stops here.
+signoff_whole = ( echo "sign-off: $(1), whole run"; status=0; \
+	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) > $(CHECK_DIR)/$(1).whole.log 2>&1 || status=$$?; \
+	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^ +(fail|error) |^SIGNOFF " $(CHECK_DIR)/$(1).whole.log || true; \
+	grep -q "^SIGNOFF PASS" $(CHECK_DIR)/$(1).whole.log || \
+		{ echo "CHECK FAILED: $(1) is not signed off (exit $$status), see $(CHECK_DIR)/$(1).whole.log"; false; } )
+
+.PHONY: signoff signoff-score_partition signoff-selenge_idx
+signoff-score_partition: $(P_DIR)/10_final.gds views-score_partition
+	@mkdir -p $(CHECK_DIR)
+	@$(call signoff_whole,score_partition)
+
+signoff-selenge_idx: signoff-score_partition $(T_DIR)/10_final.gds
+	@mkdir -p $(CHECK_DIR)
+	@$(call signoff_whole,selenge_idx)
+
+signoff: signoff-selenge_idx
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) -k own-checks

@@ -95,6 +95,7 @@ save_stage 9_threshold
 write_def [stage_file 9_threshold.def]
 write_verilog [stage_file 9_threshold.v]
 file copy -force [stage_file 9_route.spef] [stage_file 9_threshold.spef]
+file mtime [stage_file 9_threshold.spef] [clock seconds]
 report_timing_summary 9_threshold
 report_corners 9_threshold
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
