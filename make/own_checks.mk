@@ -218,3 +218,72 @@ test-targets-check: scripts/check_targets.py $(T_DIR)/9_threshold.def $(P_DIR)/9
 	@echo "PASS test-targets-check: a west pin on the east edge, an M7 wire in the partition and the withdrawn macro fail"
 
 test-own-checks: test-targets-check
+
+# ---------------------------------------------------------------- Port clocks
+
+# Clock arrival at the registers behind the ports of both routed levels, at
+# SS in both modes. The partition is timed without its driving cells, as its
+# view was written, so that the view's latency at an ideal edge compares
+# with the layout. The top reads the view as the partitions' timing model.
+PORT_CLOCKS_DIR ?= $(OWN_DIR)/port_clocks
+PORT_CLOCKS_VIEW ?= $(P_VIEWS)/score_partition_ss.lib
+PORT_CLOCKS_TOP_NETLIST ?= $(T_DIR)/9_route.v
+PORT_CLOCKS_TOP_SPEF ?= $(T_DIR)/9_route.spef
+PORT_CLOCKS_PARTITION := $(addprefix port-clocks-score_partition-,func shift)
+PORT_CLOCKS_TOP := $(addprefix port-clocks-selenge_idx-,func shift)
+
+# One session: name, settings, the number of PASS items it must print
+define port_clocks_run
+	@mkdir -p $(PORT_CLOCKS_DIR)
+	@status=0; $(2) $(PNR_CMD) scripts/check_port_clocks.tcl > $(PORT_CLOCKS_DIR)/$(1).log 2>&1 || status=$$?; \
+	grep -E "^(PASS|FAIL) " $(PORT_CLOCKS_DIR)/$(1).log || true; \
+	passed=$$(grep -cE "^PASS port_clocks/" $(PORT_CLOCKS_DIR)/$(1).log || true); \
+	if [ $$status -ne 0 ] || [ $$passed -ne $(3) ]; then \
+		grep -vE "^(PASS|FAIL) " $(PORT_CLOCKS_DIR)/$(1).log | tail -2; \
+		echo "FAIL port_clocks/$(1): exit $$status, $$passed of $(3) items passed (see $(PORT_CLOCKS_DIR)/$(1).log)"; exit 1; fi
+endef
+
+port_clocks_items = $(if $(filter func,$(1)),$(2),$(3))
+
+.PHONY: port-clocks $(PORT_CLOCKS_PARTITION) $(PORT_CLOCKS_TOP)
+port-clocks: $(PORT_CLOCKS_PARTITION) $(PORT_CLOCKS_TOP)
+own-checks: port-clocks
+
+$(PORT_CLOCKS_PARTITION) $(PORT_CLOCKS_TOP): THREADS := 4
+
+$(PORT_CLOCKS_PARTITION): port-clocks-score_partition-%: $(P_ROUTED_V) $(P_DIR)/9_route.spef $(PORT_CLOCKS_VIEW) \
+		scripts/check_port_clocks.tcl $(P_SDC)
+	$(call port_clocks_run,score_partition_$*,PORT_LEVEL=score_partition SIGNOFF_MODE=$* SDC_NO_DRIVERS=1 \
+		SDC=$(P_SDC) NETLIST=$(P_ROUTED_V) SPEF=$(P_DIR)/9_route.spef VIEW_LIB=$(PORT_CLOCKS_VIEW) \
+		LIB_FILES="$(SLOW_LIBS)",$(call port_clocks_items,$*,3,1))
+
+$(PORT_CLOCKS_TOP): port-clocks-selenge_idx-%: $(PORT_CLOCKS_TOP_NETLIST) $(PORT_CLOCKS_TOP_SPEF) $(PORT_CLOCKS_VIEW) \
+		scripts/check_port_clocks.tcl $(T_SDC)
+	$(call port_clocks_run,selenge_idx_$*,PORT_LEVEL=selenge_idx SIGNOFF_MODE=$* SDC=$(T_SDC) \
+		NETLIST=$(PORT_CLOCKS_TOP_NETLIST) SPEF=$(PORT_CLOCKS_TOP_SPEF) VIEW_LIB=$(PORT_CLOCKS_VIEW) \
+		LIB_FILES="$(SLOW_LIBS) $(PORT_CLOCKS_VIEW)",$(call port_clocks_items,$*,11,4))
+
+# A copy of the view whose latency arcs are 50 ps late must fail both levels
+# in the functional mode: the partition's registers against the view, and
+# the top's registers against the partitions
+PORT_CLOCKS_TEST_DIR ?= $(OWN_DIR)/tests/port_clocks
+
+.PHONY: test-port-clocks
+test-port-clocks: $(PORT_CLOCKS_VIEW) scripts/check_port_clocks.tcl
+	@mkdir -p $(PORT_CLOCKS_TEST_DIR)
+	@awk '/timing_type : (min|max)_clock_tree_path;/ {left = 2} \
+		left && /values\("/ {match($$0, /"[^"]*"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), value, ","); \
+		late = ""; for (i = 1; i <= count; i++) late = late (i > 1 ? "," : "") (value[i] + 50); \
+		$$0 = substr($$0, 1, RSTART) late substr($$0, RSTART + RLENGTH - 1); left--} {print}' \
+		$(PORT_CLOCKS_VIEW) > $(PORT_CLOCKS_TEST_DIR)/score_partition_ss.lib
+	@[ $$(diff $(PORT_CLOCKS_VIEW) $(PORT_CLOCKS_TEST_DIR)/score_partition_ss.lib | grep -c "^>") -eq 4 ]
+	@! $(MAKE) --no-print-directory -k port-clocks-score_partition-func port-clocks-selenge_idx-func BUILD=$(BUILD) \
+		PORT_CLOCKS_VIEW=$(PORT_CLOCKS_TEST_DIR)/score_partition_ss.lib PORT_CLOCKS_DIR=$(PORT_CLOCKS_TEST_DIR) \
+		> $(PORT_CLOCKS_TEST_DIR)/spoiled.log 2>&1 || \
+		{ echo "FAIL test-port-clocks: the check passed with the view's latency 50 ps late"; exit 1; }
+	@for item in score_partition/func/query selenge_idx/func/boundary_query; do \
+		grep -E "^FAIL port_clocks/$$item:" $(PORT_CLOCKS_TEST_DIR)/spoiled.log || \
+		{ echo "FAIL test-port-clocks: $$item did not fail (see $(PORT_CLOCKS_TEST_DIR)/spoiled.log)"; exit 1; }; done
+	@echo "PASS test-port-clocks: a view 50 ps late fails the partition's registers and the top's boundary"
+
+test-own-checks: test-port-clocks
