@@ -227,8 +227,8 @@ test-own-checks: test-targets-check
 # with the layout. The top reads the view as the partitions' timing model.
 PORT_CLOCKS_DIR ?= $(OWN_DIR)/port_clocks
 PORT_CLOCKS_VIEW ?= $(P_VIEWS)/score_partition_ss.lib
-PORT_CLOCKS_TOP_NETLIST ?= $(T_DIR)/9_route.v
-PORT_CLOCKS_TOP_SPEF ?= $(T_DIR)/9_route.spef
+PORT_CLOCKS_TOP_NETLIST ?= $(T_ROUTED_V)
+PORT_CLOCKS_TOP_SPEF ?= $(T_DIR)/9_threshold.spef
 PORT_CLOCKS_PARTITION := $(addprefix port-clocks-score_partition-,func shift)
 PORT_CLOCKS_TOP := $(addprefix port-clocks-selenge_idx-,func shift)
 
