@@ -27,8 +27,8 @@ First review
        M6 tracks, 125% of the channel.
      - One broadcast register where the spine leaves the west region drives all eight partitions'
        input registers, about 470 um in one cycle.
-     - Top placement and global route (spine overflow, broadcast slack at SS); channel wire count in
-       the top floorplan script. Not run yet.
+     - Top placements top-2 to top-4 and routes top-route-1 to top-route-4: global routing ends with
+       no overflow, and the broadcast paths meet setup at SS in the whole sign-off run of the top.
    * - R2
      - high
      - If 32 columns synthesize to 27,000 cells, a "nearest to 22,000" rule over all widths picks
@@ -52,13 +52,15 @@ First review
        while the inner strip stays under 20% full.
      - Channels widen to about 18 um and hold only the key register slice, the chunk multiplexer and
        the hold buffers. Multipliers, alignment and the adder tree move to the inner strip.
-     - Partition placement density map and global route overflow.
+     - Partition placements place-1 to place-3 and routes route-1 to route-4: no global-route
+       overflow, and the macro inputs keep their hold at FF.
    * - R5
      - medium
      - Three 26-bit compare-exchange levels in one cycle of the batch sorter take about 1.03 ns at SS,
        before clock-to-output, setup, uncertainty and OCV.
      - Three stages of two levels. The latency table becomes 25 of 28 cycles.
-     - Placed timing at SS; ``FIGURE latency_cycles`` of the workload run.
+     - Top placement top-2 onwards and the whole sign-off run of the top (setup at SS);
+       ``FIGURE latency_cycles 25`` of the workload run.
    * - R6
      - medium
      - At 45 to 70 mW a partition, with the macro clock energy on top of the 4 mW estimate, the slice
@@ -66,7 +68,8 @@ First review
      - The limit is split 0.7% to the partition and 2.3% to the top. Macro clocks are gated. The
        density is derived in the specification, and the top's M8 and M9 straps and feed points are
        sized from an early drop run.
-     - Sign-off IR drop at both levels and an early power and drop run. Not run yet.
+     - Early drop runs drop-1 to drop-7, and the ir check of the whole sign-off runs at both
+       levels.
    * - R7
      - high
      - A core reset after beat 2 of a query, with the source not reset, leaves a five-beat count that
@@ -74,8 +77,7 @@ First review
        had no outcome and could hold the port.
      - Framing restarts at ``west_last``, separately for each kind. A malformed query or refill and a
        query on an empty half are dropped with a sticky error.
-     - Testbench runs with a core reset in mid-message and with malformed messages and a query on an
-       empty half, each followed by a checked list.
+     - Testbench runs ``core_reset`` and ``errors``, each followed by a checked list.
    * - R8
      - high
      - The source sends five queries and then 2,048 keys. Queries 3 to 5 wait at the head of the
@@ -83,24 +85,24 @@ First review
        (1.42 tokens per cycle).
      - ``west_query_credit`` is high while a query register is free and a query starts only then.
        Keys are refused only during the swap hold, and extra keys are dropped with a sticky error.
-     - Workload run (five queries per tile, at least two swaps, a source that prefers queries):
-       ``FIGURE tokens_per_cycle`` of at least 2.0.
+     - Testbench run ``workload`` (five queries per tile, at least two swaps, a source that prefers
+       queries): ``FIGURE tokens_per_cycle 2.000``.
    * - R9
      - high
      - The fabric reset ends at F0 and the AHB master issues at F2, while a two-stage synchronizer
        still holds the register port in reset, so a write is lost and an ID read returns 0.
      - The register port uses ``ahb_hresetn`` directly, deasserted synchronously as on any AHB-Lite
        bus.
-     - Testbench run with an AHB write and read in the first cycle after a fabric reset, and after a
-       core reset.
+     - Testbench runs ``fabric_reset`` and ``core_reset``, each with an AHB write and read in the
+       first cycle after the reset ends.
    * - R10
      - medium
      - A one-cycle core error pulse sampled by a synchronizer on the 2.5 ns fabric clock is caught
        about 40% of the time, and a core-side sticky level has no path for write-one-to-clear.
      - Errors cross by a four-phase request and acknowledge per class (see S2), and the sticky bit
        lives in the fabric domain.
-     - Testbench run that raises each error at several phase offsets and clears it; the sign-off
-       crossings check.
+     - Testbench runs ``errors`` and ``crossing`` (fabric clock off by 2,000 ppm, so errors arrive at
+       every phase), and the crossings check of the whole sign-off runs.
    * - R11
      - medium
      - A core reset at row 60 leaves the merger holding the abandoned pass's candidates, because its
@@ -108,8 +110,8 @@ First review
        after reset merges against them.
      - The merger restarts on the first batch of every pass. Every ``clock_gate`` enable includes its
        domain's reset.
-     - Testbench run with a core reset mid-pass followed by a checked pass; the four-state simulation
-       with no unknown control output after reset (not run yet).
+     - Testbench run ``core_reset`` (a core reset mid-pass, then a checked pass), and the four-state
+       simulation ``make reset-x-check``, in which no control output is unknown after reset.
 
 Second review
 =============
@@ -131,7 +133,8 @@ Second review
        ends near cycle 2,053, and the slice idles about 1,030 cycles a tile (1.42 tokens per cycle).
      - Query and key beats are framed separately, ``west_last`` ends only its own kind, and any
        interleaving is legal. The source sends a waiting query ahead of keys whenever credit is high.
-     - Workload run, whose source interleaves queries with key beats.
+     - Testbench run ``workload``, whose source interleaves queries with key beats
+       (``FIGURE tokens_per_cycle 2.000``).
    * - S2
      - high
      - With one toggle per error event, two events in consecutive core cycles make a 1 ns pulse on
@@ -139,8 +142,8 @@ Second review
        one side alone, a toggle left at 1 shows an edge and sets a false error bit.
      - A four-phase request and acknowledge per error class. Events are merged while a request is
        pending, and request and acknowledge both reset to zero.
-     - Testbench run with two events one core cycle apart and with one-sided resets after an odd
-       number of events.
+     - Testbench run ``crossing`` (pairs of events one core cycle apart at drifting clock phases,
+       and a reset of one side alone after an odd number of events), and ``errors``.
    * - S3
      - high
      - If the first synthesis gave 31,000 cells at 32 columns and 17,000 at 16, choosing the count
@@ -149,4 +152,5 @@ Second review
        beyond the 28-cycle bound.
      - ``COLUMNS`` is fixed at 32. A partition that comes out large is reduced or resized before RTL
        freeze, within the 44,000-cell ceiling.
-     - Workload run figures, and the cell counts at both widths in the run table.
+     - Testbench run ``workload`` (``FIGURE tokens_per_cycle 2.000``, ``FIGURE latency_cycles 25``),
+       and the cell counts columns-32 and columns-16 in the run table.
