@@ -135,3 +135,93 @@ Skew and insertion delay at the port registers are not checked by any own check 
 ``make -k own-checks`` run (44 s), flat hold at FF failed at -18.0 ps
 (``u_west_port.beat_data[60]``) in both modes. The routed top in ``build/top_backend`` was written
 after the flat timing results above were taken, and those results were not repeated here.
+
+Port clocks
+===========
+
+The port budgets of both levels count from the mean clock arrival at the level's registers, and
+the top balances its tree against the partitions' pins plus the latency that the partition's view
+gives. ``make port-clocks`` (``scripts/check_port_clocks.tcl``, about 7 s for all four sessions)
+checks both at SS, with propagated clocks on the extracted wires, one session per level and mode.
+It takes every flop that captures from a port or launches to one with no register between, and
+its clock arrival midway between early and late, as the budgets do. It read the routed partition
+and the recovered top (``9_threshold``) in ``build/flow`` with the flow and check of commit
+1cc7396. Every item printed PASS.
+
+Bounds
+------
+
+The top's share of a boundary wire counts about 30 ps of skew between the top's register and the
+partition's (integration notes, section Constraints, Partition). We give 10 ps of it to the partition,
+whose port registers must lie within 10 ps of the view's latency, and the other 20 ps to the top,
+where each top register must lie within 20 ps of its partition's clock pin arrival plus that
+latency. The top's own port registers, and the partitions as sinks, are held to the tree's skew
+target of 40 ps (``CLOCK_MAX_SKEW``): against the level's mean, which the budgets count from, and
+between any two port sinks of one clock.
+
+Partition
+---------
+
+The partition is timed without its driving cells, as its views are written, so its clock edge is
+ideal and the view's arcs are read at zero slew. The view's ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs (151.4 and 181.3 ps) are the mean early and late arrival over its
+2,656 flops (151.8 and 181.7 ps on the layout), so their midpoint of 166.3 ps stands for the mean
+of 166.8 ps that the budgets count from.
+
+=================  =====  =========  =========  =========  =========  ============
+Ports              Flops  Mean (ps)  Min (ps)   Max (ps)   Spread     Furthest
+                                                           (ps)       from view
+=================  =====  =========  =========  =========  =========  ============
+query, reset       275    166.0      162.8      172.9      10.1       +6.5
+refill             139    169.3      165.8      172.4      6.6        +6.1
+score              17     165.1      164.8      166.5      1.7        -1.6
+scan (shift mode)  4      168.4      162.1      172.3      10.1       +5.9
+=================  =====  =========  =========  =========  =========  ============
+
+Top
+---
+
+A partition's clock pin is reached at 353 to 358 ps with a slew of 21 to 34 ps, at which the view
+adds 174 to 178 ps, so the eight partitions stand at 531.1 to 534.5 ps. The level's means are
+538.3 ps for ``core_clk`` and 181.3 ps for ``fabric_clk``.
+
+=================  ==========  =====  =========  =========  =========  ======  ==========  ==========
+Ports              Clock       Flops  Mean (ps)  Min (ps)   Max (ps)   Spread  Worst       Furthest
+                                                                       (ps)    against a   from level
+                                                                               partition   mean
+=================  ==========  =====  =========  =========  =========  ======  ==========  ==========
+query, reset       core_clk    282    538.1      533.3      550.9      17.6    +18.6       +12.5
+refill             core_clk    284    533.8      524.4      545.3      20.9    +14.0       -14.0
+score              core_clk    136    533.2      526.3      541.6      15.3    +9.5        -12.0
+west               core_clk    299    539.9      534.4      549.1      14.8                +10.8
+east               core_clk    250    538.5      536.6      541.4      4.9                 +3.1
+ahb                fabric_clk  113    182.0      174.4      187.3      12.9                -6.8
+scan 16 (shift)    core_clk    2      525.7      524.7      526.7      2.0                 -13.6
+scan 17 (shift)    fabric_clk  2      183.9      181.3      186.5      5.2                 +5.2
+=================  ==========  =====  =========  =========  =========  ======  ==========  ==========
+
+The core clock's 1,259 port sinks, the partitions included, span 26.5 ps, and the fabric clock's
+12.9 ps. The closest item is the query boundary at +18.6 ps of 20: ``partition_reset_n[4]``, which
+drives the reset of ``u_partition_4``, is the latest port register of the top at 550.9 ps. The
+scan chains 0 to 15 run from the top's pins to the partitions with no top register, so in the
+shift mode the partitions are judged against the level's mean only. On the top before threshold
+recovery (``9_route``) every item passed as well, with the same worst boundary and a spread of
+27.7 ps.
+
+Clock gates whose enable comes from a port are no sinks of the tree and are left out, as they are
+from the budgets' mean: the eight input gates of ``u_score_collect`` behind the partitions'
+``score_valid``, and one gate each in the west port and the register synchronizer. The log lists
+them. The key macros are left out of the partition's mean in the same way.
+
+The check runs in the layout tool's timer, as the flat timing does. In OpenSTA 3.1.0 the rising
+clock edge does not pass the kit's ICG cells while ``scan_en`` is held at 1 (their fall arcs from
+CLK to GCLK carry conditions and the rise arc has none), so 2,480 of the partition's 2,664
+registers had no rising clock arrival there in the shift mode.
+
+``make test-port-clocks`` adds 50 ps to every value of both latency arcs in a copy of the view and
+runs the functional sessions on it. All three partition items fail (the query flops sit -53.6 ps
+from the view), and on the top all three boundary items, the three partition groups' means and
+the core clock's spread fail (the worst query pair at -51.2 ps).
+
+Only the SS corner was read. The split of the 30 ps between the partition and the top is our
+choice, and the figures of other corners and of a rebuilt view were not checked.
