@@ -54,11 +54,9 @@ sets the core clock to 600 ps in a copy of the SDC, and flat setup then fails at
 Not done
 ========
 
-The four-state check of the control outputs after reset (design review R11) and the check of the
-targets that sign-off does not measure (threshold share, partition outline, top channels, pin
-sides, routing layers, skew and insertion delay at port registers, no 256x128 macro) were not
-written in this round, so they are unchecked. The partition's floorplan items are still held by
-``make check-floorplan`` on the placed partition.
+The four-state check of the control outputs after reset (design review R11), the check of the
+targets that sign-off does not measure and the port clocks check were written after these two, and
+their sections follow.
 
 Control outputs after reset
 ===========================
@@ -73,12 +71,12 @@ a swap query, a core reset of 12 cycles at about row 60 of that pass (core cycle
 second refill and swap query, with register reads (ID, STATUS and an unmapped word) throughout.
 The bench also requires exactly one list, from the second pass, since the first is abandoned.
 
-=====  ===================  ====================  ==========  =========
-Seed   Core cycles checked  Fabric cycles checked  Lists       Unknowns
-=====  ===================  ====================  ==========  =========
-1      4,953                1,981                 1           0
-2      4,953                1,981                 1           0
-=====  ===================  ====================  ==========  =========
+=====  ===================  =====================  =====  ========
+Seed   Core cycles checked  Fabric cycles checked  Lists  Unknowns
+=====  ===================  =====================  =====  ========
+1      4,953                1,981                  1      0
+2      4,953                1,981                  1      0
+=====  ===================  =====================  =====  ========
 
 A run takes about 0.5 s. ``make test-reset-x-check`` removes the reset of ``east_valid`` and
 ``east_last`` in a copy of the east port and runs the bench on it: ``east_valid`` is unknown from
@@ -128,13 +126,28 @@ The placed partition's floorplan items (macros, pins, keepout, chains) stay with
 ``make check-floorplan``, which passed on route-4's placement. On the routed DEF its utilization
 item counts fill and decap and reads 94.2%, so the routed figure above is taken here instead.
 
-Still unchecked
-===============
+The recovered top
+=================
 
-Skew and insertion delay at the port registers are not checked by any own check yet. In the same
-``make -k own-checks`` run (44 s), flat hold at FF failed at -18.0 ps
-(``u_west_port.beat_data[60]``) in both modes. The routed top in ``build/top_backend`` was written
-after the flat timing results above were taken, and those results were not repeated here.
+The top was rebuilt at commit 9e693ae from a clean build folder (run top-route-4) and passed
+through the threshold recovery stage, which swaps SLVT cells with setup slack to spare back to
+LVT. ``make -k own-checks`` on that build and the partition's route-4 passed every item in about
+a minute: all 20 chains shift at their traced lengths and polarity, no control output is unknown
+after reset, and the targets hold.
+
+=========================  ===========================  ==========================
+Item                       top-route-3                  top-route-4, recovered
+=========================  ===========================  ==========================
+SLVT share, top            40.4% (14,626 of 36,162)     2.3% (859 of 37,759)
+North outer channel        12.18 um                     11.91 um
+Flat setup, func, SS       +25.0 ps                     +25.0 ps
+Flat hold, func and shift  -18.0 ps at FF               +12.1 ps at FF, +23.5 at SS
+=========================  ===========================  ==========================
+
+The flat setup path is the reset synchronizer's first stage, from ``core_rst_n``, at both runs.
+The worst flat hold at FF is now a scan input inside ``u_partition_2``
+(``u_key_store.address[1]``), and the miss at ``u_west_port.beat_data[60]`` of top-route-3 is
+gone. That miss was not traced to its cause before the rebuild.
 
 Port clocks
 ===========
