@@ -261,6 +261,61 @@ module selenge_idx_tb;
       end
     endfunction
 
+    // Subnormal keys only: dot products of a few units of 2^-18, where every low bit of the
+    // sum and of the sign correction reaches the score
+    function void generate_small_tile(int slot_index);
+      for (int k = 0; k < TOKENS; k++)
+        for (int j = 0; j < VALUES; j++)
+          tiles[slot_index][k][j] = {one_bit(), 4'h0, 3'(below(8))};
+    endfunction
+
+    // A quarter of the keys large and positive, so that a large query reaches the top of the
+    // exact sum's range and the high bits of the weight multiply
+    function void generate_large_tile(int slot_index);
+      for (int k = 0; k < TOKENS; k++) begin
+        if (below(4) == 0) begin
+          for (int j = 0; j < VALUES; j++) begin
+            tiles[slot_index][k][j] = e4m3(8, 15);
+            tiles[slot_index][k][j][7] = 0;
+          end
+        end else begin
+          tiles[slot_index][k] = vector(0, 9);
+        end
+      end
+    endfunction
+
+    // Values of one unit of 2^-9 or zero, either sign. One head has a power of two as weight and
+    // the other a zero weight, so the top scores carry that head's dot product exactly.
+    function query_t small_query(logic [4:0] tile, bit swap, bit head);
+      query_t query;
+      query.swap = swap;
+      query.tile = tile;
+      for (int j = 0; j < VALUES; j++) begin
+        query.head0[j] = {one_bit(), 6'h00, 1'(below(2))};
+        query.head1[j] = {one_bit(), 6'h00, 1'(below(2))};
+      end
+      query.weight0 = {one_bit(), 15'h0000};
+      query.weight1 = {one_bit(), 15'h0000};
+      if (head)
+        query.weight1 = {1'b0, 8'(120 + below(15)), 7'h00};
+      else
+        query.weight0 = {1'b0, 8'(120 + below(15)), 7'h00};
+      return query;
+    endfunction
+
+    function query_t large_query(logic [4:0] tile, bit swap);
+      query_t query;
+      query.swap = swap;
+      query.tile = tile;
+      query.head0 = vector(11, 15);
+      query.head1 = vector(11, 15);
+      for (int j = 0; j < VALUES; j++)
+        query.head0[j][7] = 0;
+      query.weight0 = bf16(116, 126, 0);
+      query.weight1 = bf16(116, 126, 0);
+      return query;
+    endfunction
+
     // A weight that brings the head's largest ReLU output on a stored tile to about 2^target
     function logic [15:0] scaled_weight(vector_t head, int slot_index, int target, bit negative);
       longint largest;
@@ -1725,6 +1780,25 @@ module selenge_idx_tb;
     end
   endtask
 
+  // The same on a tile of subnormal keys, or on one with large keys
+  task automatic range_queries(int slot_index, int queries, bit upper, output int swap_id);
+    logic [4:0] tile;
+    if (upper)
+      source.generate_large_tile(slot_index);
+    else
+      source.generate_small_tile(slot_index);
+    queue_refill(slot_index);
+    tile = source.below(32);
+    for (int i = 0; i < queries; i++) begin
+      int id;
+      query_t query;
+      query = upper ? source.large_query(tile, i == 0) : source.small_query(tile, i == 0, i % 2);
+      id = queue_query(query, i == 0, source.one_bit());
+      if (i == 0)
+        swap_id = id;
+    end
+  endtask
+
   task automatic check_counts(int unsigned passes_started, int unsigned lists_sent);
     expect_register(PASS_COUNT_ADDRESS, passes_started, "PASS_COUNT");
     expect_register(LIST_COUNT_ADDRESS, lists_sent, "LIST_COUNT");
@@ -1732,7 +1806,8 @@ module selenge_idx_tb;
 
   // ---------------------------------------------------------------- Runs
 
-  // Normal traffic: two tiles, every query flavor, keys and queries interleaved
+  // Normal traffic: two tiles, every query flavor, keys and queries interleaved; then both ends
+  // of the exact sum's range
   task automatic run_random();
     int swap_id;
     tile_queries(0, 6, seed, swap_id);
@@ -1742,8 +1817,14 @@ module selenge_idx_tb;
     expect_outcome(swap_id, ACCEPTED, "second swap");
     wait_quiet();
     expect_register(STATUS_ADDRESS, 32'h0000_0002, "STATUS after the second tile");
+    range_queries(2, 4, 0, swap_id);
+    expect_outcome(swap_id, ACCEPTED, "swap to the subnormal tile");
+    range_queries(3, 3, 1, swap_id);
+    expect_outcome(swap_id, ACCEPTED, "swap to the large tile");
+    wait_quiet();
+    expect_register(STATUS_ADDRESS, 32'h0000_0002, "STATUS after the fourth tile");
     expect_errors(6'h00, "ERROR after normal traffic");
-    check_counts(12, 12);
+    check_counts(19, 19);
     expect_register(ID_ADDRESS, ID_VALUE, "ID");
   endtask
 
@@ -2069,13 +2150,16 @@ module selenge_idx_tb;
     expect_register(STATUS_ADDRESS, 32'h0000_0000, "STATUS after a short refill");
     clear_errors();
 
-    // west_last missing on key beat 2047: beats are dropped up to the next west_last
+    // west_last missing on key beat 2047: beats are dropped up to the next west_last. The bit is
+    // cleared before the dropped beats, which would set it again if they were counted.
     queue_keys(0, 0, KEY_BEATS, -1);
-    queue_keys(0, 0, 5, 4);
     wait_keys_sent();
     expect_errors(6'h02, "KEY_FRAME for a missing west_last");
-    expect_register(STATUS_ADDRESS, 32'h0000_0000, "STATUS after a refill without west_last");
     clear_errors();
+    queue_keys(0, 0, 5, 4);
+    wait_keys_sent();
+    expect_errors(6'h00, "ERROR after the dropped key beats");
+    expect_register(STATUS_ADDRESS, 32'h0000_0000, "STATUS after a refill without west_last");
 
     // a swap query in the middle of a good refill
     queue_keys(0, 0, 500, -1);
@@ -2384,7 +2468,7 @@ module selenge_idx_tb;
     start_run();
     case (test)
       "random": begin
-        cycle_limit = 12000;
+        cycle_limit = 20000;
         run_random();
       end
       "swap": begin
