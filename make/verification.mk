@@ -26,7 +26,8 @@ signoff_only = ( echo "sign-off: $(1), $(2)"; mkdir -p $(CHECK_DIR); status=0; \
 	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^ +(fail|error) |^SIGNOFF " $(CHECK_DIR)/$(1).$(3).log || true; \
 	[ $$status -eq 0 ] || { echo "CHECK FAILED: sign-off of $(1) on $(2) (exit $$status), see $(CHECK_DIR)/$(1).$(3).log"; false; } )
 
-BENCH_CHECKS ?= lock,design,bench,mutants
+# Bench checks at both levels
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench-selenge_idx bench-score_partition ci-bench
 bench-selenge_idx:
