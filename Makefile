@@ -334,10 +334,13 @@ $(T_DIR)/9_route.png: $(T_DIR)/9_route.def flow/picture.tcl
 # Early static drop on the tree's database at the typical corner. Each
 # partition counts its planned power, and each net is fed where its M9 and
 # M8 straps cross, at every second strap of both (see the integration notes).
+DROP_STAGE ?= 7_cts
+DROP_PARTITION_POWER ?= 0.065
 top_drop_env = $(top_env) LIB_FILES="$(TYPICAL_LIBS) $(P_VIEWS)/score_partition_tt.lib" \
-	DROP_STAGE=7_cts DROP_SUPPLY=0.7 DROP_PARTITION_POWER=0.065 DROP_FEED_STRIDE_X=2 DROP_FEED_STRIDE_Y=2
+	DROP_STAGE=$(DROP_STAGE) DROP_SUPPLY=0.7 DROP_PARTITION_POWER=$(DROP_PARTITION_POWER) \
+	DROP_FEED_STRIDE_X=2 DROP_FEED_STRIDE_Y=2
 
-$(T_DIR)/reports/drop.rpt: $(T_DIR)/7_cts.odb flow/selenge_idx/power_drop.tcl $(P_VIEWS)/score_partition_tt.lib
+$(T_DIR)/reports/drop.rpt: $(T_DIR)/$(DROP_STAGE).odb flow/selenge_idx/power_drop.tcl $(P_VIEWS)/score_partition_tt.lib
 	$(call run_stage,drop,flow/selenge_idx/power_drop.tcl,$(top_drop_env))
 	@cat $@
 

@@ -117,9 +117,29 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.0
+
+# The M7 pairs are spaced so that one pair stands over the middle of every
+# partition. Sign-off's drop analysis draws a partition's current from the
+# middle of each of its M6 straps, and a pair 5 um away from it left 9 mV in
+# those straps alone. Eleven pairs fit between neighbouring columns.
+set core_x [expr {$margin}]
+set column_step [expr {[microns [lindex [[dict get $partitions 2] getLocation] 0]] \
+    - [microns [lindex [[dict get $partitions 0] getLocation] 0]]}]
+set m7_pitch [expr {$column_step / round($column_step / 10.8)}]
+set m7_pair 0.8
+set partition_middle [expr {[microns [lindex [[dict get $partitions 0] getLocation] 0]] + $partition_width / 2}]
+set m7_offset [expr {fmod($partition_middle - $m7_pair / 2 - $core_x, $m7_pitch)}]
+puts [format "floorplan: M7 pairs on a %.3f um pitch, offset %.3f um" $m7_pitch $m7_offset]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 2.0
+
+# The M9 pairs follow the same rule, eight to a column step, so that every
+# second pair, where the feed points are, stands over a partition's middle.
+set m9_pitch [expr {$column_step / 8}]
+set m9_pair 3.2
+set m9_offset [expr {fmod($partition_middle - $m9_pair / 2 - $core_x, 2 * $m9_pitch)}]
+puts [format "floorplan: M9 pairs on a %.3f um pitch, offset %.3f um" $m9_pitch $m9_offset]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
