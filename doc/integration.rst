@@ -154,8 +154,9 @@ channels and the edge channels are held to 25% during global placement, which le
 repeaters of the broadcast and channel wires and keeps the units in the west and east regions.
 
 The grid has M1 and M2 rails, M5 and M6 straps as in the partition where the top's own cells
-stand, M7 straps (0.544 um, 10.8 um pitch) over the whole array to meet the partitions' M6 straps,
-and M8 and M9 straps (1.6 um, 16.2 um pitch) that carry the supply only. The M9 straps are the
+stand, M7 straps (0.544 um, 10.752 um pitch) over the whole array to meet the partitions' M6
+straps, and M8 straps (1.6 um, 16.2 um pitch) and M9 straps (1.6 um, 14.784 um pitch) that carry
+the supply only. The M9 straps are the
 supply pins, and the supply enters at fixed feed points on them (see `Top supply grid`_). The west
 port with ``core_clk``, ``core_rst_n`` and the scan pins is on the west edge, the east port on the
 east edge, and the AHB-Lite port with ``fabric_clk`` on the north edge. Signals route on M2 to M7.
@@ -203,14 +204,20 @@ Halving the pitch of the M8 and M9 straps saves about 0.35 points at 160 feed po
 them to 2.0 um (M8's maximum width) another 0.1, so the straps stay at 1.6 um, a width that has
 passed the DRC deck.
 
-The grid therefore has M8 and M9 straps of 1.6 um on a 16.2 um pitch, and 160 feed points a net.
-Each net is fed on a lattice of 32.4 x 32.4 um, at every second M9 strap and every second M8 strap,
-and the VSS lattice is shifted half a step along each column from the VDD one, so that the two nets
-alternate about every 16 um along a column. On the adopted layout (run drop-7) the drop is 1.53%
-(10.7 mV) on VDD and 1.52% on VSS, and 1.1% at the partitions' pins, which leaves 0.8 points for
-the power that the workload will show. The chip's bumps or redistribution layer must reach these 320 points. The sign-off
-configuration lists them as its feed points, written by the drop run, and they must be written
-again whenever the M8 or M9 straps move.
+The grid therefore has M8 and M9 straps of 1.6 um, and feeds each net at every second M9 pair and
+every second M8 strap, with the VSS lattice shifted half a step along each column from the VDD one.
+
+Sign-off draws a partition's current at the middle of each of its M6 straps, so the current of a
+whole partition arrives along one line down its middle. On a grid laid on the core's own pitch,
+that line lay 4 um from the nearest M7 pair and 13 um from the nearest fed M9 column, and the
+partitions read 2.8% at sign-off (run record of the top's supply grid). The M7 and M9 pairs are
+therefore spaced from the placed columns: eleven M7 pairs (10.752 um) and eight M9 pairs
+(14.784 um) to the column step of 118.272 um, with one M7 pair and one fed M9 pair centred on every
+partition. M8 keeps its 16.2 um pitch. Each net then has 170 feed points on a lattice of
+29.6 x 32.4 um, and sign-off reads 1.59% on VDD and 1.58% on VSS, at the partitions' middles. The
+chip's bumps or redistribution layer must reach these 340 points. The sign-off configuration lists
+them as its feed points, written by the drop run, and they must be written again whenever the
+partitions or the M8 and M9 straps move.
 
 Scan
 ====

@@ -56,3 +56,41 @@ The power is the plan's, not a workload's: the partitions are not simulated, and
 run at a flat activity. Sign-off's drop check, which takes the workload's power and the feed points
 listed in the sign-off configuration, was not run here. Current density is not judged by any
 check, and no decap cells were placed for drop.
+
+Sign-off's drop on the routed top
+=================================
+
+The first whole sign-off run of the top (layout of commit 9e693ae, run top-route-4) failed its
+drop check, with each partition at the sign-off run's 46.08 mW and the top's own cells at the
+workload's 13.5 mW (382.1 mW in all)::
+
+    FAIL  ir           0 of 2 items passed, 632 s
+            fail drop/VDD: 2.8349 % (at most 2.3), 19.8 mV at u_partition_5 (311.799, 82.557)
+            fail drop/VSS: 2.7147 % (at most 2.3), 19 mV at u_partition_4 (311.799, 236.247)
+
+The top's own cells were no worse than 6.5 mV, so the drop lay between the feed points and the
+partitions. The current report shows where: sign-off draws a partition's current at the middle of
+each of its M6 straps (x = 311.799 for ``u_partition_5``), and not along them. Each strap then
+carried about 1.6 mA sideways over 4.3 um of M6 to the nearest M7 pair, and the M8 straps carried
+up to 2.4 mA over 10 um from the fed M9 column at x = 298.5 to that pair. The early drop runs
+spread the partitions' current over their pins and read 1.1% there, so they missed this.
+
+The M7 and M9 pairs are now spaced from the partitions' placed columns, so that one M7 pair and
+one fed M9 pair stand over the middle of every partition. Eleven M7 pairs and eight M9 pairs fit
+into the step of 118.272 um between columns (10.752 um and 14.784 um), and every second M9 pair
+is fed, which makes 170 feed points a net. M8 keeps its 16.2 um pitch.
+
+=========  =====================================  =========  =========  ===================
+Run        M7 and M9 pairs                        VDD        VSS        Worst place
+=========  =====================================  =========  =========  ===================
+top-4 ir   10.8 and 16.2 um, on the core's grid   2.83%      2.71%      ``u_partition_5``
+drop-8 ir  M7 only over the partitions' middles   2.26%      2.29%      ``u_partition_5``
+drop-9 ir  M7 and M9 over the partitions' middles 1.59%      1.58%      ``u_partition_5``
+=========  =====================================  =========  =========  ===================
+
+The last two were sign-off runs of the power and drop checks alone, on a configuration that
+stated each partition's power (46.08 mW, its own run's figure) and, for drop-9, the new feed
+points; a run of those checks alone does not read the partition's power from its own run. The
+early drop run on the new grid (65 mW a partition, the top's cells at an activity of 0.1) reads
+2.15% on VDD and 2.33% on VSS at the east edge, where its flat activity puts about three times
+the workload's power into the top's own cells.
