@@ -544,3 +544,5 @@ signoff-selenge_idx: signoff-score_partition $(T_DIR)/10_final.gds
 
 signoff: signoff-selenge_idx
 	@$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) -k own-checks
+
+include make/unit.mk

@@ -300,6 +300,67 @@ module crossing_tb;
         end
     end
 
+    // ------------------------------------------------------------ Snapshot and gates
+
+    // The count snapshot must not change at a core edge taken while its
+    // request is high, outside a core reset. Every gate must clock at the
+    // edges where its domain's reset acts.
+    logic        core_reset_before;
+    logic        request_before;
+    logic [31:0] pass_snapshot_before;
+    logic [31:0] list_snapshot_before;
+    logic [2:0]  core_gates_fired = '0;
+    logic        count_gate_fired = 1'b0;
+    logic        fabric_reset_before;
+    bit          snapshot_armed = 1'b0;
+    int          snapshot_holds = 0;
+    int          gate_resets = 0;
+
+    always @(posedge u_register_sync.pass_clock) core_gates_fired[0] = 1'b1;
+    always @(posedge u_register_sync.list_clock) core_gates_fired[1] = 1'b1;
+    always @(posedge u_register_sync.snapshot_clock) core_gates_fired[2] = 1'b1;
+    always @(posedge u_register_sync.count_clock) count_gate_fired = 1'b1;
+
+    always @(negedge core_clk) begin
+        core_reset_before = core_reset;
+        request_before = u_register_sync.count_request;
+        pass_snapshot_before = u_register_sync.pass_snapshot;
+        list_snapshot_before = u_register_sync.list_snapshot;
+    end
+
+    always @(posedge core_clk) begin
+        #0.01;
+        if (core_reset_before === 1'b1) begin
+            snapshot_armed = 1'b1;
+            gate_resets++;
+            if (core_gates_fired !== 3'b111) begin
+                $error("core gates %b did not clock in a core reset at %0.3f ns", ~core_gates_fired, $realtime);
+                errors++;
+            end
+        end else if (snapshot_armed && request_before === 1'b1) begin
+            snapshot_holds++;
+            if (u_register_sync.pass_snapshot !== pass_snapshot_before ||
+                u_register_sync.list_snapshot !== list_snapshot_before) begin
+                $error("count snapshot changed while its request was high at %0.3f ns", $realtime);
+                errors++;
+            end
+        end
+        core_gates_fired = '0;
+    end
+
+    always @(negedge fabric_clk) begin
+        fabric_reset_before = ahb_hresetn;
+    end
+
+    always @(posedge fabric_clk) begin
+        #0.01;
+        if (fabric_reset_before === 1'b0 && count_gate_fired !== 1'b1) begin
+            $error("count gate did not clock in a fabric reset at %0.3f ns", $realtime);
+            errors++;
+        end
+        count_gate_fired = 1'b0;
+    end
+
     // ------------------------------------------------------------ Stimulus
 
     task automatic pulse_event(int class_index);
@@ -509,8 +570,13 @@ module crossing_tb;
                 errors++;
             end
         end
+        if (snapshot_holds == 0 || gate_resets == 0) begin
+            $error("snapshot hold or gates in reset never checked");
+            errors++;
+        end
         $display("events %0d, reported %0d, lone events within bound %0d, count checks %0d",
                  events_total.sum(), events_reported, strict_checked, count_checks);
+        $display("snapshot held at %0d edges, gates checked at %0d core reset edges", snapshot_holds, gate_resets);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin

@@ -9,17 +9,17 @@ module fakeram_256x64 (
   input  logic        ce_in
 );
 
-  logic [63:0] memory [256];
+  logic [63:0] mem [256];
 
   // An unknown enable, as before the first reset, only spoils the read port
   always @(posedge clk) begin
     if (ce_in === 1'b1) begin
       if (we_in === 1'b1) begin
-        memory[addr_in] <= wd_in;
+        mem[addr_in] <= wd_in;
       end else if (we_in !== 1'b0 || ^addr_in === 1'bx) begin
         $error("key macro: write enable %b at address %h", we_in, addr_in);
       end
-      rd_out <= memory[addr_in];
+      rd_out <= mem[addr_in];
     end else begin
       rd_out <= 'x;
     end

@@ -1,7 +1,8 @@
 // Testbench of score_partition at its ports: refills of both halves, passes
-// back to back and with gaps, refill beats that meet macro reads, and a reset
-// in the middle of a pass. Every score is checked against the bit-exact
-// reference at its exact edge.
+// back to back and with gaps, refill beats that meet macro reads, query_half
+// moving between starts, and a reset in the middle of a pass. Every score is
+// checked against the bit-exact reference at its exact edge, and every clock
+// gate and macro enable against the pass and refill timing.
 `timescale 1ns / 1ps
 
 module partition_tb;
@@ -95,6 +96,182 @@ module partition_tb;
     end
   end
 
+  // Clock gates and macro enables. Every gate must clock at each edge that a
+  // partition reset acts on. Outside reset, the query, product, key, hold and
+  // macro gates clock exactly at the edges that load their registers, the
+  // macros are enabled exactly on row reads and refill writes, and the other
+  // pipeline gates stay off at edges where no pass is in flight. A gate is seen
+  // at its gated clock.
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  localparam int LAST_SCORE = CHUNKS * (ROWS - 1) + 14 + (CHUNKS - 4);
+  localparam int QUERY_GATE = 0;
+  localparam int PRODUCT_GATE = 1;
+  localparam int HOLD_GATE = 2;
+  localparam int KEY_GATE = 3;
+  localparam int MACRO_GATE = KEY_GATE + KEY_MACROS / 2;
+  localparam int PIPELINE_GATE = MACRO_GATE + KEY_MACROS;
+  localparam int GATES = PIPELINE_GATE + 13;
+
+  longint                pass_read [$];
+  longint                pass_cut [$];
+  logic [KEY_MACROS-1:0] write_due [longint];
+  bit                    hold_due [longint];
+  logic [GATES-1:0]      fired = '0;
+  logic                  reset_before;
+  logic [KEY_MACROS-1:0] enable_before;
+  logic [KEY_MACROS-1:0] write_before;
+  bit                    gates_armed = 1'b0;
+  int                    gate_errors = 0;
+  int                    gate_edges = 0;
+
+  always @(posedge u_score_partition.query_clock) fired[QUERY_GATE] = 1'b1;
+  always @(posedge u_score_partition.u_dot_product.product_clock) fired[PRODUCT_GATE] = 1'b1;
+  always @(posedge u_score_partition.u_key_store.hold_clock) fired[HOLD_GATE] = 1'b1;
+
+  for (genvar group = 0; group < KEY_MACROS / 2; group++) begin : g_key_watch
+    always @(posedge u_score_partition.u_key_store.key_clock[group]) fired[KEY_GATE + group] = 1'b1;
+  end
+
+  always @(posedge u_score_partition.u_key_store.u_key_ram_0.macro_clock) fired[MACRO_GATE + 0] = 1'b1;
+  always @(posedge u_score_partition.u_key_store.u_key_ram_1.macro_clock) fired[MACRO_GATE + 1] = 1'b1;
+  always @(posedge u_score_partition.u_key_store.u_key_ram_2.macro_clock) fired[MACRO_GATE + 2] = 1'b1;
+  always @(posedge u_score_partition.u_key_store.u_key_ram_3.macro_clock) fired[MACRO_GATE + 3] = 1'b1;
+  always @(posedge u_score_partition.u_key_store.u_key_ram_4.macro_clock) fired[MACRO_GATE + 4] = 1'b1;
+  always @(posedge u_score_partition.u_key_store.u_key_ram_5.macro_clock) fired[MACRO_GATE + 5] = 1'b1;
+  always @(posedge u_score_partition.u_key_store.u_key_ram_6.macro_clock) fired[MACRO_GATE + 6] = 1'b1;
+  always @(posedge u_score_partition.u_key_store.u_key_ram_7.macro_clock) fired[MACRO_GATE + 7] = 1'b1;
+
+  always @(posedge u_score_partition.u_dot_product.stage_a_clock) fired[PIPELINE_GATE + 0] = 1'b1;
+  always @(posedge u_score_partition.u_dot_product.stage_b_clock) fired[PIPELINE_GATE + 1] = 1'b1;
+  always @(posedge u_score_partition.u_dot_product.stage_c_clock) fired[PIPELINE_GATE + 2] = 1'b1;
+  always @(posedge u_score_partition.u_score_unit.weight0_clock) fired[PIPELINE_GATE + 3] = 1'b1;
+  always @(posedge u_score_partition.u_score_unit.weight1_clock) fired[PIPELINE_GATE + 4] = 1'b1;
+  always @(posedge u_score_partition.u_score_unit.u_plan_gate.gated_clock) fired[PIPELINE_GATE + 5] = 1'b1;
+  always @(posedge u_score_partition.u_score_unit.u_product_gate.gated_clock) fired[PIPELINE_GATE + 6] = 1'b1;
+  always @(posedge u_score_partition.u_score_unit.u_stage9_gate.gated_clock) fired[PIPELINE_GATE + 7] = 1'b1;
+  always @(posedge u_score_partition.u_score_unit.u_stage10_gate.gated_clock) fired[PIPELINE_GATE + 8] = 1'b1;
+  always @(posedge u_score_partition.u_score_unit.u_stage11_gate.gated_clock) fired[PIPELINE_GATE + 9] = 1'b1;
+  always @(posedge u_score_partition.u_score_unit.u_stage12_gate.gated_clock) fired[PIPELINE_GATE + 10] = 1'b1;
+  always @(posedge u_score_partition.u_score_unit.u_stage13_gate.gated_clock) fired[PIPELINE_GATE + 11] = 1'b1;
+  always @(posedge u_score_partition.u_score_unit.u_output_gate.gated_clock) fired[PIPELINE_GATE + 12] = 1'b1;
+
+  // Reset and macro pins as the coming edge takes them
+  always @(negedge clock) begin
+    reset_before = u_score_partition.reset_n;
+    enable_before = {u_score_partition.u_key_store.u_key_ram_7.u_macro.ce_in,
+                     u_score_partition.u_key_store.u_key_ram_6.u_macro.ce_in,
+                     u_score_partition.u_key_store.u_key_ram_5.u_macro.ce_in,
+                     u_score_partition.u_key_store.u_key_ram_4.u_macro.ce_in,
+                     u_score_partition.u_key_store.u_key_ram_3.u_macro.ce_in,
+                     u_score_partition.u_key_store.u_key_ram_2.u_macro.ce_in,
+                     u_score_partition.u_key_store.u_key_ram_1.u_macro.ce_in,
+                     u_score_partition.u_key_store.u_key_ram_0.u_macro.ce_in};
+    write_before = {u_score_partition.u_key_store.u_key_ram_7.u_macro.we_in,
+                    u_score_partition.u_key_store.u_key_ram_6.u_macro.we_in,
+                    u_score_partition.u_key_store.u_key_ram_5.u_macro.we_in,
+                    u_score_partition.u_key_store.u_key_ram_4.u_macro.we_in,
+                    u_score_partition.u_key_store.u_key_ram_3.u_macro.we_in,
+                    u_score_partition.u_key_store.u_key_ram_2.u_macro.we_in,
+                    u_score_partition.u_key_store.u_key_ram_1.u_macro.we_in,
+                    u_score_partition.u_key_store.u_key_ram_0.u_macro.we_in};
+  end
+
+  // Edge n is offset first to last of some pass that no reset has cut
+  function automatic bit in_pass(input longint n, input int first, input int last, input int step = 1);
+    foreach (pass_read[p]) begin
+      if (n < pass_cut[p] && n >= pass_read[p] + first && n <= pass_read[p] + last &&
+          (n - pass_read[p] - first) % step == 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit read_edge(input longint n);
+    return in_pass(n, 0, CHUNKS * (ROWS - 1), CHUNKS);
+  endfunction
+
+  task automatic gate_error(input string message);
+    gate_errors++;
+    if (gate_errors <= 20) begin
+      $error("edge %0d: %s", cycle, message);
+    end
+  endtask
+
+  always @(posedge clock) begin
+    logic [GATES-1:0]      expected_gates;
+    logic [GATES-1:0]      checked_gates;
+    logic [KEY_MACROS-1:0] expected_write;
+    logic [KEY_MACROS-1:0] expected_enable;
+    bit                    read;
+    #0.1;
+    if (reset_before === 1'b0) begin
+      gates_armed = 1'b1;
+    end
+    if (gates_armed) begin
+      gate_edges++;
+      if (reset_before !== 1'b1) begin
+
+        // Reset: every gate clocks, passes in flight are abandoned and
+        // writes still due are lost
+        if (fired !== {GATES{1'b1}}) begin
+          gate_error($sformatf("gates %b did not clock in reset", ~fired));
+        end
+        foreach (pass_cut[p]) begin
+          if (pass_cut[p] == NEVER && pass_read[p] + LAST_SCORE >= cycle) begin
+            pass_cut[p] = cycle;
+          end
+        end
+        write_due.delete();
+        hold_due.delete();
+      end else begin
+        read = read_edge(cycle);
+        expected_write = write_due.exists(cycle) ? write_due[cycle] : '0;
+        expected_enable = {KEY_MACROS{read}} | expected_write;
+
+        expected_gates = '0;
+        expected_gates[QUERY_GATE] = in_pass(cycle, 1, CHUNKS * ROWS);
+        expected_gates[PRODUCT_GATE] = in_pass(cycle, 2, CHUNKS * ROWS + 1);
+        expected_gates[HOLD_GATE] = hold_due.exists(cycle);
+        for (int group = 0; group < KEY_MACROS / 2; group++) begin
+          expected_gates[KEY_GATE + group] = read_edge(cycle - 1);
+        end
+        expected_gates[MACRO_GATE +: KEY_MACROS] = expected_enable;
+
+        // Pipeline gates are held only where no pass is in flight
+        checked_gates = {GATES{1'b1}};
+        if (in_pass(cycle, 0, LAST_SCORE)) begin
+          checked_gates[GATES-1:PIPELINE_GATE] = '0;
+        end
+
+        if ((fired & checked_gates) !== (expected_gates & checked_gates)) begin
+          gate_error($sformatf("gates clocked %b, expected %b (mask %b)", fired, expected_gates, checked_gates));
+        end
+        if (enable_before !== expected_enable || (write_before & enable_before) !== expected_write) begin
+          gate_error($sformatf("macro enables %b writes %b, expected %b and %b", enable_before,
+                               write_before & enable_before, expected_enable, expected_write));
+        end
+
+        // A beat taken at this edge is written at the next, or waits one edge
+        // in the hold register when the next is a read
+        if (refill_valid === 1'b1) begin
+          logic [KEY_MACROS-1:0] macros;
+          longint                write_edge;
+          macros = KEY_MACROS'(2'b11) << (2 * refill_beat);
+          write_edge = cycle + 1;
+          if (read_edge(cycle + 1)) begin
+            hold_due[cycle + 1] = 1'b1;
+            write_edge = cycle + 2;
+          end
+          write_due[write_edge] = (write_due.exists(write_edge) ? write_due[write_edge] : '0) | macros;
+        end
+      end
+      write_due.delete(cycle);
+      hold_due.delete(cycle);
+    end
+    fired = '0;
+  end
+
   // Drivers change pins a little after an edge, clear of the edge itself
   task automatic next_cycle();
     @(posedge clock);
@@ -186,6 +363,10 @@ module partition_tb;
   // S+16+4r. The task returns after edge t+511, so that a pass called at once
   // after it starts exactly 512 cycles after this one. With reset_after set,
   // the core reset is pulsed for reset_cycles that many cycles after the start.
+  // query_half is only defined with query_start: every second pass drives
+  // random halves between starts, the others x
+  int     passes_run = 0;
+
   query_t stream_queries [$];
   longint stream_edges [$];
   query_t stream_query;
@@ -198,6 +379,8 @@ module partition_tb;
     query_start <= 1'b1;
     query_half <= half;
     start_edge = cycle + 1;
+    pass_read.push_back(start_edge + 2);
+    pass_cut.push_back(NEVER);
     $display("pass on half %0d: query_start taken at edge %0d", half, start_edge);
     for (int row = 0; row < ROWS; row++) begin
       expected.push_back(ordered_code(reference_bf16(query.head0, query.head1, keys[half][row], query.weight0,
@@ -209,8 +392,12 @@ module partition_tb;
     next_cycle();
     query_start <= 1'b0;
     query_half <= 1'bx;
+    passes_run++;
     for (int wait_cycle = 2; wait_cycle < CHUNKS * ROWS; wait_cycle++) begin
       next_cycle();
+      if (passes_run % 2 == 0) begin
+        query_half <= 1'($urandom);
+      end
       if (wait_cycle == reset_after) begin
         reset_n <= 1'b0;
         while (due.size() != 0 && due[$] > cycle + 1) begin
@@ -303,11 +490,18 @@ module partition_tb;
       failed++;
       $error("no refill beat ever waited in the hold register");
     end
-    $display("partition_tb: %0d scores checked, %0d refill beats held, %0d failures", checked, holds, failed);
+    if (gate_edges == 0) begin
+      failed++;
+      $error("clock gates never checked");
+    end
+    failed += gate_errors;
+    $display("partition_tb: %0d scores checked, %0d refill beats held, gates checked at %0d edges, %0d failures",
+             checked, holds, gate_edges, failed);
     if (failed != 0) begin
+      $display("BENCH FAIL %0d", failed);
       $fatal(1, "partition_tb failed");
     end
-    $display("%0d passed, %0d failed", checked, failed);
+    $display("BENCH PASS");
     $finish;
   end
 

@@ -616,9 +616,10 @@ module score_tb;
     $display("score_tb: %0d model records, %0d random rows, %0d scores checked, %0d failures, %0d model disagreements",
              record_count, randoms, checked, failed, model_disagreements);
     if (failed != 0 || model_disagreements != 0) begin
+      $display("BENCH FAIL %0d", failed + model_disagreements);
       $fatal(1, "score_tb failed");
     end
-    $display("%0d passed, %0d failed", checked, failed);
+    $display("BENCH PASS");
     $finish;
   end
 

@@ -20,4 +20,6 @@ rtl/east_port.sv
 rtl/register_sync.sv
 rtl/ahb_regs.sv
 rtl/selenge_idx.sv
+tests/unit/key_macro_model.sv
 tests/unit/top_control_tb.sv
+-v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
