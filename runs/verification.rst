@@ -173,3 +173,125 @@ Not checked
 ===========
 
 Gate-level simulation was not run for these bench changes.
+
+Enable survivors in the unit benches
+====================================
+
+The unit benches belong to the project and may look inside the design, so the survivors that
+sign-off's bench could not answer are checked there. They run with ``make unit-benches``, and
+``make test-enable-mutants`` shows that each survivor fails them. Both targets are part of
+``make test`` and took about 11 s and 12 s at commit b8ba35a.
+
+Checks
+------
+
+The partition bench (``tests/unit/partition_tb.sv``) watches all 28 clock gates of the partition at
+their gated clocks, and the enable and write pins of the eight key macros. Let R be the edge of a
+pass's first row read, as in the interface document. The rules it applies are:
+
+=====================================  ========================================================
+Gate or pin                            Must clock or be high
+=====================================  ========================================================
+Every gate                             at every edge where the partition's reset acts
+Query (chunk and weight registers)     exactly at R+1 to R+512
+Dot product's product registers        exactly at R+2 to R+513
+Key register, each of four groups      exactly at R+1+4r
+Refill hold register                   exactly at an edge where a refill beat meets a row read
+Each key macro, gate and ``ce_in``     exactly at row reads R+4r and at that macro's refill
+                                       writes (``we_in`` only at the writes)
+Other dot product and score stages     never at an edge where no pass is in flight
+=====================================  ========================================================
+
+A reset in mid-pass abandons the pass, so its later edges and any write still due are dropped from
+the expected ones. Every second pass now drives random ``query_half`` values between its start and
+the next, and the others drive x, which the interface allows because the input has a meaning only
+with ``query_start``.
+
+The crossing bench (``tests/unit/crossing_tb.sv``) requires that the count snapshot does not change
+at a core edge taken while its request is high, outside a core reset. It held at 7,814 edges in
+``crossing_1``. The pass, list and snapshot gates must clock at every edge of a core reset, and the
+count gate at every fabric edge of a fabric reset.
+
+The partition, score unit and top control benches were not run by any script before. The top
+control bench also needed the cell models and a key macro model that writes instead of ORing, so
+``tests/unit/top_control.f`` now lists them. ``partition_1`` checked 988 scores and the gates at
+12,723 edges.
+
+Survivors and the checks that catch them
+----------------------------------------
+
+``tests/unit/enable_mutants.sh`` makes each mutant with sed on a scratch copy of the RTL and runs the
+named bench group there. A mutant that sign-off placed in one instance is made in one instance too,
+by a renamed copy of the module that only that instance uses. The real RTL is run first and must
+pass. A mutant counts as caught only when a run fails, and a sed that changes nothing is itself
+reported as missed.
+
+==========================  =========  ======================================  =====================
+Place                       Level      Mutant as made                          Failing check
+==========================  =========  ======================================  =====================
+``key_store.sv:89``         top        macro 0 enable stuck at 1               macro 0 gate and
+                                                                               ``ce_in`` at edge 6
+``key_ram.sv:17``           top        ``~reset_n`` stuck at 1, macro 7        macro 7 gate at edge 6
+``register_sync.sv:135``    top        ``~count_request`` inverted             snapshot hold
+``score_partition.sv:73``   partition  query gate enable always on             query gate at edge 6
+``clock_gate.sv:9``         partition  ENA stuck at 1, product gate only       product gate at edge 6
+``key_store.sv:201``        partition  ``reset_n`` stuck at 1, key group 1     key group 1 in reset
+``dot_product.sv:129``      partition  ``~reset_n`` stuck at 0                 product gate in reset
+``key_ram.sv:17``           partition  ``~reset_n`` inverted, macro 0          macro 0 gate in reset
+``key_ram.sv:17``           partition  ``~reset_n`` stuck at 0, macro 5        macro 5 gate in reset
+``partition_control.sv:50`` partition  ``pass_half`` loaded at every edge      scores of the passes
+                                                                               with random halves
+==========================  =========  ======================================  =====================
+
+The run at commit b8ba35a (``make test-enable-mutants``):
+
+::
+
+    pass real RTL: partition crossing
+    caught top_key_store_89_macro_enable: partition_1 partition_2
+    caught top_key_ram_17_gate_on: partition_1 partition_2
+    caught top_register_sync_135_snapshot: crossing_1 crossing_2 crossing_3 crossing_random crossing_exact_period
+    caught partition_score_partition_73_query_gate: partition_1 partition_2
+    caught partition_clock_gate_9_product_gate: partition_1 partition_2
+    caught partition_key_store_201_key_gate: partition_1 partition_2
+    caught partition_dot_product_129_product_gate: partition_1 partition_2
+    caught partition_key_ram_17_inverted: partition_1 partition_2
+    caught partition_key_ram_17_closed_in_reset: partition_1 partition_2
+    caught partition_partition_control_50_pass_half: partition_1 partition_2
+    10 caught, 0 missed
+
+Some first failures from the logs:
+
+::
+
+    edge 3: gates 0000000000000000000010000000 did not clock in reset
+    edge 6: macro enables 00000001 writes 00000000, expected 00000000 and 00000000
+    count snapshot changed while its request was high at 4478.510 ns
+    score 2c57 at edge 2886, expected 2dbe at edge 2886
+
+In the ``pass_half`` mutant, the x passes also fail on the macro model's check of an unknown
+address. The passes with random halves fail on known values as well (193 wrong scores in
+``partition_1``), so the mutant is not caught through x alone. A script with an added comment-only
+mutant and an expression that matched nothing reported both as missed and exited 1.
+
+Open
+----
+
+* Sign-off's counts are unchanged. Its mutant check runs only the slice bench, which may not reach
+  inside the design, so these ten stay survivors there. The unit benches are the project's answer.
+* The top-level survivors sit in partition 0 or 4 of the slice. The script makes them in the
+  partition bench, where every partition is the same module, and does not place them in one
+  partition of the slice. The record of mutants-2 does not say which macro the ``key_store.sv:89``
+  mutant hit, so macro 0 was taken.
+* The specification places gates on the macros, key register, query registers, hold register,
+  merger and pipeline stages, says that each enable includes its domain's reset, and enables the
+  macros on read and write cycles. It does not say in words that the key, query, product and hold
+  gates are off at every other edge. The checks take that from the load edges in the pipeline table
+  and the partition timing. A change that clocks one of these registers at an extra edge would
+  fail the bench without breaking a stated rule.
+* The exact in-pass windows of the other dot product and score stages are not in the
+  specification, so they are checked only against idle edges. The counter, snapshot and count gates
+  of the crossings are not named among the gated registers, and only their reset rule is checked.
+* No unit bench checks the top's own gates (query buffer, merger and the other top stages).
+* The tools README still shows no make target for the unit benches.
+* Gate-level simulation was not run for these bench changes.
