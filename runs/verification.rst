@@ -226,22 +226,22 @@ by a renamed copy of the module that only that instance uses. The real RTL is ru
 pass. A mutant counts as caught only when a run fails, and a sed that changes nothing is itself
 reported as missed.
 
-==========================  =========  ======================================  =====================
-Place                       Level      Mutant as made                          Failing check
-==========================  =========  ======================================  =====================
-``key_store.sv:89``         top        macro 0 enable stuck at 1               macro 0 gate and
-                                                                               ``ce_in`` at edge 6
-``key_ram.sv:17``           top        ``~reset_n`` stuck at 1, macro 7        macro 7 gate at edge 6
-``register_sync.sv:135``    top        ``~count_request`` inverted             snapshot hold
-``score_partition.sv:73``   partition  query gate enable always on             query gate at edge 6
-``clock_gate.sv:9``         partition  ENA stuck at 1, product gate only       product gate at edge 6
-``key_store.sv:201``        partition  ``reset_n`` stuck at 1, key group 1     key group 1 in reset
-``dot_product.sv:129``      partition  ``~reset_n`` stuck at 0                 product gate in reset
-``key_ram.sv:17``           partition  ``~reset_n`` inverted, macro 0          macro 0 gate in reset
-``key_ram.sv:17``           partition  ``~reset_n`` stuck at 0, macro 5        macro 5 gate in reset
-``partition_control.sv:50`` partition  ``pass_half`` loaded at every edge      scores of the passes
-                                                                               with random halves
-==========================  =========  ======================================  =====================
+============================  =========  ======================================  =====================
+Place                         Level      Mutant as made                          Failing check
+============================  =========  ======================================  =====================
+``key_store.sv:89``           top        macro 0 enable stuck at 1               macro 0 gate and
+                                                                                 ``ce_in`` at edge 6
+``key_ram.sv:17``             top        ``~reset_n`` stuck at 1, macro 7        macro 7 gate at edge 6
+``register_sync.sv:135``      top        ``~count_request`` inverted             snapshot hold
+``score_partition.sv:73``     partition  query gate enable always on             query gate at edge 6
+``clock_gate.sv:9``           partition  ENA stuck at 1, product gate only       product gate at edge 6
+``key_store.sv:201``          partition  ``reset_n`` stuck at 1, key group 1     key group 1 in reset
+``dot_product.sv:129``        partition  ``~reset_n`` stuck at 0                 product gate in reset
+``key_ram.sv:17``             partition  ``~reset_n`` inverted, macro 0          macro 0 gate in reset
+``key_ram.sv:17``             partition  ``~reset_n`` stuck at 0, macro 5        macro 5 gate in reset
+``partition_control.sv:50``  partition  ``pass_half`` loaded at every edge      scores of the passes
+                                                                                 with random halves
+============================  =========  ======================================  =====================
 
 The run at commit b8ba35a (``make test-enable-mutants``):
 
