@@ -239,7 +239,7 @@ Place                         Level      Mutant as made                         
 ``dot_product.sv:129``        partition  ``~reset_n`` stuck at 0                 product gate in reset
 ``key_ram.sv:17``             partition  ``~reset_n`` inverted, macro 0          macro 0 gate in reset
 ``key_ram.sv:17``             partition  ``~reset_n`` stuck at 0, macro 5        macro 5 gate in reset
-``partition_control.sv:50``  partition  ``pass_half`` loaded at every edge      scores of the passes
+``partition_control.sv:50``   partition  ``pass_half`` loaded at every edge      scores of the passes
                                                                                  with random halves
 ============================  =========  ======================================  =====================
 
