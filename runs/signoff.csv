@@ -1,0 +1,15 @@
+name,figure,value
+score_partition,bench_latency_cycles,25
+score_partition,bench_tokens_per_cycle,2
+score_partition,cell_area_um2,2749
+score_partition,core_area_um2,14640
+score_partition,die_area_um2,15171.9
+score_partition,excepted_endpoints,0
+score_partition,exceptions,1
+score_partition,hold_slack_ns,0.006278
+score_partition,period_ns,1
+score_partition,power_mw,46.0766
+score_partition,setup_slack_ns,0.045426
+score_partition,synth_cells,15711
+score_partition,timed_endpoints,11792
+score_partition,wire_length_um,150809
