@@ -310,11 +310,12 @@ $(T_DIR)/9_route.odb $(T_DIR)/9_route.def $(T_DIR)/9_route.v $(T_DIR)/9_route.sp
 		$(T_DIR)/8_groute.odb flow/detail_route.tcl
 	$(call run_stage,9_route,flow/detail_route.tcl,$(top_closing_env))
 
-# SLVT cells with slack to spare go back to LVT on the routed top, which
-# keeps a 10 ps guard above the setup margin for extraction at sign-off
+# SLVT cells with slack to spare go back to LVT on the routed top. Sign-off
+# read the long refill wires up to 28 ps slower than the flow's own
+# extraction, so the swaps keep a 30 ps guard above the setup margin.
 $(T_DIR)/9_threshold.odb $(T_DIR)/9_threshold.def $(T_DIR)/9_threshold.v $(T_DIR)/9_threshold.spef &: \
 		$(T_DIR)/9_route.odb $(T_DIR)/9_route.spef flow/threshold_recovery.tcl
-	$(call run_stage,9_threshold,flow/threshold_recovery.tcl,$(top_closing_env) RECOVERY_GUARD=10)
+	$(call run_stage,9_threshold,flow/threshold_recovery.tcl,$(top_closing_env) RECOVERY_GUARD=30)
 
 # GDS: the routed DEF with the cells' layouts and the routed partition's GDS
 # merged in; the partition brings its own cells, which are not doubled.
