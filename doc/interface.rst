@@ -216,7 +216,7 @@ Case                                           Outcome
 Query beat and key beat on the west port       one beat per cycle; each goes to its own framer
 Query beat while credit is low, not inside an  the query is dropped with OVERRUN, the port keeps
 accepted query                                 accepting
-Swap query while a pass is running            accepted (if the refill half is complete); its pass
+Swap query while a pass is running             accepted (if the refill half is complete); its pass
                                                starts after the running one; key beats held
                                                meanwhile
 Refill write and row read on one macro         the read goes first, the write waits one cycle in the

@@ -220,10 +220,10 @@ Pipeline and latency
 Cycle 0 is the rising edge of ``core_clk`` at which the macros take the address of a row. The table
 gives, for that row, the edge at which each stage's register takes its result.
 
-===========================================================  =======
-Stage                                                        Cycle
-===========================================================  =======
-Key register loaded; chunk 0 in the partition input register  1
+=============================================================  =======
+Stage                                                          Cycle
+=============================================================  =======
+Key register loaded; chunk 0 in the partition input register   1
 Chunk ``c`` in the partition input register                    1 + c
 Products of chunk ``c`` registered                             2 + c
 Alignment and adder tree of chunk ``c`` (three stages)         5 + c
@@ -236,7 +236,7 @@ Batch sorter, three stages                                     19
 Merger loop, four stages                                       23
 East beat 0 (entries 0 to 7)                                   24
 East beat 1 (entries 8 to 15), ``east_last``                   25
-===========================================================  =======
+=============================================================  =======
 
 The last east beat of a list is therefore presented 25 cycles after the edge at which the last row of
 its pass was read, within the specification's bound of 28. Three cycles remain. A stage added later,

@@ -1,6 +1,6 @@
-=========================================
+==========================================
 selenge_idx, early static drop of the grid
-=========================================
+==========================================
 
 The top's M8 and M9 straps and its feed points were sized from early static drop runs
 (``make drop-selenge_idx``) on the database after the clock tree. Each run loads the typical
@@ -80,13 +80,13 @@ one fed M9 pair stand over the middle of every partition. Eleven M7 pairs and ei
 into the step of 118.272 um between columns (10.752 um and 14.784 um), and every second M9 pair
 is fed, which makes 170 feed points a net. M8 keeps its 16.2 um pitch.
 
-=========  =====================================  =========  =========  ===================
-Run        M7 and M9 pairs                        VDD        VSS        Worst place
-=========  =====================================  =========  =========  ===================
-top-4 ir   10.8 and 16.2 um, on the core's grid   2.83%      2.71%      ``u_partition_5``
-drop-8 ir  M7 only over the partitions' middles   2.26%      2.29%      ``u_partition_5``
-drop-9 ir  M7 and M9 over the partitions' middles 1.59%      1.58%      ``u_partition_5``
-=========  =====================================  =========  =========  ===================
+===========  ========================================  =======  =======  ===================
+Run          M7 and M9 pairs                           VDD      VSS      Worst place
+===========  ========================================  =======  =======  ===================
+top-route-4  10.8 and 16.2 um, on the core's grid      2.83%    2.71%    ``u_partition_5``
+drop-8       M7 only over the partitions' middles      2.26%    2.29%    ``u_partition_5``
+drop-9       M7 and M9 over the partitions' middles    1.59%    1.58%    ``u_partition_5``
+===========  ========================================  =======  =======  ===================
 
 The last two were sign-off runs of the power and drop checks alone, on a configuration that
 stated each partition's power (46.08 mW, its own run's figure) and, for drop-9, the new feed
