@@ -23,3 +23,9 @@ drop-7,selenge_idx,9c6163a,"early static drop at TT (1.6 um at 16.2 um; 160 feed
 top-route-1,selenge_idx,9c6163a,routed and streamed (sign-off; SS setup; hold worst corner),+38.1,0.0,+4.8,0.100,0,41433,127162,selenge_idx_routing.rst
 top-route-2,selenge_idx,9c6163a,routed and streamed (sign-off; SS setup; hold worst corner),+73.8,0.0,+7.9,0.100,0,42167,127219,selenge_idx_routing.rst
 top-route-3,selenge_idx,9c6163a,routed and streamed (sign-off; SS setup; hold worst corner),+79.1,0.0,+9.7,0.100,0,36189,126751,selenge_idx_routing.rst
+top-route-4,selenge_idx,9e693ae,"routed, threshold recovery (10 ps guard), whole sign-off run: structure, crossings, ir failed",+24.4,0.0,+13.8,0.100,0,37767,127233,signoff_runs.rst
+drop-8,selenge_idx,9e693ae,"sign-off power and drop only, M7 pairs over the partitions' middles: VDD 2.26%, VSS 2.29%",,,,,,,,selenge_idx_supply.rst
+drop-9,selenge_idx,9a441b7,"sign-off power and drop only, M7 and M9 pairs over the partitions' middles: VDD 1.59%, VSS 1.58%",,,,,,,,selenge_idx_supply.rst
+top-route-5,selenge_idx,90ef43b,"routed, threshold recovery (10 ps guard), whole sign-off run: passed but for levels and record",+3.3,0.0,+9.7,0.100,0,40687,127413,signoff_runs.rst
+route-4,score_partition,aa0b828,"rebuilt, same DEF; whole sign-off run: SIGNOFF PASS",+45.4,0.0,+6.3,0.100,0,18767,8427,signoff_runs.rst
+top-route-6,selenge_idx,1990534,"routed, threshold recovery (30 ps guard), whole sign-off run: SIGNOFF PASS",+23.1,0.0,+9.7,0.100,0,40679,127413,signoff_runs.rst
