@@ -248,3 +248,17 @@ channel wires see one clock. The tree's skew is held to 40 ps. On the routed top
 the partitions' pins are clocked at 344 to 405 ps at SS, their registers at about 530 to 590 ps,
 and the top's registers around a mean of 578 ps. The trunks run on M4 to M7, in the west region,
 the spine and the channels.
+
+Threshold mix
+=============
+
+Synthesis and repair may use RVT, LVT and SLVT cells, and repair after the clock tree reaches for
+SLVT on the long top-level wires, so the routed top came out with about 24% SLVT logic cells. A
+last stage on the routed top swaps every SLVT cell back to its LVT twin one at a time, and keeps the
+swap only while every path through the cell keeps 50 ps of setup slack (the 20 ps repair margin and
+a 30 ps guard), the worst hold slack is no worse, and no slew or load limit is newly broken. The two
+layouts differ only in their implant layers, so nothing is placed or routed again. The guard is
+that large because sign-off read a recovered refill path 28 ps slower than the flow's own
+extraction did (run record of the whole sign-off runs). On top-route-6 the top keeps 5.0% SLVT
+logic cells and the partition 5.2%, against the specification's 28%. The partition needs no such
+stage.
