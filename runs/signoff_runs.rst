@@ -94,6 +94,18 @@ Coverage                               100% of lines and branches
 DRC                                    0 markers outside the 14 rules that stock blocks break
 =====================================  ===============================================
 
+From a clean checkout
+=====================
+
+``make THREADS=8 signoff`` on a fresh clone of commit 6e1be17, with an empty home folder, built
+both levels to GDS and ran both whole runs and the own checks in 34.5 minutes. This time the record
+check compared the figures with ``runs/signoff.csv``, and both levels passed it::
+
+    SIGNOFF PASS score_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS selenge_idx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check passed as well.
+
 Not checked
 ===========
 
