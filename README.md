@@ -94,7 +94,8 @@ The whole sign-off is
     make signoff
 
 which builds both levels to GDS, runs `signoff run` whole on `score_partition` and then on
-`selenge_idx`, and then the project's own checks (`make own-checks`): a scan shift through every
+`selenge_idx` (about 35 minutes on 8 threads from a clean checkout), and then the project's own
+checks (`make own-checks`): a scan shift through every
 chain, a four-state simulation of the control outputs after reset, flat timing across the
 hierarchy, the port registers' clock arrival, and the targets that sign-off does not measure.
 Each own check has a `test-` target that shows it failing on a spoiled input.
