@@ -28,3 +28,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# Outline fixed at RTL freeze: die 108.27 x 140.13 um, about 1:1.3 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15172.0

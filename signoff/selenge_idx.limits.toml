@@ -68,3 +68,9 @@ min = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 28
+
+# Outline fixed at RTL freeze: die 505.24 x 318.33 um, the 2x4 partition array with its
+# spine and channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 160834.0
