@@ -9,6 +9,12 @@ SYNTH_CMD = $(SYNTH) $(TOOLS_DIR)/synth.tcl
 # One layout stage: a fresh session that runs one script of flow/ and exits
 PNR_CMD = $(PNR) -no_splash -exit -threads $(THREADS)
 
+# Extraction of a routed DEF by OpenROAD's extractor, which sign-off uses:
+# laypnr's own extract_parasitics has its own engine, and on the routed top
+# it gave long upper-layer nets 10 to 16% less capacitance than sign-off's
+# (log excerpt in README.rst)
+EXTRACT_CMD = openroad -no_splash -exit -threads $(THREADS)
+
 # Equivalence of a layout netlist with the RTL: reference by the synthesis
 # tool, proof by eqcheck, settings from the environment (tools/equiv.sh)
 EQUIV     := eqcheck
