@@ -101,6 +101,15 @@ define run_stage
 	@grep -h "worst setup slack" $(@D)/$(1).log || true
 endef
 
+# Extraction of a routed DEF. The router's own extraction read long top-level
+# wires up to 16% lighter than sign-off's, so the routed layout is extracted
+# as sign-off extracts it, and every later stage times on that.
+define run_extract
+	@mkdir -p $(@D)
+	@echo "$(1): flow/extract.tcl"
+	@$(2) $(EXTRACT_CMD) flow/extract.tcl > $(@D)/$(1).log 2>&1 || (tail -20 $(@D)/$(1).log; exit 1)
+endef
+
 # ---------------------------------------------------------------- score_partition
 
 P_DIR := $(BUILD)/flow/score_partition
@@ -160,9 +169,17 @@ $(P_DIR)/7_cts.odb: $(P_DIR)/6_place.odb flow/clock_tree.tcl
 $(P_DIR)/8_groute.odb: $(P_DIR)/7_cts.odb flow/global_route.tcl
 	$(call run_stage,8_groute,flow/global_route.tcl,$(partition_closing_env))
 
-$(P_DIR)/9_route.odb $(P_DIR)/9_route.def $(P_DIR)/9_route.v $(P_DIR)/9_route.spef &: \
-		$(P_DIR)/8_groute.odb flow/detail_route.tcl
+$(P_DIR)/9_route.odb $(P_DIR)/9_route.def $(P_DIR)/9_route.v &: $(P_DIR)/8_groute.odb flow/detail_route.tcl
 	$(call run_stage,9_route,flow/detail_route.tcl,$(partition_closing_env))
+
+$(P_DIR)/9_route.spef: $(P_DIR)/9_route.def flow/extract.tcl
+	$(call run_extract,9_extract,$(partition_env) EXTRACT_DEF=$< EXTRACT_SPEF=$@)
+
+# Timing of the routed partition, one corner a session as sign-off times it
+$(P_DIR)/reports/9_route.%.endpoints.rpt: $(P_DIR)/9_route.odb $(P_DIR)/9_route.spef flow/route_timing.tcl
+	$(call run_stage,9_timing_$*,flow/route_timing.tcl,$(partition_closing_env) TIMING_STAGE=9_route TIMING_CORNER=$*)
+
+P_TIMING := $(P_DIR)/reports/9_route.ss.endpoints.rpt $(P_DIR)/reports/9_route.ff.endpoints.rpt
 
 # GDS: the routed DEF with the platform's cell layouts merged in. The key
 # macro has no layout in the platform and stays an empty cell, as there.
@@ -214,8 +231,8 @@ place-score_partition: $(P_DIR)/6_place.odb
 picture-score_partition: $(P_DIR)/6_place.png
 cts-score_partition: $(P_DIR)/7_cts.odb
 groute-score_partition: $(P_DIR)/8_groute.odb
-route-score_partition: $(P_DIR)/9_route.odb
-gds-score_partition: $(P_DIR)/10_final.gds
+route-score_partition: $(P_DIR)/9_route.odb $(P_TIMING)
+gds-score_partition: $(P_DIR)/10_final.gds $(P_TIMING)
 picture-route-score_partition: $(P_DIR)/9_route.png
 
 # Abstract views of the routed partition for the top, one corner a session,
@@ -306,16 +323,25 @@ $(T_DIR)/7_cts.odb: $(T_DIR)/6_place.odb flow/selenge_idx/clock_tree.tcl $(P_VIE
 $(T_DIR)/8_groute.odb: $(T_DIR)/7_cts.odb flow/global_route.tcl
 	$(call run_stage,8_groute,flow/global_route.tcl,$(top_closing_env))
 
-$(T_DIR)/9_route.odb $(T_DIR)/9_route.def $(T_DIR)/9_route.v $(T_DIR)/9_route.spef &: \
-		$(T_DIR)/8_groute.odb flow/detail_route.tcl
+$(T_DIR)/9_route.odb $(T_DIR)/9_route.def $(T_DIR)/9_route.v &: $(T_DIR)/8_groute.odb flow/detail_route.tcl
 	$(call run_stage,9_route,flow/detail_route.tcl,$(top_closing_env))
 
-# SLVT cells with slack to spare go back to LVT on the routed top. Sign-off
-# read the long refill wires up to 28 ps slower than the flow's own
-# extraction, so the swaps keep a 30 ps guard above the setup margin.
+$(T_DIR)/9_route.spef: $(T_DIR)/9_route.def flow/extract.tcl
+	$(call run_extract,9_extract,$(top_env) EXTRACT_DEF=$< EXTRACT_SPEF=$@)
+
+# SLVT cells with slack to spare go back to LVT on the routed top. The swaps
+# keep the setup margin and a 1 ps guard above it: on the SPEF of
+# flow/extract.tcl the flow read at most 0.8 ps more setup slack than
+# sign-off at the top's 20 worst endpoints (run top-timing-1).
 $(T_DIR)/9_threshold.odb $(T_DIR)/9_threshold.def $(T_DIR)/9_threshold.v $(T_DIR)/9_threshold.spef &: \
 		$(T_DIR)/9_route.odb $(T_DIR)/9_route.spef flow/threshold_recovery.tcl
-	$(call run_stage,9_threshold,flow/threshold_recovery.tcl,$(top_closing_env) RECOVERY_GUARD=30)
+	$(call run_stage,9_threshold,flow/threshold_recovery.tcl,$(top_closing_env) RECOVERY_GUARD=1)
+
+# Timing of the recovered top, one corner a session as sign-off times it
+$(T_DIR)/reports/9_threshold.%.endpoints.rpt: $(T_DIR)/9_threshold.odb $(T_DIR)/9_threshold.spef flow/route_timing.tcl
+	$(call run_stage,9_timing_$*,flow/route_timing.tcl,$(top_closing_env) TIMING_STAGE=9_threshold TIMING_CORNER=$*)
+
+T_TIMING := $(T_DIR)/reports/9_threshold.ss.endpoints.rpt $(T_DIR)/reports/9_threshold.ff.endpoints.rpt
 
 # GDS: the routed DEF with the cells' layouts and the routed partition's GDS
 # merged in; the partition brings its own cells, which are not doubled.
@@ -350,8 +376,8 @@ $(T_DIR)/reports/drop.rpt: $(T_DIR)/$(DROP_STAGE).odb flow/selenge_idx/power_dro
 cts-selenge_idx: $(T_DIR)/7_cts.odb
 groute-selenge_idx: $(T_DIR)/8_groute.odb
 route-selenge_idx: $(T_DIR)/9_route.odb
-threshold-selenge_idx: $(T_DIR)/9_threshold.odb
-gds-selenge_idx: $(T_DIR)/10_final.gds
+threshold-selenge_idx: $(T_DIR)/9_threshold.odb $(T_TIMING)
+gds-selenge_idx: $(T_DIR)/10_final.gds $(T_TIMING)
 picture-route-selenge_idx: $(T_DIR)/9_route.png
 drop-selenge_idx: $(T_DIR)/reports/drop.rpt
 

@@ -123,3 +123,40 @@ proc report_corners {stage} {
     }
     puts $line
 }
+
+# A routed stage timed as sign-off times it: one corner a session, the SPEF
+# read before the constraints, so that each port budget counts from the
+# register nearest that corner's mean clock arrival. With two corners loaded
+# the reference register is the one nearest the mean at both, and input
+# paths read up to 3 ps apart from sign-off's.
+proc open_routed_corner {stage corner} {
+    define_corners $corner
+    set libraries [expr {$corner eq "ff" ? "FAST_LIB_FILES" : "LIB_FILES"}]
+    foreach lib [setting $libraries] {
+        read_liberty -corner $corner $lib
+    }
+    read_db [stage_file $stage.odb]
+    set_dont_use [setting DONT_USE]
+    source [file join [setting PLATFORM_DIR] setRC.tcl]
+    set_layers
+    read_spef [stage_file $stage.spef]
+    set ::clock_tree_built 1
+    read_sdc [setting SDC]
+    read_spef [stage_file $stage.spef]
+}
+
+# The 20 worst setup and hold endpoints of the one corner loaded, one line
+# each, to set beside sign-off's
+proc report_endpoints {stage corner} {
+    set file [open [stage_file reports/$stage.$corner.endpoints.rpt] w]
+    foreach delay {max min} {
+        set ends [find_timing_paths -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
+        foreach end [lrange $ends 0 19] {
+            puts $file [format "%s %s %.2f %s" [expr {$delay eq "max" ? "setup" : "hold"}] $corner \
+                [get_property $end slack] [get_full_name [get_property $end endpoint]]]
+        }
+    }
+    close $file
+    puts [format "%s at %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $stage [string toupper $corner] \
+        [sta::worst_slack -max] [sta::worst_slack -min]]
+}

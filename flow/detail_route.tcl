@@ -1,4 +1,4 @@
-# Fillers, detailed routing, DEF and netlist; then extraction and timing
+# Fillers, detailed routing, DEF and netlist
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -21,17 +21,7 @@ detailed_route -output_drc [stage_file reports/9_route.drc.rpt] \
 check_antennas -report_file [stage_file reports/9_route.antenna.rpt]
 check_wiring
 
-# The database and DEF are written before extraction, which drops the
-# router's patches
 save_stage 9_route
 write_def [stage_file 9_route.def]
 write_verilog [stage_file 9_route.v]
 report_design_area
-
-# ---------------------------------------------------------------- Timing
-
-extract_parasitics -ext_model_file [file join [setting PLATFORM_DIR] rcx_patterns.rules]
-write_spef [stage_file 9_route.spef]
-time_on_wires [list read_spef [stage_file 9_route.spef]]
-report_timing_summary 9_route
-report_corners 9_route

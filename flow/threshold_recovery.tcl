@@ -3,8 +3,9 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage_corners 9_route
-time_on_wires [list read_spef [stage_file 9_route.spef]]
+# Setup at SS alone, as sign-off reads it. A swap to LVT only slows a data
+# cell, so hold at FF can only gain; the timing stage after reads it.
+open_routed_corner 9_route ss
 
 # The LVT and SLVT layouts differ only in their implant layers, so a swap
 # needs no new placement or routing. Clock tree cells have no data slack and
@@ -96,7 +97,7 @@ write_def [stage_file 9_threshold.def]
 write_verilog [stage_file 9_threshold.v]
 file copy -force [stage_file 9_route.spef] [stage_file 9_threshold.spef]
 file mtime [stage_file 9_threshold.spef] [clock seconds]
-report_timing_summary 9_threshold
-report_corners 9_threshold
+puts [format "9_threshold at SS: worst setup slack %.1f ps, worst hold slack %.1f ps" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > [stage_file reports/9_threshold.limits.rpt]
