@@ -358,6 +358,14 @@ $(T_DIR)/9_route.png: $(T_DIR)/9_route.def flow/picture.tcl
 	@$(top_env) PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=0.3 \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(T_DIR)/picture_route.log 2>&1
 
+# Hold buffers of the routed top by the class of the endpoints they serve
+$(T_DIR)/reports/hold_classes.rpt: $(T_DIR)/9_threshold.odb scripts/hold_classes.tcl
+	$(call run_stage,hold_classes,scripts/hold_classes.tcl,$(top_env) HOLD_DB=$< HOLD_REPORT=$@)
+	@cat $@
+
+.PHONY: hold-classes-selenge_idx
+hold-classes-selenge_idx: $(T_DIR)/reports/hold_classes.rpt
+
 # Early static drop on the tree's database at the typical corner. Each
 # partition counts its planned power, and each net is fed where its M9 and
 # M8 straps cross, at every second strap of both (see the integration notes).
