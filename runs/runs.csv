@@ -29,3 +29,6 @@ drop-9,selenge_idx,9a441b7,"sign-off power and drop only, M7 and M9 pairs over t
 top-route-5,selenge_idx,90ef43b,"routed, threshold recovery (10 ps guard), whole sign-off run: passed but for levels and record",+3.3,0.0,+9.7,0.100,0,40687,127413,signoff_runs.rst
 route-4,score_partition,aa0b828,"rebuilt, same DEF; whole sign-off run: SIGNOFF PASS",+45.4,0.0,+6.3,0.100,0,18767,8427,signoff_runs.rst
 top-route-6,selenge_idx,1990534,"routed, threshold recovery (30 ps guard), whole sign-off run: SIGNOFF PASS",+23.1,0.0,+9.7,0.100,0,40679,127413,signoff_runs.rst
+top-timing-1,selenge_idx,9c6163a,"layout of 9f42a06 rebuilt; flow on its own extraction (two corners) +49.0 ps against sign-off's slack run",+23.1,0.0,+9.7,,,,,timing_correlation.rst
+route-timing-1,score_partition,9c6163a,"routed, extracted as sign-off extracts, one corner a session: flow +45.1 ps, sign-off slack run",+45.4,0.0,+6.3,,,,,timing_correlation.rst
+top-timing-2,selenge_idx,9c6163a,"routed, extracted as sign-off extracts, one corner a session, recovery guard 1 ps: flow +12.0 ps, sign-off slack run",+18.9,0.0,+11.0,,,40472,,timing_correlation.rst
