@@ -119,7 +119,11 @@ def main():
         names = ", ".join(cell.name for cell in layout.top_cells())
         sys.exit(f"def_to_gds: more than one top cell after the merge: {names}")
 
-    layout.write(args.output, technology.save_layout_options)
+    # Zero time stamps, so that one DEF always streams to the same bytes and a
+    # rebuilt block still matches the GDS that its sign-off run judged
+    save = technology.save_layout_options
+    save.gds2_write_timestamps = False
+    layout.write(args.output, save)
     print(f"def_to_gds: wrote {args.output}, top cell {design}, {layout.cells()} cells")
 
 
