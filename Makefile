@@ -333,10 +333,13 @@ $(T_DIR)/9_route.png: $(T_DIR)/9_route.def flow/picture.tcl
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(T_DIR)/picture_route.log 2>&1
 
 # Early static drop on the tree's database at the typical corner. Each
-# partition counts its planned power, and each net is fed where its M9 and
+# partition draws 46.08 mW, the power of its own sign-off run (route-4),
+# which is what sign-off's drop check counts for it. The plan's 65 mW, for
+# which the grid was first sized, was the default until the partition was
+# signed off (DROP_PARTITION_POWER=0.065). Each net is fed where its M9 and
 # M8 straps cross, at every second strap of both (see the integration notes).
 DROP_STAGE ?= 7_cts
-DROP_PARTITION_POWER ?= 0.065
+DROP_PARTITION_POWER ?= 0.04608
 top_drop_env = $(top_env) LIB_FILES="$(TYPICAL_LIBS) $(P_VIEWS)/score_partition_tt.lib" \
 	DROP_STAGE=$(DROP_STAGE) DROP_SUPPLY=0.7 DROP_PARTITION_POWER=$(DROP_PARTITION_POWER) \
 	DROP_FEED_STRIDE_X=2 DROP_FEED_STRIDE_Y=2
