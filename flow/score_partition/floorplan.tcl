@@ -47,6 +47,21 @@ initialize_floorplan -site $site -die_area "0 0 $die_width $die_height" \
 source [file join [setting PLATFORM_DIR] openRoad make_tracks.tcl]
 set_layers
 
+# Starting utilization on the core as built, which the rounding to whole
+# sites and rows leaves a little under the target
+set core [[ord::get_db_block] getCoreArea]
+set core_width [microns [$core dx]]
+set core_height [microns [$core dy]]
+file mkdir [stage_file reports]
+set report [open [stage_file reports/2_floorplan.utilization.rpt] w]
+puts $report [format "cell_area_um2 %.3f" $cell_area]
+puts $report [format "macro_area_um2 %.3f" $macro_area]
+puts $report [format "core_width_um %.3f" $core_width]
+puts $report [format "core_height_um %.3f" $core_height]
+puts $report [format "utilization_pct %.2f" \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+close $report
+
 # ---------------------------------------------------------------- Key macros
 
 # Macro g (MY, pins east) and macro g+4 (R0, pins west) face each other across
