@@ -166,20 +166,24 @@ test-own-checks: test-reset-x-check
 
 # ---------------------------------------------------------------- Targets
 
-# Threshold share of both levels, the partition's outline, the top's channels
-# and pin sides, routing layers, and no withdrawn macro anywhere. The placed
-# partition's floorplan items stay with check-floorplan.
+# Threshold share of both levels, the partition's outline and its starting
+# utilization from the floorplan's report, the top's channels and pin sides,
+# routing layers, and no withdrawn macro anywhere. The placed partition's
+# floorplan items stay with check-floorplan.
 TARGETS_DIR := $(OWN_DIR)/targets
 TARGETS_TOP_DEF ?= $(T_DIR)/9_threshold.def
 TARGETS_PARTITION_DEF ?= $(P_DIR)/9_route.def
+TARGETS_FLOORPLAN_REPORT ?= $(P_DIR)/reports/2_floorplan.utilization.rpt
 TARGETS_STAGE_DIRS ?= $(P_DIR) $(T_DIR)
 
 .PHONY: targets-check
-targets-check: scripts/check_targets.py $(P_DIR)/9_route.def $(P_ROUTED_V) $(T_DIR)/9_threshold.def $(T_ROUTED_V)
+targets-check: scripts/check_targets.py $(P_DIR)/2_floorplan.odb $(P_DIR)/9_route.def $(P_ROUTED_V) \
+		$(T_DIR)/9_threshold.def $(T_ROUTED_V)
 	@mkdir -p $(TARGETS_DIR)
 	@echo "check: targets of both routed levels"
 	@status=0; $(PYTHON) scripts/check_targets.py \
 		--partition-def $(TARGETS_PARTITION_DEF) --partition-netlist $(P_ROUTED_V) \
+		--partition-floorplan $(TARGETS_FLOORPLAN_REPORT) \
 		--top-def $(TARGETS_TOP_DEF) --top-netlist $(T_ROUTED_V) \
 		--tech-lef $(firstword $(LEF_FILES)) --lefs $(wordlist 2,$(words $(LEF_FILES)),$(LEF_FILES)) \
 		--stage-dirs $(TARGETS_STAGE_DIRS) > $(TARGETS_DIR)/targets.log 2>&1 || status=$$?; \
@@ -189,14 +193,16 @@ targets-check: scripts/check_targets.py $(P_DIR)/9_route.def $(P_ROUTED_V) $(T_D
 
 own-checks: targets-check
 
-# Spoiled copies must fail three items: the routed top with west_valid moved
+# Spoiled copies must fail four items: the routed top with west_valid moved
 # to the east edge, the routed partition with one signal wire lifted from M4
-# to M7, and a partition netlist that names the withdrawn macro
+# to M7, a partition netlist that names the withdrawn macro, and a floorplan
+# report whose netlist has a quarter more cell area than the outline holds
 TARGETS_TEST_DIR := $(OWN_DIR)/tests/targets
 TARGETS_SPOILED := $(TARGETS_TEST_DIR)/score_partition
 
 .PHONY: test-targets-check
-test-targets-check: scripts/check_targets.py $(T_DIR)/9_threshold.def $(P_DIR)/9_route.def $(P_ROUTED_V)
+test-targets-check: scripts/check_targets.py $(T_DIR)/9_threshold.def $(P_DIR)/9_route.def $(P_ROUTED_V) \
+		$(P_DIR)/2_floorplan.odb
 	@mkdir -p $(TARGETS_SPOILED)
 	@awk '/^DIEAREA/ {east = $$7} /^ *- west_valid / {moving = 1} \
 		moving && /\+ (PLACED|FIXED) \(/ {sub(/\( -?[0-9]+ /, "( " east " "); moving = 0} {print}' \
@@ -205,17 +211,21 @@ test-targets-check: scripts/check_targets.py $(T_DIR)/9_threshold.def $(P_DIR)/9
 		$(P_DIR)/9_route.def > $(TARGETS_SPOILED)/9_route.def
 	@awk '!done && /^ *fakeram_256x64 / {sub(/fakeram_256x64/, "fakeram_256x128"); done = 1} {print}' \
 		$(P_ROUTED_V) > $(TARGETS_SPOILED)/9_route.v
+	@awk '$$1 == "cell_area_um2" {$$2 = sprintf("%.3f", 1.25 * $$2)} {print}' \
+		$(TARGETS_FLOORPLAN_REPORT) > $(TARGETS_SPOILED)/2_floorplan.utilization.rpt
 	@! cmp -s $(T_DIR)/9_threshold.def $(TARGETS_TEST_DIR)/west_pin_east.def
 	@! cmp -s $(P_DIR)/9_route.def $(TARGETS_SPOILED)/9_route.def
 	@! cmp -s $(P_ROUTED_V) $(TARGETS_SPOILED)/9_route.v
+	@! cmp -s $(TARGETS_FLOORPLAN_REPORT) $(TARGETS_SPOILED)/2_floorplan.utilization.rpt
 	@! $(MAKE) --no-print-directory targets-check BUILD=$(BUILD) TARGETS_DIR=$(TARGETS_TEST_DIR) \
 		TARGETS_TOP_DEF=$(TARGETS_TEST_DIR)/west_pin_east.def TARGETS_PARTITION_DEF=$(TARGETS_SPOILED)/9_route.def \
+		TARGETS_FLOORPLAN_REPORT=$(TARGETS_SPOILED)/2_floorplan.utilization.rpt \
 		TARGETS_STAGE_DIRS="$(TARGETS_SPOILED) $(T_DIR)" > $(TARGETS_TEST_DIR)/spoiled.log 2>&1 || \
 		{ echo "FAIL test-targets-check: the check passed on spoiled layouts"; exit 1; }
-	@for item in pin_sides signal_layers/score_partition withdrawn_macro; do \
+	@for item in pin_sides signal_layers/score_partition withdrawn_macro partition_utilization; do \
 		grep -E "^FAIL $$item:" $(TARGETS_TEST_DIR)/spoiled.log || \
 		{ echo "FAIL test-targets-check: $$item did not fail (see $(TARGETS_TEST_DIR)/spoiled.log)"; exit 1; }; done
-	@echo "PASS test-targets-check: a west pin on the east edge, an M7 wire in the partition and the withdrawn macro fail"
+	@echo "PASS test-targets-check: a west pin on the east edge, an M7 wire in the partition, the withdrawn macro and an overfull floorplan fail"
 
 test-own-checks: test-targets-check
 

@@ -9,6 +9,12 @@ from pathlib import Path
 SLVT_MOST = 28.0
 ASPECT = 1.3
 ASPECT_TOLERANCE = 0.10
+# The floorplan sizes the core for exactly 54% and rounds its width up to a
+# whole site and its height up to a whole row, which takes at most 0.17
+# points off at the partition's outline
+UTILIZATION = 54.0
+UTILIZATION_TOLERANCE = 0.2
+FLOORPLAN_ITEMS = ("cell_area_um2", "macro_area_um2", "core_width_um", "core_height_um")
 CHANNEL_MOST = 12.0
 PARTITION_SIGNAL_TOP = 6
 TOP_SIGNAL_TOP = 7
@@ -206,6 +212,8 @@ def master_sizes(lefs):
 
 
 def partition_outline(partition, sizes):
+    """Judges the die's aspect and returns the placed area without and with
+    fill and decap, and the core's area."""
     width = partition.um(partition.die[2] - partition.die[0])
     height = partition.um(partition.die[3] - partition.die[1])
     aspect = height / width
@@ -221,11 +229,56 @@ def partition_outline(partition, sizes):
             used += sizes[master]
     if missing:
         verdict("partition_outline", False, f"no LEF size for {', '.join(sorted(missing)[:4])}")
-        return
+        return None
     verdict("partition_outline", abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
-            f"die {width:.3f} x {height:.3f} um, height over width {aspect:.3f} (1.3 within 10%); "
-            f"cells, taps and macros fill {100.0 * used / core_area:.1f}% of the {core_area:.0f} um2 core, "
-            f"{100.0 * (used + filler) / core_area:.1f}% with fill and decap")
+            f"die {width:.3f} x {height:.3f} um, height over width {aspect:.3f} (1.3 within 10%)")
+    return used, filler, core_area
+
+
+def floorplan_report(path):
+    values = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            try:
+                if len(fields) != 2:
+                    raise ValueError
+                values[fields[0]] = float(fields[1])
+            except ValueError:
+                return None, f"{path} line {number} is not a name and a number: {line.strip()}"
+    missing = [name for name in FLOORPLAN_ITEMS if name not in values]
+    if missing:
+        return None, f"{path} lacks {', '.join(missing)}"
+    return values, ""
+
+
+def partition_utilization(partition, report_path, placed):
+    """Starting utilization as the floorplan sized it from the synthesized
+    netlist, judged; the placed one after routing, printed."""
+    item = "partition_utilization"
+    if not Path(report_path).is_file():
+        verdict(item, False, f"no floorplan report {report_path}")
+        return
+    values, problem = floorplan_report(report_path)
+    if values is None:
+        verdict(item, False, problem)
+        return
+    width, height = values["core_width_um"], values["core_height_um"]
+    x0, y0, x1, y1 = partition.core()
+    if abs(width - partition.um(x1 - x0)) > 0.001 or abs(height - partition.um(y1 - y0)) > 0.001:
+        verdict(item, False, f"the floorplan report's core of {width:.3f} x {height:.3f} um is not the "
+                f"routed partition's {partition.um(x1 - x0):.3f} x {partition.um(y1 - y0):.3f} um")
+        return
+    cells, macros = values["cell_area_um2"], values["macro_area_um2"]
+    starting = 100.0 * (cells + macros) / (width * height)
+    used, filler, core_area = placed
+    verdict(item, abs(starting - UTILIZATION) <= UTILIZATION_TOLERANCE,
+            f"starting {starting:.2f}% ({cells:.1f} um2 of cells and {macros:.1f} um2 of macros of the "
+            f"synthesized netlist over the {width:.3f} x {height:.3f} um core; {UTILIZATION:.0f}% within "
+            f"{UTILIZATION_TOLERANCE} points); placed {100.0 * used / core_area:.1f}% after routing "
+            f"(cells, taps and macros), {100.0 * (used + filler) / core_area:.1f}% with fill and decap")
 
 
 def partition_boxes(top, partition):
@@ -355,6 +408,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--partition-def", required=True)
     parser.add_argument("--partition-netlist", required=True)
+    parser.add_argument("--partition-floorplan", required=True, help="floorplan stage's utilization report")
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--tech-lef", required=True)
@@ -367,7 +421,11 @@ def main():
 
     slvt_share("score_partition", partition, args.partition_netlist)
     slvt_share("selenge_idx", top, args.top_netlist)
-    partition_outline(partition, master_sizes(args.lefs))
+    placed = partition_outline(partition, master_sizes(args.lefs))
+    if placed:
+        partition_utilization(partition, args.partition_floorplan, placed)
+    else:
+        verdict("partition_utilization", False, "the placed partition could not be measured")
     channels(top, partition)
     pin_sides(top)
     layers("score_partition", partition, args.tech_lef, PARTITION_SIGNAL_TOP)
