@@ -111,6 +111,15 @@ cells and eight macros of 16.72 x 42.0 um (5,618 um2), so at 54% the core is 14,
 so only the M6 straps become supply pins, and the die is 108.2 x 140.1 um. These figures move with each
 netlist.
 
+The core's width is rounded up to whole sites (0.054 um) and its height, 1.3 times the width, up to
+whole rows (0.27 um). At about 106 x 138 um that makes the core at most 0.30% larger than the
+netlist needs at 54%, so the starting utilization lies between 53.84% and 54%. The floorplan writes
+it to its utilization report, and the targets check holds it to 54% within 0.2 points, which covers
+the rounding and fails a target moved by a quarter point. Route-4 starts at 53.97% (2,283.8 um2 of
+cells and 5,617.9 um2 of macros over a core of 106.110 x 137.970 um). Once routed, its cells, taps
+and macros fill 57.6% of the core, because repair, the clock tree and the taps add cells after the
+floorplan.
+
 The macros fill the outer edge in two rows of two pairs. Macro ``g`` (MY, pins east) stands at the
 core's west edge or in the middle, and macro ``g+4`` (R0, pins west) faces it across a channel, so
 every macro pin edge looks into a channel. The two pairs of a row sit back to back. With the macros

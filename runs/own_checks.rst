@@ -126,6 +126,19 @@ The placed partition's floorplan items (macros, pins, keepout, chains) stay with
 ``make check-floorplan``, which passed on route-4's placement. On the routed DEF its utilization
 item counts fill and decap and reads 94.2%, so the routed figure above is taken here instead.
 
+The partition's starting utilization was added to the check later. It is read from the floorplan's
+utilization report, whose core must be the routed DEF's, and is held to 54% within 0.2 points
+(integration notes, section Floorplans). On route-4, rebuilt at commit 1f4261e with the same DEF::
+
+    PASS partition_utilization: starting 53.97% (2283.8 um2 of cells and 5617.9 um2 of macros
+    of the synthesized netlist over the 106.110 x 137.970 um core; 54% within 0.2 points);
+    placed 57.6% after routing (cells, taps and macros), 94.2% with fill and decap
+
+``make test-targets-check`` now spoils a fourth input, a copy of that report with a quarter more
+cell area, and ``partition_utilization`` fails at 57.87%. A missing report, a line that is not a
+name and a number, and a report whose core is not the routed one each failed the item in a run by
+hand.
+
 The recovered top
 =================
 

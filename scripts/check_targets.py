@@ -10,7 +10,7 @@ SLVT_MOST = 28.0
 ASPECT = 1.3
 ASPECT_TOLERANCE = 0.10
 # The floorplan sizes the core for exactly 54% and rounds its width up to a
-# whole site and its height up to a whole row, which takes at most 0.17
+# whole site and its height up to a whole row, which takes at most 0.16
 # points off at the partition's outline
 UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 0.2

@@ -33,7 +33,7 @@ From there on an RTL change needs a reason from a report, a review or a failing 
 | Partition cells (plan 22,000) | at most 44,000 | 15,711 synthesized, 18,767 placed | route-4 |
 | Top cells of its own (plan 18,000) | at most 36,000 synthesized | 18,582 synthesized, 40,679 placed | top-route-6 |
 | SLVT share | at most 28% | partition 5.2%, top 5.0% | `make targets-check`, top-route-6 |
-| Partition outline | about 1:1.3 at 54% | 108.27 x 140.13 um (1:1.294), 57.6% | route-4 |
+| Partition outline | about 1:1.3 at 54% | 108.27 x 140.13 um (1:1.294); utilization 53.97% at the floorplan, 57.6% placed | route-4, rebuilt at 1f4261e; `make targets-check` |
 | Top outline, channels | at most 12 um | 505.24 x 318.33 um; columns 10.0, spine 12.0, outer 12.0 and 11.9 um | top-route-6 |
 | Routing layers | partition M1 to M6, top M1 to M7 | M2 to M6, M2 to M7; M8 and M9 supply only | `make targets-check` |
 | Static IR drop | 0.7% partition, 2.3% top | 0.28%, 1.59% | sign-off at aa0b828 and 1990534 |
