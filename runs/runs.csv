@@ -29,3 +29,5 @@ drop-9,selenge_idx,9a441b7,"sign-off power and drop only, M7 and M9 pairs over t
 top-route-5,selenge_idx,90ef43b,"routed, threshold recovery (10 ps guard), whole sign-off run: passed but for levels and record",+3.3,0.0,+9.7,0.100,0,40687,127413,signoff_runs.rst
 route-4,score_partition,aa0b828,"rebuilt, same DEF; whole sign-off run: SIGNOFF PASS",+45.4,0.0,+6.3,0.100,0,18767,8427,signoff_runs.rst
 top-route-6,selenge_idx,1990534,"routed, threshold recovery (30 ps guard), whole sign-off run: SIGNOFF PASS",+23.1,0.0,+9.7,0.100,0,40679,127413,signoff_runs.rst
+gds-1,score_partition,389cc8f,"GDS streamed twice from route-4's DEF, zero time stamps: byte for byte equal (SHA-256 58bce7ed...)",,,,,,,,gds_reproducible.rst
+gds-2,selenge_idx,389cc8f,"GDS streamed twice from one routed DEF, zero time stamps: byte for byte equal (SHA-256 256d3dc1...)",,,,,,,,gds_reproducible.rst

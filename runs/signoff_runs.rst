@@ -118,4 +118,5 @@ Not checked
   too (11,720 in the partition, 162,328 in the top) are not judged.
 * The GDS carries its write time, so a rebuilt partition GDS differs from the one the partition's
   run judged, and the top's levels check then fails until that run is made again. ``make signoff``
-  builds and judges in that order.
+  builds and judges in that order. The GDS merge has since been changed to write zero time stamps
+  (run record of reproducible GDS).
