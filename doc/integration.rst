@@ -228,6 +228,12 @@ chip's bumps or redistribution layer must reach these 340 points. The sign-off c
 them as its feed points, written by the drop run, and they must be written again whenever the
 partitions or the M8 and M9 straps move.
 
+The early drop run (``make drop-selenge_idx``) draws each partition's current where sign-off does,
+at the middles of its M6 straps, and by default gives each partition its own sign-off power of
+46.08 mW. It reads 1.98% at the partitions of the adopted grid, about 0.4 points above sign-off, and
+3.04% on the grid laid on the core's pitch (run record of the top's supply grid). In that model
+the grid holds the top's share up to about 53 mW a partition, which is short of the plan's 65 mW.
+
 Scan
 ====
 

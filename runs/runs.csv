@@ -31,3 +31,8 @@ route-4,score_partition,aa0b828,"rebuilt, same DEF; whole sign-off run: SIGNOFF 
 top-route-6,selenge_idx,1990534,"routed, threshold recovery (30 ps guard), whole sign-off run: SIGNOFF PASS",+23.1,0.0,+9.7,0.100,0,40679,127413,signoff_runs.rst
 gds-1,score_partition,389cc8f,"GDS streamed twice from route-4's DEF, zero time stamps: byte for byte equal (SHA-256 58bce7ed...)",,,,,,,,gds_reproducible.rst
 gds-2,selenge_idx,389cc8f,"GDS streamed twice from one routed DEF, zero time stamps: byte for byte equal (SHA-256 256d3dc1...)",,,,,,,,gds_reproducible.rst
+drop-10,selenge_idx,9e693ae,"early static drop at TT on the tree of top-route-4's grid, 46.08 mW a partition drawn at every via of its straps: partitions VDD 0.81%, VSS 0.80%; worst cells 2.16%, 1.81%",,,,,,,,selenge_idx_supply.rst
+drop-11,selenge_idx,9e693ae,"early static drop at TT on the tree of top-route-4's grid, 46.08 mW a partition drawn at its strap middles: VDD 3.04%, VSS 2.93%",,,,,,,,selenge_idx_supply.rst
+drop-12,selenge_idx,f52e446,"early static drop at TT on the adopted grid, 46.08 mW a partition drawn at every via of its straps: partitions VDD 0.97%, VSS 1.00%; worst cells 2.13%, 2.31%",,,,,,,,selenge_idx_supply.rst
+drop-13,selenge_idx,f52e446,"early static drop at TT on the adopted grid, 46.08 mW a partition drawn at its strap middles: partitions VDD 1.98%, VSS 1.98%; worst cells 2.09%, 2.27%",,,,,,,,selenge_idx_supply.rst
+drop-14,selenge_idx,f52e446,"early static drop at TT on the adopted grid, 65 mW a partition drawn at its strap middles: VDD 2.79%, VSS 2.79%",,,,,,,,selenge_idx_supply.rst
