@@ -328,6 +328,23 @@ $(T_DIR)/10_final.gds: $(T_DIR)/9_threshold.def $(P_GDS) scripts/def_to_gds.py
 		--output $@ > $(T_DIR)/10_final.log 2>&1 || (tail -20 $(T_DIR)/10_final.log; exit 1)
 	@tail -2 $(T_DIR)/10_final.log
 
+# core_clk's latency by part of the floorplan, at each corner and in each
+# mode, one session each with that corner's libraries and partition view
+CLOCK_BREAKDOWN_STAGE ?= 9_threshold
+clock_breakdown_libs = $(if $(filter ss,$(1)),$(SLOW_LIBS),$(if $(filter tt,$(1)),$(TYPICAL_LIBS),$(FAST_LIBS))) \
+	$(P_VIEWS)/score_partition_$(1).lib
+
+.PHONY: clock-breakdown-selenge_idx
+clock-breakdown-selenge_idx: $(T_DIR)/$(CLOCK_BREAKDOWN_STAGE).odb scripts/clock_breakdown.tcl \
+		$(P_VIEWS)/score_partition_ss.lib $(P_VIEWS)/score_partition_tt.lib $(P_VIEWS)/score_partition_ff.lib
+	@$(foreach corner,ss tt ff,$(foreach mode,func shift,\
+		$(top_env) LIB_FILES="$(call clock_breakdown_libs,$(corner))" VIEW_LIB=$(P_VIEWS)/score_partition_$(corner).lib \
+		BREAKDOWN_STAGE=$(CLOCK_BREAKDOWN_STAGE) BREAKDOWN_CORNER=$(corner) SIGNOFF_MODE=$(mode) \
+		BREAKDOWN_REPORT=$(T_DIR)/reports/clock_breakdown_$(corner)_$(mode).rpt \
+		$(PNR_CMD) scripts/clock_breakdown.tcl > $(T_DIR)/clock_breakdown_$(corner)_$(mode).log 2>&1 \
+		|| (tail -20 $(T_DIR)/clock_breakdown_$(corner)_$(mode).log; exit 1); \
+		echo "$(corner) $(mode): $$(grep -E '^(top registers, all|skew over)' $(T_DIR)/reports/clock_breakdown_$(corner)_$(mode).rpt | tr -s ' ' | paste -sd ';')";))
+
 $(T_DIR)/9_route.png: $(T_DIR)/9_route.def flow/picture.tcl
 	@$(top_env) PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=0.3 \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(T_DIR)/picture_route.log 2>&1
