@@ -293,11 +293,16 @@ picture-selenge_idx: $(T_DIR)/6_place.png
 # From the clock tree on, as in the partition: setup at SS, hold at SS and
 # FF, with each corner's view of the partition, and the same margins. The
 # tree's trunks keep to M4 and up, and its skew is held to 40 ps, since the
-# tree builder otherwise spends skew on timing.
+# tree builder otherwise spends skew on timing. The spine's taps are BUFx16f
+# in RVT, which the tree does not use, 6 um from the array in the west and
+# east regions. The tree is built of LVT buffers from BUFx4f up: a spine
+# stage drives a column step (118 um) of upper metal, about 20 fF, and the
+# tree builder's BUFx2 and BUFx3 there left a column's tap 50 ps late.
 T_FAST_LIBS := $(FAST_LIBS) $(P_VIEWS)/score_partition_ff.lib
 
 top_closing_env = $(top_env) FAST_LIB_FILES="$(T_FAST_LIBS)" CLOCK_ROUTING_LAYERS=M4-M7 \
-	CLOCK_MAX_SKEW=40 SETUP_MARGIN=20 HOLD_MARGIN=15 SLEW_MARGIN=15 SCAN_ENABLE=scan_en \
+	CLOCK_MAX_SKEW=40 CLOCK_TAP_CELL=BUFx16f_ASAP7_75t_R CLOCK_TAP_INSET=6 \
+	CLOCK_BUFFERS="$(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)" SETUP_MARGIN=20 HOLD_MARGIN=15 SLEW_MARGIN=15 SCAN_ENABLE=scan_en \
 	FILL_CELLS="$(FILL_CELLS)"
 
 $(T_DIR)/7_cts.odb: $(T_DIR)/6_place.odb flow/selenge_idx/clock_tree.tcl $(P_VIEWS)/score_partition_ff.lib

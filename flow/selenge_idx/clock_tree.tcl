@@ -16,11 +16,177 @@ detailed_placement
 
 # ---------------------------------------------------------------- Trees
 
-# The partitions' clock pins are sinks whose models carry the latency of
-# their own trees (max_clock_tree_path, about 183 ps at SS), so the tree
-# reaches those pins that much before the top's registers.
+# core_clk enters at the west edge and reaches the west region, the spine
+# and channels of the array, and the east region. Almost every register of
+# the top sits behind a clock gate, and placement spreads a gate's registers
+# over several of these areas, so one gate whose registers spanned the die
+# set the latency of the whole balanced tree. Each gate is therefore copied
+# once for every area that holds its registers, and the copies hang from
+# taps on the spine: one at each column's clock pins and one where the spine
+# meets each region. The tree builder keeps the taps, builds the way along
+# the spine to them and the trees below them, and balances it all. The
+# partitions' clock pins are sinks whose models carry the latency of their
+# own trees (max_clock_tree_path, about 190 ps at SS), so the tree reaches
+# those pins that much before the top's registers.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm core_clk] getNet]
+
+# Floorplan: the array's columns and rows, the spine between the rows
+set column_pins {}
+set array_x0 1e9
+set array_x1 -1e9
+set array_y0 1e9
+set array_y1 -1e9
+set spine_y0 -1e9
+set spine_y1 1e9
+foreach inst [instances_of score_partition] {
+    set box [$inst getBBox]
+    set array_x0 [expr {min($array_x0, [microns [$box xMin]])}]
+    set array_x1 [expr {max($array_x1, [microns [$box xMax]])}]
+    set array_y0 [expr {min($array_y0, [microns [$box yMin]])}]
+    set array_y1 [expr {max($array_y1, [microns [$box yMax]])}]
+    if {[$inst getOrient] eq "MX"} {
+        set spine_y1 [expr {min($spine_y1, [microns [$box yMin]])}]
+    } else {
+        set spine_y0 [expr {max($spine_y0, [microns [$box yMax]])}]
+    }
+    lappend column_pins [microns [lindex [[$inst findITerm core_clk] getAvgXY] 1]]
+}
+set column_pins [lsort -real -unique $column_pins]
+set spine_middle [expr {($spine_y0 + $spine_y1) / 2}]
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# West region, east region, or the column whose clock pins are nearest
+proc clock_band {x} {
+    if {$x < $::array_x0} {
+        return west
+    }
+    if {$x > $::array_x1} {
+        return east
+    }
+    set nearest 0
+    for {set column 1} {$column < [llength $::column_pins]} {incr column} {
+        if {abs($x - [lindex $::column_pins $column]) < abs($x - [lindex $::column_pins $nearest])} {
+            set nearest $column
+        }
+    }
+    return column_$nearest
+}
+
+# The band, then the half of a region, or the channel of a column: the spine,
+# an outer edge channel, or the north or south half of a column channel
+proc clock_area {x y} {
+    set band [clock_band $x]
+    set half [expr {$y >= $::spine_middle ? "north" : "south"}]
+    if {$band in {west east}} {
+        return ${band}_$half
+    } elseif {$y >= $::spine_y0 && $y <= $::spine_y1} {
+        return ${band}_spine
+    } elseif {$y > $::array_y1 || $y < $::array_y0} {
+        return ${band}_${half}_edge
+    }
+    return ${band}_${half}_channel
+}
+
+# Gates: one copy for each area that holds registers of the gate, at the
+# middle of those registers. The original keeps the area with the most.
+file mkdir [stage_file reports]
+set structure [open [stage_file reports/7_cts.clock_structure.rpt] w]
+set gate_count 0
+foreach gate [instances_of ICG*] {
+    if {[[$gate findITerm CLK] getNet] ne $clock_net} {
+        continue
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set areas {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            dict lappend areas [clock_area {*}[center [$iterm getInst]]] $iterm
+        }
+    }
+    set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+        [concat {*}[lmap {area iterms} $areas {list $area [llength $iterms]}]]] 0]
+    regsub -all {[^A-Za-z0-9]+} [$gate getName] _ base
+    dict for {area iterms} $areas {
+        if {$area eq $largest} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] ${base}_$area]
+            set net [odb::dbNet_create $block ${base}_${area}_clock]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$copy findITerm GCLK] connect $net
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        set points [lmap iterm $iterms {center [$iterm getInst]}]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        $copy setLocation [dbu $x] [dbu $y]
+        $copy setPlacementStatus PLACED
+        incr gate_count
+        puts $structure [format "gate %-60s %-22s %4d registers at (%.1f, %.1f)" [$copy getName] $area \
+            [llength $iterms] $x $y]
+    }
+}
+
+# Taps: a buffer on the middle of the spine at each column's clock pins and
+# CLOCK_TAP_INSET into each region, with every sink of its band behind it.
+# The tap cell is none of the tree's own cells, and dont_touch holds it,
+# since the tree builder moves and copies its own cells.
+set tap_cell [setting CLOCK_TAP_CELL]
+set tap_master [[ord::get_db] findMaster $tap_cell]
+if {$tap_master eq "NULL"} {
+    error "clock tree: no cell $tap_cell for the taps"
+}
+set tap_x [dict create \
+    west [expr {$array_x0 - [setting CLOCK_TAP_INSET]}] \
+    east [expr {$array_x1 + [setting CLOCK_TAP_INSET]}]]
+for {set column 0} {$column < [llength $column_pins]} {incr column} {
+    dict set tap_x column_$column [lindex $column_pins $column]
+}
+set bands {}
+foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    if {[[[$iterm getInst] getMaster] getName] eq "score_partition"} {
+        set x [microns [lindex [$iterm getAvgXY] 1]]
+    } else {
+        set x [lindex [center [$iterm getInst]] 0]
+    }
+    dict lappend bands [clock_band $x] $iterm
+}
+dict for {band iterms} $bands {
+    set tap [odb::dbInst_create $block $tap_master clock_tap_$band]
+    set net [odb::dbNet_create $block clock_tap_${band}_net]
+    $net setSigType CLOCK
+    [$tap findITerm A] connect $clock_net
+    [$tap findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $tap setLocation [dbu [dict get $tap_x $band]] [dbu $spine_middle]
+    $tap setPlacementStatus PLACED
+    set_dont_touch [get_cells [$tap getName]]
+    puts $structure [format "tap  %-60s %4d sinks at (%.1f, %.1f)" [$tap getName] [llength $iterms] \
+        [dict get $tap_x $band] $spine_middle]
+}
+puts $structure "core_clk: $gate_count clock gates, [dict size $bands] taps on the spine"
+close $structure
+detailed_placement
+
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew [setting CLOCK_MAX_SKEW]
+clock_tree_synthesis -max_skew [setting CLOCK_MAX_SKEW] -buf_list [setting CLOCK_BUFFERS]
 report_cts -out_file [stage_file reports/7_cts.tree.rpt]
 
 # ---------------------------------------------------------------- Scan order
