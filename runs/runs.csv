@@ -29,3 +29,13 @@ drop-9,selenge_idx,9a441b7,"sign-off power and drop only, M7 and M9 pairs over t
 top-route-5,selenge_idx,90ef43b,"routed, threshold recovery (10 ps guard), whole sign-off run: passed but for levels and record",+3.3,0.0,+9.7,0.100,0,40687,127413,signoff_runs.rst
 route-4,score_partition,aa0b828,"rebuilt, same DEF; whole sign-off run: SIGNOFF PASS",+45.4,0.0,+6.3,0.100,0,18767,8427,signoff_runs.rst
 top-route-6,selenge_idx,1990534,"routed, threshold recovery (30 ps guard), whole sign-off run: SIGNOFF PASS",+23.1,0.0,+9.7,0.100,0,40679,127413,signoff_runs.rst
+top-clock-1,selenge_idx,9c6163a,"routed at f52e446, sign-off slack, clocks and electrical: core_clk at 595.4 ps (SS), 7,103 hold buffers",+23.1,0.0,+9.7,0.100,0,40687,127413,selenge_idx_clock.rst
+top-clock-2,selenge_idx,9c6163a,"clock tree (placement estimate): root BUFx24, 118 um between buffers; registers at 672.6 ps (SS)",+39.2,0.0,+15.0,0.100,,,,selenge_idx_clock.rst
+top-clock-3,selenge_idx,9c6163a,"clock tree (placement estimate): sink clusters of 32 within 60 um; registers at 683.1 ps (SS)",+62.0,0.0,+15.0,0.100,,,,selenge_idx_clock.rst
+top-clock-4,selenge_idx,9c6163a,"clock tree (placement estimate): the tree builder's own gate copies; registers at 644.4 ps (SS)",+48.2,0.0,+15.0,0.100,,,,selenge_idx_clock.rst
+top-clock-5,selenge_idx,9c6163a,"clock tree only (placement estimate): own taps built net by net; registers 462 to 570 ps (SS), skew 166 ps",,,,0.100,,,,selenge_idx_clock.rst
+top-clock-6,selenge_idx,9c6163a,"clock tree (placement estimate): own chained trunk on the spine; registers at 506.1 ps (SS), skew 202 ps",+41.7,0.0,+15.0,0.100,,,,selenge_idx_clock.rst
+top-clock-7,selenge_idx,9c6163a,"clock tree (placement estimate): six spine taps alone; registers at 642.2 ps (SS)",+49.6,0.0,+15.0,0.100,,,,selenge_idx_clock.rst
+top-clock-8,selenge_idx,9c6163a,"clock tree (placement estimate): one gate copy for each area; registers at 460.7 ps (SS)",+58.7,0.0,+15.0,0.100,,,,selenge_idx_clock.rst
+top-clock-9,selenge_idx,9c6163a,"clock tree (placement estimate): gate copies and six spine taps; registers at 424.7 ps (SS)",+62.0,0.0,+15.0,0.100,,,,selenge_idx_clock.rst
+top-clock-10,selenge_idx,9c6163a,"routed, gate copies, spine taps, LVT tree; sign-off slack, clocks and electrical: core_clk at 431.1 ps (SS), 1,997 hold buffers",+26.5,0.0,+13.1,0.100,0,33589,126866,selenge_idx_clock.rst
