@@ -240,14 +240,54 @@ inside the partitions, from the top's ``scan_in`` pins to their own and back.
 Clock trees
 ===========
 
-At the top, one tree of ``core_clk`` reaches the top's registers and the partitions' clock pins.
-Each partition's view carries the latency of its own tree (183 ps at SS, as a
+``core_clk`` enters at the west edge, 33 um north of the spine's middle. Almost every register
+of the top sits behind a clock gate, and placement spreads a gate's registers over the west region,
+the spine and the channels, so the clock-tree stage first copies each gate once for every area
+that holds its registers: the north and south halves of the west and east regions, and, by column,
+the spine, each outer edge channel and each half of a column channel. Each copy stands at the
+middle of its registers, and no gate's registers span more than about 130 um. Six buffers then
+stand on the middle of the spine, one at each column's clock pins and one 6 um into each region,
+and every sink of a band hangs behind its tap: the partitions' pins, the gates and the ungated
+registers. The tree builder keeps the taps (RVT BUFx16f, held by ``dont_touch``), builds the way
+along the spine to them and the trees below them from LVT buffers of BUFx4f and up, and balances
+it all with a skew limit of 40 ps. ``fabric_clk`` gets a plain tree. Clock wires run on M4 to M7.
+
+Each partition's view carries the latency of its own tree (about 190 ps at SS, as a
 ``max_clock_tree_path`` arc), and the tree builder counts it, so the partitions' pins are clocked
-about that much earlier than the top's registers, and the registers on both ends of the spine and
-channel wires see one clock. The tree's skew is held to 40 ps. On the routed top (run top-route-3)
-the partitions' pins are clocked at 344 to 405 ps at SS, their registers at about 530 to 590 ps,
-and the top's registers around a mean of 578 ps. The trunks run on M4 to M7, in the west region,
-the spine and the channels.
+that much earlier than the top's registers, and the registers at both ends of the spine and channel
+wires see one clock. The farthest column sets the latency: column 3's tap, 426 um from the port,
+is reached at 215 ps at SS, its pins 35 ps later, and its registers 191 ps after that.
+
+On the routed top (run top-clock-10) the latency is the same in both modes, since one tree clocks
+both and the gates pass the clock while ``scan_en`` is high:
+
+======  ======  ===========  ==========================  =============  ==============
+Corner  Mode    Latency      Top registers, late         Late against   Port registers
+                (sign-off)   (mean, min to max)          early          from the mean
+======  ======  ===========  ==========================  =============  ==============
+SS      func    431.1 ps     442.0 (420.1 to 459.9) ps   94.0 ps        12.6 ps
+SS      shift   431.1 ps     442.0 (420.1 to 459.9) ps   94.0 ps        12.6 ps
+TT      func    327.1 ps     332.6 (313.1 to 344.6) ps   69.3 ps        10.8 ps
+TT      shift   327.1 ps     332.6 (313.1 to 344.6) ps   69.3 ps        10.8 ps
+FF      func    267.9 ps     270.6 (249.8 to 280.4) ps   60.6 ps        9.7 ps
+FF      shift   267.9 ps     270.6 (249.8 to 280.4) ps   60.6 ps        9.7 ps
+======  ======  ===========  ==========================  =============  ==============
+
+The latency is sign-off's mean, midway between early and late arrival. The next two columns are
+``make clock-breakdown-selenge_idx`` on the flow's extraction, whose late arrival at the registers
+includes the 5% derate, and the spread of the latest late against the earliest early arrival.
+Sign-off's skew figure is 30.8 ps, and the clock pins' slew at TT is at most 29.4 ps. The
+partitions' registers, at their pins plus the view, come at 440.8 ps at SS. The breakdown report
+gives the way to each partition's pin, each tap and each gate, at one corner a session with that
+corner's view of the partition.
+
+The chip clocks sixteen slices and balances its tree to their ``core_clk`` pins, which removes the
+latency of a slice but not its variation. A path between a slice's port register and the chip's own
+logic shares none of the slice's tree, so timing takes that latency 5% late on one side and 5%
+early on the other: 10% of it is lost to every such path. We give that loss no more than 5% of the
+period, the share that sign-off grants a port register's distance from the mean, so the top's
+latency at SS is held to 500 ps (50% of the period). top-clock-10 reads 431 ps, 69 ps inside the
+bound; the tree before it read 595 ps (run record of the top's clock structure).
 
 Threshold mix
 =============
