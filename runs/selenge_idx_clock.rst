@@ -36,7 +36,7 @@ Top registers, east region (1,779)         603.2    579.5    608.9
 Top registers, all (6,647)                 606.1    579.5    622.2
 =========================================  =======  =======  =======
 
-The way to partition 0's pin, 71 um from the port, is 571 um long: nine cells run east along the
+The way to partition 0's pin, 71 um east of the port, is 571 um long: nine cells run east along the
 spine to x = 203 um, back west to the west region and then to the pin. That is padding, not the
 cause. The partitions' pins are balanced 191 ps ahead of the top's registers, and the registers
 come late.
@@ -56,7 +56,7 @@ lists the gates earliest first::
                                          57.6  155.9   256   148.0   193.9      8   361.8   610.7   4.0
 
 The batch gate of ``score_collect`` has 140 registers in the column channels at x = 250 and 368 um
-from the south edge to the north edge, plus a few in the east region. It is clocked at 244 ps and
+from the south edge to the north edge, plus a few in the east region and the edge channels. It is clocked at 244 ps and
 its own tree of eight cells takes 348 ps more, so every other register is padded to about 600 ps.
 The gates of the query buffer and the refill router, whose registers spill from the west region
 into the channels of column 0, come next with trees of four to five cells.
@@ -214,12 +214,25 @@ behind it, so neighbouring registers share more of the tree: hold repair after t
 Not run or not judged
 =====================
 
-* Only sign-off's slack, clocks and electrical groups were run, once before and once after. The
-  gate copies change the netlist, and sign-off's equivalence checks (equiv, rtl), which prove
-  clock gates as enables, were not run on it, nor were structure, crossings, power, drop, DRC, LVS
-  or any other group.
+Since the gate copies change the netlist, sign-off's logic and layout groups that do not cost a
+whole run were run once on top-clock-10 as well, each in an output folder of its own, and pass::
+
+    PASS  structure    7 of 7 items passed, 24 s
+    PASS  equiv        6 of 6 items passed, 34 s
+    PASS  crossings    5 of 5 items passed, 46 s
+    PASS  rtl          6 of 6 items passed, 52 s
+    PASS  placement    4 of 4 items passed, 16 s
+    PASS  routing      6 of 6 items passed, 167 s
+    N/A   antenna      the kit has no antenna rules
+
+* No whole sign-off run was made. Function, gate-level simulation, power, drop, grid, DRC, LVS,
+  the SDC and exception checks, levels and record were not run on top-clock-10, and the README's
+  table still gives the figures of top-route-6.
 * The tree-stage figures are the placement estimate and carry the tree builder's own variation
   of up to 40 ps for small changes of the taps (see above).
 * The 7,103 hold buffers of top-clock-1 are those of the current flow rebuilt here; the routing
   record's 4,150 belong to top-route-3.
-* The own scan shift, reset and target checks were not rerun.
+* The project's own scan shift, reset and target checks were not rerun. Its port-register check
+  and flat timing were, and pass (see above).
+* The clock breakdown report judges nothing and has no test of its own. It stops with an error
+  where a clock net has no driver or the timer lacks a pin or an arrival.
