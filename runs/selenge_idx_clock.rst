@@ -5,8 +5,10 @@ selenge_idx, clock structure and latency
 The top's ``core_clk`` reached its registers at a mean of 595 ps at SS, 60% of the period. We
 broke that latency down by part of the floorplan, found its cause in the clock gates, and rebuilt
 the tree section of the clock-tree stage. The RTL is that of commit 9c6163a, and the partition
-and its views were rebuilt from the same checkout as the top. Ideas were judged at the clock-tree stage, and only the adopted one was routed and given
-to ``signoff run signoff/selenge_idx.toml --only slack,clocks,electrical -j 4``.
+and its views were rebuilt from the same checkout as the top. Ideas were judged at the clock-tree
+stage, each built by a scratch copy of the stage with its tree section changed, and besides the
+current flow only the adopted tree was routed and given to
+``signoff run signoff/selenge_idx.toml --only slack,clocks,electrical -j 4``.
 
 The breakdown comes from ``make clock-breakdown-selenge_idx`` (``scripts/clock_breakdown.tcl``),
 which loads one corner a session with that corner's partition view. It follows ``core_clk`` from
