@@ -2,20 +2,21 @@
 selenge_idx, clock structure and latency
 ==========================================
 
-The top's ``core_clk`` reached its registers at a mean of 595 ps at SS, 60% of the period. We
-broke that latency down by part of the floorplan, found its cause in the clock gates, and rebuilt
-the tree section of the clock-tree stage. The RTL is that of commit 9c6163a, and the partition
-and its views were rebuilt from the same checkout as the top. Ideas were judged at the clock-tree
-stage, each built by a scratch copy of the stage with its tree section changed, and besides the
-current flow only the adopted tree was routed and given to
-``signoff run signoff/selenge_idx.toml --only slack,clocks,electrical -j 4``.
+The top's ``core_clk`` reached its registers at a mean of 595 ps at SS, 60% of the period. We broke
+that latency down by part of the floorplan, found its cause in the clock gates, and rebuilt the tree
+section of the clock-tree stage. The RTL is that of commit 9c6163a, and the partition and its views
+were rebuilt from the same checkout as the top. Ideas were judged at the clock-tree stage, each
+built by a scratch copy of the stage with its tree section changed, and besides the current flow
+only the adopted tree was routed and given to sign-off's slack, clocks and electrical groups::
+
+    signoff run signoff/selenge_idx.toml --only slack,clocks,electrical -j 4
 
 The breakdown comes from ``make clock-breakdown-selenge_idx`` (``scripts/clock_breakdown.tcl``),
-which loads one corner a session with that corner's partition view. It follows ``core_clk`` from
-the west pin through the tree's cells and gives late arrivals of the rising edge, derates included,
-on the flow's own extraction (9_threshold.spef), or on the placement estimate at the tree stage.
-Sign-off extracts afresh and reads the mean midway between early and late, so its latency is its
-own figure.
+which loads one corner a session with that corner's partition view. It follows ``core_clk`` from the
+west pin through the tree's cells and gives late arrivals of the rising edge, derates included, on
+the flow's own extraction (9_threshold.spef), or on the placement estimate at the tree stage.
+Sign-off extracts afresh and reads the mean midway between early and late, so its latency is its own
+figure.
 
 Before: top-clock-1
 ===================
@@ -40,8 +41,8 @@ Top registers, all (6,647)                 606.1    579.5    622.2
 
 The way to partition 0's pin, 71 um east of the port, is 571 um long: nine cells run east along the
 spine to x = 203 um, back west to the west region and then to the pin. That is padding, not the
-cause. The partitions' pins are balanced 191 ps ahead of the top's registers, and the registers
-come late.
+cause. The partitions' pins are balanced 191 ps ahead of the top's registers, and the registers come
+late.
 
 Cause
 -----
@@ -58,18 +59,18 @@ lists the gates earliest first::
                                          57.6  155.9   256   148.0   193.9      8   361.8   610.7   4.0
 
 The batch gate of ``score_collect`` has 140 registers in the column channels at x = 250 and 368 um
-from the south edge to the north edge, plus a few in the east region and the edge channels. It is clocked at 244 ps and
-its own tree of eight cells takes 348 ps more, so every other register is padded to about 600 ps.
-The gates of the query buffer and the refill router, whose registers spill from the west region
-into the channels of column 0, come next with trees of four to five cells.
+from the south edge to the north edge, plus a few in the east region and the edge channels. It is
+clocked at 244 ps and its own tree of eight cells takes 348 ps more, so every other register is
+padded to about 600 ps. The gates of the query buffer and the refill router, whose registers spill
+from the west region into the channels of column 0, come next with trees of four to five cells.
 
 Ideas judged at the tree stage
 ==============================
 
-Each idea ran the clock-tree stage with its repairs on the same placed database. The figures are
-the breakdown's mean late arrival at the top's registers on the placement estimate, its skew (the
-latest late against the earliest early arrival, over the top's registers), and the stage's own
-setup slack and hold buffers.
+Each idea ran the clock-tree stage with its repairs on the same placed database. The figures are the
+breakdown's mean late arrival at the top's registers on the placement estimate, its skew (the latest
+late against the earliest early arrival, over the top's registers), and the stage's own setup slack
+and hold buffers.
 
 ============  ================================================  ======  ======  =========  =======
 Run           Tree                                              Mean    Skew    Setup      Hold
@@ -88,53 +89,50 @@ top-clock-10  adopted: as top-clock-9, LVT tree from BUFx4f,    463.3   86.9    
               taps held by dont_touch
 ============  ================================================  ======  ======  =========  =======
 
-The tree builder's own settings do not reach the cause. top-clock-2 takes the column step of
-118 um as the longest way between two tree cells and the strongest buffer for the root, which the
-port drives across the die, and top-clock-3 packs the sinks of a channel (10 um wide) into
-clusters of up to 32. Both came out later, since the gated branches stay as wide as before. The
-builder's own copies of the gates (top-clock-4) split gates by its own rules and left the mean
-where it was.
+The tree builder's own settings do not reach the cause. top-clock-2 takes the column step of 118 um
+as the longest way between two tree cells and the strongest buffer for the root, which the port
+drives across the die, and top-clock-3 packs the sinks of a channel (10 um wide) into clusters of up
+to 32. Both came out later, since the gated branches stay as wide as before. The builder's own
+copies of the gates (top-clock-4) split gates by its own rules and left the mean where it was.
 
 A trunk of our own does not work with this tree builder. In top-clock-5 the gates' trees, then the
 taps' trees, then the way from the port to the taps were built one call at a time with
 ``-clk_nets``, which keeps each level but balances none against another: the registers spread from
 462 to 570 ps, and a single call with every net listed spread them from 365 to 792 ps. In
 top-clock-6 the trunk is a chain of our own buffers on the spine, one at each tap, built in one
-call: the builder keeps the chain and buffers below it, but does not balance along it, so the
-west region's registers came at 460 ps and the east region's at 583 ps on average (202 ps of
-skew). Hanging the partitions'
-pins straight on the chain gave 206 ps. Both figures rule out a trunk as the notes on own trunks
-warn.
+call: the builder keeps the chain and buffers below it, but does not balance along it, so the west
+region's registers came at 460 ps and the east region's at 583 ps on average (202 ps of skew).
+Hanging the partitions' pins straight on the chain gave 206 ps. Both rule out a trunk of our own
+with this tree builder.
 
-What does work is to give the builder the structure and let it balance. Each gate is copied once
-for every area of the floorplan that holds its registers: the north and south half of the west
-and east regions, and in the array, by column, the spine, each outer edge channel and each half
-of a column channel. The original keeps the largest area, and each copy stands at the middle of its
-registers, so no gate's registers span more than 108 um across or 130 um up and down, against
-240 x 299 um before. The copies alone
-(top-clock-8) bring the mean from 645 to 461 ps and the hold buffers from 3,243 to 1,717. Six
-buffers on the middle of the spine then take the sinks of their band: one at each column's clock
-pins, one 6 um into the west region and one 6 um into the east region. The builder keeps them as
-the design's own cells, builds the way from the port to them along the spine and the trees below
-them, and balances the lot (top-clock-9: 425 ps). The taps alone, with the gates as they were,
-change nothing (top-clock-7).
+What does work is to give the builder the structure and let it balance. Each gate is copied once for
+every area of the floorplan that holds its registers: the north and south half of the west and east
+regions, and in the array, by column, the spine, each outer edge channel and each half of a column
+channel. The original keeps the largest area, and each copy stands at the middle of its registers,
+so no gate's registers span more than 108 um across or 130 um up and down, against 240 x 299 um
+before. The copies alone (top-clock-8) bring the mean from 645 to 461 ps and the hold buffers from
+3,243 to 1,717. Six buffers on the middle of the spine then take the sinks of their band: one at
+each column's clock pins, one 6 um into the west region and one 6 um into the east region. The
+builder keeps them as the design's own cells, builds the way from the port to them along the spine
+and the trees below them, and balances the lot (top-clock-9: 425 ps). The taps alone, with the gates
+as they were, change nothing (top-clock-7).
 
-The builder's result moved by up to 54 ps with small changes of the taps: 479 ps instead of
-425 ps when the region taps stood in the middle of their regions, 4 um further out, because the
-builder then drove column 3's tap from a BUFx3 and reached it 48 ps late. With the tree restricted
-to LVT buffers from BUFx4f up (a spine stage drives a column step of upper metal, about 20 fF) the
-same move changed the mean by 24 ps. Taps of LVT BUFx16f, a cell of that list, were moved and
-copied by the builder, so the taps are RVT BUFx16f, held by ``set_dont_touch``. That is
-top-clock-10, the adopted tree, at 463 ps on the estimate. Four builds with that buffer list and
-such small differences (the taps' place and threshold, dont_touch) lay between 420 and 463 ps,
-and we did not pick among them.
+The builder's result moved by up to 54 ps with small changes of the taps: 479 ps instead of 425 ps
+when the region taps stood in the middle of their regions, 4 um further out, because the builder
+then drove column 3's tap from a BUFx3 and reached it 48 ps late. With the tree restricted to LVT
+buffers from BUFx4f up (a spine stage drives a column step of upper metal, about 20 fF) the same
+move changed the mean by 24 ps. Taps of LVT BUFx16f, a cell of that list, were moved and copied by
+the builder, so the taps are RVT BUFx16f, held by ``set_dont_touch``. That is top-clock-10, the
+adopted tree, at 463 ps on the estimate. Four builds with that buffer list and such small
+differences (the taps' place and threshold, dont_touch) lay between 420 and 463 ps, and we did not
+pick among them.
 
 After: top-clock-10
 ===================
 
-The adopted tree has 141 clock gates of ``core_clk`` (103 of them copies), six taps and 518
-clock buffers (1,022 before), with 25,163 um of clock wire on the estimate (35,411). Its
-breakdown on the routed top at SS:
+The adopted tree has 141 clock gates of ``core_clk`` (103 of them copies), six taps and 518 clock
+buffers (1,022 before), with 25,163 um of clock wire on the estimate (35,411). Its breakdown on the
+routed top at SS:
 
 =========================================  =======  =======  =======  ========
 core_clk at SS, late (ps)                  mean     min      max      before
@@ -163,8 +161,7 @@ The pin's driver is now the column's tap. The taps are clocked at 175 to 215 ps 
 
 What binds now is the farthest column's pins: column 3's tap at 426 um from the port is reached at
 215 ps, its pins 35 ps later, and the view adds 191 ps, which leaves the top's registers no earlier
-than about 440 ps. The east region's gates are clocked at 340 to 346 ps with two cells behind
-them.
+than about 440 ps. The east region's gates are clocked at 340 to 346 ps with two cells behind them.
 
 Sign-off and the flow
 =====================
@@ -183,15 +180,16 @@ Setup, shift mode, SS                +6.529 ns          +6.541 ns
 Flow setup / hold FF, routed         +49.0 / +9.8 ps    +50.0 / +13.5 ps
 Hold buffers, routed netlist         7,103              1,997
 Hold buffers at the tree stage       3,243              1,430
-Hold buffers at global routing       3,854              561
-Hold endpoints found, tree / route   1,645 / 1,185      674 / 393
-Setup endpoints found, tree / route  5 / 1,266          9 / 1,106
-Placed cells (no fill, taps)         40,687             33,589
+Hold buffers at global routing (GR)  3,854              561
+Hold repair, endpoints, tree / GR    1,645 / 1,185      674 / 393
+Setup repair, endpoints, tree / GR   5 / 1,266          9 / 1,106
+Placed cells, fillers aside          40,687             33,589
 Design area                          127,413 um2        126,866 um2
 Scan hops between leaves, chain 16   4,310 -> 577       4,122 -> 397
 ===================================  =================  =================
 
-The breakdown script reads, on the flow's extraction, 442.0, 332.6 and 270.6 ps at SS, TT and FF
+The repair rows count the endpoints that each repair found below its margin. The breakdown script
+reads, on the flow's extraction, 442.0, 332.6 and 270.6 ps at SS, TT and FF
 (606.1, 438.9 and 342.8 before), with 94.0, 69.3 and 60.6 ps between the latest late and the
 earliest early arrival (117.4, 89.8 and 78.0). The shift mode reads the same, as the same tree
 clocks both modes and the gates pass the clock with ``scan_en`` high. Sign-off's three groups
@@ -202,16 +200,15 @@ pass::
     PASS  clocks       16 of 16 items passed, 425 s
     figures: period_ns=1 setup_slack_ns=0.026503 hold_slack_ns=0.013118
 
-Sign-off's slew and port-register checks hold with room (29.4 ps against 60 ps, 12.6 ps against
-50 ps), and the tree builder kept its own skew at 25.9 ps against ``CLOCK_MAX_SKEW`` of 40 ps,
-which stays. The project's own checks of the port registers' clocks pass in both modes (boundary
-registers within 17.1 ps of a partition's pin plus latency, 1,259 port registers within 29.6 ps),
-and flat timing across the hierarchy passes with setup +25.0 ps at SS and hold +9.8 ps at FF, as
-before.
+Sign-off's slew and port-register checks hold with room (29.4 ps against 60 ps, 12.6 ps against 50
+ps), and the tree builder kept its own skew at 25.9 ps against ``CLOCK_MAX_SKEW`` of 40 ps, which
+stays. The project's own checks of the port registers' clocks pass in both modes (boundary registers
+within 17.1 ps of a partition's pin plus latency, 1,259 port registers within 29.6 ps), and flat
+timing across the hierarchy passes with setup +25.0 ps at SS and hold +9.8 ps at FF, as before.
 
-Most of the hold buffers went away because the registers of one gate now stand close together
-behind it, so neighbouring registers share more of the tree: hold repair after the tree found
-674 endpoints below its margin instead of 1,645, and global routing 393 instead of 1,185.
+Most of the hold buffers went away because the registers of one gate now stand close together behind
+it, so neighbouring registers share more of the tree: hold repair after the tree found 674 endpoints
+below its margin instead of 1,645, and global routing 393 instead of 1,185.
 
 Not run or not judged
 =====================
