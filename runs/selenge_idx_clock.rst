@@ -183,7 +183,7 @@ Hold buffers at the tree stage       3,243              1,430
 Hold buffers at global routing (GR)  3,854              561
 Hold repair, endpoints, tree / GR    1,645 / 1,185      674 / 393
 Setup repair, endpoints, tree / GR   5 / 1,266          9 / 1,106
-Placed cells, fillers aside          40,687             33,589
+Cells, fillers and taps aside        40,687             33,589
 Design area                          127,413 um2        126,866 um2
 Scan hops between leaves, chain 16   4,310 -> 577       4,122 -> 397
 ===================================  =================  =================
