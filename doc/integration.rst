@@ -275,19 +275,20 @@ FF      shift   267.9 ps     270.6 (249.8 to 280.4) ps   60.6 ps        9.7 ps
 
 The latency is sign-off's mean, midway between early and late arrival. The next two columns are
 ``make clock-breakdown-selenge_idx`` on the flow's extraction, whose late arrival at the registers
-includes the 5% derate, and the spread of the latest late against the earliest early arrival.
-Sign-off's skew figure is 30.8 ps, and the clock pins' slew at TT is at most 29.4 ps. The
-partitions' registers, at their pins plus the view, come at 440.8 ps at SS. The breakdown report
-gives the way to each partition's pin, each tap and each gate, at one corner a session with that
-corner's view of the partition.
+includes the 5% derate, and the spread of the latest late against the earliest early arrival. The
+last column is sign-off's largest distance of a port register from the mean. Sign-off's skew figure
+is 30.8 ps, and the clock pins' slew at TT is at most 29.4 ps. The partitions' registers, at their
+pins plus the view, come at 440.8 ps at SS. The breakdown report gives the way to each partition's
+pin, each tap and each gate, at one corner a session with that corner's view of the partition.
 
 The chip clocks sixteen slices and balances its tree to their ``core_clk`` pins, which removes the
 latency of a slice but not its variation. A path between a slice's port register and the chip's own
-logic shares none of the slice's tree, so timing takes that latency 5% late on one side and 5%
-early on the other: 10% of it is lost to every such path. We give that loss no more than 5% of the
-period, the share that sign-off grants a port register's distance from the mean, so the top's
-latency at SS is held to 500 ps (50% of the period). top-clock-10 reads 431 ps, 69 ps inside the
-bound; the tree before it read 595 ps (run record of the top's clock structure).
+logic shares none of the slice's tree, and the chip's registers beside the slice are clocked that
+much later to match, so timing takes the slice's latency 5% late on one side and as much of the
+chip's tree 5% early on the other: 10% of the latency is lost to every such path. We give that loss
+no more than 5% of the period, the share that sign-off grants a port register's distance from the
+mean, so the top's latency at SS is held to 500 ps (50% of the period). top-clock-10 reads 431 ps,
+69 ps inside the bound; the tree before it read 595 ps (run record of the top's clock structure).
 
 Threshold mix
 =============
