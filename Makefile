@@ -310,11 +310,16 @@ picture-selenge_idx: $(T_DIR)/6_place.png
 # From the clock tree on, as in the partition: setup at SS, hold at SS and
 # FF, with each corner's view of the partition, and the same margins. The
 # tree's trunks keep to M4 and up, and its skew is held to 40 ps, since the
-# tree builder otherwise spends skew on timing.
+# tree builder otherwise spends skew on timing. The spine's taps are BUFx16f
+# in RVT, which the tree does not use, 6 um from the array in the west and
+# east regions. The tree is built of LVT buffers from BUFx4f up: a spine
+# stage drives a column step (118 um) of upper metal, about 20 fF, and the
+# tree builder's BUFx2 and BUFx3 there left a column's tap 50 ps late.
 T_FAST_LIBS := $(FAST_LIBS) $(P_VIEWS)/score_partition_ff.lib
 
 top_closing_env = $(top_env) FAST_LIB_FILES="$(T_FAST_LIBS)" CLOCK_ROUTING_LAYERS=M4-M7 \
-	CLOCK_MAX_SKEW=40 SETUP_MARGIN=20 HOLD_MARGIN=15 SLEW_MARGIN=15 SCAN_ENABLE=scan_en \
+	CLOCK_MAX_SKEW=40 CLOCK_TAP_CELL=BUFx16f_ASAP7_75t_R CLOCK_TAP_INSET=6 \
+	CLOCK_BUFFERS="$(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)" SETUP_MARGIN=20 HOLD_MARGIN=15 SLEW_MARGIN=15 SCAN_ENABLE=scan_en \
 	FILL_CELLS="$(FILL_CELLS)"
 
 $(T_DIR)/7_cts.odb: $(T_DIR)/6_place.odb flow/selenge_idx/clock_tree.tcl $(P_VIEWS)/score_partition_ff.lib
@@ -353,6 +358,23 @@ $(T_DIR)/10_final.gds: $(T_DIR)/9_threshold.def $(P_GDS) scripts/def_to_gds.py
 		--lef $(T_LEFS) --cells $(GDS_CELLS) --blocks $(P_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
 		--output $@ > $(T_DIR)/10_final.log 2>&1 || (tail -20 $(T_DIR)/10_final.log; exit 1)
 	@tail -2 $(T_DIR)/10_final.log
+
+# core_clk's latency by part of the floorplan, at each corner and in each
+# mode, one session each with that corner's libraries and partition view
+CLOCK_BREAKDOWN_STAGE ?= 9_threshold
+clock_breakdown_libs = $(if $(filter ss,$(1)),$(SLOW_LIBS),$(if $(filter tt,$(1)),$(TYPICAL_LIBS),$(FAST_LIBS))) \
+	$(P_VIEWS)/score_partition_$(1).lib
+
+.PHONY: clock-breakdown-selenge_idx
+clock-breakdown-selenge_idx: $(T_DIR)/$(CLOCK_BREAKDOWN_STAGE).odb scripts/clock_breakdown.tcl \
+		$(P_VIEWS)/score_partition_ss.lib $(P_VIEWS)/score_partition_tt.lib $(P_VIEWS)/score_partition_ff.lib
+	@$(foreach corner,ss tt ff,$(foreach mode,func shift,\
+		$(top_env) LIB_FILES="$(call clock_breakdown_libs,$(corner))" VIEW_LIB=$(P_VIEWS)/score_partition_$(corner).lib \
+		BREAKDOWN_STAGE=$(CLOCK_BREAKDOWN_STAGE) BREAKDOWN_CORNER=$(corner) SIGNOFF_MODE=$(mode) \
+		BREAKDOWN_REPORT=$(T_DIR)/reports/clock_breakdown_$(corner)_$(mode).rpt \
+		$(PNR_CMD) scripts/clock_breakdown.tcl > $(T_DIR)/clock_breakdown_$(corner)_$(mode).log 2>&1 \
+		|| (tail -20 $(T_DIR)/clock_breakdown_$(corner)_$(mode).log; exit 1); \
+		echo "$(corner) $(mode): $$(grep -E '^(top registers, all|skew over)' $(T_DIR)/reports/clock_breakdown_$(corner)_$(mode).rpt | tr -s ' ' | paste -sd ';')";))
 
 $(T_DIR)/9_route.png: $(T_DIR)/9_route.def flow/picture.tcl
 	@$(top_env) PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=0.3 \
