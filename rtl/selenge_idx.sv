@@ -30,8 +30,8 @@ module selenge_idx (
     output logic         ahb_hresp,
 
     input  logic         scan_en,
-    input  logic [17:0]  scan_in,
-    output logic [17:0]  scan_out
+    input  logic [21:0]  scan_in,
+    output logic [21:0]  scan_out
 );
 
     // Core reset tree
@@ -208,9 +208,9 @@ module selenge_idx (
     logic [127:0] score_value;
     logic [15:0]  partition_scan_out;
 
-    // The top's own two chains are stitched in layout
+    // The top's own chains, 16 to 21, are stitched in layout
     assign scan_out[15:0] = partition_scan_out;
-    assign scan_out[17:16] = 2'd0;
+    assign scan_out[21:16] = 6'd0;
 
     score_partition u_partition_0 (
         .core_clk       (core_clk),

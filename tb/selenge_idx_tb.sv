@@ -106,8 +106,8 @@ module selenge_idx_tb;
   wire ahb_hresp;
 
   logic scan_en = 1'b0;
-  logic [17:0] scan_in = '0;
-  wire [17:0] scan_out;
+  logic [21:0] scan_in = '0;
+  wire [21:0] scan_out;
 
   // Another slave's wait state, emulated by holding HREADY low
   logic other_slave_waits = 1'b0;

@@ -37,7 +37,7 @@ module reset_x_tb;
   wire  [31:0]  ahb_hrdata;
   wire          ahb_hreadyout;
   wire          ahb_hresp;
-  wire  [17:0]  scan_out;
+  wire  [21:0]  scan_out;
 
   // One slave on the bus, so it drives the bus's ready
   assign ahb_hready = ahb_hreadyout;
@@ -67,7 +67,7 @@ module reset_x_tb;
     .ahb_hreadyout     (ahb_hreadyout),
     .ahb_hresp         (ahb_hresp),
     .scan_en           (1'b0),
-    .scan_in           (18'd0),
+    .scan_in           (22'd0),
     .scan_out          (scan_out)
   );
 

@@ -25,7 +25,7 @@ module top_control_tb;
     logic [31:0]  ahb_hrdata;
     logic         ahb_hreadyout;
     logic         ahb_hresp;
-    logic [17:0]  scan_out;
+    logic [21:0]  scan_out;
 
     selenge_idx dut (
         .core_clk          (core_clk),
@@ -52,7 +52,7 @@ module top_control_tb;
         .ahb_hreadyout     (ahb_hreadyout),
         .ahb_hresp         (ahb_hresp),
         .scan_en           (1'b0),
-        .scan_in           (18'd0),
+        .scan_in           (22'd0),
         .scan_out          (scan_out)
     );
 
