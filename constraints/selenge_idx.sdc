@@ -94,13 +94,14 @@ set east_outputs [get_ports {east_valid east_last east_data[*]}]
 set_output_delay {*}$core_outside -max $east_budget $east_outputs
 set_output_delay {*}$core_outside -min 0 $east_outputs
 
-# Scan chains 0 to 15 (partitions) and 16 (the top's core flops)
+# Scan chains 0 to 15 (partitions), 16 and 18 to 21 (the top's core flops)
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
     scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
-    scan_in[14] scan_in[15] scan_in[16]}]
+    scan_in[14] scan_in[15] scan_in[16] scan_in[18] scan_in[19] scan_in[20] scan_in[21]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
     scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
-    scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16]}]
+    scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[18] scan_out[19]
+    scan_out[20] scan_out[21]}]
 set_input_delay {*}$core_outside -max $core_quarter $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max $core_quarter $core_scan_outputs
