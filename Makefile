@@ -247,11 +247,13 @@ T_RTL := rtl/selenge_pkg.sv rtl/clock_gate.sv rtl/sync_bit.sv rtl/reset_sync.sv 
 T_LIBS := $(SLOW_LIBS) $(P_VIEWS)/score_partition_ss.lib
 T_LEFS := $(LEF_FILES) $(P_VIEWS)/score_partition.lef
 
+# Synthesis adds a suffix to each register's name (first_stage$_DFF_P_), so
+# the synchronizers' patterns end in a *.
 top_env = DESIGN=selenge_idx STAGE_DIR=$(T_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SDC=$(T_SDC) SIGNOFF_MODE=func LIB_FILES="$(T_LIBS)" LEF_FILES="$(T_LEFS)" \
 	DONT_USE="$(LAYOUT_DONT_USE)" ROUTING_LAYERS=M2-M7 PLACE_DENSITY=0.55 SETUP_MARGIN=0 \
 	SCAN_CHAINS="16 core_clk 17 fabric_clk" \
-	SCAN_SYNC_FIRST="*.first_stage *u_reset_sync.stage_1_n"
+	SCAN_SYNC_FIRST="*.first_stage* *u_reset_sync.stage_1_n*"
 
 $(T_DIR)/1_synth.v: $(T_RTL) $(T_SDC) $(TOOLS_DIR)/synth.tcl $(P_VIEWS)/score_partition_ss.lib $(P_VIEWS)/score_partition.lef
 	@mkdir -p $(@D)
