@@ -247,12 +247,13 @@ T_RTL := rtl/selenge_pkg.sv rtl/clock_gate.sv rtl/sync_bit.sv rtl/reset_sync.sv 
 T_LIBS := $(SLOW_LIBS) $(P_VIEWS)/score_partition_ss.lib
 T_LEFS := $(LEF_FILES) $(P_VIEWS)/score_partition.lef
 
-# Synthesis adds a suffix to each register's name (first_stage$_DFF_P_), so
-# the synchronizers' patterns end in a *.
+# The top's own chains: five of core flops (16 and 18 to 21) and one of
+# fabric flops (17). Synthesis adds a suffix to each register's name
+# (first_stage$_DFF_P_), so the synchronizers' patterns end in a *.
 top_env = DESIGN=selenge_idx STAGE_DIR=$(T_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SDC=$(T_SDC) SIGNOFF_MODE=func LIB_FILES="$(T_LIBS)" LEF_FILES="$(T_LEFS)" \
 	DONT_USE="$(LAYOUT_DONT_USE)" ROUTING_LAYERS=M2-M7 PLACE_DENSITY=0.55 SETUP_MARGIN=0 \
-	SCAN_CHAINS="16 core_clk 17 fabric_clk" \
+	SCAN_CHAINS="16 core_clk 17 fabric_clk 18 core_clk 19 core_clk 20 core_clk 21 core_clk" \
 	SCAN_SYNC_FIRST="*.first_stage* *u_reset_sync.stage_1_n*"
 
 $(T_DIR)/1_synth.v: $(T_RTL) $(T_SDC) $(TOOLS_DIR)/synth.tcl $(P_VIEWS)/score_partition_ss.lib $(P_VIEWS)/score_partition.lef
@@ -272,8 +273,8 @@ $(T_DIR)/3_scan.odb: $(T_DIR)/2_floorplan.odb flow/scan_swap.tcl
 $(T_DIR)/4_gplace.odb: $(T_DIR)/3_scan.odb flow/global_place.tcl
 	$(call run_stage,4_gplace,flow/global_place.tcl,$(top_env))
 
-$(T_DIR)/5_stitch.odb: $(T_DIR)/4_gplace.odb flow/scan_stitch.tcl
-	$(call run_stage,5_stitch,flow/scan_stitch.tcl,$(top_env))
+$(T_DIR)/5_stitch.odb $(T_DIR)/5_stitch.def $(T_DIR)/5_stitch.v &: $(T_DIR)/4_gplace.odb flow/selenge_idx/scan_stitch.tcl
+	$(call run_stage,5_stitch,flow/selenge_idx/scan_stitch.tcl,$(top_env))
 
 $(T_DIR)/6_place.odb: $(T_DIR)/5_stitch.odb flow/detail_place.tcl
 	$(call run_stage,6_place,flow/detail_place.tcl,$(top_env))

@@ -157,7 +157,10 @@ pdngen
 # ---------------------------------------------------------------- Pins
 
 # West port and the core's clock, reset and test pins on the west edge, the
-# east port on the east edge, the register port and its clock on the north
+# east port on the east edge, the register port and its clock on the north.
+# The scan pins of the top's own chains (16 to 21) only get a place on the
+# west edge here: the stitch moves each beside its chain's first or last
+# flop, since the chains' regions are known only after placement.
 proc port_names {patterns} {
     return [lmap port [get_ports $patterns] {get_full_name $port}]
 }
