@@ -30,9 +30,55 @@ report_cts -out_file [stage_file reports/7_cts.tree.rpt]
 # needs hold buffers for the skew between them. Each chain of the top is
 # cut again so that the flops of one leaf follow each other: leaves are
 # taken in the order in which the chain first met them, and within a leaf
-# the flops keep their order. Head, tail and membership do not change.
+# each next flop is the one nearest the flop before, starting from the
+# scan_in pin. The ports, the output buffer and the membership do not change.
 set block [ord::get_db_block]
 set sync_first [setting SCAN_SYNC_FIRST]
+
+proc location {object} {
+    set box [$object getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                 [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc distance {from to} {
+    return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+proc wire_length {flops} {
+    set length 0.0
+    set last ""
+    foreach flop $flops {
+        set here [location $flop]
+        if {$last ne ""} {
+            set length [expr {$length + [distance $last $here]}]
+        }
+        set last $here
+    }
+    return $length
+}
+
+# The flops of one leaf, each next one nearest the one before
+proc nearest_first {flops start} {
+    set remaining [lmap flop $flops {list $flop [location $flop]}]
+    set here $start
+    set ordered {}
+    while {[llength $remaining]} {
+        set best 0
+        set best_distance [distance $here [lindex $remaining 0 1]]
+        for {set index 1} {$index < [llength $remaining]} {incr index} {
+            set candidate [distance $here [lindex $remaining $index 1]]
+            if {$candidate < $best_distance} {
+                set best $index
+                set best_distance $candidate
+            }
+        }
+        lassign [lindex $remaining $best] flop here
+        lappend ordered $flop
+        set remaining [lreplace $remaining $best $best]
+    }
+    return $ordered
+}
 
 proc is_flop {inst} {
     return [string match SDFH* [[$inst getMaster] getName]]
@@ -126,7 +172,12 @@ foreach chain [dict keys [dict create {*}[setting SCAN_CHAINS]]] {
     foreach flop $order {
         dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
     }
-    set reordered [concat {*}[dict values $leaves]]
+    set reordered {}
+    set here [location $scan_in]
+    foreach flops [dict values $leaves] {
+        lappend reordered {*}[nearest_first $flops $here]
+        set here [location [lindex $reordered end]]
+    }
 
     # The last flop that is no synchronizer's first stage ends the chain
     set keeper [llength $reordered]
@@ -177,8 +228,8 @@ foreach chain [dict keys [dict create {*}[setting SCAN_CHAINS]]] {
             set last $leaf
         }
     }
-    puts $report [format "chain %d: %d flops on %d leaves, hops between leaves %d before, %d after" \
-        $chain [llength $order] [dict size $leaves] $hops_before $hops_after]
+    puts $report [format "chain %d: %d flops on %d leaves, hops between leaves %d before, %d after, %.0f um between flops before, %.0f after" \
+        $chain [llength $order] [dict size $leaves] $hops_before $hops_after [wire_length $order] [wire_length $reordered]]
 }
 close $report
 
