@@ -56,7 +56,7 @@ scan-shift-score_partition: $(SCAN_DIR)/score_partition.chains $(SCAN_DIR)/model
 
 scan-shift-selenge_idx: $(SCAN_DIR)/selenge_idx.chains $(SCAN_DIR)/models/models.f tests/scan/scan_shift_tb.sv
 	@echo "check: scan shift through selenge_idx and its eight partitions"
-	$(call scan_run,$<,$(T_ROUTED_V) $(P_ROUTED_V),18,1,selenge_idx)
+	$(call scan_run,$<,$(T_ROUTED_V) $(P_ROUTED_V),22,1,selenge_idx)
 
 # A partition netlist with one flop's scan enable tied low must fail the
 # shift at the top, in the chain that holds that flop
