@@ -407,10 +407,12 @@ test-flow: test-check-floorplan
 #   ci-equivalence  the stitched netlist proved equal to the partition's RTL
 #               (also by the name that tools.mk gives it, CI_EQUIV_TARGET)
 #   ci-early    the sign-off command's early run on both levels
+#   gate-floorplan-selenge_idx  the top through scan stitching, held to its
+#               pin sides and chains (make/own_checks.mk)
 # test-flow-gates spoils the input of each check and expects the failure.
 
 .PHONY: ci ci-flow ci-equivalence $(CI_EQUIV_TARGET) ci-early test-flow-gates
-ci: ci-flow ci-equivalence ci-early
+ci: ci-flow ci-equivalence ci-early gate-floorplan-selenge_idx
 
 # ---------------------------------------------------------------- Layout checks
 

@@ -77,6 +77,49 @@ test-scan-shift: $(SCAN_DIR)/selenge_idx.chains $(SCAN_DIR)/models/models.f test
 
 test-own-checks: test-scan-shift
 
+# ---------------------------------------------------------------- Floorplan and chains of the top
+
+# The floorplan check at the top: pin sides and layers, every chain from its
+# scan_in to its scan_out, the chains of one clock within one flop of each
+# other and none longer than the partitions' longest by more than 0.5%. The
+# partitions' chains count with the lengths that the trace of the routed
+# partition gives. CI runs it on the stitched top; the own checks run it on
+# the routed top, after the reorder on the clock tree.
+TOP_FLOORPLAN_DIR := $(OWN_DIR)/floorplan
+top_floorplan_env = $(top_env) LIMITS=signoff/selenge_idx.limits.toml \
+	BLOCK_CHAINS=$(SCAN_DIR)/score_partition.chains CHECK_CMD="openroad -no_splash -exit scripts/check_floorplan.tcl"
+
+# One run of the check: its name and DEF
+define top_floorplan_run
+	@mkdir -p $(TOP_FLOORPLAN_DIR)
+	@status=0; $(top_floorplan_env) CHECK_DEF=$(2) openroad -no_splash -exit scripts/check_floorplan.tcl \
+		> $(TOP_FLOORPLAN_DIR)/$(1).log 2>&1 || status=$$?; \
+	grep -E "^(PASS|FAIL|SKIP) " $(TOP_FLOORPLAN_DIR)/$(1).log || true; \
+	if [ $$status -ne 0 ] || ! grep -q "^check_floorplan: all PASS$$" $(TOP_FLOORPLAN_DIR)/$(1).log; then \
+		tail -2 $(TOP_FLOORPLAN_DIR)/$(1).log; \
+		echo "FAIL check_floorplan/selenge_idx: $(1) layout, exit $$status (see $(TOP_FLOORPLAN_DIR)/$(1).log)"; exit 1; fi
+endef
+
+.PHONY: gate-floorplan-selenge_idx check-floorplan-selenge_idx test-check-floorplan-selenge_idx
+gate-floorplan-selenge_idx: $(T_DIR)/5_stitch.def $(SCAN_DIR)/score_partition.chains scripts/check_floorplan.tcl
+	@echo "check: floorplan and chains of the stitched selenge_idx"
+	$(call top_floorplan_run,stitched,$(T_DIR)/5_stitch.def)
+
+check-floorplan-selenge_idx: $(T_DIR)/9_threshold.def $(SCAN_DIR)/score_partition.chains scripts/check_floorplan.tcl
+	@echo "check: floorplan and chains of the routed selenge_idx"
+	$(call top_floorplan_run,routed,$(T_DIR)/9_threshold.def)
+
+own-checks: check-floorplan-selenge_idx
+
+# Spoiled copies of the stitched top must fail: two core chains run into one,
+# the fabric chain ending on a synchronizer's first stage, a flop cut out of
+# its chain and a scan pin on the east edge
+test-check-floorplan-selenge_idx: $(T_DIR)/5_stitch.def $(SCAN_DIR)/score_partition.chains scripts/check_floorplan.tcl \
+		tests/flow/check_floorplan_top_bad.sh tests/flow/spoil_chains.tcl
+	@$(top_floorplan_env) tests/flow/check_floorplan_top_bad.sh $(T_DIR)/5_stitch.def $(OWN_DIR)/tests/floorplan
+
+test-flow: test-check-floorplan-selenge_idx
+
 # ---------------------------------------------------------------- Flat timing
 
 # The routed top with the routed partition's netlist and SPEF under each of
