@@ -39,7 +39,8 @@ Ports                                     Clock       func            shift     
 ``east_valid``, ``east_last``,            core_clk    400 ps out      2.5 ns out       BUFx2, 5 fF
 ``east_data``
 ``ahb_*`` (``ahb_hresetn`` included)      fabric_clk  1.375 ns        2.5 ns           BUFx2, 5 fF
-``scan_in``, ``scan_out`` 0 to 16         core_clk    250 ps          2.5 ns           BUFx2, 5 fF
+``scan_in``, ``scan_out`` 0 to 16,        core_clk    250 ps          2.5 ns           BUFx2, 5 fF
+18 to 21
 ``scan_in``, ``scan_out`` 17              fabric_clk  625 ps          2.5 ns           BUFx2, 5 fF
 ``core_rst_n``                            none        1.0 ns bound    10 ns bound      BUFx2
 ========================================  ==========  ==============  ===============  ========
@@ -159,7 +160,9 @@ straps, and M8 straps (1.6 um, 16.2 um pitch) and M9 straps (1.6 um, 14.784 um p
 the supply only. The M9 straps are the
 supply pins, and the supply enters at fixed feed points on them (see `Top supply grid`_). The west
 port with ``core_clk``, ``core_rst_n`` and the scan pins is on the west edge, the east port on the
-east edge, and the AHB-Lite port with ``fabric_clk`` on the north edge. Signals route on M2 to M7.
+east edge, and the AHB-Lite port with ``fabric_clk`` on the north edge. The scan pins of the top's
+own chains are moved along the west edge once the chains are stitched (see `Scan`_). Signals route
+on M2 to M7.
 
 Top supply grid
 ---------------
@@ -224,18 +227,82 @@ Scan
 
 Synthesis maps every flop to DFFHQN (DFFHQx4 is kept out, as it has no scan twin). After the
 floorplan each DFFHQN becomes the SDFH of the same size and threshold, with SE on ``scan_en``. After
-global placement the flops are cut into chains by location: the partition's into two chains of
-equal length, each running up one half of its strip and back down the other, so that both ends lie
-by the outer edge. At the top, the core flops form chain 16 and the fabric flops chain 17, and
-no chain ends on a synchronizer's first stage (``*.first_stage`` of ``sync_bit``,
-``u_reset_sync.stage_1_n``). ``scan_en`` gets its buffer tree from the repair after placement.
+global placement the flops are cut into chains by location. ``scan_en`` gets its buffer tree from
+the repair after placement. A pattern is shifted in as many cycles as the longest chain has flops,
+so the chains of both levels are kept to one length.
 
-The top's chains are cut again once its clock tree is built, so that the flops of one clock leaf
-follow each other. Leaves are taken in the order in which the stitched chain first meets them, and
-within a leaf the flops keep their order; head, tail and membership stay. A hop between two leaves
-needs hold buffers for the skew between them, and chain 16 had 4,295 such hops out of 6,646 as
-stitched, against 552 after (run record of the top from clock tree to GDS). Chains 0 to 15 run
-inside the partitions, from the top's ``scan_in`` pins to their own and back.
+Partition
+---------
+
+The partition's flops form two chains of equal length, each running up one half of its strip and
+back down the other, so that both ends lie by the outer edge. Each holds 1,328 flops.
+
+Top
+---
+
+The top has 6,647 core flops and 139 fabric flops of its own. About half of the core flops lie in
+the 20 um west region, a quarter in the east region, and the rest in the spine, the column channels
+and the edge channels, as registers of the broadcast and refill wires. Five chains of core flops
+(16 and 18 to 21) and one of fabric flops (17) are stitched, so that core and fabric flops never
+share a chain. Chains 0 to 15 run inside the partitions (partition ``p`` has chains ``2p`` and
+``2p+1``), from the top's pins to the partition's own and back.
+
+A stitch that cuts the core flops into vertical strips west to east by count, as the partition
+does, cuts the west region into slivers about 7 um wide and 300 um long, and leaves one chain to
+collect the registers spread over the array from x = 135 to 488 um. The top's stitch cuts in two steps instead. The flops of one clock are split by x
+into a west part for half the chains, rounded up, and an east part for the rest, so that only two
+chains cross the array. Each part is then cut into bands by y, south first. The chain sizes are
+fixed before the cut, so that the chains of one clock differ by one flop at most:
+``ceil(6,647 / 5) = 1,330`` and ``floor(6,647 / 5) = 1,329``. Each chain runs east through the
+south half of its band, in columns of 5.4 um swept up and down in turn, and back west through the
+north half, so that both ends lie toward the west edge. Its ``scan_in`` and ``scan_out`` then move
+to the free M4 track of the west edge that is nearest its first and last flop.
+
+Once the clock tree is built, each chain of the top is cut again so that the flops of one clock
+leaf follow each other. A hop between two leaves needs hold buffers for the skew between them.
+Leaves are taken in the order in which the stitched chain first meets them, and within a leaf each
+next flop is the one nearest the flop before, starting from the ``scan_in`` pin. The ports, the
+output buffer and the membership of each chain stay. No chain ends on a synchronizer's first stage
+(``first_stage`` of ``sync_bit``, ``u_reset_sync.stage_1_n``): the stitch and the cut after the
+tree both move the last flop that is none to the end. Synthesis adds a suffix to each register's
+name (``first_stage$_DFF_P_``), so the patterns that name these stages end in ``*``.
+
+The chains of the routed top (run top-route-8), with their length and the inversions from
+``scan_in`` to ``scan_out`` as the chain trace counts them (every SDFH gives its output
+inverted, so an odd count shifts the pattern out inverted). The pins are on the west edge, and
+the positions are the centres of ``scan_in`` and ``scan_out``:
+
+===============================  ==========  ======  ==========  ====================================
+Chains                           Clock       Flops   Inversions  Flops lie in, pins at y (um)
+===============================  ==========  ======  ==========  ====================================
+0, 1, 4, 5, 8, 9, 12, 13         core_clk    1,328   1,328       north row of partitions, 304.9 to
+                                                                 305.7
+2, 3, 6, 7, 10, 11, 14, 15       core_clk    1,328   1,328       south row of partitions, 12.7 to
+                                                                 13.5
+16                               core_clk    1,329   1,329       west part, y 4.7 to 128.7; 81.8,
+                                                                 99.4
+17                               fabric_clk  139     139         north channel, x 116 to 257; 312.9,
+                                                                 316.2
+18                               core_clk    1,329   1,329       west part, y 128.7 to 181.0; 128.9,
+                                                                 158.2
+19                               core_clk    1,330   1,330       west part, y 181.0 to 316.6; 181.3,
+                                                                 230.0
+20                               core_clk    1,329   1,329       east part, y 4.7 to 157.8; 4.7,
+                                                                 107.2
+21                               core_clk    1,330   1,330       east part, y 157.8 to 316.3; 158.8,
+                                                                 312.7
+===============================  ==========  ======  ==========  ====================================
+
+The west part reaches x = 135.2 um: the west region, column channel 1 and the spine and edge
+channels up to it. A pattern takes 1,330 shifts, 13.3 us at the 100 MHz shift clock, where the
+single core chain of 6,647 flops took 66.5 us (run record of the top's scan chains).
+
+The floorplan check holds the top to these targets: every chain from its ``scan_in`` to its
+``scan_out``, the chains of one clock within one flop of each other, no chain ending on a
+synchronizer's first stage, and no chain longer than the partitions' longest by more than 0.5%.
+The core flops do not divide into chains of exactly 1,328, and a sixth core chain would save two
+shifts (0.15%) for two more pins, so the bound, 1,334 flops, leaves room for the rounding of five
+chains. Four core chains (1,662 flops) or two chains run into one fail it.
 
 Clock trees
 ===========

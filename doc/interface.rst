@@ -37,13 +37,14 @@ ahb_hrdata             out   32     fabric_clk  read data
 ahb_hreadyout          out   1      fabric_clk  transfer done
 ahb_hresp              out   1      fabric_clk  0 OKAY, 1 ERROR
 scan_en                in    1      (static)    scan shift enable, 0 in functional mode
-scan_in                in    18     (shift)     chain inputs
-scan_out               out   18     (shift)     chain outputs
+scan_in                in    22     (shift)     chain inputs
+scan_out               out   22     (shift)     chain outputs
 =====================  ====  =====  ==========  ===============================================
 
-Scan chains 0 to 15 are the partitions' (partition ``p`` has chains ``2p`` and ``2p+1``), chain 16 is
-the top's core-clock chain and chain 17 its fabric-clock chain. In the RTL the scan outputs are tied
-low. Chains are stitched in layout.
+Scan chains 0 to 15 are the partitions' (partition ``p`` has chains ``2p`` and ``2p+1``), chains 16
+and 18 to 21 are the top's core-clock chains and chain 17 its fabric-clock chain. In the RTL the
+top's own scan outputs (16 to 21) are tied low. Chains are stitched in layout, and their lengths and
+polarities are given in the integration notes.
 
 West port
 =========
