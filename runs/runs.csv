@@ -29,3 +29,7 @@ drop-9,selenge_idx,9a441b7,"sign-off power and drop only, M7 and M9 pairs over t
 top-route-5,selenge_idx,90ef43b,"routed, threshold recovery (10 ps guard), whole sign-off run: passed but for levels and record",+3.3,0.0,+9.7,0.100,0,40687,127413,signoff_runs.rst
 route-4,score_partition,aa0b828,"rebuilt, same DEF; whole sign-off run: SIGNOFF PASS",+45.4,0.0,+6.3,0.100,0,18767,8427,signoff_runs.rst
 top-route-6,selenge_idx,1990534,"routed, threshold recovery (30 ps guard), whole sign-off run: SIGNOFF PASS",+23.1,0.0,+9.7,0.100,0,40679,127413,signoff_runs.rst
+top-route-7,selenge_idx,f52e446,"rebuilt unchanged as the reference of the scan chains, routed and streamed (flow's own 9_route; SS setup; hold worst corner): chain 16 of 6,647 flops",+48.9,0.0,+1.0,0.098,0,40687,127413,selenge_idx_scan_chains.rst
+top-route-8,selenge_idx,6f718f6,"five core chains of 1,329 and 1,330 flops in bands, routed and streamed; sign-off slack and electrical PASS (SS setup; hold worst corner); own port clock check fails",+40.4,0.0,+7.8,0.100,0,38134,127294,selenge_idx_scan_chains.rst
+top-route-9,selenge_idx,6f718f6,"five core chains by the shared stitch's vertical strips, not adopted, routed and streamed (flow's own 9_route; SS setup; hold worst corner)",+39.5,0.0,-0.8,0.100,0,40311,127369,selenge_idx_scan_chains.rst
+top-route-10,selenge_idx,6f718f6,"top-route-8 with 2.7 um stitch columns, not adopted, routed and streamed (flow's own 9_route; SS setup; hold worst corner); own port clock check fails",+75.2,0.0,+7.9,0.100,0,38169,127319,selenge_idx_scan_chains.rst
