@@ -385,8 +385,9 @@ reset, so that synchronous resets see a clock edge.
 
 The design is full scan. Flip-flops are mapped to DFFHQN and swapped to scan flip-flops after the
 floorplan, and chains are stitched by location after global placement. Each partition has two chains.
-The top has one chain of core flip-flops and one of fabric flip-flops, so core and fabric flops never
-share a chain, and no chain ends on a synchronizer's first stage. ``scan_en`` is held 0 in the
+The top's own core flip-flops form five chains of about the partitions' length and its fabric
+flip-flops one, so core and fabric flops never share a chain, and no chain ends on a synchronizer's
+first stage. ``scan_en`` is held 0 in the
 functional mode and 1 in the shift mode.
 
 Floorplan
