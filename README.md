@@ -85,7 +85,8 @@ The test command, which CI runs (about 14 minutes on 8 threads):
 
 It runs the reference model's self-test, `signoff run --only lock,design,bench,coverage,mutants` at
 both levels, the partition's flow through global placement with its constraint, macro and supply
-checks, the equivalence check of that netlist against the RTL, `signoff run --early` on both
+checks, the top's flow through scan stitching with its pin and chain check, the equivalence check
+of the partition's netlist against the RTL, `signoff run --early` on both
 levels, the unit benches with the mutants that only they catch, and the tests that show the flow's
 checks failing on a spoiled input.
 
@@ -96,8 +97,9 @@ The whole sign-off is
 which builds both levels to GDS, runs `signoff run` whole on `score_partition` and then on
 `selenge_idx` (about 35 minutes on 8 threads from a clean checkout), and then the project's own
 checks (`make own-checks`): a scan shift through every
-chain, a four-state simulation of the control outputs after reset, flat timing across the
-hierarchy, the port registers' clock arrival, and the targets that sign-off does not measure.
+chain, the pin and chain check of the routed top, a four-state simulation of the control outputs
+after reset, flat timing across the hierarchy, the port registers' clock arrival, and the targets
+that sign-off does not measure.
 Each own check has a `test-` target that shows it failing on a spoiled input.
 
 The layout of each level is built stage by stage, for example `make route-score_partition`,
