@@ -293,8 +293,8 @@ Chains                           Clock       Flops   Inversions  Flops lie in, p
                                                                  312.7
 ===============================  ==========  ======  ==========  ====================================
 
-The west part reaches x = 135.2 um: the west region, column channel 1 and the spine and edge
-channels up to it. A pattern takes 1,330 shifts, 13.3 us at the 100 MHz shift clock, where the
+The west part reaches x = 135.2 um, about the middle of the first column channel: it holds the
+west region and the registers of the spine, the edge channels and that column channel up to there. A pattern takes 1,330 shifts, 13.3 us at the 100 MHz shift clock, where the
 single core chain of 6,647 flops took 66.5 us (run record of the top's scan chains).
 
 The floorplan check holds the top to these targets: every chain from its ``scan_in`` to its
