@@ -49,3 +49,7 @@ top-clock-7,selenge_idx,9c6163a,"clock tree (placement estimate): six spine taps
 top-clock-8,selenge_idx,9c6163a,"clock tree (placement estimate): one gate copy for each area; registers at 460.7 ps (SS)",+58.7,0.0,+15.0,0.100,,,,selenge_idx_clock.rst
 top-clock-9,selenge_idx,9c6163a,"clock tree (placement estimate): gate copies and six spine taps; registers at 424.7 ps (SS)",+62.0,0.0,+15.0,0.100,,,,selenge_idx_clock.rst
 top-clock-10,selenge_idx,9c6163a,"routed, gate copies, spine taps, LVT tree; sign-off slack, clocks and electrical: core_clk at 431.1 ps (SS), 1,997 hold buffers",+26.5,0.0,+13.1,0.100,0,33589,126866,selenge_idx_clock.rst
+top-route-7,selenge_idx,f52e446,"rebuilt unchanged as the reference of the scan chains, routed and streamed (flow's own 9_route; SS setup; hold worst corner): chain 16 of 6,647 flops",+48.9,0.0,+1.0,0.098,0,40687,127413,selenge_idx_scan_chains.rst
+top-route-8,selenge_idx,6f718f6,"five core chains of 1,329 and 1,330 flops in bands, routed and streamed; sign-off slack and electrical PASS (SS setup; hold worst corner); own port clock check fails",+40.4,0.0,+7.8,0.100,0,38134,127294,selenge_idx_scan_chains.rst
+top-route-9,selenge_idx,6f718f6,"five core chains by the shared stitch's vertical strips, not adopted, routed and streamed (flow's own 9_route; SS setup; hold worst corner)",+39.5,0.0,-0.8,0.100,0,40311,127369,selenge_idx_scan_chains.rst
+top-route-10,selenge_idx,6f718f6,"top-route-8 with 2.7 um stitch columns, not adopted, routed and streamed (flow's own 9_route; SS setup; hold worst corner); own port clock check fails",+75.2,0.0,+7.9,0.100,0,38169,127319,selenge_idx_scan_chains.rst
