@@ -318,11 +318,15 @@ picture-selenge_idx: $(T_DIR)/6_place.png
 # east regions. The tree is built of LVT buffers from BUFx4f up: a spine
 # stage drives a column step (118 um) of upper metal, about 20 fF, and the
 # tree builder's BUFx2 and BUFx3 there left a column's tap 50 ps late.
+# The hold margin is 10 ps, not the partition's 15: on this tree the step
+# from the global route's estimate to the extracted wires took at most
+# 9.9 ps of hold slack from any endpoint (run record of the top's hold
+# buffers), and hold repair after global routing has the last word.
 T_FAST_LIBS := $(FAST_LIBS) $(P_VIEWS)/score_partition_ff.lib
 
 top_closing_env = $(top_env) FAST_LIB_FILES="$(T_FAST_LIBS)" CLOCK_ROUTING_LAYERS=M4-M7 \
 	CLOCK_MAX_SKEW=40 CLOCK_TAP_CELL=BUFx16f_ASAP7_75t_R CLOCK_TAP_INSET=6 \
-	CLOCK_BUFFERS="$(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)" SETUP_MARGIN=20 HOLD_MARGIN=15 SLEW_MARGIN=15 SCAN_ENABLE=scan_en \
+	CLOCK_BUFFERS="$(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)" SETUP_MARGIN=20 HOLD_MARGIN=10 SLEW_MARGIN=15 SCAN_ENABLE=scan_en \
 	FILL_CELLS="$(FILL_CELLS)"
 
 $(T_DIR)/7_cts.odb: $(T_DIR)/6_place.odb flow/selenge_idx/clock_tree.tcl $(P_VIEWS)/score_partition_ff.lib

@@ -376,12 +376,11 @@ Threshold mix
 =============
 
 Synthesis and repair may use RVT, LVT and SLVT cells, and repair after the clock tree reaches for
-SLVT on the long top-level wires, so the routed top came out with about 24% SLVT logic cells. A
+SLVT on the long top-level wires, so the routed top comes out with about 25% SLVT logic cells. A
 last stage on the routed top swaps every SLVT cell back to its LVT twin one at a time, and keeps the
-swap only while every path through the cell keeps 50 ps of setup slack (the 20 ps repair margin and
-a 30 ps guard), the worst hold slack is no worse, and no slew or load limit is newly broken. The two
-layouts differ only in their implant layers, so nothing is placed or routed again. The guard is
-that large because sign-off read a recovered refill path 28 ps slower than the flow's own
-extraction did (run record of the whole sign-off runs). On top-route-6 the top keeps 5.0% SLVT
-logic cells and the partition 5.2%, against the specification's 28%. The partition needs no such
-stage.
+swap only while every path through the cell keeps 21 ps of setup slack at SS (the 20 ps repair
+margin and a 1 ps guard), the worst hold slack is no worse, and no slew or load limit is newly
+broken. The two layouts differ only in their implant layers, so nothing is placed or routed again.
+The stage times the layout as sign-off does, on the same extraction and one corner a session, and
+at the 20 worst endpoints the flow read at most 0.23 ps more slack than sign-off (run record of the
+flow's timing against sign-off's), so a guard of 1 ps is enough. The partition needs no such stage.
