@@ -46,7 +46,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells -quiet */fakeram_256x64]
 
 # ---------------------------------------------------------------- Port electrical
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Abstract views are written without the driver (SDC_NO_DRIVERS), since the
+# timing model would count it into every arc.
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ---------------------------------------------------------------- Crossings
