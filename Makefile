@@ -581,3 +581,5 @@ signoff: signoff-selenge_idx
 	@$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) -k own-checks
 
 include make/unit.mk
+
+include make/handoff.mk

@@ -1,0 +1,6 @@
+# Netlist of a routed level with its supply connections, for LVS at the chip
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_db [stage_file [setting HANDOFF_STAGE].odb]
+write_verilog -include_pwr_gnd [setting HANDOFF_NETLIST]

@@ -1,0 +1,209 @@
+#!/usr/bin/env python3
+"""Liberty headers, README and manifest of the hand-off folder."""
+
+import argparse
+import csv
+import datetime
+import hashlib
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+LEVELS = ("score_partition", "selenge_idx")
+CORNER_NAMES = {"ss": "SS", "tt": "TT", "ff": "FF"}
+
+# Layout stage whose database each level hands off
+STAGES = {"score_partition": "9_route", "selenge_idx": "9_threshold"}
+VIEW_SCRIPTS = {"score_partition": "flow/partition_views.tcl", "selenge_idx": "flow/top_views.tcl"}
+NETLIST_SCRIPTS = {"score_partition": "flow/detail_route.tcl", "selenge_idx": "flow/threshold_recovery.tcl"}
+
+
+def fail(message):
+    print(f"handoff: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+# ---------------------------------------------------------------- Liberty header
+
+def liberty_conditions(text):
+    found = {}
+    for key in ("nom_process", "nom_temperature", "nom_voltage"):
+        match = re.search(rf"^\s*{key}\s*:\s*([-0-9.]+)\s*;", text, re.M)
+        if not match:
+            fail(f"the view has no {key}")
+        found[key] = match.group(1)
+    return found
+
+
+def liberty_header(args, text):
+    conditions = liberty_conditions(text)
+    corner = CORNER_NAMES[args.corner]
+    stage = STAGES[args.level]
+    lines = [
+        f"Timing model of the routed {args.level} ({stage}), for the chip's timing. It is",
+        "an extracted model of the layout, not of the RTL: paths that stay inside the",
+        "level are not in it, and it holds only when the level is built as handed off.",
+        "",
+        f"Corner: {corner}, {conditions['nom_voltage']} V and {conditions['nom_temperature']} C, from the",
+        f"platform's {corner} cell libraries (and the partition's {corner} view at the top).",
+        f"Parasitics: {Path(args.spef).name}, extracted from the routed DEF by flow/extract.tcl",
+        "with the platform's only set of extraction rules, as sign-off extracts them.",
+        "The key macro fakeram_256x64 has a typical view only, read at every corner",
+        "with its cell delays derated 10% early and late; its share of every arc is",
+        "an estimate.",
+        f"Constraints: {args.sdc} in the mode {args.mode} (scan_en held 0),",
+        "without the driving cells of the inputs (SDC_NO_DRIVERS), with 5% derates",
+        "on cells and wires. The shift mode is not modelled.",
+        "Arcs: the clock pins' latency (min and max clock_tree_path), setup and hold",
+        "of the inputs at the port registers, clock to output of the outputs. Early",
+        "clock-to-output times stand in the groups with an sdf_cond.",
+        f"Written by make handoff from {Path(args.source).as_posix()}.",
+    ]
+    return "/*\n" + "".join(f" * {line}".rstrip() + "\n" for line in lines) + " */\n"
+
+
+def liberty(args):
+    text = Path(args.source).read_text()
+    if "library (" not in text and "library(" not in text:
+        fail(f"{args.source} is no Liberty file")
+    for arc in ("max_clock_tree_path", "min_clock_tree_path", "setup_rising", "hold_rising", "rising_edge"):
+        if f"timing_type : {arc};" not in text:
+            fail(f"{args.source} has no {arc} arc")
+    header = liberty_header(args, text)
+    lines = text.splitlines(keepends=True)
+    # After the writer's own first comment line, ahead of the library group
+    at = 1 if lines and lines[0].startswith("/*") else 0
+    Path(args.out).write_text("".join(lines[:at]) + header + "".join(lines[at:]))
+
+
+# ---------------------------------------------------------------- README
+
+README = """Hand-off views of Selenge-IDX: the routed score_partition and the routed top
+selenge_idx, one folder each, written by make handoff. manifest.csv lists every
+file with its level, the stage that made it, the commit and its sha256.
+
+  LEVEL.gds          final GDS (the top's with the partitions merged)
+  LEVEL.lef          abstract: size, pins, supply pins, obstructions
+  LEVEL_ss.lib       timing model at SS, TT and FF, one corner a session;
+  LEVEL_tt.lib       the header of each states what it rests on
+  LEVEL_ff.lib
+  LEVEL.v            routed netlist
+  LEVEL.pg.v         routed netlist with supply connections, for LVS
+  LEVEL.spef         parasitics of the signed-off layout (one set of rules)
+  LEVEL.func.sdc     constraints of the functional and the scan shift mode,
+  LEVEL.shift.sdc    as the level reads them, in plain SDC
+
+strip_platform.sh removes the withdrawn 256x128 macro from a copy of the ASAP7
+platform: run it as strip_platform.sh SOURCE_PLATFORM TARGET_PLATFORM, for
+example strip_platform.sh $FLOW_HOME/platforms/asap7 build/platform/asap7.
+"""
+
+
+def readme(args):
+    Path(args.out).write_text(README)
+
+
+# ---------------------------------------------------------------- Manifest
+
+def git(*words):
+    result = subprocess.run(["git", *words], capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"git {' '.join(words)}: {result.stderr.strip()}")
+    return result.stdout.strip()
+
+
+def made_by(level, name):
+    stage = STAGES[level]
+    flow = f"build/flow/{level}"
+    rules = [
+        (r"\.gds$", f"10_final: scripts/def_to_gds.py on {stage}.def", f"{flow}/10_final.log"),
+        (r"\.lef$", f"views_ss: {VIEW_SCRIPTS[level]} on {stage}", f"{flow}/views/views_ss.log"),
+        (r"_(ss|tt|ff)\.lib$", f"views_{{corner}}: {VIEW_SCRIPTS[level]} on {stage}, header by scripts/handoff.py",
+         f"{flow}/views/views_{{corner}}.log"),
+        (r"\.pg\.v$", f"handoff_netlist: flow/handoff_netlist.tcl on {stage}", f"{flow}/handoff/handoff_netlist.log"),
+        (r"\.v$", f"{stage}: {NETLIST_SCRIPTS[level]}", f"{flow}/{stage}.log"),
+        (r"\.spef$", "9_extract: flow/extract.tcl on 9_route.def", f"{flow}/9_extract.log"),
+        (r"\.(func|shift)\.sdc$", f"sdc_{{mode}}: flow/handoff_sdc.tcl on {stage}", f"{flow}/handoff/sdc_{{mode}}.log"),
+    ]
+    for pattern, run, log in rules:
+        match = re.search(pattern, name)
+        if match:
+            values = {"corner": match.group(1) if "lib" in pattern else "",
+                      "mode": match.group(1) if "sdc" in pattern else ""}
+            return run.format(**values), log.format(**values)
+    fail(f"no stage makes {level}/{name}")
+
+
+NOTES = {
+    ".spef": "one SPEF a level: the platform has one set of extraction rules",
+    ".lib": "timing model of the routed layout; header states its limits",
+    ".pg.v": "supply pins connected",
+}
+
+
+def manifest(args):
+    folder = Path(args.folder)
+    head = git("rev-parse", "HEAD")
+    described = git("describe", "--always", "--tags", "--dirty")
+    changes = git("status", "--porcelain", "--untracked-files=normal")
+    tree = "clean" if not changes else "modified"
+    rows = []
+    for path in sorted(folder.rglob("*")):
+        if not path.is_file() or path.name == "manifest.csv":
+            continue
+        relative = path.relative_to(folder).as_posix()
+        level = relative.split("/")[0] if "/" in relative else "both"
+        if level == "both":
+            run, log = ("committed: scripts/strip_platform.sh", "") if path.suffix == ".sh" \
+                else ("handoff: scripts/handoff.py", "")
+        else:
+            if level not in LEVELS:
+                fail(f"{relative} is in no level's folder")
+            run, log = made_by(level, path.name)
+        note = next((text for suffix, text in NOTES.items() if path.name.endswith(suffix)), "")
+        built = datetime.datetime.fromtimestamp(path.stat().st_mtime, datetime.timezone.utc)
+        rows.append([relative, level, run, log, built.strftime("%Y-%m-%dT%H:%M:%SZ"), head, described, tree,
+                     hashlib.sha256(path.read_bytes()).hexdigest(), note])
+    for level in LEVELS:
+        if not any(row[1] == level for row in rows):
+            fail(f"no file of {level} in {folder}")
+    with open(args.out, "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(["file", "level", "made_by", "log", "made_utc", "commit", "describe", "tree",
+                         "sha256", "note"])
+        writer.writerows(rows)
+    print(f"handoff: {len(rows)} files at {described} ({tree} tree) in {args.out}")
+    if tree != "clean":
+        print("handoff: the working tree has changes, so the files are not those of the commit alone")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("liberty", help="copy a view with its header")
+    command.add_argument("--level", choices=LEVELS, required=True)
+    command.add_argument("--corner", choices=sorted(CORNER_NAMES), required=True)
+    command.add_argument("--source", required=True)
+    command.add_argument("--spef", required=True)
+    command.add_argument("--sdc", required=True)
+    command.add_argument("--mode", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=liberty)
+
+    command = commands.add_parser("readme", help="write the folder's README")
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=readme)
+
+    command = commands.add_parser("manifest", help="list every file with its origin and sha256")
+    command.add_argument("--folder", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=manifest)
+
+    args = parser.parse_args()
+    args.run(args)
+
+
+if __name__ == "__main__":
+    main()
