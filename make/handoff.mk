@@ -108,3 +108,125 @@ handoff: handoff-manifest
 
 handoff-manifest: $(HANDOFF_FILES)
 	@$(PYTHON) scripts/handoff.py manifest --folder $(HANDOFF) --out $(HANDOFF)/manifest.csv
+
+# ============================================================================
+# Checks of the hand-off
+# ============================================================================
+
+# ---------------------------------------------------------------- No 256x128 macro anywhere
+
+# The RTL of both levels, every netlist, LEF, Liberty, SDC and SPEF of the
+# hand-off with the GDS's cell names, the routed DEFs and the platform copy.
+# It reads what is there and builds nothing, so that it also serves on a
+# copy whose sources were changed; make handoff-check builds first.
+WITHDRAWN_DIR      ?= $(OWN_DIR)/handoff
+WITHDRAWN_SOURCES  ?= $(sort $(call design_files,designs/score_partition.json) $(call design_files,designs/selenge_idx.json))
+WITHDRAWN_HANDOFF  ?= $(H_P) $(H_T)
+WITHDRAWN_DEFS     ?= $(P_DIR)/9_route.def $(T_DIR)/9_threshold.def
+WITHDRAWN_PLATFORM ?= $(PLATFORM_DIR)
+
+.PHONY: withdrawn-check handoff-withdrawn test-withdrawn-check
+withdrawn-check: scripts/check_withdrawn.py
+	@mkdir -p $(WITHDRAWN_DIR)
+	@echo "check: no 256x128 macro in the sources, the hand-off, the routed DEFs and the platform copy"
+	@status=0; $(PYTHON_EXE) scripts/check_withdrawn.py --sources $(WITHDRAWN_SOURCES) --handoff $(WITHDRAWN_HANDOFF) \
+		--defs $(WITHDRAWN_DEFS) --platform $(WITHDRAWN_PLATFORM) > $(WITHDRAWN_DIR)/withdrawn.log 2>&1 || status=$$?; \
+	grep -E "^(PASS|FAIL) |^    " $(WITHDRAWN_DIR)/withdrawn.log || true; \
+	if [ $$status -ne 0 ] || ! grep -qE "^PASS check_withdrawn:" $(WITHDRAWN_DIR)/withdrawn.log; then \
+		tail -2 $(WITHDRAWN_DIR)/withdrawn.log; echo "FAIL withdrawn_check: exit $$status (see $(WITHDRAWN_DIR)/withdrawn.log)"; exit 1; fi
+
+handoff-withdrawn: handoff
+	@$(MAKE) --no-print-directory withdrawn-check BUILD=$(BUILD)
+
+# A scratch copy of the hand-off, linked file by file, whose partition GDS
+# names the key macro's cell fakeram_256x128 and whose top supply netlist
+# makes one partition that macro, must fail both levels
+WITHDRAWN_TEST_DIR := $(OWN_DIR)/tests/withdrawn
+
+test-withdrawn-check: handoff scripts/check_withdrawn.py tests/flow/plant_withdrawn.py
+	@rm -rf $(WITHDRAWN_TEST_DIR) && mkdir -p $(WITHDRAWN_TEST_DIR)/handoff
+	@cp -al $(H_P) $(H_T) $(WITHDRAWN_TEST_DIR)/handoff/
+	@$(PYTHON_EXE) tests/flow/plant_withdrawn.py $(WITHDRAWN_TEST_DIR)/handoff
+	@! cmp -s $(H_P)/score_partition.gds $(WITHDRAWN_TEST_DIR)/handoff/score_partition/score_partition.gds
+	@! cmp -s $(H_T)/selenge_idx.pg.v $(WITHDRAWN_TEST_DIR)/handoff/selenge_idx/selenge_idx.pg.v
+	@! $(MAKE) --no-print-directory withdrawn-check BUILD=$(BUILD) WITHDRAWN_DIR=$(WITHDRAWN_TEST_DIR) \
+		WITHDRAWN_HANDOFF="$(addprefix $(WITHDRAWN_TEST_DIR)/handoff/,score_partition selenge_idx)" \
+		> $(WITHDRAWN_TEST_DIR)/spoiled.log 2>&1 || \
+		{ echo "FAIL test-withdrawn-check: the check passed with fakeram_256x128 planted"; exit 1; }
+	@for item in handoff/score_partition handoff/selenge_idx; do \
+		grep -E "^FAIL withdrawn/$$item:" $(WITHDRAWN_TEST_DIR)/spoiled.log || \
+		{ echo "FAIL test-withdrawn-check: $$item did not fail (see $(WITHDRAWN_TEST_DIR)/spoiled.log)"; exit 1; }; done
+	@echo "PASS test-withdrawn-check: fakeram_256x128 in a GDS cell and in a netlist fails both levels"
+
+# ---------------------------------------------------------------- Views read back
+
+# Each level's SS view in a wrapper that puts a register on every port, its
+# clock edge at the level's port budget, timed once with the view and once
+# with the routed netlist and SPEF in its place. Every port's setup and hold
+# arc, or clock to output, must agree within the bound that
+# scripts/view_readback.py states and the integration notes derive.
+READBACK_DIR    ?= $(OWN_DIR)/readback
+READBACK_P_VIEW ?= $(H_P)/score_partition_ss.lib
+READBACK_T_VIEW ?= $(H_T)/selenge_idx_ss.lib
+
+# Level, view, its SDC, netlist, SPEF, the layout's libraries
+define readback_run
+	@mkdir -p $(READBACK_DIR)/$(1)
+	@echo "check: the $(1) view read back against its layout at SS"
+	@$(PYTHON_EXE) scripts/view_readback.py wrapper --level $(1) --view $(2) --sdc $(3) --held scan_en \
+		--verilog $(READBACK_DIR)/$(1)/wrapper.v --ports $(READBACK_DIR)/$(1)/ports.txt \
+		--constraints $(READBACK_DIR)/$(1)/wrapper.sdc
+	@for side in view layout; do \
+		READBACK_SIDE=$$side LIB_FILES="$(6)" VIEW_LIB=$(2) BLOCK_NETLIST=$(4) BLOCK_SPEF=$(5) \
+		WRAPPER=$(READBACK_DIR)/$(1)/wrapper.v WRAPPER_SDC=$(READBACK_DIR)/$(1)/wrapper.sdc \
+		PORT_TABLE=$(READBACK_DIR)/$(1)/ports.txt READBACK_REPORT=$(READBACK_DIR)/$(1)/$$side.txt \
+		$(PNR_CMD) scripts/view_readback.tcl > $(READBACK_DIR)/$(1)/$$side.log 2>&1 \
+		|| { tail -3 $(READBACK_DIR)/$(1)/$$side.log; echo "FAIL readback/$(1): the $$side session stopped"; exit 1; }; done
+	@$(PYTHON_EXE) scripts/view_readback.py compare --level $(1) --ports $(READBACK_DIR)/$(1)/ports.txt \
+		--view-timing $(READBACK_DIR)/$(1)/view.txt --layout-timing $(READBACK_DIR)/$(1)/layout.txt \
+		| tee $(READBACK_DIR)/$(1)/compare.log
+endef
+
+.PHONY: readback-score_partition readback-selenge_idx test-readback
+readback-score_partition: $(READBACK_P_VIEW) $(H_P)/score_partition.func.sdc $(H_P)/score_partition.v \
+		$(H_P)/score_partition.spef scripts/view_readback.py scripts/view_readback.tcl
+	$(call readback_run,score_partition,$(READBACK_P_VIEW),$(H_P)/score_partition.func.sdc,$(H_P)/score_partition.v,$(H_P)/score_partition.spef,$(SLOW_LIBS))
+
+# The top's layout reads the partition's SS view, as the top was timed
+readback-selenge_idx: $(READBACK_T_VIEW) $(H_T)/selenge_idx.func.sdc $(H_T)/selenge_idx.v \
+		$(H_T)/selenge_idx.spef $(P_VIEWS)/score_partition_ss.lib scripts/view_readback.py scripts/view_readback.tcl
+	$(call readback_run,selenge_idx,$(READBACK_T_VIEW),$(H_T)/selenge_idx.func.sdc,$(H_T)/selenge_idx.v,$(H_T)/selenge_idx.spef,$(SLOW_LIBS) $(P_VIEWS)/score_partition_ss.lib)
+
+# A copy of each view whose clock-to-output delays of one output are 10%
+# late must fail that output's read-back
+READBACK_TEST_DIR := $(OWN_DIR)/tests/readback
+
+test-readback: $(READBACK_P_VIEW) $(READBACK_T_VIEW) tests/flow/spoil_arc.py
+	@mkdir -p $(READBACK_TEST_DIR)
+	@$(PYTHON) tests/flow/spoil_arc.py $(READBACK_P_VIEW) $(READBACK_TEST_DIR)/score_partition_ss.lib score_valid 1.1
+	@$(PYTHON) tests/flow/spoil_arc.py $(READBACK_T_VIEW) $(READBACK_TEST_DIR)/selenge_idx_ss.lib east_valid 1.1
+	@! $(MAKE) --no-print-directory -k readback-score_partition readback-selenge_idx BUILD=$(BUILD) \
+		READBACK_P_VIEW=$(READBACK_TEST_DIR)/score_partition_ss.lib READBACK_T_VIEW=$(READBACK_TEST_DIR)/selenge_idx_ss.lib \
+		READBACK_DIR=$(READBACK_TEST_DIR) > $(READBACK_TEST_DIR)/spoiled.log 2>&1 || \
+		{ echo "FAIL test-readback: the read-back passed on views 10% late"; exit 1; }
+	@for item in score_partition/setup_output/score_valid selenge_idx/setup_output/east_valid; do \
+		grep -E "^FAIL readback/$$item:" $(READBACK_TEST_DIR)/spoiled.log || \
+		{ echo "FAIL test-readback: $$item did not fail (see $(READBACK_TEST_DIR)/spoiled.log)"; exit 1; }; done
+	@echo "PASS test-readback: an output 10% late in either view fails its read-back"
+
+# ---------------------------------------------------------------- Both
+
+# Everything of the hand-off, built first. The top's read-back is a listed
+# miss (see the integration notes), so this target fails until it is mended.
+.PHONY: handoff-check test-handoff-checks
+handoff-check: handoff
+	@failed=""; \
+	for check in withdrawn-check readback-score_partition readback-selenge_idx; do \
+		$(MAKE) --no-print-directory $$check BUILD=$(BUILD) || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "handoff-check: failed:$$failed"; exit 1; fi; \
+	echo "handoff-check: every check of the hand-off passed"
+
+test-handoff-checks: test-withdrawn-check test-readback
+
+own-checks: handoff-withdrawn readback-score_partition
+test-own-checks: test-handoff-checks
