@@ -41,3 +41,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# Faults of this project, each planted in a copy of the project and its build
+
+# A key memory on the withdrawn 256x128 macro, found in the RTL by the
+# check that no 256x128 macro is named anywhere
+[[fault]]
+patch = "tests/faults/withdrawn_key_macro.patch"
+command = "make withdrawn-check"
+says = "FAIL withdrawn/sources"
+
+# The fabric's error acknowledge cleared by the core reset alone
+[[fault]]
+patch = "tests/faults/one_sided_acknowledge_reset.patch"
+fails = "bench"
+
+# One scan input of the routed partition tied low. Sign-off traces no
+# chains, so the scan shift simulation is the check; -o keeps make from
+# rebuilding the routed files on account of their copied times.
+[[fault]]
+name = "broken_scan_chain"
+build = "tests/faults/break_scan_chain.sh build/flow/score_partition/9_route.v"
+command = "make scan-shift-score_partition -o build/flow/score_partition/9_route.v -o build/flow/score_partition/9_route.def -o build/flow/selenge_idx/9_threshold.v"
+says = "FAIL chain_"
