@@ -561,7 +561,9 @@ include make/verification.mk
 
 # From a clean checkout: each level to GDS, a whole sign-off run of the
 # partition and then of the top (which needs the partition's verdict), and
-# the project's own checks. A run that ends OPEN or FAIL stops here.
+# the project's own checks. A run that ends OPEN or FAIL stops here. The
+# hand-off is built first, both levels of it, since the faults of both runs
+# check that no withdrawn macro is named there.
 signoff_whole = ( echo "sign-off: $(1), whole run"; status=0; \
 	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) > $(CHECK_DIR)/$(1).whole.log 2>&1 || status=$$?; \
 	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^ +(fail|error) |^SIGNOFF " $(CHECK_DIR)/$(1).whole.log || true; \
@@ -569,7 +571,7 @@ signoff_whole = ( echo "sign-off: $(1), whole run"; status=0; \
 		{ echo "CHECK FAILED: $(1) is not signed off (exit $$status), see $(CHECK_DIR)/$(1).whole.log"; false; } )
 
 .PHONY: signoff signoff-score_partition signoff-selenge_idx
-signoff-score_partition: $(P_DIR)/10_final.gds views-score_partition
+signoff-score_partition: $(P_DIR)/10_final.gds views-score_partition handoff
 	@mkdir -p $(CHECK_DIR)
 	@$(call signoff_whole,score_partition)
 
