@@ -262,3 +262,132 @@ that large because sign-off read a recovered refill path 28 ps slower than the f
 extraction did (run record of the whole sign-off runs). On top-route-6 the top keeps 5.0% SLVT
 logic cells and the partition 5.2%, against the specification's 28%. The partition needs no such
 stage.
+
+Hand-off
+========
+
+``make handoff`` writes the views that the chip needs into ``build/handoff/``, one folder for each
+level, from the databases that sign-off judges: the routed partition (``9_route``) and the
+recovered top (``9_threshold``). Nothing there is committed.
+
+================================  =================================================================
+File                              Contents
+================================  =================================================================
+``LEVEL.gds``                     the flow's final GDS, the top's with the partitions merged
+``LEVEL.lef``                     abstract: size, signal pins with their layers, supply pins, and
+                                  obstructions on every layer the level uses (M1 to M6 in the
+                                  partition, M1 to M9 in the top)
+``LEVEL_ss.lib``, ``_tt``,        timing models at SS, TT and FF, each written in a session with
+``_ff``                           that corner alone
+``LEVEL.v``, ``LEVEL.pg.v``       the routed netlist, and the same with supply connections for LVS
+``LEVEL.spef``                    parasitics of the routed DEF, extracted as sign-off extracts them
+``LEVEL.func.sdc``, ``.shift``    the level's SDC in each mode, written out in plain SDC
+``strip_platform.sh``             the script that removes the 256x128 macro from a platform copy
+``manifest.csv``                  each file with its level, the stage and log that made it, the
+                                  commit and whether the tree was clean, and its sha256
+================================  =================================================================
+
+ASAP7's platform has one set of extraction rules, so each level has one SPEF, and the manifest says
+so. The SDC files are written by a session that read the project's SDC with ``SIGNOFF_MODE`` set,
+on the extracted layout at SS, so the port budgets of ``at_mean_arrival`` appear with the reference
+pin picked at SS. The drivers and loads in them are those sign-off reads.
+
+The timing models are written like the partition's views, from the SDC in the functional mode with
+``SDC_NO_DRIVERS`` set, which the top's SDC now honours as the partition's does. Each model begins
+with a comment that gives its corner, its SPEF, the typical-only key macro and its 10% derate and
+the SDC mode. Their setup and hold arcs already hold the SDC's 5% derates, while the clock-to-output
+arcs hold none, so whoever reads a model must derate the cell 5% early and late, as our own SDC
+does at the top. The read-back below showed this: with the derates left off the model, the
+partition's outputs came out 16 to 20 ps apart from the layout.
+
+Checks of the hand-off
+----------------------
+
+``make withdrawn-check`` reads the RTL of both levels, every netlist, LEF, Liberty, SDC and SPEF
+of the hand-off with the cell names of both GDS files, the routed DEFs and the platform copy under
+``build/platform``, and fails on any name that holds ``256x128``. It builds nothing first, so it
+also serves the faults of sign-off. ``make test-withdrawn-check`` plants the name in a GDS cell and
+in a netlist of a scratch copy and sees both levels fail.
+
+``make readback-score_partition`` and ``make readback-selenge_idx`` read each level's SS model
+back. A wrapper puts a register on every signal port, clocked by a clock of its own whose source
+latency sets its edge at the port budget of the level's SDC (counted from the model's clock
+latency), and carries the SDC's clocks, uncertainty, derates and hold exceptions. The wrapper is
+timed twice, once with the model and once with the routed netlist and its SPEF in place of the
+model, and for every port we compare the latest and earliest time that the input register may
+switch, or the arrival at the output register. Outside the level the two sessions are the same, so
+the difference is the model's error. ``make test-readback`` scales the clock-to-output delays of
+one output of each model by 1.1, and the read-back then fails that output (by 43.4 ps in the
+partition and 84.9 ps at the top).
+
+A port passes when the two differ by at most 3 ps plus 2% of the arc. The 3 ps covers the wire
+between a pin and its first cell. The model times it with the SPEF's resistance, while the wrapper
+sees it as a load alone, since the level's SPEF joins it to the port and not to the register that
+drives it in the wrapper (the timer says so for every port net). The largest resistance times
+capacitance of a partition port net is 1.9 ps (``query_chunk[57]``, 519 ohm and 3.6 fF), and the
+first cell then sees a slower edge, which adds about half as much again. The 2% covers the model's
+tables. Between the index points that our slews fall on (20 and 40 ps) the tables bend by well
+under 0.5% of the arc, the output tables are looked up at a load between two index points
+(0.17 and 2.9 fF) where the delay is close to straight, and the output's driver sees the wrapper's
+register in place of the 5 or 8 fF of the SDC, which its effective capacitance follows to about
+1%.
+
+On the partition and top of commit 13adb5f (run handoff-1, SS) the read-back gave:
+
+==================  ======  ==========  =====================================  ===================
+Level               Ports   Compared    Largest difference                     Result
+==================  ======  ==========  =====================================  ===================
+score_partition     435     870         +2.54 ps, hold of ``refill_data[85]``  pass
+                                        (bound 4.04); +3.74 ps, clock to
+                                        ``scan_out[0]`` (bound 9.97)
+selenge_idx         635     1,205       -34.6 ps, hold of ``ahb_haddr[5]``     fail, 29 times
+                                        (bound 3.98); +25.1 ps, setup of
+                                        ``ahb_haddr[4]`` (bound 10.96)
+==================  ======  ==========  =====================================  ===================
+
+At the top, every output agrees within 2.9 ps, the west data, scan and reset inputs within 2.5 ps
+and ``west_valid`` within 4.8 ps, inside its bound. The misses are the
+inputs of the AHB-Lite port that reach the register file's control (``ahb_haddr``, ``ahb_hsel``,
+``ahb_htrans``, ``ahb_hready``, ``ahb_hresetn``, ``ahb_hwrite``) and the hold of ``west_kind``. On
+all of them the model asks less than the layout: the setup arcs are 12 to 25 ps short and the hold
+arcs 9 to 35 ps short, so a chip timed with the top's model is optimistic at these inputs. The
+write data inputs of the same port agree within 0.7 ps. On ``ahb_hsel`` the layout's hold path
+needs the capture clock's late latency (175 ps), and the model's arc matches that latency taken
+early (about 158 ps) to within a ps, but the cause is not settled. Until it is, the chip must time the AHB-Lite
+inputs and ``west_kind`` with the top's netlist and SPEF, or keep 25 ps of setup and 35 ps of hold
+at them. This is a listed miss: ``make readback-selenge_idx`` fails, and with it
+``make handoff-check``.
+
+``make handoff-check`` builds the hand-off and runs all three checks. ``make own-checks`` runs the
+withdrawn-name check (as ``handoff-withdrawn``, which builds the hand-off first) and the
+partition's read-back, and ``make test-own-checks`` runs both tests. The top's read-back stays out
+of ``own-checks`` while it fails, so that ``make signoff`` is not stopped by a known miss.
+
+Faults of sign-off
+------------------
+
+Both sign-off configurations plant three faults of the project's own, each from
+``tests/faults/``:
+
+=================================  ==========================================  =================
+Fault                              Caught by                                   Run
+=================================  ==========================================  =================
+The key memory on                  ``make withdrawn-check``, in the RTL. The   both levels
+``fakeram_256x128``                RTL no longer elaborates, which sign-off
+                                   reports as an error of ``design`` and not
+                                   as a failed item, so no sign-off check can
+                                   catch it.
+The fabric's error acknowledge     ``bench``: the crossing test finds an       both levels
+cleared by the core reset          ERROR bit clear when an event was due
+alone
+The first scan input of the        ``make scan-shift-score_partition`` (chain  both levels
+routed partition netlist tied      1 of 1,328 flops: 45 of 96 bits wrong), at
+low                                the top ``make scan-shift-selenge_idx``
+=================================  ==========================================  =================
+
+The acknowledge fault was not tried against ``crossings``, whose copy of the layout would need a
+netlist synthesized from the changed RTL and written to the DEF that sign-off reads. The scan
+fault ties the first scan input of the netlist, whichever chain holds it, so it does not depend on
+how the top numbers its chains. Its command passes ``-o`` for the routed files, so that make does
+not rebuild them on account of the times of the copy. ``make signoff`` builds the hand-off before
+the partition's run, since the first fault's command reads it.

@@ -32,3 +32,4 @@ top-route-6,selenge_idx,1990534,"routed, threshold recovery (30 ps guard), whole
 top-timing-1,selenge_idx,9c6163a,"layout of 9f42a06 rebuilt; flow on its own extraction (two corners) +49.0 ps against sign-off's slack run",+23.1,0.0,+9.7,,,,,timing_correlation.rst
 route-timing-1,score_partition,9c6163a,"routed, extracted as sign-off extracts, one corner a session: flow +45.1 ps, sign-off slack run",+45.4,0.0,+6.3,,,,,timing_correlation.rst
 top-timing-2,selenge_idx,9c6163a,"routed, extracted as sign-off extracts, one corner a session, recovery guard 1 ps: flow +12.0 ps, sign-off slack run",+18.9,0.0,+11.0,,,40472,,timing_correlation.rst
+handoff-1,both,13adb5f,"hand-off views of both levels; the partition's SS model read back within 3.74 ps, the top's 29 of 1,205 port times beyond the bound (up to 34.6 ps at AHB-Lite inputs)",,,,,,,,handoff.rst

@@ -100,6 +100,17 @@ chain, a four-state simulation of the control outputs after reset, flat timing a
 hierarchy, the port registers' clock arrival, and the targets that sign-off does not measure.
 Each own check has a `test-` target that shows it failing on a spoiled input.
 
+The views for chip integration are built by
+
+    make handoff
+
+which writes GDS, LEF, Liberty at SS, TT and FF, the routed netlist with and without supply
+connections, SPEF and SDC by mode of both levels into `build/handoff/`, with a manifest of origin
+and sha256 (`doc/integration.rst`, Hand-off). `make handoff-check` checks that no 256x128 macro is
+named anywhere and reads each level's Liberty back against its layout. The top's read-back is a
+listed miss: its model is up to 25 ps short in setup and 35 ps in hold at the AHB-Lite control
+inputs.
+
 The layout of each level is built stage by stage, for example `make route-score_partition`,
 `make gds-score_partition` and `make gds-selenge_idx`. Every stage saves its database under
 `build/flow/`.
