@@ -53,3 +53,4 @@ top-route-7,selenge_idx,f52e446,"rebuilt unchanged as the reference of the scan 
 top-route-8,selenge_idx,6f718f6,"five core chains of 1,329 and 1,330 flops in bands, routed and streamed; sign-off slack and electrical PASS (SS setup; hold worst corner); own port clock check fails",+40.4,0.0,+7.8,0.100,0,38134,127294,selenge_idx_scan_chains.rst
 top-route-9,selenge_idx,6f718f6,"five core chains by the shared stitch's vertical strips, not adopted, routed and streamed (flow's own 9_route; SS setup; hold worst corner)",+39.5,0.0,-0.8,0.100,0,40311,127369,selenge_idx_scan_chains.rst
 top-route-10,selenge_idx,6f718f6,"top-route-8 with 2.7 um stitch columns, not adopted, routed and streamed (flow's own 9_route; SS setup; hold worst corner); own port clock check fails",+75.2,0.0,+7.9,0.100,0,38169,127319,selenge_idx_scan_chains.rst
+handoff-1,both,13adb5f,"hand-off views of both levels; the partition's SS model read back within 3.74 ps, the top's 29 of 1,205 port times beyond the bound (up to 34.6 ps at AHB-Lite inputs)",,,,,,,,handoff.rst
