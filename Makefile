@@ -598,8 +598,11 @@ include make/verification.mk
 # the project's own checks. A run that ends OPEN or FAIL stops here. The
 # hand-off is built first, both levels of it, since the faults of both runs
 # check that no withdrawn macro is named there.
+# SIGNOFF_ARGS passes more options to the whole runs, such as --record after
+# a change that moves the main figures, or --release
+SIGNOFF_ARGS ?=
 signoff_whole = ( echo "sign-off: $(1), whole run"; status=0; \
-	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) > $(CHECK_DIR)/$(1).whole.log 2>&1 || status=$$?; \
+	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS) > $(CHECK_DIR)/$(1).whole.log 2>&1 || status=$$?; \
 	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^ +(fail|error) |^SIGNOFF " $(CHECK_DIR)/$(1).whole.log || true; \
 	grep -q "^SIGNOFF PASS" $(CHECK_DIR)/$(1).whole.log || \
 		{ echo "CHECK FAILED: $(1) is not signed off (exit $$status), see $(CHECK_DIR)/$(1).whole.log"; false; } )
