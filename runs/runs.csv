@@ -55,5 +55,5 @@ top-route-9,selenge_idx,6f718f6,"five core chains by the shared stitch's vertica
 top-route-10,selenge_idx,6f718f6,"top-route-8 with 2.7 um stitch columns, not adopted, routed and streamed (flow's own 9_route; SS setup; hold worst corner); own port clock check fails",+75.2,0.0,+7.9,0.100,0,38169,127319,selenge_idx_scan_chains.rst
 handoff-1,both,13adb5f,"hand-off views of both levels; the partition's SS model read back within 3.74 ps, the top's 29 of 1,205 port times beyond the bound (up to 34.6 ps at AHB-Lite inputs)",,,,,,,,handoff.rst
 hold-1,selenge_idx,9c6163a,"hold buffers of top-timing-2 by class: 6,721 buffers before 4,190 endpoints, 3,044 on the query buffer's copies",+18.9,0.0,+11.0,,,40472,,selenge_idx_hold.rst
-hold-2,selenge_idx,9c6163a,"gate copies, spine taps, five core chains, hold margin 15 ps: 1,913 hold buffers before 1,016 endpoints",,,,,,,,selenge_idx_hold.rst
-hold-3,selenge_idx,9c6163a,"as hold-2 with the top's hold margin at 10 ps: 1,705 hold buffers before 641 endpoints; flow setup +21.0 ps, hold +8.8 ps (FF)",,,,,,,,selenge_idx_hold.rst
+hold-2,selenge_idx,e56ad67,"gate copies, spine taps, five core chains, hold margin 15 ps: 1,913 hold buffers before 1,016 endpoints",,,,,,,,selenge_idx_hold.rst
+hold-3,selenge_idx,e56ad67,"as hold-2 with the top's hold margin at 10 ps: 1,705 hold buffers before 641 endpoints; flow setup +21.0 ps, hold +8.8 ps (FF)",,,,,,,,selenge_idx_hold.rst
