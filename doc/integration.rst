@@ -2,115 +2,43 @@
 Selenge-IDX integration
 =======================
 
-The slice is closed in two levels. Each ``score_partition`` is hardened once and placed eight times
-in the top level ``selenge_idx``, which holds its own logic in a west and an east region and the
-wires between them along a spine and two edge channels. This note gives the constraints of both
-levels and how the partition's port budgets follow from the top's, and the floorplan derivations.
-The timing targets themselves are the specification's (clocks, uncertainty, corners, I/O budgets).
+Selenge-IDX is the token-selection indexer slice, placed sixteen times on the chip, one beside each
+attention core. It is closed in two levels. The block ``score_partition`` is hardened once and
+placed eight times, in a 2x4 array, in the top level ``selenge_idx``. The top holds its own logic in
+a west and an east region and the wires between them along a spine and in channels. The chip places
+the top as a hard block and reads its outline, pins, supply straps and views, and the top's timing
+reads the partition's views, so both levels are handed off.
 
-Constraints
-===========
+The timing targets are the specification's. Every measured figure here names the run that made it.
+The whole sign-off run that will judge the layouts as they are handed off is called the release run,
+and a figure that only that run will give is marked "(release run)".
 
-Both levels have one SDC file in ``constraints/``, read in every mode. ``SIGNOFF_MODE`` selects the
-mode (``func`` when it is not set):
+Floorplans and pins
+===================
 
-=========  ===========================  ====================================
-Mode       ``scan_en``                  Clocks
-=========  ===========================  ====================================
-func       held 0 by case analysis      ``core_clk`` 1.0 ns, ``fabric_clk`` 2.5 ns
-shift      held 1 by case analysis      both 10 ns
-=========  ===========================  ====================================
+=====================  ==================  ==================  ==============  ============  ===========
+Level                  Die (um)            Core (um)           Signal pins     Signal        Supply pins
+                                                                               routing
+=====================  ==================  ==================  ==============  ============  ===========
+``score_partition``    108.27 x 140.13     106.11 x 137.97     437, on M5      M2 to M6      M6 straps
+``selenge_idx``        505.24 x 318.33     503.06 x 316.17     646, on M4,     M2 to M7      M9 straps
+                                                               M5 and M6
+=====================  ==================  ==================  ==============  ============  ===========
 
-Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Every cell and wire is derated
-5% early and late. The ``fakeram_256x64`` key macro has only a typical view, so its cell delays take
-10% either way. Port delays are written through ``at_mean_arrival``, so after the clock tree they
-count from the register whose clock arrival is nearest the mean of the level's registers. Times are
-in ps and capacitances in fF.
-
-Top level
----------
-
-========================================  ==========  ==============  ===============  ========
-Ports                                     Clock       func            shift            Driver, load
-========================================  ==========  ==============  ===============  ========
-``west_valid``, ``west_kind``,            core_clk    450 ps in       2.5 ns in        BUFx2, 5 fF
-``west_last``, ``west_data``
-``west_ready``, ``west_query_credit``     core_clk    250 ps out      2.5 ns out       BUFx2, 5 fF
-``east_valid``, ``east_last``,            core_clk    400 ps out      2.5 ns out       BUFx2, 5 fF
-``east_data``
-``ahb_*`` (``ahb_hresetn`` included)      fabric_clk  1.375 ns        2.5 ns           BUFx2, 5 fF
-``scan_in``, ``scan_out`` 0 to 16,        core_clk    250 ps          2.5 ns           BUFx2, 5 fF
-18 to 21
-``scan_in``, ``scan_out`` 17              fabric_clk  625 ps          2.5 ns           BUFx2, 5 fF
-``core_rst_n``                            none        1.0 ns bound    10 ns bound      BUFx2
-========================================  ==========  ==============  ===============  ========
-
-Ports that the specification gives no budget keep a quarter of their clock's period outside. Every
-minimum delay is 0.
-
-The core and fabric clocks are asynchronous. Every crossing goes through ``sync_bit`` or a four-phase
-handshake whose data is held until the synchronized request is seen, so the crossings have no hold
-check (``set_false_path -hold``) and a maximum delay of one core period with clock latency ignored.
-That keeps the bits of a crossing word within one cycle of the faster clock of each other, well
-inside the two synchronizer stages that the request takes. ``core_rst_n`` enters ``reset_sync``
-only and gets the same bound from its pin. There is no other exception.
+The outlines are those of route-4 and top-route-6, the layouts of the last whole sign-off runs
+(commits aa0b828 and 1990534), and the sign-off goals hold each die to its area (15,172 and
+160,834 um2). Both dies keep four rows (1.08 um) between the core and the die edge, so that the M1
+and M2 rails stay off the edge and only the straps named above become supply pins. Each level's LEF
+has obstructions on every layer the level uses, M1 to M6 in the partition and M1 to M9 in the top.
+M8 and M9 carry the supply only.
 
 Partition
 ---------
 
-The partition's budgets are its own, taken from the wires of the top that feed it, and hold in both
-modes as shares of the period.
-
-==================================================  ====================  ===========  ============
-Ports                                               Edge                  Outside      Inside (func)
-==================================================  ====================  ===========  ============
-``query_start``, ``query_half``, ``query_chunk``,   inner (north)         60%          370 ps
-``query_weight``, ``core_rst_n``
-``refill_valid``, ``refill_address``,               outer (south)         60%          370 ps
-``refill_beat``, ``refill_data``
-``score_valid``, ``score_value``                    outer (south)         60%          370 ps
-``scan_in``, ``scan_out``                           outer (south)         40%          570 ps
-==================================================  ====================  ===========  ============
-
-Inputs are driven by a BUFx4 and outputs load 8 fF. Every minimum delay is 0.
-
-The query chunk, weight, start and half are registered once where the spine leaves the west region.
-That register drives the input registers of all eight partitions in one cycle, over about 470 um of
-buffered M6 to the far end of column 3. At SS a DFFHQNx1 gives its output after about 65 ps, and a
-BUFx6f that drives 100 um of M6 (0.0119 kohm and 0.176 fF a micron) takes about 54 ps plus 8 ps for
-the wire itself, so the spine costs about 290 ps. With about 30 ps of skew between the top's and a
-partition's registers and 5% of variation, the top needs about 400 ps of its 600. The partition keeps
-370 ps (after 30 ps of uncertainty) from its pin to the input register, which sits at the pin and
-needs under 100 ps.
-
-The synchronized core reset reaches the partitions from a top register in the same way, and the
-refill buses run along the outer edge channel of each row from the west region, about as far as the
-spine. The scores leave an output register at the outer edge and run along the same channel to the
-top's input register in the east region, up to about 460 um for partition 0. Both get the same 60%.
-
-Inputs are driven by the last repeater of a spine or channel wire (taken as a BUFx4), and each output
-loads the first repeater of its channel (about 1 fF) through a stub of up to 40 um of M4 (about
-7 fF), so 8 fF.
-
-The scan ports connect straight to the top's ``scan_in`` and ``scan_out``, which keep a quarter of
-their period outside the top. The wire from the top's pins to the far partition takes up to another
-15%, so a partition keeps 40% outside for them.
-
-The abstract views of the partition (LEF and Liberty, one corner a session) are written with
-``SDC_NO_DRIVERS`` set, which leaves the driving cells out. A timing model counts the driving cell of
-the clock port into every arc, so it is left for the top to add.
-
-Floorplans
-==========
-
-Partition
----------
-
-The floorplan script sizes the die from the netlist. The netlist of run place-3 holds 2,277 um2 of standard
-cells and eight macros of 16.72 x 42.0 um (5,618 um2), so at 54% the core is 14,620 um2, which at
-1:1.3 is 106.0 x 138.0 um. Four rows (1.08 um) of margin keep the M1 and M2 rails off the die edge,
-so only the M6 straps become supply pins, and the die is 108.2 x 140.1 um. These figures move with each
-netlist.
+The floorplan script sizes the die from the netlist. The netlist of run place-3 holds 2,277 um2 of
+standard cells and eight macros of 16.72 x 42.0 um (5,618 um2), so at 54% the core is 14,620 um2,
+which at 1:1.3 is 106.0 x 138.0 um. With the four rows of margin the die is 108.2 x 140.1 um. These
+figures move with each netlist.
 
 The core's width is rounded up to whole sites (0.054 um) and its height, 1.3 times the width, up to
 whole rows (0.27 um). At about 106 x 138 um that makes the core at most 0.30% larger than the
@@ -140,13 +68,21 @@ inner       east         group 3            ``u_key_ram_3`` MY, ``u_key_ram_7`` 
 A channel holds its group's slice of the key register (128 flops, about 47 um2) and the macros'
 hold buffers, a few percent of its 1,300 um2. During global placement a partial blockage holds both
 channels to 25%, so the multipliers and adder trees go to the inner strip (106 x 52 um) as planned.
-The blockages are removed before legalization.
+The blockages are removed before legalization. Taps stand every 25 um in each row.
 
-The grid has M1 and M2 rails, M5 straps (0.12 um wide, 5.4 um pitch) and M6 straps (0.288 um,
-5.4 um). The macros' M4 supply bars connect to the M5 straps that cross them. Taps stand every
-25 um in each row. Signal pins are on M5: the inner (north) edge takes ``query_*``, ``core_clk``,
-``core_rst_n`` and ``scan_en``, the outer (south) edge ``refill_*``, ``score_*``, ``scan_in`` and
-``scan_out``. Signals route on M2 to M6.
+The pins sit on two edges, named here for a partition in R0. In the top's north row, which is
+mirrored, the inner edge is the south one. Pins keep 2 um from the corners.
+
+==============  ===============================================================  =====  =====
+Edge            Ports                                                            Pins   Layer
+==============  ===============================================================  =====  =====
+inner (north)   ``query_start``, ``query_half``, ``query_chunk``,                277    M5
+                ``query_weight``, ``core_clk``, ``core_rst_n``, ``scan_en``
+outer (south)   ``refill_valid``, ``refill_address``, ``refill_beat``,           160    M5
+                ``refill_data``, ``score_valid``, ``score_value``,
+                ``scan_in``, ``scan_out``
+east, west      none
+==============  ===============================================================  =====  =====
 
 Top
 ---
@@ -154,7 +90,7 @@ Top
 The top follows from the partition's outline of 108.27 x 140.13 um. Four columns with 10 um
 channels between them and a 20 um region at each side make 503.08 um. Two rows with the 12 um spine
 between them and a 12 um channel along each outer edge make 316.26 um, which is rounded down to
-1,171 rows of 0.27 um (316.17 um): the north channel takes the remainder and is 11.91 um wide. With
+1,171 rows of 0.27 um (316.17 um). The north channel takes the remainder and is 11.91 um wide. With
 the same four-row margin the die is 505.24 x 318.33 um.
 
 Partition ``p`` stands in column ``p / 2`` (0 at the west) and row ``p mod 2`` (0 in the north). The
@@ -163,24 +99,104 @@ and their outer edge, with refill and score pins, to the edge channels. The spin
 channels and the edge channels are held to 25% during global placement, which leaves them to the
 repeaters of the broadcast and channel wires and keeps the units in the west and east regions.
 
-The grid has M1 and M2 rails, M5 and M6 straps as in the partition where the top's own cells
-stand, M7 straps (0.544 um, 10.752 um pitch) over the whole array to meet the partitions' M6
-straps, and M8 straps (1.6 um, 16.2 um pitch) and M9 straps (1.6 um, 14.784 um pitch) that carry
-the supply only. The M9 straps are the
-supply pins, and the supply enters at fixed feed points on them (see `Top supply grid`_). The west
-port with ``core_clk``, ``core_rst_n`` and the scan pins is on the west edge, the east port on the
-east edge, and the AHB-Lite port with ``fabric_clk`` on the north edge. The scan pins of the top's
-own chains are moved along the west edge once the chains are stitched (see `Scan`_). Signals route
-on M2 to M7.
+==========  ===============================================================  =====  =========
+Edge        Ports                                                            Pins   Layers
+==========  ===============================================================  =====  =========
+west        ``west_valid``, ``west_kind``, ``west_last``, ``west_data``,     308    M4, M6
+            ``west_ready``, ``west_query_credit``, ``core_clk``,
+            ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+east        ``east_valid``, ``east_last``, ``east_data``                     250    M4, M6
+north       ``ahb_*`` (``ahb_hresetn`` included), ``fabric_clk``             88     M5
+south       none
+==========  ===============================================================  =====  =========
 
-Top supply grid
----------------
+Pins keep 2 um from the corners. The pin placer sets their positions on every build, and the scan
+stitch then moves the pins of the top's own chains (16 to 21) to the free M4 track of the west edge
+nearest each chain's first and last flop (see `Scan chains`_). The positions therefore come from the
+LEF of the hand-off, not from these notes.
 
-The top's share of the static drop is 2.3% of the supply on each rail, 16.1 mV at the typical
-corner's 0.70 V, where sign-off judges drop. The partition's own 0.7% comes on top of it, inside
-the partition.
+Supply
+======
 
-The load is eight partitions at 65 mW each, the top of the planned range (eight macros accessed at
+Supply pins
+-----------
+
+==========  ======================================  =============================================
+Level       Supply pins                             Grid below the pins
+==========  ======================================  =============================================
+partition   26 M6 straps of each net, west to       M1 and M2 rails, M5 straps (0.12 um, 5.4 um
+            east across the core, 0.288 um wide,    pitch), the key macros' M4 bars tied to the
+            one VDD and one VSS strap every         M5 straps that cross them
+            5.4 um
+top         M9 straps, south to north over the      M1 and M2 rails and M5 and M6 straps where
+            core, 1.6 um wide, a VDD and VSS pair   the top's own cells stand, M7 straps
+            every 14.784 um, 3.2 um apart           (0.544 um, 10.752 um pitch) over the whole
+                                                    core, M8 straps (1.6 um, a pair every
+                                                    16.2 um)
+==========  ======================================  =============================================
+
+The top's M7 straps cross the partitions' M6 straps and are tied to them. Sign-off draws a
+partition's current at the middle of each of its M6 straps, so the whole current of a partition
+arrives along one line down its middle. The M7 and M9 pairs are therefore spaced from the placed
+columns rather than from the core's edge. Eleven M7 pairs and eight M9 pairs fit the column step of
+118.272 um, and one M7 pair and one fed M9 pair are centred on every partition. M8 keeps its 16.2 um
+pitch.
+
+Feed points of the top
+----------------------
+
+The chip must feed the top on its M9 straps at the points that the drop analysis assumed. Each net
+is fed where one of its M9 straps crosses one of its M8 straps, which is where the grid has a node
+under the strap. Every second M9 pair is fed (every 29.568 um), and in each fed strap every second
+M8 crossing (every 32.4 um). Neighbouring fed columns are offset by half that step, so that the
+points of one net form a staggered lattice of 29.6 x 32.4 um. The VSS points lie on the other strap
+of each M9 and M8 pair (3.2 um west and 3.2 um south), moved half a step (16.2 um) along the column
+from VDD's. In the top's frame (origin at the die's lower left corner, R0):
+
+=====  ==========================  ====================================================  ======
+Net    Fed M9 straps, x (um)       Points along a fed strap, y (um)                      Points
+=====  ==========================  ====================================================  ======
+VDD    17.719 + 29.568 k,          6.28 + 32.4 j where k is even, 22.48 + 32.4 j where   170
+       k = 0 to 16                 k is odd, j = 0 to 9
+VSS    14.519 + 29.568 k,          19.28 + 32.4 j where k is even, 3.08 + 32.4 j where   170
+       k = 0 to 16                 k is odd, j = 0 to 9
+=====  ==========================  ====================================================  ======
+
+The points are listed one by one as the feed points of the top's sign-off configuration
+(``[power]`` sources of ``signoff/selenge_idx.toml``). ``flow/selenge_idx/power_drop.tcl`` writes
+them (``make drop-selenge_idx``, into ``reports/drop.sources.toml``) from the straps of the placed
+top, and they must be written again whenever the partitions or the M8 and M9 straps move.
+
+The chip's bumps or redistribution layer must reach all 340 points. The analysis holds every point
+at the supply (0.70 V at the typical corner, where drop is judged), so whatever the chip's own
+bumps and redistribution drop before a point adds to the figures below. At the slice's sign-off
+power on the workload (382.1 mW at TT, top-route-6) each rail carries 0.55 A, about 3.2 mA a point
+on average. Fewer points do not hold the top's share (see `How the grid was sized`_).
+
+Drop shares and results
+-----------------------
+
+The specification allows a static drop of 3% on each rail, shared between the levels, whose drops
+add: 0.7% for the partition, inside it, and 2.3% for the top, from the feed points to the
+partitions' pins and the top's cells.
+
+==========  ===============  ==============================  ====================================
+Level       Share            Measured                        Run
+==========  ===============  ==============================  ====================================
+partition   0.7% (4.9 mV)    0.28%                           route-4, whole sign-off run at
+                                                             aa0b828
+top         2.3% (16.1 mV)   1.59% on VDD, 1.58% on VSS,     top-route-6, whole sign-off run at
+                             at the partitions' middles      1990534
+==========  ===============  ==============================  ====================================
+
+Sign-off judges drop at TT (0.70 V), with each partition at its own run's power on the workload
+(46.08 mW) and the top's cells at theirs (13.5 mW). Partition and top together come to at most
+1.87% of the 3%. The release run judges the drop again on the layouts handed off.
+
+How the grid was sized
+----------------------
+
+The plan's load is eight partitions at 65 mW each, the top of its range (eight macros accessed at
 4 mW each, 2.7 mW on the macro clock pins and up to 30 mW of logic), and the top's own cells at
 37 to 38 mW, as the timer estimates them at an activity of 0.1 after the clock tree. That is
 0.56 W, or 0.80 A on each rail over 0.161 mm2 (3.5 W/mm2).
@@ -188,12 +204,9 @@ The load is eight partitions at 65 mW each, the top of the planned range (eight 
 M8 and M9 are no thicker than M7 in ASAP7. We price both at 0.4 ohm a square (10 ohm/um at the
 0.04 um minimum width, a little above the extraction rules' 8.4 and 8.9), so a 1.6 um strap is
 0.25 ohm/um, and the current spreads sideways through M8 and M9 from each feed point. The drop
-therefore follows the spacing of the feed points much more than the width of the straps. A feed
-point lies where an M9 strap crosses an M8 strap of the same net, which is where the grid has a
-node under it.
-
-The early drop runs (run record of the top's supply grid) gave, for the worst cell or partition
-pin of each rail:
+therefore follows the spacing of the feed points much more than the width of the straps. The early
+drop runs (run record of the top's supply grid) gave, for the worst cell or partition pin of each
+rail:
 
 =======  ================  =============  =========================================  ======  ======
 Run      M8 and M9 straps  Feed points    Pattern of one net's feed points           VDD     VSS
@@ -216,132 +229,61 @@ Halving the pitch of the M8 and M9 straps saves about 0.35 points at 160 feed po
 them to 2.0 um (M8's maximum width) another 0.1, so the straps stay at 1.6 um, a width that has
 passed the DRC deck.
 
-The grid therefore has M8 and M9 straps of 1.6 um, and feeds each net at every second M9 pair and
-every second M8 strap, with the VSS lattice shifted half a step along each column from the VDD one.
+On a grid laid on the core's own pitch, the line down a partition's middle lay 4 um from the nearest
+M7 pair and 13 um from the nearest fed M9 column, and the first whole sign-off run of the top
+(top-route-4) read 2.83% at ``u_partition_5``. Spacing the M7 pairs from the columns alone gave
+2.26% (drop-8), and spacing the M9 pairs as well gave 1.59% on VDD and 1.58% on VSS (drop-9), the
+figures that top-route-6 then read in its whole run.
 
-Sign-off draws a partition's current at the middle of each of its M6 straps, so the current of a
-whole partition arrives along one line down its middle. On a grid laid on the core's own pitch,
-that line lay 4 um from the nearest M7 pair and 13 um from the nearest fed M9 column, and the
-partitions read 2.8% at sign-off (run record of the top's supply grid). The M7 and M9 pairs are
-therefore spaced from the placed columns: eleven M7 pairs (10.752 um) and eight M9 pairs
-(14.784 um) to the column step of 118.272 um, with one M7 pair and one fed M9 pair centred on every
-partition. M8 keeps its 16.2 um pitch. Each net then has 170 feed points on a lattice of
-29.6 x 32.4 um, and sign-off reads 1.59% on VDD and 1.58% on VSS, at the partitions' middles. The
-chip's bumps or redistribution layer must reach these 340 points. The sign-off configuration lists
-them as its feed points, written by the drop run, and they must be written again whenever the
-partitions or the M8 and M9 straps move.
+The early drop run (``make drop-selenge_idx``) now draws each partition's current where sign-off
+does, at the middles of its M6 straps, and by default gives each partition its own sign-off power of
+46.08 mW. It reads 1.98% at the partitions of the adopted grid (drop-13), about 0.4 points above
+sign-off, and 3.04% on the grid laid on the core's pitch (drop-11). In that model the grid holds the
+top's share up to about 53 mW a partition, which is short of the plan's 65 mW (drop-14 reads 2.79%).
 
-The early drop run (``make drop-selenge_idx``) draws each partition's current where sign-off does,
-at the middles of its M6 straps, and by default gives each partition its own sign-off power of
-46.08 mW. It reads 1.98% at the partitions of the adopted grid, about 0.4 points above sign-off, and
-3.04% on the grid laid on the core's pitch (run record of the top's supply grid). In that model
-the grid holds the top's share up to about 53 mW a partition, which is short of the plan's 65 mW.
+Clocks
+======
 
-Scan
-====
+==============  ==========  ========  ========  ==================  ============  ======================
+Clock           Pin         Period,   Period,   Setup uncertainty   Hold          Tree
+                            func      shift                         uncertainty
+==============  ==========  ========  ========  ==================  ============  ======================
+``core_clk``    west edge   1.0 ns    10 ns     3% of the period    8 ps          gate copies, spine
+                                                                                  taps, balanced to the
+                                                                                  partitions' pins
+``fabric_clk``  north edge  2.5 ns    10 ns     3% of the period    8 ps          a plain tree
+==============  ==========  ========  ========  ==================  ============  ======================
 
-Synthesis maps every flop to DFFHQN (DFFHQx4 is kept out, as it has no scan twin). After the
-floorplan each DFFHQN becomes the SDFH of the same size and threshold, with SE on ``scan_en``. After
-global placement the flops are cut into chains by location. ``scan_en`` gets its buffer tree from
-the repair after placement. A pattern is shifted in as many cycles as the longest chain has flops,
-so the chains of both levels are kept to one length.
+The two clocks are asynchronous. Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, with 5%
+of on-chip variation on every cell and wire. One tree clocks both modes, and every clock gate passes
+the clock while ``scan_en`` is high, so the shift mode sees the functional tree. The partition has
+``core_clk`` only.
 
-Partition
----------
+Clock structure of the top
+--------------------------
 
-The partition's flops form two chains of equal length, each running up one half of its strip and
-back down the other, so that both ends lie by the outer edge. Each holds 1,328 flops.
-
-Top
----
-
-The top has 6,647 core flops and 139 fabric flops of its own. About half of the core flops lie in
-the 20 um west region, a quarter in the east region, and the rest in the spine, the column channels
-and the edge channels, as registers of the broadcast and refill wires. Five chains of core flops
-(16 and 18 to 21) and one of fabric flops (17) are stitched, so that core and fabric flops never
-share a chain. Chains 0 to 15 run inside the partitions (partition ``p`` has chains ``2p`` and
-``2p+1``), from the top's pins to the partition's own and back.
-
-A stitch that cuts the core flops into vertical strips west to east by count, as the partition
-does, cuts the west region into slivers about 7 um wide and 300 um long, and leaves one chain to
-collect the registers spread over the array from x = 135 to 488 um. The top's stitch cuts in two steps instead. The flops of one clock are split by x
-into a west part for half the chains, rounded up, and an east part for the rest, so that only two
-chains cross the array. Each part is then cut into bands by y, south first. The chain sizes are
-fixed before the cut, so that the chains of one clock differ by one flop at most:
-``ceil(6,647 / 5) = 1,330`` and ``floor(6,647 / 5) = 1,329``. Each chain runs east through the
-south half of its band, in columns of 5.4 um swept up and down in turn, and back west through the
-north half, so that both ends lie toward the west edge. Its ``scan_in`` and ``scan_out`` then move
-to the free M4 track of the west edge that is nearest its first and last flop.
-
-Once the clock tree is built, each chain of the top is cut again so that the flops of one clock
-leaf follow each other. A hop between two leaves needs hold buffers for the skew between them.
-Leaves are taken in the order in which the stitched chain first meets them, and within a leaf each
-next flop is the one nearest the flop before, starting from the ``scan_in`` pin. The ports, the
-output buffer and the membership of each chain stay. No chain ends on a synchronizer's first stage
-(``first_stage`` of ``sync_bit``, ``u_reset_sync.stage_1_n``): the stitch and the cut after the
-tree both move the last flop that is none to the end. Synthesis adds a suffix to each register's
-name (``first_stage$_DFF_P_``), so the patterns that name these stages end in ``*``.
-
-The chains of the routed top (run top-route-8), with their length and the inversions from
-``scan_in`` to ``scan_out`` as the chain trace counts them (every SDFH gives its output
-inverted, so an odd count shifts the pattern out inverted). The pins are on the west edge, and
-the positions are the centres of ``scan_in`` and ``scan_out``:
-
-===============================  ==========  ======  ==========  ====================================
-Chains                           Clock       Flops   Inversions  Flops lie in, pins at y (um)
-===============================  ==========  ======  ==========  ====================================
-0, 1, 4, 5, 8, 9, 12, 13         core_clk    1,328   1,328       north row of partitions, 304.9 to
-                                                                 305.7
-2, 3, 6, 7, 10, 11, 14, 15       core_clk    1,328   1,328       south row of partitions, 12.7 to
-                                                                 13.5
-16                               core_clk    1,329   1,329       west part, y 4.7 to 128.7; 81.8,
-                                                                 99.4
-17                               fabric_clk  139     139         north channel, x 116 to 257; 312.9,
-                                                                 316.2
-18                               core_clk    1,329   1,329       west part, y 128.7 to 181.0; 128.9,
-                                                                 158.2
-19                               core_clk    1,330   1,330       west part, y 181.0 to 316.6; 181.3,
-                                                                 230.0
-20                               core_clk    1,329   1,329       east part, y 4.7 to 157.8; 4.7,
-                                                                 107.2
-21                               core_clk    1,330   1,330       east part, y 157.8 to 316.3; 158.8,
-                                                                 312.7
-===============================  ==========  ======  ==========  ====================================
-
-The west part reaches x = 135.2 um, about the middle of the first column channel: it holds the
-west region and the registers of the spine, the edge channels and that column channel up to there. A pattern takes 1,330 shifts, 13.3 us at the 100 MHz shift clock, where the
-single core chain of 6,647 flops took 66.5 us (run record of the top's scan chains).
-
-The floorplan check holds the top to these targets: every chain from its ``scan_in`` to its
-``scan_out``, the chains of one clock within one flop of each other, no chain ending on a
-synchronizer's first stage, and no chain longer than the partitions' longest by more than 0.5%.
-The core flops do not divide into chains of exactly 1,328, and a sixth core chain would save two
-shifts (0.15%) for two more pins, so the bound, 1,334 flops, leaves room for the rounding of five
-chains. Four core chains (1,662 flops) or two chains run into one fail it.
-
-Clock trees
-===========
-
-``core_clk`` enters at the west edge, 33 um north of the spine's middle. Almost every register
-of the top sits behind a clock gate, and placement spreads a gate's registers over the west region,
-the spine and the channels, so the clock-tree stage first copies each gate once for every area
-that holds its registers: the north and south halves of the west and east regions, and, by column,
-the spine, each outer edge channel and each half of a column channel. Each copy stands at the
-middle of its registers, and no gate's registers span more than about 130 um. Six buffers then
-stand on the middle of the spine, one at each column's clock pins and one 6 um into each region,
-and every sink of a band hangs behind its tap: the partitions' pins, the gates and the ungated
-registers. The tree builder keeps the taps (RVT BUFx16f, held by ``dont_touch``), builds the way
-along the spine to them and the trees below them from LVT buffers of BUFx4f and up, and balances
+Almost every register of the top sits behind a clock gate, and placement spreads a gate's registers
+over the west region, the spine and the channels, so the clock-tree stage first copies each gate
+once for every area that holds its registers: the north and south halves of the west and east
+regions, and, by column, the spine, each outer edge channel and each half of a column channel. Each
+copy stands at the middle of its registers, and no gate's registers span more than about 130 um. Six
+buffers then stand on the middle of the spine, one at each column's clock pins and one 6 um into
+each region, and every sink of a band hangs behind its tap: the partitions' pins, the gates and the
+ungated registers. The tree builder keeps the taps (RVT BUFx16f, held by ``dont_touch``), builds the
+way along the spine to them and the trees below them from LVT buffers of BUFx4f and up, and balances
 it all with a skew limit of 40 ps. ``fabric_clk`` gets a plain tree. Clock wires run on M4 to M7.
 
-Each partition's view carries the latency of its own tree (about 190 ps at SS, as a
-``max_clock_tree_path`` arc), and the tree builder counts it, so the partitions' pins are clocked
+Each partition's view carries the latency of its own tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, and the tree builder counts it, so the partitions' pins are clocked
 that much earlier than the top's registers, and the registers at both ends of the spine and channel
-wires see one clock. The farthest column sets the latency: column 3's tap, 426 um from the port,
-is reached at 215 ps at SS, its pins 35 ps later, and its registers 191 ps after that.
+wires see one clock. At the slew of the top's tree the view adds 193.2 ps at SS (top-clock-10). The
+farthest column sets the latency: column 3's tap, 426 um from the port, is reached at 215 ps at SS,
+its pins 35 ps later, and its registers 191 ps after that.
 
-On the routed top (run top-clock-10) the latency is the same in both modes, since one tree clocks
-both and the gates pass the clock while ``scan_en`` is high:
+Latency and skew
+----------------
+
+``core_clk`` at the top, on the routed top of run top-clock-10:
 
 ======  ======  ===========  ==========================  =============  ==============
 Corner  Mode    Latency      Top registers, late         Late against   Port registers
@@ -363,6 +305,38 @@ is 30.8 ps, and the clock pins' slew at TT is at most 29.4 ps. The partitions' r
 pins plus the view, come at 440.8 ps at SS. The breakdown report gives the way to each partition's
 pin, each tap and each gate, at one corner a session with that corner's view of the partition.
 
+``fabric_clk`` reached its registers at a mean of 181.3 ps at SS, and the AHB-Lite port's 113
+registers lay within 12.9 ps of each other, in the port clock check at commit 1cc7396 (run record of
+the own checks, Port clocks), on the top before its clock structure changed. Its latency at TT and
+FF, and at SS on the top handed off, is (release run).
+
+``core_clk`` at the partition, route-4:
+
+======  ======  ===============  ===============  ====================  ===================
+Corner  Mode    Latency          Skew             View, early and late  Port registers
+                                                  (ideal edge)          from the view
+======  ======  ===============  ===============  ====================  ===================
+SS      func    183 ps           18.5 ps          151.4 and 181.3 ps    +6.5 ps at most
+SS      shift   (release run)    (release run)    not modelled          +5.9 ps at most
+TT      func    (release run)    (release run)    (release run)         not measured
+TT      shift   (release run)    (release run)    not modelled          not measured
+FF      func    (release run)    (release run)    (release run)         not measured
+FF      shift   (release run)    (release run)    not modelled          not measured
+======  ======  ===============  ===============  ====================  ===================
+
+The latency and skew at SS are route-4's, from the run record of the partition's routing, which
+gives no other corner and does not name the mode. They are timed with the BUFx4 that the SDC puts on
+every input, the clock included. The view is written without that driver, as the top supplies the
+real edge, so its arcs are read at zero slew. They are the mean early and late arrival over the
+partition's 2,656 flops (151.8 and 181.7 ps on the layout), and the port budgets count from their
+midpoint of 166.3 ps. The last column is the port clock check of the same run record as above, in
+which the port registers of the query, reset, refill and score ports lie within 6.5 ps of that
+midpoint, and the scan ports within 5.9 ps in the shift mode. The views are written in the
+functional mode only, so the shift mode is not modelled. That check reads SS alone.
+
+Balancing the chip's tree
+-------------------------
+
 The chip clocks sixteen slices and balances its tree to their ``core_clk`` pins, which removes the
 latency of a slice but not its variation. A path between a slice's port register and the chip's own
 logic shares none of the slice's tree, and the chip's registers beside the slice are clocked that
@@ -370,20 +344,327 @@ much later to match, so timing takes the slice's latency 5% late on one side and
 chip's tree 5% early on the other: 10% of the latency is lost to every such path. We give that loss
 no more than 5% of the period, the share that sign-off grants a port register's distance from the
 mean, so the top's latency at SS is held to 500 ps (50% of the period). top-clock-10 reads 431 ps,
-69 ps inside the bound; the tree before it read 595 ps (run record of the top's clock structure).
+69 ps inside the bound. The tree before it read 595 ps (run record of the top's clock structure).
 
-Threshold mix
-=============
+The port budgets of ``fabric_clk`` count from the mean of the top's fabric registers in the same
+way (see `Constraints and port budgets`_).
 
-Synthesis and repair may use RVT, LVT and SLVT cells, and repair after the clock tree reaches for
-SLVT on the long top-level wires, so the routed top comes out with about 25% SLVT logic cells. A
-last stage on the routed top swaps every SLVT cell back to its LVT twin one at a time, and keeps the
-swap only while every path through the cell keeps 21 ps of setup slack at SS (the 20 ps repair
-margin and a 1 ps guard), the worst hold slack is no worse, and no slew or load limit is newly
-broken. The two layouts differ only in their implant layers, so nothing is placed or routed again.
-The stage times the layout as sign-off does, on the same extraction and one corner a session, and
-at the 20 worst endpoints the flow read at most 0.23 ps more slack than sign-off (run record of the
-flow's timing against sign-off's), so a guard of 1 ps is enough. The partition needs no such stage.
+Listed miss and a timer hazard
+------------------------------
+
+The top balances its tree to the partitions' pins plus the view's late latency. The project's own
+port clock check asks that each top register on a boundary wire lie within 20 ps of its partition's
+pin plus the view's latency, the top's part of the 30 ps skew that the partition's budgets assume
+(see `Constraints and port budgets`_). On top-clock-10 the check passed, with the boundary registers
+within 17.1 ps. On the top of the current flow, with the five core chains stitched on the same tree,
+it fails, and the sign-off pending list records the miss. Those registers stray up to 41.3 ps
+(refill), 30.8 ps (score) and 29.6 ps (query), and the core's port registers spread 41.9 ps against
+40 ps. Sign-off's own clock check passes, with the port registers within 12.6 ps of the mean, and
+flat timing across the hierarchy passes.
+
+A timer that reads the kit's clock gate cells with ``scan_en`` held at 1 by case analysis may not
+pass the rising clock edge through them. In OpenSTA 3.1.0 their fall arcs from CLK to GCLK carry
+conditions and the rise arc has none, and 2,480 of the partition's 2,664 registers had no rising
+clock arrival in the shift mode (run record of the own checks, Port clocks). A chip timer that shows
+the slice's registers unclocked in the shift mode is meeting this limit of the timer, not a fault of
+the slice.
+
+Constraints and port budgets
+============================
+
+Both levels have one SDC file in ``constraints/``, read in every mode. ``SIGNOFF_MODE`` selects the
+mode (``func`` when it is not set):
+
+=========  ===========================  ============================================
+Mode       ``scan_en``                  Clocks
+=========  ===========================  ============================================
+func       held 0 by case analysis      ``core_clk`` 1.0 ns, ``fabric_clk`` 2.5 ns
+shift      held 1 by case analysis      both 10 ns
+=========  ===========================  ============================================
+
+Besides the clocks' uncertainty and the 5% derate on every cell and wire, the key macro's cells take
+a derate of their own (see `The key macro model`_). Port delays are written through
+``at_mean_arrival``, so after the clock tree they count from the register whose clock arrival is
+nearest the mean of the level's registers. Times are in ps and capacitances in fF. Every minimum
+delay is 0.
+
+The top's budgets are the specification's, set down in the top's locked sign-off limits
+(``signoff/selenge_idx.limits.toml``), which the SDC follows. The partition's are our own, derived
+below from the top's wires and set down in the partition's sign-off configuration
+(``signoff/score_partition.toml``, not locked) and its SDC.
+
+Top
+---
+
+========================================  ==========  ============  ============  ====================
+Ports                                     Clock       func          shift         Rests on
+========================================  ==========  ============  ============  ====================
+``west_valid``, ``west_kind``,            core_clk    450 ps in     2.5 ns in     west port limit
+``west_last``, ``west_data``
+``west_ready``, ``west_query_credit``     core_clk    250 ps out    2.5 ns out    quarter of a period
+``east_valid``, ``east_last``,            core_clk    400 ps out    2.5 ns out    east port limit
+``east_data``
+``ahb_*`` (``ahb_hresetn`` included)      fabric_clk  1.375 ns      2.5 ns        AHB-Lite port limit
+``scan_in``, ``scan_out`` 0 to 16,        core_clk    250 ps        2.5 ns        quarter of a period
+18 to 21
+``scan_in``, ``scan_out`` 17              fabric_clk  625 ps        2.5 ns        quarter of a period
+``core_rst_n``                            none        1.0 ns bound  10 ns bound   crossing exception
+========================================  ==========  ============  ============  ====================
+
+Each figure is the time outside the top. The specification's limits give the west port 450 ps
+(a NoC router alongside), the east port 400 ps (the gather unit alongside) and the AHB-Lite port
+1.375 ns (the fabric is far), in the functional mode. Every other port, and every port in the shift
+mode, keeps a quarter of its clock's period outside. Every input is driven by a BUFx2 and every
+output loads 5 fF, as the limits also give.
+
+The core and fabric clocks are asynchronous. Every crossing goes through ``sync_bit`` or a
+four-phase handshake whose data is held until the synchronized request is seen, so the crossings
+have no hold check (``set_false_path -hold``) and a maximum delay of one core period with clock
+latency ignored. That keeps the bits of a crossing word within one cycle of the faster clock of each
+other, well inside the two synchronizer stages that the request takes. ``core_rst_n`` enters
+``reset_sync`` only and gets the same bound from its pin. ``ahb_hresetn`` is timed as an AHB-Lite
+input. There is no other exception.
+
+Partition
+---------
+
+The partition's budgets are taken from the wires of the top that feed it, and hold in both modes as
+shares of the period.
+
+==================================================  ====================  ===========  ============
+Ports                                               Edge                  Outside      Inside (func)
+==================================================  ====================  ===========  ============
+``query_start``, ``query_half``, ``query_chunk``,   inner (north)         60%          370 ps
+``query_weight``, ``core_rst_n``
+``refill_valid``, ``refill_address``,               outer (south)         60%          370 ps
+``refill_beat``, ``refill_data``
+``score_valid``, ``score_value``                    outer (south)         60%          370 ps
+``scan_in``, ``scan_out``                           outer (south)         40%          570 ps
+==================================================  ====================  ===========  ============
+
+Inputs are driven by a BUFx4 and outputs load 8 fF.
+
+The query chunk, weight, start and half are registered once where the spine leaves the west region.
+That register drives the input registers of all eight partitions in one cycle, over about 470 um of
+buffered M6 to the far end of column 3. At SS a DFFHQNx1 gives its output after about 65 ps, and a
+BUFx6f that drives 100 um of M6 (0.0119 kohm and 0.176 fF a micron) takes about 54 ps plus 8 ps for
+the wire itself, so the spine costs about 290 ps. With about 30 ps of skew between the top's and a
+partition's registers and 5% of variation, the top needs about 400 ps of its 600. The partition
+keeps 370 ps (after 30 ps of uncertainty) from its pin to the input register, which sits at the pin
+and needs under 100 ps.
+
+The synchronized core reset reaches the partitions from a top register in the same way, and the
+refill buses run along the outer edge channel of each row from the west region, about as far as the
+spine. The scores leave an output register at the outer edge and run along the same channel to the
+top's input register in the east region, up to about 460 um for partition 0. Both get the same 60%.
+
+Inputs are driven by the last repeater of a spine or channel wire (taken as a BUFx4), and each
+output loads the first repeater of its channel (about 1 fF) through a stub of up to 40 um of M4
+(about 7 fF), so 8 fF.
+
+The scan ports connect straight to the top's ``scan_in`` and ``scan_out``, which keep a quarter of
+their period outside the top. The wire from the top's pins to the far partition takes up to another
+15%, so a partition keeps 40% outside for them.
+
+Of the 30 ps of skew in the top's share of a boundary wire, the project's own port clock check gives
+10 ps to the partition, whose port registers must lie within 10 ps of the view's latency, and 20 ps
+to the top (see `Latency and skew`_).
+
+The abstract views of the partition (LEF and Liberty, one corner a session) are written with
+``SDC_NO_DRIVERS`` set, which leaves the driving cells out. A timing model counts the driving cell
+of the clock port into every arc, so it is left for the top to add. The top's SDC honours the same
+setting.
+
+Resets
+======
+
+The slice has two resets, and neither needs the other. ``core_rst_n`` resets the core clock domain,
+the partitions included, and ``ahb_hresetn`` the register file on the fabric clock. Every flip-flop
+has a synchronous reset or none, since ASAP7's scan flip-flops have no asynchronous reset, so a
+reset acts only on clock edges. Its clock must therefore run while it is low, and ``scan_en`` must
+be 0, or the flops take their scan inputs instead. At power-up both may be asserted together. With
+both held low from the start, the four-state reset check finds no control output unknown from the
+8th core cycle and the 4th fabric cycle on, where it starts to sample (``make reset-x-check``, run
+record of the own checks).
+
+Core reset
+----------
+
+``core_rst_n`` is asynchronous at the pin and active low. ``reset_sync`` takes it through two
+flip-flops, and a register for each group of units carries it to the top's units, with one more
+register for each partition and one inside it. The order is the same for both edges of the pin.
+Edges are counted from the first ``core_clk`` edge at which the first synchronizer stage takes the
+new level, which can be one edge later than the pin suggests.
+
+====  ==============================================  ==============================================
+Edge  core_rst_n falls                                core_rst_n rises
+====  ==============================================  ==============================================
+1     first synchronizer stage                        first synchronizer stage
+2     second stage, the core reset is synchronized    second stage
+3     the reset registers of the top's units are      the reset registers clear; ``west_ready`` and
+      set; ``west_ready`` and ``west_query_credit``   ``west_query_credit`` go high
+      go low
+4     the top's units reset; ``east_valid`` and       the first west beat can be accepted; the
+      ``east_last`` go low; the partitions' reset     partitions' reset pins go high
+      pins go low
+5     the partitions' own reset register              the partitions' own reset register
+6     the partitions' registers reset                 the partitions run
+====  ==============================================  ==============================================
+
+A core reset drops ``west_ready``, ``west_query_credit``, ``east_valid`` and ``east_last`` and holds
+them low. It abandons the running and the waiting pass, frees both query registers, restarts both
+west framers and marks both halves empty. STATUS shows the core in reset (bit 4) within 3 fabric
+cycles and 1 core cycle of edge 3, and PASS_COUNT and LIST_COUNT read 0 once the reset has crossed.
+The ERROR bits keep their values, and the register port keeps answering throughout.
+
+After the release, the first west beat can be accepted at edge 4. Both halves are empty and the
+active half is 0, so the first access that scores is a refill of 2,048 key beats, followed by a
+query with ``swap`` set. A query without ``swap`` before that is dropped with EMPTY_HALF. The
+partitions leave reset long before the first query can reach them.
+
+Until edge 4 the slice runs on as before. The east port takes the reset at edge 4, so a list whose
+first beat is presented after edge 3 loses its second beat. The receiver must drop a first beat that
+no ``east_last`` follows. The testbench does not judge the east port in the six cycles after the pin
+falls, so this case is not verified, either way. The shortest core reset that the testbench applies
+is about nine core cycles. The reset travels as a pulse of the length the pin was sampled low, and
+shorter resets are not verified.
+
+Fabric reset
+------------
+
+``ahb_hresetn`` is active low, and the register file uses it directly as a synchronous reset. The
+SDC times both its edges as those of an AHB-Lite input (1.375 ns outside), so the chip must drive it
+from the fabric clock's domain.
+
+At the first ``fabric_clk`` edge at which it is low, the register file takes its reset values: the
+ERROR bits clear, the counts read 0, and the fabric side of every crossing handshake returns to its
+idle state. While it is low the port takes no transfer, drives ``ahb_hreadyout`` high,
+``ahb_hresp`` low and ``ahb_hrdata`` to 0. Scoring, passes and lists go on, and an error event that
+the core raised during the reset is reported once the reset ends.
+
+The first access after a fabric reset may come straight away. A transfer whose address phase ends
+at the first edge with ``ahb_hresetn`` high is taken with no wait state, and the testbench checks a
+write and reads in that cycle.
+
+Scan chains
+===========
+
+Synthesis maps every flop to DFFHQN (DFFHQx4 is kept out, as it has no scan twin). After the
+floorplan each DFFHQN becomes the SDFH of the same size and threshold, with SE on ``scan_en``. After
+global placement the flops are cut into chains by location. ``scan_en`` gets its buffer tree from
+the repair after placement. A pattern is shifted in as many cycles as the longest chain has flops,
+so the chains of both levels are kept to one length. Every chain shifts at the shift mode's 10 ns,
+on the clock of its own flops. Every SDFH gives its output inverted, so a chain with an odd count of
+flops shifts a pattern out inverted.
+
+Partition
+---------
+
+The partition's flops form two chains of equal length, each running up one half of its strip and
+back down the other, so that both ends lie by the outer edge. Each holds 1,328 flops and shifts a
+pattern out true. Their ports, ``scan_in[1:0]`` and ``scan_out[1:0]``, are on the outer edge.
+
+Top
+---
+
+The top has 6,647 core flops and 139 fabric flops of its own. About half of the core flops lie in
+the 20 um west region, a quarter in the east region, and the rest in the spine, the column channels
+and the edge channels, as registers of the broadcast and refill wires. Five chains of core flops
+(16 and 18 to 21) and one of fabric flops (17) are stitched, so that core and fabric flops never
+share a chain. Chains 0 to 15 run inside the partitions (partition ``p`` has chains ``2p`` and
+``2p+1``), from the top's pins to the partition's own and back, with no register of the top.
+
+The chains of the routed top (run top-route-8) follow. The chain trace counts as many inversions
+from ``scan_in`` to ``scan_out`` as each chain has flops, which sets the pattern's polarity at
+``scan_out``. The pins are on the west edge, and the positions are the centres of ``scan_in`` and
+``scan_out``:
+
+===============================  ==========  ======  ========  ====================================
+Chains                           Clock       Flops   Pattern   Flops lie in, pins at y (um)
+                                                     out
+===============================  ==========  ======  ========  ====================================
+0, 1, 4, 5, 8, 9, 12, 13         core_clk    1,328   true      north row of partitions, 304.9 to
+                                                               305.7
+2, 3, 6, 7, 10, 11, 14, 15       core_clk    1,328   true      south row of partitions, 12.7 to
+                                                               13.5
+16                               core_clk    1,329   inverted  west part, y 4.7 to 128.7; 81.8,
+                                                               99.4
+17                               fabric_clk  139     inverted  north channel, x 116 to 257; 312.9,
+                                                               316.2
+18                               core_clk    1,329   inverted  west part, y 128.7 to 181.0; 128.9,
+                                                               158.2
+19                               core_clk    1,330   true      west part, y 181.0 to 316.6; 181.3,
+                                                               230.0
+20                               core_clk    1,329   inverted  east part, y 4.7 to 157.8; 4.7,
+                                                               107.2
+21                               core_clk    1,330   true      east part, y 157.8 to 316.3; 158.8,
+                                                               312.7
+===============================  ==========  ======  ========  ====================================
+
+The scan shift check shifted every chain of top-route-8 with exactly these lengths and polarities.
+The lengths follow from the flop counts, and the polarities from the lengths as long as repair puts
+no inverter into a chain. The check traces both on every build it runs on. The regions
+and pin positions come from the stitch of each build and move with it, so the chip takes the pins
+from the hand-off LEF. The west part reaches x = 135.2 um, about the middle of the first column
+channel: it holds the west region and the registers of the spine, the edge channels and that column
+channel up to there. A pattern takes 1,330 shifts, 13.3 us at the 100 MHz shift clock, where the
+single core chain of 6,647 flops took 66.5 us (run record of the top's scan chains).
+
+A stitch that cuts the core flops into vertical strips west to east by count, as the partition
+does, cuts the west region into slivers about 7 um wide and 300 um long, and leaves one chain to
+collect the registers spread over the array from x = 135 to 488 um. The top's stitch cuts in two
+steps instead. The flops of one clock are split by x into a west part for half the chains, rounded
+up, and an east part for the rest, so that only two chains cross the array. Each part is then cut
+into bands by y, south first. The chain sizes are fixed before the cut, so that the chains of one
+clock differ by one flop at most: ``ceil(6,647 / 5) = 1,330`` and ``floor(6,647 / 5) = 1,329``. Each
+chain runs east through the south half of its band, in columns of 5.4 um swept up and down in turn,
+and back west through the north half, so that both ends lie toward the west edge. Its ``scan_in``
+and ``scan_out`` then move to the free M4 track of the west edge that is nearest its first and last
+flop.
+
+Once the clock tree is built, each chain of the top is cut again so that the flops of one clock
+leaf follow each other. A hop between two leaves needs hold buffers for the skew between them.
+Leaves are taken in the order in which the stitched chain first meets them, and within a leaf each
+next flop is the one nearest the flop before, starting from the ``scan_in`` pin. The ports, the
+output buffer and the membership of each chain stay. No chain ends on a synchronizer's first stage
+(``first_stage`` of ``sync_bit``, ``u_reset_sync.stage_1_n``): the stitch and the cut after the
+tree both move the last flop that is none to the end. Synthesis adds a suffix to each register's
+name (``first_stage$_DFF_P_``), so the patterns that name these stages end in ``*``.
+
+The floorplan check holds the top to these targets: every chain from its ``scan_in`` to its
+``scan_out``, the chains of one clock within one flop of each other, no chain ending on a
+synchronizer's first stage, and no chain longer than the partitions' longest by more than 0.5%.
+The core flops do not divide into chains of exactly 1,328, and a sixth core chain would save two
+shifts (0.15%) for two more pins, so the bound, 1,334 flops, leaves room for the rounding of five
+chains. Four core chains (1,662 flops) or two chains run into one fail it.
+
+The key macro model
+===================
+
+The key memory is eight ``fakeram_256x64`` macros in each partition. The macro has a typical view
+only, and the timing, the power and the drop of the slice rest on it in part.
+
+The one view is read at every corner, and the SDC of both levels derates the macro's cell delays 10%
+early and late, where other cells take 5%. Every port of the partition is registered at its pin, so
+no port arc of either level passes through a macro's timing arcs. The paths into and out of the
+macros lie inside the partition, and only the partition's own sign-off run judges them. In route-3
+the macros' inputs kept at least 14.9 ps beyond their 50 ps hold at FF, and their read paths had
+657 ps to spare at SS (run record of the partition's routing).
+
+Sign-off counts the specification's estimate of 4 mW for each accessed macro, as the partition's
+locked limits give it, since the macro has no power model for an access. With all eight read during
+a pass that is up to 32 mW of a partition's 46.08 mW on the workload (route-4, whole sign-off run at
+aa0b828), and up to 256 mW of the slice's 382.1 mW (top-route-6). The macro's Liberty adds 1.345 pJ
+for each clock edge, which gating to read and write cycles keeps near 2.7 mW a partition. Sign-off
+notes the macro's timing and power as estimates.
+
+The drop of both levels is computed from that power, so the 0.28% and 1.59% rest on the same
+estimate. In the early drop run's model the top holds its 2.3% share up to about 53 mW a partition
+(see `How the grid was sized`_), so a macro that draws more than its estimate eats into that margin.
+
+The GDS merge of both levels keeps ``fakeram_256x64`` as an empty cell (run record of the
+partition's routing), so the chip's own GDS merge must bring in the macro's layout. The withdrawn
+``fakeram_256x128`` is named nowhere in the sources or the hand-off (see `Checks of the hand-off`_).
 
 Hand-off
 ========
@@ -392,22 +673,52 @@ Hand-off
 level, from the databases that sign-off judges: the routed partition (``9_route``) and the
 recovered top (``9_threshold``). Nothing there is committed.
 
-================================  =================================================================
-File                              Contents
-================================  =================================================================
-``LEVEL.gds``                     the flow's final GDS, the top's with the partitions merged
-``LEVEL.lef``                     abstract: size, signal pins with their layers, supply pins, and
-                                  obstructions on every layer the level uses (M1 to M6 in the
-                                  partition, M1 to M9 in the top)
-``LEVEL_ss.lib``, ``_tt``,        timing models at SS, TT and FF, each written in a session with
-``_ff``                           that corner alone
-``LEVEL.v``, ``LEVEL.pg.v``       the routed netlist, and the same with supply connections for LVS
-``LEVEL.spef``                    parasitics of the routed DEF, extracted as sign-off extracts them
-``LEVEL.func.sdc``, ``.shift``    the level's SDC in each mode, written out in plain SDC
-``strip_platform.sh``             the script that removes the 256x128 macro from a platform copy
-``manifest.csv``                  each file with its level, the stage and log that made it, the
-                                  commit and whether the tree was clean, and its sha256
-================================  =================================================================
+================================  ==========================================  ========================
+File                              Contents                                    Written by
+================================  ==========================================  ========================
+``LEVEL.gds``                     the flow's final GDS, the top's with the    ``10_final``, the GDS
+                                  partitions merged                           merge of the routed DEF
+``LEVEL.lef``                     abstract: size, signal pins with their      ``views_ss``
+                                  layers, supply pins, and obstructions on
+                                  every layer the level uses
+``LEVEL_ss.lib``, ``_tt``,        timing models at SS, TT and FF, each        ``views_ss``, ``_tt``,
+``_ff``                           written in a session with that corner       ``_ff``, with a header
+                                  alone                                       from
+                                                                              ``scripts/handoff.py``
+``LEVEL.v``                       the routed netlist                          ``9_route`` (partition),
+                                                                              ``9_threshold`` (top)
+``LEVEL.pg.v``                    the same with supply connections, for LVS   ``handoff_netlist``
+``LEVEL.spef``                    parasitics of the routed DEF, extracted     ``9_extract``
+                                  as sign-off extracts them
+``LEVEL.func.sdc``, ``.shift``    the level's SDC in each mode, written out   ``sdc_func``,
+                                  in plain SDC                                ``sdc_shift``
+``strip_platform.sh``             the script that removes the 256x128 macro   a copy of the project's
+                                  from a platform copy                        own script
+``README.txt``                    a list of the files                         ``scripts/handoff.py``
+``manifest.csv``                  each file with its level, the stage and     ``scripts/handoff.py``,
+                                  log that made it, the commit and whether    at every ``make handoff``
+                                  the tree was clean, and its sha256
+================================  ==========================================  ========================
+
+The runs behind the files:
+
+===============  ==================================================  =================================
+Level            Layout and its sign-off                             Hand-off files
+===============  ==================================================  =================================
+partition        route-4, the same DEF since commit c010154,         handoff-1 at commit 13adb5f;
+                 rebuilt byte for byte at aa0b828 and 1f4261e        (release run)
+                 (GDS SHA-256 ``58bce7ed...``); whole sign-off
+                 run at aa0b828
+top              the current flow's top, with the clock structure    handoff-1 at commit 13adb5f, on
+                 of top-clock-10, the five core chains of            the top of that commit's flow;
+                 top-route-8 and a hold margin of 10 ps, whose       (release run)
+                 whole sign-off run is still to come (release
+                 run). The last whole run, top-route-6 at
+                 1990534, judged the top before those changes.
+===============  ==================================================  =================================
+
+The manifest of each build names the commit and stage behind every file, so the release run's
+manifest is the record of what the chip receives.
 
 ASAP7's platform has one set of extraction rules, so each level has one SPEF, and the manifest says
 so. The SDC files are written by a session that read the project's SDC with ``SIGNOFF_MODE`` set,
@@ -415,12 +726,25 @@ on the extracted layout at SS, so the port budgets of ``at_mean_arrival`` appear
 pin picked at SS. The drivers and loads in them are those sign-off reads.
 
 The timing models are written like the partition's views, from the SDC in the functional mode with
-``SDC_NO_DRIVERS`` set, which the top's SDC now honours as the partition's does. Each model begins
-with a comment that gives its corner, its SPEF, the typical-only key macro and its 10% derate and
-the SDC mode. Their setup and hold arcs already hold the SDC's 5% derates, while the clock-to-output
-arcs hold none, so whoever reads a model must derate the cell 5% early and late, as our own SDC
-does at the top. The read-back below showed this: with the derates left off the model, the
-partition's outputs came out 16 to 20 ps apart from the layout.
+``SDC_NO_DRIVERS`` set. Each model begins with a comment that gives its corner, its SPEF, the
+typical-only key macro and its 10% derate and the SDC mode. Their setup and hold arcs already hold
+the SDC's 5% derates, while the clock-to-output arcs hold none, so whoever reads a model must derate
+the cell 5% early and late, as our own SDC does at the top. The read-back below showed this: with
+the derates left off the model, the partition's outputs came out 16 to 20 ps apart from the layout.
+
+The recovered top
+-----------------
+
+Synthesis and repair may use RVT, LVT and SLVT cells, and repair after the clock tree reaches for
+SLVT on the long top-level wires, so the routed top comes out with about 25% SLVT logic cells. A
+last stage on the routed top swaps every SLVT cell back to its LVT twin one at a time, and keeps the
+swap only while every path through the cell keeps 21 ps of setup slack at SS (the 20 ps repair
+margin and a 1 ps guard), the worst hold slack is no worse, and no slew or load limit is newly
+broken. The two layouts differ only in their implant layers, so nothing is placed or routed again,
+and the top's files come from this stage. The stage times the layout as sign-off does, on the same
+extraction and one corner a session, and at the 20 worst endpoints the flow read at most 0.23 ps
+more slack than sign-off (top-timing-2, run record of the flow's timing against sign-off's), so a
+guard of 1 ps is enough. The partition needs no such stage.
 
 Checks of the hand-off
 ----------------------
@@ -468,17 +792,17 @@ selenge_idx         635     1,205       -34.6 ps, hold of ``ahb_haddr[5]``     f
 ==================  ======  ==========  =====================================  ===================
 
 At the top, every output agrees within 2.9 ps, the west data, scan and reset inputs within 2.5 ps
-and ``west_valid`` within 4.8 ps, inside its bound. The misses are the
-inputs of the AHB-Lite port that reach the register file's control (``ahb_haddr``, ``ahb_hsel``,
-``ahb_htrans``, ``ahb_hready``, ``ahb_hresetn``, ``ahb_hwrite``) and the hold of ``west_kind``. On
-all of them the model asks less than the layout: the setup arcs are 12 to 25 ps short and the hold
-arcs 9 to 35 ps short, so a chip timed with the top's model is optimistic at these inputs. The
-write data inputs of the same port agree within 0.7 ps. On ``ahb_hsel`` the layout's hold path
-needs the capture clock's late latency (175 ps), and the model's arc matches that latency taken
-early (about 158 ps) to within a ps, but the cause is not settled. Until it is, the chip must time the AHB-Lite
-inputs and ``west_kind`` with the top's netlist and SPEF, or keep 25 ps of setup and 35 ps of hold
-at them. This is a listed miss: ``make readback-selenge_idx`` fails, and with it
-``make handoff-check``.
+and ``west_valid`` within 4.8 ps, inside its bound. The misses are the inputs of the AHB-Lite port
+that reach the register file's control (``ahb_haddr``, ``ahb_hsel``, ``ahb_htrans``,
+``ahb_hready``, ``ahb_hresetn``, ``ahb_hwrite``) and the hold of ``west_kind``. On all of them the
+model asks less than the layout: the setup arcs are 12 to 25 ps short and the hold arcs 9 to 35 ps
+short, so a chip timed with the top's model is optimistic at these inputs. The write data inputs of
+the same port agree within 0.7 ps. On ``ahb_hsel`` the layout's hold path needs the capture clock's
+late latency (175 ps), and the model's arc matches that latency taken early (about 158 ps) to within
+a ps, but the cause is not settled. Until it is, the chip must time the AHB-Lite inputs and
+``west_kind`` with the top's netlist and SPEF, or keep 25 ps of setup and 35 ps of hold at them.
+This is a listed miss: ``make readback-selenge_idx`` fails, and with it ``make handoff-check``. The
+TT and FF models were not read back.
 
 ``make handoff-check`` builds the hand-off and runs all three checks. ``make own-checks`` runs the
 withdrawn-name check (as ``handoff-withdrawn``, which builds the hand-off first) and the
