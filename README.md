@@ -113,6 +113,12 @@ named anywhere and reads each level's Liberty back against its layout. The top's
 listed miss: its model is up to 25 ps short in setup and 35 ps in hold at the AHB-Lite control
 inputs.
 
+Chip integration works from `doc/integration.rst`. It gives both levels' outlines, pin sides and
+layers, the supply straps with the 340 feed points that the drop analysis assumed, the clock
+latency and skew by corner and mode, the port budgets and what they rest on, the order of both
+resets, the scan chains, what rests on the key macro's typical-only model, and the run behind each
+hand-off file.
+
 The layout of each level is built stage by stage, for example `make route-score_partition`,
 `make gds-score_partition` and `make gds-selenge_idx`. Every stage saves its database under
 `build/flow/`.
