@@ -10,53 +10,94 @@ signal "in cycle n" is the value that the edge ending cycle n samples.
 Top-level ports
 ===============
 
-=====================  ====  =====  ==========  ===============================================
-Port                   Dir   Width  Clock       Use
-=====================  ====  =====  ==========  ===============================================
-core_clk               in    1      (clock)     core clock, 1.0 ns
-core_rst_n             in    1      (async)     core reset, active low, asynchronous at the pin
-fabric_clk             in    1      (clock)     register port clock, 2.5 ns
-ahb_hresetn            in    1      fabric_clk  fabric reset, active low, deasserted synchronously
-west_valid             in    1      core_clk    a west beat is presented
-west_kind              in    1      core_clk    0 key beat, 1 query beat
-west_last              in    1      core_clk    last beat of a message of this kind
-west_data              in    256    core_clk    beat data
-west_ready             out   1      core_clk    the beat presented is accepted
-west_query_credit      out   1      core_clk    a query may be started
-east_valid             out   1      core_clk    a list beat is presented
-east_last              out   1      core_clk    second beat of a list
-east_data              out   248    core_clk    eight list entries
-ahb_hsel               in    1      fabric_clk  AHB-Lite slave select
-ahb_haddr              in    12     fabric_clk  byte address
-ahb_htrans             in    2      fabric_clk  transfer type
-ahb_hwrite             in    1      fabric_clk  write
-ahb_hsize              in    3      fabric_clk  transfer size
-ahb_hready             in    1      fabric_clk  previous transfer complete
-ahb_hwdata             in    32     fabric_clk  write data
-ahb_hrdata             out   32     fabric_clk  read data
-ahb_hreadyout          out   1      fabric_clk  transfer done
-ahb_hresp              out   1      fabric_clk  0 OKAY, 1 ERROR
-scan_en                in    1      (static)    scan shift enable, 0 in functional mode
-scan_in                in    22     (shift)     chain inputs
-scan_out               out   22     (shift)     chain outputs
-=====================  ====  =====  ==========  ===============================================
+=====================  ====  =====  ==========  ==========  ===========================================
+Port                   Dir   Width  Clock       In reset    Use
+=====================  ====  =====  ==========  ==========  ===========================================
+core_clk               in    1      (clock)                 core clock, 1.0 ns
+core_rst_n             in    1      (async)                 core reset, active low, asynchronous at the
+                                                            pin
+fabric_clk             in    1      (clock)                 register port clock, 2.5 ns
+ahb_hresetn            in    1      fabric_clk              fabric reset, active low, synchronous
+west_valid             in    1      core_clk    ignored     a west beat is presented
+west_kind              in    1      core_clk    ignored     0 key beat, 1 query beat
+west_last              in    1      core_clk    ignored     last beat of a message of this kind
+west_data              in    256    core_clk    ignored     beat data
+west_ready             out   1      core_clk    0           the beat presented is accepted
+west_query_credit      out   1      core_clk    0           a query may be started
+east_valid             out   1      core_clk    0           a list beat is presented
+east_last              out   1      core_clk    0           second beat of a list
+east_data              out   248    core_clk    not reset   eight list entries, valid with
+                                                            ``east_valid`` only
+ahb_hsel               in    1      fabric_clk  ignored     AHB-Lite slave select
+ahb_haddr              in    12     fabric_clk  ignored     byte address
+ahb_htrans             in    2      fabric_clk  ignored     transfer type
+ahb_hwrite             in    1      fabric_clk  ignored     write
+ahb_hsize              in    3      fabric_clk  ignored     transfer size (not used)
+ahb_hready             in    1      fabric_clk  ignored     previous transfer complete
+ahb_hwdata             in    32     fabric_clk  ignored     write data
+ahb_hrdata             out   32     fabric_clk  0           read data
+ahb_hreadyout          out   1      fabric_clk  1           transfer done
+ahb_hresp              out   1      fabric_clk  0           0 OKAY, 1 ERROR
+scan_en                in    1      (static)                scan shift enable, 0 in functional mode
+scan_in                in    22     (shift)                 chain inputs
+scan_out               out   22     (shift)                 chain outputs
+=====================  ====  =====  ==========  ==========  ===========================================
+
+Every output but ``scan_out`` comes straight from a register. The "In reset" column holds for the
+reset of the output's own clock domain, at the edges given in `Resets`_. Before the first reset the
+outputs are unknown, so both resets must be applied with the clocks running.
 
 Scan chains 0 to 15 are the partitions' (partition ``p`` has chains ``2p`` and ``2p+1``), chains 16
-and 18 to 21 are the top's core-clock chains and chain 17 its fabric-clock chain. In the RTL the
-top's own scan outputs (16 to 21) are tied low. Chains are stitched in layout, and their lengths and
+and 18 to 21 are the top's core-clock chains and chain 17 its fabric-clock chain. ``scan_en`` must
+be 0 in the functional mode, because it holds every clock gate open. In the RTL every scan output is
+tied low, the partitions' included. Chains are stitched in layout, and their lengths and
 polarities are given in the integration notes.
+
+Resets
+======
+
+``core_rst_n`` enters a two-stage synchronizer. Let ``P`` be the first ``core_clk`` edge at which the
+synchronizer takes the pin low, and ``Q`` the first at which it takes it high again (a first stage
+that resolves late moves either one edge later). The core then behaves as follows.
+
+=================================  ============================================================
+Signal                             Low (or set) in cycles
+=================================  ============================================================
+``west_ready``                     ``P + 3`` to ``Q + 2``
+``west_query_credit``              ``P + 3`` to ``Q + 2``
+core in reset (STATUS bit 4)       ``P + 3`` to ``Q + 2``, in the core, before it crosses
+``east_valid``, ``east_last``      from ``P + 4`` until the next list after the reset
+=================================  ============================================================
+
+The last beat accepted before a reset is at edge ``P + 2`` and the first after it at ``Q + 3``.
+Beats accepted at ``P + 1`` and ``P + 2`` are taken while the reset is already under way, and are
+lost with the rest of the core's state. The
+partitions enter reset two edges after the top's units and leave it two edges after them, which is
+before any query or key beat accepted at ``Q + 3`` can reach them. A pulse on ``core_rst_n``
+shorter than one core cycle may be missed. Held low at four edges or more, the reset always shows
+in STATUS bit 4 and clears PASS_COUNT and LIST_COUNT. A shorter reset acts on the core in the same
+way, but the register file may not see it.
+
+``ahb_hresetn`` is sampled at ``fabric_clk`` edges like any input of the register port and is used
+as a synchronous reset. From the first edge that samples it low, the register file is at its reset
+values and the port takes no transfer. A transfer whose address phase ends at the first edge that
+samples it high is taken. A transfer whose data phase is in progress when the reset acts is
+abandoned, and a write to ERROR in it is lost.
+
+Neither reset acts on the other domain, and the register port keeps answering through a core reset.
 
 West port
 =========
 
-A beat is transferred at an edge where ``west_valid`` and ``west_ready`` are both high. ``west_ready``
-does not depend on ``west_valid``, ``west_kind`` or the data, and is a register output. It is low
+A beat is transferred at an edge where ``west_valid`` and ``west_ready`` are both high.
+``west_ready`` does not depend on ``west_valid``, ``west_kind`` or the data. It is low
 
-* while the core is in reset, and
-* during a swap hold: from the edge after the one that accepts the last beat of an accepted swap query
-  up to and including the edge of that query's first key read.
+* during a core reset (see `Resets`_), and
+* during a swap hold, which lasts from the cycle after the edge that accepts the last beat of an
+  accepted swap query through the cycle ending at that query's first key read.
 
-At every other time it is high, so a source that waits for ready never stalls on anything else.
+Beats of both kinds are refused during a swap hold. At every other time ``west_ready`` is high, so
+a source that waits for ready never stalls on anything else.
 
 Messages
 --------
@@ -79,25 +120,38 @@ only. Any interleaving of the two kinds is legal, beat by beat. Within a kind, b
 Query credit
 ------------
 
-``west_query_credit`` is a register output, high while the loading query register is free. It falls
-after the edge that accepts beat 0 of a query and stays low until that query has been dropped or has
-become the scored query and the previous scored query has sent its last chunk. It rises at most four
-cycles after the first key read of the pass that frees a register, and in the cycle after a dropped
-query's last beat. A source starts a query (presents its beat 0) only in a cycle where credit is high,
-and may then send the rest of the query whatever credit does. A query started with credit low is an
-OVERRUN error.
+``west_query_credit`` is a register output, high while the loading query register is free. A source
+starts a query (presents its beat 0) only in a cycle where credit is high, and may then send the
+rest of the query whatever credit does. Credit is judged at the edge that accepts beat 0, and a
+query whose beat 0 is accepted with credit low is an OVERRUN error.
+
+Beat 0 of a query, accepted with credit high and without ``west_last``, claims the register, and
+credit is low from the next cycle. It is high again
+
+* from the cycle after the edge that accepts the beat at which the query is dropped, or
+* from the cycle after the query's first key read, if it is accepted.
+
+So with the slice idle, a query whose beat 0 is accepted at edge ``B`` and its last beat at ``A``
+holds credit low in cycles ``B + 1`` to ``A + 6``. A query that waits for the running pass holds it
+low until its own first read, up to 512 cycles later. A beat 0 with credit low, or a one-beat query,
+claims nothing and leaves credit as it is.
 
 Query outcome
 -------------
 
-A query is judged at the edge that accepts its last beat, in this order:
+A query's outcome is decided at the edge that accepts the beat that ends or breaks it, from the
+state of the halves before that edge, in this order:
 
-1. QUERY_FRAME if it is not exactly five beats, or OVERRUN if it started with credit low. Dropped.
-2. With ``swap`` set: EARLY_SWAP if the refill half is not complete. Dropped.
-3. Without ``swap``: EMPTY_HALF if the active half holds no tile. Dropped.
-4. Otherwise it is accepted, and its pass's first key read is at ``max(A + 6, F + 512)``, where ``A``
-   is the edge that accepted its last beat and ``F`` the first read of the previous pass still
-   running or queued. A query with ``swap`` set starts a swap hold.
+1. QUERY_FRAME if ``west_last`` comes on beat 0, 1, 2 or 3 (decided at that beat), or if beat 4
+   lacks it (decided at beat 4, after which query beats are discarded up to and including the next
+   one with ``west_last``). Dropped. This takes precedence over OVERRUN.
+2. OVERRUN if beat 0 was accepted with credit low, decided at beat 4. Dropped, and the loading
+   register and any waiting query are left as they are.
+3. With ``swap`` set, EARLY_SWAP if the refill half is not complete. Dropped.
+4. Without ``swap``, EMPTY_HALF if the active half holds no tile. Dropped.
+5. Otherwise it is accepted, and its pass's first key read is at ``max(A + 6, F + 512)``, where ``A``
+   is the edge that accepted its last beat and ``F`` the first read of the previous pass. A query
+   with ``swap`` set starts a swap hold.
 
 Only one error bit is set for one query, the first that applies. The slice holds at most one scored
 and one waiting query, so with the credit rule every accepted query is scored, in the order accepted.
@@ -106,15 +160,18 @@ Refill outcome
 --------------
 
 A key beat arriving while the refill half is complete (refilled and not yet swapped) is dropped and
-sets EXTRA_KEY. It is not counted. Every other key beat is counted from 0 and written to the refill
-half at its key's row and partition. The beat counted 2,047 with ``west_last`` completes the refill
-half. A ``west_last`` on any other count, or count 2,047 without ``west_last``, sets KEY_FRAME and
-drops the refill: the half stays incomplete and the next key beat starts a new refill at count 0,
-except that after a missing ``west_last`` the port first discards key beats up to and including the
-next one with ``west_last``.
+sets EXTRA_KEY. It is neither counted nor written. Every other key beat is counted from 0 and written
+to the refill half at its key's row and partition. The beat counted 2,047 with ``west_last``
+completes the refill half at the edge that accepts it. A ``west_last`` on any other count, or count
+2,047 without ``west_last``, sets KEY_FRAME and drops the refill: the half stays incomplete and the
+next key beat starts a new refill at count 0, except that after a missing ``west_last`` the port
+first discards key beats up to and including the next one with ``west_last``. Discarded beats are
+not counted, not written and set no error bit.
 
 Key beats of a refill are written to the macros of the refill half only, so a pass never sees them.
-A refill that is dropped leaves its half incomplete, whatever it wrote.
+A refill that is dropped leaves its half incomplete, whatever it wrote, the beat with the misplaced
+``west_last`` included. Keys that the dropped refill had begun on the partitions' buses are cut
+short at once.
 
 East port
 =========
@@ -123,8 +180,13 @@ A list is two consecutive beats with ``east_valid`` high, the second with ``east
 no ready: the receiver takes every beat. Beat 0 holds entries 0 to 7 and beat 1 entries 8 to 15,
 entry ``i`` in bits ``31i+30:31i`` as ``{ordered_score[15:0], token_index[14:0]}``, best first. The
 last beat of a pass's list is presented in the cycle after the edge 25 cycles after the pass's last
-key read, so lists come once every 512 cycles at full rate, in the order of their queries. Lists of
-passes abandoned by a core reset are never sent.
+key read, so lists come once every 512 cycles at full rate, in the order of their queries.
+``east_data`` is not reset and has a meaning only while ``east_valid`` is high.
+
+Lists of passes abandoned by a core reset are never sent, with one exception. A list whose beat 0
+is presented in cycle ``P + 3`` of a core reset loses its beat 1, so the receiver sees one beat with
+``east_valid`` high and ``east_last`` low, followed by a cycle with ``east_valid`` low. A receiver
+must drop such a beat.
 
 Latency from the query: with the slice idle, the first key read is 6 edges after the edge accepting
 the query's last beat, the last read 508 edges after that, and the last east beat 25 edges later. So
@@ -134,38 +196,59 @@ AHB-Lite register port
 ======================
 
 The port is an AHB-Lite slave on ``fabric_clk``. A transfer starts at an edge where ``ahb_hsel``,
-``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or SEQ). IDLE and BUSY give an OKAY response
-and do nothing. Reads and writes of mapped registers complete with zero wait states
-(``ahb_hreadyout`` stays high) and an OKAY response. Write data is taken in the data phase. Every
-access is treated as a 32-bit word access at ``haddr[11:2]``, whatever ``ahb_hsize`` and
-``haddr[1:0]`` say; ``ahb_hrdata`` always carries the whole word.
+``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or SEQ). The port has no HBURST, HPROT or
+HMASTLOCK input, and takes SEQ like NONSEQ, so a burst is served as single transfers. Every access
+is treated as a 32-bit word access at ``haddr[11:2]``, whatever ``ahb_hsize`` and ``haddr[1:0]``
+say, and a write to ERROR takes ``ahb_hwdata[5:0]`` whatever lanes the size selects.
 
-An access to an unmapped address gets the two-cycle ERROR response: in the first data-phase cycle
-``ahb_hreadyout`` is low and ``ahb_hresp`` high, in the second both are high. An unmapped write
-changes nothing.
+Read data is taken into ``ahb_hrdata`` at the edge that ends the address phase and is driven through
+the data phase. ``ahb_hrdata`` keeps it until the next read, so it does not change for writes, IDLE
+or BUSY. Write data is taken at the edge that ends the data phase.
 
-While ``ahb_hresetn`` is low the port takes no transfer, drives ``ahb_hreadyout`` high and
-``ahb_hresp`` low, and every register of the file is at its reset value. A transfer whose address
-phase ends at the first edge with ``ahb_hresetn`` high is taken. The port keeps answering through a
-core reset.
+=============================================  ==================  ===========================================
+Transfer                                       Response            Effect
+=============================================  ==================  ===========================================
+IDLE or BUSY, or ``ahb_hsel`` low              OKAY, no wait       none
+Read of 0x000 to 0x013                         OKAY, no wait       ``ahb_hrdata`` holds the word
+Write to ERROR (0x008 to 0x00B)                OKAY, no wait       the bits written 1 are cleared
+Write to another word of 0x000 to 0x013        OKAY, no wait       none
+Read or write of 0x014 to 0xFFF                ERROR, two cycles   none, and a read loads 0
+=============================================  ==================  ===========================================
+
+The ERROR response has one wait state. In the first data-phase cycle ``ahb_hreadyout`` is low and
+``ahb_hresp`` high, and in the second both are high. A transfer whose address phase ends at the edge
+that ends the second cycle is taken as usual.
 
 Register map
 ------------
 
-========  ============  ======  ==================================================================
-Offset    Name          Access  Content
-========  ============  ======  ==================================================================
-0x000     ID            RO      0x5E1D_0001
-0x004     STATUS        RO      bit 0 active half, bit 1 active half holds a tile, bit 2 refill
-                                half complete, bit 3 pass running, bit 4 core in reset, bit 5 swap
-                                hold; other bits 0
-0x008     ERROR         W1C     sticky error bits (table below); a write of 1 clears a bit
-0x00C     PASS_COUNT    RO      passes started since the last core reset, 32 bits, wrapping
-0x010     LIST_COUNT    RO      lists sent since the last core reset, 32 bits, wrapping
-========  ============  ======  ==================================================================
+========  ============  ======  ============  ======================================================
+Offset    Name          Access  Reset         Content
+========  ============  ======  ============  ======================================================
+0x000     ID            RO      0x5E1D_0001   constant
+0x004     STATUS        RO      (core state)  core state (table below), bits 31:6 read 0
+0x008     ERROR         W1C     0             sticky error bits (table below), bits 31:6 read 0
+0x00C     PASS_COUNT    RO      0             passes started since the last core reset, 32 bits,
+                                              wrapping
+0x010     LIST_COUNT    RO      0             lists sent since the last core reset, 32 bits, wrapping
+========  ============  ======  ============  ======================================================
 
-Writes to read-only registers are ignored and answered OKAY. Reset values are 0, but ID, and STATUS
-shows the core's state as soon as it has crossed.
+STATUS is not reset by ``ahb_hresetn``. It shows the core's state as soon as that has crossed. ``F``
+below is the first key read of a pass.
+
+=====  ========================  ===================================================================
+Bit    Field                     Set and cleared in the core
+=====  ========================  ===================================================================
+0      active half               0 after a core reset, inverted at ``F`` of a swap pass
+1      active half holds a tile  0 after a core reset, set at ``F`` of a swap pass
+2      refill half complete      set at the edge that accepts the refill's last beat, cleared at
+                                 ``F`` of the swap pass and by a core reset
+3      pass running              high in cycles ``F - 3`` to ``F + 508`` of every pass, so always
+                                 high while passes run back to back
+4      core in reset             high in cycles ``P + 3`` to ``Q + 2`` of a core reset
+5      swap hold                 high in exactly the cycles in which the swap hold keeps
+                                 ``west_ready`` low
+=====  ========================  ===================================================================
 
 =====  ===========
 Bit    Error
@@ -181,14 +264,23 @@ Bit    Error
 Timing of register content
 --------------------------
 
-A read returns the register as it stands at the edge that ends the address phase. Core state reaches
-the register file through synchronizers, so it appears late:
+A read returns the register as it stands at the edge that ends the address phase. Core state
+reaches the register file through two-stage synchronizers, so it appears late. The bounds below
+allow one extra cycle at each crossing for a first stage that resolves late.
 
-* STATUS bits follow the core within 3 fabric cycles plus 1 core cycle.
-* An error event sets its ERROR bit within 4 fabric cycles plus 3 core cycles. Events of one class
-  that come while an earlier one is still being reported are merged into it, and an event never goes
-  unreported.
-* PASS_COUNT and LIST_COUNT follow the core's counts within 8 fabric cycles plus 8 core cycles.
+* A read whose address phase ends more than 3 fabric cycles after the core edge that changes a
+  STATUS bit shows the new value. The bits cross one by one, so a read near a change can show some
+  bits old and some new (a swap pass changes bits 0, 1, 2 and 5 at one core edge).
+* An error event sets its ERROR bit within 1 core cycle plus 4 fabric cycles of the edge that
+  accepts the beat that causes it, when no earlier event of its class is still being reported.
+* An event of a class whose report is still in progress is kept pending. Any number of such events
+  give one further report, which sets the bit again within 12 fabric cycles plus 8 core cycles of
+  the edge that accepts the beat. So while the core is out of reset no event goes unreported, and a
+  bit cleared in the meantime is set again.
+* PASS_COUNT and LIST_COUNT are loaded together, at one fabric edge, from one snapshot of the core's
+  counts. A read returns a count that the core held no more than 10 fabric cycles plus 8 core cycles
+  earlier. The core counts a pass at edge ``F - 3`` and a list at the edge that ends the cycle of its
+  last beat.
 
 Where requests meet
 -------------------
@@ -196,16 +288,33 @@ Where requests meet
 =============================================  ====================================================
 Case                                           Outcome
 =============================================  ====================================================
-ERROR write of 1 and a new event of that       the bit stays set
-class at the same edge
-ERROR read at the edge a bit is set            the read shows the old value, the next the new one
-Fabric reset alone                             register file to reset values; scoring, passes and
-                                               lists go on; an event still pending in the core is
-                                               reported after the reset ends
-Core reset alone                               ERROR bits keep their values; STATUS shows core in
-                                               reset; counts return to 0 once the reset has crossed;
-                                               no false error bit is set
-AHB access during a core reset                 answered normally
+ERROR write of 1 and a new report of that      the bit stays set
+class at the edge that ends the write's data
+phase
+ERROR write of 1 while a further report of     the bit is cleared, then set again by that report
+that class is pending
+Read of ERROR whose address phase ends at the  the read returns the value before the clear
+edge that ends an ERROR write's data phase
+Read at the edge a bit is set or a count       the read shows the old value, the next the new one
+register loads
+PASS_COUNT read, then LIST_COUNT read          the two can come from different snapshots
+Fabric reset alone                             ERROR, PASS_COUNT, LIST_COUNT and the response go to
+                                               their reset values, and STATUS goes on showing the
+                                               core. Scoring, passes and lists go on. An event
+                                               whose report had not completed is reported within 8
+                                               fabric cycles plus 4 core cycles of the reset's end.
+                                               An event whose bit was set less than 3 fabric cycles
+                                               plus 4 core cycles before the reset ended can be
+                                               reported a second time in this way. The counts
+                                               follow the core again as above.
+Core reset alone                               ERROR bits keep their values and no bit is set
+                                               falsely. Events from beats accepted at ``P`` or
+                                               later, and events pending behind a report in
+                                               progress, may be lost. STATUS shows the core in
+                                               reset. PASS_COUNT and LIST_COUNT read 0 from the
+                                               fabric cycle after STATUS bit 4 first reads 1 until
+                                               the first snapshot after the reset arrives.
+AHB access during a core reset                 answered as usual
 =============================================  ====================================================
 
 Other meeting points
@@ -214,55 +323,89 @@ Other meeting points
 =============================================  ====================================================
 Case                                           Outcome
 =============================================  ====================================================
-Query beat and key beat on the west port       one beat per cycle; each goes to its own framer
-Query beat while credit is low, not inside an  the query is dropped with OVERRUN, the port keeps
-accepted query                                 accepting
-Swap query while a pass is running             accepted (if the refill half is complete); its pass
-                                               starts after the running one; key beats held
-                                               meanwhile
-Refill write and row read on one macro         the read goes first, the write waits one cycle in the
-                                               hold register; both halves are apart, so the read
-                                               never sees the write
+Query beat and key beat on the west port       they can't come in one cycle. The lane carries one
+                                               beat a cycle, and ``west_kind`` sends it to its own
+                                               framer. Neither ``west_ready`` nor
+                                               ``west_query_credit`` depends on the kind, so a
+                                               query may come between any two key beats and a key
+                                               beat between any two query beats.
+Query started with credit low, not inside a    the query is dropped with OVERRUN (QUERY_FRAME if it
+query in progress                              is also misframed), and the port keeps accepting
+Swap query while a pass is running             accepted if the refill half is complete. Its pass
+                                               starts 512 cycles after the running one, and the
+                                               swap hold refuses beats of both kinds until then.
+Swap query while the refill half is            dropped with EARLY_SWAP and no hold, even if the
+incomplete                                     refill completes later. The refill goes on.
+Key beat after the refill completes and        dropped with EXTRA_KEY. From the swap query's last
+before the swap query                          beat on, key beats are refused instead.
+Key beat in flight when the halves swap        can't happen, because beats are refused from the
+                                               swap query's last beat to the swap's first read,
+                                               and the last key has taken its half before then
+Refill write and row read on one macro         the read goes first, and the write waits one cycle in
+                                               the hold register. Refill and pass use different
+                                               halves, so the read never sees the write.
+East list and the next pass's first batch      lists are at least 512 cycles apart. Beat 1 is taken
+                                               from the merger before the next pass's first batch
+                                               reaches it, 4 cycles after the last merge, so two
+                                               lists never mix.
 Tied scores                                    the lower token index ranks higher
-Core reset in mid-message                      both framers restart; the source's remaining beats
+Core reset in mid-message                      both framers restart. The source's remaining beats
                                                of that message are refused while in reset and, if
-                                               sent after, are judged as a new message
-Core reset in mid-pass                         the pass is abandoned and its list never sent; both
-                                               halves are empty after it
+                                               sent after, are judged as a new message.
+Core reset in mid-pass                         the pass is abandoned and its list never sent, but
+                                               for a list cut after beat 0 (see `East port`_). Both
+                                               halves are empty after it.
+Core reset during a swap hold                  the hold ends with the reset, the swap query's pass
+                                               is abandoned and both halves are empty
 =============================================  ====================================================
 
 Partition ports
 ===============
 
-Every input of ``score_partition`` is taken into a register at its pin, and every output comes from a
-register.
+Every input of ``score_partition`` is taken into a register at its pin, and every output but
+``scan_out`` comes from a register. All ports are on ``core_clk``.
 
-================  ====  =====  ==============================================================
-Port              Dir   Width  Use
-================  ====  =====  ==============================================================
-core_clk          in    1      core clock
-core_rst_n        in    1      synchronous reset, active low, from a top register
-query_start       in    1      one cycle per pass, three cycles before chunk 0 of row 0
-query_half        in    1      half to score, with ``query_start``
-query_chunk       in    256    chunk of this cycle, 32 values
-query_weight      in    16     weight of the chunk's head
-refill_valid      in    1      a refill beat
-refill_address    in    8      ``{half, row}``
-refill_beat       in    2      beat ``b``, key bits ``128b+127:128b``
-refill_data       in    128    beat data, to macros ``2b`` (low 64 bits) and ``2b+1``
-score_valid       out   1      one cycle per row
-score_value       out   16     ordered score of the row's token
-scan_en           in    1      scan shift enable
-scan_in           in    2      chain inputs
-scan_out          out   2      chain outputs
-================  ====  =====  ==============================================================
+================  ====  =====  =========  ======================================================
+Port              Dir   Width  In reset   Use
+================  ====  =====  =========  ======================================================
+core_clk          in    1                 core clock
+core_rst_n        in    1                 synchronous reset, active low, from a top register
+query_start       in    1      ignored    one cycle per pass, three cycles before chunk 0 of row 0
+query_half        in    1                 half to score, taken with ``query_start``
+query_chunk       in    256               chunk of this cycle, 32 values
+query_weight      in    16                weight of the chunk's head
+refill_valid      in    1      ignored    a refill beat
+refill_address    in    8                 ``{half, row}``
+refill_beat       in    2                 beat ``b``, key bits ``128b+127:128b``
+refill_data       in    128               beat data, to macros ``2b`` (low 64 bits) and ``2b+1``
+score_valid       out   1      0          one cycle per row
+score_value       out   16     0          ordered score of the row's token
+scan_en           in    1                 scan shift enable
+scan_in           in    2                 chain inputs
+scan_out          out   2      0 (RTL)    chain outputs, tied low until stitched
+================  ====  =====  =========  ======================================================
+
+``core_rst_n`` is registered at the pin like the other inputs, so it acts one edge late. Every edge
+that follows one sampling it low resets the partition's state and takes ``query_start`` and
+``refill_valid`` as 0, and the outputs become 0 at the first such edge. Inputs are taken again from
+the edge after the first one that samples the pin high. The key macros keep their contents through
+a reset.
 
 Let ``S`` be the edge at which the input register takes ``query_start``. The macros read row 0 at
 ``R = S + 2``, and row ``r`` at ``R + 4r``. Chunk ``c`` of row ``r`` is taken at ``R + 1 + 4r + c``.
-``query_weight`` carries weight 0 with chunks 0 and 1 and weight 1 with chunks 2 and 3. The score of
-row ``r`` is taken into the output register at ``R + 4r + 14``. The next ``query_start`` comes 512 or
-more cycles after the last. The four refill beats of one key come on consecutive cycles, and the next
-key of the same partition at least 16 cycles later. The one exception is a refill that the top drops:
-keys it has begun may stop short, and the next refill's first beat may come sooner, though never
-within three cycles of the last beat of the dropped one. Those writes go to the refill half, which no
-pass reads, and the next complete refill overwrites them.
+``query_weight`` is taken with chunk 1 as weight 0 and with chunk 3 as weight 1, and ignored with
+chunks 0 and 2. The top sends weight 0 with chunks 0 and 1 and weight 1 with chunks 2 and 3. The
+score of row ``r`` is taken into the output register at ``R + 4r + 14``. The next ``query_start``
+comes 512 or more cycles after the last.
+
+A refill beat taken into the input register at edge ``k`` is written to its two macros at ``k + 1``.
+If ``k + 1`` is a read edge ``R + 4r``, the beat waits in the hold register and is written at
+``k + 2`` together with any beat taken at ``k + 1``, both at the held beat's address. A read
+therefore sees every write of an earlier edge, and never a beat taken at the edge just before it.
+The partition needs only that a beat for another address is never taken at the edge right after
+the last beat of a key, and the top leaves far more room. The four refill beats of one key come on
+consecutive cycles, and the next key of the same partition at least 16 cycles later. The one
+exception is a refill that the top drops: keys it has begun may stop short, and the next refill's
+first beat may come sooner, though never within three cycles of the last beat of the dropped one.
+Those writes go to the refill half, which no pass reads, and the next complete refill overwrites
+them.
