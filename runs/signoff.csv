@@ -15,16 +15,16 @@ score_partition,timed_endpoints,11792
 score_partition,wire_length_um,150809
 selenge_idx,bench_latency_cycles,25
 selenge_idx,bench_tokens_per_cycle,2
-selenge_idx,cell_area_um2,5688.66
+selenge_idx,cell_area_um2,5105.74
 selenge_idx,core_area_um2,159054
 selenge_idx,die_area_um2,160833
 selenge_idx,excepted_endpoints,340
 selenge_idx,exceptions,7
-selenge_idx,hold_slack_ns,0.009709
+selenge_idx,hold_slack_ns,0.008737
 selenge_idx,max_delays_ns,11
 selenge_idx,period_ns,1
-selenge_idx,power_mw,382.116
-selenge_idx,setup_slack_ns,0.023086
-selenge_idx,synth_cells,18586
-selenge_idx,timed_endpoints,34454
-selenge_idx,wire_length_um,640582
+selenge_idx,power_mw,381.783
+selenge_idx,setup_slack_ns,0.021666
+selenge_idx,synth_cells,18712
+selenge_idx,timed_endpoints,34674
+selenge_idx,wire_length_um,608012

@@ -48,13 +48,24 @@ figures of the last whole sign-off run of each level.
 
 - Timing and power of `fakeram_256x64` rest on its typical view, with a 10% derate for timing, so
   sign-off notes both as estimates.
+- Open in `signoff/pending`: the project's own port clock check fails on the top's new clock tree.
+  Top registers on the partitions' boundary wires stray up to 41.3 ps from their partition's pin
+  plus view latency, against the 20 ps that the boundary budget leaves, although sign-off's clocks
+  check and flat timing pass (`runs/selenge_idx_clock.rst`).
+- Open in `signoff/pending`: the top's Liberty view asks 9 to 35 ps less than the routed top at the
+  AHB-Lite control inputs, so the chip must time those inputs from the netlist and SPEF
+  (`runs/handoff.rst`).
+- The interface describes four cases where the RTL departs from the specification, found when the
+  interface was checked against the RTL: a core reset can cut an east list after its first beat, a
+  fabric reset leaves an error request standing so that its bit is set again, events near a core
+  reset are lost, and an ERROR clear does not reach the core (`doc/interface.rst`). The RTL was not
+  changed for them.
 - Ten mutants that only change when a clock gate or a macro is enabled survive sign-off's draws,
   since its bench may not look inside the design. The unit benches catch all ten
   (`make test-enable-mutants`).
-- The flow's own extraction read the top's long refill wires up to 28 ps better than sign-off, so
-  the top's threshold recovery keeps a 30 ps guard (`runs/signoff_runs.rst`).
-- Sign-off's DRC deck runs on a sample of windows (36 of 165 in the partition, 327 of 1,632 in the
-  top).
+- The top's input ports keep about 1,250 hold buffers, because their budgets count from the mean
+  clock arrival with a minimum input delay of 0 (`runs/selenge_idx_hold.rst`).
+- Sign-off's DRC deck runs on a sample of windows.
 
 ## Layout of the repository
 
