@@ -57,3 +57,6 @@ handoff-1,both,13adb5f,"hand-off views of both levels; the partition's SS model 
 hold-1,selenge_idx,9c6163a,"hold buffers of top-timing-2 by class: 6,721 buffers before 4,190 endpoints, 3,044 on the query buffer's copies",+18.9,0.0,+11.0,,,40472,,selenge_idx_hold.rst
 hold-2,selenge_idx,e56ad67,"gate copies, spine taps, five core chains, hold margin 15 ps: 1,913 hold buffers before 1,016 endpoints",,,,,,,,selenge_idx_hold.rst
 hold-3,selenge_idx,e56ad67,"as hold-2 with the top's hold margin at 10 ps: 1,705 hold buffers before 641 endpoints; flow setup +21.0 ps, hold +8.8 ps (FF)",,,,,,,,selenge_idx_hold.rst
+top-clock-11,selenge_idx,e56ad67,"delay cells in front of partitions' clock pins (five trials, scratch builds): own port clock check still fails its boundary items by 3 to 34 ps",,,,,,,,selenge_idx_clock.rst
+top-route-11,selenge_idx,e56ad67,"gate copies, spine taps, five core chains, hold margin 10 ps, sign-off's extraction; whole sign-off run --record at 4b60df8: SIGNOFF PASS; own port clock check fails",+21.7,0.0,+8.7,0.100,0,33115,126481,signoff_runs.rst
+route-5,score_partition,9c6163a,"zero GDS time stamps, floorplan utilization report, faults; whole sign-off run --record at 4b60df8: SIGNOFF PASS",+45.4,0.0,+6.3,0.100,0,18767,8367,signoff_runs.rst

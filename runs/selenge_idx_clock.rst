@@ -235,3 +235,43 @@ whole run were run once on top-clock-10 as well, each in an output folder of its
   and flat timing were, and pass (see above).
 * The clock breakdown report judges nothing and has no test of its own. It stops with an error
   where a clock net has no driver or the timer lacks a pin or an arrival.
+
+With the other closure work merged
+==================================
+
+The adopted tree was then built together with the top's five core scan chains, the extraction that
+sign-off uses and the top's 10 ps hold margin (run hold-3 of the hold record), and judged by a whole
+sign-off run, which passes (run record of the whole sign-off runs). On that layout the project's own
+port clock check fails in the functional mode, 7 of 11 items::
+
+    FAIL boundary_query: worst top register against a partition's pin plus latency +27.9 ps (u_query_broadcast.query_chunk_n[251] against u_partition_2) (bound 20 ps)
+    FAIL boundary_refill: +39.0 ps (u_refill_router.g_bus[1].data_n[101] against u_partition_3)
+    FAIL boundary_score: +30.5 ps (u_score_collect.input_valid[2] against u_partition_2)
+    FAIL spread/core_clk: 1259 port sinks from 400.3 to 441.4 ps, spread 41.1 ps (bound 40 ps)
+
+On top-clock-10 it had passed on the router's own extraction, which reads the clock trunks lighter.
+The partitions' pins and their view latency sit at 399 to 424 ps on the extracted wires, and
+column 1's two partitions are the earliest, because their tap is reached first and its driver
+stands closest to the pins. The registers on each partition's boundary wires spread over about
+40 ps around their partition.
+
+Delay cells in front of partitions' clock pins, placed after the tree beside the taps, were tried
+in scratch builds. None passes the check:
+
+=========================================  ================  ================  ================  ==========
+Delay cell                                 query             refill            score             spread
+=========================================  ================  ================  ================  ==========
+none (adopted)                             +27.9 ps          +39.0 ps          +30.5 ps          41.1 ps
+BUFx4f LVT on all eight, unplaced          -32.7 ps          -42.5 ps          -32.1 ps          45.1 ps
+BUFx4f LVT on all eight, beside the tap    -31.8 ps          -45.4 ps          -32.0 ps          48.0 ps
+BUFx2 LVT on all eight, beside the tap     -43.2 ps          -54.2 ps          -45.2 ps          56.9 ps
+BUFx4f LVT on column 1 only                -25.7 ps          +24.5 ps          +25.1 ps          40.9 ps
+BUFx3 LVT on column 1 only                 -23.4 ps          +25.1 ps          +25.4 ps          36.4 ps
+=========================================  ================  ================  ================  ==========
+
+A shift of a whole partition moves its worst pair from one end of its registers' spread to the
+other, so the check needs the boundary registers of each partition within about 40 ps of each
+other and centred on it, which the tree builder's balancing does not give. The check stays a
+listed miss in ``signoff/pending``. Sign-off's own clocks check, which holds the port registers to
+30 ps of the mean, passes, and flat timing across the hierarchy passes at setup +21.0 ps and hold
++8.8 ps.

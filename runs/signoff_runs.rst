@@ -106,6 +106,42 @@ check compared the figures with ``runs/signoff.csv``, and both levels passed it:
 
 Every own check passed as well.
 
+Second closure pass
+===================
+
+The second closure pass changed the top's clock structure, its scan chains, its hold margin and
+the extraction that the flow times on, and the lock gained the frozen outlines as die-area goals.
+Both levels were judged again by whole runs with ``--record`` (``make signoff SIGNOFF_ARGS=--record``
+at commit 4b60df8), the partition as route-5 and the top as top-route-11::
+
+    SIGNOFF PASS score_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS selenge_idx: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The partition's layout is that of route-4, and its figures did not move. The goals check now judges
+the die area at both levels, and the faults check plants the project's three faults at each level
+(run record of the hand-off).
+
+=====================================  =======================  =============================
+Figure (top)                           top-route-6              top-route-11
+=====================================  =======================  =============================
+Setup, worst mode and corner           +23.1 ps                 +21.7 ps
+Hold, worst                            +9.7 ps                  +8.7 ps (FF)
+``core_clk`` latency SS, TT, FF        595, 434, 341 ps         422, 321, 264 ps
+Clock skew, port registers             43.8 ps, 24.3 ps         41.2 ps, 17.6 ps
+Longest scan chain                     6,647 flops              1,330 flops
+Placed cells, top                      40,679                   33,115
+Cell area, top                         5,688.7 um2              5,105.7 um2
+Wire                                   640,582 um               608,012 um
+Power on the workload, TT              382.1 mW                 381.8 mW
+Drop                                   1.59%                    1.59%
+Mutants                                28 of 30, 19 of 20       28 of 30, 19 of 20
+=====================================  =======================  =============================
+
+Of the own checks that ``make signoff`` runs afterwards, all pass but the top's port clock check
+in the functional mode, which is listed in ``signoff/pending`` (run record of the top's clock
+structure). Flat timing reads setup +21.0 ps and hold +8.8 ps. The partition's DRC was also run on
+another draw of windows (``--only drc --seed 2``) and passes.
+
 Not checked
 ===========
 

@@ -10,36 +10,45 @@ with no 256x128 macro anywhere.
 
 <img src="doc/images/selenge_idx.png" width="420" alt="Routed top: eight partitions in two rows of four around the spine, the west and east regions at the sides"> <img src="doc/images/score_partition.png" width="200" alt="Routed score partition: logic in the inner strip at the top, two rows of macro pairs with their channels below">
 
-The routed top (run top-route-6), with the north row of partitions mirrored so that both rows face
-the spine, and one routed `score_partition` (run route-4): query logic in the inner strip and the
-eight key macros as four pairs in two rows. Drawn by `make readme-picture`.
+The routed top (run top-route-11), with the north row of partitions mirrored so that both rows
+face the spine, and one routed `score_partition` (run route-4, unchanged in route-5): query logic
+in the inner strip and the eight key macros as four pairs in two rows. Drawn by
+`make readme-picture`.
 
 Both levels are **signed off**: the machine's `signoff run` ends in `SIGNOFF PASS score_partition`
-(27 checks, commit aa0b828) and `SIGNOFF PASS selenge_idx` (29 checks, commit 1990534), and
-`signoff/pending` is empty. The runs are described in `runs/signoff_runs.rst`.
+(29 checks) and `SIGNOFF PASS selenge_idx` (30 checks) on the layouts of commit 4b60df8 (runs
+route-5 and top-route-11, `runs/signoff_runs.rst`). Two of the project's own results are open and
+stand in `signoff/pending`, see the limits below.
 
-The RTL is frozen at commit 9c6163a, with coverage at 100% of lines and branches at both levels.
-From there on an RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 9c6163a. Since then only the top's scan ports changed, from 18 to 22
+chains (commit e56ad67), so that no chain of the top is longer than the partitions'. Coverage is
+100% of lines and branches at both levels.
 
 ## Targets and results
 
+Figures from the whole sign-off runs route-5 and top-route-11 at commit 4b60df8 unless a row names
+another run.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput (workload run) | 2.0 tokens per cycle | 2.000 | bench `test=workload`, sign-off at 1990534 |
-| Latency, last key read to last east beat | at most 28 cycles | 25 | bench `test=workload` |
-| Partition setup / hold, all modes and corners | 0 or more | +45.4 ps (SS) / +6.3 ps (FF) | route-4, sign-off at aa0b828 |
-| Top setup / hold, all modes and corners | 0 or more | +23.1 ps (SS) / +9.7 ps (FF) | top-route-6, sign-off at 1990534 |
-| Flat timing across the hierarchy | 0 or more | setup +25.0 ps, hold +9.8 ps (FF) | `make flat-timing`, top-route-6 |
-| Partition cells (plan 22,000) | at most 44,000 | 15,711 synthesized, 18,767 placed | route-4 |
-| Top cells of its own (plan 18,000) | at most 36,000 synthesized | 18,582 synthesized, 40,679 placed | top-route-6 |
-| SLVT share | at most 28% | partition 5.2%, top 5.0% | `make targets-check`, top-route-6 |
-| Partition outline | about 1:1.3 at 54% | 108.27 x 140.13 um (1:1.294); utilization 53.97% at the floorplan, 57.6% placed | route-4, rebuilt at 1f4261e; `make targets-check` |
-| Top outline, channels | at most 12 um | 505.24 x 318.33 um; columns 10.0, spine 12.0, outer 12.0 and 11.9 um | top-route-6 |
+| Throughput (workload run) | 2.0 tokens per cycle | 2.000 | bench `test=workload`, top-route-11 |
+| Latency, last key read to last east beat | at most 28 cycles | 25 | bench `test=workload`, top-route-11 |
+| Partition setup / hold, all modes and corners | 0 or more | +45.4 ps (SS) / +6.3 ps (FF) | route-5 |
+| Top setup / hold, all modes and corners | 0 or more | +21.7 ps (SS) / +8.7 ps (FF) | top-route-11 |
+| Flat timing across the hierarchy | 0 or more | setup +21.0 ps, hold +8.8 ps (FF) | `make flat-timing`, top-route-11 |
+| Partition cells (plan 22,000) | at most 44,000 | 15,711 synthesized, 18,767 placed | route-5 |
+| Top cells of its own (plan 18,000) | at most 36,000 synthesized | 18,712 synthesized, 33,115 placed | top-route-11 |
+| Slice, placed cells | about 194,000 | 183,251 (8 x 18,767 + 33,115) | route-5, top-route-11 |
+| SLVT share | at most 28% | partition 5.2%, top 1.6% of logic cells | `make targets-check`, top-route-11 |
+| Partition outline | about 1:1.3 at 54% | 108.27 x 140.13 um (1:1.294), 15,171.9 um2; utilization 53.97% at the floorplan, 57.6% placed | route-5; `make targets-check` |
+| Top outline, channels | at most 12 um | 505.24 x 318.33 um, 160,833 um2; columns 10.0, spine 12.0, outer 12.0 and 11.9 um | top-route-11 |
 | Routing layers | partition M1 to M6, top M1 to M7 | M2 to M6, M2 to M7; M8 and M9 supply only | `make targets-check` |
-| Static IR drop | 0.7% partition, 2.3% top | 0.28%, 1.59% | sign-off at aa0b828 and 1990534 |
-| Power on the workload, TT | | 46.1 mW a partition, 382.1 mW the slice | sign-off at 1990534 |
-| Coverage, mutants | 90%; 85% and 70% | 100%; partition 90% and 75%, top 93% and 95% | sign-off at aa0b828 and 1990534 |
-| DRC, LVS | clean | clean at both levels | sign-off at aa0b828 and 1990534 |
+| Static IR drop | 0.7% partition, 2.3% top | 0.28%, 1.59% | route-5, top-route-11 |
+| Clock latency, `core_clk` at SS (own bound 500 ps) | | partition 183 ps, top 422 ps; skew 18.5 ps, 41.2 ps | route-5, top-route-11 |
+| Scan chains, longest | | 1,330 flops (22 chains) | top-route-11 |
+| Power on the workload, TT | | 46.1 mW a partition, 381.8 mW the slice | route-5, top-route-11 |
+| Coverage, mutants | 90%; 85% and 70% | 100%; partition 87% and 75%, top 93% and 95% | route-5, top-route-11 |
+| DRC, LVS | clean | clean at both levels | route-5, top-route-11 |
 
 Runs are described in `runs/`, with one row each in `runs/runs.csv`; `runs/signoff.csv` holds the
 figures of the last whole sign-off run of each level.
