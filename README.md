@@ -53,6 +53,22 @@ another run.
 Runs are described in `runs/`, with one row each in `runs/runs.csv`; `runs/signoff.csv` holds the
 figures of the last whole sign-off run of each level.
 
+## Release 1.0
+
+Release 1.0 is the design of commit 4b60df8 and later commits that change only documents and
+records. Both levels are signed off on the revised memory release, with no 256x128 macro anywhere
+(`make handoff-check`, withdrawn items). Open are the two rows of `signoff/pending` and the four
+departures from the specification described in the interface (see the limits below).
+
+To rebuild, sign off and hand off from a clean checkout:
+
+    make THREADS=8 signoff SIGNOFF_ARGS=--release
+    make THREADS=8 handoff handoff-check
+
+The first builds both levels to GDS, runs `signoff run --release` on both and then the own checks.
+The second writes the views for the chip into `build/handoff/` with a manifest and checks them.
+The release run is described in `runs/release.rst`.
+
 ## Limits of the result
 
 - Timing and power of `fakeram_256x64` rest on its typical view, with a 10% derate for timing, so
