@@ -10,8 +10,8 @@ the top as a hard block and reads its outline, pins, supply straps and views, an
 reads the partition's views, so both levels are handed off.
 
 The timing targets are the specification's. Every measured figure here names the run that made it.
-The whole sign-off run that will judge the layouts as they are handed off is called the release run,
-and a figure that only that run will give is marked "(release run)".
+The release run is the whole sign-off run that judged both layouts as they are handed off, on a
+fresh clone of commit 3e662e7 (run record of release 1.0).
 
 Floorplans and pins
 ===================
@@ -191,7 +191,7 @@ top         2.3% (16.1 mV)   1.59% on VDD, 1.58% on VSS,     top-route-6, whole 
 
 Sign-off judges drop at TT (0.70 V), with each partition at its own run's power on the workload
 (46.08 mW) and the top's cells at theirs (13.5 mW). Partition and top together come to at most
-1.87% of the 3%. The release run judges the drop again on the layouts handed off.
+1.87% of the 3%. The release run read the same drops on the layouts handed off, 0.28% and 1.59%.
 
 How the grid was sized
 ----------------------
@@ -283,45 +283,48 @@ its pins 35 ps later, and its registers 191 ps after that.
 Latency and skew
 ----------------
 
-``core_clk`` at the top, on the routed top of run top-clock-10:
+``core_clk`` at the top handed off (release run, and ``make clock-breakdown-selenge_idx`` on the
+same layout):
 
 ======  ======  ===========  ==========================  =============  ==============
 Corner  Mode    Latency      Top registers, late         Late against   Port registers
                 (sign-off)   (mean, min to max)          early          from the mean
 ======  ======  ===========  ==========================  =============  ==============
-SS      func    431.1 ps     442.0 (420.1 to 459.9) ps   94.0 ps        12.6 ps
-SS      shift   431.1 ps     442.0 (420.1 to 459.9) ps   94.0 ps        12.6 ps
-TT      func    327.1 ps     332.6 (313.1 to 344.6) ps   69.3 ps        10.8 ps
-TT      shift   327.1 ps     332.6 (313.1 to 344.6) ps   69.3 ps        10.8 ps
-FF      func    267.9 ps     270.6 (249.8 to 280.4) ps   60.6 ps        9.7 ps
-FF      shift   267.9 ps     270.6 (249.8 to 280.4) ps   60.6 ps        9.7 ps
+SS      func    422.0 ps     453.5 (427.2 to 472.4) ps   101.2 ps       17.6 ps
+SS      shift   422.0 ps     453.5 (427.2 to 472.4) ps   101.2 ps       17.6 ps
+TT      func    321.4 ps     344.8 (321.2 to 363.4) ps   87.0 ps        not given
+TT      shift   321.4 ps     344.8 (321.2 to 363.4) ps   87.0 ps        not given
+FF      func    264.0 ps     282.7 (260.2 to 300.3) ps   79.4 ps        not given
+FF      shift   264.0 ps     282.7 (260.2 to 300.3) ps   79.4 ps        not given
 ======  ======  ===========  ==========================  =============  ==============
+
+On the routed top of run top-clock-10, timed on the router's own extraction before the other
+closure work, the same tree read 431.1, 327.1 and 267.9 ps.
 
 The latency is sign-off's mean, midway between early and late arrival. The next two columns are
 ``make clock-breakdown-selenge_idx`` on the flow's extraction, whose late arrival at the registers
 includes the 5% derate, and the spread of the latest late against the earliest early arrival. The
-last column is sign-off's largest distance of a port register from the mean. Sign-off's skew figure
-is 30.8 ps, and the clock pins' slew at TT is at most 29.4 ps. The partitions' registers, at their
+last column is sign-off's largest distance of a port register from the mean, which sign-off gives
+at SS only. Sign-off's skew figure is 41.2 ps, and the clock pins' slew at TT is at most 29.3 ps. The partitions' registers, at their
 pins plus the view, come at 440.8 ps at SS. The breakdown report gives the way to each partition's
 pin, each tap and each gate, at one corner a session with that corner's view of the partition.
 
-``fabric_clk`` reached its registers at a mean of 181.3 ps at SS, and the AHB-Lite port's 113
-registers lay within 12.9 ps of each other, in the port clock check at commit 1cc7396 (run record of
-the own checks, Port clocks), on the top before its clock structure changed. Its latency at TT and
-FF, and at SS on the top handed off, is (release run).
+``fabric_clk`` reaches its registers at a mean of 112.3 ps at SS, 82.0 ps at TT and 64.7 ps at FF,
+in both modes (release run), and the AHB-Lite port's 113 registers lie within 15.2 ps of each other
+at SS (own port clock check of the release run).
 
-``core_clk`` at the partition, route-4:
+``core_clk`` at the partition, route-4 and the release run on the same layout:
 
 ======  ======  ===============  ===============  ====================  ===================
 Corner  Mode    Latency          Skew             View, early and late  Port registers
                                                   (ideal edge)          from the view
 ======  ======  ===============  ===============  ====================  ===================
 SS      func    183 ps           18.5 ps          151.4 and 181.3 ps    +6.5 ps at most
-SS      shift   (release run)    (release run)    not modelled          +5.9 ps at most
-TT      func    (release run)    (release run)    (release run)         not measured
-TT      shift   (release run)    (release run)    not modelled          not measured
-FF      func    (release run)    (release run)    (release run)         not measured
-FF      shift   (release run)    (release run)    not modelled          not measured
+SS      shift   183 ps           18.5 ps          not modelled          +5.9 ps at most
+TT      func    130 ps           not given        109.5 and 134.6 ps    not measured
+TT      shift   130 ps           not given        not modelled          not measured
+FF      func    101 ps           not given        83.9 and 110.3 ps     not measured
+FF      shift   101 ps           not given        not modelled          not measured
 ======  ======  ===============  ===============  ====================  ===================
 
 The latency and skew at SS are route-4's, from the run record of the partition's routing, which
@@ -705,16 +708,13 @@ The runs behind the files:
 ===============  ==================================================  =================================
 Level            Layout and its sign-off                             Hand-off files
 ===============  ==================================================  =================================
-partition        route-4, the same DEF since commit c010154,         handoff-1 at commit 13adb5f;
-                 rebuilt byte for byte at aa0b828 and 1f4261e        (release run)
-                 (GDS SHA-256 ``58bce7ed...``); whole sign-off
-                 run at aa0b828
-top              the current flow's top, with the clock structure    handoff-1 at commit 13adb5f, on
-                 of top-clock-10, the five core chains of            the top of that commit's flow;
-                 top-route-8 and a hold margin of 10 ps, whose       (release run)
-                 whole sign-off run is still to come (release
-                 run). The last whole run, top-route-6 at
-                 1990534, judged the top before those changes.
+partition        route-4, the same DEF since commit c010154, with    release run, ``make handoff`` on
+                 zero GDS time stamps since 389cc8f; whole sign-off  a fresh clone of 3e662e7
+                 runs route-5 and the release run
+top              the clock structure of top-clock-10, the five core  release run, ``make handoff`` on
+                 chains, sign-off's extraction and a hold margin of  a fresh clone of 3e662e7
+                 10 ps; whole sign-off runs top-route-11 and the
+                 release run
 ===============  ==================================================  =================================
 
 The manifest of each build names the commit and stage behind every file, so the release run's

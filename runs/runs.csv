@@ -60,3 +60,5 @@ hold-3,selenge_idx,e56ad67,"as hold-2 with the top's hold margin at 10 ps: 1,705
 top-clock-11,selenge_idx,e56ad67,"delay cells in front of partitions' clock pins (five trials, scratch builds): own port clock check still fails its boundary items by 3 to 34 ps",,,,,,,,selenge_idx_clock.rst
 top-route-11,selenge_idx,e56ad67,"gate copies, spine taps, five core chains, hold margin 10 ps, sign-off's extraction; whole sign-off run --record at 4b60df8: SIGNOFF PASS; own port clock check fails",+21.7,0.0,+8.7,0.100,0,33115,126481,signoff_runs.rst
 route-5,score_partition,9c6163a,"zero GDS time stamps, floorplan utilization report, faults; whole sign-off run --record at 4b60df8: SIGNOFF PASS",+45.4,0.0,+6.3,0.100,0,18767,8367,signoff_runs.rst
+release-1,score_partition,9c6163a,"make signoff SIGNOFF_ARGS=--release on a fresh clone of 3e662e7: SIGNOFF PASS; DRC --seed 2 passes",+45.4,0.0,+6.3,0.100,0,18767,8367,release.rst
+release-1,selenge_idx,e56ad67,"make signoff SIGNOFF_ARGS=--release on a fresh clone of 3e662e7: SIGNOFF PASS; DRC --seed 2 passes; own port clock check and top view read-back fail (pending)",+21.7,0.0,+8.7,0.100,0,33115,126481,release.rst

@@ -15,10 +15,11 @@ face the spine, and one routed `score_partition` (run route-4, unchanged in rout
 in the inner strip and the eight key macros as four pairs in two rows. Drawn by
 `make readme-picture`.
 
-Both levels are **signed off**: the machine's `signoff run` ends in `SIGNOFF PASS score_partition`
-(29 checks) and `SIGNOFF PASS selenge_idx` (30 checks) on the layouts of commit 4b60df8 (runs
-route-5 and top-route-11, `runs/signoff_runs.rst`). Two of the project's own results are open and
-stand in `signoff/pending`, see the limits below.
+Both levels are **signed off**: in the release run, `make signoff SIGNOFF_ARGS=--release` on a fresh
+clone of commit 3e662e7, `signoff run --release` ends in `SIGNOFF PASS score_partition` (29 checks)
+and `SIGNOFF PASS selenge_idx` (30 checks) (`runs/release.rst`). The same layouts passed as route-5
+and top-route-11 at commit 4b60df8 (`runs/signoff_runs.rst`). Two of the project's own results are
+open and stand in `signoff/pending`, see the limits below.
 
 The RTL was frozen at commit 9c6163a. Since then only the top's scan ports changed, from 18 to 22
 chains (commit e56ad67), so that no chain of the top is longer than the partitions'. Coverage is
@@ -26,8 +27,8 @@ chains (commit e56ad67), so that no chain of the top is longer than the partitio
 
 ## Targets and results
 
-Figures from the whole sign-off runs route-5 and top-route-11 at commit 4b60df8 unless a row names
-another run.
+Figures from the release run at commit 3e662e7, which equal those of route-5 and top-route-11 on
+the same layouts, unless a row names another run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -55,8 +56,8 @@ figures of the last whole sign-off run of each level.
 
 ## Release 1.0
 
-Release 1.0 is the design of commit 4b60df8 and later commits that change only documents and
-records. Both levels are signed off on the revised memory release, with no 256x128 macro anywhere
+Release 1.0 is the design of commit 3e662e7, signed off by the release run, and the tag `v1.0`
+adds only its run record and the figures of this page. Both levels are signed off on the revised memory release, with no 256x128 macro anywhere
 (`make handoff-check`, withdrawn items). Open are the two rows of `signoff/pending` and the four
 departures from the specification described in the interface (see the limits below).
 
@@ -74,12 +75,12 @@ The release run is described in `runs/release.rst`.
 - Timing and power of `fakeram_256x64` rest on its typical view, with a 10% derate for timing, so
   sign-off notes both as estimates.
 - Open in `signoff/pending`: the project's own port clock check fails on the top's new clock tree.
-  Top registers on the partitions' boundary wires stray up to 41.3 ps from their partition's pin
+  Top registers on the partitions' boundary wires stray up to 39.0 ps from their partition's pin
   plus view latency, against the 20 ps that the boundary budget leaves, although sign-off's clocks
   check and flat timing pass (`runs/selenge_idx_clock.rst`).
-- Open in `signoff/pending`: the top's Liberty view asks 9 to 35 ps less than the routed top at the
-  AHB-Lite control inputs, so the chip must time those inputs from the netlist and SPEF
-  (`runs/handoff.rst`).
+- Open in `signoff/pending`: the top's Liberty view asks up to 25.2 ps less setup and 47.7 ps less
+  hold than the routed top at the AHB-Lite control inputs, so the chip must time those inputs from
+  the netlist and SPEF (`runs/release.rst`).
 - The interface describes four cases where the RTL departs from the specification, found when the
   interface was checked against the RTL: a core reset can cut an east list after its first beat, a
   fabric reset leaves an error request standing so that its bit is set again, events near a core
@@ -146,7 +147,7 @@ which writes GDS, LEF, Liberty at SS, TT and FF, the routed netlist with and wit
 connections, SPEF and SDC by mode of both levels into `build/handoff/`, with a manifest of origin
 and sha256 (`doc/integration.rst`, Hand-off). `make handoff-check` checks that no 256x128 macro is
 named anywhere and reads each level's Liberty back against its layout. The top's read-back is a
-listed miss: its model is up to 25 ps short in setup and 35 ps in hold at the AHB-Lite control
+listed miss: its model is up to 25.2 ps short in setup and 47.7 ps in hold at the AHB-Lite control
 inputs.
 
 Chip integration works from `doc/integration.rst`. It gives both levels' outlines, pin sides and
