@@ -92,7 +92,7 @@ uncertainty and the hold time, a west input needs about 50 ps of delay before it
 The class shrinks with the latency alone: the new tree took core_clk at FF from 342 to 270 ps and
 the class from 1,414 to 1,233 buffers. The lower hold margin did not reduce it, since the buffers
 were placed at the clock-tree stage, where the estimate read the registers later than the routed
-tree does (hold-3's inputs end 20 to 34 ps above zero). This class is left as it stands.
+tree does (at FF every west input of hold-3 ends 26.9 ps or more above zero). This class is left as it stands.
 
 Not checked
 ===========
