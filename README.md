@@ -57,9 +57,10 @@ figures of the last whole sign-off run of each level.
 ## Release 1.0
 
 Release 1.0 is the design of commit 3e662e7, signed off by the release run, and the tag `v1.0`
-adds only run records and the figures of this page. Both levels are signed off on the revised memory release, with no 256x128 macro anywhere
-(`make handoff-check`, withdrawn items). Open are the two rows of `signoff/pending` and the four
-departures from the specification described in the interface (see the limits below).
+adds only run records and the figures of this page. Both levels are signed off on the revised
+memory release, with no 256x128 macro anywhere (`make handoff-check`, withdrawn items). Open are
+the two rows of `signoff/pending` and the four departures from the specification described in the
+interface (see the limits below).
 
 To rebuild, sign off and hand off from a clean checkout:
 
