@@ -132,12 +132,13 @@ The whole sign-off is
 
     make signoff
 
-which builds both levels to GDS, runs `signoff run` whole on `score_partition` and then on
-`selenge_idx` (about 35 minutes on 8 threads from a clean checkout), and then the project's own
-checks (`make own-checks`): a scan shift through every
+which builds both levels to GDS and their hand-off views, runs `signoff run` whole on
+`score_partition` and then on `selenge_idx` (44 minutes on 8 threads from a clean checkout in the
+release run), and then the project's own checks (`make own-checks`): a scan shift through every
 chain, the pin and chain check of the routed top, a four-state simulation of the control outputs
-after reset, flat timing across the hierarchy, the port registers' clock arrival, and the targets
-that sign-off does not measure.
+after reset, flat timing across the hierarchy, the port registers' clock arrival, the targets that
+sign-off does not measure, the withdrawn-macro check and the partition's view read back.
+`SIGNOFF_ARGS` passes more options to the whole runs, such as `--record` or `--release`.
 Each own check has a `test-` target that shows it failing on a spoiled input.
 
 The views for chip integration are built by
