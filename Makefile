@@ -622,3 +622,5 @@ signoff: signoff-selenge_idx
 include make/unit.mk
 
 include make/handoff.mk
+
+include make/eco.mk
