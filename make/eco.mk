@@ -38,3 +38,52 @@ $(E_DIR)/1_synth.v: $(E_SRC)/.patched $(T_SDC) $(TOOLS_DIR)/synth.tcl $(P_VIEWS)
 
 .PHONY: synth-selenge_idx_eco1
 synth-selenge_idx_eco1: $(E_DIR)/1_synth.v
+
+# ---------------------------------------------------------------- The ECO stage
+
+# Endpoints whose function changed, and their new cones as database edits
+$(E_DIR)/11_eco.edits.tcl: $(T_DIR)/1_synth.v $(E_DIR)/1_synth.v scripts/eco_cones.py
+	@echo "11_eco: cones of the changed endpoints"
+	@$(PYTHON) scripts/eco_cones.py --old $(T_DIR)/1_synth.v --new $(E_DIR)/1_synth.v --lef $(T_LEFS) \
+		--lib $(T_LIBS) --tcl $@ --report $(E_DIR)/11_eco.cones.rpt --prefix eco1
+
+# The routed and recovered top of release 1.0 takes the edits; setup and hold
+# are repaired on the touched paths with the top's margins
+eco_env = $(top_closing_env) STAGE_DIR=$(E_DIR) ECO_START=$(T_DIR)/9_threshold.odb \
+	ECO_EDITS=$(E_DIR)/11_eco.edits.tcl
+
+$(E_DIR)/11_eco.odb $(E_DIR)/11_eco.def $(E_DIR)/11_eco.v &: $(T_DIR)/9_threshold.odb $(E_DIR)/11_eco.edits.tcl \
+		flow/selenge_idx/eco.tcl
+	$(call run_stage,11_eco,flow/selenge_idx/eco.tcl,$(eco_env))
+	@grep -h "^eco: " $(E_DIR)/11_eco.log
+
+$(E_DIR)/11_eco.spef: $(E_DIR)/11_eco.def flow/extract.tcl
+	$(call run_extract,11_extract,$(top_env) STAGE_DIR=$(E_DIR) EXTRACT_DEF=$< EXTRACT_SPEF=$@)
+
+# Timing of the ECO's top, one corner a session as sign-off times it
+$(E_DIR)/reports/11_eco.%.endpoints.rpt: $(E_DIR)/11_eco.odb $(E_DIR)/11_eco.spef flow/route_timing.tcl
+	$(call run_stage,11_timing_$*,flow/route_timing.tcl,$(eco_env) TIMING_STAGE=11_eco TIMING_CORNER=$*)
+
+E_TIMING := $(E_DIR)/reports/11_eco.ss.endpoints.rpt $(E_DIR)/reports/11_eco.ff.endpoints.rpt
+
+$(E_DIR)/12_final.gds: $(E_DIR)/11_eco.def $(P_GDS) scripts/def_to_gds.py
+	@echo "12_final: GDS, ECO 1"
+	@$(PYTHON_EXE) scripts/def_to_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(T_LEFS) --cells $(GDS_CELLS) --blocks $(P_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+		--output $@ > $(E_DIR)/12_final.log 2>&1 || (tail -20 $(E_DIR)/12_final.log; exit 1)
+	@tail -2 $(E_DIR)/12_final.log
+
+.PHONY: eco-selenge_idx_eco1 gds-selenge_idx_eco1
+eco-selenge_idx_eco1: $(E_DIR)/11_eco.odb $(E_TIMING)
+gds-selenge_idx_eco1: $(E_DIR)/12_final.gds $(E_TIMING)
+
+# ---------------------------------------------------------------- The start is release 1.0
+
+# The files of release 1.0 that the ECO starts from or keeps, rebuilt from
+# the frozen sources, against the checksums of the release run's build
+# (eco/release_1.0.sha256, written by sha256sum in that build's flow folder)
+.PHONY: check-release-1.0
+check-release-1.0: $(T_DIR)/10_final.gds $(T_DIR)/9_threshold.def $(P_DIR)/10_final.gds views-score_partition
+	@echo "check: release 1.0's top and partition rebuilt byte for byte"
+	@cd $(BUILD)/flow && sha256sum --check --strict $(CURDIR)/eco/release_1.0.sha256 | sed 's/^/    /'
+	@echo "PASS check-release-1.0: every file equals release 1.0's"

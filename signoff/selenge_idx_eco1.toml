@@ -1,6 +1,43 @@
 # Selenge-IDX slice, top level after ECO 1 on the routed top of release 1.0
-include = "signoff/selenge_idx.limits.toml"
+include = ["signoff/selenge_idx.limits.toml", "signoff/selenge_idx.shared.toml"]
 design = "$build/flow/selenge_idx_eco1/src/selenge_idx.json"
 
 [vars]
 build = "build"
+
+# The patched RTL synthesized with the release's settings, and the layout
+# that the ECO stage made of the release's routed top
+[files]
+synth = "$build/flow/selenge_idx_eco1/1_synth.v"
+def = "$build/flow/selenge_idx_eco1/11_eco.def"
+gds = "$build/flow/selenge_idx_eco1/12_final.gds"
+
+# The ECO starts from the routed and recovered top of release 1.0, which
+# make rebuilds from the frozen design's sources
+[frozen]
+start = "$build/flow/selenge_idx/9_threshold.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+# The old next-state gates of the seven changed registers, which the patched
+# cones replace: east_valid's AO21 and one NOR2 for each error class's
+# acknowledge. The sweep removes them once their outputs drive nothing.
+except = ["_30393_", "_29873_", "_29874_", "_29875_", "_29876_", "_29877_", "_29878_"]
+reason = "next-state gates of the seven registers that the patch changes, removed by the ECO's sweep"
+
+# The ECO's size, set from the patch before it was signed off. The patch
+# changes the next state of seven registers (east_valid and the six error
+# acknowledges), whose cones in the patched netlist hold 12 cells. East_valid
+# gains an input from the core reset synchronizer in the south-west corner,
+# about 590 um from the east port, which repair buffers at about one cell in
+# 60 um (10 cells); setup and hold repair on the touched paths may add a few
+# more. So at most 12 + 10 + 8 = 30 cells are added.
+[[goal]]
+figure = "cells_added"
+max = 30
+
+# Nets routed again: the outputs of the added cells (30), the 18 leaves of
+# the cones that gain a load, the seven moved inputs' old nets and the inputs
+# of the removed gates (at most 14), and a few neighbours that the router
+# moves: at most 70
+[[goal]]
+figure = "nets_rerouted"
+max = 70
