@@ -183,10 +183,11 @@ last beat of a pass's list is presented in the cycle after the edge 25 cycles af
 key read, so lists come once every 512 cycles at full rate, in the order of their queries.
 ``east_data`` is not reset and has a meaning only while ``east_valid`` is high.
 
-Lists of passes abandoned by a core reset are never sent, with one exception. A list whose beat 0
-is presented in cycle ``P + 3`` of a core reset loses its beat 1, so the receiver sees one beat with
-``east_valid`` high and ``east_last`` low, followed by a cycle with ``east_valid`` low. A receiver
-must drop such a beat.
+A list is sent whole or not at all, so a cycle with ``east_valid`` high and ``east_last`` low is
+always followed by the list's second beat. Around a core reset, a list whose beat 0 is presented in
+cycle ``P + 2`` or earlier is completed as usual, with beat 1 in the next cycle. A list whose beat 0
+would come in cycle ``P + 3`` or later belongs to a pass that the reset abandons and is not sent,
+and lists of other abandoned passes are never sent either. A list that is not sent is not counted.
 
 Latency from the query: with the slice idle, the first key read is 6 edges after the edge accepting
 the query's last beat, the last read 508 edges after that, and the last east beat 25 edges later. So
@@ -277,6 +278,11 @@ allow one extra cycle at each crossing for a first stage that resolves late.
   give one further report, which sets the bit again within 12 fabric cycles plus 8 core cycles of
   the edge that accepts the beat. So while the core is out of reset no event goes unreported, and a
   bit cleared in the meantime is set again.
+* No event is reported twice. An ERROR bit is set only by a report of an event that had not been
+  reported before, whatever resets and clears come between.
+* A write to ERROR clears bits in the register file only, and nothing of it reaches the core. The
+  core holds no sticky state, only events that it has not reported yet, and a clear must not drop
+  those, since software has not seen them. Such an event sets its bit after the clear.
 * PASS_COUNT and LIST_COUNT are loaded together, at one fabric edge, from one snapshot of the core's
   counts. A read returns a count that the core held no more than 10 fabric cycles plus 8 core cycles
   earlier. The core counts a pass at edge ``F - 3`` and a list at the edge that ends the cycle of its
@@ -293,6 +299,7 @@ class at the edge that ends the write's data
 phase
 ERROR write of 1 while a further report of     the bit is cleared, then set again by that report
 that class is pending
+ERROR write of 1 before an event               the bit is cleared, then set by the event's report
 Read of ERROR whose address phase ends at the  the read returns the value before the clear
 edge that ends an ERROR write's data phase
 Read at the edge a bit is set or a count       the read shows the old value, the next the new one
@@ -301,20 +308,34 @@ PASS_COUNT read, then LIST_COUNT read          the two can come from different s
 Fabric reset alone                             ERROR, PASS_COUNT, LIST_COUNT and the response go to
                                                their reset values, and STATUS goes on showing the
                                                core. Scoring, passes and lists go on. An event
-                                               whose report had not completed is reported within 8
-                                               fabric cycles plus 4 core cycles of the reset's end.
-                                               An event whose bit was set less than 3 fabric cycles
-                                               plus 4 core cycles before the reset ended can be
-                                               reported a second time in this way. The counts
-                                               follow the core again as above.
+                                               whose bit had not been set when the reset acted, or
+                                               that comes during the reset, is reported once,
+                                               within 8 fabric cycles plus 4 core cycles of the
+                                               reset's end. An event whose bit had been set before
+                                               the reset acted is not reported again, so with no
+                                               new events ERROR reads 0 after the reset. The
+                                               counts follow the core again as above.
 Core reset alone                               ERROR bits keep their values and no bit is set
-                                               falsely. Events from beats accepted at ``P`` or
-                                               later, and events pending behind a report in
-                                               progress, may be lost. STATUS shows the core in
+                                               falsely. The reset discards the events that the
+                                               core still holds, with the rest of its state. An
+                                               event from a beat accepted at ``P - 6`` or earlier,
+                                               with no report of its class in progress, is always
+                                               reported. An event pending behind a report in
+                                               progress when the reset acts, and an event from a
+                                               beat accepted at ``P + 1`` or later, is never
+                                               reported. Events from beats accepted at ``P - 5``
+                                               to ``P`` may or may not be. STATUS shows the core in
                                                reset. PASS_COUNT and LIST_COUNT read 0 from the
                                                fabric cycle after STATUS bit 4 first reads 1 until
                                                the first snapshot after the reset arrives.
-AHB access during a core reset                 answered as usual
+AHB access during a core reset                 answered as usual, and an ERROR write clears its
+                                               bits
+ERROR write whose data phase is in progress    lost, as any transfer that the reset abandons
+when a fabric reset acts
+ERROR write or read in the first cycle after   taken: after a core reset the port was answering
+either reset ends                              all along, and after a fabric reset a transfer whose
+                                               address phase ends at the first edge that samples
+                                               ``ahb_hresetn`` high is taken
 =============================================  ====================================================
 
 Other meeting points
@@ -352,12 +373,28 @@ Tied scores                                    the lower token index ranks highe
 Core reset in mid-message                      both framers restart. The source's remaining beats
                                                of that message are refused while in reset and, if
                                                sent after, are judged as a new message.
-Core reset in mid-pass                         the pass is abandoned and its list never sent, but
-                                               for a list cut after beat 0 (see `East port`_). Both
-                                               halves are empty after it.
+Core reset in mid-pass                         the pass is abandoned and its list never sent. A
+                                               list already begun is completed (see `East
+                                               port`_). Both halves are empty after it.
 Core reset during a swap hold                  the hold ends with the reset, the swap query's pass
                                                is abandoned and both halves are empty
 =============================================  ====================================================
+
+Release 1.0
+===========
+
+The top of release 1.0 (design commit 3e662e7) differs from this document in two places, which
+ECO 1 changed in release 1.1:
+
+* A list whose beat 0 is presented in cycle ``P + 3`` of a core reset loses its beat 1. The receiver
+  sees one beat with ``east_valid`` high and ``east_last`` low, then a cycle with ``east_valid`` low,
+  and must drop that beat.
+* A fabric reset returns each class's acknowledge to 0 while the core's request can still be high.
+  An event whose bit was set less than 3 fabric cycles plus 4 core cycles before the reset ended can
+  then be reported a second time after it.
+
+The rules for events near a core reset and for the ERROR clear hold for both releases. In release
+1.0 the specification described them wrongly, and its text was corrected for 1.1.
 
 Partition ports
 ===============

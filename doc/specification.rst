@@ -352,7 +352,8 @@ synchronous reset or none, because ASAP7 scan flip-flops have no asynchronous re
 
 A core reset alone drops ``west_ready``, ``west_query_credit`` and ``east_valid``, abandons passes,
 frees both query registers, restarts both west framers and marks both halves empty, while the register
-port keeps answering. A fabric reset alone resets the register file and leaves scoring running. No
+port keeps answering. A list already begun on the east port is completed first, so the receiver never
+sees half a list. A fabric reset alone resets the register file and leaves scoring running. No
 port accepts a transfer while the logic behind it is in reset.
 
 Crossings
@@ -365,15 +366,22 @@ core_rst_n pin          core                    ``reset_sync``, two stages
 status levels           fabric                  ``sync_bit``, two stages
 error events            fabric                  four-phase request and acknowledge per class
 counters                fabric                  four-phase handshake on a held snapshot
-ERROR clear, reset      core                    carried by the acknowledge of each handshake
 ======================  ======================  ==============================================
 
 An error event sets a pending request in the core. The fabric synchronizes it, sets the sticky bit on
-its rising edge, and acknowledges; the core drops the request when it sees the acknowledge, and raises
+its rising edge, and acknowledges. The core drops the request when it sees the acknowledge, and raises
 it again for any event that arrived meanwhile. Events of one class are merged while a request is
-pending, so none is lost however close they come, and a reset of either side returns request and
-acknowledge to zero without a false edge. A single toggle per event would lose a pair of events one
-core cycle apart, and after a reset of one side it would show a false edge.
+pending, so none is lost however close they come. A single toggle per event would lose a pair of
+events one core cycle apart, and after a reset of one side it would show a false edge.
+
+Nothing crosses from the fabric to the core but the acknowledges. The sticky bits live only in the
+register file, and the core holds only events that it has not reported yet. An ERROR clear therefore
+stays in the register file: software clears what it has seen, and an event that it has not seen must
+still reach it. A core reset discards the core's state, and its unreported events with it, so it
+returns request and pending events to zero, and the acknowledge follows the request down. A fabric
+reset clears the sticky bits, and during it each acknowledge can fall with its request but not rise.
+A request that was acknowledged before the reset is then not taken for a new event after it, while
+one that was not is reported once the reset ends. The interface document gives the cycle bounds.
 
 Clock gating and scan
 ---------------------
