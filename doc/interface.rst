@@ -73,10 +73,8 @@ The last beat accepted before a reset is at edge ``P + 2`` and the first after i
 Beats accepted at ``P + 1`` and ``P + 2`` are taken while the reset is already under way, and are
 lost with the rest of the core's state. The
 partitions enter reset two edges after the top's units and leave it two edges after them, which is
-before any query or key beat accepted at ``Q + 3`` can reach them. A pulse on ``core_rst_n``
-shorter than one core cycle may be missed. Held low at four edges or more, the reset always shows
-in STATUS bit 4 and clears PASS_COUNT and LIST_COUNT. A shorter reset acts on the core in the same
-way, but the register file may not see it.
+before any query or key beat accepted at ``Q + 3`` can reach them. Held low as required below, the
+reset always shows in STATUS bit 4 and clears PASS_COUNT and LIST_COUNT.
 
 ``ahb_hresetn`` is sampled at ``fabric_clk`` edges like any input of the register port and is used
 as a synchronous reset. From the first edge that samples it low, the register file is at its reset
@@ -85,6 +83,12 @@ samples it high is taken. A transfer whose data phase is in progress when the re
 abandoned, and a write to ERROR in it is lost.
 
 Neither reset acts on the other domain, and the register port keeps answering through a core reset.
+
+``core_rst_n`` must be held low for at least four ``core_clk`` cycles. A shorter reset can leave a
+partition's last score in the collector, which then counts it as the first row of the next pass
+and shifts every later list by one row. At power-up, ``ahb_hresetn`` must be held low until at
+least 4 fabric cycles after the core reset's edge ``P + 3``, so that no request of the core's
+unknown start state reaches the register file.
 
 West port
 =========
@@ -311,7 +315,10 @@ Fabric reset alone                             ERROR, PASS_COUNT, LIST_COUNT and
                                                whose bit had not been set when the reset acted, or
                                                that comes during the reset, is reported once,
                                                within 8 fabric cycles plus 4 core cycles of the
-                                               reset's end. An event whose bit had been set before
+                                               reset's end. An event that is pending behind a
+                                               report of its class takes the pending bound above,
+                                               counted from the later of its beat and the reset's
+                                               end. An event whose bit had been set before
                                                the reset acted is not reported again, so with no
                                                new events ERROR reads 0 after the reset. The
                                                counts follow the core again as above.
@@ -320,11 +327,13 @@ Core reset alone                               ERROR bits keep their values and 
                                                core still holds, with the rest of its state. An
                                                event from a beat accepted at ``P - 6`` or earlier,
                                                with no report of its class in progress, is always
-                                               reported. An event pending behind a report in
-                                               progress when the reset acts, and an event from a
-                                               beat accepted at ``P + 1`` or later, is never
-                                               reported. Events from beats accepted at ``P - 5``
-                                               to ``P`` may or may not be. STATUS shows the core in
+                                               reported. An event from a beat accepted at ``P + 2``
+                                               or later, and an event still pending behind a report
+                                               of its class at edge ``P + 3``, when the reset clears
+                                               the core's requests, is never reported. Events from
+                                               beats accepted at ``P - 5`` to ``P + 1``, and pending
+                                               events raised at ``P + 1`` or ``P + 2``, may or may
+                                               not be. STATUS shows the core in
                                                reset. PASS_COUNT and LIST_COUNT read 0 from the
                                                fabric cycle after STATUS bit 4 first reads 1 until
                                                the first snapshot after the reset arrives.
