@@ -188,7 +188,7 @@ def wrapper(args):
                         f"set_clock_uncertainty -setup {setup:g} [get_clocks {name}]",
                         f"set_clock_uncertainty -hold {hold:g} [get_clocks {name}]"]
     constraints.append("set_propagated_clock [all_clocks]")
-    constraints.append("set_case_analysis 0 [get_ports held]")
+    constraints.append(f"set_case_analysis {args.held_value} [get_ports held]")
     # Hold exceptions from a port of the level hold through the block's pin
     sdc_text = Path(args.sdc).read_text().replace("\\\n", " ")
     for port in re.findall(r"set_false_path -hold\s+-from \[get_ports \{(\S+)\}\]\s*$", sdc_text, re.M):
@@ -239,6 +239,7 @@ def view_arc(port, check, time, table):
 
 
 def compare(args):
+    label = f"{args.level}/{args.case}" if args.case else args.level
     table = read_table(args.ports)
     view = read_timing(args.view_timing, table)
     layout = read_timing(args.layout_timing, table)
@@ -254,7 +255,7 @@ def compare(args):
         if model is None or routed is None:
             failures += 1
             side = "the view" if model is None else "the layout"
-            rows.append(f"FAIL readback/{args.level}/{check}/{port}: no path in {side}")
+            rows.append(f"FAIL readback/{label}/{check}/{port}: no path in {side}")
             continue
         compared += 1
         difference = model - routed
@@ -264,7 +265,7 @@ def compare(args):
             worst[check] = (difference, port, arc, bound)
         if abs(difference) > bound:
             failures += 1
-            rows.append(f"FAIL readback/{args.level}/{check}/{port}: arc {arc:.2f} ps in the view, "
+            rows.append(f"FAIL readback/{label}/{check}/{port}: arc {arc:.2f} ps in the view, "
                         f"{arc - difference if table[port][0] == 'output' else arc + (difference if check.startswith('setup') else -difference):.2f} ps "
                         f"in the layout, {abs(difference):.2f} ps apart against a bound of {bound:.2f}")
     for row in rows[:100]:
@@ -274,9 +275,9 @@ def compare(args):
     for kind, (difference, port, arc, bound) in sorted(worst.items()):
         print(f"worst {kind}: {difference:+.2f} ps at {port} (arc {arc:.2f} ps, bound {bound:.2f} ps)")
     if failures or not compared:
-        print(f"FAIL readback/{args.level}: {failures} of {compared} port times beyond the bound")
+        print(f"FAIL readback/{label}: {failures} of {compared} port times beyond the bound")
         sys.exit(1)
-    print(f"PASS readback/{args.level}: {compared} port times of the view within the bound of the layout")
+    print(f"PASS readback/{label}: {compared} port times of the view within the bound of the layout")
 
 
 def main():
@@ -286,8 +287,9 @@ def main():
     command = commands.add_parser("wrapper", help="write the wrapper and its port table")
     command.add_argument("--level", required=True)
     command.add_argument("--view", required=True)
-    command.add_argument("--sdc", required=True, help="the level's functional SDC as handed off")
+    command.add_argument("--sdc", required=True, help="the level's SDC of the mode, as handed off")
     command.add_argument("--held", nargs="*", default=[], help="inputs held by case analysis")
+    command.add_argument("--held-value", type=int, choices=(0, 1), default=0, help="the value they are held at")
     command.add_argument("--verilog", required=True)
     command.add_argument("--ports", required=True)
     command.add_argument("--constraints", required=True)
@@ -298,6 +300,7 @@ def main():
     command.add_argument("--ports", required=True)
     command.add_argument("--view-timing", required=True)
     command.add_argument("--layout-timing", required=True)
+    command.add_argument("--case", help="corner or mode, named in every result line")
     command.set_defaults(run=compare)
 
     args = parser.parse_args()
