@@ -3,10 +3,12 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # As for the partition's views: one corner a session, and constraints
-# without drivers, which the timing model would count into every arc.
+# without drivers, which the timing model would count into every arc. The
+# stage is a setting, so that a top after an ECO is handed off the same way.
 set ::env(SDC_NO_DRIVERS) 1
-open_stage 9_threshold
-time_on_wires [list read_spef [stage_file 9_threshold.spef]]
+set stage [setting VIEW_STAGE]
+open_stage $stage
+time_on_wires [list read_spef [stage_file $stage.spef]]
 
 set corner [setting VIEW_CORNER]
 write_timing_model -library_name selenge_idx_$corner [stage_file views/selenge_idx_$corner.lib]

@@ -3,13 +3,19 @@
 # ============================================================================
 
 # Every file comes from the signed-off databases of the flow: the routed
-# partition (9_route) and the recovered top (9_threshold).
+# partition (9_route) and the recovered top (9_threshold). The top's stage
+# and its folder can be named, so that a top after an ECO (a database with
+# the same files under another stage's name) is handed off the same way.
+HANDOFF_TOP_DIR   ?= $(T_DIR)
+HANDOFF_TOP_STAGE ?= 9_threshold
+HANDOFF_TOP_GDS   ?= $(HANDOFF_TOP_DIR)/10_final.gds
 HANDOFF   := $(BUILD)/handoff
 H_P       := $(HANDOFF)/score_partition
 H_T       := $(HANDOFF)/selenge_idx
-T_VIEWS   := $(T_DIR)/views
+T_VIEWS   := $(HANDOFF_TOP_DIR)/views
 P_HANDOFF := $(P_DIR)/handoff
-T_HANDOFF := $(T_DIR)/handoff
+T_HANDOFF := $(HANDOFF_TOP_DIR)/handoff
+T_SOURCE  := $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE)
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 
@@ -17,18 +23,20 @@ HANDOFF_MODES   := func shift
 
 # One corner a session, each with its own cell libraries and the partition's
 # view of the same corner
-$(T_VIEWS)/selenge_idx_ss.lib $(T_VIEWS)/selenge_idx.lef &: $(T_DIR)/9_threshold.odb $(T_DIR)/9_threshold.spef \
-		flow/top_views.tcl $(T_SDC) $(P_VIEWS)/score_partition_ss.lib
-	$(call run_stage,views_ss,flow/top_views.tcl,$(top_env) VIEW_CORNER=ss VIEW_LEF_CORNER=ss)
+handoff_top_env = $(top_env) STAGE_DIR=$(HANDOFF_TOP_DIR) VIEW_STAGE=$(HANDOFF_TOP_STAGE)
 
-$(T_VIEWS)/selenge_idx_tt.lib: $(T_DIR)/9_threshold.odb $(T_DIR)/9_threshold.spef flow/top_views.tcl $(T_SDC) \
+$(T_VIEWS)/selenge_idx_ss.lib $(T_VIEWS)/selenge_idx.lef &: $(T_SOURCE).odb $(T_SOURCE).spef \
+		flow/top_views.tcl $(T_SDC) $(P_VIEWS)/score_partition_ss.lib
+	$(call run_stage,views_ss,flow/top_views.tcl,$(handoff_top_env) VIEW_CORNER=ss VIEW_LEF_CORNER=ss)
+
+$(T_VIEWS)/selenge_idx_tt.lib: $(T_SOURCE).odb $(T_SOURCE).spef flow/top_views.tcl $(T_SDC) \
 		$(P_VIEWS)/score_partition_tt.lib
-	$(call run_stage,views_tt,flow/top_views.tcl,$(top_env) \
+	$(call run_stage,views_tt,flow/top_views.tcl,$(handoff_top_env) \
 		LIB_FILES="$(TYPICAL_LIBS) $(P_VIEWS)/score_partition_tt.lib" VIEW_CORNER=tt VIEW_LEF_CORNER=ss)
 
-$(T_VIEWS)/selenge_idx_ff.lib: $(T_DIR)/9_threshold.odb $(T_DIR)/9_threshold.spef flow/top_views.tcl $(T_SDC) \
+$(T_VIEWS)/selenge_idx_ff.lib: $(T_SOURCE).odb $(T_SOURCE).spef flow/top_views.tcl $(T_SDC) \
 		$(P_VIEWS)/score_partition_ff.lib
-	$(call run_stage,views_ff,flow/top_views.tcl,$(top_env) \
+	$(call run_stage,views_ff,flow/top_views.tcl,$(handoff_top_env) \
 		LIB_FILES="$(FAST_LIBS) $(P_VIEWS)/score_partition_ff.lib" VIEW_CORNER=ff VIEW_LEF_CORNER=ss)
 
 .PHONY: views-selenge_idx
@@ -39,8 +47,8 @@ views-selenge_idx: $(addprefix $(T_VIEWS)/selenge_idx_,$(addsuffix .lib,$(HANDOF
 $(P_HANDOFF)/score_partition.pg.v: $(P_DIR)/9_route.odb flow/handoff_netlist.tcl
 	$(call run_stage,handoff_netlist,flow/handoff_netlist.tcl,$(partition_env) HANDOFF_STAGE=9_route HANDOFF_NETLIST=$@)
 
-$(T_HANDOFF)/selenge_idx.pg.v: $(T_DIR)/9_threshold.odb flow/handoff_netlist.tcl
-	$(call run_stage,handoff_netlist,flow/handoff_netlist.tcl,$(top_env) HANDOFF_STAGE=9_threshold HANDOFF_NETLIST=$@)
+$(T_HANDOFF)/selenge_idx.pg.v: $(T_SOURCE).odb flow/handoff_netlist.tcl
+	$(call run_stage,handoff_netlist,flow/handoff_netlist.tcl,$(handoff_top_env) HANDOFF_STAGE=$(HANDOFF_TOP_STAGE) HANDOFF_NETLIST=$@)
 
 # The project's SDC read in the mode, on the routed layout at SS, so that
 # the helper's port budgets are written with their reference pins
@@ -49,8 +57,8 @@ $(addprefix $(P_HANDOFF)/score_partition.,$(addsuffix .sdc,$(HANDOFF_MODES))): $
 	$(call run_stage,sdc_$*,flow/handoff_sdc.tcl,$(partition_env) SIGNOFF_MODE=$* HANDOFF_STAGE=9_route HANDOFF_SDC=$@)
 
 $(addprefix $(T_HANDOFF)/selenge_idx.,$(addsuffix .sdc,$(HANDOFF_MODES))): $(T_HANDOFF)/selenge_idx.%.sdc: \
-		$(T_DIR)/9_threshold.odb $(T_DIR)/9_threshold.spef $(T_SDC) flow/handoff_sdc.tcl
-	$(call run_stage,sdc_$*,flow/handoff_sdc.tcl,$(top_env) SIGNOFF_MODE=$* HANDOFF_STAGE=9_threshold HANDOFF_SDC=$@)
+		$(T_SOURCE).odb $(T_SOURCE).spef $(T_SDC) flow/handoff_sdc.tcl
+	$(call run_stage,sdc_$*,flow/handoff_sdc.tcl,$(handoff_top_env) SIGNOFF_MODE=$* HANDOFF_STAGE=$(HANDOFF_TOP_STAGE) HANDOFF_SDC=$@)
 
 # ---------------------------------------------------------------- The folder
 
@@ -60,9 +68,9 @@ define handoff_copy
 endef
 
 # Level, its flow folder, its view folder, its handoff stage folder, its
-# signed-off stage and its SDC
+# signed-off stage, its SDC and its GDS
 define handoff_level
-$(HANDOFF)/$(1)/$(1).gds: $(2)/10_final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(7)
 	$$(handoff_copy)
 
 $(HANDOFF)/$(1)/$(1).lef: $(3)/$(1).lef
@@ -83,14 +91,14 @@ $(HANDOFF)/$(1)/$(1).%.sdc: $(4)/$(1).%.sdc
 $(HANDOFF)/$(1)/$(1)_%.lib: $(3)/$(1)_%.lib scripts/handoff.py
 	@mkdir -p $$(@D)
 	@$$(PYTHON) scripts/handoff.py liberty --level $(1) --corner $$* --source $$< --spef $(2)/$(5).spef \
-		--sdc $(6) --mode func --out $$@
+		--sdc $(6) --mode func --stage $(5) --out $$@
 
 HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .pg.v .spef \
 	$(addprefix .,$(addsuffix .sdc,$(HANDOFF_MODES))) $(addprefix _,$(addsuffix .lib,$(HANDOFF_CORNERS))))
 endef
 
-$(eval $(call handoff_level,score_partition,$(P_DIR),$(P_VIEWS),$(P_HANDOFF),9_route,$(P_SDC)))
-$(eval $(call handoff_level,selenge_idx,$(T_DIR),$(T_VIEWS),$(T_HANDOFF),9_threshold,$(T_SDC)))
+$(eval $(call handoff_level,score_partition,$(P_DIR),$(P_VIEWS),$(P_HANDOFF),9_route,$(P_SDC),$(P_DIR)/10_final.gds))
+$(eval $(call handoff_level,selenge_idx,$(HANDOFF_TOP_DIR),$(T_VIEWS),$(T_HANDOFF),$(HANDOFF_TOP_STAGE),$(T_SDC),$(HANDOFF_TOP_GDS)))
 
 $(HANDOFF)/strip_platform.sh: scripts/strip_platform.sh
 	$(handoff_copy)
@@ -107,7 +115,8 @@ HANDOFF_FILES += $(HANDOFF)/strip_platform.sh $(HANDOFF)/README.txt
 handoff: handoff-manifest
 
 handoff-manifest: $(HANDOFF_FILES)
-	@$(PYTHON) scripts/handoff.py manifest --folder $(HANDOFF) --out $(HANDOFF)/manifest.csv
+	@$(PYTHON) scripts/handoff.py manifest --folder $(HANDOFF) --top-stage $(HANDOFF_TOP_STAGE) \
+		--top-dir $(HANDOFF_TOP_DIR) --out $(HANDOFF)/manifest.csv
 
 # ============================================================================
 # Checks of the hand-off
@@ -122,7 +131,7 @@ handoff-manifest: $(HANDOFF_FILES)
 WITHDRAWN_DIR      ?= $(OWN_DIR)/handoff
 WITHDRAWN_SOURCES  ?= $(sort $(call design_files,designs/score_partition.json) $(call design_files,designs/selenge_idx.json))
 WITHDRAWN_HANDOFF  ?= $(H_P) $(H_T)
-WITHDRAWN_DEFS     ?= $(P_DIR)/9_route.def $(T_DIR)/9_threshold.def
+WITHDRAWN_DEFS     ?= $(P_DIR)/9_route.def $(T_SOURCE).def
 WITHDRAWN_PLATFORM ?= $(PLATFORM_DIR)
 
 .PHONY: withdrawn-check handoff-withdrawn test-withdrawn-check

@@ -39,7 +39,7 @@ def liberty_conditions(text):
 def liberty_header(args, text):
     conditions = liberty_conditions(text)
     corner = CORNER_NAMES[args.corner]
-    stage = STAGES[args.level]
+    stage = args.stage or STAGES[args.level]
     lines = [
         f"Timing model of the routed {args.level} ({stage}), for the chip's timing. It is",
         "an extracted model of the layout, not of the RTL: paths that stay inside the",
@@ -116,17 +116,19 @@ def git(*words):
     return result.stdout.strip()
 
 
-def made_by(level, name):
-    stage = STAGES[level]
-    flow = f"build/flow/{level}"
+def made_by(level, name, stage=None, flow=None):
+    stage = stage or STAGES[level]
+    flow = flow or f"build/flow/{level}"
+    netlist = NETLIST_SCRIPTS[level] if stage == STAGES[level] else f"{stage}.v of {flow}"
+    spef = "9_extract: flow/extract.tcl on 9_route.def" if stage == STAGES[level] else f"{stage}.spef of {flow}"
     rules = [
         (r"\.gds$", f"10_final: scripts/def_to_gds.py on {stage}.def", f"{flow}/10_final.log"),
         (r"\.lef$", f"views_ss: {VIEW_SCRIPTS[level]} on {stage}", f"{flow}/views/views_ss.log"),
         (r"_(ss|tt|ff)\.lib$", f"views_{{corner}}: {VIEW_SCRIPTS[level]} on {stage}, header by scripts/handoff.py",
          f"{flow}/views/views_{{corner}}.log"),
         (r"\.pg\.v$", f"handoff_netlist: flow/handoff_netlist.tcl on {stage}", f"{flow}/handoff/handoff_netlist.log"),
-        (r"\.v$", f"{stage}: {NETLIST_SCRIPTS[level]}", f"{flow}/{stage}.log"),
-        (r"\.spef$", "9_extract: flow/extract.tcl on 9_route.def", f"{flow}/9_extract.log"),
+        (r"\.v$", f"{stage}: {netlist}", f"{flow}/{stage}.log"),
+        (r"\.spef$", spef, f"{flow}/9_extract.log"),
         (r"\.(func|shift)\.sdc$", f"sdc_{{mode}}: flow/handoff_sdc.tcl on {stage}", f"{flow}/handoff/sdc_{{mode}}.log"),
     ]
     for pattern, run, log in rules:
@@ -163,7 +165,8 @@ def manifest(args):
         else:
             if level not in LEVELS:
                 fail(f"{relative} is in no level's folder")
-            run, log = made_by(level, path.name)
+            top = level == "selenge_idx"
+            run, log = made_by(level, path.name, args.top_stage if top else None, args.top_dir if top else None)
         note = next((text for suffix, text in NOTES.items() if path.name.endswith(suffix)), "")
         built = datetime.datetime.fromtimestamp(path.stat().st_mtime, datetime.timezone.utc)
         rows.append([relative, level, run, log, built.strftime("%Y-%m-%dT%H:%M:%SZ"), head, described, tree,
@@ -192,6 +195,7 @@ def main():
     command.add_argument("--spef", required=True)
     command.add_argument("--sdc", required=True)
     command.add_argument("--mode", required=True)
+    command.add_argument("--stage", help="the stage whose database the view was written from")
     command.add_argument("--out", required=True)
     command.set_defaults(run=liberty)
 
@@ -201,6 +205,8 @@ def main():
 
     command = commands.add_parser("manifest", help="list every file with its origin and sha256")
     command.add_argument("--folder", required=True)
+    command.add_argument("--top-stage", help="the top's handed-off stage, if not the release's")
+    command.add_argument("--top-dir", help="the folder of that stage")
     command.add_argument("--out", required=True)
     command.set_defaults(run=manifest)
 
