@@ -169,64 +169,83 @@ test-withdrawn-check: handoff scripts/check_withdrawn.py tests/flow/plant_withdr
 
 # ---------------------------------------------------------------- Views read back
 
-# Each level's SS view in a wrapper that puts a register on every port, its
+# Each level's view in a wrapper that puts a register on every port, its
 # clock edge at the level's port budget, timed once with the view and once
 # with the routed netlist and SPEF in its place. Every port's setup and hold
 # arc, or clock to output, must agree within the bound that
-# scripts/view_readback.py states and the integration notes derive.
-READBACK_DIR    ?= $(OWN_DIR)/readback
-READBACK_P_VIEW ?= $(H_P)/score_partition_ss.lib
-READBACK_T_VIEW ?= $(H_T)/selenge_idx_ss.lib
+# scripts/view_readback.py states and the integration notes derive. Each
+# corner is read back in a session of its own, with its own cell libraries
+# and the functional SDC, and the shift mode at SS with the shift SDC and
+# scan_en held 1.
+READBACK_DIR     ?= $(OWN_DIR)/readback
+READBACK_CASES   := $(HANDOFF_CORNERS) shift
+READBACK_P_VIEW  ?= $(H_P)/score_partition_ss.lib
+READBACK_T_VIEW  ?= $(H_T)/selenge_idx_ss.lib
+READBACK_LIBS_ss := $(SLOW_LIBS)
+READBACK_LIBS_tt := $(TYPICAL_LIBS)
+READBACK_LIBS_ff := $(FAST_LIBS)
 
-# Level, view, its SDC, netlist, SPEF, the layout's libraries
+# Level, case, view, its SDC, netlist, SPEF, the layout's libraries, the
+# value scan_en is held at
 define readback_run
-	@mkdir -p $(READBACK_DIR)/$(1)
-	@echo "check: the $(1) view read back against its layout at SS"
-	@$(PYTHON_EXE) scripts/view_readback.py wrapper --level $(1) --view $(2) --sdc $(3) --held scan_en \
-		--verilog $(READBACK_DIR)/$(1)/wrapper.v --ports $(READBACK_DIR)/$(1)/ports.txt \
-		--constraints $(READBACK_DIR)/$(1)/wrapper.sdc
+	@mkdir -p $(READBACK_DIR)/$(1)/$(2)
+	@echo "check: the $(1) view read back against its layout ($(2))"
+	@$(PYTHON_EXE) scripts/view_readback.py wrapper --level $(1) --view $(3) --sdc $(4) --held scan_en \
+		--held-value $(8) --verilog $(READBACK_DIR)/$(1)/$(2)/wrapper.v --ports $(READBACK_DIR)/$(1)/$(2)/ports.txt \
+		--constraints $(READBACK_DIR)/$(1)/$(2)/wrapper.sdc
 	@for side in view layout; do \
-		READBACK_SIDE=$$side LIB_FILES="$(6)" VIEW_LIB=$(2) BLOCK_NETLIST=$(4) BLOCK_SPEF=$(5) \
-		WRAPPER=$(READBACK_DIR)/$(1)/wrapper.v WRAPPER_SDC=$(READBACK_DIR)/$(1)/wrapper.sdc \
-		PORT_TABLE=$(READBACK_DIR)/$(1)/ports.txt READBACK_REPORT=$(READBACK_DIR)/$(1)/$$side.txt \
-		$(PNR_CMD) scripts/view_readback.tcl > $(READBACK_DIR)/$(1)/$$side.log 2>&1 \
-		|| { tail -3 $(READBACK_DIR)/$(1)/$$side.log; echo "FAIL readback/$(1): the $$side session stopped"; exit 1; }; done
-	@$(PYTHON_EXE) scripts/view_readback.py compare --level $(1) --ports $(READBACK_DIR)/$(1)/ports.txt \
-		--view-timing $(READBACK_DIR)/$(1)/view.txt --layout-timing $(READBACK_DIR)/$(1)/layout.txt \
-		| tee $(READBACK_DIR)/$(1)/compare.log
+		READBACK_SIDE=$$side LIB_FILES="$(7)" VIEW_LIB=$(3) BLOCK_NETLIST=$(5) BLOCK_SPEF=$(6) \
+		WRAPPER=$(READBACK_DIR)/$(1)/$(2)/wrapper.v WRAPPER_SDC=$(READBACK_DIR)/$(1)/$(2)/wrapper.sdc \
+		PORT_TABLE=$(READBACK_DIR)/$(1)/$(2)/ports.txt READBACK_REPORT=$(READBACK_DIR)/$(1)/$(2)/$$side.txt \
+		$(PNR_CMD) scripts/view_readback.tcl > $(READBACK_DIR)/$(1)/$(2)/$$side.log 2>&1 \
+		|| { tail -3 $(READBACK_DIR)/$(1)/$(2)/$$side.log; echo "FAIL readback/$(1)/$(2): the $$side session stopped"; exit 1; }; done
+	@$(PYTHON_EXE) scripts/view_readback.py compare --level $(1) --case $(2) --ports $(READBACK_DIR)/$(1)/$(2)/ports.txt \
+		--view-timing $(READBACK_DIR)/$(1)/$(2)/view.txt --layout-timing $(READBACK_DIR)/$(1)/$(2)/layout.txt \
+		| tee $(READBACK_DIR)/$(1)/$(2)/compare.log
 endef
 
+# Level, hand-off folder, case, view, SDC mode, scan_en, the layout's libraries
+define readback_case
+.PHONY: readback-$(1)-$(3)
+readback-$(1)-$(3): $(4) $(2)/$(1).$(5).sdc $(2)/$(1).v $(2)/$(1).spef $(filter $(P_VIEWS)/%,$(7)) \
+		scripts/view_readback.py scripts/view_readback.tcl
+	$$(call readback_run,$(1),$(3),$(4),$(2)/$(1).$(5).sdc,$(2)/$(1).v,$(2)/$(1).spef,$(7),$(6))
+endef
+
+# The top's layout reads the partition's view of the same corner, as its
+# own view was written
+readback_p_view = $(if $(filter ss,$(1)),$(READBACK_P_VIEW),$(H_P)/score_partition_$(1).lib)
+readback_t_view = $(if $(filter ss,$(1)),$(READBACK_T_VIEW),$(H_T)/selenge_idx_$(1).lib)
+readback_t_libs = $(READBACK_LIBS_$(1)) $(P_VIEWS)/score_partition_$(1).lib
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call readback_case,score_partition,$(H_P),$(corner),$(call readback_p_view,$(corner)),func,0,$(READBACK_LIBS_$(corner)))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call readback_case,selenge_idx,$(H_T),$(corner),$(call readback_t_view,$(corner)),func,0,$(call readback_t_libs,$(corner)))))
+$(eval $(call readback_case,score_partition,$(H_P),shift,$(READBACK_P_VIEW),shift,1,$(SLOW_LIBS)))
+$(eval $(call readback_case,selenge_idx,$(H_T),shift,$(READBACK_T_VIEW),shift,1,$(call readback_t_libs,ss)))
+
 .PHONY: readback-score_partition readback-selenge_idx test-readback
-readback-score_partition: $(READBACK_P_VIEW) $(H_P)/score_partition.func.sdc $(H_P)/score_partition.v \
-		$(H_P)/score_partition.spef scripts/view_readback.py scripts/view_readback.tcl
-	$(call readback_run,score_partition,$(READBACK_P_VIEW),$(H_P)/score_partition.func.sdc,$(H_P)/score_partition.v,$(H_P)/score_partition.spef,$(SLOW_LIBS))
+readback-score_partition: $(addprefix readback-score_partition-,$(READBACK_CASES))
+readback-selenge_idx: $(addprefix readback-selenge_idx-,$(READBACK_CASES))
 
-# The top's layout reads the partition's SS view, as the top was timed
-readback-selenge_idx: $(READBACK_T_VIEW) $(H_T)/selenge_idx.func.sdc $(H_T)/selenge_idx.v \
-		$(H_T)/selenge_idx.spef $(P_VIEWS)/score_partition_ss.lib scripts/view_readback.py scripts/view_readback.tcl
-	$(call readback_run,selenge_idx,$(READBACK_T_VIEW),$(H_T)/selenge_idx.func.sdc,$(H_T)/selenge_idx.v,$(H_T)/selenge_idx.spef,$(SLOW_LIBS) $(P_VIEWS)/score_partition_ss.lib)
-
-# A copy of each view whose clock-to-output delays of one output are 10%
-# late must fail that output's read-back
+# A copy of each SS view whose clock-to-output delays of one output are 10%
+# late must fail that output's read-back at SS
 READBACK_TEST_DIR := $(OWN_DIR)/tests/readback
 
 test-readback: $(READBACK_P_VIEW) $(READBACK_T_VIEW) tests/flow/spoil_arc.py
 	@mkdir -p $(READBACK_TEST_DIR)
 	@$(PYTHON) tests/flow/spoil_arc.py $(READBACK_P_VIEW) $(READBACK_TEST_DIR)/score_partition_ss.lib score_valid 1.1
 	@$(PYTHON) tests/flow/spoil_arc.py $(READBACK_T_VIEW) $(READBACK_TEST_DIR)/selenge_idx_ss.lib east_valid 1.1
-	@! $(MAKE) --no-print-directory -k readback-score_partition readback-selenge_idx BUILD=$(BUILD) \
+	@! $(MAKE) --no-print-directory -k readback-score_partition-ss readback-selenge_idx-ss BUILD=$(BUILD) \
 		READBACK_P_VIEW=$(READBACK_TEST_DIR)/score_partition_ss.lib READBACK_T_VIEW=$(READBACK_TEST_DIR)/selenge_idx_ss.lib \
 		READBACK_DIR=$(READBACK_TEST_DIR) > $(READBACK_TEST_DIR)/spoiled.log 2>&1 || \
 		{ echo "FAIL test-readback: the read-back passed on views 10% late"; exit 1; }
-	@for item in score_partition/setup_output/score_valid selenge_idx/setup_output/east_valid; do \
+	@for item in score_partition/ss/setup_output/score_valid selenge_idx/ss/setup_output/east_valid; do \
 		grep -E "^FAIL readback/$$item:" $(READBACK_TEST_DIR)/spoiled.log || \
 		{ echo "FAIL test-readback: $$item did not fail (see $(READBACK_TEST_DIR)/spoiled.log)"; exit 1; }; done
 	@echo "PASS test-readback: an output 10% late in either view fails its read-back"
 
 # ---------------------------------------------------------------- Both
 
-# Everything of the hand-off, built first. The top's read-back is a listed
-# miss (see the integration notes), so this target fails until it is mended.
+# Everything of the hand-off, built first
 .PHONY: handoff-check test-handoff-checks
 handoff-check: handoff
 	@failed=""; \
@@ -237,5 +256,5 @@ handoff-check: handoff
 
 test-handoff-checks: test-withdrawn-check test-readback
 
-own-checks: handoff-withdrawn readback-score_partition
+own-checks: handoff-withdrawn readback-score_partition readback-selenge_idx
 test-own-checks: test-handoff-checks
