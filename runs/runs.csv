@@ -62,3 +62,4 @@ top-route-11,selenge_idx,e56ad67,"gate copies, spine taps, five core chains, hol
 route-5,score_partition,9c6163a,"zero GDS time stamps, floorplan utilization report, faults; whole sign-off run --record at 4b60df8: SIGNOFF PASS",+45.4,0.0,+6.3,0.100,0,18767,8367,signoff_runs.rst
 release-1,score_partition,9c6163a,"make signoff SIGNOFF_ARGS=--release on a fresh clone of 3e662e7: SIGNOFF PASS; DRC --seed 2 passes",+45.4,0.0,+6.3,0.100,0,18767,8367,release.rst
 release-1,selenge_idx,e56ad67,"make signoff SIGNOFF_ARGS=--release on a fresh clone of 3e662e7: SIGNOFF PASS; DRC --seed 2 passes; own port clock check and top view read-back fail (pending)",+21.7,0.0,+8.7,0.100,0,33115,126481,release.rst
+handoff-2,both,985e036,"both levels rebuilt, hand-off built; with a D input for each launching register of the read-back wrapper both levels read back within the bound at SS, TT, FF and in the shift mode (top before: 31 of 1,221 port times at SS, 28 at FF)",,,,,,,,selenge_idx_views.rst
