@@ -674,7 +674,12 @@ Hand-off
 
 ``make handoff`` writes the views that the chip needs into ``build/handoff/``, one folder for each
 level, from the databases that sign-off judges: the routed partition (``9_route``) and the
-recovered top (``9_threshold``). Nothing there is committed.
+recovered top (``9_threshold``). Nothing there is committed. The top's database can be named, so
+that a top after an ECO is handed off by the same targets: ``HANDOFF_TOP_DIR`` and
+``HANDOFF_TOP_STAGE`` (by default the top's flow folder and ``9_threshold``) give the folder and the
+stage whose ``.odb``, ``.spef``, ``.v`` and ``.def`` the top's files come from, and
+``HANDOFF_TOP_GDS`` its GDS (by default ``10_final.gds`` in that folder). The models' headers and
+the manifest name that stage.
 
 ================================  ==========================================  ========================
 File                              Contents                                    Written by
@@ -755,16 +760,20 @@ of the hand-off with the cell names of both GDS files, the routed DEFs and the p
 also serves the faults of sign-off. ``make test-withdrawn-check`` plants the name in a GDS cell and
 in a netlist of a scratch copy and sees both levels fail.
 
-``make readback-score_partition`` and ``make readback-selenge_idx`` read each level's SS model
-back. A wrapper puts a register on every signal port, clocked by a clock of its own whose source
-latency sets its edge at the port budget of the level's SDC (counted from the model's clock
-latency), and carries the SDC's clocks, uncertainty, derates and hold exceptions. The wrapper is
-timed twice, once with the model and once with the routed netlist and its SPEF in place of the
-model, and for every port we compare the latest and earliest time that the input register may
-switch, or the arrival at the output register. Outside the level the two sessions are the same, so
-the difference is the model's error. ``make test-readback`` scales the clock-to-output delays of
-one output of each model by 1.1, and the read-back then fails that output (by 43.4 ps in the
-partition and 84.9 ps at the top).
+``make readback-score_partition`` and ``make readback-selenge_idx`` read each level's models back
+at SS, TT and FF in the functional mode, and the SS model in the shift mode, one session each
+(``make readback-LEVEL-ss``, ``-tt``, ``-ff`` and ``-shift``). A wrapper puts a register on every
+signal port, clocked by a clock of its own whose source latency sets its edge at the port budget of
+the level's SDC in that mode (counted from the model's clock latency), and carries the SDC's
+clocks, uncertainty, derates and hold exceptions, with ``scan_en`` held at 0 or, in the shift
+mode, at 1. Every launching register has a D input of its own. The wrapper is timed twice, once
+with the model and once with the routed netlist and its SPEF in place of the model, and for every
+port we compare the latest and earliest time that the input register may switch, or the arrival at
+the output register. Outside the level the two sessions are the same, so the difference is the
+model's error. At the top the layout's session reads the partition's model of the same corner, as
+the top's model was written. ``make test-readback`` scales the clock-to-output delays of one output
+of each SS model by 1.1, and the read-back at SS then fails that output (by 43.4 ps in the
+partition and 64.8 ps at the top).
 
 A port passes when the two differ by at most 3 ps plus 2% of the arc. The 3 ps covers the wire
 between a pin and its first cell. The model times it with the SPEF's resistance, while the wrapper
@@ -778,36 +787,53 @@ under 0.5% of the arc, the output tables are looked up at a load between two ind
 register in place of the 5 or 8 fF of the SDC, which its effective capacitance follows to about
 1%.
 
-On the partition and top of commit 13adb5f (run handoff-1, SS) the read-back gave:
+On the partition and top rebuilt from commit 985e036 (run handoff-2) the read-back gave, as the
+largest difference of an input (setup or hold) and of an output (clock to output):
 
-==================  ======  ==========  =====================================  ===================
-Level               Ports   Compared    Largest difference                     Result
-==================  ======  ==========  =====================================  ===================
-score_partition     435     870         +2.54 ps, hold of ``refill_data[85]``  pass
-                                        (bound 4.04); +3.74 ps, clock to
-                                        ``scan_out[0]`` (bound 9.97)
-selenge_idx         635     1,205       -34.6 ps, hold of ``ahb_haddr[5]``     fail, 29 times
-                                        (bound 3.98); +25.1 ps, setup of
-                                        ``ahb_haddr[4]`` (bound 10.96)
-==================  ======  ==========  =====================================  ===================
+=========  ======  ========  ======================================  ======================================
+Level      Case    Compared  Input                                   Output
+=========  ======  ========  ======================================  ======================================
+partition  SS      870       +2.54 ps, hold of ``refill_data[85]``   +3.74 ps, ``scan_out[0]`` (bound 9.97)
+                             (bound 4.04)
+partition  TT      870       +2.68 ps, hold of ``query_chunk[71]``   +3.67 ps, ``scan_out[1]`` (bound 8.50)
+                             (bound 4.21)
+partition  FF      870       +2.67 ps, hold of ``query_chunk[71]``   +3.63 ps, ``scan_out[0]`` (bound 6.72)
+                             (bound 4.05)
+partition  shift   870       as at SS                                as at SS
+top        SS      1,221     -2.32 ps, setup of ``scan_in[20]``      +2.19 ps, ``scan_out[8]`` (bound
+                             (bound 7.05); -2.02 ps, hold of         21.17)
+                             ``scan_in[17]`` (bound 3.32)
+top        TT      1,221     -2.27 ps, setup of ``scan_in[17]``      +1.71 ps, ``scan_out[15]`` (bound
+                             (bound 3.41)                            17.53)
+top        FF      1,221     -2.15 ps, setup of ``scan_in[17]``      +1.72 ps, ``scan_out[14]`` (bound
+                             (bound 3.16)                            14.90)
+top        shift   1,221     as at SS                                as at SS
+=========  ======  ========  ======================================  ======================================
 
-At the top, every output agrees within 2.9 ps, the west data, scan and reset inputs within 2.5 ps
-and ``west_valid`` within 4.8 ps, inside its bound. The misses are the inputs of the AHB-Lite port
-that reach the register file's control (``ahb_haddr``, ``ahb_hsel``, ``ahb_htrans``,
-``ahb_hready``, ``ahb_hresetn``, ``ahb_hwrite``) and the hold of ``west_kind``. On all of them the
-model asks less than the layout: the setup arcs are 12 to 25 ps short and the hold arcs 9 to 35 ps
-short, so a chip timed with the top's model is optimistic at these inputs. The write data inputs of
-the same port agree within 0.7 ps. On ``ahb_hsel`` the layout's hold path needs the capture clock's
-late latency (175 ps), and the model's arc matches that latency taken early (about 158 ps) to within
-a ps, but the cause is not settled. Until it is, the chip must time the AHB-Lite inputs and
-``west_kind`` with the top's netlist and SPEF, or keep 25 ps of setup and 35 ps of hold at them.
-This is a listed miss: ``make readback-selenge_idx`` fails, and with it ``make handoff-check``. The
-TT and FF models were not read back.
+Every case passes. The shift mode changes only the clocks' periods and budgets and the value of
+``scan_en``, and every arc of both models reads the same there as in the functional mode at SS, so
+the functional models also serve the chip's shift timing.
+
+Before run handoff-2 the wrapper drove every launching register from one net. The router's timer
+takes registers of one clock that share a D net as one signal, and times a gate where two such
+inputs meet as if both switched at once, which makes late edges later and early edges earlier. At
+the top that is the address decode and read multiplexer of the register file, where ``ahb_hsel``,
+``ahb_htrans[1]``, ``ahb_hready``, ``ahb_hwrite``, ``ahb_hresetn`` and ``ahb_haddr[11:2]`` meet,
+and the gates where ``west_kind`` meets the other west inputs. The model is written one input at a
+time, as the level's own timing sees its ports, each with its own input delay. So the read-back
+failed 31 port times at SS (28 at FF), with the layout up to 25.2 ps slower in setup and 47.7 ps
+faster in hold than the model, while the write data inputs, each on its own path, agreed. The model
+was right, and it is byte for byte the same now. The run record of the top's views gives the
+figures by endpoint.
+
+This has one consequence for the chip. The model cannot show inputs that switch together, so
+where the chip drives two AHB-Lite control inputs from one net or from copies of one register, a
+timer of that kind asks up to 25 ps more setup and 48 ps more hold at SS than the model does. Where
+each comes from a register of its own, the model holds.
 
 ``make handoff-check`` builds the hand-off and runs all three checks. ``make own-checks`` runs the
-withdrawn-name check (as ``handoff-withdrawn``, which builds the hand-off first) and the
-partition's read-back, and ``make test-own-checks`` runs both tests. The top's read-back stays out
-of ``own-checks`` while it fails, so that ``make signoff`` is not stopped by a known miss.
+withdrawn-name check (as ``handoff-withdrawn``, which builds the hand-off first) and both levels'
+read-backs, and ``make test-own-checks`` runs both tests.
 
 Faults of sign-off
 ------------------

@@ -58,9 +58,11 @@ figures of the last whole sign-off run of each level.
 
 Release 1.0 is the design of commit 3e662e7, signed off by the release run, and the tag `v1.0`
 adds only run records and the figures of this page. Both levels are signed off on the revised
-memory release, with no 256x128 macro anywhere (`make handoff-check`, withdrawn items). Open are
-the two rows of `signoff/pending` and the four departures from the specification described in the
-interface (see the limits below).
+memory release, with no 256x128 macro anywhere (`make handoff-check`, withdrawn items). Open at
+the release were the two rows of `signoff/pending` and the four departures from the specification
+described in the interface (see the limits below). The row of the top's view read-back has since
+been closed: the misses came from the read-back's wrapper, not from the view, which is unchanged
+(`runs/selenge_idx_views.rst`).
 
 To rebuild, sign off and hand off from a clean checkout:
 
@@ -79,9 +81,13 @@ The release run is described in `runs/release.rst`.
   Top registers on the partitions' boundary wires stray up to 39.0 ps from their partition's pin
   plus view latency, against the 20 ps that the boundary budget leaves, although sign-off's clocks
   check and flat timing pass (`runs/selenge_idx_clock.rst`).
-- Open in `signoff/pending`: the top's Liberty view asks up to 25.2 ps less setup and 47.7 ps less
-  hold than the routed top at the AHB-Lite control inputs, so the chip must time those inputs from
-  the netlist and SPEF (`runs/release.rst`).
+- The top's Liberty view holds where each AHB-Lite control input comes from a register of its own.
+  A timer that takes inputs fed by one signal as switching together asks up to 25 ps more setup and
+  48 ps more hold there than the view (`doc/integration.rst`, Checks of the hand-off).
+- The views hold the router's timing of each layout. Read back in OpenSTA on both sides, the top's
+  SS view lies up to 21.6 ps from OpenSTA's timing of the layout at 40 of 1,221 port times (scan and
+  west data inputs, and the hold of the first six write data bits), which is not explained yet
+  (`runs/selenge_idx_views.rst`).
 - The interface describes four cases where the RTL departs from the specification, found when the
   interface was checked against the RTL: a core reset can cut an east list after its first beat, a
   fabric reset leaves an error request standing so that its bit is set again, events near a core
@@ -148,9 +154,8 @@ The views for chip integration are built by
 which writes GDS, LEF, Liberty at SS, TT and FF, the routed netlist with and without supply
 connections, SPEF and SDC by mode of both levels into `build/handoff/`, with a manifest of origin
 and sha256 (`doc/integration.rst`, Hand-off). `make handoff-check` checks that no 256x128 macro is
-named anywhere and reads each level's Liberty back against its layout. The top's read-back is a
-listed miss: its model is up to 25.2 ps short in setup and 47.7 ps in hold at the AHB-Lite control
-inputs.
+named anywhere and reads each level's Liberty back against its layout at SS, TT and FF and in the
+shift mode. Every port of both levels agrees within the read-back's bound (run handoff-2).
 
 Chip integration works from `doc/integration.rst`. It gives both levels' outlines, pin sides and
 layers, the supply straps with the 340 feed points that the drop analysis assumed, the clock
