@@ -100,6 +100,14 @@ endef
 $(eval $(call handoff_level,score_partition,$(P_DIR),$(P_VIEWS),$(P_HANDOFF),9_route,$(P_SDC),$(P_DIR)/10_final.gds))
 $(eval $(call handoff_level,selenge_idx,$(HANDOFF_TOP_DIR),$(T_VIEWS),$(T_HANDOFF),$(HANDOFF_TOP_STAGE),$(T_SDC),$(HANDOFF_TOP_GDS)))
 
+# The top's copies are removed whenever its database is named anew: they
+# keep the time of the files they copy, so make would take copies of a
+# newer database as up to date
+HANDOFF_TOP_SOURCE := $(BUILD)/flow/handoff_top_source.txt
+handoff_top_source := $(HANDOFF_TOP_DIR) $(HANDOFF_TOP_STAGE) $(HANDOFF_TOP_GDS)
+$(shell if [ "$$(cat $(HANDOFF_TOP_SOURCE) 2>/dev/null)" != "$(handoff_top_source)" ]; then \
+	rm -rf $(H_T); mkdir -p $(dir $(HANDOFF_TOP_SOURCE)); echo "$(handoff_top_source)" > $(HANDOFF_TOP_SOURCE); fi)
+
 $(HANDOFF)/strip_platform.sh: scripts/strip_platform.sh
 	$(handoff_copy)
 
