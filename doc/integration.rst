@@ -679,7 +679,8 @@ that a top after an ECO is handed off by the same targets: ``HANDOFF_TOP_DIR`` a
 ``HANDOFF_TOP_STAGE`` (by default the top's flow folder and ``9_threshold``) give the folder and the
 stage whose ``.odb``, ``.spef``, ``.v`` and ``.def`` the top's files come from, and
 ``HANDOFF_TOP_GDS`` its GDS (by default ``10_final.gds`` in that folder). The models' headers and
-the manifest name that stage.
+the manifest name that stage. The top's folder under ``build/handoff/`` is removed whenever another
+database is named, since its copies keep the time of the files they copy.
 
 ================================  ==========================================  ========================
 File                              Contents                                    Written by

@@ -82,7 +82,10 @@ views of both levels are unchanged: the top's SS, TT and FF models and its LEF, 
 and the partition's script and views were not touched. The read-back now runs at SS, TT and FF in
 the functional mode and at SS in the shift mode for both levels, and the top's database is named by
 ``HANDOFF_TOP_DIR`` and ``HANDOFF_TOP_STAGE``. A copy of the top's database linked under the stage
-name ``9_eco`` gave the same three models and LEF.
+name ``9_eco`` gave the same three models and LEF, and ``make handoff`` with that name wrote the
+same top files but for the models' headers, which name the stage, as does the manifest. Its SS
+model read back within the bound. Because the copies keep the time of the files they copy, the
+top's folder of the hand-off is removed whenever its database is named anew.
 
 Results
 =======
@@ -113,8 +116,7 @@ Not run
 
 No sign-off run was made on this build, and ``make handoff-check`` was run only as its parts. The
 shift mode was read back at SS only, with the functional models, since no model is written in the
-shift mode. The hand-off of a top under another stage name was built as far as its views and SDC,
-not as a whole folder with its manifest.
+shift mode. The hand-off under another stage name was read back at SS only.
 
 Read back with OpenSTA's ``sta`` on both sides in place of the router's timer, the top's SS model
 failed 40 of 1,221 port times: the layout's timing differs between the two timers by up to 19.3 ps
