@@ -235,21 +235,25 @@ readback-score_partition: $(addprefix readback-score_partition-,$(READBACK_CASES
 readback-selenge_idx: $(addprefix readback-selenge_idx-,$(READBACK_CASES))
 
 # A copy of each SS view whose clock-to-output delays of one output are 10%
-# late must fail that output's read-back at SS
+# late must fail that output's read-back at SS, and at the top a setup arc of
+# ahb_hsel 5% short (about 21 ps, the size of the earlier misses) that input's
 READBACK_TEST_DIR := $(OWN_DIR)/tests/readback
 
 test-readback: $(READBACK_P_VIEW) $(READBACK_T_VIEW) tests/flow/spoil_arc.py
 	@mkdir -p $(READBACK_TEST_DIR)
 	@$(PYTHON) tests/flow/spoil_arc.py $(READBACK_P_VIEW) $(READBACK_TEST_DIR)/score_partition_ss.lib score_valid 1.1
-	@$(PYTHON) tests/flow/spoil_arc.py $(READBACK_T_VIEW) $(READBACK_TEST_DIR)/selenge_idx_ss.lib east_valid 1.1
+	@$(PYTHON) tests/flow/spoil_arc.py $(READBACK_T_VIEW) $(READBACK_TEST_DIR)/selenge_idx_late.lib east_valid 1.1
+	@$(PYTHON) tests/flow/spoil_arc.py $(READBACK_TEST_DIR)/selenge_idx_late.lib $(READBACK_TEST_DIR)/selenge_idx_ss.lib \
+		ahb_hsel 0.95 setup
 	@! $(MAKE) --no-print-directory -k readback-score_partition-ss readback-selenge_idx-ss BUILD=$(BUILD) \
 		READBACK_P_VIEW=$(READBACK_TEST_DIR)/score_partition_ss.lib READBACK_T_VIEW=$(READBACK_TEST_DIR)/selenge_idx_ss.lib \
 		READBACK_DIR=$(READBACK_TEST_DIR) > $(READBACK_TEST_DIR)/spoiled.log 2>&1 || \
 		{ echo "FAIL test-readback: the read-back passed on views 10% late"; exit 1; }
-	@for item in score_partition/ss/setup_output/score_valid selenge_idx/ss/setup_output/east_valid; do \
+	@for item in score_partition/ss/setup_output/score_valid selenge_idx/ss/setup_output/east_valid \
+			selenge_idx/ss/setup_input/ahb_hsel; do \
 		grep -E "^FAIL readback/$$item:" $(READBACK_TEST_DIR)/spoiled.log || \
 		{ echo "FAIL test-readback: $$item did not fail (see $(READBACK_TEST_DIR)/spoiled.log)"; exit 1; }; done
-	@echo "PASS test-readback: an output 10% late in either view fails its read-back"
+	@echo "PASS test-readback: an output 10% late in either view, and an input's setup 5% short at the top, fail their read-back"
 
 # ---------------------------------------------------------------- Both
 
