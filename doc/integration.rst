@@ -774,7 +774,8 @@ the output register. Outside the level the two sessions are the same, so the dif
 model's error. At the top the layout's session reads the partition's model of the same corner, as
 the top's model was written. ``make test-readback`` scales the clock-to-output delays of one output
 of each SS model by 1.1, and the read-back at SS then fails that output (by 43.4 ps in the
-partition and 64.8 ps at the top).
+partition and 64.8 ps at the top). It also scales the setup arcs of ``ahb_hsel`` in the top's SS
+model by 0.95, the size of the misses described below, and that input then fails by 21.0 ps.
 
 A port passes when the two differ by at most 3 ps plus 2% of the arc. The 3 ps covers the wire
 between a pin and its first cell. The model times it with the SPEF's resistance, while the wrapper

@@ -109,7 +109,8 @@ top shift        as at SS; 31 of 1,221                       as at SS; pass
 
 The partition's inputs end on port registers, where no two inputs meet, so its figures did not
 move. ``make test-readback`` still fails a copy of each SS model whose ``score_valid`` or
-``east_valid`` is 10% late (by 43.40 and 64.80 ps).
+``east_valid`` is 10% late (by 43.40 and 64.80 ps), and now also a top model whose setup arcs of
+``ahb_hsel`` are 5% short (by 21.04 ps against a bound of 11.00).
 
 Not run
 =======
