@@ -3,13 +3,19 @@
 # ============================================================================
 
 # Every file comes from the signed-off databases of the flow: the routed
-# partition (9_route) and the recovered top (9_threshold).
+# partition (9_route) and the recovered top (9_threshold). The top's stage
+# and its folder can be named, so that a top after an ECO (a database with
+# the same files under another stage's name) is handed off the same way.
+HANDOFF_TOP_DIR   ?= $(T_DIR)
+HANDOFF_TOP_STAGE ?= 9_threshold
+HANDOFF_TOP_GDS   ?= $(HANDOFF_TOP_DIR)/10_final.gds
 HANDOFF   := $(BUILD)/handoff
 H_P       := $(HANDOFF)/score_partition
 H_T       := $(HANDOFF)/selenge_idx
-T_VIEWS   := $(T_DIR)/views
+T_VIEWS   := $(HANDOFF_TOP_DIR)/views
 P_HANDOFF := $(P_DIR)/handoff
-T_HANDOFF := $(T_DIR)/handoff
+T_HANDOFF := $(HANDOFF_TOP_DIR)/handoff
+T_SOURCE  := $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE)
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 
@@ -17,18 +23,20 @@ HANDOFF_MODES   := func shift
 
 # One corner a session, each with its own cell libraries and the partition's
 # view of the same corner
-$(T_VIEWS)/selenge_idx_ss.lib $(T_VIEWS)/selenge_idx.lef &: $(T_DIR)/9_threshold.odb $(T_DIR)/9_threshold.spef \
-		flow/top_views.tcl $(T_SDC) $(P_VIEWS)/score_partition_ss.lib
-	$(call run_stage,views_ss,flow/top_views.tcl,$(top_env) VIEW_CORNER=ss VIEW_LEF_CORNER=ss)
+handoff_top_env = $(top_env) STAGE_DIR=$(HANDOFF_TOP_DIR) VIEW_STAGE=$(HANDOFF_TOP_STAGE)
 
-$(T_VIEWS)/selenge_idx_tt.lib: $(T_DIR)/9_threshold.odb $(T_DIR)/9_threshold.spef flow/top_views.tcl $(T_SDC) \
+$(T_VIEWS)/selenge_idx_ss.lib $(T_VIEWS)/selenge_idx.lef &: $(T_SOURCE).odb $(T_SOURCE).spef \
+		flow/top_views.tcl $(T_SDC) $(P_VIEWS)/score_partition_ss.lib
+	$(call run_stage,views_ss,flow/top_views.tcl,$(handoff_top_env) VIEW_CORNER=ss VIEW_LEF_CORNER=ss)
+
+$(T_VIEWS)/selenge_idx_tt.lib: $(T_SOURCE).odb $(T_SOURCE).spef flow/top_views.tcl $(T_SDC) \
 		$(P_VIEWS)/score_partition_tt.lib
-	$(call run_stage,views_tt,flow/top_views.tcl,$(top_env) \
+	$(call run_stage,views_tt,flow/top_views.tcl,$(handoff_top_env) \
 		LIB_FILES="$(TYPICAL_LIBS) $(P_VIEWS)/score_partition_tt.lib" VIEW_CORNER=tt VIEW_LEF_CORNER=ss)
 
-$(T_VIEWS)/selenge_idx_ff.lib: $(T_DIR)/9_threshold.odb $(T_DIR)/9_threshold.spef flow/top_views.tcl $(T_SDC) \
+$(T_VIEWS)/selenge_idx_ff.lib: $(T_SOURCE).odb $(T_SOURCE).spef flow/top_views.tcl $(T_SDC) \
 		$(P_VIEWS)/score_partition_ff.lib
-	$(call run_stage,views_ff,flow/top_views.tcl,$(top_env) \
+	$(call run_stage,views_ff,flow/top_views.tcl,$(handoff_top_env) \
 		LIB_FILES="$(FAST_LIBS) $(P_VIEWS)/score_partition_ff.lib" VIEW_CORNER=ff VIEW_LEF_CORNER=ss)
 
 .PHONY: views-selenge_idx
@@ -39,8 +47,8 @@ views-selenge_idx: $(addprefix $(T_VIEWS)/selenge_idx_,$(addsuffix .lib,$(HANDOF
 $(P_HANDOFF)/score_partition.pg.v: $(P_DIR)/9_route.odb flow/handoff_netlist.tcl
 	$(call run_stage,handoff_netlist,flow/handoff_netlist.tcl,$(partition_env) HANDOFF_STAGE=9_route HANDOFF_NETLIST=$@)
 
-$(T_HANDOFF)/selenge_idx.pg.v: $(T_DIR)/9_threshold.odb flow/handoff_netlist.tcl
-	$(call run_stage,handoff_netlist,flow/handoff_netlist.tcl,$(top_env) HANDOFF_STAGE=9_threshold HANDOFF_NETLIST=$@)
+$(T_HANDOFF)/selenge_idx.pg.v: $(T_SOURCE).odb flow/handoff_netlist.tcl
+	$(call run_stage,handoff_netlist,flow/handoff_netlist.tcl,$(handoff_top_env) HANDOFF_STAGE=$(HANDOFF_TOP_STAGE) HANDOFF_NETLIST=$@)
 
 # The project's SDC read in the mode, on the routed layout at SS, so that
 # the helper's port budgets are written with their reference pins
@@ -49,8 +57,8 @@ $(addprefix $(P_HANDOFF)/score_partition.,$(addsuffix .sdc,$(HANDOFF_MODES))): $
 	$(call run_stage,sdc_$*,flow/handoff_sdc.tcl,$(partition_env) SIGNOFF_MODE=$* HANDOFF_STAGE=9_route HANDOFF_SDC=$@)
 
 $(addprefix $(T_HANDOFF)/selenge_idx.,$(addsuffix .sdc,$(HANDOFF_MODES))): $(T_HANDOFF)/selenge_idx.%.sdc: \
-		$(T_DIR)/9_threshold.odb $(T_DIR)/9_threshold.spef $(T_SDC) flow/handoff_sdc.tcl
-	$(call run_stage,sdc_$*,flow/handoff_sdc.tcl,$(top_env) SIGNOFF_MODE=$* HANDOFF_STAGE=9_threshold HANDOFF_SDC=$@)
+		$(T_SOURCE).odb $(T_SOURCE).spef $(T_SDC) flow/handoff_sdc.tcl
+	$(call run_stage,sdc_$*,flow/handoff_sdc.tcl,$(handoff_top_env) SIGNOFF_MODE=$* HANDOFF_STAGE=$(HANDOFF_TOP_STAGE) HANDOFF_SDC=$@)
 
 # ---------------------------------------------------------------- The folder
 
@@ -60,9 +68,9 @@ define handoff_copy
 endef
 
 # Level, its flow folder, its view folder, its handoff stage folder, its
-# signed-off stage and its SDC
+# signed-off stage, its SDC and its GDS
 define handoff_level
-$(HANDOFF)/$(1)/$(1).gds: $(2)/10_final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(7)
 	$$(handoff_copy)
 
 $(HANDOFF)/$(1)/$(1).lef: $(3)/$(1).lef
@@ -83,14 +91,22 @@ $(HANDOFF)/$(1)/$(1).%.sdc: $(4)/$(1).%.sdc
 $(HANDOFF)/$(1)/$(1)_%.lib: $(3)/$(1)_%.lib scripts/handoff.py
 	@mkdir -p $$(@D)
 	@$$(PYTHON) scripts/handoff.py liberty --level $(1) --corner $$* --source $$< --spef $(2)/$(5).spef \
-		--sdc $(6) --mode func --out $$@
+		--sdc $(6) --mode func --stage $(5) --out $$@
 
 HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .pg.v .spef \
 	$(addprefix .,$(addsuffix .sdc,$(HANDOFF_MODES))) $(addprefix _,$(addsuffix .lib,$(HANDOFF_CORNERS))))
 endef
 
-$(eval $(call handoff_level,score_partition,$(P_DIR),$(P_VIEWS),$(P_HANDOFF),9_route,$(P_SDC)))
-$(eval $(call handoff_level,selenge_idx,$(T_DIR),$(T_VIEWS),$(T_HANDOFF),9_threshold,$(T_SDC)))
+$(eval $(call handoff_level,score_partition,$(P_DIR),$(P_VIEWS),$(P_HANDOFF),9_route,$(P_SDC),$(P_DIR)/10_final.gds))
+$(eval $(call handoff_level,selenge_idx,$(HANDOFF_TOP_DIR),$(T_VIEWS),$(T_HANDOFF),$(HANDOFF_TOP_STAGE),$(T_SDC),$(HANDOFF_TOP_GDS)))
+
+# The top's copies are removed whenever its database is named anew: they
+# keep the time of the files they copy, so make would take copies of a
+# newer database as up to date
+HANDOFF_TOP_SOURCE := $(BUILD)/flow/handoff_top_source.txt
+handoff_top_source := $(HANDOFF_TOP_DIR) $(HANDOFF_TOP_STAGE) $(HANDOFF_TOP_GDS)
+$(shell if [ "$$(cat $(HANDOFF_TOP_SOURCE) 2>/dev/null)" != "$(handoff_top_source)" ]; then \
+	rm -rf $(H_T); mkdir -p $(dir $(HANDOFF_TOP_SOURCE)); echo "$(handoff_top_source)" > $(HANDOFF_TOP_SOURCE); fi)
 
 $(HANDOFF)/strip_platform.sh: scripts/strip_platform.sh
 	$(handoff_copy)
@@ -107,7 +123,8 @@ HANDOFF_FILES += $(HANDOFF)/strip_platform.sh $(HANDOFF)/README.txt
 handoff: handoff-manifest
 
 handoff-manifest: $(HANDOFF_FILES)
-	@$(PYTHON) scripts/handoff.py manifest --folder $(HANDOFF) --out $(HANDOFF)/manifest.csv
+	@$(PYTHON) scripts/handoff.py manifest --folder $(HANDOFF) --top-stage $(HANDOFF_TOP_STAGE) \
+		--top-dir $(HANDOFF_TOP_DIR) --out $(HANDOFF)/manifest.csv
 
 # ============================================================================
 # Checks of the hand-off
@@ -122,7 +139,7 @@ handoff-manifest: $(HANDOFF_FILES)
 WITHDRAWN_DIR      ?= $(OWN_DIR)/handoff
 WITHDRAWN_SOURCES  ?= $(sort $(call design_files,designs/score_partition.json) $(call design_files,designs/selenge_idx.json))
 WITHDRAWN_HANDOFF  ?= $(H_P) $(H_T)
-WITHDRAWN_DEFS     ?= $(P_DIR)/9_route.def $(T_DIR)/9_threshold.def
+WITHDRAWN_DEFS     ?= $(P_DIR)/9_route.def $(T_SOURCE).def
 WITHDRAWN_PLATFORM ?= $(PLATFORM_DIR)
 
 .PHONY: withdrawn-check handoff-withdrawn test-withdrawn-check
@@ -160,64 +177,87 @@ test-withdrawn-check: handoff scripts/check_withdrawn.py tests/flow/plant_withdr
 
 # ---------------------------------------------------------------- Views read back
 
-# Each level's SS view in a wrapper that puts a register on every port, its
+# Each level's view in a wrapper that puts a register on every port, its
 # clock edge at the level's port budget, timed once with the view and once
 # with the routed netlist and SPEF in its place. Every port's setup and hold
 # arc, or clock to output, must agree within the bound that
-# scripts/view_readback.py states and the integration notes derive.
-READBACK_DIR    ?= $(OWN_DIR)/readback
-READBACK_P_VIEW ?= $(H_P)/score_partition_ss.lib
-READBACK_T_VIEW ?= $(H_T)/selenge_idx_ss.lib
+# scripts/view_readback.py states and the integration notes derive. Each
+# corner is read back in a session of its own, with its own cell libraries
+# and the functional SDC, and the shift mode at SS with the shift SDC and
+# scan_en held 1.
+READBACK_DIR     ?= $(OWN_DIR)/readback
+READBACK_CASES   := $(HANDOFF_CORNERS) shift
+READBACK_P_VIEW  ?= $(H_P)/score_partition_ss.lib
+READBACK_T_VIEW  ?= $(H_T)/selenge_idx_ss.lib
+READBACK_LIBS_ss := $(SLOW_LIBS)
+READBACK_LIBS_tt := $(TYPICAL_LIBS)
+READBACK_LIBS_ff := $(FAST_LIBS)
 
-# Level, view, its SDC, netlist, SPEF, the layout's libraries
+# Level, case, view, its SDC, netlist, SPEF, the layout's libraries, the
+# value scan_en is held at
 define readback_run
-	@mkdir -p $(READBACK_DIR)/$(1)
-	@echo "check: the $(1) view read back against its layout at SS"
-	@$(PYTHON_EXE) scripts/view_readback.py wrapper --level $(1) --view $(2) --sdc $(3) --held scan_en \
-		--verilog $(READBACK_DIR)/$(1)/wrapper.v --ports $(READBACK_DIR)/$(1)/ports.txt \
-		--constraints $(READBACK_DIR)/$(1)/wrapper.sdc
+	@mkdir -p $(READBACK_DIR)/$(1)/$(2)
+	@echo "check: the $(1) view read back against its layout ($(2))"
+	@$(PYTHON_EXE) scripts/view_readback.py wrapper --level $(1) --view $(3) --sdc $(4) --held scan_en \
+		--held-value $(8) --verilog $(READBACK_DIR)/$(1)/$(2)/wrapper.v --ports $(READBACK_DIR)/$(1)/$(2)/ports.txt \
+		--constraints $(READBACK_DIR)/$(1)/$(2)/wrapper.sdc
 	@for side in view layout; do \
-		READBACK_SIDE=$$side LIB_FILES="$(6)" VIEW_LIB=$(2) BLOCK_NETLIST=$(4) BLOCK_SPEF=$(5) \
-		WRAPPER=$(READBACK_DIR)/$(1)/wrapper.v WRAPPER_SDC=$(READBACK_DIR)/$(1)/wrapper.sdc \
-		PORT_TABLE=$(READBACK_DIR)/$(1)/ports.txt READBACK_REPORT=$(READBACK_DIR)/$(1)/$$side.txt \
-		$(PNR_CMD) scripts/view_readback.tcl > $(READBACK_DIR)/$(1)/$$side.log 2>&1 \
-		|| { tail -3 $(READBACK_DIR)/$(1)/$$side.log; echo "FAIL readback/$(1): the $$side session stopped"; exit 1; }; done
-	@$(PYTHON_EXE) scripts/view_readback.py compare --level $(1) --ports $(READBACK_DIR)/$(1)/ports.txt \
-		--view-timing $(READBACK_DIR)/$(1)/view.txt --layout-timing $(READBACK_DIR)/$(1)/layout.txt \
-		| tee $(READBACK_DIR)/$(1)/compare.log
+		READBACK_SIDE=$$side LIB_FILES="$(7)" VIEW_LIB=$(3) BLOCK_NETLIST=$(5) BLOCK_SPEF=$(6) \
+		WRAPPER=$(READBACK_DIR)/$(1)/$(2)/wrapper.v WRAPPER_SDC=$(READBACK_DIR)/$(1)/$(2)/wrapper.sdc \
+		PORT_TABLE=$(READBACK_DIR)/$(1)/$(2)/ports.txt READBACK_REPORT=$(READBACK_DIR)/$(1)/$(2)/$$side.txt \
+		$(PNR_CMD) scripts/view_readback.tcl > $(READBACK_DIR)/$(1)/$(2)/$$side.log 2>&1 \
+		|| { tail -3 $(READBACK_DIR)/$(1)/$(2)/$$side.log; echo "FAIL readback/$(1)/$(2): the $$side session stopped"; exit 1; }; done
+	@$(PYTHON_EXE) scripts/view_readback.py compare --level $(1) --case $(2) --ports $(READBACK_DIR)/$(1)/$(2)/ports.txt \
+		--view-timing $(READBACK_DIR)/$(1)/$(2)/view.txt --layout-timing $(READBACK_DIR)/$(1)/$(2)/layout.txt \
+		| tee $(READBACK_DIR)/$(1)/$(2)/compare.log
 endef
 
+# Level, hand-off folder, case, view, SDC mode, scan_en, the layout's libraries
+define readback_case
+.PHONY: readback-$(1)-$(3)
+readback-$(1)-$(3): $(4) $(2)/$(1).$(5).sdc $(2)/$(1).v $(2)/$(1).spef $(filter $(P_VIEWS)/%,$(7)) \
+		scripts/view_readback.py scripts/view_readback.tcl
+	$$(call readback_run,$(1),$(3),$(4),$(2)/$(1).$(5).sdc,$(2)/$(1).v,$(2)/$(1).spef,$(7),$(6))
+endef
+
+# The top's layout reads the partition's view of the same corner, as its
+# own view was written
+readback_p_view = $(if $(filter ss,$(1)),$(READBACK_P_VIEW),$(H_P)/score_partition_$(1).lib)
+readback_t_view = $(if $(filter ss,$(1)),$(READBACK_T_VIEW),$(H_T)/selenge_idx_$(1).lib)
+readback_t_libs = $(READBACK_LIBS_$(1)) $(P_VIEWS)/score_partition_$(1).lib
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call readback_case,score_partition,$(H_P),$(corner),$(call readback_p_view,$(corner)),func,0,$(READBACK_LIBS_$(corner)))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call readback_case,selenge_idx,$(H_T),$(corner),$(call readback_t_view,$(corner)),func,0,$(call readback_t_libs,$(corner)))))
+$(eval $(call readback_case,score_partition,$(H_P),shift,$(READBACK_P_VIEW),shift,1,$(SLOW_LIBS)))
+$(eval $(call readback_case,selenge_idx,$(H_T),shift,$(READBACK_T_VIEW),shift,1,$(call readback_t_libs,ss)))
+
 .PHONY: readback-score_partition readback-selenge_idx test-readback
-readback-score_partition: $(READBACK_P_VIEW) $(H_P)/score_partition.func.sdc $(H_P)/score_partition.v \
-		$(H_P)/score_partition.spef scripts/view_readback.py scripts/view_readback.tcl
-	$(call readback_run,score_partition,$(READBACK_P_VIEW),$(H_P)/score_partition.func.sdc,$(H_P)/score_partition.v,$(H_P)/score_partition.spef,$(SLOW_LIBS))
+readback-score_partition: $(addprefix readback-score_partition-,$(READBACK_CASES))
+readback-selenge_idx: $(addprefix readback-selenge_idx-,$(READBACK_CASES))
 
-# The top's layout reads the partition's SS view, as the top was timed
-readback-selenge_idx: $(READBACK_T_VIEW) $(H_T)/selenge_idx.func.sdc $(H_T)/selenge_idx.v \
-		$(H_T)/selenge_idx.spef $(P_VIEWS)/score_partition_ss.lib scripts/view_readback.py scripts/view_readback.tcl
-	$(call readback_run,selenge_idx,$(READBACK_T_VIEW),$(H_T)/selenge_idx.func.sdc,$(H_T)/selenge_idx.v,$(H_T)/selenge_idx.spef,$(SLOW_LIBS) $(P_VIEWS)/score_partition_ss.lib)
-
-# A copy of each view whose clock-to-output delays of one output are 10%
-# late must fail that output's read-back
+# A copy of each SS view whose clock-to-output delays of one output are 10%
+# late must fail that output's read-back at SS, and at the top a setup arc of
+# ahb_hsel 5% short (about 21 ps, the size of the earlier misses) that input's
 READBACK_TEST_DIR := $(OWN_DIR)/tests/readback
 
 test-readback: $(READBACK_P_VIEW) $(READBACK_T_VIEW) tests/flow/spoil_arc.py
 	@mkdir -p $(READBACK_TEST_DIR)
 	@$(PYTHON) tests/flow/spoil_arc.py $(READBACK_P_VIEW) $(READBACK_TEST_DIR)/score_partition_ss.lib score_valid 1.1
-	@$(PYTHON) tests/flow/spoil_arc.py $(READBACK_T_VIEW) $(READBACK_TEST_DIR)/selenge_idx_ss.lib east_valid 1.1
-	@! $(MAKE) --no-print-directory -k readback-score_partition readback-selenge_idx BUILD=$(BUILD) \
+	@$(PYTHON) tests/flow/spoil_arc.py $(READBACK_T_VIEW) $(READBACK_TEST_DIR)/selenge_idx_late.lib east_valid 1.1
+	@$(PYTHON) tests/flow/spoil_arc.py $(READBACK_TEST_DIR)/selenge_idx_late.lib $(READBACK_TEST_DIR)/selenge_idx_ss.lib \
+		ahb_hsel 0.95 setup
+	@! $(MAKE) --no-print-directory -k readback-score_partition-ss readback-selenge_idx-ss BUILD=$(BUILD) \
 		READBACK_P_VIEW=$(READBACK_TEST_DIR)/score_partition_ss.lib READBACK_T_VIEW=$(READBACK_TEST_DIR)/selenge_idx_ss.lib \
 		READBACK_DIR=$(READBACK_TEST_DIR) > $(READBACK_TEST_DIR)/spoiled.log 2>&1 || \
 		{ echo "FAIL test-readback: the read-back passed on views 10% late"; exit 1; }
-	@for item in score_partition/setup_output/score_valid selenge_idx/setup_output/east_valid; do \
+	@for item in score_partition/ss/setup_output/score_valid selenge_idx/ss/setup_output/east_valid \
+			selenge_idx/ss/setup_input/ahb_hsel; do \
 		grep -E "^FAIL readback/$$item:" $(READBACK_TEST_DIR)/spoiled.log || \
 		{ echo "FAIL test-readback: $$item did not fail (see $(READBACK_TEST_DIR)/spoiled.log)"; exit 1; }; done
-	@echo "PASS test-readback: an output 10% late in either view fails its read-back"
+	@echo "PASS test-readback: an output 10% late in either view, and an input's setup 5% short at the top, fail their read-back"
 
 # ---------------------------------------------------------------- Both
 
-# Everything of the hand-off, built first. The top's read-back is a listed
-# miss (see the integration notes), so this target fails until it is mended.
+# Everything of the hand-off, built first
 .PHONY: handoff-check test-handoff-checks
 handoff-check: handoff
 	@failed=""; \
@@ -228,5 +268,5 @@ handoff-check: handoff
 
 test-handoff-checks: test-withdrawn-check test-readback
 
-own-checks: handoff-withdrawn readback-score_partition
+own-checks: handoff-withdrawn readback-score_partition readback-selenge_idx
 test-own-checks: test-handoff-checks
