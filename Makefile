@@ -616,11 +616,11 @@ signoff-selenge_idx: signoff-score_partition $(T_DIR)/10_final.gds
 	@mkdir -p $(CHECK_DIR)
 	@$(call signoff_whole,selenge_idx)
 
-signoff: signoff-selenge_idx
-	@$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) -k own-checks
+signoff: signoff-selenge_idx_eco1
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) -k own-checks-release
 
 include make/unit.mk
 
-include make/handoff.mk
-
 include make/eco.mk
+
+include make/handoff.mk

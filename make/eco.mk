@@ -13,6 +13,11 @@ E_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
 E_BENCH   := tb/selenge_idx_score_model.sv tb/selenge_idx_tb.sv
 E_RTL     := $(addprefix $(E_SRC)/,$(T_RTL))
 
+# Release 1.1 hands off the ECO's top
+HANDOFF_TOP_DIR   ?= $(E_DIR)
+HANDOFF_TOP_STAGE ?= 11_eco
+HANDOFF_TOP_GDS   ?= $(E_DIR)/12_final.gds
+
 $(E_SRC)/.patched: $(T_RTL) $(P_RTL) $(E_BENCH) $(E_PATCHES) designs/selenge_idx.json
 	@rm -rf $(E_SRC) && mkdir -p $(E_SRC)
 	@cp --parents $(sort $(T_RTL) $(P_RTL) $(E_BENCH)) designs/selenge_idx.json $(E_SRC)/
@@ -87,3 +92,43 @@ check-release-1.0: $(T_DIR)/10_final.gds $(T_DIR)/9_threshold.def $(P_DIR)/10_fi
 	@echo "check: release 1.0's top and partition rebuilt byte for byte"
 	@cd $(BUILD)/flow && sha256sum --check --strict $(CURDIR)/eco/release_1.0.sha256 | sed 's/^/    /'
 	@echo "PASS check-release-1.0: every file equals release 1.0's"
+
+# ---------------------------------------------------------------- Own checks of the ECO's top
+
+# The project's own checks of the routed top, run on the ECO's layout and
+# the patched RTL: scan shift through every chain, control outputs known
+# after reset, flat timing, the floorplan and chains, the targets and port
+# clocks. Their results go to a folder of their own.
+E_OWN_DIR := $(BUILD)/own_checks_eco1
+eco_own_vars = OWN_DIR=$(E_OWN_DIR) T_ROUTED_V=$(E_DIR)/11_eco.v T_ROUTED_DEF=$(E_DIR)/11_eco.def \
+	T_ROUTED_SPEF=$(E_DIR)/11_eco.spef TARGETS_STAGE_DIRS="$(P_DIR) $(T_DIR) $(E_DIR)"
+
+E_OWN_CHECKS := scan-shift check-floorplan-selenge_idx flat-timing reset-x-check targets-check port-clocks
+
+.PHONY: own-checks-eco1
+own-checks-eco1: $(E_DIR)/11_eco.def $(E_DIR)/11_eco.v $(E_DIR)/11_eco.spef $(E_SRC)/.patched
+	@$(MAKE) --no-print-directory -k BUILD=$(BUILD) THREADS=$(THREADS) $(eco_own_vars) \
+		RESET_X_RTL="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(E_SRC)/selenge_idx.json)" \
+		$(E_OWN_CHECKS)
+
+# ---------------------------------------------------------------- Sign-off of release 1.1
+
+# The partition, then the ECO's top, each in a whole run; then the own checks
+# of the partition and of the ECO's top, the hand-off's, and the rebuilt
+# release 1.0 files against the release run's checksums
+.PHONY: signoff-selenge_idx_eco1 own-checks-release
+signoff-selenge_idx_eco1: signoff-score_partition $(E_DIR)/12_final.gds $(E_TIMING)
+	@mkdir -p $(CHECK_DIR)
+	@$(call signoff_whole,selenge_idx_eco1)
+
+own-checks-release: own-checks-eco1 handoff-withdrawn readback-score_partition readback-selenge_idx check-release-1.0
+
+# ---------------------------------------------------------------- CI
+
+# The patched bench on the patched RTL, as the frozen bench runs on the
+# frozen RTL
+.PHONY: bench-selenge_idx_eco1
+bench-selenge_idx_eco1: $(E_SRC)/.patched
+	@$(call signoff_only,selenge_idx_eco1,$(BENCH_CHECKS),bench)
+
+test: bench-selenge_idx_eco1

@@ -6,8 +6,12 @@ OWN_DIR  := $(BUILD)/own_checks
 KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODEL := tests/scan/key_macro_stub.sv
 
-P_ROUTED_V := $(P_DIR)/9_route.v
-T_ROUTED_V := $(T_DIR)/9_threshold.v
+# The routed top that the checks read: release 1.0's by default, the ECO's
+# when make/eco.mk names its files
+P_ROUTED_V    := $(P_DIR)/9_route.v
+T_ROUTED_V    ?= $(T_DIR)/9_threshold.v
+T_ROUTED_DEF  ?= $(T_DIR)/9_threshold.def
+T_ROUTED_SPEF ?= $(T_DIR)/9_threshold.spef
 
 .PHONY: own-checks test-own-checks
 own-checks: scan-shift
@@ -47,7 +51,7 @@ scan-shift: scan-shift-score_partition scan-shift-selenge_idx
 $(SCAN_DIR)/score_partition.chains: $(P_DIR)/9_route.def scripts/scan_chains.tcl
 	$(call scan_trace,$<,$@,)
 
-$(SCAN_DIR)/selenge_idx.chains: $(T_DIR)/9_threshold.def $(SCAN_DIR)/score_partition.chains scripts/scan_chains.tcl
+$(SCAN_DIR)/selenge_idx.chains: $(T_ROUTED_DEF) $(SCAN_DIR)/score_partition.chains scripts/scan_chains.tcl
 	$(call scan_trace,$<,$@,$(SCAN_DIR)/score_partition.chains)
 
 scan-shift-score_partition: $(SCAN_DIR)/score_partition.chains $(SCAN_DIR)/models/models.f tests/scan/scan_shift_tb.sv
@@ -105,9 +109,9 @@ gate-floorplan-selenge_idx: $(T_DIR)/5_stitch.def $(SCAN_DIR)/score_partition.ch
 	@echo "check: floorplan and chains of the stitched selenge_idx"
 	$(call top_floorplan_run,stitched,$(T_DIR)/5_stitch.def)
 
-check-floorplan-selenge_idx: $(T_DIR)/9_threshold.def $(SCAN_DIR)/score_partition.chains scripts/check_floorplan.tcl
+check-floorplan-selenge_idx: $(T_ROUTED_DEF) $(SCAN_DIR)/score_partition.chains scripts/check_floorplan.tcl
 	@echo "check: floorplan and chains of the routed selenge_idx"
-	$(call top_floorplan_run,routed,$(T_DIR)/9_threshold.def)
+	$(call top_floorplan_run,routed,$(T_ROUTED_DEF))
 
 own-checks: check-floorplan-selenge_idx
 
@@ -132,7 +136,7 @@ flat_libs = $(if $(filter ss,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
 flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 own-checks: flat-timing
 
-$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(T_ROUTED_V) $(P_ROUTED_V) $(T_DIR)/9_threshold.spef \
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(T_ROUTED_V) $(P_ROUTED_V) $(T_ROUTED_SPEF) \
 		$(P_DIR)/9_route.spef scripts/flat_timing.tcl $(T_SDC)
 	@mkdir -p $(FLAT_DIR)
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
@@ -143,7 +147,7 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(T_ROUTED_V) $(P_ROUTED_
 	if [ $$status -ne 0 ] || [ $$(grep -cE "^PASS flat_(setup|hold)/" $(FLAT_DIR)/$*.log) -ne 2 ]; then \
 		tail -3 $(FLAT_DIR)/$*.log; echo "FAIL flat_timing/$*: exit $$status (see $(FLAT_DIR)/$*.log)"; exit 1; fi
 
-FLAT_TOP_SPEF ?= $(T_DIR)/9_threshold.spef
+FLAT_TOP_SPEF ?= $(T_ROUTED_SPEF)
 FLAT_BLOCK_SPEF ?= $(P_DIR)/9_route.spef
 
 # A core clock of 600 ps in a copy of the SDC must fail flat setup
@@ -214,14 +218,14 @@ test-own-checks: test-reset-x-check
 # routing layers, and no withdrawn macro anywhere. The placed partition's
 # floorplan items stay with check-floorplan.
 TARGETS_DIR := $(OWN_DIR)/targets
-TARGETS_TOP_DEF ?= $(T_DIR)/9_threshold.def
+TARGETS_TOP_DEF ?= $(T_ROUTED_DEF)
 TARGETS_PARTITION_DEF ?= $(P_DIR)/9_route.def
 TARGETS_FLOORPLAN_REPORT ?= $(P_DIR)/reports/2_floorplan.utilization.rpt
 TARGETS_STAGE_DIRS ?= $(P_DIR) $(T_DIR)
 
 .PHONY: targets-check
 targets-check: scripts/check_targets.py $(P_DIR)/2_floorplan.odb $(P_DIR)/9_route.def $(P_ROUTED_V) \
-		$(T_DIR)/9_threshold.def $(T_ROUTED_V)
+		$(TARGETS_TOP_DEF) $(T_ROUTED_V)
 	@mkdir -p $(TARGETS_DIR)
 	@echo "check: targets of both routed levels"
 	@status=0; $(PYTHON) scripts/check_targets.py \
@@ -281,7 +285,7 @@ test-own-checks: test-targets-check
 PORT_CLOCKS_DIR ?= $(OWN_DIR)/port_clocks
 PORT_CLOCKS_VIEW ?= $(P_VIEWS)/score_partition_ss.lib
 PORT_CLOCKS_TOP_NETLIST ?= $(T_ROUTED_V)
-PORT_CLOCKS_TOP_SPEF ?= $(T_DIR)/9_threshold.spef
+PORT_CLOCKS_TOP_SPEF ?= $(T_ROUTED_SPEF)
 PORT_CLOCKS_PARTITION := $(addprefix port-clocks-score_partition-,func shift)
 PORT_CLOCKS_TOP := $(addprefix port-clocks-selenge_idx-,func shift)
 

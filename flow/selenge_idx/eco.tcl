@@ -300,6 +300,10 @@ repair_timing -hold -hold_margin [setting HOLD_MARGIN]
 set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
 puts [format "eco: repair added %d cells" $repair_cells]
 
+# Held nets would keep the fillers off the supply nets
+unset_dont_touch [get_nets *]
+unset_dont_touch [get_cells *]
+
 lock_start_cells LOCKED
 detailed_placement
 lock_start_cells PLACED
