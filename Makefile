@@ -624,3 +624,5 @@ include make/unit.mk
 include make/handoff.mk
 
 include make/eco.mk
+
+include make/eco_bench.mk
