@@ -623,4 +623,6 @@ include make/unit.mk
 
 include make/eco.mk
 
+include make/eco_bench.mk
+
 include make/handoff.mk
