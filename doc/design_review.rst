@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before design work, by working co
 it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and
 power plans, and the design's own hazards. Each row below is a fault that a case showed, with the fix
 now in the plan and the test or run that covers it. Rows R1 to R11 come from the first review of the
-plan, rows S1 to S3 from a second one.
+plan, rows S1 to S3 from a second one, and rows C1 to C5 from the review of change 1.1 (ECO 1).
 
 First review
 ============
@@ -154,3 +154,60 @@ Second review
        freeze, within the 44,000-cell ceiling.
      - Testbench run ``workload`` (``FIGURE tokens_per_cycle 2.000``, ``FIGURE latency_cycles 25``),
        and the cell counts columns-32 and columns-16 in the run table.
+
+Change 1.1
+==========
+
+The review had the change's rules and the RTL patch, and worked clears, events and both resets
+against each other at every offset in a bench of its own, with the synchronizers also modelled one
+cycle late. Both RTL changes held in every case it ran. The faults were in the rules' text, and two
+in behaviour that release 1.0 already had.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 26 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - medium
+     - A one-beat query accepted at edge ``P + 1`` raises its request at ``P + 2``, which the reset
+       clears only at ``P + 3``. A fabric edge in that cycle catches it, and QUERY_FRAME was set at
+       10 of 25 fabric phases, where the rule said "never".
+     - Rule corrected: events from beats at ``P + 1`` may be reported, from ``P + 2`` on never.
+     - Run ``report_order``: events from ``P - 30`` to ``P + 2`` at all five fabric phases.
+   * - C2
+     - low
+     - An event pending behind another when a one-cycle fabric reset acts was reported 25.0 ns after
+       the reset's end, beyond the 24 ns that the rule gave (32.5 ns with late synchronizers).
+     - Rule corrected: a pending event takes the pending bound, counted from the later of its beat
+       and the reset's end.
+     - Run ``fabric_report``.
+   * - C3
+     - low
+     - With every synchronizer one cycle late, an event pending behind a report at edge ``P`` was
+       raised at ``P + 1`` and still reported. "When the reset acts" had no cycle.
+     - Rule corrected: an event still pending at ``P + 3`` is never reported, one raised at ``P + 1``
+       or ``P + 2`` may be.
+     - Run ``report_order``: events pending behind a report at a core reset.
+   * - C4
+     - high
+     - A core reset held for one or two edges in mid-pass clears the collector only from ``P + 3``,
+       while the partitions still send a score until ``P + 5``. The stray score counts as row 0 of
+       the next pass, whose list then comes 4 cycles early with wrong entries. Release 1.0 did the
+       same. Held for three edges or more, the list is right.
+     - ``core_rst_n`` must be held low for at least four core cycles (interface, Resets).
+     - Every core reset of the bench is at least four cycles long, with a self-check, and
+       four-cycle resets in mid-pass at each score phase are followed by a checked pass.
+   * - C5
+     - medium
+     - With the fabric reset released before the core reset acts, the core's unknown start state
+       reaches the register file and ERROR stays unknown in a four-state run. In silicon a random
+       request could set a false bit. Release 1.0 did the same.
+     - At power-up ``ahb_hresetn`` must stay low until 4 fabric cycles after the core reset's
+       ``P + 3`` (interface, Resets).
+     - Bench starts in both allowed orders from a random state, with ERROR read as 0.
+
