@@ -181,7 +181,7 @@ RESET_X_SEED ?= 1
 .PHONY: reset-x-check
 reset-x-check: tests/reset_x/reset_x_tb.sv $(PLATFORM_STAMP)
 	@mkdir -p $(RESET_X_DIR)
-	@echo "check: control outputs known after reset, seed $(RESET_X_SEED)"
+	@echo "check: control outputs known after reset, seed $(RESET_X_SEED), RTL of $(dir $(lastword $(RESET_X_RTL)))"
 	@status=0; THREADS=4 $(RESET_X_SIM) $(RESET_X_SEED) $(RESET_X_MODELS) $(RESET_X_RTL) \
 		> $(RESET_X_DIR)/sim.log 2>&1 || status=$$?; \
 	grep -E "^(PASS|FAIL) |^checked " $(RESET_X_DIR)/sim.log || true; \

@@ -41,3 +41,28 @@ max = 30
 [[goal]]
 figure = "nets_rerouted"
 max = 70
+
+# Faults of the ECO, each planted in a copy of the project and its build
+
+# A key memory on the withdrawn 256x128 macro, found in the RTL by the
+# check that no 256x128 macro is named anywhere
+[[fault]]
+patch = "tests/faults/withdrawn_key_macro.patch"
+command = "make withdrawn-check"
+says = "FAIL withdrawn/sources"
+
+# A further ECO patch that gives the error acknowledges release 1.0's
+# fabric reset back, caught by the patched bench
+[[fault]]
+patch = "tests/faults/eco1_repeated_report.patch"
+build = "make eco1-sources"
+fails = "bench"
+
+# One scan input of the routed partition tied low, which cuts a chain in
+# every partition of the ECO's top; -o keeps make from rebuilding the routed
+# files on account of their copied times
+[[fault]]
+name = "broken_scan_chain"
+build = "tests/faults/break_scan_chain.sh build/flow/score_partition/9_route.v"
+command = "make scan-shift-selenge_idx T_ROUTED_V=build/flow/selenge_idx_eco1/11_eco.v T_ROUTED_DEF=build/flow/selenge_idx_eco1/11_eco.def -o build/flow/score_partition/9_route.v -o build/flow/score_partition/9_route.def -o build/flow/selenge_idx_eco1/11_eco.v -o build/flow/selenge_idx_eco1/11_eco.def"
+says = "FAIL chain_"
