@@ -111,9 +111,9 @@ $(shell if [ "$$(cat $(HANDOFF_TOP_SOURCE) 2>/dev/null)" != "$(handoff_top_sourc
 $(HANDOFF)/strip_platform.sh: scripts/strip_platform.sh
 	$(handoff_copy)
 
-$(HANDOFF)/README.txt: scripts/handoff.py
+$(HANDOFF)/README.txt: scripts/handoff.py $(HANDOFF_TOP_SOURCE)
 	@mkdir -p $(@D)
-	@$(PYTHON) scripts/handoff.py readme --out $@
+	@$(PYTHON) scripts/handoff.py readme --top-stage $(HANDOFF_TOP_STAGE) --out $@
 
 HANDOFF_FILES += $(HANDOFF)/strip_platform.sh $(HANDOFF)/README.txt
 

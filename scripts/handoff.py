@@ -13,10 +13,17 @@ from pathlib import Path
 LEVELS = ("score_partition", "selenge_idx")
 CORNER_NAMES = {"ss": "SS", "tt": "TT", "ff": "FF"}
 
-# Layout stage whose database each level hands off
+# Layout stage whose database each level hands off by default
 STAGES = {"score_partition": "9_route", "selenge_idx": "9_threshold"}
 VIEW_SCRIPTS = {"score_partition": "flow/partition_views.tcl", "selenge_idx": "flow/top_views.tcl"}
-NETLIST_SCRIPTS = {"score_partition": "flow/detail_route.tcl", "selenge_idx": "flow/threshold_recovery.tcl"}
+
+# For each stage that can be handed off: the script that wrote its netlist,
+# the stage of its SPEF and the stage of its GDS
+STAGE_FILES = {
+    "9_route": ("flow/detail_route.tcl", "9_extract", "10_final"),
+    "9_threshold": ("flow/threshold_recovery.tcl", "9_extract", "10_final"),
+    "11_eco": ("flow/selenge_idx/eco.tcl", "11_extract", "12_final"),
+}
 
 
 def fail(message):
@@ -97,14 +104,26 @@ file with its level, the stage that made it, the commit and its sha256.
   LEVEL.func.sdc     constraints of the functional and the scan shift mode,
   LEVEL.shift.sdc    as the level reads them, in plain SDC
 
+{top}
+
 strip_platform.sh removes the withdrawn 256x128 macro from a copy of the ASAP7
 platform: run it as strip_platform.sh SOURCE_PLATFORM TARGET_PLATFORM, for
 example strip_platform.sh $FLOW_HOME/platforms/asap7 build/platform/asap7.
 """
 
 
+TOP_RELEASES = {
+    "9_threshold": "The top is release 1.0's routed top (stage 9_threshold).",
+    "11_eco": "The top is release 1.1's: the routed top of release 1.0 after ECO 1, which\n"
+              "changed the next state of seven registers in place (stage 11_eco). The\n"
+              "partition is release 1.0's, unchanged.",
+}
+
+
 def readme(args):
-    Path(args.out).write_text(README)
+    if args.top_stage not in TOP_RELEASES:
+        fail(f"no release is known for the top's stage {args.top_stage}")
+    Path(args.out).write_text(README.format(top=TOP_RELEASES[args.top_stage]))
 
 
 # ---------------------------------------------------------------- Manifest
@@ -119,16 +138,19 @@ def git(*words):
 def made_by(level, name, stage=None, flow=None):
     stage = stage or STAGES[level]
     flow = flow or f"build/flow/{level}"
-    netlist = NETLIST_SCRIPTS[level] if stage == STAGES[level] else f"{stage}.v of {flow}"
-    spef = "9_extract: flow/extract.tcl on 9_route.def" if stage == STAGES[level] else f"{stage}.spef of {flow}"
+    if stage not in STAGE_FILES:
+        fail(f"no hand-off is known for stage {stage}")
+    netlist, extract, final = STAGE_FILES[stage]
+    routed = "9_route" if extract == "9_extract" else stage
+    spef = f"{extract}: flow/extract.tcl on {routed}.def"
     rules = [
-        (r"\.gds$", f"10_final: scripts/def_to_gds.py on {stage}.def", f"{flow}/10_final.log"),
+        (r"\.gds$", f"{final}: scripts/def_to_gds.py on {stage}.def", f"{flow}/{final}.log"),
         (r"\.lef$", f"views_ss: {VIEW_SCRIPTS[level]} on {stage}", f"{flow}/views/views_ss.log"),
         (r"_(ss|tt|ff)\.lib$", f"views_{{corner}}: {VIEW_SCRIPTS[level]} on {stage}, header by scripts/handoff.py",
          f"{flow}/views/views_{{corner}}.log"),
         (r"\.pg\.v$", f"handoff_netlist: flow/handoff_netlist.tcl on {stage}", f"{flow}/handoff/handoff_netlist.log"),
         (r"\.v$", f"{stage}: {netlist}", f"{flow}/{stage}.log"),
-        (r"\.spef$", spef, f"{flow}/9_extract.log"),
+        (r"\.spef$", spef, f"{flow}/{extract}.log"),
         (r"\.(func|shift)\.sdc$", f"sdc_{{mode}}: flow/handoff_sdc.tcl on {stage}", f"{flow}/handoff/sdc_{{mode}}.log"),
     ]
     for pattern, run, log in rules:
@@ -200,6 +222,7 @@ def main():
     command.set_defaults(run=liberty)
 
     command = commands.add_parser("readme", help="write the folder's README")
+    command.add_argument("--top-stage", default=STAGES["selenge_idx"], help="the top's handed-off stage")
     command.add_argument("--out", required=True)
     command.set_defaults(run=readme)
 
