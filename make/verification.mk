@@ -49,7 +49,7 @@ ci-bench:
 # partition's flow to global placement with its checks and equivalence,
 # early sign-off of both levels, and the checks' own tests.
 .PHONY: test
-test: model-test ci-bench ci test-flow unit-benches test-enable-mutants
+test: model-test ci-bench ci test-flow unit-benches test-enable-mutants prove-mutants
 	@echo "test: every check passed"
 
 # ---------------------------------------------------------------- README picture
