@@ -2,7 +2,8 @@
 // back to back and with gaps, refill beats that meet macro reads, query_half
 // moving between starts, and a reset in the middle of a pass. Every score is
 // checked against the bit-exact reference at its exact edge, and every clock
-// gate and macro enable against the pass and refill timing.
+// gate and macro enable against the pass and refill timing. Both outputs must
+// be 0 after every reset edge.
 `timescale 1ns / 1ps
 
 module partition_tb;
@@ -272,6 +273,21 @@ module partition_tb;
     fired = '0;
   end
 
+  // Both outputs are 0 after every edge at which the partition's reset acts,
+  // whatever the last score was
+  int reset_edges = 0;
+
+  always @(posedge clock) begin
+    #0.1;
+    if (reset_before === 1'b0) begin
+      reset_edges++;
+      if (score_valid !== 1'b0 || score_value !== 16'h0000) begin
+        failed++;
+        $error("outputs %b %04h after reset edge %0d, expected 0 and 0000", score_valid, score_value, cycle);
+      end
+    end
+  end
+
   // Drivers change pins a little after an edge, clear of the edge itself
   task automatic next_cycle();
     @(posedge clock);
@@ -490,13 +506,17 @@ module partition_tb;
       failed++;
       $error("no refill beat ever waited in the hold register");
     end
+    if (reset_edges == 0) begin
+      failed++;
+      $error("outputs never checked in reset");
+    end
     if (gate_edges == 0) begin
       failed++;
       $error("clock gates never checked");
     end
     failed += gate_errors;
-    $display("partition_tb: %0d scores checked, %0d refill beats held, gates checked at %0d edges, %0d failures",
-             checked, holds, gate_edges, failed);
+    $display("partition_tb: %0d scores checked, %0d refill beats held, gates checked at %0d edges, outputs at %0d reset edges, %0d failures",
+             checked, holds, gate_edges, reset_edges, failed);
     if (failed != 0) begin
       $display("BENCH FAIL %0d", failed);
       $fatal(1, "partition_tb failed");
