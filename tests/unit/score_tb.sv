@@ -332,6 +332,47 @@ module score_tb;
     return test;
   endfunction
 
+  // Head whose dot product with a key of unit values (code 01) is the given
+  // number of units of 2^-18: codes 0 to 15 stand for that many units
+  function automatic vector_t unit_head(input int units);
+    vector_t head;
+    int      left;
+    head = '{default: 8'h00};
+    left = units;
+    for (int value = 0; value < KEY_VALUES && left > 0; value++) begin
+      head[value] = 8'((left > 15) ? 15 : left);
+      left = left - int'(head[value]);
+    end
+    return head;
+  endfunction
+
+  // Middle case (weight exponents one apart) in which the terms cancel down
+  // to 2 * units in the window: head 1's product is 129 * relu1 at bit 1 and
+  // head 0's 128 * relu0 at bit 2, with opposite signs, and 129 * relu1 - 256
+  // * relu0 = units. The sum's leading one then sits at window bit
+  // $clog2(units + 1), low in the leading zero count.
+  function automatic case_t low_sum_case(input int units);
+    case_t test;
+    int    relu0;
+    int    relu1;
+    int    exponent;
+    bit    negative;
+    relu1 = (units * 129) % 256;
+    while (relu1 == 0 || 129 * relu1 < units) begin
+      relu1 = relu1 + 256;
+    end
+    relu0 = (129 * relu1 - units) / 256;
+    exponent = $urandom_range(150, 100);
+    negative = 1'($urandom);
+    test.key = '{default: 8'h01};
+    test.head0 = unit_head(relu0);
+    test.head1 = unit_head(relu1);
+    test.weight0 = {negative, 8'(exponent + 1), 7'h00};
+    test.weight1 = {~negative, 8'(exponent), 7'h01};
+    test.expected = ordered_code(reference_bf16(test.head0, test.head1, test.key, test.weight0, test.weight1));
+    return test;
+  endfunction
+
   // Cases of the reference model, one record of 1,600 bits a line
   logic [1599:0] records [0:4095];
   int            record_count;
@@ -400,7 +441,7 @@ module score_tb;
   typedef enum int {
     NEAR_CASE, MIDDLE_CASE, FAR_CASE, FAR_FALLBACK, ALONE_CASE, NEAR_STICKY, DEEP_CANCEL, EXACT_CANCEL,
     SUBNORMAL, ROUND_TO_NORMAL, ROUND_TO_INFINITY, TIE_EVEN, TIE_UP, ROUND_UP, NAN_SCORE, INFINITE_SCORE,
-    ZERO_SCORE, BINS
+    ZERO_SCORE, LOW_SUM, BINS
   } bin_t;
 
   int coverage [BINS];
@@ -435,6 +476,9 @@ module score_tb;
       logic [109:0] term0;
       term0 = ~u_score_unit.term0;
       if (term0 != '0 && u_score_unit.term1 != '0) begin
+        if (u_score_unit.magnitude != '0 && top_bit(u_score_unit.magnitude) <= 4) begin
+          coverage[LOW_SUM]++;
+        end
         if (u_score_unit.magnitude == '0) begin
           coverage[EXACT_CANCEL]++;
         end else if (top_bit(u_score_unit.magnitude) + 16 < top_bit(u_score_unit.term1)) begin
@@ -576,6 +620,18 @@ module score_tb;
       send_row(test);
       if ($urandom_range(15) == 0) begin
         idle($urandom_range(9));
+      end
+    end
+    idle(20);
+
+    // Cancellations that leave 1 to 32,767 units, three for each leading bit
+    for (int bit_index = 0; bit_index < 15; bit_index++) begin
+      int sums [3];
+      sums = '{1 << bit_index, (2 << bit_index) - 1, $urandom_range((2 << bit_index) - 1, 1 << bit_index)};
+      foreach (sums[step]) begin
+        test = low_sum_case(sums[step]);
+        test.number = number++;
+        send_row(test);
       end
     end
     idle(20);
