@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Gate, macro enable and snapshot mutants against the unit benches. Each
+# Survivors of sign-off's mutant draws against the unit benches. Each
 # mutant is made by sed on a scratch copy of the RTL; the unit bench named
 # with it must fail on the copy and pass on the real RTL.
 set -u
@@ -19,6 +19,7 @@ fresh_tree() {
     mkdir -p "$tree/tests"
     cp -r "$root/rtl" "$tree/rtl"
     cp -r "$root/tests/unit" "$tree/tests/unit"
+    cp -r "$root/tests/cases" "$tree/tests/cases"
 }
 
 # Run bench groups in a tree; prints the failed runs and returns the runner's status
@@ -80,8 +81,8 @@ mutant() {
 
 # Real RTL first
 fresh_tree "$work/rtl_unchanged"
-if failed=$(run_groups "$work/rtl_unchanged" partition crossing); then
-    echo "pass real RTL: partition crossing"
+if failed=$(run_groups "$work/rtl_unchanged" partition crossing score); then
+    echo "pass real RTL: partition crossing score"
 else
     echo "FAIL real RTL: $failed(see $work/rtl_unchanged/runner.log)"
     exit 1
@@ -132,6 +133,52 @@ EOF
 mutant partition_partition_control_50_pass_half partition <<'EOF'
 partition_control.sv|/^      pass_half <= half;$/d
 partition_control.sv|s/^endmodule/  always_ff @(posedge clock) begin\n    pass_half <= half;\n  end\n\nendmodule/
+EOF
+
+# Partition draws with --seed 1 to 3 and the default draw's other survivors
+mutant partition_key_ram_17_closed_in_reset_0 partition <<'EOF'
+module key_ram.sv|key_ram|key_ram_mutant|s/(enable | ~reset_n)/(enable | 1'b0)/
+key_store.sv|s/^  key_ram u_key_ram_0 (/  key_ram_mutant u_key_ram_0 (/
+EOF
+
+mutant partition_score_partition_73_query_gate_closed_in_reset partition <<'EOF'
+score_partition.sv|s/(chunk_valid_next | ~reset_n)/(chunk_valid_next | 1'b0)/
+EOF
+
+mutant partition_key_store_45_read_done_reset partition <<'EOF'
+key_store.sv|s/^      read_done <= 1'b0;$/      read_done <= reading;/
+EOF
+
+mutant partition_key_store_89_macro_2_enable partition <<'EOF'
+key_store.sv|s/macro_enable\[macro\] = reading | write_direct\[macro\] | write_held\[macro\];/macro_enable[macro] = (macro == 2) ? 1'b1 : (reading | write_direct[macro] | write_held[macro]);/
+EOF
+
+mutant partition_score_unit_286_stage9_gate partition <<'EOF'
+score_unit.sv|286s/(stage9_load | ~reset_n)/(~stage9_load | ~reset_n)/
+EOF
+
+mutant partition_score_unit_528_output_gate partition <<'EOF'
+score_unit.sv|528s/(stage13_valid | ~reset_n)/(stage13_valid | 1'b0)/
+EOF
+
+mutant partition_key_ram_17_gate_on_3 partition <<'EOF'
+module key_ram.sv|key_ram|key_ram_mutant|s/(enable | ~reset_n)/(enable | 1'b1)/
+key_store.sv|s/^  key_ram u_key_ram_3 (/  key_ram_mutant u_key_ram_3 (/
+EOF
+
+# Score unit survivors that the partition's outputs show: the leading zero
+# count at level 1, node 7 (search bits 31:28) and at level 0, node 11 (bits
+# 23:22), and the sign of an infinite score from weight 1
+mutant partition_score_unit_47_leading_zeros score <<'EOF'
+score_unit.sv|46s/if (zero\[2 \* node + 1\]) begin/if (zero[2 * node + 1] || (level == 1 \&\& node == 7)) begin/
+EOF
+
+mutant partition_score_unit_51_leading_zeros score <<'EOF'
+score_unit.sv|51s/zero\[node\] = zero\[2 \* node + 1\] & zero\[2 \* node\];/zero[node] = zero[2 * node + 1] \& ((level == 0 \&\& node == 11) ? ~zero[2 * node] : zero[2 * node]);/
+EOF
+
+mutant partition_score_unit_372_infinite_sign score <<'EOF'
+score_unit.sv|372s/plan_infinite0 ? plan_sign0 : plan_sign1;/plan_infinite0 ? plan_sign0 : 1'b1;/
 EOF
 
 echo "$caught caught, $missed missed"
