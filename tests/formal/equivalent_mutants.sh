@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# Proofs that survivors of the sign-off mutant draw change no output. Each
-# mutant is made by sed on a copy of the RTL and proved equal to the real
-# module at every output, in every cycle, by a miter and a model checker. A
-# control mutant that does change an output must fail the same proof.
+# Proofs that survivors of the sign-off mutant draws change no output of the
+# partition. Each mutant is made by sed on a copy of partition_control and
+# proved equal to the real module at its outputs, in every cycle, by a miter
+# and a model checker. A control that does change an output must fail.
 set -u
 
 root=$(pwd)
@@ -37,14 +37,24 @@ control_copy phase_bit1_inverted -e "$(phase_read 2)" -e "$phase_write" -e "$pha
 control_copy phase_bit1_inverted_enable -e "$(phase_read 2)" -e "$phase_write"
 control_copy phase_bit0_inverted -e "$(phase_read 1)" -e "$phase_write" -e "$phase_hold"
 
-# prove MUTANT START EXPECTED: START is zeros (every register starts at 0, as
-# sign-off's proofs do) or free_phase (both phase registers start anywhere)
+# The active flag cleared at phase 0 of the last row instead of phase 3.
+# Only the read address differs afterwards, while no read is requested.
+control_copy active_clear_early -e "s/^    end else if (active & last_phase & last_row) begin\$/    end else if (active \& last_row) begin/"
+
+# prove MUTANT START EXPECTED [COMPARE]: START is zeros (every register starts
+# at 0, as sign-off's proofs do) or free_phase (both phase registers start
+# anywhere); COMPARE is all (every output in every cycle) or
+# address_with_request
 prove() {
-    local mutant=$1 start=$2 expected=$3
-    local job="${mutant}_$start"
+    local mutant=$1 start=$2 expected=$3 compare=${4:-all}
+    local job="${mutant}_${start}_$compare"
     local free=""
+    local defines="-D MUTANT=$mutant"
     if [ "$start" = free_phase ]; then
         free="setattr -unset init w:original.phase w:mutant.phase_q"
+    fi
+    if [ "$compare" = address_with_request ]; then
+        defines="$defines -D ADDRESS_WITH_REQUEST"
     fi
     cat >"$work/$job.sby" <<SBY
 [options]
@@ -54,7 +64,7 @@ mode prove
 abc pdr
 
 [script]
-read_slang -D MUTANT=$mutant --top partition_control_miter selenge_pkg.sv partition_control.sv $mutant.sv partition_control_miter.sv
+read_slang $defines --top partition_control_miter selenge_pkg.sv partition_control.sv $mutant.sv partition_control_miter.sv
 prep -top partition_control_miter
 flatten
 setundef -zero -init
@@ -82,6 +92,8 @@ for start in zeros free_phase; do
     prove phase_bit1_inverted_enable "$start" PASS
     prove phase_bit0_inverted "$start" FAIL
 done
+prove active_clear_early zeros PASS address_with_request
+prove active_clear_early zeros FAIL all
 
 if [ $failures -ne 0 ]; then
     echo "$failures mutant proofs failed"

@@ -1,4 +1,6 @@
-// Two partition controls side by side, every output compared in every cycle
+// Two partition controls side by side, every output compared in every cycle.
+// With ADDRESS_WITH_REQUEST the read address is compared only with a read
+// request, the only cycles in which the key store takes it.
 module partition_control_miter
   import selenge_pkg::*;
 (
@@ -49,7 +51,11 @@ module partition_control_miter
 
   always_comb begin
     assert (request_a == request_b);
+`ifdef ADDRESS_WITH_REQUEST
+    assert (!request_a || address_a == address_b);
+`else
     assert (address_a == address_b);
+`endif
     assert (valid_a == valid_b);
     assert (index_a == index_b);
     assert (next_a == next_b);
