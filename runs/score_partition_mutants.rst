@@ -1,0 +1,150 @@
+==================================
+Mutant survivors of the partition
+==================================
+
+The partition's mutant check passes, but narrowly. The release run caught 26 of the 30 mutants
+drawn over all modules and a later run 27, so one more survivor in a draw would fail the bar of 26.
+We ran the check on the default draw and on three more (``--seed 1`` to ``3``), went through every
+survivor, and asked of each one whether it can change what a port of the partition shows.
+
+Runs
+====
+
+All runs are ``signoff run signoff/score_partition.toml --only mutants -j 4``, each into its own
+folder under ``build/signoff``.
+
+==============  ========  =========  ============  =================  ==========
+Run             Commit    Draw       All modules   Control logic      Wall time
+==============  ========  =========  ============  =================  ==========
+mutants-d       985e036   default    26 of 30      15 of 20           4 min 12 s
+mutants-s1      985e036   seed 1     28 of 30      17 of 20           3 min 22 s
+mutants-s2      985e036   seed 2     26 of 30      19 of 20           3 min 32 s
+mutants-s3      985e036   seed 3     27 of 30      18 of 20           3 min 44 s
+mutants-after   dbc20b2   default    26 of 30      15 of 20           3 min 56 s
+==============  ========  =========  ============  =================  ==========
+
+Every draw passes the bars of 26 and 14, the default draw and seed 2 exactly at the bar. Sign-off's
+count did not move in mutants-after, and no change made here can move it: its mutant check runs only
+the slice bench, no survivor can be reached through the bench's plusargs (see below), and
+``rtl/`` and ``tb/*.sv`` are frozen with release 1.0. The answers are in the unit benches and in two
+proofs, which ``make test`` runs.
+
+Survivors
+=========
+
+The 24 survivors of the four draws are 19 distinct changes. "Port" says whether the change can be
+seen at a port of ``score_partition``.
+
+===========================  ======  ===================================  ====  ================================  ===========
+Place                        Draws   Change                               Port  Answer                            Unit mutant
+===========================  ======  ===================================  ====  ================================  ===========
+``score_partition.sv:73``    d, s3   query gate always on                 no    gate check                        before
+``score_partition.sv:73``    s2      query gate shut in reset             no    gate check                        added
+``clock_gate.sv:9``          d       product gate always on               no    gate check                        before
+``dot_product.sv:129``       d, s1   product gate shut in reset           no    gate check                        before
+``key_store.sv:201``         d       key group 1 gate shut in reset       no    gate check                        before
+``key_ram.sv:17``            d, s2   macro 5 gate shut in reset           no    gate check                        before
+``key_ram.sv:17``            d       macro 0 gate shut in reset           no    gate check                        added
+``key_ram.sv:17``            d       macro 0 gate, ``~reset_n`` inverted  no    gate check                        before
+``key_ram.sv:17``            s3      macro 3 gate always on               no    gate check                        added
+``key_store.sv:89``          s2      macro 2 enable stuck at 1            no    macro enable check                added
+``key_store.sv:45``          s1, s3  ``read_done`` without its reset      no    key gate check                    added
+``score_unit.sv:286``        s1      stage 9 gate enable inverted         no    idle gate check                   added
+``score_unit.sv:528``        s1, s3  output gate shut in reset            yes   outputs in reset (new)            added
+``partition_control.sv:50``  d       ``pass_half`` loaded every cycle     yes   partition scores                  before
+``score_unit.sv:47``         s1      leading zeros, bits 31:28            yes   score bench, random rows          added
+``score_unit.sv:51``         s2      leading zeros, bits 23:22            yes   score bench, cancellations (new)  added
+``score_unit.sv:372``        s3      sign of infinity from weight 1       yes   score bench, random rows          added
+``partition_control.sv:49``  d       bit 1 of ``phase`` inverted          no    proof (new)                       none
+``partition_control.sv:44``  s2      ``active`` cleared 3 cycles early    no    proof (new)                       none
+===========================  ======  ===================================  ====  ================================  ===========
+
+The checks are those of the partition bench (``tests/unit/partition_tb.sv``) unless the score bench
+(``tests/unit/score_tb.sv``) is named, and "(new)" marks a check added here. Every mutant but the
+two proved ones is made by sed in ``tests/unit/enable_mutants.sh`` and must fail its unit bench, in
+the one instance that sign-off named where it named one. "Unit mutant" says whether the script made
+it before this work or it was added here.
+
+Seen at a port
+--------------
+
+With the output gate closed in reset, ``score_value`` keeps the last score through a reset. The
+interface gives both outputs a reset value of 0, but the partition bench compared ``score_value``
+only with ``score_valid``. It now requires both outputs to be 0 after every reset edge (16 edges in
+``partition_1``)::
+
+    ERROR: tests/unit/partition_tb.sv:286: outputs 0 3e1e after reset edge 7901, expected 0 and 0000
+
+The two leading zero count nodes matter only when the sum's leading one sits at window bit 12 or 13,
+or at bit 4 or below. The score bench's random rows already reach the first, but never the second:
+no random row cancels that deeply in the middle case. The bench now sends 45 rows with weight
+exponents one apart and opposite signs whose terms cancel to 1 to 32,767 units, three for each
+leading bit from 1 to 15, and a coverage bin requires a sum at bit 4 or below (12 rows)::
+
+    ERROR: tests/unit/score_tb.sv:426: case 20952: score 8010, expected a800 (weights b500 3481)
+
+The sign mutant makes the score minus infinity whenever weight 1 alone is infinite, and the random
+rows with infinite weights catch it (``score 007f, expected ff80 (weights 7c98 7f80)``).
+
+The ``pass_half`` mutant shows only when ``query_half`` moves between starts. The top changes it only
+with ``query_start``, so only the partition bench can catch it, as before.
+
+Not seen at a port
+------------------
+
+The gate and enable mutants change only when the registers behind a gate load, or when a macro is
+enabled. Every register behind a partition gate but the output register has no reset, and each stage
+loads only when the stage before it holds a valid row (outside reset). State carried from one chunk
+or head to the next is masked or restarted at the first chunk of each head (``accumulate``,
+``row_nan``), and the weights, window plan and head 0 product are loaded for each row. So a value
+loaded at an edge where the gate's enable is low, or missed in reset, is overwritten before any
+valid row reads it. ``score_valid`` comes from the valid chain, which reads no gated register, and
+``score_value`` is reset and afterwards loads only with a valid row. A macro whose gate opens at an
+extra edge, or stays shut at one, does so only while its ``ce_in`` is low, so it writes nothing, and its
+read data is taken by the key register only at the edge after a read. The same holds for a macro
+enabled in every cycle, whose write enable is unchanged. This is an argument and not a proof.
+Sign-off's own proof of these mutants did not finish within its minute on the whole partition.
+
+``read_done`` without its reset gives one extra key register load after a one-cycle reset that cuts
+a read, at an edge where no chunk is valid. The stage 9 gate inverted loads ``product0`` at every
+edge but the one it should, and the edge before it holds head 0's product too, so stage 10 takes
+the same value.
+
+``make prove-mutants`` (``tests/formal/equivalent_mutants.sh``) proves the two control mutants with
+a miter of the real and the mutated ``partition_control`` and a model checker (abc pdr), each in
+about a second. With bit 1 of ``phase`` read inverted, the counter steps 2, 1, 0, 3 after a start,
+so ``last_phase`` is high in the same cycles. Every output is equal in every cycle from a zero
+start and from any phase, in both forms of the register's hold path. With ``active`` cleared three
+cycles early, every output is equal but ``read_address``, which differs only while no read is
+requested. The key store takes ``read_address`` only with ``read_request``, and nothing else reads
+it. Bit 0 of ``phase`` inverted, and the early clear compared in every cycle, must both fail the
+proof, and do.
+
+Before and after
+================
+
+=============================================  ===============  ===============
+Measure                                        Before           After
+=============================================  ===============  ===============
+Sign-off, default draw (all, control)          26/30, 15/20     26/30, 15/20
+Survivors of four draws answered               7 of 19          19 of 19
+Unit mutants caught (``test-enable-mutants``)  10 of 10         20 of 20
+Survivors proved to change no output           0                2
+=============================================  ===============  ===============
+
+"Before" counts the survivors of these four draws that a unit mutant or a proof of commit 985e036
+already answered. ``make test-enable-mutants`` took 29 s and ``make prove-mutants`` 4 s.
+
+Not run or open
+===============
+
+* Sign-off's counts are unchanged, and the default draw and seed 2 still sit at the bar. No plusarg
+  of the slice bench reaches a survivor: 24 random and 10 swap seeds were run against the two leading
+  zero mutants, and all passed. The random flavors never give weight 1 an infinity with a finite
+  weight 0. The leading zero and sign mutants need new cases in the slice bench, or in the tiles
+  that its vectors run replays; neither was added.
+* The output gate and ``pass_half`` mutants cannot be seen from the slice at all, and the gate and
+  enable mutants at no port.
+* The argument for the gate and enable mutants is not a proof.
+* Mutants set aside by sign-off's RAM rule were not examined.
+* Gate-level simulation was not run for these bench changes.
