@@ -11,7 +11,8 @@ Runs
 ====
 
 All runs are ``signoff run signoff/score_partition.toml --only mutants -j 4``, each into its own
-folder under ``build/signoff``.
+folder under ``build/signoff``. The RTL, the slice bench and the design description are the same at
+both commits.
 
 ==============  ========  =========  ============  =================  ==========
 Run             Commit    Draw       All modules   Control logic      Wall time
