@@ -132,3 +132,15 @@ bench-selenge_idx_eco1: $(E_SRC)/.patched
 	@$(call signoff_only,selenge_idx_eco1,$(BENCH_CHECKS),bench)
 
 test: bench-selenge_idx_eco1
+
+# ---------------------------------------------------------------- README picture
+
+# The pictures that the README shows, from the routed partition and the
+# ECO's top of release 1.1
+.PHONY: readme-picture
+readme-picture: $(P_DIR)/9_route.def $(E_DIR)/11_eco.def flow/picture.tcl
+	@mkdir -p doc/images
+	@$(partition_env) PICTURE_DEF=$(P_DIR)/9_route.def PICTURE=doc/images/score_partition.png PICTURE_RESOLUTION=0.3 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(P_DIR)/picture_readme.log 2>&1
+	@$(top_env) PICTURE_DEF=$(E_DIR)/11_eco.def PICTURE=doc/images/selenge_idx.png PICTURE_RESOLUTION=0.5 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(E_DIR)/picture_readme.log 2>&1

@@ -52,15 +52,4 @@ ci-bench:
 test: model-test ci-bench ci test-flow unit-benches test-enable-mutants prove-mutants
 	@echo "test: every check passed"
 
-# ---------------------------------------------------------------- README picture
-
-# The pictures that the README shows, from the routed partition and top
-.PHONY: readme-picture
-readme-picture: $(P_DIR)/9_route.def $(T_DIR)/9_threshold.def flow/picture.tcl
-	@mkdir -p doc/images
-	@$(partition_env) PICTURE_DEF=$(P_DIR)/9_route.def PICTURE=doc/images/score_partition.png PICTURE_RESOLUTION=0.3 \
-		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(P_DIR)/picture_readme.log 2>&1
-	@$(top_env) PICTURE_DEF=$(T_DIR)/9_threshold.def PICTURE=doc/images/selenge_idx.png PICTURE_RESOLUTION=0.5 \
-		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(T_DIR)/picture_readme.log 2>&1
-
 include make/own_checks.mk
