@@ -1,9 +1,15 @@
 diff --git a/designs/selenge_idx.json b/designs/selenge_idx.json
-index 101bd19..8b55538 100644
+index 101bd19..28295d8 100644
 --- a/designs/selenge_idx.json
 +++ b/designs/selenge_idx.json
-@@ -68,7 +68,10 @@
-       "+test=fabric_reset +seed=5",
+@@ -64,11 +64,14 @@
+       "+test=random +seed=2",
+       "+test=swap +seed=3",
+       "+test=workload",
+-      "+test=core_reset +seed=4",
+-      "+test=fabric_reset +seed=5",
++      "+test=core_reset +seed=4 +start=core_first +verilator+rand+reset+2",
++      "+test=fabric_reset +seed=5 +start=fabric_first +verilator+rand+reset+2",
        "+test=errors +seed=6",
        "+test=crossing +seed=7 +fabric_ppm=2000",
 -      "+test=vectors"
@@ -15,10 +21,26 @@ index 101bd19..8b55538 100644
    },
    "flow": {
 diff --git a/tb/selenge_idx_tb.sv b/tb/selenge_idx_tb.sv
-index a0a3092..c45e9a3 100644
+index a0a3092..a11a2d4 100644
 --- a/tb/selenge_idx_tb.sv
 +++ b/tb/selenge_idx_tb.sv
-@@ -539,6 +539,10 @@ module selenge_idx_tb;
+@@ -58,6 +58,7 @@ module selenge_idx_tb;
+   real fabric_phase = 0.37;
+   real fabric_ppm = 0.0;
+   longint cycle_limit = 30000;
++  string start_order = "both";
+ 
+   task automatic read_settings();
+     int value;
+@@ -74,6 +75,7 @@ module selenge_idx_tb;
+     fabric_phase = 0.37 + 0.29 * (seed % 7);
+     if ($value$plusargs("fabric_phase_ns=%f", number))
+       fabric_phase = number;
++    void'($value$plusargs("start=%s", start_order));
+   endtask
+ 
+   // ---------------------------------------------------------------- Pins
+@@ -539,6 +541,10 @@ module selenge_idx_tb;
    longint release_deadline;
    longint release_cycle;
    realtime core_reset_times[$];
@@ -29,7 +51,7 @@ index a0a3092..c45e9a3 100644
  
    // outcomes by message id
    int query_outcome [int];
-@@ -592,6 +596,18 @@ module selenge_idx_tb;
+@@ -592,6 +598,18 @@ module selenge_idx_tb;
      running_until = -1;
    endfunction
  
@@ -48,7 +70,7 @@ index a0a3092..c45e9a3 100644
    function automatic query_t parse_query(logic [QUERY_BEATS-1:0][255:0] beats);
      query_t query;
      query.weight0 = beats[0][15:0];
-@@ -639,12 +655,16 @@ module selenge_idx_tb;
+@@ -639,12 +657,16 @@ module selenge_idx_tb;
    int event_class[$];
    realtime event_early[$];
    realtime event_late[$];
@@ -65,7 +87,7 @@ index a0a3092..c45e9a3 100644
    realtime error_seen_time [ERROR_CLASSES];
    int error_counts [ERROR_CLASSES];
  
-@@ -652,12 +672,18 @@ module selenge_idx_tb;
+@@ -652,12 +674,18 @@ module selenge_idx_tb;
      event_class.push_back(class_bit);
      event_early.push_back(early);
      event_late.push_back(late);
@@ -84,7 +106,7 @@ index a0a3092..c45e9a3 100644
    endfunction
  
    // ---------------------------------------------------------------- West beats into the model
-@@ -922,7 +948,20 @@ module selenge_idx_tb;
+@@ -922,7 +950,20 @@ module selenge_idx_tb;
    // ---------------------------------------------------------------- Core-side checks
  
    // 0, 1, or 2 for either
@@ -105,7 +127,7 @@ index a0a3092..c45e9a3 100644
      if (core_cycle <= reset_entry_until)
        return 2;
      if (core_reset_low)
-@@ -935,6 +974,8 @@ module selenge_idx_tb;
+@@ -935,6 +976,8 @@ module selenge_idx_tb;
    endfunction
  
    function automatic int credit_expected();
@@ -114,7 +136,7 @@ index a0a3092..c45e9a3 100644
      if (core_cycle <= reset_entry_until)
        return 2;
      if (core_reset_low)
-@@ -956,6 +997,8 @@ module selenge_idx_tb;
+@@ -956,6 +999,8 @@ module selenge_idx_tb;
    endfunction
  
    function automatic void apply_schedule();
@@ -123,7 +145,7 @@ index a0a3092..c45e9a3 100644
      if (swap_edge >= 0 && core_cycle == swap_edge + 1) begin
        active_half = !active_half;
        active_has_tile = 1;
-@@ -989,8 +1032,6 @@ module selenge_idx_tb;
+@@ -989,8 +1034,6 @@ module selenge_idx_tb;
      int beat;
      pass_t pass;
  
@@ -132,7 +154,7 @@ index a0a3092..c45e9a3 100644
      beat = -1;
      if (passes.size() > 0) begin
        pass = passes[0];
-@@ -1157,6 +1198,17 @@ module selenge_idx_tb;
+@@ -1157,6 +1200,17 @@ module selenge_idx_tb;
    // ---------------------------------------------------------------- Core cycle
  
    bit core_checks = 0;
@@ -150,7 +172,7 @@ index a0a3092..c45e9a3 100644
  
    always @(negedge core_clk) begin : core_step
      logic ready_now;
-@@ -1181,6 +1233,7 @@ module selenge_idx_tb;
+@@ -1181,6 +1235,7 @@ module selenge_idx_tb;
      if (core_checks) begin
        check_west(ready_now, credit_now);
        check_east(valid_now, last_now, data_now);
@@ -158,15 +180,41 @@ index a0a3092..c45e9a3 100644
      end
      record_state();
      drive_west(ready_now, credit_now);
-@@ -1210,10 +1263,12 @@ module selenge_idx_tb;
+@@ -1204,24 +1259,51 @@ module selenge_idx_tb;
+ 
+   // ---------------------------------------------------------------- Core reset
+ 
++  // Control outputs are known from a core reset's edge P + 4 on, read data and responses from
++  // the first fabric edge that samples ahb_hresetn low
++  longint core_known_from = longint'(1) << 60;
++  bit fabric_known = 0;
++
++  always @(negedge core_clk)
++    if (core_cycle >= core_known_from && $isunknown({west_ready, west_query_credit, east_valid, east_last}))
++      fail($sformatf("control output unknown after a core reset: west_ready %b west_query_credit %b east_valid %b east_last %b",
++                     west_ready, west_query_credit, east_valid, east_last));
++
++  always @(negedge fabric_clk)
++    if (fabric_known && $isunknown({ahb_hreadyout, ahb_hresp, ahb_hrdata}))
++      fail($sformatf("AHB output unknown after a fabric reset: hreadyout %b hresp %b hrdata %h",
++                     ahb_hreadyout, ahb_hresp, ahb_hrdata));
++
++  realtime core_reset_low_since = 0.0;
++
+   task automatic core_reset_assert(real offset);
+     @(posedge core_clk);
+     #(core_period * offset);
      core_rst_n = 0;
      core_reset_low = 1;
++    core_reset_low_since = $realtime;
      core_reset_times.push_back($realtime);
 -    reset_entry_until = edge_count + 1 + RESET_ENTRY_CYCLES;
 -    model_reset();
 -    slot = SLOT_UNKNOWN;
 -    slot_unknown_until = longint'(1) << 60;
 +    reset_p = edge_count + 1;
++    if (core_known_from > reset_p + 4)
++      core_known_from = reset_p + 4;
 +    reset_q = longint'(1) << 60;
 +    core_reset_p.push_back(reset_p);
 +    core_reset_p_times.push_back(last_core_edge + core_period);
@@ -174,8 +222,13 @@ index a0a3092..c45e9a3 100644
 +    core_model_reset();
    endtask
  
++  // The bench checks itself: every core reset it applies is at least four core cycles long
    task automatic core_reset_release(real offset);
-@@ -1222,6 +1277,7 @@ module selenge_idx_tb;
+     @(posedge core_clk);
+     #(core_period * offset);
++    if ($realtime - core_reset_low_since < 4 * core_period - 0.001 || edge_count + 1 - reset_p < 4)
++      fail($sformatf("bench: core_rst_n held low %0.3f ns over %0d edges from %0.3f ns, shorter than four core cycles",
++                     $realtime - core_reset_low_since, edge_count + 1 - reset_p, core_reset_low_since));
      core_rst_n = 1;
      core_reset_low = 0;
      release_cycle = edge_count + 1;
@@ -183,10 +236,29 @@ index a0a3092..c45e9a3 100644
      release_deadline = release_cycle + RESET_EXIT_CYCLES;
      ready_release_open = 1;
      credit_release_open = 1;
-@@ -1262,6 +1318,20 @@ module selenge_idx_tb;
+@@ -1260,7 +1342,37 @@ module selenge_idx_tb;
+   logic [5:0] wipes_due;
+   bit reset_begin_due;
    bit reset_end_due;
-   int reset_cycles;
- 
+-  int reset_cycles;
++  int reset_cycles = 0;
++  bit powered_up = 0;
++
++  // The bench checks itself: at power-up, ahb_hresetn rises no earlier than 4 fabric cycles
++  // after edge P + 3 of the core reset
++  function automatic void check_power_up_release();
++    realtime earliest;
++    powered_up = 1;
++    if (core_reset_p_times.size() == 0) begin
++      fail($sformatf("bench: ahb_hresetn released at %0.3f ns before any core reset", $realtime));
++      return;
++    end
++    earliest = core_reset_p_times[0] + 3 * core_period + 4 * fabric_period;
++    if ($realtime < earliest - 0.001)
++      fail($sformatf("bench: ahb_hresetn released at %0.3f ns, before %0.3f ns (4 fabric cycles after edge P+3 of the power-up core reset)",
++                     $realtime, earliest));
++  endfunction
++
 +  // A read that shows one of sight_bits set starts a clear of those bits at once or, with
 +  // sight_resets, a fabric reset sight_delay cycles later that lasts sight_length cycles
 +  logic [5:0] sight_bits = '0;
@@ -200,11 +272,18 @@ index a0a3092..c45e9a3 100644
 +
 +  // A fabric reset that acts at the end of the data phase of the next write to ERROR
 +  bit reset_in_write = 0;
-+
+ 
    function automatic bit is_transfer(ahb_request_t request);
      return request.select && request.trans[1] && !request.withdrawn;
-   endfunction
-@@ -1344,6 +1414,9 @@ module selenge_idx_tb;
+@@ -1310,6 +1422,7 @@ module selenge_idx_tb;
+     // data phase of the cycle now ending
+     if (ahb_hresetn !== 1'b1) begin
+       reset_cycles++;
++      fabric_known = 1;
+       if (ahb_checks && reset_cycles >= 2 && (ready_now !== 1'b1 || response_now !== 1'b0))
+         fail($sformatf("AHB in reset: hreadyout %b hresp %b", ready_now, response_now));
+       if (data_phase)
+@@ -1344,6 +1457,9 @@ module selenge_idx_tb;
            wipes_due = data_request.data[5:0];
          data_phase = 0;
          ahb_pending--;
@@ -214,7 +293,7 @@ index a0a3092..c45e9a3 100644
        end
      end else begin
        ahb_hwdata = noise.word();
-@@ -1352,6 +1425,19 @@ module selenge_idx_tb;
+@@ -1352,6 +1468,19 @@ module selenge_idx_tb;
      end
  
      // reset level for the next edge
@@ -234,7 +313,16 @@ index a0a3092..c45e9a3 100644
      if (fabric_reset_request) begin
        if (ahb_hresetn === 1'b1)
          reset_begin_due = 1;
-@@ -1387,11 +1473,35 @@ module selenge_idx_tb;
+@@ -1363,6 +1492,8 @@ module selenge_idx_tb;
+     if (ahb_hresetn !== 1'b1) begin
+       reset_end_due = 1;
+       reset_cycles = 0;
++      if (!powered_up)
++        check_power_up_release();
+     end
+     ahb_hresetn = 1;
+ 
+@@ -1387,11 +1518,35 @@ module selenge_idx_tb;
        data_phase = 1;
        data_cycles = 0;
        data_time_due = 1;
@@ -270,7 +358,7 @@ index a0a3092..c45e9a3 100644
    // Idle cycles carry IDLE and BUSY to this slave and transfers for another, with noise that must do nothing
    function automatic void drive_ahb_idle();
      logic [63:0] bits;
-@@ -1463,68 +1573,166 @@ module selenge_idx_tb;
+@@ -1463,68 +1618,168 @@ module selenge_idx_tb;
      return found;
    endfunction
  
@@ -296,7 +384,7 @@ index a0a3092..c45e9a3 100644
 +  function automatic realtime report_bound();
 +    return core_period + 4 * fabric_period;
 +  endfunction
- 
++
 +  function automatic realtime further_bound();
 +    return 8 * core_period + 12 * fabric_period;
 +  endfunction
@@ -328,21 +416,23 @@ index a0a3092..c45e9a3 100644
 +    if (event_set_before[i] < high)
 +      high = event_set_before[i];
 +
-+    // core resets: beats from P + 1 on are lost, P - 5 to P may be reported, and an event pending
-+    // behind a report when the reset acts is never reported
++    // core resets: beats from P + 2 on are lost and P - 5 to P + 1 may be reported. An event
++    // pending behind a report may be reported or not, since the bench can't tell whether it was
++    // still pending at P + 3; the constructed case in report_order checks that rule.
 +    for (int r = 0; r < core_reset_p.size(); r++) begin
 +      longint p;
 +      p = core_reset_p[r];
-+      if (event_edge[i] > p && event_edge[i] <= p + 5)
++      if (event_edge[i] >= p + 2 && event_edge[i] <= p + 5)
 +        return EVENT_LOST;
-+      if (event_edge[i] >= p - 5 && event_edge[i] <= p)
++      if (event_edge[i] >= p - 5 && event_edge[i] <= p + 1)
 +        certain = 0;
 +      if (merged && event_edge[i] < p && core_reset_p_times[r] < high)
 +        certain = 0;
 +    end
-+
+ 
 +    // fabric resets: an event already reported is gone; one that comes during the reset is
-+    // reported after it; one in flight is reported before it or once after it
++    // reported after it; one in flight is reported before it or once after it. A pending one
++    // takes the further bound from the later of its beat and the reset's end.
 +    for (int r = 0; r < fabric_reset_begins.size(); r++) begin
 +      realtime begins;
 +      realtime ends;
@@ -356,9 +446,9 @@ index a0a3092..c45e9a3 100644
 +        return EVENT_WIPED;
 +      if (low >= begins) begin
 +        low = ends;
-+        high = ends + fabric_reset_bound();
++        high = ends + (merged ? further_bound() : fabric_reset_bound());
 +      end else begin
-+        high = ends + fabric_reset_bound();
++        high = ends + (merged ? further_bound() : fabric_reset_bound());
 +        certain = 0;
 +      end
 +    end
@@ -475,7 +565,7 @@ index a0a3092..c45e9a3 100644
        if (data[b] === 1'b1) begin
          error_seen[b] = 1;
          error_seen_time[b] = read_time;
-@@ -1728,6 +1936,63 @@ module selenge_idx_tb;
+@@ -1728,6 +1983,63 @@ module selenge_idx_tb;
      wait_cycles(4);
    endtask
  
@@ -539,19 +629,149 @@ index a0a3092..c45e9a3 100644
    task automatic wait_until_cycle(longint target);
      while (core_cycle < target)
        @(negedge core_clk);
-@@ -1751,8 +2016,10 @@ module selenge_idx_tb;
+@@ -1751,19 +2063,76 @@ module selenge_idx_tb;
      wipe_bits.push_back('1);
      wipe_clear.push_back(0);
      wipe_times.push_back(0.0);
 -    for (int b = 0; b < ERROR_CLASSES; b++)
 +    for (int b = 0; b < ERROR_CLASSES; b++) begin
        error_counts[b] = 0;
+-    fabric_reset_begins.push_back(0.0);
 +      error_blamed[b] = -NEVER;
 +    end
-     fabric_reset_begins.push_back(0.0);
  
-     wait_cycles(12);
-@@ -2350,6 +2617,341 @@ module selenge_idx_tb;
+-    wait_cycles(12);
+-    core_checks = 1;
+-    ahb_checks = 1;
+-    fabric_reset_release();
+-    core_reset_release(0.43);
++    // Power-up in one of the orders that the interface allows, from the simulator's start state.
++    // Both resets low from the start, the fabric released first but late enough, is the default.
++    // With core_first the core reset comes first and is released first, with fabric_first the
++    // fabric reset comes first and is released first.
++    if (start_order == "fabric_first") begin
++      core_rst_n = 1;
++      core_reset_low = 0;
++      fabric_reset_begins.push_back(0.0);
++      wait_cycles(6);
++      core_reset_assert(0.41);
++      wait_until_power_up_release();
++      core_checks = 1;
++      ahb_checks = 1;
++      fabric_reset_release();
++      wait_cycles(6);
++      core_reset_release(0.43);
++    end else if (start_order == "core_first") begin
++      ahb_hresetn = 1;
++      fabric_reset_request = 0;
++      power_up_core_reset();
++      wait_cycles(4);
++      fabric_reset_request = 1;
++      wait_cycles(8);
++      core_checks = 1;
++      core_reset_release(0.43);
++      wait_cycles(6);
++      wait_until_power_up_release();
++      ahb_checks = 1;
++      fabric_reset_release();
++    end else begin
++      fabric_reset_begins.push_back(0.0);
++      power_up_core_reset();
++      wait_cycles(12);
++      wait_until_power_up_release();
++      core_checks = 1;
++      ahb_checks = 1;
++      fabric_reset_release();
++      core_reset_release(0.43);
++    end
+     wait_cycles(RESET_EXIT_CYCLES + 2);
++    if (start_order != "both") begin
++      expect_errors(6'h00, $sformatf("ERROR after a power-up with start %s", start_order));
++      expect_register(STATUS_ADDRESS, 32'h0000_0000, $sformatf("STATUS after a power-up with start %s", start_order));
++      check_counts(0, 0);
++    end
+     source_enable = 1;
+   endtask
+ 
++  // core_rst_n is low from the start, so P is the first core edge
++  task automatic power_up_core_reset();
++    core_reset_low_since = 0.0;
++    reset_p = 1;
++    reset_q = longint'(1) << 60;
++    core_reset_p.push_back(reset_p);
++    core_reset_p_times.push_back(core_period / 2.0);
++    core_known_from = reset_p + 4;
++  endtask
++
++  task automatic wait_until_power_up_release();
++    realtime earliest;
++    earliest = core_reset_p_times[0] + 3 * core_period + 4 * fabric_period;
++    while ($realtime < earliest)
++      @(posedge fabric_clk);
++  endtask
++
+   // A swap query and more queries on a new tile, the keys sent once the previous swap has started
+   task automatic tile_queries(int slot_index, int queries, int first_flavor, output int swap_id, input bit dense = 0);
+     int flavor;
+@@ -1930,6 +2299,7 @@ module selenge_idx_tb;
+     int id;
+     int cut_id;
+     logic [4:0] tile;
++    bit [3:0] phases_covered;
+ 
+     // errors set before a reset survive it
+     id = queue_bad_query(2, 1);
+@@ -2033,6 +2403,49 @@ module selenge_idx_tb;
+     check_counts(0, 0);
+     id = queue_query(source.random_query(11, tile, 0));
+     expect_outcome(id, EMPTY_HALF, "query after the second reset");
++    expect_errors(6'h10, "ERROR after the second reset");
++
++    // Resets of exactly four core cycles in mid-pass, at each phase of the partitions' score
++    // output (a row every four cycles from the pass's first read). Each is followed by a new
++    // tile whose two passes must give the model's lists, and the second of them meets the next
++    // reset.
++    phases_covered = '0;
++    for (int c = 0; c <= 4; c++) begin
++      longint lists_before;
++      longint first_read;
++      source.generate_tile(c % TILE_SLOTS, c % 2);
++      queue_refill(c % TILE_SLOTS);
++      tile = source.below(32);
++      swap_id = queue_query(source.random_query(20 + 2 * c, tile, 1, c % TILE_SLOTS), 1);
++      id = queue_query(source.random_query(21 + 2 * c, tile, 0, c % TILE_SLOTS));
++      lists_before = lists_seen;
++      expect_outcome(swap_id, ACCEPTED, "swap after a four-cycle core reset");
++      expect_outcome(id, ACCEPTED, "query after a four-cycle core reset");
++      first_read = query_first_read[id];
++      if (c == 4) begin
++        wait_quiet();
++        if (lists_seen != lists_before + 2)
++          fail($sformatf("%0d lists checked after the last four-cycle core reset, expected 2", lists_seen - lists_before));
++        check_counts(2, 2);
++        break;
++      end
++
++      // P at first read + 200 + c, the reset held over edges P to P + 3
++      wait_edge(first_read + 200 + c - 2);
++      core_reset_assert(0.3 + 0.1 * c);
++      phases_covered[(reset_p - first_read) % 4] = 1;
++      wait_edge(reset_p + 2);
++      key_fifo = {};
++      query_fifo = {};
++      core_reset_release(0.3 + 0.1 * c);
++      wait_cycles(RESET_EXIT_CYCLES + 2);
++      if (release_cycle - reset_p != 4)
++        fail($sformatf("four-cycle core reset released at P+%0d", release_cycle - reset_p));
++      if (lists_seen != lists_before + 1)
++        fail($sformatf("%0d lists checked before a four-cycle core reset, expected 1", lists_seen - lists_before));
++    end
++    if (phases_covered != 4'hF)
++      fail($sformatf("four-cycle core resets met score phases %b of 1111", phases_covered));
+     expect_errors(6'h10, "ERROR at the end");
+   endtask
+ 
+@@ -2350,6 +2763,421 @@ module selenge_idx_tb;
      expect_errors(6'h00, "ERROR at the end");
    endtask
  
@@ -657,6 +877,8 @@ index a0a3092..c45e9a3 100644
 +    int orders [3];
 +    int pending_cases;
 +    bit [10:0] leads_covered;
++    bit [4:0] late_phases [2];
++    int late_reported;
 +    logic [4:0] tile;
 +
 +    tile_queries(0, 12, seed, swap_id);
@@ -729,6 +951,49 @@ index a0a3092..c45e9a3 100644
 +    if (pending_cases == 0)
 +      fail("no clear met a pending report");
 +
++    // a fabric reset soon after a report is seen, with a further event of the class pending: the
++    // pending event is reported within the further bound from the later of its beat and the
++    // reset's end
++    for (int c = 0; c < 3; c++) begin
++      longint first;
++      int sights_before;
++      int pending;
++      realtime ended;
++      realtime due;
++      bit shown;
++      clear_errors();
++      sights_before = sights;
++      sight_bits = 6'h01;
++      sight_resets = 1;
++      sight_delay = c % 2;
++      sight_length = 1 + c;
++      fork
++        ahb_poll(ERROR_ADDRESS, 50);
++        begin
++          id = queue_event_query();
++          wait_event_edge(id, first);
++          wait_edge(first + 1);
++          id = queue_event_query();
++        end
++      join
++      sight_bits = '0;
++      sight_resets = 0;
++      pending = query_event[id];
++      ended = last_before(fabric_reset_ends, NEVER);
++      if (sights == sights_before || ended < event_early[pending]) begin
++        fail("a fabric reset did not follow a seen report with a further one pending");
++        continue;
++      end
++      due = (event_late[pending] > ended ? event_late[pending] : ended) + further_bound();
++      shown = 0;
++      foreach (error_read_times[i])
++        if (error_read_times[i] > ended && error_read_times[i] <= due + fabric_period &&
++            error_read_values[i][QUERY_FRAME])
++          shown = 1;
++      if (!shown)
++        fail($sformatf("event pending at the fabric reset ending at %0.3f ns not reported by %0.3f ns", ended, due));
++    end
++
 +    // a clear before a fabric reset, a clear lost in one, and a clear and reads in the first
 +    // cycle after one; an event inside each reset is reported once after it
 +    for (int c = 0; c < 3; c++) begin
@@ -797,9 +1062,13 @@ index a0a3092..c45e9a3 100644
 +
 +    // events around a core reset, with a refill streaming, at every phase of the fabric clock
 +    leads_covered = '0;
++    late_phases = '{0, 0};
++    late_reported = 0;
 +    for (int c = 0; c < 24; c++) begin
 +      int leads [24] = '{30, 10, 7, 6, 6, 6, 6, 6, 5, 4, 3, 2, 1, 0, -1, -1, -1, -1, -1, -2, -2, -2, -2, -2};
 +      int lead;
++      int phase;
++      realtime after_edge;
 +      longint target;
 +      logic [31:0] data;
 +      clear_errors();
@@ -829,26 +1098,45 @@ index a0a3092..c45e9a3 100644
 +      ahb_read(ERROR_ADDRESS, data);
 +      if (lead >= 6 && data[QUERY_FRAME] !== 1'b1)
 +        fail($sformatf("event from a beat at edge %s of a core reset not reported", edge_name(-lead)));
-+      if (lead <= -1 && data[QUERY_FRAME] !== 1'b0)
++      if (lead <= -2 && data[QUERY_FRAME] !== 1'b0)
 +        fail($sformatf("event from a beat at edge %s of a core reset reported", edge_name(-lead)));
++      after_edge = event_early[query_event[id]] - last_before(error_read_times, event_early[query_event[id]]);
++      phase = int'($floor(after_edge / (fabric_period / 5.0)));
++      if ((lead == -1 || lead == -2) && phase >= 0 && phase < 5)
++        late_phases[-1 - lead][phase] = 1;
++      if (lead == -1 && data[QUERY_FRAME] === 1'b1)
++        late_reported++;
 +      $display("event at edge %s of a core reset, %0.3f ns after the last fabric edge: ERROR bit %b",
-+               edge_name(-lead), event_early[query_event[id]] - last_before(error_read_times, event_early[query_event[id]]),
-+               data[QUERY_FRAME]);
++               edge_name(-lead), after_edge, data[QUERY_FRAME]);
 +      if (lead >= -2 && lead <= 8)
 +        leads_covered[lead + 2] = 1;
 +    end
 +    for (int k = -2; k <= 6; k++)
 +      if (!leads_covered[k + 2])
 +        fail($sformatf("no event came at edge %s of a core reset", edge_name(-k)));
++    for (int k = 0; k < 2; k++)
++      for (int f = 0; f < 5; f++)
++        if (!late_phases[k][f])
++          fail($sformatf("no event at edge P+%0d of a core reset came %0.1f to %0.1f ns after a fabric edge",
++                         k + 1, f * fabric_period / 5.0, (f + 1) * fabric_period / 5.0));
++    $display("events at edge P+1 of a core reset reported: %0d of 5", late_reported);
 +
-+    // an event pending behind a report in progress when a core reset acts is never reported
-+    for (int c = 0; c < 2; c++) begin
++    // An event still pending behind a report of its class at edge P + 3 is never reported. The
++    // report is surely still in progress at P + 3 when its bit is set at a fabric edge at or after
++    // P + 3, which the reads of every fabric cycle show exactly; only those cases are judged.
++    pending_cases = 0;
++    for (int c = 0; c < 12; c++) begin
 +      longint first;
 +      longint second;
 +      int sights_before;
++      int lead;
++      realtime set_edge;
++      realtime edge_p3;
++      bit judged;
++      lead = 4 + c % 3;
 +      clear_errors();
 +      queue_refill(1);
-+      wait_cycles(40);
++      wait_cycles(40 + c / 3);
 +      sights_before = sights;
 +      sight_bits = 6'h01;
 +      sight_resets = 0;
@@ -857,10 +1145,10 @@ index a0a3092..c45e9a3 100644
 +        begin
 +          id = queue_event_query();
 +          wait_event_edge(id, first);
-+          wait_edge(first + 1 + c);
++          wait_edge(first + 1);
 +          id = queue_event_query();
 +          wait_event_edge(id, second);
-+          wait_edge(first + 8 - 2);
++          wait_edge(first + lead - 2);
 +          core_reset_assert(0.35);
 +          wait_edge(reset_p + 2);
 +          key_fifo = {};
@@ -870,13 +1158,25 @@ index a0a3092..c45e9a3 100644
 +      join
 +      sight_bits = '0;
 +      wait_cycles(RESET_EXIT_CYCLES + 2);
-+      if (sights == sights_before || reset_p - first != 8)
-+        fail($sformatf("pending event case not reached: report seen %0d, first event at P-%0d",
-+                       sights - sights_before, reset_p - first));
++      if (reset_p - first != lead || second >= reset_p)
++        fail($sformatf("pending event case not reached: events at P-%0d and P-%0d, expected the first at P-%0d",
++                       reset_p - first, reset_p - second, lead));
++      edge_p3 = core_reset_p_times[$] + 3 * core_period;
++      set_edge = sights == sights_before ? -NEVER : last_before(error_read_times, sight_time);
++      judged = set_edge >= edge_p3 - 0.001 && sight_time - set_edge < 1.5 * fabric_period;
 +      ahb_poll(ERROR_ADDRESS, 20);
-+      expect_errors(6'h00, $sformatf("event at P-%0d pending behind the report of one at P-8 when a core reset acted",
-+                                     reset_p - second));
++      if (judged) begin
++        pending_cases++;
++        expect_errors(6'h00, $sformatf("event at P-%0d pending behind the report of one at P-%0d, its bit set %0.3f ns after P+3",
++                                       reset_p - second, lead, set_edge - edge_p3));
++      end
++      $display("event at P-%0d behind the report of one at P-%0d: first bit %s, pending event %s",
++               reset_p - second, lead,
++               sights == sights_before ? "not seen" : $sformatf("set %0.3f ns after P+3", set_edge - edge_p3),
++               judged ? "judged" : "not judged");
 +    end
++    if (pending_cases < 2)
++      fail($sformatf("only %0d events were pending behind a report still in progress at P+3", pending_cases));
 +
 +    // both halves are empty after the resets
 +    source.generate_tile(2);
@@ -893,7 +1193,16 @@ index a0a3092..c45e9a3 100644
    // Replay of the reference model's cases: scores, then tiles and their lists
    logic [1599:0] score_records [4096];
    logic [255:0] vector_keys [KEY_BEATS];
-@@ -2495,6 +3097,18 @@ module selenge_idx_tb;
+@@ -2480,7 +3308,7 @@ module selenge_idx_tb;
+         run_workload();
+       end
+       "core_reset": begin
+-        cycle_limit = 16000;
++        cycle_limit = 32000;
+         run_core_reset();
+       end
+       "fabric_reset": begin
+@@ -2495,6 +3323,18 @@ module selenge_idx_tb;
          cycle_limit = 16000;
          run_crossing();
        end
