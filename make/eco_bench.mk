@@ -51,3 +51,5 @@ test-eco1-bench: $(EB_SRC)/.patched
 	@$(call bench_fails_only,$(EB_FABRIC_REPORT),after the fabric reset at .* by an event reported before it|ERROR after a fabric reset that followed a report)
 	@$(call bench_run_is,$(EB_REPORT_ORDER),PASS)
 	@echo "test-eco1-bench: the list cut and the repeated report fail on release 1.0, the rest passes"
+
+test: test-eco1-bench
