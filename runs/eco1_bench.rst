@@ -131,6 +131,36 @@ reset, with the same messages as before::
     MISMATCH at 2651.000 ns, core cycle 2651: east list with beat 0 due in cycle P+3 of a core reset: 1 beats sent, expected 0
     MISMATCH at 2635.950 ns, core cycle 2636: ERROR bit 0 set again at 2634.700 ns after the fabric reset at 2629.700 ns by an event reported before it
 
+Coverage and mutants
+====================
+
+Sign-off's coverage and mutant checks were run once on the patched RTL with this bench (run
+``eco1.mut``, 103 s and 556 s):
+
+==========================  =============================================
+Figure                      Result
+==========================  =============================================
+line coverage               100 % (887 of 887)
+branch coverage             100 % (263 of 263)
+mutants, all                93.3 % (28 of 30, 1 set aside), at least 85 %
+mutants, control            95 % (19 of 20), at least 70 %
+==========================  =============================================
+
+The three survivors are the ones that the run record of the bench, coverage and mutants of the
+slice explains under "Left alive", with the same places and changes::
+
+    survivor 3 (all): key_store.sv:89: 'reading | write_direct[macro]' stuck at 1 ... u_partition_0.u_key_store.macro_enable
+    survivor 17 (all): key_ram.sv:17: '~reset_n' stuck at 1 in 'enable | ~reset_n' ... u_partition_4.u_key_store.u_key_ram_7.u_clock_gate.enable
+    survivor 96 (control): register_sync.sv:136: '~count_request' inverted, in the logic of u_register_sync.snapshot_load
+
+No port can see them in a zero-delay simulation. The first two make a key macro read, or its
+clock run, in cycles whose read data the key register never takes, so they only cost power. The
+third loads the count snapshot in every cycle while its request is high, so the fabric still
+takes a whole snapshot that is fresher than the original's, and the interface gives the counts
+only an upper bound on their lag. It breaks the crossing's hold, which only a check of the
+snapshot's loads against the fabric's captures would see, and the sign-off's bench may not reach
+inside the design for that. The ECO's patch moved the third one line down (it was line 135).
+
 Events at ``P + 1``: the earlier miss
 =====================================
 
@@ -177,7 +207,8 @@ Not checked, or checked only in part
   is no second.
 * Outside the constructed cases, the bench takes an event within 12 fabric plus 12 core cycles
   of an earlier one of its class as pending behind it.
-* The gate-level runs of the new bench were not made.
+* The gate-level runs of the new bench were not made, so the random-start cases ran on the RTL
+  only.
 
 Commands
 ========
