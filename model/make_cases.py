@@ -335,6 +335,14 @@ def ties_tile(rng):
     for token in (1000, 12, 600, 44, 45, 46, 47, 48, 49, 50):
         keys[token] = [0x00] * 32 + [0x30] * 32
 
+    # keys for a deep cancellation: lane CANCEL_LANE holds the value, and a
+    # lane of the same half its negation, so the queries above see zero
+    for token, byte in CANCEL_KEYS:
+        key = [0x00] * 64
+        key[CANCEL_LANE] = byte
+        key[CANCEL_LANE + 1] = byte ^ 0x80
+        keys[token] = key
+
     tile = 0
     queries = [
         model.Query(([0x00] * 64, [0x80] * 64), (ONE, ONE), tile, swap=1),
@@ -342,8 +350,29 @@ def ties_tile(rng):
         model.Query((query, other), (MINUS_ONE, 0xC000), tile),
         model.Query((query, other), (ONE, NEGATIVE_ZERO), tile),
         model.Query((random_vector(rng), random_vector(rng)), (0x3E00, 0x3E80), tile),
+        cancel_query(tile),
     ]
     return keys, queries
+
+
+# Deep cancellation in the score unit's middle window (weight exponents one
+# apart, opposite signs). With 2^-9 and 3 x 2^-9 in one lane and the weights
+# -1.5078125 x 2^74 and 1.0078125 x 2^73, a key value of k units leaves
+# 129 x 3k - 193 x 2k = k units of the sum, so the sum's leading one sits at
+# window bit 1 to 4 for k = 1 to 15, and at bits 12 and 13 for the 4.0 keys
+# above and 8.0 below. Every other key of the tile gives a zero or negative
+# dot product in that lane.
+CANCEL_LANE = 20
+CANCEL_KEYS = ((96, 0x01), (129, 0x03), (258, 0x07), (387, 0x08), (516, 0x0F), (645, 0x50))
+CANCEL_WEIGHTS = (model.SIGN | 201 << 7 | 65, 200 << 7 | 1)
+
+
+def cancel_query(tile):
+    head0 = [0x00] * 64
+    head1 = [0x00] * 64
+    head0[CANCEL_LANE] = 0x01
+    head1[CANCEL_LANE] = 0x03
+    return model.Query((head0, head1), CANCEL_WEIGHTS, tile)
 
 
 def special_tile(rng):
@@ -369,6 +398,8 @@ def special_tile(rng):
         model.Query(([E4M3_MAX] * 64, negative), (power_of_two(110), MAX_FINITE | model.SIGN), tile),
         model.Query((tiny, first), (0x0035, 0x8003), tile),
         model.Query((nan_query, second), (ONE, ONE), tile),
+        model.Query((first, second), (ONE, INF), tile),
+        model.Query((first, second), (ONE, MINUS_INF), tile),
     ]
     return keys, queries
 
