@@ -80,6 +80,9 @@ for group in $groups; do
         score)
             run_bench score_1 -f tests/unit/score.f --top score_tb --seed 1 -nospecify
             ;;
+        vectors)
+            run_bench vectors -f tests/unit/vectors.f --top selenge_idx_tb --seed 1 -nospecify +test=vectors
+            ;;
         top_control)
             seed=1
             for test in workload directed errors reset idle; do
