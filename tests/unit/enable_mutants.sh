@@ -20,6 +20,7 @@ fresh_tree() {
     cp -r "$root/rtl" "$tree/rtl"
     cp -r "$root/tests/unit" "$tree/tests/unit"
     cp -r "$root/tests/cases" "$tree/tests/cases"
+    cp -r "$root/tb" "$tree/tb"
 }
 
 # Run bench groups in a tree; prints the failed runs and returns the runner's status
@@ -81,8 +82,8 @@ mutant() {
 
 # Real RTL first
 fresh_tree "$work/rtl_unchanged"
-if failed=$(run_groups "$work/rtl_unchanged" partition crossing score); then
-    echo "pass real RTL: partition crossing score"
+if failed=$(run_groups "$work/rtl_unchanged" partition crossing score vectors); then
+    echo "pass real RTL: partition crossing score vectors"
 else
     echo "FAIL real RTL: $failed(see $work/rtl_unchanged/runner.log)"
     exit 1
@@ -178,6 +179,20 @@ score_unit.sv|51s/zero\[node\] = zero\[2 \* node + 1\] & zero\[2 \* node\];/zero
 EOF
 
 mutant partition_score_unit_372_infinite_sign score <<'EOF'
+score_unit.sv|372s/plan_infinite0 ? plan_sign0 : plan_sign1;/plan_infinite0 ? plan_sign0 : 1'b1;/
+EOF
+
+# The same three against the slice bench's vectors run, through the
+# cancellation query on the ties tile and weight 1 infinite on the special tile
+mutant vectors_score_unit_47_leading_zeros vectors <<'EOF'
+score_unit.sv|46s/if (zero\[2 \* node + 1\]) begin/if (zero[2 * node + 1] || (level == 1 \&\& node == 7)) begin/
+EOF
+
+mutant vectors_score_unit_51_leading_zeros vectors <<'EOF'
+score_unit.sv|51s/zero\[node\] = zero\[2 \* node + 1\] & zero\[2 \* node\];/zero[node] = zero[2 * node + 1] \& ((level == 0 \&\& node == 11) ? ~zero[2 * node] : zero[2 * node]);/
+EOF
+
+mutant vectors_score_unit_372_infinite_sign vectors <<'EOF'
 score_unit.sv|372s/plan_infinite0 ? plan_sign0 : plan_sign1;/plan_infinite0 ? plan_sign0 : 1'b1;/
 EOF
 
