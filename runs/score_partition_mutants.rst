@@ -5,7 +5,8 @@ Mutant survivors of the partition
 The partition's mutant check passes, but narrowly. The release run caught 26 of the 30 mutants
 drawn over all modules and a later run 27, so one more survivor in a draw would fail the bar of 26.
 We ran the check on the default draw and on three more (``--seed 1`` to ``3``), went through every
-survivor, and asked of each one whether it can change what a port of the partition shows.
+survivor, and asked of each one whether it can change what a port of the partition shows. Three
+survivors that a port shows are now caught by new cases in the slice bench's vectors run.
 
 Runs
 ====
@@ -22,13 +23,20 @@ mutants-s1      985e036   seed 1     28 of 30      17 of 20           3 min 22 s
 mutants-s2      985e036   seed 2     26 of 30      19 of 20           3 min 32 s
 mutants-s3      985e036   seed 3     27 of 30      18 of 20           3 min 44 s
 mutants-after   dbc20b2   default    26 of 30      15 of 20           3 min 56 s
+cases-d         fc80178   default    27 of 30      16 of 20           2 min 52 s
+cases-s1        fc80178   seed 1     29 of 30      17 of 20           2 min 27 s
+cases-s2        fc80178   seed 2     28 of 30      19 of 20           2 min 29 s
+cases-s3        fc80178   seed 3     27 of 30      18 of 20           2 min 44 s
+oldcases-d      fc80178   default    27 of 30      16 of 20           2 min 48 s
 ==============  ========  =========  ============  =================  ==========
 
-Every draw passes the bars of 26 and 14, the default draw and seed 2 exactly at the bar. Sign-off's
-count did not move in mutants-after, and no change made here can move it: its mutant check runs only
-the slice bench, no survivor can be reached through the bench's plusargs (see below), and
-``rtl/`` and ``tb/*.sv`` are frozen with release 1.0. The answers are in the unit benches and in two
-proofs, which ``make test`` runs.
+The cases-* runs have the new cases, and oldcases-d has the tiles of d3cf925 checked out in their
+place for that run.
+
+Every draw passes the bars of 26 and 14. Before the new cases the default draw and seed 2 sat
+exactly at the bar. The check runs only the slice bench, and ``rtl/`` and ``tb/*.sv`` are frozen with
+release 1.0, so the other answers are in the unit benches and in two proofs, which ``make test``
+runs.
 
 Survivors
 =========
@@ -53,9 +61,9 @@ Place                        Draws   Change                               Port  
 ``score_unit.sv:286``        s1      stage 9 gate enable inverted         no    idle gate check                   added
 ``score_unit.sv:528``        s1, s3  output gate shut in reset            yes   outputs in reset (new)            added
 ``partition_control.sv:50``  d       ``pass_half`` loaded every cycle     yes   partition scores                  before
-``score_unit.sv:47``         s1      leading zeros, bits 31:28            yes   score bench, random rows          added
-``score_unit.sv:51``         s2      leading zeros, bits 23:22            yes   score bench, cancellations (new)  added
-``score_unit.sv:372``        s3      sign of infinity from weight 1       yes   score bench, random rows          added
+``score_unit.sv:47``         s1      leading zeros, bits 31:28            yes   vectors run (new), score bench    added
+``score_unit.sv:51``         s2      leading zeros, bits 23:22            yes   vectors run (new), score bench    added
+``score_unit.sv:372``        s3      sign of infinity from weight 1       yes   vectors run (new), score bench    added
 ``partition_control.sv:49``  d       bit 1 of ``phase`` inverted          no    proof (new)                       none
 ``partition_control.sv:44``  s2      ``active`` cleared 3 cycles early    no    proof (new)                       none
 ===========================  ======  ===================================  ====  ================================  ===========
@@ -86,6 +94,33 @@ leading bit from 1 to 15, and a coverage bin requires a sum at bit 4 or below (1
 
 The sign mutant makes the score minus infinity whenever weight 1 alone is infinite, and the random
 rows with infinite weights catch it (``score 007f, expected ff80 (weights 7c98 7f80)``).
+
+Cases in the vectors run
+------------------------
+
+The three survivors above are now caught by the slice bench as well. Its vectors run replays the
+three tiles of ``tests/cases`` (up to 25 queries each, read to the first missing list), so the cases
+were added by ``model/make_cases.py`` alone and ``tb/`` is unchanged. The special tile has two more
+queries, weights 1.0 and ``+inf`` and 1.0 and ``-inf`` on its usual heads, whose lists are 16
+infinite scores. The ties tile has a sixth query with 2^-9 and 3 x 2^-9 in lane 20 only, and weights
+-1.5078125 x 2^74 and 1.0078125 x 2^73. A key value of ``k`` units in that lane leaves
+``129 x 3k - 193 x 2k = k`` units of the sum. Six tokens (96, 129, 258, 387, 516 and 645) had zero
+keys and now hold 1, 3, 7, 8, 15 and 4,096 units in lane 20 and the negation in lane 21, so the first
+five queries still score them 0, and every earlier list is unchanged. In the new query the sums of
+these tokens lead at window bits 1 to 4 and 13, and those of the tile's 4.0 keys at bit 12. All 15
+positive scores are in the list.
+
+The vectors run now reads 19 queries and ends at core cycle 11,911 of its 16,000 (10,376 before),
+in 0.4 s. ``make test-enable-mutants`` builds each mutant on a scratch tree and runs the vectors run
+on it, which fails on all three::
+
+    list of query 19 beat 0 entry 0: seen score dc80 token 0005, expected score dd80 token 0285
+    list of query 19 beat 1 entry 11: seen score 8070 token 0102, expected score d900 token 0183
+    list of query 12 beat 0 entry 0: seen score 007f token 5402, expected score ff80 token 5402
+
+With the tiles of d3cf925 the same three scratch trees pass the vectors run. In sign-off the
+mutants ``score_unit.sv:47`` (cases-s1, number 25), ``:51`` (cases-s2, 12) and ``:372`` (cases-s3, 8)
+are now caught by ``test=vectors``.
 
 The ``pass_half`` mutant shows only when ``query_half`` moves between starts. The top changes it only
 with ``query_start``, so only the partition bench can catch it, as before.
@@ -127,25 +162,38 @@ Before and after
 =============================================  ===============  ===============
 Measure                                        Before           After
 =============================================  ===============  ===============
-Sign-off, default draw (all, control)          26/30, 15/20     26/30, 15/20
+Sign-off, default draw (all, control)          26/30, 15/20     27/30, 16/20
+Sign-off, seed 1                               28/30, 17/20     29/30, 17/20
+Sign-off, seed 2                               26/30, 19/20     28/30, 19/20
+Sign-off, seed 3                               27/30, 18/20     28/30, 18/20
 Survivors of four draws answered               7 of 19          19 of 19
-Unit mutants caught (``test-enable-mutants``)  10 of 10         20 of 20
+Unit mutants caught (``test-enable-mutants``)  10 of 10         23 of 23
 Survivors proved to change no output           0                2
 =============================================  ===============  ===============
 
-"Before" counts the survivors of these four draws that a unit mutant or a proof of commit 985e036
-already answered. ``make test-enable-mutants`` took 29 s and ``make prove-mutants`` 4 s.
+"Before" is mutants-d to mutants-s3 for sign-off and commit 985e036 for the rest, and "After" is
+cases-d to cases-s3. The new cases account for one mutant in each of seeds 1 to 3. In the default
+draw and in seed 2 sign-off also set aside RAM gate mutants that had survived (numbers 5 and 109,
+and 1), and the mutants drawn in their place were caught. It did the same in oldcases-d on the
+old tiles, so that change does not come from the cases, and we have not found its cause. Without
+it the default draw would stay at 26 and 15, because none of the three survivors is in that draw.
+``make test-enable-mutants`` took 24 s and ``make prove-mutants`` 4 s.
 
 Not run or open
 ===============
 
-* Sign-off's counts are unchanged, and the default draw and seed 2 still sit at the bar. No plusarg
-  of the slice bench reaches a survivor: 24 random and 10 swap seeds were run against the two leading
-  zero mutants, and all passed. The random flavors never give weight 1 an infinity with a finite
-  weight 0. The leading zero and sign mutants need new cases in the slice bench, or in the tiles
-  that its vectors run replays; neither was added.
+* The default draw's survivors are the gate, ``pass_half`` and ``phase`` mutants, which by the
+  argument and proofs above no case of the slice bench can catch. Its margin over the bar of 26
+  comes only from the mutants that sign-off set aside in cases-d, and if a later run keeps mutant 5
+  again, the draw is back at 26.
+* The slice bench's other plusargs still reach none of the three survivors. Only the vectors run
+  catches them.
+* The new cases passed the bench check at both levels on the release RTL
+  (``signoff run signoff/score_partition.toml --only bench``, 1 min 11 s, and the same for
+  ``signoff/selenge_idx.toml``, 1 min 9 s). Sign-off's gate-level runs of the bench, which replay
+  the same tiles, were not run for them.
 * The output gate and ``pass_half`` mutants cannot be seen from the slice at all, and the gate and
   enable mutants at no port.
 * The argument for the gate and enable mutants is not a proof.
 * Mutants set aside by sign-off's RAM rule were not examined.
-* Gate-level simulation was not run for these bench changes.
+* Gate-level simulation was not run for the unit bench changes.
