@@ -94,9 +94,10 @@ The release run is described in `runs/release.rst`.
   reset are lost, and an ERROR clear does not reach the core (`doc/interface.rst`). The RTL was not
   changed for them.
 - Sign-off's draws leave survivors that its bench, which may not look inside the design, can't
-  catch: clock gate and macro enables, the partition's outputs in reset, and score cases that only
-  the unit benches send. The unit benches catch all 20 of them (`make test-enable-mutants`), and two
-  more are proved to change no output (`make prove-mutants`, `runs/score_partition_mutants.rst`).
+  catch: clock gate and macro enables and the partition's outputs in reset. The unit benches catch
+  all of them (`make test-enable-mutants`), and two more are proved to change no output
+  (`make prove-mutants`). Three score survivors are now caught by new queries in the tiles that
+  the bench's vectors run replays (`runs/score_partition_mutants.rst`).
 - The top's input ports keep about 1,250 hold buffers, because their budgets count from the mean
   clock arrival with a minimum input delay of 0 (`runs/selenge_idx_hold.rst`).
 - Sign-off's DRC deck runs on a sample of windows.
