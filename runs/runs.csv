@@ -63,3 +63,6 @@ route-5,score_partition,9c6163a,"zero GDS time stamps, floorplan utilization rep
 release-1,score_partition,9c6163a,"make signoff SIGNOFF_ARGS=--release on a fresh clone of 3e662e7: SIGNOFF PASS; DRC --seed 2 passes",+45.4,0.0,+6.3,0.100,0,18767,8367,release.rst
 release-1,selenge_idx,e56ad67,"make signoff SIGNOFF_ARGS=--release on a fresh clone of 3e662e7: SIGNOFF PASS; DRC --seed 2 passes; own port clock check and top view read-back fail (pending)",+21.7,0.0,+8.7,0.100,0,33115,126481,release.rst
 handoff-2,both,985e036,"both levels rebuilt, hand-off built; with a D input for each launching register of the read-back wrapper both levels read back within the bound at SS, TT, FF and in the shift mode (top before: 31 of 1,221 port times at SS, 28 at FF)",,,,,,,,selenge_idx_views.rst
+eco1-trial,selenge_idx,ecad37f,"ECO 1 stage on the routed top of release 1.0, trial sign-off runs without DRC: the first failed grid and ir (supply pins of fill and new cells on no net), fixed; the second passed the checks it ran",+21.4,0.0,+8.7,,0,33131,126482,selenge_idx_eco1.rst
+eco1,selenge_idx,ecad37f,"ECO 1: 23 cells added, 7 removed, 0 resized or moved, 55 nets routed again; whole sign-off run of selenge_idx_eco1 --record at a38894b: SIGNOFF PASS; own port clock check fails (pending)",+21.4,0.0,+8.7,,0,33131,126482,selenge_idx_eco1.rst
+release-2,both,ecad37f,"make signoff SIGNOFF_ARGS=--release on a fresh clone of a38894b: score_partition SIGNOFF PASS; selenge_idx_eco1 passes all but record (no row in runs/signoff.csv yet); own checks and hand-off checks pass but port clocks (pending); second DRC draw of the ECO top passes",+21.4,0.0,+8.7,,0,33131,126482,release_1.1.rst

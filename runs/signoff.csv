@@ -28,3 +28,18 @@ selenge_idx,setup_slack_ns,0.021666
 selenge_idx,synth_cells,18712
 selenge_idx,timed_endpoints,34674
 selenge_idx,wire_length_um,608012
+selenge_idx_eco1,bench_latency_cycles,25
+selenge_idx_eco1,bench_tokens_per_cycle,2
+selenge_idx_eco1,cell_area_um2,5107.16
+selenge_idx_eco1,core_area_um2,159054
+selenge_idx_eco1,die_area_um2,160833
+selenge_idx_eco1,excepted_endpoints,340
+selenge_idx_eco1,exceptions,7
+selenge_idx_eco1,hold_slack_ns,0.008737
+selenge_idx_eco1,max_delays_ns,11
+selenge_idx_eco1,period_ns,1
+selenge_idx_eco1,power_mw,381.789
+selenge_idx_eco1,setup_slack_ns,0.021429
+selenge_idx_eco1,synth_cells,18553
+selenge_idx_eco1,timed_endpoints,34674
+selenge_idx_eco1,wire_length_um,609009
