@@ -10,8 +10,12 @@ the top as a hard block and reads its outline, pins, supply straps and views, an
 reads the partition's views, so both levels are handed off.
 
 The timing targets are the specification's. Every measured figure here names the run that made it.
-The release run is the whole sign-off run that judged both layouts as they are handed off, on a
-fresh clone of commit 3e662e7 (run record of release 1.0).
+The release run is the whole sign-off run that judged both layouts as they are handed off. For
+release 1.1 it ran on a fresh clone of the release commit (run record of release 1.1), and judged
+the partition of release 1.0 and the top after ECO 1, the functional change made on the routed top
+of release 1.0 (run record of ECO 1). ECO 1 kept the outline, pins, supply grid, clock tree and the
+place of every other cell, so every figure of the top's floorplan, clock and budgets below holds
+for both releases unless it names one.
 
 Floorplans and pins
 ===================
@@ -673,8 +677,9 @@ Hand-off
 ========
 
 ``make handoff`` writes the views that the chip needs into ``build/handoff/``, one folder for each
-level, from the databases that sign-off judges: the routed partition (``9_route``) and the
-recovered top (``9_threshold``). Nothing there is committed. The top's database can be named, so
+level, from the databases that sign-off judges: the routed partition (``9_route``) and, in
+release 1.1, the top after ECO 1 (``11_eco`` of ``build/flow/selenge_idx_eco1``). Nothing there is
+committed. The top's database can be named, so
 that a top after an ECO is handed off by the same targets: ``HANDOFF_TOP_DIR`` and
 ``HANDOFF_TOP_STAGE`` (by default the top's flow folder and ``9_threshold``) give the folder and the
 stage whose ``.odb``, ``.spef``, ``.v`` and ``.def`` the top's files come from, and
@@ -714,13 +719,13 @@ The runs behind the files:
 ===============  ==================================================  =================================
 Level            Layout and its sign-off                             Hand-off files
 ===============  ==================================================  =================================
-partition        route-4, the same DEF since commit c010154, with    release run, ``make handoff`` on
-                 zero GDS time stamps since 389cc8f; whole sign-off  a fresh clone of 3e662e7
-                 runs route-5 and the release run
-top              the clock structure of top-clock-10, the five core  release run, ``make handoff`` on
-                 chains, sign-off's extraction and a hold margin of  a fresh clone of 3e662e7
-                 10 ps; whole sign-off runs top-route-11 and the
-                 release run
+partition        route-4, the same DEF since commit c010154, with    release run of 1.1, ``make
+                 zero GDS time stamps since 389cc8f; whole sign-off  handoff`` on a fresh clone of
+                 runs route-5 and both release runs                  the release commit
+top              ECO 1 on top-route-11 (the clock structure of       release run of 1.1, ``make
+                 top-clock-10, the five core chains, sign-off's      handoff`` on a fresh clone of
+                 extraction, a hold margin of 10 ps); whole          the release commit
+                 sign-off run of release 1.1
 ===============  ==================================================  =================================
 
 The manifest of each build names the commit and stage behind every file, so the release run's
@@ -789,7 +794,7 @@ under 0.5% of the arc, the output tables are looked up at a load between two ind
 register in place of the 5 or 8 fF of the SDC, which its effective capacitance follows to about
 1%.
 
-On the partition and top rebuilt from commit 985e036 (run handoff-2) the read-back gave, as the
+On the partition and the top after ECO 1 in the release run of 1.1 the read-back gave, as the
 largest difference of an input (setup or hold) and of an output (clock to output):
 
 =========  ======  ========  ======================================  ======================================
@@ -802,10 +807,10 @@ partition  TT      870       +2.68 ps, hold of ``query_chunk[71]``   +3.67 ps, `
 partition  FF      870       +2.67 ps, hold of ``query_chunk[71]``   +3.63 ps, ``scan_out[0]`` (bound 6.72)
                              (bound 4.05)
 partition  shift   870       as at SS                                as at SS
-top        SS      1,221     -2.32 ps, setup of ``scan_in[20]``      +2.19 ps, ``scan_out[8]`` (bound
-                             (bound 7.05); -2.02 ps, hold of         21.17)
+top        SS      1,221     -2.33 ps, setup of ``scan_in[20]``      +2.20 ps, ``scan_out[8]`` (bound
+                             (bound 7.05); -2.03 ps, hold of         21.17)
                              ``scan_in[17]`` (bound 3.32)
-top        TT      1,221     -2.27 ps, setup of ``scan_in[17]``      +1.71 ps, ``scan_out[15]`` (bound
+top        TT      1,221     -2.26 ps, setup of ``scan_in[17]``      +1.71 ps, ``scan_out[15]`` (bound
                              (bound 3.41)                            17.53)
 top        FF      1,221     -2.15 ps, setup of ``scan_in[17]``      +1.72 ps, ``scan_out[14]`` (bound
                              (bound 3.16)                            14.90)
@@ -825,8 +830,9 @@ and the gates where ``west_kind`` meets the other west inputs. The model is writ
 time, as the level's own timing sees its ports, each with its own input delay. So the read-back
 failed 31 port times at SS (28 at FF), with the layout up to 25.2 ps slower in setup and 47.7 ps
 faster in hold than the model, while the write data inputs, each on its own path, agreed. The model
-was right, and it is byte for byte the same now. The run record of the top's views gives the
-figures by endpoint.
+was right: run handoff-2 read the same model of release 1.0 back within the bound once each
+launching register had a D input of its own. The run record of the top's views gives the figures
+by endpoint.
 
 This has one consequence for the chip. The model cannot show inputs that switch together, so
 where the chip drives two AHB-Lite control inputs from one net or from copies of one register, a

@@ -185,7 +185,8 @@ Not run or open
 * The default draw's survivors are the gate, ``pass_half`` and ``phase`` mutants, which by the
   argument and proofs above no case of the slice bench can catch. Its margin over the bar of 26
   comes only from the mutants that sign-off set aside in cases-d, and if a later run keeps mutant 5
-  again, the draw is back at 26.
+  again, the draw is back at 26. The whole runs of release 1.1 did keep mutants 5 and 109 and gave
+  26 of 30 and 15 of 20, which passes exactly at the bar (run record of release 1.1).
 * The slice bench's other plusargs still reach none of the three survivors. Only the vectors run
   catches them.
 * The new cases passed the bench check at both levels on the release RTL

@@ -41,8 +41,9 @@ compare safe.
 Results
 =======
 
-Figures of the trial sign-off runs ``eco1.trial`` and ``eco1.trial2`` on the stage's second
-version, and of the flow's own timing stages.
+Figures of the whole sign-off runs of ``signoff/selenge_idx_eco1.toml`` (run eco1 with
+``--record`` in the project's build, and the release run of 1.1), which agree with the trial runs
+``eco1.trial`` and ``eco1.trial2`` before them, and of the flow's own timing stages.
 
 ==============================  ===================  ===================
 Figure                          Release 1.0 top      ECO 1 top
@@ -83,5 +84,6 @@ the cells driven fixed that.
 Not run here
 ============
 
-DRC ran only in the release run. The ECO's bench, coverage and mutants are in the ECO bench's
-record (``runs/eco1_bench.rst``).
+DRC ran on the default sample of 327 of the top's 1,632 windows in each whole run, and on a
+second draw (``--seed 2``) once, and passed both times. The ECO's bench, coverage and mutants are
+in the ECO bench's record (``runs/eco1_bench.rst``).

@@ -8,79 +8,92 @@ macros and scores one token every four cycles with 32 FP8 multiply columns. A 32
 register port runs on a 400 MHz fabric clock. It is built in ASAP7 on the revised memory release,
 with no 256x128 macro anywhere.
 
-<img src="doc/images/selenge_idx.png" width="420" alt="Routed top: eight partitions in two rows of four around the spine, the west and east regions at the sides"> <img src="doc/images/score_partition.png" width="200" alt="Routed score partition: logic in the inner strip at the top, two rows of macro pairs with their channels below">
+<img src="doc/images/selenge_idx.png" width="420" alt="Routed top after ECO 1: eight partitions in two rows of four around the spine, the west and east regions at the sides"> <img src="doc/images/score_partition.png" width="200" alt="Routed score partition: logic in the inner strip at the top, two rows of macro pairs with their channels below">
 
-The routed top (run top-route-11), with the north row of partitions mirrored so that both rows
-face the spine, and one routed `score_partition` (run route-4, unchanged in route-5): query logic
-in the inner strip and the eight key macros as four pairs in two rows. Drawn by
-`make readme-picture`.
+The routed top of release 1.1 (stage `11_eco`), with the north row of partitions mirrored so that
+both rows face the spine, and one routed `score_partition` (run route-5): query logic in the inner
+strip and the eight key macros as four pairs in two rows. The one long wire that ECO 1 added runs
+on M7 across partition 1, from the core reset synchronizer in the south-west corner to the east
+port. Drawn by `make readme-picture`.
 
-Both levels are **signed off**: in the release run, `make signoff SIGNOFF_ARGS=--release` on a fresh
-clone of commit 3e662e7, `signoff run --release` ends in `SIGNOFF PASS score_partition` (29 checks)
-and `SIGNOFF PASS selenge_idx` (30 checks) (`runs/release.rst`). The same layouts passed as route-5
-and top-route-11 at commit 4b60df8 (`runs/signoff_runs.rst`). Two of the project's own results are
-open and stand in `signoff/pending`, see the limits below.
-
-The RTL was frozen at commit 9c6163a. Since then only the top's scan ports changed, from 18 to 22
-chains (commit e56ad67), so that no chain of the top is longer than the partitions'. Coverage is
-100% of lines and branches at both levels.
+Release 1.1 is the top of release 1.0 after a functional ECO on its routed layout (ECO 1), over
+the partition of release 1.0, which is unchanged. ECO 1 sends an east list whole or not at all
+around a core reset, and keeps a fabric reset from reporting an error event a second time
+(`runs/selenge_idx_eco1.rst`). Both are signed off: in the release run, `make signoff
+SIGNOFF_ARGS=--release` on a fresh clone of the release commit, `signoff run --release` ends in
+`SIGNOFF PASS score_partition` (29 checks) and `SIGNOFF PASS selenge_idx_eco1` (31 checks)
+(`runs/release_1.1.rst`). One of the project's own results is open and stands in
+`signoff/pending`, see the limits below.
 
 ## Targets and results
 
-Figures from the release run at commit 3e662e7, which equal those of route-5 and top-route-11 on
-the same layouts, unless a row names another run.
+Figures from the release run of release 1.1, unless a row names another run. The partition's
+figures equal those of route-5, whose layout the release rebuilds byte for byte.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput (workload run) | 2.0 tokens per cycle | 2.000 | bench `test=workload`, top-route-11 |
-| Latency, last key read to last east beat | at most 28 cycles | 25 | bench `test=workload`, top-route-11 |
-| Partition setup / hold, all modes and corners | 0 or more | +45.4 ps (SS) / +6.3 ps (FF) | route-5 |
-| Top setup / hold, all modes and corners | 0 or more | +21.7 ps (SS) / +8.7 ps (FF) | top-route-11 |
-| Flat timing across the hierarchy | 0 or more | setup +21.0 ps, hold +8.8 ps (FF) | `make flat-timing`, top-route-11 |
-| Partition cells (plan 22,000) | at most 44,000 | 15,711 synthesized, 18,767 placed | route-5 |
-| Top cells of its own (plan 18,000) | at most 36,000 synthesized | 18,712 synthesized, 33,115 placed | top-route-11 |
-| Slice, placed cells | about 194,000 | 183,251 (8 x 18,767 + 33,115) | route-5, top-route-11 |
-| SLVT share | at most 28% | partition 5.2%, top 1.6% of logic cells | `make targets-check`, top-route-11 |
-| Partition outline | about 1:1.3 at 54% | 108.27 x 140.13 um (1:1.294), 15,171.9 um2; utilization 53.97% at the floorplan, 57.6% placed | route-5; `make targets-check` |
-| Top outline, channels | at most 12 um | 505.24 x 318.33 um, 160,833 um2; columns 10.0, spine 12.0, outer 12.0 and 11.9 um | top-route-11 |
-| Routing layers | partition M1 to M6, top M1 to M7 | M2 to M6, M2 to M7; M8 and M9 supply only | `make targets-check` |
-| Static IR drop | 0.7% partition, 2.3% top | 0.28%, 1.59% | route-5, top-route-11 |
-| Clock latency, `core_clk` at SS (own bound 500 ps) | | partition 183 ps, top 422 ps; skew 18.5 ps, 41.2 ps | route-5, top-route-11 |
-| Scan chains, longest | | 1,330 flops (22 chains) | top-route-11 |
-| Power on the workload, TT | | 46.1 mW a partition, 381.8 mW the slice | route-5, top-route-11 |
-| Coverage, mutants | 90%; 85% and 70% | 100%; partition 87% and 75%, top 93% and 95% | route-5, top-route-11 |
-| DRC, LVS | clean | clean at both levels | route-5, top-route-11 |
+| Throughput (workload run) | 2.0 tokens per cycle | 2.000 | release 1.1, bench `test=workload` |
+| Latency, last key read to last east beat | at most 28 cycles | 25 | release 1.1, bench `test=workload` |
+| Partition setup / hold, all modes and corners | 0 or more | +45.4 ps (SS) / +6.3 ps (FF) | release 1.1 |
+| Top setup / hold, all modes and corners | 0 or more | +21.4 ps (SS) / +8.7 ps (FF) | release 1.1 |
+| Flat timing across the hierarchy | 0 or more | setup +20.7 ps, hold +8.8 ps (FF) | release 1.1, `make own-checks-eco1` |
+| Partition cells (plan 22,000) | at most 44,000 | 15,711 synthesized, 18,767 placed | release 1.1 |
+| Top cells of its own (plan 18,000) | at most 36,000 synthesized | 18,553 synthesized, 33,131 placed | release 1.1 |
+| Slice, placed cells | about 194,000 | 183,267 (8 x 18,767 + 33,131) | release 1.1 |
+| SLVT share | at most 28% | partition 5.2%, top 1.7% of logic cells | release 1.1, `make targets-check` |
+| Partition outline | about 1:1.3 at 54% | 108.27 x 140.13 um (1:1.294), 15,171.9 um2; utilization 53.97% at the floorplan, 57.6% placed | release 1.1; `make targets-check` |
+| Top outline, channels | at most 12 um | 505.24 x 318.33 um, 160,833 um2; columns 10.0, spine 12.0, outer 12.0 and 11.9 um | release 1.1 |
+| Routing layers | partition M1 to M6, top M1 to M7 | M2 to M6, M2 to M7; M8 and M9 supply only | release 1.1, `make targets-check` |
+| Static IR drop | 0.7% partition, 2.3% top | 0.28%, 1.59% | release 1.1 |
+| Clock latency, `core_clk` at SS (own bound 500 ps) | | partition 183 ps, top 422 ps; skew 18.5 ps, 41.2 ps | release 1.1 |
+| Scan chains, longest | | 1,330 flops (22 chains) | release 1.1 |
+| Power on the workload, TT | | 46.1 mW a partition, 381.8 mW the slice | release 1.1 |
+| Coverage, mutants | 90%; 85% and 70% | 100%; partition 87% and 75%, top 93% and 95% | release 1.1 |
+| ECO 1 size (own goals 30 and 70) | | 23 cells added, 7 removed, 0 resized or moved; 55 nets routed again | release 1.1 |
+| DRC, LVS | clean | clean at both levels | release 1.1 |
 
 Runs are described in `runs/`, with one row each in `runs/runs.csv`; `runs/signoff.csv` holds the
-figures of the last whole sign-off run of each level.
+figures of the last whole sign-off run of each configuration.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the design of commit 3e662e7, signed off by the release run, and the tag `v1.0`
-adds only run records and the figures of this page. Both levels are signed off on the revised
-memory release, with no 256x128 macro anywhere (`make handoff-check`, withdrawn items). Open at
-the release were the two rows of `signoff/pending` and the four departures from the specification
-described in the interface (see the limits below). The row of the top's view read-back has since
-been closed: the misses came from the read-back's wrapper, not from the view, which is unchanged
-(`runs/selenge_idx_views.rst`).
+No tags are kept with the project, so each release is named by its commit.
 
-To rebuild, sign off and hand off from a clean checkout:
+| Release | Commit | What it holds | Record |
+|---|---|---|---|
+| 1.0 | 3e662e7 | both levels signed off; four departures from the specification listed in the interface | `runs/release.rst` |
+| 1.1 | the release run's commit, in its record | the top after ECO 1 (departures D1 and D2 changed, D3 and D4 settled in the specification), the partition of 1.0, views that read back at SS, TT, FF and in the shift mode | `runs/release_1.1.rst` |
+
+The layout of release 1.0 stays buildable, since ECO 1 starts from it. Its sources under `rtl/`,
+`tb/` and `constraints/` are those of 3e662e7, and `flow/` differs only by the ECO's stage
+(`flow/selenge_idx/eco.tcl`) and a setting for the stage that the top's views are written from.
+The ECO's changes to the RTL and the bench are patches in `eco/`, which make applies to a copy of
+those sources (`make eco1-sources`). `make check-release-1.0`
+shows that the rebuilt files of release 1.0 (the top's routed DEF and GDS, the partition's GDS,
+netlist and views) equal the release's byte for byte.
+
+To rebuild, sign off and hand off release 1.1 from a clean checkout:
 
     make THREADS=8 signoff SIGNOFF_ARGS=--release
     make THREADS=8 handoff handoff-check
 
-The first builds both levels to GDS, runs `signoff run --release` on both and then the own checks.
-The second writes the views for the chip into `build/handoff/` with a manifest and checks them.
-The release run is described in `runs/release.rst`.
+The first builds both levels and ECO 1 to GDS, runs `signoff run --release` on `score_partition`
+and on `selenge_idx_eco1`, and then the project's own checks. The second writes the views for the
+chip into `build/handoff/` (the top's files are those of ECO 1, as the manifest says) and checks
+them.
 
 ## Limits of the result
 
 - Timing and power of `fakeram_256x64` rest on its typical view, with a 10% derate for timing, so
   sign-off notes both as estimates.
-- Open in `signoff/pending`: the project's own port clock check fails on the top's new clock tree.
-  Top registers on the partitions' boundary wires stray up to 39.0 ps from their partition's pin
-  plus view latency, against the 20 ps that the boundary budget leaves, although sign-off's clocks
-  check and flat timing pass (`runs/selenge_idx_clock.rst`).
+- Open in `signoff/pending`: the project's own port clock check fails on the top's clock tree,
+  which ECO 1 kept. Top registers on the partitions' boundary wires stray up to 39.0 ps from their
+  partition's pin plus view latency, against the 20 ps that the boundary budget leaves, although
+  sign-off's clocks check and flat timing pass (`runs/selenge_idx_clock.rst`).
+- A core reset must be held for at least four core cycles, and at power-up the fabric reset must
+  stay low until at least four fabric cycles after the core reset's edge P + 3. A shorter core
+  reset can shift every later list by one row. Both rules stand in the interface (Resets), and the
+  RTL does not check either.
 - The top's Liberty view holds where each AHB-Lite control input comes from a register of its own.
   A timer that takes inputs fed by one signal as switching together asks up to 25 ps more setup and
   48 ps more hold there than the view (`doc/integration.rst`, Checks of the hand-off).
@@ -88,16 +101,11 @@ The release run is described in `runs/release.rst`.
   SS view lies up to 21.6 ps from OpenSTA's timing of the layout at 40 of 1,221 port times (scan and
   west data inputs, and the hold of the first six write data bits), which is not explained yet
   (`runs/selenge_idx_views.rst`).
-- The interface describes four cases where the RTL departs from the specification, found when the
-  interface was checked against the RTL: a core reset can cut an east list after its first beat, a
-  fabric reset leaves an error request standing so that its bit is set again, events near a core
-  reset are lost, and an ERROR clear does not reach the core (`doc/interface.rst`). The RTL was not
-  changed for them.
-- Sign-off's draws leave survivors that its bench, which may not look inside the design, can't
-  catch: clock gate and macro enables and the partition's outputs in reset. The unit benches catch
-  all of them (`make test-enable-mutants`), and two more are proved to change no output
-  (`make prove-mutants`). Three score survivors are now caught by new queries in the tiles that
-  the bench's vectors run replays (`runs/score_partition_mutants.rst`).
+- The partition's mutant check passes at its bar. The release run caught 26 of 30 mutants, exactly
+  the 85% that the specification asks, and the draw's set-aside changes from run to run on the same
+  design. The survivors are clock gate and macro enables and two changes that are proved to leave
+  every output alone. The unit benches catch the rest (`make test-enable-mutants`,
+  `make prove-mutants`, `runs/score_partition_mutants.rst`).
 - The top's input ports keep about 1,250 hold buffers, because their budgets count from the mean
   clock arrival with a minimum input delay of 0 (`runs/selenge_idx_hold.rst`).
 - Sign-off's DRC deck runs on a sample of windows.
@@ -125,12 +133,13 @@ equivalence checker, plus OpenROAD, KLayout and Verilator. The project's sign-of
 `signoff` command. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7` and copied under
 `build/` without the withdrawn 256x128 macro.
 
-The test command, which CI runs (about 14 minutes on 8 threads):
+The test command, which CI runs (28 minutes on 8 threads from a clean checkout at commit a38894b):
 
     make test
 
 It runs the reference model's self-test, `signoff run --only lock,design,bench,coverage,mutants` at
-both levels, the partition's flow through global placement with its constraint, macro and supply
+both levels and on the ECO's top (the patched bench on the patched RTL), the patched bench on the
+RTL of release 1.0, which must fail exactly its list cut and repeated report runs, the partition's flow through global placement with its constraint, macro and supply
 checks, the top's flow through scan stitching with its pin and chain check, the equivalence check
 of the partition's netlist against the RTL, `signoff run --early` on both
 levels, the unit benches with the mutants that only they catch, and the tests that show the flow's
@@ -140,12 +149,14 @@ The whole sign-off is
 
     make signoff
 
-which builds both levels to GDS and their hand-off views, runs `signoff run` whole on
-`score_partition` and then on `selenge_idx` (44 minutes on 8 threads from a clean checkout in the
-release run), and then the project's own checks (`make own-checks`): a scan shift through every
-chain, the pin and chain check of the routed top, a four-state simulation of the control outputs
-after reset, flat timing across the hierarchy, the port registers' clock arrival, the targets that
-sign-off does not measure, the withdrawn-macro check and the partition's view read back.
+which builds both levels and ECO 1 to GDS with their hand-off views, runs `signoff run` whole on
+`score_partition` and then on `selenge_idx_eco1`, and then the project's own checks on the ECO's
+top (`make own-checks-release`): a scan shift through every chain, the pin and chain check of the routed top,
+a four-state simulation of the control outputs after reset, flat timing across the hierarchy, the
+port registers' clock arrival, the targets that sign-off does not measure, the withdrawn-macro
+check, both levels' views read back, and the byte for byte check of the rebuilt release 1.0 files.
+It takes about an hour on 8 threads from a clean checkout (the release run of 1.1). `make
+signoff-selenge_idx` runs the whole sign-off of the top of release 1.0.
 `SIGNOFF_ARGS` passes more options to the whole runs, such as `--record` or `--release`.
 Each own check has a `test-` target that shows it failing on a spoiled input.
 
@@ -157,7 +168,7 @@ which writes GDS, LEF, Liberty at SS, TT and FF, the routed netlist with and wit
 connections, SPEF and SDC by mode of both levels into `build/handoff/`, with a manifest of origin
 and sha256 (`doc/integration.rst`, Hand-off). `make handoff-check` checks that no 256x128 macro is
 named anywhere and reads each level's Liberty back against its layout at SS, TT and FF and in the
-shift mode. Every port of both levels agrees within the read-back's bound (run handoff-2).
+shift mode. Every port of both levels agrees within the read-back's bound (release 1.1).
 
 Chip integration works from `doc/integration.rst`. It gives both levels' outlines, pin sides and
 layers, the supply straps with the 340 feed points that the drop analysis assumed, the clock
@@ -166,5 +177,5 @@ resets, the scan chains, what rests on the key macro's typical-only model, and t
 hand-off file.
 
 The layout of each level is built stage by stage, for example `make route-score_partition`,
-`make gds-score_partition` and `make gds-selenge_idx`. Every stage saves its database under
-`build/flow/`.
+`make gds-score_partition`, `make gds-selenge_idx` and `make gds-selenge_idx_eco1`. Every stage
+saves its database under `build/flow/`.
