@@ -11,7 +11,7 @@ reads the partition's views, so both levels are handed off.
 
 The timing targets are the specification's. Every measured figure here names the run that made it.
 The release run is the whole sign-off run that judged both layouts as they are handed off. For
-release 1.1 it ran on a fresh clone of the release commit (run record of release 1.1), and judged
+release 1.1 it ran on a fresh clone of commit f9cc610 (run record of release 1.1), and judged
 the partition of release 1.0 and the top after ECO 1, the functional change made on the routed top
 of release 1.0 (run record of ECO 1). ECO 1 kept the outline, pins, supply grid, clock tree and the
 place of every other cell, so every figure of the top's floorplan, clock and budgets below holds
@@ -721,10 +721,10 @@ Level            Layout and its sign-off                             Hand-off fi
 ===============  ==================================================  =================================
 partition        route-4, the same DEF since commit c010154, with    release run of 1.1, ``make
                  zero GDS time stamps since 389cc8f; whole sign-off  handoff`` on a fresh clone of
-                 runs route-5 and both release runs                  the release commit
+                 runs route-5 and both release runs                  f9cc610
 top              ECO 1 on top-route-11 (the clock structure of       release run of 1.1, ``make
                  top-clock-10, the five core chains, sign-off's      handoff`` on a fresh clone of
-                 extraction, a hold margin of 10 ps); whole          the release commit
+                 extraction, a hold margin of 10 ps); whole          f9cc610
                  sign-off run of release 1.1
 ===============  ==================================================  =================================
 

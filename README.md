@@ -20,7 +20,7 @@ Release 1.1 is the top of release 1.0 after a functional ECO on its routed layou
 the partition of release 1.0, which is unchanged. ECO 1 sends an east list whole or not at all
 around a core reset, and keeps a fabric reset from reporting an error event a second time
 (`runs/selenge_idx_eco1.rst`). Both are signed off: in the release run, `make signoff
-SIGNOFF_ARGS=--release` on a fresh clone of the release commit, `signoff run --release` ends in
+SIGNOFF_ARGS=--release` on a fresh clone of commit f9cc610, `signoff run --release` ends in
 `SIGNOFF PASS score_partition` (29 checks) and `SIGNOFF PASS selenge_idx_eco1` (31 checks)
 (`runs/release_1.1.rst`). One of the project's own results is open and stands in
 `signoff/pending`, see the limits below.
@@ -48,7 +48,7 @@ figures equal those of route-5, whose layout the release rebuilds byte for byte.
 | Clock latency, `core_clk` at SS (own bound 500 ps) | | partition 183 ps, top 422 ps; skew 18.5 ps, 41.2 ps | release 1.1 |
 | Scan chains, longest | | 1,330 flops (22 chains) | release 1.1 |
 | Power on the workload, TT | | 46.1 mW a partition, 381.8 mW the slice | release 1.1 |
-| Coverage, mutants | 90%; 85% and 70% | 100%; partition 87% and 75%, top 93% and 95% | release 1.1 |
+| Coverage, mutants | 90%; 85% and 70% | 100%; partition 87% and 75%, top 90% and 95% | release 1.1 |
 | ECO 1 size (own goals 30 and 70) | | 23 cells added, 7 removed, 0 resized or moved; 55 nets routed again | release 1.1 |
 | DRC, LVS | clean | clean at both levels | release 1.1 |
 
@@ -62,15 +62,15 @@ No tags are kept with the project, so each release is named by its commit.
 | Release | Commit | What it holds | Record |
 |---|---|---|---|
 | 1.0 | 3e662e7 | both levels signed off; four departures from the specification listed in the interface | `runs/release.rst` |
-| 1.1 | the release run's commit, in its record | the top after ECO 1 (departures D1 and D2 changed, D3 and D4 settled in the specification), the partition of 1.0, views that read back at SS, TT, FF and in the shift mode | `runs/release_1.1.rst` |
+| 1.1 | f9cc610 | the top after ECO 1 (departures D1 and D2 changed, D3 and D4 settled in the specification), the partition of 1.0, views that read back at SS, TT, FF and in the shift mode | `runs/release_1.1.rst` |
 
 The layout of release 1.0 stays buildable, since ECO 1 starts from it. Its sources under `rtl/`,
 `tb/` and `constraints/` are those of 3e662e7, and `flow/` differs only by the ECO's stage
-(`flow/selenge_idx/eco.tcl`) and a setting for the stage that the top's views are written from.
-The ECO's changes to the RTL and the bench are patches in `eco/`, which make applies to a copy of
-those sources (`make eco1-sources`). `make check-release-1.0`
-shows that the rebuilt files of release 1.0 (the top's routed DEF and GDS, the partition's GDS,
-netlist and views) equal the release's byte for byte.
+(`flow/selenge_idx/eco.tcl`) and a setting for the stage that the top's views are written from. The
+ECO's changes to the RTL and the bench are patches in `eco/`, which make applies to a copy of those
+sources (`make eco1-sources`). `make check-release-1.0` shows that the rebuilt files of release 1.0
+(the top's routed DEF and GDS, the partition's GDS, netlist and views) equal the release's byte for
+byte.
 
 To rebuild, sign off and hand off release 1.1 from a clean checkout:
 
@@ -78,9 +78,9 @@ To rebuild, sign off and hand off release 1.1 from a clean checkout:
     make THREADS=8 handoff handoff-check
 
 The first builds both levels and ECO 1 to GDS, runs `signoff run --release` on `score_partition`
-and on `selenge_idx_eco1`, and then the project's own checks. The second writes the views for the
-chip into `build/handoff/` (the top's files are those of ECO 1, as the manifest says) and checks
-them.
+and on `selenge_idx_eco1`, and then the project's own checks, and exits with status 2 on the port
+clock check that `signoff/pending` lists. The second writes the views for the chip into
+`build/handoff/` (the top's files are those of ECO 1, as the manifest says) and checks them.
 
 ## Limits of the result
 
@@ -133,17 +133,17 @@ equivalence checker, plus OpenROAD, KLayout and Verilator. The project's sign-of
 `signoff` command. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7` and copied under
 `build/` without the withdrawn 256x128 macro.
 
-The test command, which CI runs (28 minutes on 8 threads from a clean checkout at commit a38894b):
+The test command, which CI runs (29 minutes on 8 threads from a clean checkout at commit f9cc610):
 
     make test
 
 It runs the reference model's self-test, `signoff run --only lock,design,bench,coverage,mutants` at
 both levels and on the ECO's top (the patched bench on the patched RTL), the patched bench on the
-RTL of release 1.0, which must fail exactly its list cut and repeated report runs, the partition's flow through global placement with its constraint, macro and supply
-checks, the top's flow through scan stitching with its pin and chain check, the equivalence check
-of the partition's netlist against the RTL, `signoff run --early` on both
-levels, the unit benches with the mutants that only they catch, and the tests that show the flow's
-checks failing on a spoiled input.
+RTL of release 1.0, which must fail exactly its list cut and repeated report runs, the partition's
+flow through global placement with its constraint, macro and supply checks, the top's flow through
+scan stitching with its pin and chain check, the equivalence check of the partition's netlist
+against the RTL, `signoff run --early` on both levels, the unit benches with the mutants that only
+they catch, and the tests that show the flow's checks failing on a spoiled input.
 
 The whole sign-off is
 
@@ -151,12 +151,12 @@ The whole sign-off is
 
 which builds both levels and ECO 1 to GDS with their hand-off views, runs `signoff run` whole on
 `score_partition` and then on `selenge_idx_eco1`, and then the project's own checks on the ECO's
-top (`make own-checks-release`): a scan shift through every chain, the pin and chain check of the routed top,
-a four-state simulation of the control outputs after reset, flat timing across the hierarchy, the
-port registers' clock arrival, the targets that sign-off does not measure, the withdrawn-macro
-check, both levels' views read back, and the byte for byte check of the rebuilt release 1.0 files.
-It takes about an hour on 8 threads from a clean checkout (the release run of 1.1). `make
-signoff-selenge_idx` runs the whole sign-off of the top of release 1.0.
+top (`make own-checks-release`): a scan shift through every chain, the pin and chain check of the
+routed top, a four-state simulation of the control outputs after reset, flat timing across the
+hierarchy, the port registers' clock arrival, the targets that sign-off does not measure, the
+withdrawn-macro check, both levels' views read back, and the byte for byte check of the rebuilt
+release 1.0 files. It took 58 minutes on 8 threads from a clean checkout in the release run of
+1.1. `make signoff-selenge_idx` runs the whole sign-off of the top of release 1.0.
 `SIGNOFF_ARGS` passes more options to the whole runs, such as `--record` or `--release`.
 Each own check has a `test-` target that shows it failing on a spoiled input.
 
