@@ -9,6 +9,9 @@ SYNTH_CMD = $(SYNTH) $(TOOLS_DIR)/synth.tcl
 # One layout stage: a fresh session that runs one script of flow/ and exits
 PNR_CMD = $(PNR) -no_splash -exit -threads $(THREADS)
 
+# laypnr's own options for the stages' shared procedures (flow/common.tcl)
+export FLOW_HOOKS := $(abspath $(TOOLS_DIR)/flow_hooks.tcl)
+
 # Extraction of a routed DEF by OpenROAD's extractor, which sign-off uses:
 # laypnr's own extract_parasitics has its own engine, and on the routed top
 # it gave long upper-layer nets 10 to 16% less capacitance than sign-off's
