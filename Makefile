@@ -8,6 +8,18 @@ BUILD     ?= build
 TOOLS_DIR := tools
 THREADS   ?= 8
 
+# The release whose layouts make builds. Release 1.2 re-implements both
+# levels in folders of their own (suffix _r12). RELEASE=1.0 builds the
+# layouts of release 1.0, on whose routed top ECO 1 makes release 1.1.
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.2)
+LAYOUT_SUFFIX := _r12
+else ifeq ($(RELEASE),1.0)
+LAYOUT_SUFFIX :=
+else
+$(error RELEASE must be 1.2 or 1.0, not '$(RELEASE)')
+endif
+
 include $(TOOLS_DIR)/tools.mk
 
 .PHONY: all
@@ -112,13 +124,13 @@ endef
 
 # ---------------------------------------------------------------- score_partition
 
-P_DIR := $(BUILD)/flow/score_partition
+P_DIR := $(BUILD)/flow/score_partition$(LAYOUT_SUFFIX)
 P_SDC := constraints/score_partition.sdc
 P_RTL := rtl/selenge_pkg.sv rtl/clock_gate.sv rtl/key_ram.sv rtl/key_store.sv \
 	rtl/partition_control.sv rtl/dot_product.sv rtl/score_unit.sv rtl/score_partition.sv
 
 partition_env = DESIGN=score_partition STAGE_DIR=$(P_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	SDC=$(P_SDC) SIGNOFF_MODE=func LIB_FILES="$(SLOW_LIBS)" LEF_FILES="$(LEF_FILES)" \
+	SDC=$(P_SDC) PARTITION_INPUT_MIN=$(P_INPUT_MIN) CROSSTALK_REPAIR=$(CROSSTALK_REPAIR) SIGNOFF_MODE=func LIB_FILES="$(SLOW_LIBS)" LEF_FILES="$(LEF_FILES)" \
 	DONT_USE="$(LAYOUT_DONT_USE)" ROUTING_LAYERS=M2-M6 PLACE_DENSITY=0.55 SETUP_MARGIN=0 \
 	SCAN_CHAINS="0 core_clk 1 core_clk"
 
@@ -161,7 +173,36 @@ $(P_DIR)/9_route.png: $(P_DIR)/9_route.def flow/picture.tcl
 # this repair sees. The setup margin (2% of the period) keeps paths that the
 # tree's skew has cut short from being left to chance.
 partition_closing_env = $(partition_env) FAST_LIB_FILES="$(FAST_LIBS)" CLOCK_ROUTING_LAYERS=M4-M6 \
-	SETUP_MARGIN=20 HOLD_MARGIN=15 SLEW_MARGIN=15 SCAN_ENABLE=scan_en FILL_CELLS="$(FILL_CELLS)"
+	SETUP_MARGIN=20 HOLD_MARGIN=$(P_HOLD_MARGIN) SLEW_MARGIN=15 SCAN_ENABLE=scan_en FILL_CELLS="$(FILL_CELLS)" \
+	ROUTE_STAGE=$(ROUTE_STAGE) HOLD_PADDING=$(HOLD_PADDING)
+
+# Release 1.2 repairs hold on the extracted wires after detailed routing
+# (flow/hold_recovery.tcl), so the estimate stages keep only a small margin
+# for the step to the extracted wires, and no repair pads endpoints beyond
+# the margins. The last repair keeps 8 ps for what flat timing at the top
+# adds inside the partition (4 to 6 ps) and 2 ps more. The inputs' hold
+# budget of 10 ps comes from the top's measured boundary: data reaches a
+# partition's inputs at least 33.8 ps after its launching register's clock
+# at FF, and that register may be 20 ps ahead of the partition's pin plus
+# view latency (see the integration notes). Release 1.0 repaired hold only
+# on estimates, with 15 ps and padding, and gave the inputs no hold budget.
+# The repair of release 1.2 also keeps to the libraries' limits of slew and
+# load alone, with no buffers against switching neighbours, which sign-off
+# does not time (at the top these were 6,520 buffers at global routing).
+ifeq ($(RELEASE),1.2)
+CROSSTALK_REPAIR    := off
+HOLD_PADDING        := off
+P_HOLD_MARGIN       := 5
+P_FINAL_HOLD_MARGIN := 8
+P_INPUT_MIN         := 10
+ROUTE_STAGE         := 9_droute
+else
+CROSSTALK_REPAIR    := on
+HOLD_PADDING        := on
+P_HOLD_MARGIN       := 15
+P_INPUT_MIN         := 0
+ROUTE_STAGE         := 9_route
+endif
 
 $(P_DIR)/7_cts.odb: $(P_DIR)/6_place.odb flow/clock_tree.tcl
 	$(call run_stage,7_cts,flow/clock_tree.tcl,$(partition_closing_env))
@@ -169,8 +210,37 @@ $(P_DIR)/7_cts.odb: $(P_DIR)/6_place.odb flow/clock_tree.tcl
 $(P_DIR)/8_groute.odb: $(P_DIR)/7_cts.odb flow/global_route.tcl
 	$(call run_stage,8_groute,flow/global_route.tcl,$(partition_closing_env))
 
-$(P_DIR)/9_route.odb $(P_DIR)/9_route.def $(P_DIR)/9_route.v &: $(P_DIR)/8_groute.odb flow/detail_route.tcl
-	$(call run_stage,9_route,flow/detail_route.tcl,$(partition_closing_env))
+$(P_DIR)/$(ROUTE_STAGE).odb $(P_DIR)/$(ROUTE_STAGE).def $(P_DIR)/$(ROUTE_STAGE).v &: $(P_DIR)/8_groute.odb flow/detail_route.tcl
+	$(call run_stage,$(ROUTE_STAGE),flow/detail_route.tcl,$(partition_closing_env))
+
+# Release 1.2: hold buffers that the extracted wires show unneeded are
+# removed, what remains is repaired, and only the changed nets are routed
+# again; the result is the routed partition, 9_route
+ifeq ($(RELEASE),1.2)
+$(P_DIR)/9_droute.spef: $(P_DIR)/9_droute.def flow/extract.tcl
+	$(call run_extract,9_droute_extract,$(partition_env) EXTRACT_DEF=$< EXTRACT_SPEF=$@)
+
+HOLD_ANALYSES := ss_func ss_shift ff_func ff_shift
+
+$(P_DIR)/reports/9_droute.holds.%.tsv: $(P_DIR)/9_droute.odb $(P_DIR)/9_droute.spef flow/hold_budgets.tcl
+	$(call run_stage,9_holds_$*,flow/hold_budgets.tcl,$(partition_closing_env) HOLD_START=9_droute \
+		HOLD_CORNER=$(word 1,$(subst _, ,$*)) SIGNOFF_MODE=$(word 2,$(subst _, ,$*)))
+
+$(P_DIR)/9_hold.odb $(P_DIR)/9_hold.def $(P_DIR)/9_hold.v &: $(P_DIR)/9_droute.odb \
+		$(foreach analysis,$(HOLD_ANALYSES),$(P_DIR)/reports/9_droute.holds.$(analysis).tsv) flow/hold_recovery.tcl
+	$(call run_stage,9_hold,flow/hold_recovery.tcl,$(partition_closing_env) HOLD_START=9_droute \
+		HOLD_STAGE=9_hold HOLD_STEP=remove FINAL_HOLD_MARGIN=$(P_FINAL_HOLD_MARGIN) HOLD_GUARD=2)
+	@grep -h "^hold_recovery: " $(P_DIR)/9_hold.log
+
+$(P_DIR)/9_hold.spef: $(P_DIR)/9_hold.def flow/extract.tcl
+	$(call run_extract,9_hold_extract,$(partition_env) EXTRACT_DEF=$< EXTRACT_SPEF=$@)
+
+$(P_DIR)/9_route.odb $(P_DIR)/9_route.def $(P_DIR)/9_route.v &: $(P_DIR)/9_hold.odb $(P_DIR)/9_hold.spef \
+		flow/hold_recovery.tcl
+	$(call run_stage,9_route,flow/hold_recovery.tcl,$(partition_closing_env) HOLD_START=9_hold \
+		HOLD_STAGE=9_route HOLD_STEP=repair FINAL_HOLD_MARGIN=$(P_FINAL_HOLD_MARGIN))
+	@grep -h "^hold_recovery: " $(P_DIR)/9_route.log
+endif
 
 $(P_DIR)/9_route.spef: $(P_DIR)/9_route.def flow/extract.tcl
 	$(call run_extract,9_extract,$(partition_env) EXTRACT_DEF=$< EXTRACT_SPEF=$@)
@@ -255,12 +325,24 @@ views-score_partition: $(P_VIEWS)/score_partition_ss.lib $(P_VIEWS)/score_partit
 # ---------------------------------------------------------------- selenge_idx
 
 # The top on the partition's abstract views
-T_DIR := $(BUILD)/flow/selenge_idx
+T_DIR := $(BUILD)/flow/selenge_idx$(LAYOUT_SUFFIX)
 T_SDC := constraints/selenge_idx.sdc
-T_RTL := rtl/selenge_pkg.sv rtl/clock_gate.sv rtl/sync_bit.sv rtl/reset_sync.sv \
+T_RTL_FROZEN := rtl/selenge_pkg.sv rtl/clock_gate.sv rtl/sync_bit.sv rtl/reset_sync.sv \
 	rtl/register_sync.sv rtl/ahb_regs.sv rtl/west_port.sv rtl/query_buffer.sv \
 	rtl/query_broadcast.sv rtl/refill_router.sv rtl/pass_control.sv rtl/score_collect.sv \
 	rtl/batch_sorter.sv rtl/topk_merger.sv rtl/east_port.sv rtl/selenge_idx.sv
+
+# Release 1.2 keeps the function of release 1.1: the RTL with ECO 1's
+# patches, applied to a copy of the sources (make/eco.mk)
+E_DIR := $(BUILD)/flow/selenge_idx_eco1
+E_SRC := $(E_DIR)/src
+ifeq ($(RELEASE),1.2)
+T_RTL := $(addprefix $(E_SRC)/,$(T_RTL_FROZEN))
+T_RTL_STAMP := $(E_SRC)/.patched
+else
+T_RTL := $(T_RTL_FROZEN)
+T_RTL_STAMP :=
+endif
 T_LIBS := $(SLOW_LIBS) $(P_VIEWS)/score_partition_ss.lib
 T_LEFS := $(LEF_FILES) $(P_VIEWS)/score_partition.lef
 
@@ -268,12 +350,12 @@ T_LEFS := $(LEF_FILES) $(P_VIEWS)/score_partition.lef
 # fabric flops (17). Synthesis adds a suffix to each register's name
 # (first_stage$_DFF_P_), so the synchronizers' patterns end in a *.
 top_env = DESIGN=selenge_idx STAGE_DIR=$(T_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	SDC=$(T_SDC) SIGNOFF_MODE=func LIB_FILES="$(T_LIBS)" LEF_FILES="$(T_LEFS)" \
+	SDC=$(T_SDC) CROSSTALK_REPAIR=$(CROSSTALK_REPAIR) SIGNOFF_MODE=func LIB_FILES="$(T_LIBS)" LEF_FILES="$(T_LEFS)" \
 	DONT_USE="$(LAYOUT_DONT_USE)" ROUTING_LAYERS=M2-M7 PLACE_DENSITY=0.55 SETUP_MARGIN=0 \
 	SCAN_CHAINS="16 core_clk 17 fabric_clk 18 core_clk 19 core_clk 20 core_clk 21 core_clk" \
 	SCAN_SYNC_FIRST="*.first_stage* *u_reset_sync.stage_1_n*"
 
-$(T_DIR)/1_synth.v: $(T_RTL) $(T_SDC) $(TOOLS_DIR)/synth.tcl $(P_VIEWS)/score_partition_ss.lib $(P_VIEWS)/score_partition.lef
+$(T_DIR)/1_synth.v: $(T_RTL_FROZEN) $(T_RTL_STAMP) $(T_SDC) $(TOOLS_DIR)/synth.tcl $(P_VIEWS)/score_partition_ss.lib $(P_VIEWS)/score_partition.lef
 	@mkdir -p $(@D)
 	@echo "1_synth: selenge_idx"
 	@$(synth_env) SYNTH_LIBS="$(T_LIBS)" SYNTH_LEFS="$(T_LEFS)" DESIGN=selenge_idx \
@@ -325,9 +407,28 @@ picture-selenge_idx: $(T_DIR)/6_place.png
 T_FAST_LIBS := $(FAST_LIBS) $(P_VIEWS)/score_partition_ff.lib
 
 top_closing_env = $(top_env) FAST_LIB_FILES="$(T_FAST_LIBS)" CLOCK_ROUTING_LAYERS=M4-M7 \
-	CLOCK_MAX_SKEW=40 CLOCK_TAP_CELL=BUFx16f_ASAP7_75t_R CLOCK_TAP_INSET=6 \
-	CLOCK_BUFFERS="$(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)" SETUP_MARGIN=20 HOLD_MARGIN=10 SLEW_MARGIN=15 SCAN_ENABLE=scan_en \
-	FILL_CELLS="$(FILL_CELLS)"
+	CLOCK_MAX_SKEW=$(T_CLOCK_MAX_SKEW) CLOCK_TAP_CELL=BUFx16f_ASAP7_75t_R CLOCK_TAP_INSET=6 \
+	CLOCK_BUFFERS="$(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)" SETUP_MARGIN=20 HOLD_MARGIN=$(T_HOLD_MARGIN) SLEW_MARGIN=$(T_SLEW_MARGIN) SCAN_ENABLE=scan_en \
+	FILL_CELLS="$(FILL_CELLS)" ROUTE_STAGE=$(ROUTE_STAGE) HOLD_PADDING=$(HOLD_PADDING) \
+	CLOCK_ALIGN_BAND=3 CLOCK_ALIGN_CELLS="$(CLOCK_ALIGN_CELLS)"
+
+# Buffers that may stand before a partition's clock pin, from slow to fast
+CLOCK_ALIGN_CELLS := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_L \
+	BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+
+# Release 1.2 as in the partition: small margins on estimates and the last
+# word to the repair on extracted wires after detailed routing, with 3 ps
+# for the step from the flow's extraction to sign-off's.
+ifeq ($(RELEASE),1.2)
+T_HOLD_MARGIN       := 5
+T_FINAL_HOLD_MARGIN := 3
+T_CLOCK_MAX_SKEW    ?= 25
+T_SLEW_MARGIN       ?= 15
+else
+T_HOLD_MARGIN       := 10
+T_CLOCK_MAX_SKEW    := 40
+T_SLEW_MARGIN       := 15
+endif
 
 $(T_DIR)/7_cts.odb: $(T_DIR)/6_place.odb flow/selenge_idx/clock_tree.tcl $(P_VIEWS)/score_partition_ff.lib
 	$(call run_stage,7_cts,flow/selenge_idx/clock_tree.tcl,$(top_closing_env))
@@ -335,8 +436,42 @@ $(T_DIR)/7_cts.odb: $(T_DIR)/6_place.odb flow/selenge_idx/clock_tree.tcl $(P_VIE
 $(T_DIR)/8_groute.odb: $(T_DIR)/7_cts.odb flow/global_route.tcl
 	$(call run_stage,8_groute,flow/global_route.tcl,$(top_closing_env))
 
-$(T_DIR)/9_route.odb $(T_DIR)/9_route.def $(T_DIR)/9_route.v &: $(T_DIR)/8_groute.odb flow/detail_route.tcl
-	$(call run_stage,9_route,flow/detail_route.tcl,$(top_closing_env))
+$(T_DIR)/$(ROUTE_STAGE).odb $(T_DIR)/$(ROUTE_STAGE).def $(T_DIR)/$(ROUTE_STAGE).v &: $(T_DIR)/8_groute.odb flow/detail_route.tcl
+	$(call run_stage,$(ROUTE_STAGE),flow/detail_route.tcl,$(top_closing_env))
+
+# Release 1.2: the partitions' clock pins set against the top's registers,
+# then hold recovery on the extracted wires, as in the partition
+ifeq ($(RELEASE),1.2)
+$(T_DIR)/9_droute.spef: $(T_DIR)/9_droute.def flow/extract.tcl
+	$(call run_extract,9_droute_extract,$(top_env) EXTRACT_DEF=$< EXTRACT_SPEF=$@)
+
+$(T_DIR)/9_align.odb $(T_DIR)/9_align.def $(T_DIR)/9_align.v &: $(T_DIR)/9_droute.odb $(T_DIR)/9_droute.spef \
+		flow/selenge_idx/clock_align.tcl
+	$(call run_stage,9_align,flow/selenge_idx/clock_align.tcl,$(top_closing_env) ALIGN_START=9_droute ALIGN_STAGE=9_align)
+	@grep -h "^clock_align: " $(T_DIR)/9_align.log
+
+$(T_DIR)/9_align.spef: $(T_DIR)/9_align.def flow/extract.tcl
+	$(call run_extract,9_align_extract,$(top_env) EXTRACT_DEF=$< EXTRACT_SPEF=$@)
+
+$(T_DIR)/reports/9_align.holds.%.tsv: $(T_DIR)/9_align.odb $(T_DIR)/9_align.spef flow/hold_budgets.tcl
+	$(call run_stage,9_holds_$*,flow/hold_budgets.tcl,$(top_closing_env) HOLD_START=9_align \
+		HOLD_CORNER=$(word 1,$(subst _, ,$*)) SIGNOFF_MODE=$(word 2,$(subst _, ,$*)))
+
+$(T_DIR)/9_hold.odb $(T_DIR)/9_hold.def $(T_DIR)/9_hold.v &: $(T_DIR)/9_align.odb \
+		$(foreach analysis,$(HOLD_ANALYSES),$(T_DIR)/reports/9_align.holds.$(analysis).tsv) flow/hold_recovery.tcl
+	$(call run_stage,9_hold,flow/hold_recovery.tcl,$(top_closing_env) HOLD_START=9_align \
+		HOLD_STAGE=9_hold HOLD_STEP=remove FINAL_HOLD_MARGIN=$(T_FINAL_HOLD_MARGIN) HOLD_GUARD=2)
+	@grep -h "^hold_recovery: " $(T_DIR)/9_hold.log
+
+$(T_DIR)/9_hold.spef: $(T_DIR)/9_hold.def flow/extract.tcl
+	$(call run_extract,9_hold_extract,$(top_env) EXTRACT_DEF=$< EXTRACT_SPEF=$@)
+
+$(T_DIR)/9_route.odb $(T_DIR)/9_route.def $(T_DIR)/9_route.v &: $(T_DIR)/9_hold.odb $(T_DIR)/9_hold.spef \
+		flow/hold_recovery.tcl
+	$(call run_stage,9_route,flow/hold_recovery.tcl,$(top_closing_env) HOLD_START=9_hold \
+		HOLD_STAGE=9_route HOLD_STEP=repair FINAL_HOLD_MARGIN=$(T_FINAL_HOLD_MARGIN))
+	@grep -h "^hold_recovery: " $(T_DIR)/9_route.log
+endif
 
 $(T_DIR)/9_route.spef: $(T_DIR)/9_route.def flow/extract.tcl
 	$(call run_extract,9_extract,$(top_env) EXTRACT_DEF=$< EXTRACT_SPEF=$@)

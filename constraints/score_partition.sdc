@@ -59,15 +59,23 @@ set outside [at_mean_arrival core_clk]
 set top_wire [expr {0.60 * $period}]
 set scan_wire [expr {0.40 * $period}]
 
+# Hold budget of the spine and edge-channel inputs: the earliest the top's
+# data can arrive after the mean clock arrival, in ps (PARTITION_INPUT_MIN,
+# derived in the integration notes; 0 where it is not set)
+set top_wire_min 0
+if {[info exists ::env(PARTITION_INPUT_MIN)]} {
+    set top_wire_min $::env(PARTITION_INPUT_MIN)
+}
+
 # Query broadcast and reset from the spine, inner edge
 set query_inputs [get_ports {query_start query_half query_chunk[*] query_weight[*] core_rst_n}]
 set_input_delay {*}$outside -max $top_wire $query_inputs
-set_input_delay {*}$outside -min 0 $query_inputs
+set_input_delay {*}$outside -min $top_wire_min $query_inputs
 
 # Key refill from the edge channel, outer edge
 set refill_inputs [get_ports {refill_valid refill_address[*] refill_beat[*] refill_data[*]}]
 set_input_delay {*}$outside -max $top_wire $refill_inputs
-set_input_delay {*}$outside -min 0 $refill_inputs
+set_input_delay {*}$outside -min $top_wire_min $refill_inputs
 
 # Scores to the east region along the edge channel, outer edge
 set score_outputs [get_ports {score_valid score_value[*]}]

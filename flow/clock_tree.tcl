@@ -29,7 +29,7 @@ report_cts -out_file [stage_file reports/7_cts.tree.rpt]
 time_on_wires {estimate_parasitics -placement}
 repair_limits {estimate_parasitics -placement}
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
-repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+repair_hold [setting HOLD_MARGIN]
 
 detailed_placement
 check_placement -verbose

@@ -31,6 +31,7 @@ proc set_layers {} {
 proc open_stage {previous} {
     read_libraries
     read_db [stage_file $previous.odb]
+    layout_settings
     read_constraints
     set_layers
 }
@@ -46,6 +47,7 @@ proc open_stage_corners {previous} {
         read_liberty -corner ff $lib
     }
     read_db [stage_file $previous.odb]
+    layout_settings
     read_constraints
     set_layers
 }
@@ -70,6 +72,22 @@ proc repair_limits {wires} {
     {*}$wires
     repair_design -case_ports -slew_margin [setting SLEW_MARGIN] -cap_margin [setting SLEW_MARGIN]
     time_on_wires $wires
+}
+
+# Hold repair to a margin. The router's own repair may also pad endpoints
+# that meet the margin narrowly; where HOLD_PADDING is off, the hooks of the
+# tools (FLOW_HOOKS) give a repair that adds delay only where the margin is
+# missed.
+proc repair_hold {margin} {
+    repair_timing -hold -hold_margin $margin
+}
+# Settings of the router that a stage keeps in its database; none unless
+# the hooks of the tools give them
+proc layout_settings {} {
+}
+
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    source $::env(FLOW_HOOKS)
 }
 
 proc save_stage {stage} {

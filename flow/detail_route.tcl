@@ -16,12 +16,13 @@ check_placement -verbose
 # ---------------------------------------------------------------- Route
 
 lassign [split [setting ROUTING_LAYERS] -] bottom_layer top_layer
-detailed_route -output_drc [stage_file reports/9_route.drc.rpt] \
+set stage [setting ROUTE_STAGE]
+detailed_route -output_drc [stage_file reports/$stage.drc.rpt] \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-check_antennas -report_file [stage_file reports/9_route.antenna.rpt]
+check_antennas -report_file [stage_file reports/$stage.antenna.rpt]
 check_wiring
 
-save_stage 9_route
-write_def [stage_file 9_route.def]
-write_verilog [stage_file 9_route.v]
+save_stage $stage
+write_def [stage_file $stage.def]
+write_verilog [stage_file $stage.v]
 report_design_area

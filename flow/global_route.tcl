@@ -19,7 +19,7 @@ report_corners 8_groute_before_repair
 global_route -start_incremental
 repair_limits {estimate_parasitics -global_routing}
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
-repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+repair_hold [setting HOLD_MARGIN]
 
 detailed_placement
 check_placement -verbose

@@ -7,20 +7,20 @@
 # is synthesized with the release's settings into the netlist that the ECO's
 # equivalence check reads. The bench's runs come from a patched copy of the
 # design description, whose paths are turned to the copies.
-E_DIR     := $(BUILD)/flow/selenge_idx_eco1
-E_SRC     := $(E_DIR)/src
 E_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
 E_BENCH   := tb/selenge_idx_score_model.sv tb/selenge_idx_tb.sv
-E_RTL     := $(addprefix $(E_SRC)/,$(T_RTL))
+E_RTL     := $(addprefix $(E_SRC)/,$(T_RTL_FROZEN))
 
-# Release 1.1 hands off the ECO's top
+# Release 1.1 hands off the ECO's top; release 1.2 its own top
+ifeq ($(RELEASE),1.0)
 HANDOFF_TOP_DIR   ?= $(E_DIR)
 HANDOFF_TOP_STAGE ?= 11_eco
 HANDOFF_TOP_GDS   ?= $(E_DIR)/12_final.gds
+endif
 
-$(E_SRC)/.patched: $(T_RTL) $(P_RTL) $(E_BENCH) $(E_PATCHES) designs/selenge_idx.json
+$(E_SRC)/.patched: $(T_RTL_FROZEN) $(P_RTL) $(E_BENCH) $(E_PATCHES) designs/selenge_idx.json
 	@rm -rf $(E_SRC) && mkdir -p $(E_SRC)
-	@cp --parents $(sort $(T_RTL) $(P_RTL) $(E_BENCH)) designs/selenge_idx.json $(E_SRC)/
+	@cp --parents $(sort $(T_RTL_FROZEN) $(P_RTL) $(E_BENCH)) designs/selenge_idx.json $(E_SRC)/
 	@for patch in $(E_PATCHES); do \
 		echo "eco1: $$patch"; patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(E_SRC) < $$patch; done
 	@$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \

@@ -11,9 +11,9 @@ EB_SRC   := $(EB_DIR)/src
 EB_OUT   := $(CHECK_DIR)/eco1_bench_release_rtl
 EB_LOGS  := $(EB_OUT)/bench
 
-$(EB_SRC)/.patched: $(T_RTL) $(P_RTL) $(E_BENCH) eco/eco1_bench.patch designs/selenge_idx.json
+$(EB_SRC)/.patched: $(T_RTL_FROZEN) $(P_RTL) $(E_BENCH) eco/eco1_bench.patch designs/selenge_idx.json
 	@rm -rf $(EB_SRC) && mkdir -p $(EB_SRC)
-	@cp --parents $(sort $(T_RTL) $(P_RTL) $(E_BENCH)) designs/selenge_idx.json $(EB_SRC)/
+	@cp --parents $(sort $(T_RTL_FROZEN) $(P_RTL) $(E_BENCH)) designs/selenge_idx.json $(EB_SRC)/
 	@patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(EB_SRC) < eco/eco1_bench.patch
 	@$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 		p = lambda f: sys.argv[2] + "/" + f if not f.startswith("tests/") else f; \

@@ -48,7 +48,7 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 # check that no 256x128 macro is named anywhere
 [[fault]]
 patch = "tests/faults/withdrawn_key_macro.patch"
-command = "make withdrawn-check"
+command = "make RELEASE=1.0 withdrawn-check"
 says = "FAIL withdrawn/sources"
 
 # The fabric's error acknowledge cleared by the core reset alone
@@ -62,5 +62,5 @@ fails = "bench"
 [[fault]]
 name = "broken_scan_chain"
 build = "tests/faults/break_scan_chain.sh build/flow/score_partition/9_route.v"
-command = "make scan-shift-score_partition -o build/flow/score_partition/9_route.v -o build/flow/score_partition/9_route.def -o build/flow/selenge_idx/9_threshold.v"
+command = "make RELEASE=1.0 scan-shift-score_partition -o build/flow/score_partition/9_route.v -o build/flow/score_partition/9_route.def -o build/flow/selenge_idx/9_threshold.v"
 says = "FAIL chain_"

@@ -12,6 +12,14 @@ synth = "$build/flow/selenge_idx_eco1/1_synth.v"
 def = "$build/flow/selenge_idx_eco1/11_eco.def"
 gds = "$build/flow/selenge_idx_eco1/12_final.gds"
 
+# The routed partition of release 1.0: its abstract, its GDS and its views on
+# extracted wires
+[[macro]]
+name = "score_partition"
+lef = "$build/flow/score_partition/views/score_partition.lef"
+gds = "$build/flow/score_partition/10_final.gds"
+lib = { slow = "$build/flow/score_partition/views/score_partition_ss.lib", typical = "$build/flow/score_partition/views/score_partition_tt.lib", fast = "$build/flow/score_partition/views/score_partition_ff.lib" }
+
 # The ECO starts from the routed and recovered top of release 1.0, which
 # make rebuilds from the frozen design's sources
 [frozen]
@@ -48,14 +56,14 @@ max = 70
 # check that no 256x128 macro is named anywhere
 [[fault]]
 patch = "tests/faults/withdrawn_key_macro.patch"
-command = "make withdrawn-check"
+command = "make RELEASE=1.0 withdrawn-check"
 says = "FAIL withdrawn/sources"
 
 # A further ECO patch that gives the error acknowledges release 1.0's
 # fabric reset back, caught by the patched bench
 [[fault]]
 patch = "tests/faults/eco1_repeated_report.patch"
-build = "make eco1-sources"
+build = "make RELEASE=1.0 eco1-sources"
 fails = "bench"
 
 # One scan input of the routed partition tied low, which cuts a chain in
@@ -64,5 +72,5 @@ fails = "bench"
 [[fault]]
 name = "broken_scan_chain"
 build = "tests/faults/break_scan_chain.sh build/flow/score_partition/9_route.v"
-command = "make scan-shift-selenge_idx T_ROUTED_V=build/flow/selenge_idx_eco1/11_eco.v T_ROUTED_DEF=build/flow/selenge_idx_eco1/11_eco.def -o build/flow/score_partition/9_route.v -o build/flow/score_partition/9_route.def -o build/flow/selenge_idx_eco1/11_eco.v -o build/flow/selenge_idx_eco1/11_eco.def"
+command = "make RELEASE=1.0 scan-shift-selenge_idx T_ROUTED_V=build/flow/selenge_idx_eco1/11_eco.v T_ROUTED_DEF=build/flow/selenge_idx_eco1/11_eco.def -o build/flow/score_partition/9_route.v -o build/flow/score_partition/9_route.def -o build/flow/selenge_idx_eco1/11_eco.v -o build/flow/selenge_idx_eco1/11_eco.def"
 says = "FAIL chain_"

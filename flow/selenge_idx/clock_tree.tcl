@@ -404,7 +404,7 @@ close $report
 time_on_wires {estimate_parasitics -placement}
 repair_limits {estimate_parasitics -placement}
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
-repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+repair_hold [setting HOLD_MARGIN]
 
 detailed_placement
 check_placement -verbose
