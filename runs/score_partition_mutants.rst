@@ -175,9 +175,73 @@ Survivors proved to change no output           0                2
 cases-d to cases-s3. The new cases account for one mutant in each of seeds 1 to 3. In the default
 draw and in seed 2 sign-off also set aside RAM gate mutants that had survived (numbers 5 and 109,
 and 1), and the mutants drawn in their place were caught. It did the same in oldcases-d on the
-old tiles, so that change does not come from the cases, and we have not found its cause. Without
-it the default draw would stay at 26 and 15, because none of the three survivors is in that draw.
+old tiles, so that change does not come from the cases (see the next section for its cause).
+Without it the default draw would stay at 26 and 15, because none of the three survivors is in that
+draw.
 ``make test-enable-mutants`` took 24 s and ``make prove-mutants`` 4 s.
+
+Set-aside mutants 5 and 109
+===========================
+
+Mutants 5 (``key_ram.sv:17``, ``reset_n`` stuck at 1 in the gate of ``u_key_ram_0``) and 109
+(``'~reset_n'`` stuck at 0 in the gate of ``u_key_ram_5``) are set aside in some runs of the default
+draw and kept in others. With 5 set aside the draw gives 27 of 30, and with 109 set aside the
+control count gives 16 of 20. Sign-off sets a survivor aside, without a proof of equivalence, when
+its analysis shows that the mutant changes only a RAM's idle pins, unused reads or the order of
+words. A survivor whose analysis does not finish stays a survivor.
+
+We read the mutant reports of the four stored runs of the partition and made runs of our own on
+14f3137, all with the same sources and bench (the inputs that their ``report.json`` files list
+agree). Run aside-a ran at ``-j 4`` with one four-thread layout job as the only other work. Runs
+aside-b1 and aside-b2 ran side by side at ``-j 2``, each loading the other.
+
+The analysis calls the model checker (ABC's ``pdr``) several times for a mutant, each call under a
+CPU limit of 12 s (``prlimit --cpu=12`` in ``mutants/proofs/spreadN.log.cmd``), and keeps only the
+last call's log. For 5 and 109 the first call fails at once. We copied their first models during
+aside-b1 and replayed them (the models of aside-b1 and aside-b2 are equal byte for byte)::
+
+    Output 1 of miter "spread" was asserted in frame 1.  Time =     0.01 sec
+
+The second call is the one that can set the mutant aside. Where it did, the last call started 0.4
+to 0.5 s after the mutant's last bench run and proved the model, and a strict check then found a
+change in frame 0, so the mutant was set aside and not counted as equivalent::
+
+    aside-b1, mutant 5     Property proved.  Time =     9.39 sec
+    aside-b2, mutant 109   Property proved.  Time =     9.99 sec
+
+Where the mutant was kept, the last call started 14 to 17 s after the bench run. That fits a second
+call that used its whole 12 s without a verdict, but its log is overwritten, so this is read from
+the times alone. The call after it found a change in frame 8 for 5, and ended undecided for 109.
+The gap is the time from ``mutants/runs/N.log`` to ``spreadN.log.cmd``:
+
+=====================================  =========  =========  ==========  ===========  =========  ============
+Run                                    Mutants    Gap, 5     Gap, 109    104 proved   Score      Control
+=====================================  =========  =========  ==========  ===========  =========  ============
+First release attempt (a38894b)        650 s      16.3 s     16.7 s      8.42 s       26 of 30   15 of 20
+Latest whole run in the build folder   1,067 s    14.9 s     16.9 s      10.01 s      26 of 30   15 of 20
+Release 1.1 (f9cc610)                  620 s      14.7 s     16.4 s      6.34 s       26 of 30   15 of 20
+CI bench run (f9cc610)                 269 s      14.9 s     16.4 s      7.35 s       26 of 30   15 of 20
+aside-a                                210 s      13.9 s     15.7 s      5.41 s       26 of 30   15 of 20
+aside-b1                               335 s      0.5 s      16.2 s      5.84 s       27 of 30   15 of 20
+aside-b2                               324 s      14.1 s     0.4 s       5.60 s       26 of 30   16 of 20
+=====================================  =========  =========  ==========  ===========  =========  ============
+
+"Mutants" is the check's own time, which in a whole run shares the machine with the other checks.
+"104 proved" is the CPU time of mutant 104's set-aside proof, which takes the same steps in every
+run, and so shows how fast the solver ran. The latest whole run was the slowest. Its last call on
+109 reached frame 4 at 7.21 s of CPU, where the other stored runs were at 4.4 to 4.9 s.
+
+So the cause is that the proof which sets 5 and 109 aside needs about 9.4 to 10 s of its 12 s CPU
+limit, and in most runs it does not finish. Load does not decide it in our runs. aside-a, with the
+machine nearly idle and the fastest solver of all (5.41 s on 104), kept both, as did both release
+runs. aside-b1 and aside-b2 analysed mutant 5 within the same 16 s and 109 within the same 28 s,
+under the same load, and each set aside one mutant that the other kept. We did not find what makes
+the same call finish in one run and not in the other. Free cores do not make a release run set them
+aside, so the draw must be read as 26 of 30 and 15 of 20, with 5 and 109 as survivors.
+
+Mutant 104 (``partition_control.sv:99``) is set aside the same way in every run, by a proof of 5.4
+to 10.0 s against the same limit. If it ran out, the control count would fall to 14 of 20, which
+still meets the bar of 14 exactly.
 
 Not run or open
 ===============
@@ -196,5 +260,6 @@ Not run or open
 * The output gate and ``pass_half`` mutants cannot be seen from the slice at all, and the gate and
   enable mutants at no port.
 * The argument for the gate and enable mutants is not a proof.
-* Mutants set aside by sign-off's RAM rule were not examined.
+* Mutants set aside by sign-off's RAM rule were not examined beyond the timing of its analysis.
+  What makes the same set-aside proof finish in one run and not in another was not found.
 * Gate-level simulation was not run for the unit bench changes.
