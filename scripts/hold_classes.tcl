@@ -2,8 +2,16 @@
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 
-read_db [setting HOLD_DB]
+# The database alone, or a routed stage timed at one corner on its extracted
+# wires, which gives each endpoint's hold slack (HOLD_ENDPOINTS)
+set timed [expr {[info exists ::env(HOLD_CORNER)] && $::env(HOLD_CORNER) ne ""}]
+if {$timed} {
+    open_routed_corner [setting HOLD_STAGE] [setting HOLD_CORNER]
+} else {
+    read_db [setting HOLD_DB]
+}
 set block [ord::get_db_block]
+set own [$block getName]
 
 proc is_buffer {inst} {
     return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
@@ -71,6 +79,9 @@ proc class_of {kind object} {
     set name [$inst getName]
     set pin [[$object getMTerm] getName]
     if {[[$inst getMaster] isBlock]} {
+        if {[[$inst getMaster] getName] ne "score_partition"} {
+            return "key macro inputs"
+        }
         if {[string match scan_* $pin]} {
             return "scan, into a partition"
         }
@@ -81,7 +92,7 @@ proc class_of {kind object} {
         if {$from eq "port"} {
             return "scan, from a scan_in port"
         }
-        if {$from eq "pin" && [[[$source getInst] getMaster] isBlock]} {
+        if {$from eq "pin" && [[[$source getInst] getMaster] getName] eq "score_partition"} {
             return "scan, out of a partition"
         }
         if {$from eq "pin" && [is_flop [$source getInst]]} {
@@ -102,6 +113,9 @@ proc class_of {kind object} {
     }
     lassign [driver_behind [$object getNet]] from source
     if {$from eq "pin" && [[[$source getInst] getMaster] isBlock]} {
+        if {[[[$source getInst] getMaster] getName] ne "score_partition"} {
+            return "key macro outputs"
+        }
         return "partition outputs"
     }
     if {$from eq "port"} {
@@ -109,7 +123,7 @@ proc class_of {kind object} {
     }
     set unit [lindex [split $name .] 0]
     if {![string match u_* $unit]} {
-        set unit "top control"
+        set unit $::own
     }
     if {$from eq "pin" && [is_flop [$source getInst]]} {
         return "register copy, $unit"
@@ -121,6 +135,7 @@ proc class_of {kind object} {
 # endpoints count once each
 set buffers {}
 set endpoints {}
+set served {}
 foreach inst [$block getInsts] {
     if {![string match hold* [$inst getName]] || ![is_buffer $inst]} {
         continue
@@ -130,11 +145,13 @@ foreach inst [$block getInsts] {
         error "hold classes: [$inst getName] drives nothing"
     }
     lassign [lindex $sinks 0] kind object
-    dict incr buffers [class_of $kind $object]
+    set class [class_of $kind $object]
+    dict incr buffers $class
     foreach sink $sinks {
         lassign $sink kind object
         set key [expr {$kind eq "port" ? $object : "[[$object getInst] getName]/[[$object getMTerm] getName]"}]
         dict set endpoints $key [class_of $kind $object]
+        lappend served [list [$inst getName] $class $kind $key]
     }
 }
 
@@ -143,16 +160,34 @@ dict for {endpoint class} $endpoints {
     dict incr by_class $class
 }
 set report [open [setting HOLD_REPORT] w]
-puts $report [format "%-30s %8s %10s" class buffers endpoints]
+puts $report [format "%-44s %8s %10s" class buffers endpoints]
 set total_buffers 0
 set total_endpoints 0
 foreach class [lsort [dict keys [dict merge $buffers $by_class]]] {
     set count [expr {[dict exists $buffers $class] ? [dict get $buffers $class] : 0}]
     set ends [expr {[dict exists $by_class $class] ? [dict get $by_class $class] : 0}]
-    puts $report [format "%-30s %8d %10d" $class $count $ends]
+    puts $report [format "%-44s %8d %10d" $class $count $ends]
     incr total_buffers $count
     incr total_endpoints $ends
 }
-puts $report [format "%-30s %8d %10d" total $total_buffers $total_endpoints]
+puts $report [format "%-44s %8d %10d" total $total_buffers $total_endpoints]
 close $report
 puts "hold classes: $total_buffers hold buffers before $total_endpoints endpoints"
+
+# Each buffer and endpoint it serves, with the endpoint's worst hold slack
+# at the corner loaded
+if {[info exists ::env(HOLD_ENDPOINTS)] && $::env(HOLD_ENDPOINTS) ne ""} {
+    if {!$timed} {
+        error "hold classes: HOLD_ENDPOINTS needs HOLD_CORNER and HOLD_STAGE"
+    }
+    set table [open [setting HOLD_ENDPOINTS] w]
+    puts $table "buffer\tclass\tendpoint\tslack_ps"
+    foreach row $served {
+        lassign $row buffer class kind key
+        set object [expr {$kind eq "port" ? [get_ports $key] : [get_pins $key]}]
+        puts $table [join [list [string map {\\ {}} $buffer] $class [string map {\\ {}} $key] \
+            [get_property $object slack_min]] \t]
+    }
+    close $table
+    puts "hold classes: [llength $served] buffer and endpoint pairs, timed at [string toupper [setting HOLD_CORNER]] in the [setting SIGNOFF_MODE] mode"
+}
