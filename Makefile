@@ -761,3 +761,5 @@ include make/eco.mk
 include make/eco_bench.mk
 
 include make/handoff.mk
+
+include make/breakdown.mk
