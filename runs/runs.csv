@@ -67,3 +67,4 @@ eco1-trial,selenge_idx,ecad37f,"ECO 1 stage on the routed top of release 1.0, tr
 eco1,selenge_idx,ecad37f,"ECO 1: 23 cells added, 7 removed, 0 resized or moved, 55 nets routed again; whole sign-off run of selenge_idx_eco1 --record at a38894b: SIGNOFF PASS; own port clock check fails (pending)",+21.4,0.0,+8.7,,0,33131,126482,selenge_idx_eco1.rst
 release-2,both,ecad37f,"make signoff SIGNOFF_ARGS=--release on a fresh clone of a38894b: score_partition SIGNOFF PASS; selenge_idx_eco1 passes all but record (no row in runs/signoff.csv yet); own checks and hand-off checks pass but port clocks (pending); second DRC draw of the ECO top passes",+21.4,0.0,+8.7,,0,33131,126482,release_1.1.rst
 release-3,both,ecad37f,"release 1.1: make signoff SIGNOFF_ARGS=--release on a fresh clone of f9cc610 (57.9 min): SIGNOFF PASS score_partition and selenge_idx_eco1; release 1.0 files rebuilt byte for byte; views read back at SS, TT, FF and shift; own port clock check fails (pending); handoff-check passes",+21.4,0.0,+8.7,,0,33131,126482,release_1.1.rst
+breakdown-1,both,ecad37f,"power, placed cells and hold buffers of release 1.1 by unit and kind (make breakdown) from the whole sign-off runs: 46.08 mW a partition (32.0 mW of it the macro estimate), 381.8 mW the slice with 13.2 mW of the top's own cells (6.8 mW repair buffers); placed cells 18,767 and 33,131 as sign-off counts them; endpoints served by hold buffers end 12.7 ps or more above their need at FF; each check fails on a spoiled input (make test-breakdown)",,,,,,,,breakdown_1.1.rst

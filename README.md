@@ -47,7 +47,7 @@ figures equal those of route-5, whose layout the release rebuilds byte for byte.
 | Static IR drop | 0.7% partition, 2.3% top | 0.28%, 1.59% | release 1.1 |
 | Clock latency, `core_clk` at SS (own bound 500 ps) | | partition 183 ps, top 422 ps; skew 18.5 ps, 41.2 ps | release 1.1 |
 | Scan chains, longest | | 1,330 flops (22 chains) | release 1.1 |
-| Power on the workload, TT | | 46.1 mW a partition, 381.8 mW the slice | release 1.1 |
+| Power on the workload, TT | | 46.1 mW a partition, 381.8 mW the slice | release 1.1; by unit and kind in `runs/breakdown_1.1.rst` |
 | Coverage, mutants | 90%; 85% and 70% | 100%; partition 87% and 75%, top 90% and 95% | release 1.1 |
 | ECO 1 size (own goals 30 and 70) | | 23 cells added, 7 removed, 0 resized or moved; 55 nets routed again | release 1.1 |
 | DRC, LVS | clean | clean at both levels | release 1.1 |
