@@ -20,6 +20,10 @@ else
 $(error RELEASE must be 1.2 or 1.0, not '$(RELEASE)')
 endif
 
+# Sign-off configurations of the release's levels
+P_CONFIG := score_partition$(LAYOUT_SUFFIX)
+T_CONFIG := selenge_idx$(LAYOUT_SUFFIX)
+
 include $(TOOLS_DIR)/tools.mk
 
 .PHONY: all
@@ -174,7 +178,7 @@ $(P_DIR)/9_route.png: $(P_DIR)/9_route.def flow/picture.tcl
 # tree's skew has cut short from being left to chance.
 partition_closing_env = $(partition_env) FAST_LIB_FILES="$(FAST_LIBS)" CLOCK_ROUTING_LAYERS=M4-M6 \
 	SETUP_MARGIN=20 HOLD_MARGIN=$(P_HOLD_MARGIN) SLEW_MARGIN=15 SCAN_ENABLE=scan_en FILL_CELLS="$(FILL_CELLS)" \
-	ROUTE_STAGE=$(ROUTE_STAGE) HOLD_PADDING=$(HOLD_PADDING)
+	ROUTE_STAGE=$(ROUTE_STAGE) HOLD_PADDING=$(HOLD_PADDING) POWER_RECOVERY=$(P_POWER_RECOVERY)
 
 # Release 1.2 repairs hold on the extracted wires after detailed routing
 # (flow/hold_recovery.tcl), so the estimate stages keep only a small margin
@@ -195,12 +199,14 @@ HOLD_PADDING        := off
 P_HOLD_MARGIN       := 5
 P_FINAL_HOLD_MARGIN := 8
 P_INPUT_MIN         := 10
+P_POWER_RECOVERY    ?= 0
 ROUTE_STAGE         := 9_droute
 else
 CROSSTALK_REPAIR    := on
 HOLD_PADDING        := on
 P_HOLD_MARGIN       := 15
 P_INPUT_MIN         := 0
+P_POWER_RECOVERY    := 0
 ROUTE_STAGE         := 9_route
 endif
 
@@ -409,8 +415,8 @@ T_FAST_LIBS := $(FAST_LIBS) $(P_VIEWS)/score_partition_ff.lib
 top_closing_env = $(top_env) FAST_LIB_FILES="$(T_FAST_LIBS)" CLOCK_ROUTING_LAYERS=M4-M7 \
 	CLOCK_MAX_SKEW=$(T_CLOCK_MAX_SKEW) CLOCK_TAP_CELL=BUFx16f_ASAP7_75t_R CLOCK_TAP_INSET=6 \
 	CLOCK_BUFFERS="$(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)" SETUP_MARGIN=20 HOLD_MARGIN=$(T_HOLD_MARGIN) SLEW_MARGIN=$(T_SLEW_MARGIN) SCAN_ENABLE=scan_en \
-	FILL_CELLS="$(FILL_CELLS)" ROUTE_STAGE=$(ROUTE_STAGE) HOLD_PADDING=$(HOLD_PADDING) \
-	CLOCK_ALIGN_BAND=3 CLOCK_ALIGN_CELLS="$(CLOCK_ALIGN_CELLS)"
+	FILL_CELLS="$(FILL_CELLS)" ROUTE_STAGE=$(ROUTE_STAGE) HOLD_PADDING=$(HOLD_PADDING) POWER_RECOVERY=$(T_POWER_RECOVERY) \
+	CLOCK_ALIGN_BAND=2 CLOCK_ALIGN_CELLS="$(CLOCK_ALIGN_CELLS)"
 
 # Buffers that may stand before a partition's clock pin, from slow to fast
 CLOCK_ALIGN_CELLS := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_L \
@@ -421,13 +427,15 @@ CLOCK_ALIGN_CELLS := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx
 # for the step from the flow's extraction to sign-off's.
 ifeq ($(RELEASE),1.2)
 T_HOLD_MARGIN       := 5
-T_FINAL_HOLD_MARGIN := 3
-T_CLOCK_MAX_SKEW    ?= 25
+T_FINAL_HOLD_MARGIN := 5
+T_CLOCK_MAX_SKEW    ?= 15
 T_SLEW_MARGIN       ?= 15
+T_POWER_RECOVERY    ?= 0
 else
 T_HOLD_MARGIN       := 10
 T_CLOCK_MAX_SKEW    := 40
 T_SLEW_MARGIN       := 15
+T_POWER_RECOVERY    := 0
 endif
 
 $(T_DIR)/7_cts.odb: $(T_DIR)/6_place.odb flow/selenge_idx/clock_tree.tcl $(P_VIEWS)/score_partition_ff.lib
@@ -439,27 +447,18 @@ $(T_DIR)/8_groute.odb: $(T_DIR)/7_cts.odb flow/global_route.tcl
 $(T_DIR)/$(ROUTE_STAGE).odb $(T_DIR)/$(ROUTE_STAGE).def $(T_DIR)/$(ROUTE_STAGE).v &: $(T_DIR)/8_groute.odb flow/detail_route.tcl
 	$(call run_stage,$(ROUTE_STAGE),flow/detail_route.tcl,$(top_closing_env))
 
-# Release 1.2: the partitions' clock pins set against the top's registers,
-# then hold recovery on the extracted wires, as in the partition
+# Release 1.2: hold recovery on the extracted wires, as in the partition
 ifeq ($(RELEASE),1.2)
 $(T_DIR)/9_droute.spef: $(T_DIR)/9_droute.def flow/extract.tcl
 	$(call run_extract,9_droute_extract,$(top_env) EXTRACT_DEF=$< EXTRACT_SPEF=$@)
 
-$(T_DIR)/9_align.odb $(T_DIR)/9_align.def $(T_DIR)/9_align.v &: $(T_DIR)/9_droute.odb $(T_DIR)/9_droute.spef \
-		flow/selenge_idx/clock_align.tcl
-	$(call run_stage,9_align,flow/selenge_idx/clock_align.tcl,$(top_closing_env) ALIGN_START=9_droute ALIGN_STAGE=9_align)
-	@grep -h "^clock_align: " $(T_DIR)/9_align.log
-
-$(T_DIR)/9_align.spef: $(T_DIR)/9_align.def flow/extract.tcl
-	$(call run_extract,9_align_extract,$(top_env) EXTRACT_DEF=$< EXTRACT_SPEF=$@)
-
-$(T_DIR)/reports/9_align.holds.%.tsv: $(T_DIR)/9_align.odb $(T_DIR)/9_align.spef flow/hold_budgets.tcl
-	$(call run_stage,9_holds_$*,flow/hold_budgets.tcl,$(top_closing_env) HOLD_START=9_align \
+$(T_DIR)/reports/9_droute.holds.%.tsv: $(T_DIR)/9_droute.odb $(T_DIR)/9_droute.spef flow/hold_budgets.tcl
+	$(call run_stage,9_holds_$*,flow/hold_budgets.tcl,$(top_closing_env) HOLD_START=9_droute \
 		HOLD_CORNER=$(word 1,$(subst _, ,$*)) SIGNOFF_MODE=$(word 2,$(subst _, ,$*)))
 
-$(T_DIR)/9_hold.odb $(T_DIR)/9_hold.def $(T_DIR)/9_hold.v &: $(T_DIR)/9_align.odb \
-		$(foreach analysis,$(HOLD_ANALYSES),$(T_DIR)/reports/9_align.holds.$(analysis).tsv) flow/hold_recovery.tcl
-	$(call run_stage,9_hold,flow/hold_recovery.tcl,$(top_closing_env) HOLD_START=9_align \
+$(T_DIR)/9_hold.odb $(T_DIR)/9_hold.def $(T_DIR)/9_hold.v &: $(T_DIR)/9_droute.odb \
+		$(foreach analysis,$(HOLD_ANALYSES),$(T_DIR)/reports/9_droute.holds.$(analysis).tsv) flow/hold_recovery.tcl
+	$(call run_stage,9_hold,flow/hold_recovery.tcl,$(top_closing_env) HOLD_START=9_droute \
 		HOLD_STAGE=9_hold HOLD_STEP=remove FINAL_HOLD_MARGIN=$(T_FINAL_HOLD_MARGIN) HOLD_GUARD=2)
 	@grep -h "^hold_recovery: " $(T_DIR)/9_hold.log
 
@@ -480,9 +479,41 @@ $(T_DIR)/9_route.spef: $(T_DIR)/9_route.def flow/extract.tcl
 # keep the setup margin and a 1 ps guard above it: on the SPEF of
 # flow/extract.tcl the flow read at most 0.8 ps more setup slack than
 # sign-off at the top's 20 worst endpoints (run top-timing-1).
+ifeq ($(RELEASE),1.0)
 $(T_DIR)/9_threshold.odb $(T_DIR)/9_threshold.def $(T_DIR)/9_threshold.v $(T_DIR)/9_threshold.spef &: \
 		$(T_DIR)/9_route.odb $(T_DIR)/9_route.spef flow/threshold_recovery.tcl
-	$(call run_stage,9_threshold,flow/threshold_recovery.tcl,$(top_closing_env) RECOVERY_GUARD=1)
+	$(call run_stage,9_threshold,flow/threshold_recovery.tcl,$(top_closing_env) RECOVERY_GUARD=1 \
+		RECOVERY_START=9_route RECOVERY_STAGE=9_threshold)
+else
+# Release 1.2: recovery first, then the partitions' clock pins set against
+# the registers that their boundary wires meet, last, since every routing
+# step before moves the clock wires a little; the result keeps the name
+# 9_threshold, which the views, checks and hand-off read
+$(T_DIR)/9_recover.odb $(T_DIR)/9_recover.def $(T_DIR)/9_recover.v $(T_DIR)/9_recover.spef &: \
+		$(T_DIR)/9_route.odb $(T_DIR)/9_route.spef flow/threshold_recovery.tcl
+	$(call run_stage,9_recover,flow/threshold_recovery.tcl,$(top_closing_env) RECOVERY_GUARD=1 \
+		RECOVERY_START=9_route RECOVERY_STAGE=9_recover)
+
+# Two passes: the second sizes the first pass's buffers on their own
+# extracted wires, which the first could only estimate
+$(T_DIR)/9_align.odb $(T_DIR)/9_align.def $(T_DIR)/9_align.v &: $(T_DIR)/9_recover.odb \
+		$(T_DIR)/9_recover.spef flow/selenge_idx/clock_align.tcl
+	$(call run_stage,9_align,flow/selenge_idx/clock_align.tcl,$(top_closing_env) ALIGN_START=9_recover \
+		ALIGN_STAGE=9_align)
+	@grep -h "^clock_align: " $(T_DIR)/9_align.log
+
+$(T_DIR)/9_align.spef: $(T_DIR)/9_align.def flow/extract.tcl
+	$(call run_extract,9_align_extract,$(top_env) EXTRACT_DEF=$< EXTRACT_SPEF=$@)
+
+$(T_DIR)/9_threshold.odb $(T_DIR)/9_threshold.def $(T_DIR)/9_threshold.v &: $(T_DIR)/9_align.odb \
+		$(T_DIR)/9_align.spef flow/selenge_idx/clock_align.tcl
+	$(call run_stage,9_threshold,flow/selenge_idx/clock_align.tcl,$(top_closing_env) ALIGN_START=9_align \
+		ALIGN_STAGE=9_threshold)
+	@grep -h "^clock_align: " $(T_DIR)/9_threshold.log
+
+$(T_DIR)/9_threshold.spef: $(T_DIR)/9_threshold.def flow/extract.tcl
+	$(call run_extract,9_threshold_extract,$(top_env) EXTRACT_DEF=$< EXTRACT_SPEF=$@)
+endif
 
 # Timing of the recovered top, one corner a session as sign-off times it
 $(T_DIR)/reports/9_threshold.%.endpoints.rpt: $(T_DIR)/9_threshold.odb $(T_DIR)/9_threshold.spef flow/route_timing.tcl
@@ -697,16 +728,16 @@ T_EARLY_INPUTS := $(T_DIR)/1_synth.v $(P_VIEWS)/score_partition_tt.lib $(P_VIEWS
 
 .PHONY: ci-early-score_partition ci-early-selenge_idx
 ci-early-score_partition: $(P_EARLY_INPUTS)
-	@$(call early_run,score_partition,$(P_DIR)/6_place.def)
+	@$(call early_run,$(P_CONFIG),$(P_DIR)/6_place.def)
 
 ci-early-selenge_idx: $(T_EARLY_INPUTS)
-	@$(call early_run,selenge_idx,$(T_DIR)/1_synth.v)
+	@$(call early_run,$(T_CONFIG),$(T_DIR)/1_synth.v)
 
 # Both levels run, whichever fails first
 ci-early: $(P_EARLY_INPUTS) $(T_EARLY_INPUTS)
 	@failed=""; \
-	$(call early_run,score_partition,$(P_DIR)/6_place.def) || failed="$$failed score_partition"; \
-	$(call early_run,selenge_idx,$(T_DIR)/1_synth.v) || failed="$$failed selenge_idx"; \
+	$(call early_run,$(P_CONFIG),$(P_DIR)/6_place.def) || failed="$$failed $(P_CONFIG)"; \
+	$(call early_run,$(T_CONFIG),$(T_DIR)/1_synth.v) || failed="$$failed $(T_CONFIG)"; \
 	if [ -n "$$failed" ]; then echo "ci-early: failed for$$failed"; exit 1; fi; \
 	echo "ci-early: both levels PARTIAL, nothing failed"
 
@@ -745,14 +776,36 @@ signoff_whole = ( echo "sign-off: $(1), whole run"; status=0; \
 .PHONY: signoff signoff-score_partition signoff-selenge_idx
 signoff-score_partition: $(P_DIR)/10_final.gds views-score_partition handoff
 	@mkdir -p $(CHECK_DIR)
-	@$(call signoff_whole,score_partition)
+	@$(call signoff_whole,$(P_CONFIG))
 
-signoff-selenge_idx: signoff-score_partition $(T_DIR)/10_final.gds
+signoff-selenge_idx: signoff-score_partition $(T_DIR)/10_final.gds $(T_TIMING)
 	@mkdir -p $(CHECK_DIR)
-	@$(call signoff_whole,selenge_idx)
+	@$(call signoff_whole,$(T_CONFIG))
 
-signoff: signoff-selenge_idx_eco1
+# Release 1.2: both levels, then every own check, with releases 1.0 and 1.1
+# rebuilt from the same checkout against their checksums. RELEASE=1.0 gives
+# the sign-off of release 1.1.
+ifeq ($(RELEASE),1.2)
+signoff: signoff-selenge_idx
 	@$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) -k own-checks-release
+else
+signoff: signoff-selenge_idx_eco1
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) RELEASE=1.0 -k own-checks-release
+endif
+
+# The own checks of release 1.2 on its routed levels and the patched RTL, the
+# hand-off's, the breakdown of both levels from the sign-off runs, and the
+# files of releases 1.0 and 1.1 rebuilt from this checkout
+ifeq ($(RELEASE),1.2)
+.PHONY: own-checks-release check-releases
+own-checks-release: $(E_SRC)/.patched
+	@$(MAKE) --no-print-directory -k BUILD=$(BUILD) THREADS=$(THREADS) \
+		RESET_X_RTL="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(E_SRC)/selenge_idx.json)" \
+		own-checks breakdown check-releases
+
+check-releases:
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) RELEASE=1.0 check-release-1.0 check-release-1.1
+endif
 
 include make/unit.mk
 

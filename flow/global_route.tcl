@@ -21,6 +21,13 @@ repair_limits {estimate_parasitics -global_routing}
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
 repair_hold [setting HOLD_MARGIN]
 
+# Cells on paths with slack beyond the setup margin are made smaller, for
+# power, where POWER_RECOVERY gives the share of such paths in percent
+if {[setting POWER_RECOVERY] > 0} {
+    repair_timing -recover_power [setting POWER_RECOVERY] -setup_margin [setting SETUP_MARGIN]
+    repair_hold [setting HOLD_MARGIN]
+}
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

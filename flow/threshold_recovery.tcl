@@ -5,7 +5,9 @@ source [file join [file dirname [info script]] common.tcl]
 
 # Setup at SS alone, as sign-off reads it. A swap to LVT only slows a data
 # cell, so hold at FF can only gain; the timing stage after reads it.
-open_routed_corner 9_route ss
+set start [setting RECOVERY_START]
+set stage [setting RECOVERY_STAGE]
+open_routed_corner $start ss
 
 # The LVT and SLVT layouts differ only in their implant layers, so a swap
 # needs no new placement or routing. Clock tree cells have no data slack and
@@ -92,12 +94,12 @@ puts [format "threshold recovery: SLVT %d of %d logic cells before (%.1f%%), %d 
     $slvt_before $logic_cells [expr {100.0 * $slvt_before / $logic_cells}] \
     $slvt_after [expr {100.0 * $slvt_after / $logic_cells}]]
 
-save_stage 9_threshold
-write_def [stage_file 9_threshold.def]
-write_verilog [stage_file 9_threshold.v]
-file copy -force [stage_file 9_route.spef] [stage_file 9_threshold.spef]
-file mtime [stage_file 9_threshold.spef] [clock seconds]
-puts [format "9_threshold at SS: worst setup slack %.1f ps, worst hold slack %.1f ps" \
+save_stage $stage
+write_def [stage_file $stage.def]
+write_verilog [stage_file $stage.v]
+file copy -force [stage_file $start.spef] [stage_file $stage.spef]
+file mtime [stage_file $stage.spef] [clock seconds]
+puts [format "$stage at SS: worst setup slack %.1f ps, worst hold slack %.1f ps" \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
-    > [stage_file reports/9_threshold.limits.rpt]
+    > [stage_file reports/$stage.limits.rpt]

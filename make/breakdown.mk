@@ -3,22 +3,29 @@
 # ============================================================================
 
 # Each level is named by its stage folder, its routed stage there and the
-# sign-off run that judged that stage; the defaults are release 1.1's. A
-# later release points these at its own folders, for example
-#   make breakdown BREAKDOWN_PARTITION_DIR=build/flow/score_partition_r12
+# sign-off run that judged that stage: by default the release's (RELEASE),
+# release 1.1's with RELEASE=1.0. Other folders can be named, for example
+#   make breakdown BREAKDOWN_TOP_DIR=build/flow/selenge_idx_r12
 # The stage's files are inputs here and never built, so a stage folder
 # without make rules serves as well.
-BREAKDOWN_OUT ?= $(BUILD)/breakdown
+BREAKDOWN_OUT ?= $(BUILD)/breakdown$(LAYOUT_SUFFIX)
 
 BREAKDOWN_PARTITION_DIR     ?= $(P_DIR)
 BREAKDOWN_PARTITION_STAGE   ?= 9_route
-BREAKDOWN_PARTITION_SIGNOFF ?= $(CHECK_DIR)/score_partition
-BREAKDOWN_PARTITION_CONFIG  ?= signoff/score_partition.toml
+BREAKDOWN_PARTITION_SIGNOFF ?= $(CHECK_DIR)/$(P_CONFIG)
+BREAKDOWN_PARTITION_CONFIG  ?= signoff/$(P_CONFIG).toml
 
+ifeq ($(RELEASE),1.2)
+BREAKDOWN_TOP_DIR     ?= $(T_DIR)
+BREAKDOWN_TOP_STAGE   ?= 9_threshold
+BREAKDOWN_TOP_SIGNOFF ?= $(CHECK_DIR)/$(T_CONFIG)
+BREAKDOWN_TOP_CONFIG  ?= signoff/$(T_CONFIG).toml
+else
 BREAKDOWN_TOP_DIR     ?= $(E_DIR)
 BREAKDOWN_TOP_STAGE   ?= 11_eco
 BREAKDOWN_TOP_SIGNOFF ?= $(CHECK_DIR)/selenge_idx_eco1
 BREAKDOWN_TOP_CONFIG  ?= signoff/selenge_idx_eco1.toml
+endif
 
 # Rebuffer cells already present after global placement are its repeaters;
 # later ones come from setup repair. The ECO's folder holds no placement, so

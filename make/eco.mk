@@ -93,6 +93,15 @@ check-release-1.0: $(T_DIR)/10_final.gds $(T_DIR)/9_threshold.def $(P_DIR)/10_fi
 	@cd $(BUILD)/flow && sha256sum --check --strict $(CURDIR)/eco/release_1.0.sha256 | sed 's/^/    /'
 	@echo "PASS check-release-1.0: every file equals release 1.0's"
 
+# The files of release 1.1, the ECO's top with its views, rebuilt from the
+# same sources, against the checksums of its release run's build
+# (eco/release_1.1.sha256, written by sha256sum in that build's flow folder)
+.PHONY: check-release-1.1
+check-release-1.1: $(E_DIR)/12_final.gds $(E_DIR)/11_eco.def $(E_DIR)/11_eco.v views-selenge_idx
+	@echo "check: release 1.1's top rebuilt byte for byte"
+	@cd $(BUILD)/flow && sha256sum --check --strict $(CURDIR)/eco/release_1.1.sha256 | sed 's/^/    /'
+	@echo "PASS check-release-1.1: every file equals release 1.1's"
+
 # ---------------------------------------------------------------- Own checks of the ECO's top
 
 # The project's own checks of the routed top, run on the ECO's layout and
@@ -121,7 +130,9 @@ signoff-selenge_idx_eco1: signoff-score_partition $(E_DIR)/12_final.gds $(E_TIMI
 	@mkdir -p $(CHECK_DIR)
 	@$(call signoff_whole,selenge_idx_eco1)
 
+ifeq ($(RELEASE),1.0)
 own-checks-release: own-checks-eco1 handoff-withdrawn readback-score_partition readback-selenge_idx check-release-1.0
+endif
 
 # ---------------------------------------------------------------- CI
 

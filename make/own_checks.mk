@@ -2,7 +2,7 @@
 # The project's own checks of the routed levels
 # ============================================================================
 
-OWN_DIR  := $(BUILD)/own_checks
+OWN_DIR  := $(BUILD)/own_checks$(LAYOUT_SUFFIX)
 KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODEL := tests/scan/key_macro_stub.sv
 
@@ -223,6 +223,12 @@ TARGETS_PARTITION_DEF ?= $(P_DIR)/9_route.def
 TARGETS_FLOORPLAN_REPORT ?= $(P_DIR)/reports/2_floorplan.utilization.rpt
 TARGETS_STAGE_DIRS ?= $(P_DIR) $(T_DIR)
 
+# Release 1.2's goal of at most 1,000 hold buffers in each level, from the
+# breakdown of release 1.1 (1,540 a partition, 1,705 at the top)
+ifeq ($(RELEASE),1.2)
+TARGETS_GOALS := --hold-buffers-most 1000
+endif
+
 .PHONY: targets-check
 targets-check: scripts/check_targets.py $(P_DIR)/2_floorplan.odb $(P_DIR)/9_route.def $(P_ROUTED_V) \
 		$(TARGETS_TOP_DEF) $(T_ROUTED_V)
@@ -233,7 +239,7 @@ targets-check: scripts/check_targets.py $(P_DIR)/2_floorplan.odb $(P_DIR)/9_rout
 		--partition-floorplan $(TARGETS_FLOORPLAN_REPORT) \
 		--top-def $(TARGETS_TOP_DEF) --top-netlist $(T_ROUTED_V) \
 		--tech-lef $(firstword $(LEF_FILES)) --lefs $(wordlist 2,$(words $(LEF_FILES)),$(LEF_FILES)) \
-		--stage-dirs $(TARGETS_STAGE_DIRS) > $(TARGETS_DIR)/targets.log 2>&1 || status=$$?; \
+		--stage-dirs $(TARGETS_STAGE_DIRS) $(TARGETS_GOALS) > $(TARGETS_DIR)/targets.log 2>&1 || status=$$?; \
 	grep -E "^(PASS|FAIL) " $(TARGETS_DIR)/targets.log || true; \
 	if [ $$status -ne 0 ] || ! grep -qE "^PASS check_targets:" $(TARGETS_DIR)/targets.log; then \
 		grep -vE "^(PASS|FAIL) " $(TARGETS_DIR)/targets.log | tail -2; echo "FAIL targets_check: exit $$status (see $(TARGETS_DIR)/targets.log)"; exit 1; fi
@@ -267,12 +273,14 @@ test-targets-check: scripts/check_targets.py $(T_DIR)/9_threshold.def $(P_DIR)/9
 	@! $(MAKE) --no-print-directory targets-check BUILD=$(BUILD) TARGETS_DIR=$(TARGETS_TEST_DIR) \
 		TARGETS_TOP_DEF=$(TARGETS_TEST_DIR)/west_pin_east.def TARGETS_PARTITION_DEF=$(TARGETS_SPOILED)/9_route.def \
 		TARGETS_FLOORPLAN_REPORT=$(TARGETS_SPOILED)/2_floorplan.utilization.rpt \
-		TARGETS_STAGE_DIRS="$(TARGETS_SPOILED) $(T_DIR)" > $(TARGETS_TEST_DIR)/spoiled.log 2>&1 || \
+		TARGETS_STAGE_DIRS="$(TARGETS_SPOILED) $(T_DIR)" TARGETS_GOALS="--hold-buffers-most 10" \
+		> $(TARGETS_TEST_DIR)/spoiled.log 2>&1 || \
 		{ echo "FAIL test-targets-check: the check passed on spoiled layouts"; exit 1; }
-	@for item in pin_sides signal_layers/score_partition withdrawn_macro partition_utilization; do \
+	@for item in pin_sides signal_layers/score_partition withdrawn_macro partition_utilization \
+			hold_buffers/score_partition hold_buffers/selenge_idx; do \
 		grep -E "^FAIL $$item:" $(TARGETS_TEST_DIR)/spoiled.log || \
 		{ echo "FAIL test-targets-check: $$item did not fail (see $(TARGETS_TEST_DIR)/spoiled.log)"; exit 1; }; done
-	@echo "PASS test-targets-check: a west pin on the east edge, an M7 wire in the partition, the withdrawn macro and an overfull floorplan fail"
+	@echo "PASS test-targets-check: a west pin on the east edge, an M7 wire in the partition, the withdrawn macro, an overfull floorplan and a bound of 10 hold buffers fail"
 
 test-own-checks: test-targets-check
 

@@ -21,6 +21,7 @@ KINDS = [
     ("gate_copies", "clock gate copies by area", "gates"),
     ("clock_buffers", "clock tree buffers", "clock"),
     ("clock_taps", "clock taps on the spine", "clock"),
+    ("clock_align", "buffers before the partitions' clock pins", "clock"),
     ("hold", "hold buffers", "hold"),
     ("placement_repeaters", "repeaters from global placement", "repair"),
     ("repeaters", "repeaters from later repair", "repair"),
@@ -62,6 +63,7 @@ SHORT = {"clock": "clock", "gates": "gates", "registers": "regs", "logic": "logi
 LAYOUT_NAMES = [
     (re.compile(r"clkbuf_.+|clkload\d+"), "clock_buffers"),
     (re.compile(r"clock_tap_\w+"), "clock_taps"),
+    (re.compile(r"u_partition_\d_clock_align\d*"), "clock_align"),
     (re.compile(r"hold\d+"), "hold"),
     (re.compile(r"(input|output)\d+"), "ports"),
     (re.compile(r"(load_slew|max_length)\d+"), "repeaters"),

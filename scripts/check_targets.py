@@ -404,6 +404,12 @@ def withdrawn_macro(stage_dirs):
             f"no {WITHDRAWN_MACRO} in {read} netlists and DEFs of both levels")
 
 
+def hold_buffers(level, layout, most):
+    """The job's bound on the hold buffers that repair left in a routed level."""
+    count = sum(1 for name, _, _ in layout.components() if name.startswith("hold"))
+    verdict(f"hold_buffers/{level}", count <= most, f"{count} hold buffers (at most {most})")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--partition-def", required=True)
@@ -414,6 +420,7 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--stage-dirs", nargs="+", required=True)
+    parser.add_argument("--hold-buffers-most", type=int, help="bound on each level's hold buffers")
     args = parser.parse_args()
 
     partition = Def(args.partition_def)
@@ -432,6 +439,9 @@ def main():
     top_vias = layers("selenge_idx", top, args.tech_lef, TOP_SIGNAL_TOP)
     supply_only("selenge_idx", top, top_vias)
     withdrawn_macro(args.stage_dirs)
+    if args.hold_buffers_most is not None:
+        hold_buffers("score_partition", partition, args.hold_buffers_most)
+        hold_buffers("selenge_idx", top, args.hold_buffers_most)
 
     print(f"{'FAIL' if failures else 'PASS'} check_targets: {failures} items failed")
     return 1 if failures else 0

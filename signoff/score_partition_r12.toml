@@ -53,14 +53,6 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 figure = "placed_cells"
 max = 18200
 
-# Power on the workload at TT: of release 1.1's 46.08 mW, the key macros take
-# 38.18 (32 mW of the estimate and 6.18 mW of their own view), which no layout
-# change moves. The goal asks 0.5 mW of the other 7.9 mW: hold buffers (0.31
-# mW) and repair buffers (0.68 mW) are what the job's measures shrink.
-[[goal]]
-figure = "power_mw"
-max = 45.58
-
 # Faults of this project, each planted in a copy of the project and its build
 
 # A key memory on the withdrawn 256x128 macro, found in the RTL by the

@@ -1,6 +1,6 @@
-# The partitions' clock pins of the routed top set against its own
-# registers at SS on the extracted wires, with a buffer before each pin that
-# arrives early, and those nets routed again
+# The partitions' clock pins of the routed top set against the registers at
+# the far end of their boundary wires, at SS on the extracted wires, with a
+# buffer before each pin that arrives early, and those nets routed again
 
 source [file join [file dirname [info script]] .. common.tcl]
 
@@ -9,10 +9,9 @@ source [file join [file dirname [info script]] .. common.tcl]
 # arrival, run about half the view's spread (15 ps at SS) ahead of the top's
 # registers, and the columns differ by the load on their taps. A partition
 # whose pin plus the view's latency is more than CLOCK_ALIGN_BAND ahead of
-# the mean arrival at the top's registers, which the boundary wires' budgets
-# count from, gets a buffer at its pin of whichever CLOCK_ALIGN_CELLS comes
-# nearest. Only the extracted wires show the offset: on the tree's estimates
-# the partitions seemed 18 to 28 ps late.
+# the middle of its boundary registers' arrivals gets a buffer at its pin of
+# whichever CLOCK_ALIGN_CELLS comes nearest. Only the extracted wires show
+# the offset: on the tree's estimates the partitions seemed 18 to 28 ps late.
 set start [setting ALIGN_START]
 set stage [setting ALIGN_STAGE]
 
@@ -57,14 +56,28 @@ proc partition_latency {pin} {
     return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise] + $early + $late) / 2}]
 }
 
-proc register_mean {} {
-    set times {}
-    foreach pin [all_registers -clock_pins -edge_triggered -rise_clock core_clk] {
+proc arrival {pin} {
+    return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+}
+
+# The top's registers at the far end of a partition's boundary wires: those
+# that launch to its query, reset and refill pins and those that capture
+# from its score pins, as the port clock check pairs them
+proc boundary_registers {partition} {
+    set inputs [get_pins [lmap pattern {query_* core_rst_n refill_*} {string cat $partition/ $pattern}]]
+    set pins [concat [get_fanin -to $inputs -startpoints_only -flat] \
+        [get_fanout -from [get_pins $partition/score_*] -endpoints_only -flat]]
+    set clocks {}
+    foreach pin $pins {
+        if {[get_property $pin is_port]} continue
         set cell [get_cells -of_objects $pin]
-        if {[get_property $cell is_memory] || [get_property $cell ref_name] eq "score_partition"} continue
-        lappend times [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+        if {![string match SDFH* [get_property $cell ref_name]]} continue
+        dict set clocks [get_full_name $cell] [get_pins [get_full_name $cell]/CLK]
     }
-    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {![dict size $clocks]} {
+        error "clock align: no top register at the boundary of $partition"
+    }
+    return [dict values $clocks]
 }
 
 set view [lsearch -inline [setting LIB_FILES] *score_partition_*.lib]
@@ -90,39 +103,70 @@ global_route -start_incremental
 
 # ---------------------------------------------------------------- Buffers
 
+# Each partition's target is the middle of its boundary registers' arrivals,
+# which leaves the most of the boundary budget to either side
 set band [setting CLOCK_ALIGN_BAND]
-set target [register_mean]
-puts $report [format "mean arrival at the top's registers %.1f ps" $target]
 set touched {}
 set buffers 0
 foreach pin [get_pins u_partition_*/core_clk] {
     set name [get_full_name $pin]
-    set before [partition_latency $pin]
-    set short [expr {$target - $before}]
-    if {$short <= $band} {
-        puts $report [format "%-24s %+6.1f ps, left as it is" $name [expr {-$short}]]
+    set partition [get_full_name [get_cells -of_objects $pin]]
+    set times [lmap clock [boundary_registers $partition] {arrival $clock}]
+    set target [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+    set short [expr {$target - [partition_latency $pin]}]
+    puts -nonewline $report [format "%-24s %4d registers %.1f to %.1f ps, %+6.1f ps from their middle" $name \
+        [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {-$short}]]
+
+    # A buffer that an earlier pass put here is sized again; a new one is
+    # kept only where it comes nearer than none
+    set iterm [$block findITerm $name]
+    set driver [[$iterm getNet] getFirstOutput]
+    set buffer ""
+    if {$driver ne "NULL" && [string match ${partition}_clock_align* [[$driver getInst] getName]]} {
+        set buffer [get_cells [[$driver getInst] getName]]
+    }
+    if {abs($short) <= $band || ($buffer eq "" && $short < 0)} {
+        puts $report ", left as it is"
         continue
     }
-    set partition [get_full_name [get_cells -of_objects $pin]]
-    set xy [lmap dbu [lrange [[$block findITerm $name] getAvgXY] 1 2] {microns $dbu}]
-    set buffer [insert_buffer -buffer_cell [lindex [setting CLOCK_ALIGN_CELLS] 0] -load_pins $pin \
-        -location $xy -buffer_name ${partition}_clock_align -net_name ${partition}_clock_align]
     set best {}
+    if {$buffer eq ""} {
+        set clock_net [$iterm getNet]
+        set xy [lmap dbu [lrange [$iterm getAvgXY] 1 2] {microns $dbu}]
+        set buffer [insert_buffer -buffer_cell [lindex [setting CLOCK_ALIGN_CELLS] 0] -load_pins $pin \
+            -location $xy -buffer_name ${partition}_clock_align -net_name ${partition}_clock_align]
+        set best [list none [expr {abs($short)}]]
+    } else {
+        set clock_net ""
+        set best [list [get_property $buffer ref_name] [expr {abs($short)}]]
+    }
+    set previous [lindex $best 0]
     foreach cell [setting CLOCK_ALIGN_CELLS] {
         replace_cell $buffer $cell
         set miss [expr {abs($target - [partition_latency $pin])}]
-        if {$best eq {} || $miss < [lindex $best 1]} {
+        if {$miss < [lindex $best 1]} {
             set best [list $cell $miss]
         }
     }
+    set inst [$block findInst [get_full_name $buffer]]
+    if {[lindex $best 0] eq "none"} {
+        set buffer_net [[$inst findITerm Y] getNet]
+        $iterm disconnect
+        $iterm connect $clock_net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $buffer_net
+        puts $report ", left as it is: no buffer comes nearer"
+        continue
+    }
     replace_cell $buffer [lindex $best 0]
+    puts $report [format ", with %s %+6.1f ps" [lindex $best 0] [expr {[partition_latency $pin] - $target}]]
+    if {[lindex $best 0] eq $previous} {
+        continue
+    }
     incr buffers
-    set after [partition_latency $pin]
-    puts $report [format "%-24s %+6.1f ps, with %s %+6.1f ps" $name [expr {-$short}] [lindex $best 0] \
-        [expr {$after - $target}]]
-    foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
-        if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
-            lappend touched [[$iterm getNet] getName]
+    foreach buffer_iterm [$inst getITerms] {
+        if {[$buffer_iterm getNet] ne "NULL" && ![$buffer_iterm isSpecial]} {
+            lappend touched [[$buffer_iterm getNet] getName]
         }
     }
 }
@@ -152,7 +196,7 @@ foreach name [lsort -unique $touched] {
         odb::dbWire_destroy $wire
     }
 }
-puts [format "clock_align: %d buffers, %d nets routed again" $buffers [llength [lsort -unique $touched]]]
+puts [format "clock_align: %d buffers placed or sized, %d nets routed again" $buffers [llength [lsort -unique $touched]]]
 
 lassign [split [setting ROUTING_LAYERS] -] bottom_layer top_layer
 detailed_route -output_drc [stage_file reports/$stage.drc.rpt] \

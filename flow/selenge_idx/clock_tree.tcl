@@ -250,8 +250,9 @@ proc is_flop {inst} {
     return [string match SDFH* [[$inst getMaster] getName]]
 }
 
+# Repair may repeat a scan wire with a pair of inverters as well as a buffer
 proc is_buffer {inst} {
-    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
 
 # Scan inputs on a net, through buffers only
