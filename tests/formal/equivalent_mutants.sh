@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Proofs that survivors of the sign-off mutant draws change no output of the
-# partition. Each mutant is made by sed on a copy of partition_control and
-# proved equal to the real module at its outputs, in every cycle, by a miter
-# and a model checker. A control that does change an output must fail.
+# partition or the top. Each mutant is made by sed on a copy of
+# partition_control or topk_merger and proved equal to the real module at its
+# outputs, in every cycle, by a miter and a model checker. A control that does
+# change an output must fail.
 set -u
 
 root=$(pwd)
@@ -94,6 +95,83 @@ for start in zeros free_phase; do
 done
 prove active_clear_early zeros PASS address_with_request
 prove active_clear_early zeros FAIL all
+
+# Copy of topk_merger under another name, changed by one sed expression
+merger_copy() {
+    local name=$1 expression=$2
+    sed -e "s/^module topk_merger (/module $name (/" -e "$expression" "$root/rtl/topk_merger.sv" >"$work/$name.sv"
+    if cmp -s <(sed -e "s/^module $name (/module topk_merger (/" "$work/$name.sv") "$root/rtl/topk_merger.sv"; then
+        echo "FAIL $name: the expression changed nothing"
+        failures=$((failures + 1))
+    fi
+}
+
+# Lower entry 11 (i = 3) takes its valid bit through an index with one bit
+# inverted (mask 2 for bit 1, entry 9, as in the top's draw; mask 8 for bit 3,
+# entry 3, which is in the upper half)
+lower_valid_read() {
+    echo "163s/buffer_valid\[8+i\]/buffer_valid[(8 + i) ^ ((i == 3) ? $1 : 0)]/"
+}
+
+merger_copy merger_valid_bit1_inverted "$(lower_valid_read 2)"
+merger_copy merger_valid_bit3_inverted "$(lower_valid_read 8)"
+
+# prove_merger MUTANT EXPECTED: every register starts at 0 and every input is
+# free in every cycle, scan_en and core_reset included. The merger's registers
+# sit behind clock gates, and PDR on the multiclock model had no verdict after
+# 10 minutes even for the control. So the gates of the cell model are turned
+# into register enables, and the one-clock model goes to ABC's dprove.
+prove_merger() {
+    local mutant=$1 expected=$2
+    local job="${mutant}_zeros_all"
+    cat >"$work/$job.ys" <<YS
+read_slang -D MUTANT=$mutant --top topk_merger_miter $root/tests/formal/icg_cell.sv $root/rtl/clock_gate.sv $root/rtl/topk_merger.sv $mutant.sv $root/tests/formal/topk_merger_miter.sv
+prep -top topk_merger_miter
+flatten
+memory_map
+
+# Every register on core_clk, the gated ones with an enable
+formalff -declockgate
+opt_clean
+select -assert-none t:\$dlatch
+select -assert-min 100 t:\$*ff*
+select -assert-none t:\$*ff* w:core_clk %co:+[CLK] t:\$*ff* %i %d
+
+# Zero start, asserts as the model's outputs
+setundef -zero -init
+chformal -lower
+formalff -clk2ff
+dffunmap
+techmap
+opt -fast
+aigmap
+opt_clean
+write_aiger -zinit $job.aig
+YS
+    (cd "$work" && timeout 300 yosys -q -l "$job.yosys.log" "$job.ys" &&
+        timeout 300 yosys-abc -c "read_aiger $job.aig; print_stats; dprove") >"$work/$job.log" 2>&1
+    local log="$work/$job.log"
+    local verdict=""
+
+    # Both asserts must reach the model as its two outputs, and a
+    # counterexample must replay
+    if grep -Eq 'i/o = +254/ +2 ' "$log" && ! grep -q 'verification has FAILED' "$log"; then
+        if grep -q '^Networks are equivalent\.' "$log"; then
+            verdict=PASS
+        elif grep -q '^Networks are NOT EQUIVALENT' "$log"; then
+            verdict=FAIL
+        fi
+    fi
+    if [ "$verdict" = "$expected" ]; then
+        echo "pass $job: $verdict as expected"
+    else
+        echo "FAIL $job: ${verdict:-no verdict}, expected $expected (see $log)"
+        failures=$((failures + 1))
+    fi
+}
+
+prove_merger merger_valid_bit1_inverted PASS
+prove_merger merger_valid_bit3_inverted FAIL
 
 if [ $failures -ne 0 ]; then
     echo "$failures mutant proofs failed"
