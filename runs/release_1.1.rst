@@ -79,6 +79,29 @@ eight. It may be invisible at the ports if those eight bits are always equal whe
 them, but that was not examined, and no test or proof was written for it. Why one run keeps a
 mutant that another run of the same draw did not is not known.
 
+Survivor 8 was examined after the release. In the run's ``mutated.v`` the read address of
+``buffer_valid`` for lower key 3 becomes ``{2'h2, 1'h1 ^ _07441_[8], 1'h1}``, so with mutant 8 on,
+buffer entry 11 enters the split with its own data and the valid bit of entry 9. No output of the
+merger can change. Every batch key has a valid bit of 1, so the split keeps eight valid keys, and
+the merge adds the upper eight, whose valid bits the first batch of a pass masks. The buffer
+therefore holds 0, 8 or 16 valid entries, best first, and the valid bits of entries 8 to 15 are
+always equal. No bench can kill the mutant (the datapath, top control and vectors unit runs pass on
+a scratch copy with it), and ``make prove-mutants`` now proves it equal: a miter of the real and the
+mutated ``topk_merger`` (``tests/formal/equivalent_mutants.sh``) compares ``list_valid`` and
+``list_entries`` in every cycle from a zero start, with every input free, ``scan_en`` and
+``core_reset`` included. A control that gives entry 11 the valid bit of entry 3 must fail, and fails
+24 cycles in. The whole target took 22 s at commit 3a7def0::
+
+    pass merger_valid_bit1_inverted_zeros_all: PASS as expected
+    pass merger_valid_bit3_inverted_zeros_all: FAIL as expected
+    all mutant proofs gave their expected verdicts
+
+The merger's registers sit behind clock gates, so the proof reads its own model of the gate cell,
+turns each gate into a register enable and checks a model with one clock. A start from any other
+state was not proved, and before the first reset the outputs are unknown anyway (Selenge-IDX
+interface, Resets). Sign-off's count stays at 27 of 30, because its check runs only the slice
+bench.
+
 Own checks
 ==========
 
@@ -134,7 +157,7 @@ Not run
 
 The release run ran on one machine only. Sign-off's gate-level bench, coverage and mutants of the
 ECO ran in both whole runs, but the ECO bench's own record holds the longer checks of the change
-(run record of the ECO 1 bench). The top's mutant survivor 8 was not examined. The second DRC draw
-ran on the first attempt's GDS, which is byte for byte the release run's, and no third draw was
-run. CI (29 minutes on a clean checkout of f9cc610 with an empty home folder) ran sign-off's bench,
-coverage and mutants on the ECO's top, but no ``--early`` run of it.
+(run record of the ECO 1 bench). The top's mutant survivor 8 was examined only after the run (see
+Figures). The second DRC draw ran on the first attempt's GDS, which is byte for byte the release
+run's, and no third draw was run. CI (29 minutes on a clean checkout of f9cc610 with an empty home
+folder) ran sign-off's bench, coverage and mutants on the ECO's top, but no ``--early`` run of it.
