@@ -179,7 +179,9 @@ test-withdrawn-check: handoff scripts/check_withdrawn.py tests/flow/plant_withdr
 
 # Each level's view in a wrapper that puts a register on every port, its
 # clock edge at the level's port budget, timed once with the view and once
-# with the routed netlist and SPEF in its place. Every port's setup and hold
+# with the routed netlist and SPEF in its place. The SPEF is written again at
+# the wrapper's level, so that every port net reaches the wrapper's register
+# with its resistance and capacitance. Every port's setup and hold
 # arc, or clock to output, must agree within the bound that
 # scripts/view_readback.py states and the integration notes derive. Each
 # corner is read back in a session of its own, with its own cell libraries
@@ -192,6 +194,9 @@ READBACK_T_VIEW  ?= $(H_T)/selenge_idx_ss.lib
 READBACK_LIBS_ss := $(SLOW_LIBS)
 READBACK_LIBS_tt := $(TYPICAL_LIBS)
 READBACK_LIBS_ff := $(FAST_LIBS)
+# Both sessions run in the router's timer. READBACK_CMD="sta -no_splash -exit"
+# reads the same files back in OpenSTA.
+READBACK_CMD     ?= $(PNR_CMD)
 
 # Level, case, view, its SDC, netlist, SPEF, the layout's libraries, the
 # value scan_en is held at
@@ -200,12 +205,13 @@ define readback_run
 	@echo "check: the $(1) view read back against its layout ($(2))"
 	@$(PYTHON_EXE) scripts/view_readback.py wrapper --level $(1) --view $(3) --sdc $(4) --held scan_en \
 		--held-value $(8) --verilog $(READBACK_DIR)/$(1)/$(2)/wrapper.v --ports $(READBACK_DIR)/$(1)/$(2)/ports.txt \
-		--constraints $(READBACK_DIR)/$(1)/$(2)/wrapper.sdc
+		--constraints $(READBACK_DIR)/$(1)/$(2)/wrapper.sdc --spef $(6) --layout-spef $(READBACK_DIR)/$(1)/$(2)/wrapper.spef
 	@for side in view layout; do \
-		READBACK_SIDE=$$side LIB_FILES="$(7)" VIEW_LIB=$(3) BLOCK_NETLIST=$(5) BLOCK_SPEF=$(6) \
+		READBACK_SIDE=$$side LIB_FILES="$(7)" VIEW_LIB=$(3) BLOCK_NETLIST=$(5) \
 		WRAPPER=$(READBACK_DIR)/$(1)/$(2)/wrapper.v WRAPPER_SDC=$(READBACK_DIR)/$(1)/$(2)/wrapper.sdc \
+		WRAPPER_SPEF=$(READBACK_DIR)/$(1)/$(2)/wrapper.spef \
 		PORT_TABLE=$(READBACK_DIR)/$(1)/$(2)/ports.txt READBACK_REPORT=$(READBACK_DIR)/$(1)/$(2)/$$side.txt \
-		$(PNR_CMD) scripts/view_readback.tcl > $(READBACK_DIR)/$(1)/$(2)/$$side.log 2>&1 \
+		$(READBACK_CMD) scripts/view_readback.tcl > $(READBACK_DIR)/$(1)/$(2)/$$side.log 2>&1 \
 		|| { tail -3 $(READBACK_DIR)/$(1)/$(2)/$$side.log; echo "FAIL readback/$(1)/$(2): the $$side session stopped"; exit 1; }; done
 	@$(PYTHON_EXE) scripts/view_readback.py compare --level $(1) --case $(2) --ports $(READBACK_DIR)/$(1)/$(2)/ports.txt \
 		--view-timing $(READBACK_DIR)/$(1)/$(2)/view.txt --layout-timing $(READBACK_DIR)/$(1)/$(2)/layout.txt \
@@ -236,11 +242,24 @@ readback-selenge_idx: $(addprefix readback-selenge_idx-,$(READBACK_CASES))
 
 # A copy of each SS view whose clock-to-output delays of one output are 10%
 # late must fail that output's read-back at SS, and at the top a setup arc of
-# ahb_hsel 5% short (about 21 ps, the size of the earlier misses) that input's
+# ahb_hsel 5% short (about 21 ps, the size of the earlier misses) that input's.
+# A partition SPEF whose net of query_chunk[57] names a port that the view
+# does not have must stop the wrapper.
 READBACK_TEST_DIR := $(OWN_DIR)/tests/readback
 
-test-readback: $(READBACK_P_VIEW) $(READBACK_T_VIEW) tests/flow/spoil_arc.py
-	@mkdir -p $(READBACK_TEST_DIR)
+test-readback: $(READBACK_P_VIEW) $(READBACK_T_VIEW) $(H_P)/score_partition.spef $(H_P)/score_partition.func.sdc \
+		tests/flow/spoil_arc.py
+	@mkdir -p $(READBACK_TEST_DIR)/foreign
+	@sed 's/^\*P query_chunk\[57\] I/*P query_spare I/' $(H_P)/score_partition.spef > $(READBACK_TEST_DIR)/foreign/score_partition.spef
+	@! cmp -s $(H_P)/score_partition.spef $(READBACK_TEST_DIR)/foreign/score_partition.spef
+	@! $(PYTHON_EXE) scripts/view_readback.py wrapper --level score_partition --view $(READBACK_P_VIEW) \
+		--sdc $(H_P)/score_partition.func.sdc --held scan_en --verilog $(READBACK_TEST_DIR)/foreign/wrapper.v \
+		--ports $(READBACK_TEST_DIR)/foreign/ports.txt --constraints $(READBACK_TEST_DIR)/foreign/wrapper.sdc \
+		--spef $(READBACK_TEST_DIR)/foreign/score_partition.spef --layout-spef $(READBACK_TEST_DIR)/foreign/wrapper.spef \
+		> $(READBACK_TEST_DIR)/foreign/wrapper.log 2>&1 || \
+		{ echo "FAIL test-readback: the wrapper took a SPEF with a port that the view lacks"; exit 1; }
+	@grep -q "port query_spare is not a port of the view" $(READBACK_TEST_DIR)/foreign/wrapper.log || \
+		{ echo "FAIL test-readback: the wrapper stopped for another reason (see $(READBACK_TEST_DIR)/foreign/wrapper.log)"; exit 1; }
 	@$(PYTHON) tests/flow/spoil_arc.py $(READBACK_P_VIEW) $(READBACK_TEST_DIR)/score_partition_ss.lib score_valid 1.1
 	@$(PYTHON) tests/flow/spoil_arc.py $(READBACK_T_VIEW) $(READBACK_TEST_DIR)/selenge_idx_late.lib east_valid 1.1
 	@$(PYTHON) tests/flow/spoil_arc.py $(READBACK_TEST_DIR)/selenge_idx_late.lib $(READBACK_TEST_DIR)/selenge_idx_ss.lib \
@@ -253,7 +272,7 @@ test-readback: $(READBACK_P_VIEW) $(READBACK_T_VIEW) tests/flow/spoil_arc.py
 			selenge_idx/ss/setup_input/ahb_hsel; do \
 		grep -E "^FAIL readback/$$item:" $(READBACK_TEST_DIR)/spoiled.log || \
 		{ echo "FAIL test-readback: $$item did not fail (see $(READBACK_TEST_DIR)/spoiled.log)"; exit 1; }; done
-	@echo "PASS test-readback: an output 10% late in either view, and an input's setup 5% short at the top, fail their read-back"
+	@echo "PASS test-readback: an output 10% late in either view, an input's setup 5% short at the top and a SPEF port that the view lacks fail their read-back"
 
 # ---------------------------------------------------------------- Both
 

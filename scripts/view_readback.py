@@ -114,11 +114,14 @@ def wrapper(args):
     seeds = []
     table = []
     edges = {}
+    joins = {}
     for name, pin in sorted(pins.items()):
         if name in clock_pins:
             net = name
+            joins[name] = (name, name, f"*P {name} I")
         elif name in held:
             net = "held"
+            joins[name] = (net, net, f"*P {net} I")
         else:
             kind = "launch" if pin["direction"] == "input" else "capture"
             related = sorted(pin["related"] - {name}) or [first_clock]
@@ -137,6 +140,8 @@ def wrapper(args):
                 edge = latency - budget[1]
             edges.setdefault((clock, round(edge, 3)), f"{clock}_edge_{len(edges)}")
             register_clock = edges[(clock, round(edge, 3))]
+            register_pin, role = ("QN", "O") if kind == "launch" else ("D", "I")
+            joins[name] = (net, f"{net}_reg:{register_pin}", f"*I {net}_reg:{register_pin} {role} *D {FLOP}")
             if kind == "launch":
                 # A D input of its own: registers on one clock that share a D
                 # net carry one signal to the timer, which then times the
@@ -198,6 +203,94 @@ def wrapper(args):
     Path(args.constraints).write_text("\n".join(constraints) + "\n")
     Path(args.ports).write_text("\n".join(table) + "\n")
     print(f"view_readback: {len(table)} ports of {args.level} between registers, {len(clock_pins)} clocks")
+    if args.spef:
+        wrapper_spef(args.spef, args.layout_spef, args.level, joins)
+
+
+# ---------------------------------------------------------------- Parasitics at the wrapper's level
+
+def wrapper_spef(source, target, level, joins):
+    """The level's SPEF as parasitics of the wrapper: every name inside the
+    level goes under u_block, and each port net becomes the wrapper's net,
+    with the port's node on the pin of the register that drives or captures
+    it. joins is {port: (wrapper net, node, *CONN line)}."""
+    header = {}
+    ports = []
+    in_ports = False
+    with open(source) as spef:
+        for line in spef:
+            if line.startswith("*D_NET"):
+                break
+            match = re.match(r"\*(DIVIDER|DELIMITER|BUS_DELIMITER)\s+(\S+)", line)
+            if match:
+                header[match.group(1)] = match.group(2)
+            if line.startswith("*"):
+                in_ports = line.startswith("*PORTS")
+            elif in_ports and line.strip():
+                ports.append(line.split()[0])
+    if header.get("DIVIDER") != "/" or header.get("DELIMITER") != ":" or header.get("BUS_DELIMITER") != "[]":
+        sys.exit(f"view_readback: {source} is not written with the divider /, delimiter : and bus []")
+    unknown = sorted(set(ports) - set(joins))
+    if not ports or unknown:
+        sys.exit(f"view_readback: {source} has ports that the view does not: {', '.join(unknown[:5]) or 'none at all'}")
+
+    def inside(token):
+        """A name of the net section seen from the wrapper."""
+        if token.startswith("*") or not token:
+            return token
+        if token in joins:
+            return joins[token][1]
+        if ":" in token:
+            net, node = token.rsplit(":", 1)
+            return f"{joins[net][0]}:{node}" if net in joins else f"u_block/{token}"
+        return token
+
+    section = None
+    nets = 0
+    with open(source) as spef, open(target, "w") as out:
+        for number, line in enumerate(spef, 1):
+            tokens = line.split()
+            keyword = re.match(r"\*([A-Z_]+)\b", line)
+            if keyword:
+                word = keyword.group(1)
+                if word in ("NAME_MAP", "PORTS", "D_NET"):
+                    section = word
+                elif word not in ("CONN", "CAP", "RES", "END", "P", "I", "C", "L", "D"):
+                    section = None
+            if line.startswith("*DESIGN "):
+                line = '*DESIGN "readback_wrapper"\n'
+            elif line.startswith("*PORTS"):
+                out.write(line)
+                for port in sorted({joins[port][0] for port in ports if joins[port][2].startswith("*P ")}):
+                    out.write(f"{port} I\n")
+                continue
+            elif section == "PORTS":
+                if not tokens:
+                    out.write(line)
+                continue
+            elif section == "NAME_MAP" and not keyword and tokens:
+                if len(tokens) != 2 or not re.match(r"\*\d+$", tokens[0]):
+                    sys.exit(f"view_readback: {source} line {number}: not a name map entry")
+                name = joins[tokens[1]][0] if tokens[1] in joins else f"u_block/{tokens[1]}"
+                line = f"{tokens[0]} {name}\n"
+            elif section == "D_NET" and tokens:
+                if tokens[0] == "*D_NET":
+                    nets += 1
+                    net = tokens[1]
+                    tokens[1] = net if net.startswith("*") else joins[net][0] if net in joins else f"u_block/{net}"
+                    line = " ".join(tokens) + "\n"
+                elif tokens[0] == "*P":
+                    if tokens[1] not in joins:
+                        sys.exit(f"view_readback: {source} line {number}: port {tokens[1]} is not a port of the view")
+                    line = joins[tokens[1]][2] + "\n"
+                else:
+                    joined = [inside(token) for token in tokens]
+                    if joined != tokens:
+                        line = " ".join(joined) + "\n"
+            out.write(line)
+    if not nets:
+        sys.exit(f"view_readback: {source} has no nets")
+    print(f"view_readback: {nets} nets of {level} written at the wrapper's level, {len(ports)} port nets joined")
 
 
 # ---------------------------------------------------------------- Comparison
@@ -293,6 +386,8 @@ def main():
     command.add_argument("--verilog", required=True)
     command.add_argument("--ports", required=True)
     command.add_argument("--constraints", required=True)
+    command.add_argument("--spef", help="the level's SPEF, to be written at the wrapper's level")
+    command.add_argument("--layout-spef", help="the SPEF of the wrapper with the layout in place")
     command.set_defaults(run=wrapper)
 
     command = commands.add_parser("compare", help="hold the view's port times to the layout's")
@@ -304,6 +399,8 @@ def main():
     command.set_defaults(run=compare)
 
     args = parser.parse_args()
+    if args.command == "wrapper" and bool(args.spef) != bool(args.layout_spef):
+        parser.error("--spef and --layout-spef go together")
     args.run(args)
 
 

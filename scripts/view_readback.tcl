@@ -19,8 +19,14 @@ if {$side eq "view"} {
     read_verilog [setting WRAPPER]
 }
 link_design readback_wrapper
+
+# The level's SPEF as written for the wrapper, whose port nets reach the
+# wrapper's registers. Read with -path onto the block instead, a port net
+# has no driver inside the level, and timers differ on what they do with
+# it: one lumps its capacitance onto the register's net, another leaves it
+# off, and the top's read-back then differed between them by up to 19 ps.
 if {$side eq "layout"} {
-    read_spef -path u_block [setting BLOCK_SPEF]
+    read_spef [setting WRAPPER_SPEF]
 }
 read_sdc [setting WRAPPER_SDC]
 
@@ -52,7 +58,10 @@ while {[gets $table line] >= 0} {
                 set launch [expr {$delay eq "max" ? max($rise, $fall) : min($rise, $fall)}]
                 set value [expr {$delay eq "max" ? $launch + $slack : $launch - $slack}]
             } else {
-                set value [get_property $end arrival]
+                # OpenSTA keeps the arrival on the path's last point
+                if {[catch {get_property $end arrival} value]} {
+                    set value [get_property [lindex [get_property $end points] end] arrival]
+                }
             }
             set value [format %.3f $value]
         }
