@@ -773,48 +773,53 @@ signal port, clocked by a clock of its own whose source latency sets its edge at
 the level's SDC in that mode (counted from the model's clock latency), and carries the SDC's
 clocks, uncertainty, derates and hold exceptions, with ``scan_en`` held at 0 or, in the shift
 mode, at 1. Every launching register has a D input of its own. The wrapper is timed twice, once
-with the model and once with the routed netlist and its SPEF in place of the model, and for every
-port we compare the latest and earliest time that the input register may switch, or the arrival at
-the output register. Outside the level the two sessions are the same, so the difference is the
-model's error. At the top the layout's session reads the partition's model of the same corner, as
-the top's model was written. ``make test-readback`` scales the clock-to-output delays of one output
-of each SS model by 1.1, and the read-back at SS then fails that output (by 43.4 ps in the
+with the model and once with the routed netlist in place of the model, and for every port we
+compare the latest and earliest time that the input register may switch, or the arrival at the
+output register. For the layout's session the level's SPEF is written again at the wrapper's level,
+so that each port net runs from the wrapper's register to the level's cells with its own
+resistance and capacitance. Outside the level the two sessions are the same, so the difference is
+the model's error. At the top the layout's session reads the partition's model of the same corner,
+as the top's model was written. ``make test-readback`` scales the clock-to-output delays of one
+output of each SS model by 1.1, and the read-back at SS then fails that output (by 40.8 ps in the
 partition and 64.8 ps at the top). It also scales the setup arcs of ``ahb_hsel`` in the top's SS
-model by 0.95, the size of the misses described below, and that input then fails by 21.0 ps.
+model by 0.95, the size of the misses described below, and that input then fails by 20.8 ps. A
+partition SPEF whose net of ``query_chunk[57]`` names a port that the model lacks stops the
+wrapper.
 
 A port passes when the two differ by at most 3 ps plus 2% of the arc. The 3 ps covers the wire
-between a pin and its first cell. The model times it with the SPEF's resistance, while the wrapper
-sees it as a load alone, since the level's SPEF joins it to the port and not to the register that
-drives it in the wrapper (the timer says so for every port net). The largest resistance times
-capacitance of a partition port net is 1.9 ps (``query_chunk[57]``, 519 ohm and 3.6 fF), and the
-first cell then sees a slower edge, which adds about half as much again. The 2% covers the model's
+between a pin and its first cell. The model shows it to the driver as a pin capacitance and times
+it from the pin with the SPEF's resistance, while in the layout's session the wrapper's register
+drives the wire itself, whose resistance hides part of the load from it. The largest resistance
+times capacitance of a port net is 1.9 ps in the partition (``query_chunk[57]``, 519 ohm and
+3.6 fF) and 3.6 ps at the top (``scan_in[20]``, 714 ohm and 5.1 fF), and the two ways of timing it
+differ by a fraction of that (0.54 and 0.38 ps at those ports at SS). The 2% covers the model's
 tables. Between the index points that our slews fall on (20 and 40 ps) the tables bend by well
 under 0.5% of the arc, the output tables are looked up at a load between two index points
 (0.17 and 2.9 fF) where the delay is close to straight, and the output's driver sees the wrapper's
 register in place of the 5 or 8 fF of the SDC, which its effective capacitance follows to about
 1%.
 
-On the partition and the top after ECO 1 in the release run of 1.1 the read-back gave, as the
-largest difference of an input (setup or hold) and of an output (clock to output):
+Run readback-sta-1 read back the hand-off of the release run of 1.1 (the partition and the top
+after ECO 1) with the wrapper of commit fcb9b9e, and gave as the largest difference of an input
+(setup or hold) and of an output (clock to output):
 
 =========  ======  ========  ======================================  ======================================
 Level      Case    Compared  Input                                   Output
 =========  ======  ========  ======================================  ======================================
-partition  SS      870       +2.54 ps, hold of ``refill_data[85]``   +3.74 ps, ``scan_out[0]`` (bound 9.97)
-                             (bound 4.04)
-partition  TT      870       +2.68 ps, hold of ``query_chunk[71]``   +3.67 ps, ``scan_out[1]`` (bound 8.50)
-                             (bound 4.21)
-partition  FF      870       +2.67 ps, hold of ``query_chunk[71]``   +3.63 ps, ``scan_out[0]`` (bound 6.72)
-                             (bound 4.05)
+partition  SS      870       +0.72 ps, setup of ``query_chunk[38]``  +0.58 ps, ``score_value[13]`` (bound
+                             (bound 3.21)                            11.41)
+partition  TT      870       +0.29 ps, setup of ``query_chunk[38]``  +0.35 ps, ``score_value[2]`` (bound
+                             (bound 3.09)                            8.67)
+partition  FF      870       +0.29 ps, setup of ``query_chunk[57]``  +0.37 ps, ``score_value[15]`` (bound
+                             (bound 3.12)                            7.35)
 partition  shift   870       as at SS                                as at SS
-top        SS      1,221     -2.33 ps, setup of ``scan_in[20]``      +2.20 ps, ``scan_out[8]`` (bound
-                             (bound 7.05); -2.03 ps, hold of         21.17)
-                             ``scan_in[17]`` (bound 3.32)
-top        TT      1,221     -2.26 ps, setup of ``scan_in[17]``      +1.71 ps, ``scan_out[15]`` (bound
-                             (bound 3.41)                            17.53)
-top        FF      1,221     -2.15 ps, setup of ``scan_in[17]``      +1.72 ps, ``scan_out[14]`` (bound
-                             (bound 3.16)                            14.90)
-top        shift   1,221     as at SS                                as at SS
+top        SS      1,221     -1.41 ps, setup of ``ahb_haddr[7]``     +1.46 ps, ``scan_out[8]`` (bound
+                             (bound 11.26)                           21.17)
+top        TT      1,221     -1.08 ps, setup of ``ahb_haddr[7]``     +0.94 ps, ``scan_out[15]`` (bound
+                             (bound 8.47)                            17.53)
+top        FF      1,221     -0.71 ps, setup of ``ahb_haddr[7]``     +0.95 ps, ``scan_out[14]`` (bound
+                             (bound 6.92)                            14.90)
+top        shift   1,221     as at SS, to 0.01 ps                    as at SS
 =========  ======  ========  ======================================  ======================================
 
 Every case passes. The shift mode changes only the clocks' periods and budgets and the value of
@@ -842,6 +847,46 @@ each comes from a register of its own, the model holds.
 ``make handoff-check`` builds the hand-off and runs all three checks. ``make own-checks`` runs the
 withdrawn-name check (as ``handoff-withdrawn``, which builds the hand-off first) and both levels'
 read-backs, and ``make test-own-checks`` runs both tests.
+
+Read back in OpenSTA
+--------------------
+
+The models hold the router's timing of each layout. ``READBACK_CMD="sta -no_splash -exit"`` on any
+``readback-`` target reads the same wrapper, netlist, SPEF and models back in OpenSTA. In run
+readback-sta-1 the partition agreed at every port at SS, TT and FF (largest 0.80 ps), and so did
+the top at every port but the setup and hold of ``ahb_hwdata[5:0]``, which lay beyond the bound at
+12 port times at SS, 9 at TT and 6 at FF. There OpenSTA's timing of the layout asks less of the
+chip than the model does:
+
+======  ======================  ======================  ============================
+Corner  Less setup in OpenSTA   Less hold in OpenSTA    Other ports, largest
+======  ======================  ======================  ============================
+SS      6.2 to 7.0 ps           13.2 to 14.0 ps         4.6 ps, hold of ``west_kind``
+TT      4.1 to 4.6 ps           9.5 to 10.0 ps          2.9 ps, hold of ``west_kind``
+FF      3.0 to 3.4 ps           7.3 to 7.7 ps           2.2 ps, hold of ``west_kind``
+======  ======================  ======================  ============================
+
+Each of these bits reaches two pins of one gate through its input buffer (``ahb_hwdata[1]`` drives
+``B2`` and ``B3`` of an ``OA332x1``). The router's timer takes two pins that carry one signal as
+switching together, as they do, and OpenSTA times one pin at a time, with the other held. With
+that one setting changed in the router, the two timers agree at these ports within 0.06 ps. The
+model is therefore on the safe side of OpenSTA here: a chip timed in OpenSTA with the model asks up
+to 7.0 ps more setup and 14.0 ps more hold of these six inputs than its flat timing of the same
+layout would.
+
+In the shift mode, with ``scan_en`` held at 1, OpenSTA leaves the D pins of the scan flops
+unchecked, so the functional inputs have no path in the layout there and that case does not
+compare in OpenSTA. The router's timer keeps those checks.
+
+Before run readback-sta-1 the layout's session read the level's SPEF onto the block
+(``read_spef -path``), where a port net has no driver. The router's timer puts such a net's
+capacitance on the wrapper register's net and OpenSTA leaves it off, so in OpenSTA the register of
+``scan_in[20]`` drove 0.5 fF in place of 5.6 fF and switched with a 28 ps edge in place of 80 ps,
+and the read-back failed 40 port times of the top at SS (up to 21.6 ps, at the scan and west
+inputs) and 35 of the partition, while the router's timer passed both. A chip timed flat in
+OpenSTA that reads the top's SPEF with ``-path`` loses the port nets' capacitance the same way
+(up to 5.4 fF at ``west_data[107]``) unless its own parasitics take those nets in. The run record
+of the read-back in OpenSTA gives the figures.
 
 Faults of sign-off
 ------------------

@@ -68,3 +68,4 @@ eco1,selenge_idx,ecad37f,"ECO 1: 23 cells added, 7 removed, 0 resized or moved, 
 release-2,both,ecad37f,"make signoff SIGNOFF_ARGS=--release on a fresh clone of a38894b: score_partition SIGNOFF PASS; selenge_idx_eco1 passes all but record (no row in runs/signoff.csv yet); own checks and hand-off checks pass but port clocks (pending); second DRC draw of the ECO top passes",+21.4,0.0,+8.7,,0,33131,126482,release_1.1.rst
 release-3,both,ecad37f,"release 1.1: make signoff SIGNOFF_ARGS=--release on a fresh clone of f9cc610 (57.9 min): SIGNOFF PASS score_partition and selenge_idx_eco1; release 1.0 files rebuilt byte for byte; views read back at SS, TT, FF and shift; own port clock check fails (pending); handoff-check passes",+21.4,0.0,+8.7,,0,33131,126482,release_1.1.rst
 breakdown-1,both,ecad37f,"power, placed cells and hold buffers of release 1.1 by unit and kind (make breakdown) from the whole sign-off runs: 46.08 mW a partition (32.0 mW of it the macro estimate), 381.8 mW the slice with 13.2 mW of the top's own cells (6.8 mW repair buffers); placed cells 18,767 and 33,131 as sign-off counts them; endpoints served by hold buffers end 12.7 ps or more above their need at FF; each check fails on a spoiled input (make test-breakdown)",,,,,,,,breakdown_1.1.rst
+readback-sta-1,both,ecad37f,"views of release 1.1 read back in the router's timer and in OpenSTA; the level's SPEF written at the wrapper's level: OpenSTA's misses at the top go from 40 of 1,221 port times (up to 21.6 ps) to 12 (ahb_hwdata[5:0], joint switching, view on the safe side), the partition's from 35 of 870 to none; the router's timer passes every case, largest 1.46 ps",,,,,,,,views_readback_opensta.rst

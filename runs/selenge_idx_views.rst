@@ -124,4 +124,5 @@ failed 40 of 1,221 port times: the layout's timing differs between the two timer
 at ``scan_in[20]``, ``west_data[107]`` and ``scan_in[17]`` (setup and hold moved alike, as by a
 clock arrival) and by about 13 ps in the hold of ``ahb_hwdata[5:0]``, while the model reads
 the same in both. The models hold the router's timing, so a chip timed by OpenSTA sees these
-ports up to 21.6 ps away from its flat timing. This is open and not explained.
+ports up to 21.6 ps away from its flat timing. This was open here and is explained in the run
+record of the views read back in OpenSTA.

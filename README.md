@@ -97,10 +97,10 @@ clock check that `signoff/pending` lists. The second writes the views for the ch
 - The top's Liberty view holds where each AHB-Lite control input comes from a register of its own.
   A timer that takes inputs fed by one signal as switching together asks up to 25 ps more setup and
   48 ps more hold there than the view (`doc/integration.rst`, Checks of the hand-off).
-- The views hold the router's timing of each layout. Read back in OpenSTA on both sides, the top's
-  SS view lies up to 21.6 ps from OpenSTA's timing of the layout at 40 of 1,221 port times (scan and
-  west data inputs, and the hold of the first six write data bits), which is not explained yet
-  (`runs/selenge_idx_views.rst`).
+- The views hold the router's timing of each layout. Read back in OpenSTA, every port agrees but
+  `ahb_hwdata[5:0]` at the top, where OpenSTA's timing of the layout asks up to 7.0 ps less setup
+  and 14.0 ps less hold at SS than the view, because it times the two pins of one gate that each of
+  these bits drives one at a time (`doc/integration.rst`, Read back in OpenSTA).
 - The partition's mutant check passes at its bar. The release run caught 26 of 30 mutants, exactly
   the 85% that the specification asks, and the draw's set-aside changes from run to run on the same
   design. The survivors are clock gate and macro enables and two changes that are proved to leave
@@ -168,7 +168,8 @@ which writes GDS, LEF, Liberty at SS, TT and FF, the routed netlist with and wit
 connections, SPEF and SDC by mode of both levels into `build/handoff/`, with a manifest of origin
 and sha256 (`doc/integration.rst`, Hand-off). `make handoff-check` checks that no 256x128 macro is
 named anywhere and reads each level's Liberty back against its layout at SS, TT and FF and in the
-shift mode. Every port of both levels agrees within the read-back's bound (release 1.1).
+shift mode. Every port of both levels agrees within the read-back's bound (run readback-sta-1, on
+the hand-off of release 1.1).
 
 Chip integration works from `doc/integration.rst`. It gives both levels' outlines, pin sides and
 layers, the supply straps with the 340 feed points that the drop analysis assumed, the clock
