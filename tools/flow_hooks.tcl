@@ -5,7 +5,7 @@
 # 0.6% of the area, unless -hold_missed_only is given. With HOLD_PADDING off
 # the flow's own margins stand alone.
 if {[info exists ::env(HOLD_PADDING)] && $::env(HOLD_PADDING) eq "off"} {
-    proc repair_hold {margin} {
+    proc repair_hold_step {margin} {
         repair_timing -hold -hold_margin $margin -hold_missed_only
     }
 }
