@@ -178,7 +178,8 @@ $(P_DIR)/9_route.png: $(P_DIR)/9_route.def flow/picture.tcl
 # tree's skew has cut short from being left to chance.
 partition_closing_env = $(partition_env) FAST_LIB_FILES="$(FAST_LIBS)" CLOCK_ROUTING_LAYERS=M4-M6 \
 	SETUP_MARGIN=20 HOLD_MARGIN=$(P_HOLD_MARGIN) SLEW_MARGIN=15 SCAN_ENABLE=scan_en FILL_CELLS="$(FILL_CELLS)" \
-	ROUTE_STAGE=$(ROUTE_STAGE) HOLD_PADDING=$(HOLD_PADDING) POWER_RECOVERY=$(P_POWER_RECOVERY)
+	ROUTE_STAGE=$(ROUTE_STAGE) HOLD_PADDING=$(HOLD_PADDING) POWER_RECOVERY=$(P_POWER_RECOVERY) \
+	HOLD_BUFFER_CELLS="$(HOLD_BUFFER_CELLS)"
 
 # Release 1.2 repairs hold on the extracted wires after detailed routing
 # (flow/hold_recovery.tcl), so the estimate stages keep only a small margin
@@ -193,9 +194,14 @@ partition_closing_env = $(partition_env) FAST_LIB_FILES="$(FAST_LIBS)" CLOCK_ROU
 # The repair of release 1.2 also keeps to the libraries' limits of slew and
 # load alone, with no buffers against switching neighbours, which sign-off
 # does not time (at the top these were 6,520 buffers at global routing).
+# Hold repair inserts the platform's hold buffers, HB1xp67 to HB4xp67 in
+# RVT, which the platform bars from every other step: HB4xp67 gives about
+# 35 ps at FF where BUFx2 gives 13, so a west input that took four BUFx2
+# takes one or two (runs top-hold-2 and top-hold-3).
 ifeq ($(RELEASE),1.2)
 CROSSTALK_REPAIR    := off
 HOLD_PADDING        := off
+HOLD_BUFFER_CELLS   ?= $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
 P_HOLD_MARGIN       := 5
 P_FINAL_HOLD_MARGIN := 8
 P_INPUT_MIN         := 10
@@ -204,6 +210,7 @@ ROUTE_STAGE         := 9_droute
 else
 CROSSTALK_REPAIR    := on
 HOLD_PADDING        := on
+HOLD_BUFFER_CELLS   :=
 P_HOLD_MARGIN       := 15
 P_INPUT_MIN         := 0
 P_POWER_RECOVERY    := 0
@@ -416,6 +423,7 @@ top_closing_env = $(top_env) FAST_LIB_FILES="$(T_FAST_LIBS)" CLOCK_ROUTING_LAYER
 	CLOCK_MAX_SKEW=$(T_CLOCK_MAX_SKEW) CLOCK_TAP_CELL=BUFx16f_ASAP7_75t_R CLOCK_TAP_INSET=6 \
 	CLOCK_BUFFERS="$(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)" SETUP_MARGIN=20 HOLD_MARGIN=$(T_HOLD_MARGIN) SLEW_MARGIN=$(T_SLEW_MARGIN) SCAN_ENABLE=scan_en \
 	FILL_CELLS="$(FILL_CELLS)" ROUTE_STAGE=$(ROUTE_STAGE) HOLD_PADDING=$(HOLD_PADDING) POWER_RECOVERY=$(T_POWER_RECOVERY) \
+	HOLD_BUFFER_CELLS="$(HOLD_BUFFER_CELLS)" \
 	CLOCK_ALIGN_BAND=2 CLOCK_ALIGN_CELLS="$(CLOCK_ALIGN_CELLS)"
 
 # Buffers that may stand before a partition's clock pin, from slow to fast
@@ -423,11 +431,18 @@ CLOCK_ALIGN_CELLS := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx
 	BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 
 # Release 1.2 as in the partition: small margins on estimates and the last
-# word to the repair on extracted wires after detailed routing, with 3 ps
-# for the step from the flow's extraction to sign-off's.
+# word to the repair on extracted wires after detailed routing. The last
+# repair keeps 12 ps: flat timing reads the west inputs up to 8.7 ps nearer
+# their hold need at FF than the top alone does, since its port budgets
+# count from a mean arrival that takes in the partitions' registers, and
+# 3 ps more cover the step to sign-off's extraction (run top-hold-3).
+# The tree's skew is held to 15 ps: at 40 ps the query broadcast's
+# registers spread over 38 ps and the refill router's over 40, more than
+# the boundary budget leaves once the partitions' pins are set to their
+# middle (runs top-clock-1 to top-clock-3).
 ifeq ($(RELEASE),1.2)
 T_HOLD_MARGIN       := 5
-T_FINAL_HOLD_MARGIN := 5
+T_FINAL_HOLD_MARGIN ?= 12
 T_CLOCK_MAX_SKEW    ?= 15
 T_SLEW_MARGIN       ?= 15
 T_POWER_RECOVERY    ?= 0

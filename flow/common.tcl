@@ -77,10 +77,38 @@ proc repair_limits {wires} {
 # Hold repair to a margin. The router's own repair may also pad endpoints
 # that meet the margin narrowly; where HOLD_PADDING is off, the hooks of the
 # tools (FLOW_HOOKS) give a repair that adds delay only where the margin is
-# missed.
-proc repair_hold {margin} {
+# missed. Where HOLD_BUFFER_CELLS is set, hold repair inserts those cells
+# alone (delay buffers that the platform bars from every other step), and
+# every other buffer is kept from it for that step.
+proc repair_hold_step {margin} {
     repair_timing -hold -hold_margin $margin
 }
+
+proc repair_hold {margin} {
+    if {![info exists ::env(HOLD_BUFFER_CELLS)] || $::env(HOLD_BUFFER_CELLS) eq ""} {
+        repair_hold_step $margin
+        return
+    }
+    set hold_cells [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
+    set others {}
+    foreach cell [get_lib_cells */BUF*] {
+        set barred 0
+        foreach pattern [setting DONT_USE] {
+            if {[string match $pattern [get_name $cell]]} {
+                set barred 1
+            }
+        }
+        if {!$barred} {
+            lappend others $cell
+        }
+    }
+    set_dont_use $others
+    unset_dont_use $hold_cells
+    repair_hold_step $margin
+    set_dont_use $hold_cells
+    unset_dont_use $others
+}
+
 # Settings of the router that a stage keeps in its database; none unless
 # the hooks of the tools give them
 proc layout_settings {} {

@@ -107,6 +107,7 @@ global_route -start_incremental
 # which leaves the most of the boundary budget to either side
 set band [setting CLOCK_ALIGN_BAND]
 set touched {}
+set resized {}
 set buffers 0
 foreach pin [get_pins u_partition_*/core_clk] {
     set name [get_full_name $pin]
@@ -164,6 +165,7 @@ foreach pin [get_pins u_partition_*/core_clk] {
         continue
     }
     incr buffers
+    lappend resized [$inst getName]
     foreach buffer_iterm [$inst getITerms] {
         if {[$buffer_iterm getNet] ne "NULL" && ![$buffer_iterm isSpecial]} {
             lappend touched [[$buffer_iterm getNet] getName]
@@ -182,7 +184,11 @@ proc lock_start_cells {status} {
         }
     }
 }
+# Only the new and resized buffers may move
 lock_start_cells LOCKED
+foreach name $resized {
+    [$block findInst $name] setPlacementStatus PLACED
+}
 detailed_placement
 lock_start_cells PLACED
 check_placement -verbose
