@@ -798,11 +798,14 @@ signoff-selenge_idx: signoff-score_partition $(T_DIR)/10_final.gds $(T_TIMING)
 	@$(call signoff_whole,$(T_CONFIG))
 
 # Release 1.2: both levels, then every own check, with releases 1.0 and 1.1
-# rebuilt from the same checkout against their checksums. RELEASE=1.0 gives
-# the sign-off of release 1.1.
+# rebuilt from the same checkout against their checksums; the own checks run
+# whatever the whole runs ended in, and make fails if either part did.
+# RELEASE=1.0 gives the sign-off of release 1.1.
 ifeq ($(RELEASE),1.2)
-signoff: signoff-selenge_idx
-	@$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) -k own-checks-release
+signoff:
+	@status=0; $(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) signoff-selenge_idx || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) -k own-checks-release || status=1; \
+	exit $$status
 else
 signoff: signoff-selenge_idx_eco1
 	@$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) RELEASE=1.0 -k own-checks-release

@@ -150,6 +150,25 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(T_ROUTED_V) $(P_ROUTED_
 FLAT_TOP_SPEF ?= $(T_ROUTED_SPEF)
 FLAT_BLOCK_SPEF ?= $(P_DIR)/9_route.spef
 
+# The measured boundary from which the partition's input hold budget is
+# derived (integration notes): in flat timing at SS and FF, how soon after
+# each partition's mean clock arrival the top's data reaches its inputs, and
+# the shortest way from a launching register's clock to a partition's pin.
+# A report, not a check; flat timing is the check that the budget holds.
+BOUNDARY_DIR := $(OWN_DIR)/boundary
+
+.PHONY: boundary-budgets boundary-budgets-ss boundary-budgets-ff
+boundary-budgets: boundary-budgets-ss boundary-budgets-ff
+
+boundary-budgets-ss boundary-budgets-ff: boundary-budgets-%: $(T_ROUTED_V) $(P_ROUTED_V) $(T_ROUTED_SPEF) \
+		$(P_DIR)/9_route.spef scripts/boundary_budgets.tcl
+	@mkdir -p $(BOUNDARY_DIR)
+	@FLAT_CORNER=$* SIGNOFF_MODE=func SDC=$(T_SDC) LIB_FILES="$(call flat_libs,$*)" \
+		TOP_NETLIST=$(T_ROUTED_V) BLOCK_NETLIST=$(P_ROUTED_V) TOP_SPEF=$(FLAT_TOP_SPEF) BLOCK_SPEF=$(FLAT_BLOCK_SPEF) \
+		$(PNR_CMD) scripts/boundary_budgets.tcl > $(BOUNDARY_DIR)/$*.log 2>&1 \
+		|| { tail -3 $(BOUNDARY_DIR)/$*.log; echo "FAIL boundary_budgets/$* (see $(BOUNDARY_DIR)/$*.log)"; exit 1; }
+	@grep "^lowest " $(BOUNDARY_DIR)/$*.log
+
 # A core clock of 600 ps in a copy of the SDC must fail flat setup
 FLAT_TEST_DIR := $(OWN_DIR)/tests/flat
 
