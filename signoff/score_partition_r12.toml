@@ -61,6 +61,7 @@ max = 18200
 patch = "tests/faults/withdrawn_key_macro.patch"
 command = "make withdrawn-check"
 says = "FAIL withdrawn/sources"
+needs = ["build/handoff", "build/flow/score_partition_r12/9_route.def", "build/flow/selenge_idx_r12/9_threshold.def", "build/platform/asap7/gds"]
 
 # The fabric's error acknowledge cleared by the core reset alone
 [[fault]]
@@ -75,3 +76,4 @@ name = "broken_scan_chain"
 build = "tests/faults/break_scan_chain.sh build/flow/score_partition_r12/9_route.v"
 command = "make scan-shift-score_partition -o build/flow/score_partition_r12/9_route.v -o build/flow/score_partition_r12/9_route.def -o build/flow/selenge_idx_r12/9_threshold.v"
 says = "FAIL chain_"
+needs = ["build/flow/score_partition_r12/9_route.v", "build/flow/score_partition_r12/9_route.def", "build/flow/selenge_idx_r12/9_threshold.v", "build/flow/selenge_idx_r12/9_threshold.def"]

@@ -44,6 +44,7 @@ max = 32900
 patch = "tests/faults/withdrawn_key_macro.patch"
 command = "make withdrawn-check"
 says = "FAIL withdrawn/sources"
+needs = ["build/handoff", "build/flow/score_partition_r12/9_route.def", "build/flow/selenge_idx_r12/9_threshold.def", "build/platform/asap7/gds"]
 
 # A further patch of the sources that gives the error acknowledges release
 # 1.0's fabric reset back, caught by the patched bench
@@ -61,3 +62,4 @@ name = "broken_scan_chain"
 build = "tests/faults/break_scan_chain.sh build/flow/score_partition_r12/9_route.v"
 command = "make scan-shift-selenge_idx -o build/flow/score_partition_r12/9_route.v -o build/flow/score_partition_r12/9_route.def -o build/flow/selenge_idx_r12/9_threshold.v -o build/flow/selenge_idx_r12/9_threshold.def"
 says = "FAIL chain_"
+needs = ["build/flow/score_partition_r12/9_route.v", "build/flow/score_partition_r12/9_route.def", "build/flow/selenge_idx_r12/9_threshold.v", "build/flow/selenge_idx_r12/9_threshold.def"]
