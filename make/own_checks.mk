@@ -347,6 +347,32 @@ $(PORT_CLOCKS_TOP): port-clocks-selenge_idx-%: $(PORT_CLOCKS_TOP_NETLIST) $(PORT
 		NETLIST=$(PORT_CLOCKS_TOP_NETLIST) SPEF=$(PORT_CLOCKS_TOP_SPEF) VIEW_LIB=$(PORT_CLOCKS_VIEW) \
 		LIB_FILES="$(SLOW_LIBS) $(PORT_CLOCKS_VIEW)",$(call port_clocks_items,$*,11,4))
 
+# The same arrivals on the routed top at TT and FF, each corner with its own
+# libraries and partition view in a session of its own: a report of the
+# boundary registers' spread against each partition's pin plus view latency
+# (integration notes, Latency and skew). The bounds are judged at SS above;
+# here a run fails only if a corner does not give all three boundary groups.
+PORT_CLOCKS_CORNERS := $(addprefix port-clocks-report-,tt ff)
+port_clocks_corner_libs = $(if $(filter tt,$(1)),$(TYPICAL_LIBS),$(FAST_LIBS))
+
+.PHONY: port-clocks-report $(PORT_CLOCKS_CORNERS)
+port-clocks-report: $(PORT_CLOCKS_CORNERS)
+
+$(PORT_CLOCKS_CORNERS): THREADS := 4
+
+$(PORT_CLOCKS_CORNERS): port-clocks-report-%: $(PORT_CLOCKS_TOP_NETLIST) $(PORT_CLOCKS_TOP_SPEF) \
+		$(P_VIEWS)/score_partition_%.lib scripts/check_port_clocks.tcl $(T_SDC)
+	@mkdir -p $(PORT_CLOCKS_DIR)
+	@PORT_LEVEL=selenge_idx SIGNOFF_MODE=func SDC=$(T_SDC) NETLIST=$(PORT_CLOCKS_TOP_NETLIST) \
+		SPEF=$(PORT_CLOCKS_TOP_SPEF) VIEW_LIB=$(P_VIEWS)/score_partition_$*.lib \
+		LIB_FILES="$(call port_clocks_corner_libs,$*) $(P_VIEWS)/score_partition_$*.lib" \
+		$(PNR_CMD) scripts/check_port_clocks.tcl > $(PORT_CLOCKS_DIR)/selenge_idx_func_$*.log 2>&1 || true
+	@lines=$$(grep -cE "^(PASS|FAIL) port_clocks/selenge_idx/func/boundary_(query|refill|score):" \
+		$(PORT_CLOCKS_DIR)/selenge_idx_func_$*.log || true); \
+	if [ "$$lines" -ne 3 ]; then tail -3 $(PORT_CLOCKS_DIR)/selenge_idx_func_$*.log; \
+		echo "FAIL port_clocks_report/$*: $$lines of 3 boundary groups reported (see $(PORT_CLOCKS_DIR)/selenge_idx_func_$*.log)"; exit 1; fi
+	@grep -E "^(query|refill|score) .*partitions|boundary_|spread/core_clk" $(PORT_CLOCKS_DIR)/selenge_idx_func_$*.log | sed 's/^/$*: /'
+
 # A copy of the view whose latency arcs are 50 ps late must fail both levels
 # in the functional mode: the partition's registers against the view, and
 # the top's registers against the partitions
