@@ -61,7 +61,7 @@ max = 18200
 patch = "tests/faults/withdrawn_key_macro.patch"
 command = "make withdrawn-check"
 says = "FAIL withdrawn/sources"
-needs = ["build/handoff", "build/flow/score_partition_r12/9_route.def", "build/flow/selenge_idx_r12/9_threshold.def", "build/platform/asap7/gds"]
+needs = ["build/handoff/*/*", "build/flow/score_partition_r12/9_route.def", "build/flow/selenge_idx_r12/9_threshold.def", "build/platform/asap7/gds/*"]
 
 # The fabric's error acknowledge cleared by the core reset alone
 [[fault]]

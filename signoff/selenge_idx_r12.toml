@@ -44,7 +44,7 @@ max = 32900
 patch = "tests/faults/withdrawn_key_macro.patch"
 command = "make withdrawn-check"
 says = "FAIL withdrawn/sources"
-needs = ["build/handoff", "build/flow/score_partition_r12/9_route.def", "build/flow/selenge_idx_r12/9_threshold.def", "build/platform/asap7/gds"]
+needs = ["build/handoff/*/*", "build/flow/score_partition_r12/9_route.def", "build/flow/selenge_idx_r12/9_threshold.def", "build/platform/asap7/gds/*"]
 
 # A further patch of the sources that gives the error acknowledges release
 # 1.0's fabric reset back, caught by the patched bench
