@@ -147,11 +147,13 @@ test: bench-selenge_idx_eco1
 # ---------------------------------------------------------------- README picture
 
 # The pictures that the README shows, from the routed partition and the
-# ECO's top of release 1.1
+# top of release 1.2 (with RELEASE=1.0, the ECO's top of release 1.1)
 .PHONY: readme-picture
-readme-picture: $(P_DIR)/9_route.def $(E_DIR)/11_eco.def flow/picture.tcl
+README_TOP_DEF := $(if $(filter 1.2,$(RELEASE)),$(T_DIR)/9_threshold.def,$(E_DIR)/11_eco.def)
+
+readme-picture: $(P_DIR)/9_route.def $(README_TOP_DEF) flow/picture.tcl
 	@mkdir -p doc/images
 	@$(partition_env) PICTURE_DEF=$(P_DIR)/9_route.def PICTURE=doc/images/score_partition.png PICTURE_RESOLUTION=0.3 \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(P_DIR)/picture_readme.log 2>&1
-	@$(top_env) PICTURE_DEF=$(E_DIR)/11_eco.def PICTURE=doc/images/selenge_idx.png PICTURE_RESOLUTION=0.5 \
-		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(E_DIR)/picture_readme.log 2>&1
+	@$(top_env) PICTURE_DEF=$(README_TOP_DEF) PICTURE=doc/images/selenge_idx.png PICTURE_RESOLUTION=0.5 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(dir $(README_TOP_DEF))picture_readme.log 2>&1
