@@ -69,3 +69,18 @@ release-2,both,ecad37f,"make signoff SIGNOFF_ARGS=--release on a fresh clone of 
 release-3,both,ecad37f,"release 1.1: make signoff SIGNOFF_ARGS=--release on a fresh clone of f9cc610 (57.9 min): SIGNOFF PASS score_partition and selenge_idx_eco1; release 1.0 files rebuilt byte for byte; views read back at SS, TT, FF and shift; own port clock check fails (pending); handoff-check passes",+21.4,0.0,+8.7,,0,33131,126482,release_1.1.rst
 breakdown-1,both,ecad37f,"power, placed cells and hold buffers of release 1.1 by unit and kind (make breakdown) from the whole sign-off runs: 46.08 mW a partition (32.0 mW of it the macro estimate), 381.8 mW the slice with 13.2 mW of the top's own cells (6.8 mW repair buffers); placed cells 18,767 and 33,131 as sign-off counts them; endpoints served by hold buffers end 12.7 ps or more above their need at FF; each check fails on a spoiled input (make test-breakdown)",,,,,,,,breakdown_1.1.rst
 readback-sta-1,both,ecad37f,"views of release 1.1 read back in the router's timer and in OpenSTA; the level's SPEF written at the wrapper's level: OpenSTA's misses at the top go from 40 of 1,221 port times (up to 21.6 ps) to 12 (ahb_hwdata[5:0], joint switching, view on the safe side), the partition's from 35 of 870 to none; the router's timer passes every case, largest 1.46 ps",,,,,,,,views_readback_opensta.rst
+r12-part-1,score_partition,ecad37f,"release 1.2 flow: hold margin 5 ps on estimates, hold buffers removed after detailed routing where the extracted slack allows, then repair on estimated wires: 1,048 hold buffers, 254 removed and 449 added",,,+11.4,,,,,release_1.2_layout.rst
+r12-part-2,score_partition,ecad37f,"as r12-part-1 with the repair on a new extraction: 446 added; the router's padding of endpoints that meet the margin found as the cause (RSZ-9495)",,,,,,,,release_1.2_layout.rst
+r12-part-3,score_partition,ecad37f,"padding off, final hold margin 6 ps: 559 hold buffers, hold +6.8 ps SS",,,+6.1,,,,,release_1.2_layout.rst
+r12-part-4,score_partition,ecad37f,"final hold margin 8 ps: 616 hold buffers, hold +10.1 ps SS",,,+8.1,,,,,release_1.2_layout.rst
+r12-part-5,score_partition,ecad37f,"power recovery at global route: 1,079 cells resized, 92 cones rebuilt, 0.04 mW saved on the power estimate; not adopted",,,,,,,,release_1.2_layout.rst
+r12-part-6,score_partition,ecad37f,"hold repair with the HB hold cells alone: 277 hold buffers, hold +10.0 ps SS; the layout of release 1.2",+45.5,0.0,+8.1,,0,,,release_1.2_layout.rst
+r12-top-1,selenge_idx,ecad37f,"release 1.2 top flow: tree skew 40 ps, hold margin 5 ps on estimates and 3 ps after routing, padding off: 918 hold buffers; port clocks query +24.0, refill +33.7, score +29.5 ps",,,+3.8,,,,,release_1.2_layout.rst
+r12-top-2,selenge_idx,ecad37f,"tree skew 15 ps: port clocks query +26.5, refill +30.1, score +16.2 ps; latency 497.6 ps SS",,,,,,,,release_1.2_layout.rst
+r12-top-3,selenge_idx,ecad37f,"skew 40 ps, no crosstalk buffering, partitions' pins set to the level's mean after detailed routing: query +21.2, refill +22.4, score +12.3 ps; top's own cells 11.70 mW estimated",,,,,,,,release_1.2_layout.rst
+r12-top-4,selenge_idx,ecad37f,"as r12-top-3 with skew 15 ps: query +27.8, refill +17.8, score +20.1 ps",,,,,,,,release_1.2_layout.rst
+r12-top-5,selenge_idx,ecad37f,"pins set last, to the middle of their boundary registers, one pass: query +21.7, refill -12.6, score -18.5 ps",,,,,,,,release_1.2_layout.rst
+r12-top-6,selenge_idx,ecad37f,"as r12-top-5 in two passes: query +18.6, refill -13.0, score -18.4 ps; 1,002 hold buffers; flat hold at FF fails by 3.0 ps at the west inputs",,,+3.7,,,,,release_1.2_layout.rst
+r12-top-7,selenge_idx,ecad37f,"HB hold cells beside BUFx2, final hold margin 10 ps: 1,194 hold buffers; flat hold -0.2 ps at FF against +8.5 ps for the top alone",,,+8.5,,,,,release_1.2_layout.rst
+r12-top-8,selenge_idx,ecad37f,"HB hold cells alone, final hold margin 12 ps: 718 hold buffers; port clocks query +15.4, refill -15.1, score -16.2 ps; flat timing passes (hold +4.7 ps FF); the layout of release 1.2",+14.6,0.0,+11.0,,0,,,release_1.2_layout.rst
+readback-sta-2,both,ecad37f,"views of release 1.2 read back in OpenSTA: the partition passes SS, TT and FF; the top misses only ahb_hwdata[5:0] (12 of 1,221 port times, up to 16.9 ps of hold at SS, view on the safe side); the shift mode does not compare in OpenSTA",,,,,,,,views_readback_opensta.rst

@@ -143,3 +143,31 @@ partition), so the functional inputs have no path in its layout session. That ca
 OpenSTA before and after (578 port times of the partition and 1,028 of the top after) and was not
 studied further. A chip timed flat in OpenSTA that reads the top's SPEF with ``-path`` would lose
 the port nets' capacitance as the read-back did. That was not tried on a chip netlist.
+
+On release 1.2 (run readback-sta-2)
+===================================
+
+The issue of release 1.2 asks for the cause on the top of release 1.2. Run readback-sta-2 read the
+hand-off of release 1.2 back in OpenSTA (``make -k readback-score_partition readback-selenge_idx
+READBACK_CMD="sta -no_splash -exit"`` on the layouts of r12-part-6 and r12-top-8, with the
+read-back of this record's change, one thread a session, two at a time). The result is the one
+above:
+
+=========  =====================  =====================  ========================================
+Case       Partition              Top                    Top's misses, all at ``ahb_hwdata[5:0]``
+=========  =====================  =====================  ========================================
+SS         870 port times pass    12 of 1,221 beyond     setup 6.99 to 10.85 ps, hold 13.95 to
+                                                         16.89 ps less in OpenSTA
+TT         870 port times pass    12 of 1,221 beyond     setup 5.06 to 7.64 ps, hold 9.96 to
+                                                         11.86 ps
+FF         870 port times pass    12 of 1,221 beyond     setup 3.47 to 5.40 ps, hold 7.65 to
+                                                         8.98 ps
+shift      578 of 292 beyond      1,032 of 207 beyond    no path in OpenSTA's layout session
+=========  =====================  =====================  ========================================
+
+So on release 1.2 too, every port time that OpenSTA puts beyond the bound is the setup or hold of
+a write data bit that reaches two pins of one gate, where the view is on the safe side of
+OpenSTA, and the shift mode does not compare in OpenSTA. The joint-switching setting was not
+changed in this run, so the cause at these six bits on release 1.2 is taken from the run above, not
+seen again. The router's timer, which the own checks of the release run use, is in the run record
+of release 1.2.
