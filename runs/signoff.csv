@@ -13,6 +13,20 @@ score_partition,setup_slack_ns,0.045426
 score_partition,synth_cells,15711
 score_partition,timed_endpoints,11792
 score_partition,wire_length_um,150809
+score_partition_r12,bench_latency_cycles,25
+score_partition_r12,bench_tokens_per_cycle,2
+score_partition_r12,cell_area_um2,2649.7
+score_partition_r12,core_area_um2,14640
+score_partition_r12,die_area_um2,15171.9
+score_partition_r12,excepted_endpoints,0
+score_partition_r12,exceptions,1
+score_partition_r12,hold_slack_ns,0.007825
+score_partition_r12,period_ns,1
+score_partition_r12,power_mw,45.7602
+score_partition_r12,setup_slack_ns,0.045626
+score_partition_r12,synth_cells,15711
+score_partition_r12,timed_endpoints,11792
+score_partition_r12,wire_length_um,150014
 selenge_idx,bench_latency_cycles,25
 selenge_idx,bench_tokens_per_cycle,2
 selenge_idx,cell_area_um2,5105.74
@@ -43,3 +57,18 @@ selenge_idx_eco1,setup_slack_ns,0.021429
 selenge_idx_eco1,synth_cells,18553
 selenge_idx_eco1,timed_endpoints,34674
 selenge_idx_eco1,wire_length_um,609009
+selenge_idx_r12,bench_latency_cycles,25
+selenge_idx_r12,bench_tokens_per_cycle,2
+selenge_idx_r12,cell_area_um2,4531.58
+selenge_idx_r12,core_area_um2,159054
+selenge_idx_r12,die_area_um2,160833
+selenge_idx_r12,excepted_endpoints,340
+selenge_idx_r12,exceptions,7
+selenge_idx_r12,hold_slack_ns,0.010997
+selenge_idx_r12,max_delays_ns,11
+selenge_idx_r12,period_ns,1
+selenge_idx_r12,power_mw,378.081
+selenge_idx_r12,setup_slack_ns,0.020366
+selenge_idx_r12,synth_cells,18622
+selenge_idx_r12,timed_endpoints,34650
+selenge_idx_r12,wire_length_um,598731
