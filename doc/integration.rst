@@ -10,12 +10,17 @@ the top as a hard block and reads its outline, pins, supply straps and views, an
 reads the partition's views, so both levels are handed off.
 
 The timing targets are the specification's. Every measured figure here names the run that made it.
-The release run is the whole sign-off run that judged both layouts as they are handed off. For
-release 1.1 it ran on a fresh clone of commit f9cc610 (run record of release 1.1), and judged
-the partition of release 1.0 and the top after ECO 1, the functional change made on the routed top
-of release 1.0 (run record of ECO 1). ECO 1 kept the outline, pins, supply grid, clock tree and the
-place of every other cell, so every figure of the top's floorplan, clock and budgets below holds
-for both releases unless it names one.
+The release run is the whole sign-off run that judged both layouts as they are handed off.
+
+Release 1.2 is handed off. It re-implements both levels with the function of release 1.1 (the RTL
+with ECO 1's patches), with the same outlines, pins, supply grids and partition floorplan, to
+recover hold buffers and to build the top's clock tree to the boundary budget (run record of the
+layouts of release 1.2). The run record of release 1.2 says what of its release run has been made.
+Release 1.1 ran on a
+fresh clone of commit f9cc610 (run record of release 1.1), and judged the partition of release 1.0
+and the top after ECO 1, the functional change made on the routed top of release 1.0 (run record of
+ECO 1). Figures of the floorplans, pins, supply and budgets below hold for all three releases;
+figures of the clock tree, latency and hold name their release.
 
 Floorplans and pins
 ===================
@@ -253,8 +258,9 @@ Clock           Pin         Period,   Period,   Setup uncertainty   Hold        
                             func      shift                         uncertainty
 ==============  ==========  ========  ========  ==================  ============  ======================
 ``core_clk``    west edge   1.0 ns    10 ns     3% of the period    8 ps          gate copies, spine
-                                                                                  taps, balanced to the
-                                                                                  partitions' pins
+                                                                                  taps, partitions'
+                                                                                  pins set to their
+                                                                                  boundary registers
 ``fabric_clk``  north edge  2.5 ns    10 ns     3% of the period    8 ps          a plain tree
 ==============  ==========  ========  ========  ==================  ============  ======================
 
@@ -275,47 +281,65 @@ buffers then stand on the middle of the spine, one at each column's clock pins a
 each region, and every sink of a band hangs behind its tap: the partitions' pins, the gates and the
 ungated registers. The tree builder keeps the taps (RVT BUFx16f, held by ``dont_touch``), builds the
 way along the spine to them and the trees below them from LVT buffers of BUFx4f and up, and balances
-it all with a skew limit of 40 ps. ``fabric_clk`` gets a plain tree. Clock wires run on M4 to M7.
+it all with a skew limit of 40 ps in releases 1.0 and 1.1 and of 15 ps in release 1.2.
+``fabric_clk`` gets a plain tree. Clock wires run on M4 to M7.
+
+In release 1.2 a last stage after routing, hold repair and threshold recovery sets each partition's
+clock pin (``flow/selenge_idx/clock_align.tcl``). One buffer before the pin, of whichever of eight
+RVT and LVT buffers from BUFx2 to BUFx8 comes nearest, puts the pin plus the view's latency at the
+middle of the clock arrivals of that partition's boundary registers at SS, on the stage's extracted
+wires: the top's registers that launch its query, reset and refill inputs and capture its scores.
+It runs twice, the second time on the first pass's buffers with their own wires extracted, and
+moves only the new and resized buffers. Every routing step before it moves the clock wires by a few
+picoseconds, and the tree's estimates at the clock tree stage put the partitions 18 to 28 ps late
+where the extraction puts them early, so the pins are set last.
 
 Each partition's view carries the latency of its own tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, and the tree builder counts it, so the partitions' pins are clocked
 that much earlier than the top's registers, and the registers at both ends of the spine and channel
-wires see one clock. At the slew of the top's tree the view adds 193.2 ps at SS (top-clock-10). The
-farthest column sets the latency: column 3's tap, 426 um from the port, is reached at 215 ps at SS,
-its pins 35 ps later, and its registers 191 ps after that.
+wires see one clock. The tree builder balances a pin to the view's late latency, while the
+partition's registers sit at the midpoint of early and late, which left every partition of
+release 1.1 about 15 ps ahead of the top's registers; the stage above takes that out. On the routed
+top of release 1.2 (``make clock-breakdown-selenge_idx``, late arrivals with the 5% derate at SS),
+the clock reaches the array 54.3 ps from the port, each pin's driver 274.9 to 305.9 ps from the
+port, the partitions' pins at 312.1 to 329.1 ps and their registers, with the view's 184.2 to
+188.3 ps, at 500.5 to 513.3 ps, against 506.5 ps (483.7 to 519.2) for the top's 6,647 registers.
 
 Latency and skew
 ----------------
 
-``core_clk`` at the top handed off (release run, and ``make clock-breakdown-selenge_idx`` on the
-same layout):
+``core_clk`` at the top of release 1.2 (whole sign-off run sign-off-r12-1 of ``selenge_idx_r12``
+on r12-top-8, and ``make clock-breakdown-selenge_idx`` on the same layout):
 
 ======  ======  ===========  ==========================  =============  ==============
 Corner  Mode    Latency      Top registers, late         Late against   Port registers
                 (sign-off)   (mean, min to max)          early          from the mean
 ======  ======  ===========  ==========================  =============  ==============
-SS      func    422.0 ps     453.5 (427.2 to 472.4) ps   101.2 ps       17.6 ps
-SS      shift   422.0 ps     453.5 (427.2 to 472.4) ps   101.2 ps       17.6 ps
-TT      func    321.4 ps     344.8 (321.2 to 363.4) ps   87.0 ps        not given
-TT      shift   321.4 ps     344.8 (321.2 to 363.4) ps   87.0 ps        not given
-FF      func    264.0 ps     282.7 (260.2 to 300.3) ps   79.4 ps        not given
-FF      shift   264.0 ps     282.7 (260.2 to 300.3) ps   79.4 ps        not given
+SS      func    473.8 ps     506.5 (483.7 to 519.2) ps   94.8 ps        8.5 ps
+SS      shift   473.8 ps     506.5 (483.7 to 519.2) ps   94.8 ps        8.5 ps
+TT      func    358.2 ps     382.6 (365.4 to 390.9) ps   69.4 ps        not given
+TT      shift   358.2 ps     382.6 (365.4 to 390.9) ps   69.4 ps        not given
+FF      func    292.5 ps     312.0 (298.0 to 321.8) ps   63.9 ps        not given
+FF      shift   292.5 ps     312.0 (298.0 to 321.8) ps   63.9 ps        not given
 ======  ======  ===========  ==========================  =============  ==============
-
-On the routed top of run top-clock-10, timed on the router's own extraction before the other
-closure work, the same tree read 431.1, 327.1 and 267.9 ps.
 
 The latency is sign-off's mean, midway between early and late arrival. The next two columns are
 ``make clock-breakdown-selenge_idx`` on the flow's extraction, whose late arrival at the registers
 includes the 5% derate, and the spread of the latest late against the earliest early arrival. The
 last column is sign-off's largest distance of a port register from the mean, which sign-off gives
-at SS only. Sign-off's skew figure is 41.2 ps, and the clock pins' slew at TT is at most 29.3 ps. The partitions' registers, at their
-pins plus the view, come at 440.8 ps at SS. The breakdown report gives the way to each partition's
-pin, each tap and each gate, at one corner a session with that corner's view of the partition.
+at SS only. Sign-off's skew figure is 32.1 ps, and the clock pins' slew at TT is at most 23.7 ps.
+The partitions' registers, at their pins plus the view, come at 505.9 ps at SS (late, as the
+breakdown reads them). The breakdown report gives the way to each partition's pin, each tap and
+each gate, at one corner a session with that corner's view of the partition.
 
-``fabric_clk`` reaches its registers at a mean of 112.3 ps at SS, 82.0 ps at TT and 64.7 ps at FF,
-in both modes (release run), and the AHB-Lite port's 113 registers lie within 15.2 ps of each other
-at SS (own port clock check of the release run).
+The top of release 1.1 read 422.0, 321.4 and 264.0 ps at SS, TT and FF in its release run, with a
+skew figure of 41.2 ps and port registers within 17.6 ps of the mean. Its tree held skew to 40 ps;
+that of release 1.2 holds it to 15 ps, which costs 52 ps of latency at SS, inside the own bound of
+500 ps (see `Balancing the chip's tree`_).
+
+``fabric_clk`` reaches its registers at a mean of 136.9 ps at SS, 101.7 ps at TT and 81.7 ps at FF,
+in both modes (sign-off-r12-1), and the AHB-Lite port's 113 registers lie within 7.5 ps of each
+other at SS (own port clock check).
 
 ``core_clk`` at the partition, route-4 and the release run on the same layout:
 
@@ -341,6 +365,12 @@ which the port registers of the query, reset, refill and score ports lie within 
 midpoint, and the scan ports within 5.9 ps in the shift mode. The views are written in the
 functional mode only, so the shift mode is not modelled. That check reads SS alone.
 
+The partition of release 1.2 (r12-part-6, sign-off-r12-1) reads a latency of 182.4, 129.3 and
+100.4 ps at SS, TT and FF, with a skew figure of 16.7 ps. Its view gives 148.0 and 177.8 ps early
+and late at an ideal edge at SS (midpoint 162.9 ps, against a register mean of 162.2 ps), and its
+port registers lie within +5.7 ps of that midpoint (refill), +4.7 ps (query), +2.9 ps (score) and
++4.1 ps (scan, shift mode), by the own port clock check.
+
 Balancing the chip's tree
 -------------------------
 
@@ -350,24 +380,39 @@ logic shares none of the slice's tree, and the chip's registers beside the slice
 much later to match, so timing takes the slice's latency 5% late on one side and as much of the
 chip's tree 5% early on the other: 10% of the latency is lost to every such path. We give that loss
 no more than 5% of the period, the share that sign-off grants a port register's distance from the
-mean, so the top's latency at SS is held to 500 ps (50% of the period). top-clock-10 reads 431 ps,
-69 ps inside the bound. The tree before it read 595 ps (run record of the top's clock structure).
+mean, so the top's latency at SS is held to 500 ps (50% of the period). The top of release 1.2 reads
+473.8 ps, 26 ps inside the bound; top-clock-10, the tree of releases 1.0 and 1.1, read 431 ps, and
+the tree before it 595 ps (run record of the top's clock structure).
 
 The port budgets of ``fabric_clk`` count from the mean of the top's fabric registers in the same
 way (see `Constraints and port budgets`_).
 
-Listed miss and a timer hazard
-------------------------------
+The boundary and a timer hazard
+-------------------------------
 
-The top balances its tree to the partitions' pins plus the view's late latency. The project's own
-port clock check asks that each top register on a boundary wire lie within 20 ps of its partition's
-pin plus the view's latency, the top's part of the 30 ps skew that the partition's budgets assume
-(see `Constraints and port budgets`_). On top-clock-10 the check passed, with the boundary registers
-within 17.1 ps. On the top of the current flow, with the five core chains stitched on the same tree,
-it fails, and the sign-off pending list records the miss. Those registers stray up to 41.3 ps
-(refill), 30.8 ps (score) and 29.6 ps (query), and the core's port registers spread 41.9 ps against
-40 ps. Sign-off's own clock check passes, with the port registers within 12.6 ps of the mean, and
-flat timing across the hierarchy passes.
+The project's own port clock check asks that each top register on a boundary wire lie within 20 ps
+of its partition's pin plus the view's latency, the top's part of the 30 ps skew that the
+partition's budgets assume (see `Constraints and port budgets`_). In release 1.1, whose tree
+balanced the pins to the view's late latency, it failed with 39.0 ps (refill), 30.4 ps (score)
+and 27.8 ps (query), and the core's port registers spread 41.1 ps against 40 ps. The top of
+release 1.2 passes it in both modes. The boundary registers against their partition's pin plus
+the view's latency, worst of the eight partitions, on the routed top of release 1.2 (own port clock
+check at SS; ``make port-clocks-report`` at TT and FF, each corner with its own libraries and
+partition view):
+
+======  =================  ===============  ===============  ===============  ================
+Corner  Partitions' pins   Query, reset     Refill           Scores           Core port
+        plus latency       (bound 20 ps)    (bound 20 ps)    (bound 20 ps)    registers' spread
+======  =================  ===============  ===============  ===============  ================
+SS      466.4 to 478.4 ps  +15.4 ps         -15.1 ps         -16.2 ps         27.7 ps
+TT      347.8 to 360.6 ps  +13.2 ps         +14.6 ps         +13.5 ps         21.5 ps
+FF      281.6 to 294.7 ps  +11.6 ps         +15.5 ps         +16.1 ps         21.2 ps
+======  =================  ===============  ===============  ===============  ================
+
+The times are the midpoint of early and late arrival, and a plus sign puts the top's register after
+the partition. The check judges SS; TT and FF are a report. At SS every core port register lies
+within 19.7 ps of the level's mean of 473.8 ps, and in the shift mode the scan ports pass as well.
+Sign-off's clocks check (sign-off-r12-1) and flat timing across the hierarchy pass too.
 
 A timer that reads the kit's clock gate cells with ``scan_en`` held at 1 by case analysis may not
 pass the rising clock edge through them. In OpenSTA 3.1.0 their fall arcs from CLK to GCLK carry
@@ -393,7 +438,8 @@ Besides the clocks' uncertainty and the 5% derate on every cell and wire, the ke
 a derate of their own (see `The key macro model`_). Port delays are written through
 ``at_mean_arrival``, so after the clock tree they count from the register whose clock arrival is
 nearest the mean of the level's registers. Times are in ps and capacitances in fF. Every minimum
-delay is 0.
+delay is 0, but for the partition's query, reset and refill inputs in release 1.2, which keep the
+hold budget of 10 ps derived below (`Input hold budget`_).
 
 The top's budgets are the specification's, set down in the top's locked sign-off limits
 (``signoff/selenge_idx.limits.toml``), which the SDC follows. The partition's are our own, derived
@@ -476,6 +522,36 @@ their period outside the top. The wire from the top's pins to the far partition 
 Of the 30 ps of skew in the top's share of a boundary wire, the project's own port clock check gives
 10 ps to the partition, whose port registers must lie within 10 ps of the view's latency, and 20 ps
 to the top (see `Latency and skew`_).
+
+Input hold budget
+~~~~~~~~~~~~~~~~~
+
+In releases 1.0 and 1.1 the partition took the data on its spine and edge-channel inputs to arrive
+as early as its own mean clock arrival (a minimum input delay of 0), so every input register of the
+query, reset and refill ports got hold buffers for a wire that the top cannot make that short.
+Release 1.2 gives those inputs a minimum input delay of 10 ps, the first figure of their
+``input_pct`` in the partition's sign-off configuration of release 1.2 (1% of the period) and
+``PARTITION_INPUT_MIN`` of the partition's SDC. The scan inputs keep 0, since the top's ``scan_in``
+pins reach them through its own repeaters only.
+
+The budget is derived from the top's measured boundary (``make boundary-budgets``, flat timing of
+the routed top with the routed partition at each of its eight places, on both levels' extracted
+wires, at FF, where hold is tightest). The earliest data at a partition's input leaves a top
+register, so it comes no sooner than that register's earliest clock arrival, plus its
+clock-to-output and the wire, each at FF with the 5% early derate. The top's registers may be
+clocked up to 20 ps before the partition's pin plus its latency (the boundary budget above), so
+
+    input hold budget = shortest (clock-to-output + wire) at FF - 20 ps
+
+On the top of release 1.1 the shortest launch clock to pin was 33.8 ps, which leaves 13.8 ps. On the
+top of release 1.2 it is 40.3 ps for the refill wires (partition 1) and 46.0 ps for the query wires,
+which leaves 20.3 ps. The partition takes 10 ps, below both. Flat timing across the hierarchy is
+the check that it holds: on release 1.2, data reaches the partitions' inputs at FF no sooner than
+23.2 ps after their mean clock arrival (the core reset at partition 6, 28.1 ps for the refill
+wires), and hold across the hierarchy passes in both modes at SS and FF (own flat timing check on
+r12-top-8, worst hold +4.7 ps at FF). On the shortest wire above, a top register clocked more than 30 ps before the
+partition's pin plus latency would break the budget; the port clock check at 20 ps and flat timing
+guard it.
 
 The abstract views of the partition (LEF and Liberty, one corner a session) are written with
 ``SDC_NO_DRIVERS`` set, which leaves the driving cells out. A timing model counts the driving cell
@@ -677,9 +753,11 @@ Hand-off
 ========
 
 ``make handoff`` writes the views that the chip needs into ``build/handoff/``, one folder for each
-level, from the databases that sign-off judges: the routed partition (``9_route``) and, in
-release 1.1, the top after ECO 1 (``11_eco`` of ``build/flow/selenge_idx_eco1``). Nothing there is
-committed. The top's database can be named, so
+level, from the databases that sign-off judges. In release 1.2 they are the routed partition
+(``9_route`` of ``build/flow/score_partition_r12``) and the top after its clock alignment
+(``9_threshold`` of ``build/flow/selenge_idx_r12``); in release 1.1 (``RELEASE=1.0``) the partition
+of ``build/flow/score_partition`` and the top after ECO 1 (``11_eco`` of
+``build/flow/selenge_idx_eco1``). Nothing there is committed. The top's database can be named, so
 that a top after an ECO is handed off by the same targets: ``HANDOFF_TOP_DIR`` and
 ``HANDOFF_TOP_STAGE`` (by default the top's flow folder and ``9_threshold``) give the folder and the
 stage whose ``.odb``, ``.spef``, ``.v`` and ``.def`` the top's files come from, and
@@ -719,14 +797,18 @@ The runs behind the files:
 ===============  ==================================================  =================================
 Level            Layout and its sign-off                             Hand-off files
 ===============  ==================================================  =================================
-partition        route-4, the same DEF since commit c010154, with    release run of 1.1, ``make
-                 zero GDS time stamps since 389cc8f; whole sign-off  handoff`` on a fresh clone of
-                 runs route-5 and both release runs                  f9cc610
-top              ECO 1 on top-route-11 (the clock structure of       release run of 1.1, ``make
-                 top-clock-10, the five core chains, sign-off's      handoff`` on a fresh clone of
-                 extraction, a hold margin of 10 ps); whole          f9cc610
-                 sign-off run of release 1.1
+partition        r12-part-6 (hold repair on the extracted wires      ``make handoff`` on the layouts
+                 with the HB hold cells, a final hold margin of      of sign-off-r12-1; the release
+                 8 ps); whole sign-off run sign-off-r12-1            run of 1.2 is not yet made
+top              r12-top-8 (tree skew 15 ps, partitions' pins set    as above
+                 to their boundary registers, HB hold cells, a
+                 final hold margin of 12 ps); whole sign-off run
+                 sign-off-r12-1
 ===============  ==================================================  =================================
+
+Release 1.1 handed off the partition of route-4 (the same DEF since commit c010154) and ECO 1 on
+top-route-11, from the release run of 1.1 on a fresh clone of f9cc610; ``RELEASE=1.0`` still
+builds those files, byte for byte.
 
 The manifest of each build names the commit and stage behind every file, so the release run's
 manifest is the record of what the chip receives.
@@ -873,6 +955,11 @@ that one setting changed in the router, the two timers agree at these ports with
 model is therefore on the safe side of OpenSTA here: a chip timed in OpenSTA with the model asks up
 to 7.0 ps more setup and 14.0 ps more hold of these six inputs than its flat timing of the same
 layout would.
+
+Run readback-sta-2 read the views of release 1.2 back the same way. The partition agreed at every
+port at SS, TT and FF, and the top at every port but the same six bits, 12 port times at each
+corner, where OpenSTA asks up to 10.9 ps less setup and 16.9 ps less hold at SS (7.6 and 11.9 ps at
+TT, 5.4 and 9.0 ps at FF) than the view (run record of the read-back in OpenSTA).
 
 In the shift mode, with ``scan_en`` held at 1, OpenSTA leaves the D pins of the scan flops
 unchecked, so the functional inputs have no path in the layout there and that case does not

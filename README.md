@@ -8,49 +8,57 @@ macros and scores one token every four cycles with 32 FP8 multiply columns. A 32
 register port runs on a 400 MHz fabric clock. It is built in ASAP7 on the revised memory release,
 with no 256x128 macro anywhere.
 
-<img src="doc/images/selenge_idx.png" width="420" alt="Routed top after ECO 1: eight partitions in two rows of four around the spine, the west and east regions at the sides"> <img src="doc/images/score_partition.png" width="200" alt="Routed score partition: logic in the inner strip at the top, two rows of macro pairs with their channels below">
+<img src="doc/images/selenge_idx.png" width="420" alt="Routed top of release 1.2: eight partitions in two rows of four around the spine, the west and east regions at the sides"> <img src="doc/images/score_partition.png" width="200" alt="Routed score partition of release 1.2: logic in the inner strip at the top, two rows of macro pairs with their channels below">
 
-The routed top of release 1.1 (stage `11_eco`), with the north row of partitions mirrored so that
-both rows face the spine, and one routed `score_partition` (run route-5): query logic in the inner
-strip and the eight key macros as four pairs in two rows. The one long wire that ECO 1 added runs
-on M7 across partition 1, from the core reset synchronizer in the south-west corner to the east
-port. Drawn by `make readme-picture`.
+The routed top of release 1.2 (stage `9_threshold`, run r12-top-8), with the north row of partitions
+mirrored so that both rows face the spine, and one routed `score_partition` of release 1.2 (run
+r12-part-6): query logic in the inner strip and the eight key macros as four pairs in two rows.
+Drawn by `make readme-picture`.
 
-Release 1.1 is the top of release 1.0 after a functional ECO on its routed layout (ECO 1), over
-the partition of release 1.0, which is unchanged. ECO 1 sends an east list whole or not at all
-around a core reset, and keeps a fabric reset from reporting an error event a second time
-(`runs/selenge_idx_eco1.rst`). Both are signed off: in the release run, `make signoff
-SIGNOFF_ARGS=--release` on a fresh clone of commit f9cc610, `signoff run --release` ends in
-`SIGNOFF PASS score_partition` (29 checks) and `SIGNOFF PASS selenge_idx_eco1` (31 checks)
-(`runs/release_1.1.rst`). One of the project's own results is open and stands in
-`signoff/pending`, see the limits below.
+Release 1.2 re-implements both levels with the function of release 1.1, to recover area and power
+and to build the top's clock tree to the boundary budget (`runs/release_1.2_layout.rst`). Hold is
+repaired last on the extracted wires after detailed routing, with the platform's hold buffers and
+without padding of endpoints that already meet their margin; the partition's spine and edge-channel
+inputs take a hold budget of 10 ps derived from the top's measured boundary; and each partition's
+clock pin is set against its boundary registers after routing. Its layouts hold 277 hold buffers a
+partition (1,540 in release 1.1) and 718 at the top (1,705), and the project's port clock check,
+open in release 1.1, passes. The slice's power goal of 362.7 mW is missed at 378.08 mW and stands
+in `signoff/pending`.
+
+Release 1.2 is not signed off yet. Its whole sign-off runs on the layouts above (sign-off-r12-1)
+passed every check of `score_partition_r12` but the faults, whose configuration was then mended and
+passed alone, and every check of `selenge_idx_r12` but the power goal and the level check, which
+read the partition's failed run. The release run, `make signoff SIGNOFF_ARGS=--release` on a clean
+clone of the release commit, has not been made (`runs/release_1.2.rst`). Release 1.1 is signed off
+(`runs/release_1.1.rst`) and stays buildable with `RELEASE=1.0`.
 
 ## Targets and results
 
-Figures from the release run of release 1.1, unless a row names another run. The partition's
-figures equal those of route-5, whose layout the release rebuilds byte for byte.
+Figures of release 1.2 from the whole sign-off runs sign-off-r12-1 of both levels and the project's
+own checks on the same layouts, unless a row names another run. Release 1.1's figures are in its
+run record and in `runs/breakdown_1.1.rst`.
 
-| Target | Specification | Measured | Run |
+| Target | Specification or goal | Release 1.2 | Release 1.1 |
 |---|---|---|---|
-| Throughput (workload run) | 2.0 tokens per cycle | 2.000 | release 1.1, bench `test=workload` |
-| Latency, last key read to last east beat | at most 28 cycles | 25 | release 1.1, bench `test=workload` |
-| Partition setup / hold, all modes and corners | 0 or more | +45.4 ps (SS) / +6.3 ps (FF) | release 1.1 |
-| Top setup / hold, all modes and corners | 0 or more | +21.4 ps (SS) / +8.7 ps (FF) | release 1.1 |
-| Flat timing across the hierarchy | 0 or more | setup +20.7 ps, hold +8.8 ps (FF) | release 1.1, `make own-checks-eco1` |
-| Partition cells (plan 22,000) | at most 44,000 | 15,711 synthesized, 18,767 placed | release 1.1 |
-| Top cells of its own (plan 18,000) | at most 36,000 synthesized | 18,553 synthesized, 33,131 placed | release 1.1 |
-| Slice, placed cells | about 194,000 | 183,267 (8 x 18,767 + 33,131) | release 1.1 |
-| SLVT share | at most 28% | partition 5.2%, top 1.7% of logic cells | release 1.1, `make targets-check` |
-| Partition outline | about 1:1.3 at 54% | 108.27 x 140.13 um (1:1.294), 15,171.9 um2; utilization 53.97% at the floorplan, 57.6% placed | release 1.1; `make targets-check` |
-| Top outline, channels | at most 12 um | 505.24 x 318.33 um, 160,833 um2; columns 10.0, spine 12.0, outer 12.0 and 11.9 um | release 1.1 |
-| Routing layers | partition M1 to M6, top M1 to M7 | M2 to M6, M2 to M7; M8 and M9 supply only | release 1.1, `make targets-check` |
-| Static IR drop | 0.7% partition, 2.3% top | 0.28%, 1.59% | release 1.1 |
-| Clock latency, `core_clk` at SS (own bound 500 ps) | | partition 183 ps, top 422 ps; skew 18.5 ps, 41.2 ps | release 1.1 |
-| Scan chains, longest | | 1,330 flops (22 chains) | release 1.1 |
-| Power on the workload, TT | | 46.1 mW a partition, 381.8 mW the slice | release 1.1; by unit and kind in `runs/breakdown_1.1.rst` |
-| Coverage, mutants | 90%; 85% and 70% | 100%; partition 87% and 75%, top 90% and 95% | release 1.1 |
-| ECO 1 size (own goals 30 and 70) | | 23 cells added, 7 removed, 0 resized or moved; 55 nets routed again | release 1.1 |
-| DRC, LVS | clean | clean at both levels | release 1.1 |
+| Throughput (workload run) | 2.0 tokens per cycle | 2.000 | 2.000 |
+| Latency, last key read to last east beat | at most 28 cycles | 25 | 25 |
+| Partition setup / hold, all modes and corners | 0 or more | +45.6 ps (SS) / +7.8 ps (FF) | +45.4 / +6.3 ps |
+| Top setup / hold, all modes and corners | 0 or more | +20.4 ps (SS) / +11.0 ps (FF) | +21.4 / +8.7 ps |
+| Flat timing across the hierarchy | 0 or more | setup +14.6 ps (SS), hold +4.7 ps (FF), both modes | setup +20.7, hold +8.8 ps |
+| Partition cells (plan 22,000) | at most 44,000 | 15,711 synthesized, 17,676 placed (goal 18,200) | 15,711, 18,767 |
+| Top cells of its own (plan 18,000) | at most 36,000 synthesized | 18,622 synthesized, 27,406 placed (goal 32,900) | 18,553, 33,131 |
+| Slice, placed cells | about 194,000; goal at most 178,500 | 168,814 (8 x 17,676 + 27,406) | 183,267 |
+| Hold buffers | goal at most 1,000 a level | partition 277, top 718 | 1,540, 1,705 |
+| Power on the workload, TT | goal at most 362.7 mW | 45.76 mW a partition, 378.08 mW the slice: missed, in `signoff/pending` | 46.08, 381.8 mW |
+| Port clock check, boundary registers | within 20 ps of the partition's pin plus latency | +15.4 (query), -15.1 (refill), -16.2 ps (score) at SS; passes in both modes | fails: 27.8, 39.0, 30.4 ps |
+| SLVT share | at most 28% | partition 3.8%, top 1.3% of logic cells | 5.2%, 1.7% |
+| Partition outline | about 1:1.3 at 54% | 108.27 x 140.13 um (1:1.294), 15,171.9 um2; 56.9% placed | as 1.2; 57.6% placed |
+| Top outline, channels | at most 12 um | 505.24 x 318.33 um, 160,833 um2; columns 10.0, spine 12.0, outer 12.0 and 11.9 um | as 1.2 |
+| Routing layers | partition M1 to M6, top M1 to M7 | M2 to M6, M2 to M7; M8 and M9 supply only | as 1.2 |
+| Static IR drop | 0.7% partition, 2.3% top | 0.28%, 1.57% | 0.28%, 1.59% |
+| Clock latency, `core_clk` at SS (own bound 500 ps) | | partition 182 ps, top 474 ps; skew 16.7 ps, 32.1 ps | 183, 422 ps; 18.5, 41.2 ps |
+| Coverage, mutants | 90%; 85% and 70% | 100%; partition 87% and 75%, top 90% and 95% | 100%; 87% and 75%, 90% and 95% |
+| DRC, LVS | clean | clean at both levels | clean |
 
 Runs are described in `runs/`, with one row each in `runs/runs.csv`; `runs/signoff.csv` holds the
 figures of the last whole sign-off run of each configuration.
@@ -63,6 +71,7 @@ No tags are kept with the project, so each release is named by its commit.
 |---|---|---|---|
 | 1.0 | 3e662e7 | both levels signed off; four departures from the specification listed in the interface | `runs/release.rst` |
 | 1.1 | f9cc610 | the top after ECO 1 (departures D1 and D2 changed, D3 and D4 settled in the specification), the partition of 1.0, views that read back at SS, TT, FF and in the shift mode | `runs/release_1.1.rst` |
+| 1.2 | not yet released | both levels laid out again with the function of 1.1: hold repair on the extracted wires, the top's tree to the boundary budget, 168,814 placed cells; whole sign-off runs made, release run not made, power goal missed | `runs/release_1.2_layout.rst`, `runs/release_1.2.rst` |
 
 The layout of release 1.0 stays buildable, since ECO 1 starts from it. Its sources under `rtl/`,
 `tb/` and `constraints/` are those of 3e662e7, and `flow/` differs only by the ECO's stage
@@ -72,24 +81,32 @@ sources (`make eco1-sources`). `make check-release-1.0` shows that the rebuilt f
 (the top's routed DEF and GDS, the partition's GDS, netlist and views) equal the release's byte for
 byte.
 
-To rebuild, sign off and hand off release 1.1 from a clean checkout:
+`make` builds release 1.2 by default, in build folders of its own (`build/flow/score_partition_r12`
+and `build/flow/selenge_idx_r12`). `RELEASE=1.0` builds releases 1.0 and 1.1 in theirs, and
+`make check-releases` rebuilds both from the same checkout and compares their files with the
+releases' checksums (`eco/release_1.1.sha256`); on the release 1.2 checkout every file of both
+was equal (`runs/release_1.2.rst`).
+
+To rebuild, sign off and hand off release 1.2 from a clean checkout:
 
     make THREADS=8 signoff SIGNOFF_ARGS=--release
     make THREADS=8 handoff handoff-check
 
-The first builds both levels and ECO 1 to GDS, runs `signoff run --release` on `score_partition`
-and on `selenge_idx_eco1`, and then the project's own checks, and exits with status 2 on the port
-clock check that `signoff/pending` lists. The second writes the views for the chip into
-`build/handoff/` (the top's files are those of ECO 1, as the manifest says) and checks them.
+The first builds both levels to GDS, runs `signoff run --release` on `score_partition_r12` and on
+`selenge_idx_r12`, and then every own check on those layouts, the breakdown of both levels and the
+rebuild of releases 1.0 and 1.1; it fails while the power goal is open. The second writes the
+views for the chip into `build/handoff/` and checks them. With `RELEASE=1.0` the same commands
+sign off and hand off release 1.1.
 
 ## Limits of the result
 
+- Release 1.2 is not signed off: its release run has not been made (`runs/release_1.2.rst`).
+- Open in `signoff/pending`: the slice draws 378.08 mW on the workload at TT against the goal of
+  362.7 mW. The eight partitions' key macros take 305.5 mW of it, which no layout change moves;
+  three measures were judged (`runs/release_1.2_layout.rst`, Power) and no RTL change for power
+  was made.
 - Timing and power of `fakeram_256x64` rest on its typical view, with a 10% derate for timing, so
   sign-off notes both as estimates.
-- Open in `signoff/pending`: the project's own port clock check fails on the top's clock tree,
-  which ECO 1 kept. Top registers on the partitions' boundary wires stray up to 39.0 ps from their
-  partition's pin plus view latency, against the 20 ps that the boundary budget leaves, although
-  sign-off's clocks check and flat timing pass (`runs/selenge_idx_clock.rst`).
 - A core reset must be held for at least four core cycles, and at power-up the fabric reset must
   stay low until at least four fabric cycles after the core reset's edge P + 3. A shorter core
   reset can shift every later list by one row. Both rules stand in the interface (Resets), and the
@@ -98,16 +115,20 @@ clock check that `signoff/pending` lists. The second writes the views for the ch
   A timer that takes inputs fed by one signal as switching together asks up to 25 ps more setup and
   48 ps more hold there than the view (`doc/integration.rst`, Checks of the hand-off).
 - The views hold the router's timing of each layout. Read back in OpenSTA, every port agrees but
-  `ahb_hwdata[5:0]` at the top, where OpenSTA's timing of the layout asks up to 7.0 ps less setup
-  and 14.0 ps less hold at SS than the view, because it times the two pins of one gate that each of
-  these bits drives one at a time (`doc/integration.rst`, Read back in OpenSTA).
-- The partition's mutant check passes at its bar. The release run caught 26 of 30 mutants, exactly
-  the 85% that the specification asks, and the draw's set-aside changes from run to run on the same
-  design. The survivors are clock gate and macro enables and two changes that are proved to leave
-  every output alone. The unit benches catch the rest (`make test-enable-mutants`,
-  `make prove-mutants`, `runs/score_partition_mutants.rst`).
-- The top's input ports keep about 1,250 hold buffers, because their budgets count from the mean
-  clock arrival with a minimum input delay of 0 (`runs/selenge_idx_hold.rst`).
+  `ahb_hwdata[5:0]` at the top, where OpenSTA's timing of the layout asks up to 10.9 ps less setup
+  and 16.9 ps less hold at SS than the view of release 1.2, because it times the two pins of one
+  gate that each of these bits drives one at a time (`doc/integration.rst`, Read back in OpenSTA).
+  In the shift mode OpenSTA leaves the scan flops' D pins unchecked, so that case does not compare.
+- The partition's mutant check passes near its bar (26 of 30 in the release run of 1.1, 87% in
+  sign-off-r12-1, against 85%), and the draw's set-aside changes from run to run on the same
+  design (`runs/score_partition_mutants.rst`). The survivors are clock gate and macro enables and
+  changes that are proved to leave every output alone (`make test-enable-mutants`,
+  `make prove-mutants`).
+- The top's west inputs keep most of its 718 hold buffers, because their budgets count from the
+  mean clock arrival with a minimum input delay of 0; clocking the west port's registers earlier
+  was not tried.
+- Hold repair uses the platform's hold buffers HB1xp67 to HB4xp67, which the platform's own flow
+  bars with the other `xp` cells; sign-off's DRC and LVS of release 1.2 pass with them.
 - Sign-off's DRC deck runs on a sample of windows.
 
 ## Layout of the repository
@@ -149,16 +170,19 @@ The whole sign-off is
 
     make signoff
 
-which builds both levels and ECO 1 to GDS with their hand-off views, runs `signoff run` whole on
-`score_partition` and then on `selenge_idx_eco1`, and then the project's own checks on the ECO's
-top (`make own-checks-release`): a scan shift through every chain, the pin and chain check of the
-routed top, a four-state simulation of the control outputs after reset, flat timing across the
-hierarchy, the port registers' clock arrival, the targets that sign-off does not measure, the
-withdrawn-macro check, both levels' views read back, and the byte for byte check of the rebuilt
-release 1.0 files. It took 58 minutes on 8 threads from a clean checkout in the release run of
-1.1. `make signoff-selenge_idx` runs the whole sign-off of the top of release 1.0.
-`SIGNOFF_ARGS` passes more options to the whole runs, such as `--record` or `--release`.
-Each own check has a `test-` target that shows it failing on a spoiled input.
+which builds both levels of release 1.2 to GDS with their hand-off views, runs `signoff run` whole
+on `score_partition_r12` and then on `selenge_idx_r12`, and then, whatever those ended in, the
+project's own checks on the routed top (`make own-checks-release`): a scan shift through every
+chain, the pin and chain check of the routed top, a four-state simulation of the control outputs
+after reset, flat timing across the hierarchy, the port registers' clock arrival, the targets that
+sign-off does not measure (hold buffers and SLVT share among them), the withdrawn-macro check, both
+levels' views read back, the breakdown of power, placed cells and hold buffers (`make breakdown`),
+and the byte for byte check of the rebuilt files of releases 1.0 and 1.1. With `RELEASE=1.0` it is
+the sign-off of release 1.1, which took 58 minutes on 8 threads from a clean checkout in its
+release run. `SIGNOFF_ARGS` passes more options to the whole runs, such as `--record` or
+`--release`. Each own check has a `test-` target that shows it failing on a spoiled input.
+`make port-clocks-report` and `make boundary-budgets` report the top's boundary at TT and FF and
+the measured boundary from which the partition's input hold budget is derived.
 
 The views for chip integration are built by
 
