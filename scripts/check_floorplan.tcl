@@ -337,9 +337,10 @@ if {$level eq "selenge_idx"} {
     }
 }
 
-# Repair may put buffers or pairs of inverters into a chain
+# Repair may put buffers or pairs of inverters into a chain, the platform's
+# clock inverters (CKINVDC) among them
 proc is_repeater {master} {
-    return [regexp {^(BUF|HB|INV)} $master]
+    return [regexp {^(BUF|HB|INV|CKINVDC)} $master]
 }
 
 # The chain's next stages behind a net, through buffers: scan flops' scan
