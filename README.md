@@ -154,7 +154,8 @@ equivalence checker, plus OpenROAD, KLayout and Verilator. The project's sign-of
 `signoff` command. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7` and copied under
 `build/` without the withdrawn 256x128 macro.
 
-The test command, which CI runs (29 minutes on 8 threads from a clean checkout at commit f9cc610):
+The test command, which CI runs (44.7 minutes on 8 threads from a clean checkout, beside other
+runs, in `runs/release_1.2.rst`; 29 minutes alone at commit f9cc610):
 
     make test
 
