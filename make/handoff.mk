@@ -113,7 +113,7 @@ $(HANDOFF)/strip_platform.sh: scripts/strip_platform.sh
 
 $(HANDOFF)/README.txt: scripts/handoff.py $(HANDOFF_TOP_SOURCE)
 	@mkdir -p $(@D)
-	@$(PYTHON) scripts/handoff.py readme --top-stage $(HANDOFF_TOP_STAGE) --out $@
+	@$(PYTHON) scripts/handoff.py readme --release $(RELEASE) --top-stage $(HANDOFF_TOP_STAGE) --out $@
 
 HANDOFF_FILES += $(HANDOFF)/strip_platform.sh $(HANDOFF)/README.txt
 
@@ -124,7 +124,7 @@ handoff: handoff-manifest
 
 handoff-manifest: $(HANDOFF_FILES)
 	@$(PYTHON) scripts/handoff.py manifest --folder $(HANDOFF) --top-stage $(HANDOFF_TOP_STAGE) \
-		--top-dir $(HANDOFF_TOP_DIR) --out $(HANDOFF)/manifest.csv
+		--top-dir $(HANDOFF_TOP_DIR) --partition-dir $(P_DIR) --out $(HANDOFF)/manifest.csv
 
 # ============================================================================
 # Checks of the hand-off

@@ -112,18 +112,22 @@ example strip_platform.sh $FLOW_HOME/platforms/asap7 build/platform/asap7.
 """
 
 
+# What the README says of the levels, by the make's release and the top's stage
 TOP_RELEASES = {
-    "9_threshold": "The top is release 1.0's routed top (stage 9_threshold).",
-    "11_eco": "The top is release 1.1's: the routed top of release 1.0 after ECO 1, which\n"
-              "changed the next state of seven registers in place (stage 11_eco). The\n"
-              "partition is release 1.0's, unchanged.",
+    ("1.0", "9_threshold"): "The top is release 1.0's routed top (stage 9_threshold).",
+    ("1.0", "11_eco"): "The top is release 1.1's: the routed top of release 1.0 after ECO 1, which\n"
+                       "changed the next state of seven registers in place (stage 11_eco). The\n"
+                       "partition is release 1.0's, unchanged.",
+    ("1.2", "9_threshold"): "Both levels are release 1.2's: the partition (stage 9_route) and the top\n"
+                            "(stage 9_threshold) laid out again with the function of release 1.1.",
 }
 
 
 def readme(args):
-    if args.top_stage not in TOP_RELEASES:
-        fail(f"no release is known for the top's stage {args.top_stage}")
-    Path(args.out).write_text(README.format(top=TOP_RELEASES[args.top_stage]))
+    key = (args.release, args.top_stage)
+    if key not in TOP_RELEASES:
+        fail(f"no release {args.release} is known with the top's stage {args.top_stage}")
+    Path(args.out).write_text(README.format(top=TOP_RELEASES[key]))
 
 
 # ---------------------------------------------------------------- Manifest
@@ -187,8 +191,10 @@ def manifest(args):
         else:
             if level not in LEVELS:
                 fail(f"{relative} is in no level's folder")
-            top = level == "selenge_idx"
-            run, log = made_by(level, path.name, args.top_stage if top else None, args.top_dir if top else None)
+            if level == "selenge_idx":
+                run, log = made_by(level, path.name, args.top_stage, args.top_dir)
+            else:
+                run, log = made_by(level, path.name, None, args.partition_dir)
         note = next((text for suffix, text in NOTES.items() if path.name.endswith(suffix)), "")
         built = datetime.datetime.fromtimestamp(path.stat().st_mtime, datetime.timezone.utc)
         rows.append([relative, level, run, log, built.strftime("%Y-%m-%dT%H:%M:%SZ"), head, described, tree,
@@ -223,6 +229,8 @@ def main():
 
     command = commands.add_parser("readme", help="write the folder's README")
     command.add_argument("--top-stage", default=STAGES["selenge_idx"], help="the top's handed-off stage")
+    command.add_argument("--release", choices=sorted({release for release, _ in TOP_RELEASES}), required=True,
+                         help="the release that the make builds")
     command.add_argument("--out", required=True)
     command.set_defaults(run=readme)
 
@@ -230,6 +238,7 @@ def main():
     command.add_argument("--folder", required=True)
     command.add_argument("--top-stage", help="the top's handed-off stage, if not the release's")
     command.add_argument("--top-dir", help="the folder of that stage")
+    command.add_argument("--partition-dir", help="the partition's flow folder, if not build/flow/score_partition")
     command.add_argument("--out", required=True)
     command.set_defaults(run=manifest)
 
