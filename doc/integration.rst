@@ -15,11 +15,11 @@ The release run is the whole sign-off run that judged both layouts as they are h
 Release 1.2 is handed off. It re-implements both levels with the function of release 1.1 (the RTL
 with ECO 1's patches), with the same outlines, pins, supply grids and partition floorplan, to
 recover hold buffers and to build the top's clock tree to the boundary budget (run record of the
-layouts of release 1.2). The run record of release 1.2 says what of its release run has been made.
-Release 1.1 ran on a
-fresh clone of commit f9cc610 (run record of release 1.1), and judged the partition of release 1.0
-and the top after ECO 1, the functional change made on the routed top of release 1.0 (run record of
-ECO 1). Figures of the floorplans, pins, supply and budgets below hold for all three releases;
+layouts of release 1.2). Its release run, on a fresh clone of commit 85cf8f7 (run record of
+release 1.2), signed off the partition; the top passed every check but the slice's power goal,
+which is open. Release 1.1 ran on a fresh clone of commit f9cc610 (run record of release 1.1),
+and judged the partition of release 1.0 and the top after ECO 1, the functional change made on the
+routed top of release 1.0 (run record of ECO 1). Figures of the floorplans, pins, supply and budgets below hold for all three releases;
 figures of the clock tree, latency and hold name their release.
 
 Floorplans and pins
@@ -797,13 +797,14 @@ The runs behind the files:
 ===============  ==================================================  =================================
 Level            Layout and its sign-off                             Hand-off files
 ===============  ==================================================  =================================
-partition        r12-part-6 (hold repair on the extracted wires      ``make handoff`` on the layouts
-                 with the HB hold cells, a final hold margin of      of sign-off-r12-1; the release
-                 8 ps); whole sign-off run sign-off-r12-1            run of 1.2 is not yet made
+partition        r12-part-6 (hold repair on the extracted wires      ``make handoff`` in the release
+                 with the HB hold cells, a final hold margin of      run of 1.2 on a fresh clone of
+                 8 ps); whole sign-off run sign-off-r12-1 and the    85cf8f7, checked by ``make
+                 release run of 1.2                                  handoff-check``
 top              r12-top-8 (tree skew 15 ps, partitions' pins set    as above
                  to their boundary registers, HB hold cells, a
                  final hold margin of 12 ps); whole sign-off run
-                 sign-off-r12-1
+                 sign-off-r12-1 and the release run of 1.2
 ===============  ==================================================  =================================
 
 Release 1.1 handed off the partition of route-4 (the same DEF since commit c010154) and ECO 1 on

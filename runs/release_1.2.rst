@@ -1,18 +1,76 @@
-===================
-Release 1.2, status
-===================
+===========
+Release 1.2
+===========
 
-Release 1.2 is not released. Its layouts (runs r12-part-6 and r12-top-8, ``runs/release_1.2_layout.rst``)
-have been signed off whole once each, on the main checkout (run sign-off-r12-1), and its own checks
-ran there in parts. The release run, ``make signoff SIGNOFF_ARGS=--release`` and ``make handoff
-handoff-check`` on a clean clone of a release commit, has not been made: it takes about two and a half
-hours on 8 threads (both levels built from nothing, the top's whole run of 51 minutes, the own checks
-and the rebuild of releases 1.0 and 1.1), which did not fit the time left. A run started on a clone of
-a7fa55f was stopped after two minutes, so that the CI run could have the cores. This record says what
-was run, on which commit, and what each run gave.
+Release 1.2 is commit 85cf8f7: both levels laid out again with the function of release 1.1 (runs
+r12-part-6 and r12-top-8, ``runs/release_1.2_layout.rst``). Its release run was made from a clean
+clone of that commit, with an empty HOME and nothing in ``build/``, on 8 threads. No other work ran
+on the machine until the top's mutant check had ended; CI's run on a clone of its own then shared
+the machine from the top's DRC on, which makes the times below longer but moves no verdict::
 
-What was run
-============
+    make THREADS=8 signoff SIGNOFF_ARGS=--release      105.3 minutes, exit status 2
+    make THREADS=8 handoff handoff-check               115 seconds, exit status 0
+
+The first built both levels from nothing, ran ``signoff run --release`` whole on
+``score_partition_r12`` and then on ``selenge_idx_r12``, and then every own check on those layouts,
+the breakdown and the rebuild of releases 1.0 and 1.1 (``make own-checks-release``). The verdicts::
+
+    SIGNOFF PASS score_partition_r12: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF FAIL selenge_idx_r12 (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, rebuilt
+            fail power_mw: 378.08 (at most 362.7) [open: ...]
+
+The partition is signed off. The top is not: its goals check fails on the slice's power alone
+(``power_mw: 378.08 (at most 362.7)``), which ``signoff/pending`` lists as open, and ``--release``
+lets no open item stand. Every other check of the top passes, its DRC and mutants included. ``make
+signoff`` exits with status 2 for that verdict alone: every own check that it runs afterwards
+passes (below), and ``make handoff handoff-check`` passes.
+
+The record check compared both configurations' figures with ``runs/signoff.csv`` (sign-off-r12-1)
+and passed. Every figure of both reports equals that of sign-off-r12-1 but the bench's simulation
+time, so the figures of this record and of the README are the release run's as well.
+
+The release run was made twice. The first, on a clean clone of 8e667ed, gave the same verdicts
+(both ``lock`` checks were not applicable there, having no lock to compare) and the same figures,
+and its hand-off passed its check; but the hand-off's README called the top release 1.0's, since
+it took the release from the top's stage alone, and the manifest gave the partition's logs in
+release 1.1's flow folder. Commit 85cf8f7 mends both in the hand-off script and nothing else, and
+the run above was made again on it. The hand-off files of the two runs are equal byte for
+byte, but the README and the manifest, which the commit changes, and the two SPEF files, whose
+header carries the time of extraction.
+
+Own checks of the release run
+=============================
+
+Every own check that ``make signoff`` ran passes:
+
+* scan shift: 2 of 2 chains of the partition and 22 of 22 of the top;
+* the floorplan and chain check of the routed top (pin sides and layers, supply pins on M9, 22
+  chains);
+* flat timing across the hierarchy in both modes at SS and FF: setup +14.6 ps at SS and hold
+  +4.7 ps at FF (``u_west_port.beat_data[105]``);
+* control outputs known after reset (4,953 core and 1,981 fabric cycles);
+* the targets: SLVT 3.8% and 1.3% of logic cells, the outline, channels, pin sides, signal and
+  supply layers, no 256x128 macro, 277 and 718 hold buffers against 1,000;
+* the port clock check: partition in both modes, and the top's boundary at +15.4 (query), -15.1
+  (refill) and -16.2 ps (score) against 20 ps, its core port registers spread 27.7 ps against 40;
+* the withdrawn-macro check of the sources, the hand-off, the routed DEFs and the platform copy;
+* the views of both levels read back in the router's timer at SS, TT, FF and in the shift mode
+  (870 port times of the partition and 1,221 of the top, each within the bound);
+* the breakdown of both levels (every kind of power and cell adds up to sign-off's figure, 277 and
+  718 hold buffers timed);
+* the rebuild of releases 1.0 and 1.1::
+
+      PASS check-release-1.0: every file equals release 1.0's
+      PASS check-release-1.1: every file equals release 1.1's
+
+``make handoff-check`` passed: ``handoff-check: every check of the hand-off passed``.
+
+Not run in the release run: the OpenSTA read-back of the views (run readback-sta-2, on the same
+layouts), ``make port-clocks-report`` and ``make boundary-budgets`` (run on the same layouts
+before, below), and CI's test command, run on a clean clone of its own (below).
+
+Before the release run
+======================
 
 On a new machine, from an empty build folder, at commits 24305d3 to a7fa55f on 8 threads:
 
@@ -70,13 +128,13 @@ On a new machine, from an empty build folder, at commits 24305d3 to a7fa55f on 8
   both levels' views read back within the bound in the router's timer at every port time at SS, TT,
   FF and in the shift mode (870 at the partition, 1,221 at the top).
 
-Not run: the hand-off check as ``make handoff-check`` and the whole release run.
+Not run before the release run: the hand-off check as ``make handoff-check``.
 
 Part 1 before and after
 =======================
 
-Release 1.1 from its release run and ``runs/breakdown_1.1.rst``; release 1.2 from sign-off-r12-1 and
-``make breakdown`` on its runs.
+Release 1.1 from its release run and ``runs/breakdown_1.1.rst``; release 1.2 from its release run
+(the same figures as sign-off-r12-1) and the breakdown in it.
 
 ================================================  ==================  ==================  ==============
 Figure                                            Release 1.1         Release 1.2         Goal
@@ -111,11 +169,13 @@ Parts of the job
 
 0. Bench locked: done; ``signoff lock`` passes.
 1. Breakdown and goals: done (run breakdown-1, goals in both release 1.2 configurations).
-2. The top's tree to the boundary budget: done on the layouts; the port clock check passes in both
-   modes, the spread is reported at SS, TT and FF, and the partition's input hold budget of 10 ps is
-   derived in the integration notes and confirmed by flat timing. Not yet confirmed by a release run.
+2. The top's tree to the boundary budget: done; the port clock check passes in both modes in the
+   release run, the spread is reported at SS, TT and FF, and the partition's input hold budget of
+   10 ps is derived in the integration notes and confirmed by flat timing.
 3. Hold repair on the extracted wires: done at both levels (``runs/release_1.2_layout.rst``).
 4. Power: three measures judged, one adopted; the goal is missed and open in ``signoff/pending``.
-5. Release 1.2: open; the release run has not been made.
+5. Release 1.2: open. The release run of 85cf8f7 signs off the partition, and the top fails only
+   on the power goal of part 4; every own check and the hand-off check pass, and releases 1.0 and
+   1.1 rebuild byte for byte.
 6. Findings of release 1.1: done (the proof of survivor 8, the mutant set-aside analysis, and the
    read-back gap, found and fixed, and seen again on release 1.2 in readback-sta-2).

@@ -85,3 +85,4 @@ r12-top-7,selenge_idx,ecad37f,"HB hold cells beside BUFx2, final hold margin 10 
 r12-top-8,selenge_idx,ecad37f,"HB hold cells alone, final hold margin 12 ps: 718 hold buffers; port clocks query +15.4, refill -15.1, score -16.2 ps; flat timing passes (hold +4.7 ps FF); the layout of release 1.2",+14.6,0.0,+11.0,,0,,,release_1.2_layout.rst
 readback-sta-2,both,ecad37f,"views of release 1.2 read back in OpenSTA: the partition passes SS, TT and FF; the top misses only ahb_hwdata[5:0] (12 of 1,221 port times, up to 16.9 ps of hold at SS, view on the safe side); the shift mode does not compare in OpenSTA",,,,,,,,views_readback_opensta.rst
 sign-off-r12-1,both,ecad37f,"whole sign-off runs with --record on r12-part-6 and r12-top-8 at 24305d3 and 2a0ab6c: score_partition_r12 fails only faults (large files missing from sign-off's copy; mended, faults alone then pass 3 of 3); selenge_idx_r12 fails only levels (the partition's run) and the power goal (378.08 mW against 362.7); placed cells 17,676 and 27,406",+20.4,0.0,+11.0,,0,27406,,release_1.2.rst
+release-4,both,ecad37f,"release 1.2: make signoff SIGNOFF_ARGS=--release on a fresh clone of 85cf8f7 (105.3 min): SIGNOFF PASS score_partition_r12; selenge_idx_r12 fails only goals (power 378.08 mW against 362.7, open); every own check passes; releases 1.0 and 1.1 rebuilt byte for byte; handoff-check passes; a first run at 8e667ed gave the same verdicts and figures",+20.4,0.0,+11.0,,0,27406,,release_1.2.rst

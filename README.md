@@ -25,17 +25,17 @@ partition (1,540 in release 1.1) and 718 at the top (1,705), and the project's p
 open in release 1.1, passes. The slice's power goal of 362.7 mW is missed at 378.08 mW and stands
 in `signoff/pending`.
 
-Release 1.2 is not signed off yet. Its whole sign-off runs on the layouts above (sign-off-r12-1)
-passed every check of `score_partition_r12` but the faults, whose configuration was then mended and
-passed alone, and every check of `selenge_idx_r12` but the power goal and the level check, which
-read the partition's failed run. The release run, `make signoff SIGNOFF_ARGS=--release` on a clean
-clone of the release commit, has not been made (`runs/release_1.2.rst`). Release 1.1 is signed off
+Release 1.2 is commit 85cf8f7. Its release run, `make signoff SIGNOFF_ARGS=--release` on a clean
+clone (`runs/release_1.2.rst`), signs off `score_partition_r12` (SIGNOFF PASS) and fails
+`selenge_idx_r12` on the power goal alone, which stands open in `signoff/pending`; every other
+sign-off check, every own check and the hand-off check pass. Release 1.1 is signed off
 (`runs/release_1.1.rst`) and stays buildable with `RELEASE=1.0`.
 
 ## Targets and results
 
-Figures of release 1.2 from the whole sign-off runs sign-off-r12-1 of both levels and the project's
-own checks on the same layouts, unless a row names another run. Release 1.1's figures are in its
+Figures of release 1.2 from its release run (release-4: sign-off's whole runs of both levels and
+the project's own checks on the same layouts; the same figures as sign-off-r12-1), unless a row
+names another run. Release 1.1's figures are in its
 run record and in `runs/breakdown_1.1.rst`.
 
 | Target | Specification or goal | Release 1.2 | Release 1.1 |
@@ -71,7 +71,7 @@ No tags are kept with the project, so each release is named by its commit.
 |---|---|---|---|
 | 1.0 | 3e662e7 | both levels signed off; four departures from the specification listed in the interface | `runs/release.rst` |
 | 1.1 | f9cc610 | the top after ECO 1 (departures D1 and D2 changed, D3 and D4 settled in the specification), the partition of 1.0, views that read back at SS, TT, FF and in the shift mode | `runs/release_1.1.rst` |
-| 1.2 | not yet released | both levels laid out again with the function of 1.1: hold repair on the extracted wires, the top's tree to the boundary budget, 168,814 placed cells; whole sign-off runs made, release run not made, power goal missed | `runs/release_1.2_layout.rst`, `runs/release_1.2.rst` |
+| 1.2 | 85cf8f7 | both levels laid out again with the function of 1.1: hold repair on the extracted wires, the top's tree to the boundary budget, 168,814 placed cells; the partition signed off, the top failing only the power goal, which is open | `runs/release_1.2_layout.rst`, `runs/release_1.2.rst` |
 
 The layout of release 1.0 stays buildable, since ECO 1 starts from it. Its sources under `rtl/`,
 `tb/` and `constraints/` are those of 3e662e7, and `flow/` differs only by the ECO's stage
@@ -100,7 +100,8 @@ sign off and hand off release 1.1.
 
 ## Limits of the result
 
-- Release 1.2 is not signed off: its release run has not been made (`runs/release_1.2.rst`).
+- Release 1.2's top is not signed off: its release run fails the goals check on the power goal
+  below, which `--release` does not let stand open (`runs/release_1.2.rst`).
 - Open in `signoff/pending`: the slice draws 378.08 mW on the workload at TT against the goal of
   362.7 mW. The eight partitions' key macros take 305.5 mW of it, which no layout change moves;
   three measures were judged (`runs/release_1.2_layout.rst`, Power) and no RTL change for power
@@ -119,8 +120,8 @@ sign off and hand off release 1.1.
   and 16.9 ps less hold at SS than the view of release 1.2, because it times the two pins of one
   gate that each of these bits drives one at a time (`doc/integration.rst`, Read back in OpenSTA).
   In the shift mode OpenSTA leaves the scan flops' D pins unchecked, so that case does not compare.
-- The partition's mutant check passes near its bar (26 of 30 in the release run of 1.1, 87% in
-  sign-off-r12-1, against 85%), and the draw's set-aside changes from run to run on the same
+- The partition's mutant check passes near its bar (26 of 30, 87%, in the release runs of 1.1
+  and of 1.2, against 85%), and the draw's set-aside changes from run to run on the same
   design (`runs/score_partition_mutants.rst`). The survivors are clock gate and macro enables and
   changes that are proved to leave every output alone (`make test-enable-mutants`,
   `make prove-mutants`).
