@@ -69,6 +69,14 @@ Not run in the release run: the OpenSTA read-back of the views (run readback-sta
 layouts), ``make port-clocks-report`` and ``make boundary-budgets`` (run on the same layouts
 before, below), and CI's test command, run on a clean clone of its own (below).
 
+CI's test command
+=================
+
+``.ci/run`` on a clean clone of 85cf8f7 with an empty HOME passed (``test: every check passed``) in
+47.4 minutes, beside the end of the release run. Its expected failures are those of the ECO bench on
+release 1.0's RTL (``test-eco1-bench: the list cut and the repeated report fail on release 1.0, the
+rest passes``).
+
 Before the release run
 ======================
 
