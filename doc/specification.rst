@@ -340,6 +340,31 @@ fabric_clk    2.5 ns       10 ns            AHB-Lite port and register file; asy
 Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Setup is met at SS (0.63 V, 100 C)
 with 5% on-chip variation on cells and nets, and hold at SS and FF.
 
+1.1 GHz grade
+-------------
+
+The 1.1 GHz grade is the same slice on a faster core clock. Its function is release 1.2's, cycle for
+cycle at every port, with the same outlines, pins, channels, key macros, layers and supply shares.
+Only these figures change:
+
+=================================  =======================  =======================
+Figure                             1.0 GHz                  1.1 GHz grade
+=================================  =======================  =======================
+``core_clk`` period                1.0 ns                   0.909 ns
+``core_clk`` setup uncertainty     30 ps                    27.27 ps
+Latency bound, 28 cycles           28 ns                    25.45 ns
+Estimate per accessed macro        4 mW                     4.4 mW
+Macro estimate per partition       32 mW                    35.2 mW
+=================================  =======================  =======================
+
+The fabric clock stays at 2.5 ns and asynchronous, scan shift at 10 ns, and hold uncertainty at 8 ps.
+The setup uncertainty is exactly 3% of the period. Port budgets given in ns (west 450 ps, east 400 ps,
+AHB-Lite 1.375 ns) keep their values, so the west inputs leave 459 ps inside the slice instead of
+550 ps. The macro estimate scales with the clock because the macros are read at the same rate per
+cycle. The cell ceilings, the IR-drop shares of 0.7% and 2.3% and the outline goals are those of the
+1.0 GHz grade. Nothing in the function may count on the ratio of the two clocks, which is 2:5 only at
+1.0 GHz.
+
 Resets
 ------
 
