@@ -20,9 +20,28 @@ else
 $(error RELEASE must be 1.2 or 1.0, not '$(RELEASE)')
 endif
 
+# The 1.1 GHz grade (GRADE=1100mhz) lays out release 1.2's RTL with its flow
+# at a core period of 909 ps, in folders of its own (suffix _1100mhz), on
+# constraints made from the release's (make/grade.mk)
+GRADE ?=
+ifeq ($(GRADE),1100mhz)
+ifneq ($(RELEASE),1.2)
+$(error GRADE=1100mhz lays out release 1.2, not '$(RELEASE)')
+endif
+LAYOUT_SUFFIX := _1100mhz
+else ifneq ($(GRADE),)
+$(error GRADE must be 1100mhz or unset, not '$(GRADE)')
+endif
+
 # Sign-off configurations of the release's levels
 P_CONFIG := score_partition$(LAYOUT_SUFFIX)
 T_CONFIG := selenge_idx$(LAYOUT_SUFFIX)
+
+# Constraints of the levels; the grade's are copies with its period
+SDC_DIR := constraints
+ifeq ($(GRADE),1100mhz)
+SDC_DIR := $(BUILD)/flow/grade_1100mhz/constraints
+endif
 
 include $(TOOLS_DIR)/tools.mk
 
@@ -129,7 +148,7 @@ endef
 # ---------------------------------------------------------------- score_partition
 
 P_DIR := $(BUILD)/flow/score_partition$(LAYOUT_SUFFIX)
-P_SDC := constraints/score_partition.sdc
+P_SDC := $(SDC_DIR)/score_partition.sdc
 P_RTL := rtl/selenge_pkg.sv rtl/clock_gate.sv rtl/key_ram.sv rtl/key_store.sv \
 	rtl/partition_control.sv rtl/dot_product.sv rtl/score_unit.sv rtl/score_partition.sv
 
@@ -319,17 +338,25 @@ gds-score_partition: $(P_DIR)/10_final.gds $(P_TIMING)
 picture-route-score_partition: $(P_DIR)/9_route.png
 
 # Abstract views of the routed partition for the top, one corner a session,
-# timed on its extracted wires
+# timed on its extracted wires. The grade's study takes them from the clock
+# tree stage on wires estimated from placement.
 P_VIEWS := $(P_DIR)/views
+P_VIEW_STAGE := 9_route
+ifeq ($(GRADE),1100mhz)
+P_VIEW_STAGE := 7_cts
+endif
+P_VIEW_INPUTS := $(P_DIR)/$(P_VIEW_STAGE).odb $(if $(filter 9_route,$(P_VIEW_STAGE)),$(P_DIR)/9_route.spef) \
+	flow/partition_views.tcl
+views_env = $(partition_env) VIEW_STAGE=$(P_VIEW_STAGE)
 
-$(P_VIEWS)/score_partition_ss.lib $(P_VIEWS)/score_partition.lef &: $(P_DIR)/9_route.odb $(P_DIR)/9_route.spef flow/partition_views.tcl
-	$(call run_stage,views_ss,flow/partition_views.tcl,$(partition_env) VIEW_CORNER=ss VIEW_LEF_CORNER=ss)
+$(P_VIEWS)/score_partition_ss.lib $(P_VIEWS)/score_partition.lef &: $(P_VIEW_INPUTS)
+	$(call run_stage,views_ss,flow/partition_views.tcl,$(views_env) VIEW_CORNER=ss VIEW_LEF_CORNER=ss)
 
-$(P_VIEWS)/score_partition_tt.lib: $(P_DIR)/9_route.odb $(P_DIR)/9_route.spef flow/partition_views.tcl
-	$(call run_stage,views_tt,flow/partition_views.tcl,$(partition_env) LIB_FILES="$(TYPICAL_LIBS)" VIEW_CORNER=tt VIEW_LEF_CORNER=ss)
+$(P_VIEWS)/score_partition_tt.lib: $(P_VIEW_INPUTS)
+	$(call run_stage,views_tt,flow/partition_views.tcl,$(views_env) LIB_FILES="$(TYPICAL_LIBS)" VIEW_CORNER=tt VIEW_LEF_CORNER=ss)
 
-$(P_VIEWS)/score_partition_ff.lib: $(P_DIR)/9_route.odb $(P_DIR)/9_route.spef flow/partition_views.tcl
-	$(call run_stage,views_ff,flow/partition_views.tcl,$(partition_env) LIB_FILES="$(FAST_LIBS)" VIEW_CORNER=ff VIEW_LEF_CORNER=ss)
+$(P_VIEWS)/score_partition_ff.lib: $(P_VIEW_INPUTS)
+	$(call run_stage,views_ff,flow/partition_views.tcl,$(views_env) LIB_FILES="$(FAST_LIBS)" VIEW_CORNER=ff VIEW_LEF_CORNER=ss)
 
 .PHONY: views-score_partition
 views-score_partition: $(P_VIEWS)/score_partition_ss.lib $(P_VIEWS)/score_partition_tt.lib \
@@ -339,7 +366,7 @@ views-score_partition: $(P_VIEWS)/score_partition_ss.lib $(P_VIEWS)/score_partit
 
 # The top on the partition's abstract views
 T_DIR := $(BUILD)/flow/selenge_idx$(LAYOUT_SUFFIX)
-T_SDC := constraints/selenge_idx.sdc
+T_SDC := $(SDC_DIR)/selenge_idx.sdc
 T_RTL_FROZEN := rtl/selenge_pkg.sv rtl/clock_gate.sv rtl/sync_bit.sv rtl/reset_sync.sv \
 	rtl/register_sync.sv rtl/ahb_regs.sv rtl/west_port.sv rtl/query_buffer.sv \
 	rtl/query_broadcast.sv rtl/refill_router.sv rtl/pass_control.sv rtl/score_collect.sv \
@@ -834,3 +861,7 @@ include make/eco_bench.mk
 include make/handoff.mk
 
 include make/breakdown.mk
+
+include make/grade.mk
+
+include make/grade_study.mk
