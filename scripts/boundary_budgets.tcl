@@ -110,3 +110,40 @@ dict for {group margin} $lowest {
     puts [format "lowest %s: data %.1f ps after the partition's mean clock arrival at %s, shortest launch clock to pin %.1f ps" \
         $group $margin [string toupper $corner] [dict get $shortest $group]]
 }
+
+# Latest data against the same mean: how much of the cycle the top's wires
+# take ahead of each partition's inputs, and after its score outputs (the
+# period less the time from the mean arrival to where the top needs the data)
+proc latest_arrival {pin} {
+    return [expr {max([pin_value $pin arrival_max_rise], [pin_value $pin arrival_max_fall])}]
+}
+
+proc latest_required {pin} {
+    return [expr {min([pin_value $pin arrival_max_rise] + [pin_value $pin slack_max_rise], \
+        [pin_value $pin arrival_max_fall] + [pin_value $pin slack_max_fall])}]
+}
+
+set period [get_property [get_clocks core_clk] period]
+dict set groups score {score_valid score_value[*]}
+set taken {}
+foreach inst [lsort [lmap cell [get_cells -filter "ref_name == score_partition" *] {get_full_name $cell}]] {
+    set mean [register_mean $inst]
+    dict for {group patterns} $groups {
+        set outside 0
+        foreach pin [get_pins [lmap pattern $patterns {string cat $inst/ $pattern}]] {
+            if {$group eq "score"} {
+                set time [expr {$mean + $period - [latest_required $pin]}]
+            } else {
+                set time [expr {[latest_arrival $pin] - $mean}]
+            }
+            set outside [expr {max($outside, $time)}]
+        }
+        if {![dict exists $taken $group] || $outside > [dict get $taken $group]} {
+            dict set taken $group $outside
+        }
+    }
+}
+dict for {group outside} $taken {
+    puts [format "latest %s: the top's wires take %.1f ps of the %.1f ps cycle at %s, from the partition's mean clock arrival" \
+        $group $outside $period [string toupper $corner]]
+}
