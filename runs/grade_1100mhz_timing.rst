@@ -1,0 +1,297 @@
+=====================================================
+1.1 GHz grade, timing of both levels before routing
+=====================================================
+
+The 1.1 GHz grade runs the core clock at 0.909 ns with the function of release 1.2 cycle for cycle.
+Before its closure is planned we laid out release 1.2's RTL with release 1.2's flow at that period,
+to placement and through the clock tree, and timed both levels at SS with OCV, the setup uncertainty
+of 27.27 ps, scan flops and clock gates in. The top was built on the partition's views of the same
+run, written at the partition's clock tree stage. For each figure the same flow at 1.0 ns (the
+release's period, built the same way) stands beside it, so that what the period costs can be told
+from what the stage costs. No RTL or flow setting was changed for the grade.
+
+Runs
+====
+
+===============  ====================================================================================
+Run              What was built
+===============  ====================================================================================
+grade-part-1     ``make GRADE=1100mhz THREADS=8 views-score_partition``: the partition to its clock
+                 tree stage at 909 ps and its views there
+grade-top-1      ``make GRADE=1100mhz THREADS=8 cts-selenge_idx``: the top to its clock tree stage
+                 at 909 ps on grade-part-1's views
+grade-ref-part-1 the same two runs with ``G_PERIOD_PS=1000`` in a build folder of their own: both
+grade-ref-top-1  levels at 1.0 ns, the reference
+grade-study-1    on all three: ``path-classes-score_partition``, ``path-classes-selenge_idx``,
+                 ``study-flat-timing``, ``study-boundary``, ``study-port-clocks`` and
+                 ``CLOCK_BREAKDOWN_STAGE=7_cts clock-breakdown-selenge_idx``
+===============  ====================================================================================
+
+The grade's constraints are release 1.2's with the functional core period at 909 ps
+(``make/grade.mk``), so every budget the SDC derives from the period follows it: the setup uncertainty
+of 3%, the partition's port budgets of 60% and 40%, the quarter-period budgets of the top's other
+ports and the crossing bound. The west, east and AHB-Lite budgets in ps and the partition's input hold
+budget of 10 ps stay as they are. Every report below is a fresh session on a saved database, with
+wires estimated from placement (the clock's at M5 as the tree stage prices them). The stage logs read
+up to 1.4 ps more slack than these sessions.
+
+.. image:: ../doc/images/grade_1100mhz_selenge_idx.png
+   :width: 640
+   :alt: The top of grade-top-1 at its clock tree stage: the eight partitions, with the west and east regions' cells at the sides and the channels' repeaters between the columns
+
+.. image:: ../doc/images/grade_1100mhz_score_partition.png
+   :width: 240
+   :alt: The partition of grade-part-1 at its clock tree stage: its logic in the inner strip and the macro channels below
+
+The top and one partition at their clock tree stage (``make GRADE=1100mhz grade-pictures``). The
+placements look as release 1.2's do: the west and east regions hold the top's own logic, and the
+channels hold only repeaters and the collection registers.
+
+Setup by path class
+===================
+
+Worst setup slack at SS in ps, functional mode, TNS 0 in every class of both levels at both periods
+(``reports/path_classes.<stage>.func.rpt``):
+
+=============================  =========  =========  =========  =========
+Class                          909 ps     909 ps     1.0 ns     1.0 ns
+                               placed     tree       placed     tree
+=============================  =========  =========  =========  =========
+Partition: key macro read      +555.8     +544.2     +660.1     +648.8
+Multiply columns, adder tree   +32.5      +36.1      +25.0      +49.0
+Head weighting, accumulation   +31.8      +38.4      +32.2      +54.4
+Partition inputs               +199.1     +92.8      +231.5     +168.1
+Partition score outputs        +126.4     +85.6      +141.7     +84.8
+Partition control              +313.9     +307.2     +333.2     +325.8
+Top: broadcast wires           +89.5      +92.6      +181.2     +102.0
+Refill wires                   +74.0      +86.3      +103.4     +88.5
+Score collection wires         +197.9     +188.9     +144.8     +97.9
+Batch sorter                   +58.8      +51.7      +67.4      +78.0
+Merger update recurrence       +43.3      +53.1      +50.5      +64.5
+West port                      +63.5      +56.9      +127.8     +77.2
+East port                      +239.8     +217.3     +333.8     +296.0
+AHB-Lite port                  +628.5     +581.1     +608.8     +566.2
+Register sync, crossings       +90.6      +66.0      +117.4     +96.8
+Scan shift mode, partition     +5452.0    +5409.6
+Scan shift mode, top           +6620.1    +6631.2
+=============================  =========  =========  =========  =========
+
+Both levels meet setup at 909 ps at both stages. The partition's worst path sits in the dot product
+(+36.1 ps) and the top's in the batch sorter (+51.7 ps), with the merger's recurrence 1.4 ps behind.
+At 1.0 ns the same stages read +49.0 and +64.5 ps, so the 91 ps shorter period (88 ps less the
+smaller uncertainty) costs only 13 ps of worst slack at the tree stage: the repair after the tree
+buys the rest with faster cells. The SLVT share shows the price:
+
+===========  ==============  ==============  ==============  ==============  ====================
+Level        909 ps placed   909 ps tree     1.0 ns placed   1.0 ns tree     release 1.2, routed
+===========  ==============  ==============  ==============  ==============  ====================
+Partition    4.27%           4.59%           5.35%           4.03%           3.8%
+Top          22.63%          26.70%          18.19%          18.27%          1.3%
+===========  ==============  ==============  ==============  ==============  ====================
+
+The limit is 28% of the cells. The top's share at the tree stage is 8.4 points above 1.0 ns and
+1.3 points under the limit. In release 1.2 the threshold recovery after routing took the top from
+about 18% to 1.3%, swapping SLVT cells back to LVT until the worst path reached the setup margin of
+20 ps (+20.4 ps at sign-off). At 909 ps the same recovery has 13 ps less to spend, so the grade will
+end with a higher share than release 1.2, but the recovery stops at the margin and does not move the
+limit.
+
+The 20 worst endpoints of each level at the tree stage, at 909 ps, by start and end register
+(each report lists them one by one):
+
+=========  ==================================================  ==================================
+Slack ps   Endpoints                                           Start points
+=========  ==================================================  ==================================
++36.13 to  partition: 13 of ``u_dot_product.stage_a_rows``     ``u_dot_product.product_shift``
++42.24
++38.41 to  partition: 4 of ``u_score_unit.magnitude``, 3 of    ``u_score_unit.term0``, ``term1``
++42.79     ``u_score_unit.shift``                              and ``sum_frame``
++51.69 to  top: 6 of ``u_batch_sorter.stage_2_key``            ``u_batch_sorter.stage_1_key[1][0]``
++57.69
++53.11 to  top: 9 of ``u_topk_merger.stage_2_key``, 3 of       ``u_topk_merger.stage_1_key[0][0]``
++58.82     ``u_topk_merger.stage_1_key``                       and ``[1][1]``, the sorter's
+                                                               ``sorted_key[3][1]``
++56.93,    top: ``u_west_port.west_query_credit`` and          ``west_last``, ``west_kind``
++59.88     ``u_west_port.key_count[9]``
+=========  ==================================================  ==================================
+
+What limits each class
+======================
+
+The worst path of each class at the tree stage, at 909 ps:
+
+=============================  ======  =======  =======  ======  =========  ==================================
+Class                          Depth   Wire um  Wire     Fan-    R/L/SL     Limited by
+                                                share    out
+=============================  ======  =======  =======  ======  =========  ==================================
+Multiply columns, adder tree   10      27       0.3%     16      7/3/2      logic depth, mostly RVT
+Head weighting, accumulation   19      23       0.2%     6       1/12/8     logic depth, already LVT and SLVT
+Key macro read                 0       119      15.5%    1       1/0/0      the macro's 240 ps read, 10% derated
+Partition inputs               1       59       7.9%     1       2/0/0      the top's share of the cycle
+Broadcast wires                7       441      21.6%    3       0/7/1      wire, 441 um to column 3
+Refill wires                   7       464      18.1%    2       0/1/7      wire, 464 um in the edge channel
+Score collection wires         6       543      16.7%    2       0/3/4      wire, and the partition's output
+Batch sorter                   18      210      3.8%     6       1/3/16     logic depth, almost all SLVT
+Merger update recurrence       22      146      2.5%     16      1/10/13    logic depth and a 16-way select
+West port                      11      176      13.1%    4       1/0/11     the 450 ps input budget in ps
+Register sync, crossings       24      115      1.3%     4       1/4/21     the 32-bit list counter's carry
+=============================  ======  =======  =======  ======  =========  ==================================
+
+No class is limited by the macro: the key register takes the macro's read with 544 ps to spare. The
+wire classes run 440 to 660 um of repeated M4 to M6 with 17% to 29% of their delay in wires and
+meet with 86 to 189 ps. The logic classes are where the period bites: the sorter and the merger's
+recurrence are 18 and 22 cells deep and already mostly SLVT, so a threshold swap has little left to
+give them, while the partition's adder tree is mostly RVT and has the threshold to spend. The west
+port keeps its input delay of 450 ps in ps, so its registers have 459 ps inside the slice instead of
+550, and the credit logic from ``west_last`` is 11 cells deep.
+
+Across the hierarchy
+====================
+
+Flat timing at the tree stage (``study-flat-timing``), the top's and the partition's netlists with
+their estimated wires, the partitions under the top's eight instances:
+
+==========================  ==================  ==================
+Check                       909 ps              1.0 ns
+==========================  ==================  ==================
+Setup, SS, functional       +36.1 ps            +49.0 ps
+Setup, SS, shift            +6612.7 ps          +6545.8 ps
+Hold, SS                    +18.3 ps            +13.7 ps
+Hold, FF                    -15.9 ps            -8.6 ps
+==========================  ==================  ==================
+
+Setup across the hierarchy is no worse than either level alone. Hold at FF fails at both periods at
+the west port's data registers (``u_west_port.beat_data``), since release 1.2 repairs the top's hold
+only after detailed routing, on the extracted wires. That step is not in this study.
+
+The boundary that the partition's port budgets stand for, measured in the same flat sessions
+(``study-boundary``), from each partition's mean clock arrival:
+
+=======================================  ==================  ==================
+Figure                                   909 ps              1.0 ns
+=======================================  ==================  ==================
+Top's share ahead of the query inputs    621.2 ps (68.3%)    724.7 ps (72.5%)
+Top's share ahead of the refill inputs   609.1 ps (67.0%)    723.0 ps (72.3%)
+Top's share after the score outputs      471.1 ps (51.8%)    601.6 ps (60.2%)
+Earliest input data at FF                47.9 ps             28.5 ps
+Shortest launch clock to pin at FF       35.9 ps             41.1 ps
+=======================================  ==================  ==================
+
+The partition's SDC gives the top 60% of the period ahead of its inputs and after its outputs, 545 ps
+at 909 ps. Before the top's clock is aligned to the partitions, its boundary registers are clocked up
+to 48 ps after the partitions' pins plus latency (the port clock check below), so the top takes 68% of
+the cycle ahead of the inputs, at both periods alike. The inputs go straight into registers and flat
+setup still passes by 36 ps. Release 1.2's alignment stage after routing brings those registers within
+20 ps. For the grade the measured boundary gives the partition 70% for the inputs' setup budget
+(636 ps) and 55% (500 ps) for the outputs', to be confirmed on the aligned layout.
+
+The input hold budget does not scale with the period. Data reaches a partition's inputs at least
+35.9 ps after its launching register's clock at FF, and that register may be 20 ps ahead of the
+partition's pin plus view latency, which leaves 15.9 ps. The grade keeps the hold budget of 0.010 ns
+(10 ps), stated in ns: written as 1% of the period it would be 9.09 ps against the SDC's 10 ps.
+
+Clock latency
+=============
+
+``core_clk`` at SS at the tree stage (``clock-breakdown-selenge_idx``, estimated wires):
+
+===========================================  ==================  ==================  =============
+Figure                                       909 ps              1.0 ns              release 1.2,
+                                                                                     routed
+===========================================  ==================  ==================  =============
+Top's registers, mean (min, max)             576.9 (563.0,       542.8 (531.3,       473.8
+                                             584.7)              550.6)
+Partitions' clock pins                       330.5 to 342.2      317.6 to 332.6
+Partition's own latency (its view)           219.4 to 221.0      204.6 to 207.8      182
+Tree cells from the port to a partition      7                   6 to 7
+Port clock check, boundary (bound 20 ps)     +48.0 / +43.7 /     +35.9 / +44.8 /     +15.4 / -15.1
+query / refill / score                       +44.9 ps            +37.5 ps            / -16.2 ps
+===========================================  ==================  ==================  =============
+
+The project's bound for the top's latency is half the period, 454 ps at 909 ps. The tree stage reads
+577 ps, 123 ps over it. At 1.0 ns the same stage read 543 ps where the routed and aligned release
+read 474 ps: the step from this stage to the routed and aligned layout, with the routed partition's
+view, was 69 ps. The same step at 909 ps would leave the grade's tree near 508 ps, about 54 ps over.
+
+The port clock check ties the top's boundary registers to within 20 ps of each partition's pin plus
+its own latency, so the top can't be faster than the partitions' pins plus the partition's latency,
+less 20 ps. At the tree stage that sum is 556 ps (pins at 336 ps on average, 220 ps inside). To meet
+454 ps with the check passing, the two must lose 82 ps together at this stage, or about 20 ps on the
+routed figures of release 1.2 (474 ps less the partition's 182 ps puts its pins near 292 ps). The partition's tree is built of
+RVT buffers (147 of them, ``reports/7_cts.tree.rpt``), where the top's is LVT, and the partition's
+own latency is 14 ps longer than at 1.0 ns. The
+top reaches each partition's pin through 7 cells over 427 to 468 um, with an RVT tap at each column.
+
+Planned fixes
+=============
+
+Where a logic class ends in a register whose next stage has slack to spare, the cheapest fix moves
+work or clock across that register. The worst setup slack into and out of each stage's registers at
+the tree stage, at 909 ps, shows where:
+
+====================================================  ===============  ===============
+Registers                                             Worst into       Worst out of
+====================================================  ===============  ===============
+``u_dot_product.product_shift``                       +204.1 ps        +36.1 ps
+``u_dot_product.stage_a_rows``                        +36.1 ps         +145.5 ps
+``u_score_unit.term0``                                +44.2 ps         +38.4 ps
+``u_score_unit.magnitude``                            +38.4 ps         +215.0 ps
+``u_score_unit.sum_frame``                            +383.8 ps        +39.1 ps
+``u_score_unit.shift``                                +39.1 ps         +95.9 ps
+``u_batch_sorter.stage_1_key``                        +76.6 ps         +51.7 ps
+``u_batch_sorter.stage_2_key``                        +51.7 ps         +91.4 ps
+``u_batch_sorter.sorted_key``                         +91.4 ps         +56.2 ps
+``u_topk_merger.stage_1_key``                         +56.2 ps         +53.1 ps
+``u_topk_merger.stage_2_key``                         +53.1 ps         +63.0 ps
+``u_topk_merger.stage_3_key``                         +60.5 ps         +63.2 ps
+====================================================  ===============  ===============
+
+The partition's two logic classes and the sorter have a following stage with 55 to 180 ps more slack
+than their own. The merger's stages read 53 to 63 ps all round its four-stage loop, which takes a
+batch every four cycles: nothing can be borrowed there, as the known risk of the recurrence says.
+
+=============================  =====================================================  ===========  ==========
+Class                          Fix                                                    Expected     Ports
+                                                                                      gain         cycle for
+                                                                                                   cycle
+=============================  =====================================================  ===========  ==========
+Multiply columns, adder tree   one carry-save level of tree A moved behind             +40 to       yes
+                               ``stage_a_rows`` into tree B, or ``stage_a_rows``       +50 ps
+                               clocked 50 ps late
+Head weighting, accumulation   the carry-propagate add behind ``term0`` and            +30 to       yes
+                               ``term1`` split across ``magnitude``, and              +40 ps
+                               ``sum_frame`` clocked early for the leading-zero count
+Batch sorter                   ``stage_2_key`` clocked about 20 ps late               +20 ps       yes
+Merger update recurrence       the worst path's 16-way select (fan-out 16) driven by  +10 to       yes
+                               four copies of its comparison, one for each group of   +15 ps
+                               four lanes; SLVT is already spent (13 of 24 cells)
+West port                      the credit and count registers placed at the west      +10 to       yes
+                               pins, and the credit's next state taken from a         +20 ps
+                               registered frame state in the same cycle
+Register sync, crossings       the 32-bit list counter as a carry-select increment    +30 ps       yes
+Broadcast, refill wires        fixed repeater sites on M6 and M7 at each column step  +10 to       yes
+                               of the spine and edge channels                         +20 ps
+Partition inputs and outputs   budgets from the aligned boundary, 70% and 55%         0            yes
+Clock latency                  the partition's tree of LVT buffers as the top's, an   -55 to       yes
+                               LVT tap at each column and one stage less to the       -75 ps
+                               pins, both inside the port clock check's 20 ps band    latency
+Score collection, east and     none needed (+189 ps and more)                         0            yes
+AHB-Lite ports, key macro
+=============================  =====================================================  ===========  ==========
+
+Each fix stays inside the existing pipeline stages and registers, so every port of the slice keeps
+its cycle. A register stage added anywhere (a broadcast register in the spine, a fourth sorter stage,
+a merger stage) would move the list by a cycle at the east port and is not planned. The gains are
+judged from the path reports and the table above, not measured. The merger's recurrence has the
+least room of all and no stage to borrow from, so it is the class that the grade's closure watches
+first.
+
+Not run
+=======
+
+* Nothing was routed, so no figure here includes detailed routing, extraction, the hold repair after
+  routing, the threshold recovery or the clock alignment stage. Slack and latency are on wires
+  estimated from placement.
+* Hold was not studied beyond flat timing at the tree stage.
+* Sign-off's own timing checks were not run on the grade: its configurations hold only the bench and
+  coverage until the grade is laid out.
