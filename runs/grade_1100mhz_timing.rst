@@ -13,19 +13,19 @@ from what the stage costs. No RTL or flow setting was changed for the grade.
 Runs
 ====
 
-===============  ====================================================================================
-Run              What was built
-===============  ====================================================================================
-grade-part-1     ``make GRADE=1100mhz THREADS=8 views-score_partition``: the partition to its clock
-                 tree stage at 909 ps and its views there
-grade-top-1      ``make GRADE=1100mhz THREADS=8 cts-selenge_idx``: the top to its clock tree stage
-                 at 909 ps on grade-part-1's views
-grade-ref-part-1 the same two runs with ``G_PERIOD_PS=1000`` in a build folder of their own: both
-grade-ref-top-1  levels at 1.0 ns, the reference
-grade-study-1    on all three: ``path-classes-score_partition``, ``path-classes-selenge_idx``,
-                 ``study-flat-timing``, ``study-boundary``, ``study-port-clocks`` and
-                 ``CLOCK_BREAKDOWN_STAGE=7_cts clock-breakdown-selenge_idx``
-===============  ====================================================================================
+================  ===================================================================================
+Run               What was built
+================  ===================================================================================
+grade-part-1      ``make GRADE=1100mhz THREADS=8 views-score_partition``: the partition to its clock
+                  tree stage at 909 ps and its views there
+grade-top-1       ``make GRADE=1100mhz THREADS=8 cts-selenge_idx``: the top to its clock tree stage
+                  at 909 ps on grade-part-1's views
+grade-ref-part-1  the same two runs with ``G_PERIOD_PS=1000`` in a build folder of their own: both
+grade-ref-top-1   levels at 1.0 ns, the reference
+grade-study-1     on all four: ``path-classes-score_partition``, ``path-classes-selenge_idx``,
+                  ``study-flat-timing``, ``study-boundary``, ``study-port-clocks`` and
+                  ``CLOCK_BREAKDOWN_STAGE=7_cts clock-breakdown-selenge_idx``
+================  ===================================================================================
 
 The grade's constraints are release 1.2's with the functional core period at 909 ps
 (``make/grade.mk``), so every budget the SDC derives from the period follows it: the setup uncertainty
@@ -89,12 +89,12 @@ Partition    4.27%           4.59%           5.35%           4.03%           3.8
 Top          22.63%          26.70%          18.19%          18.27%          1.3%
 ===========  ==============  ==============  ==============  ==============  ====================
 
-The limit is 28% of the cells. The top's share at the tree stage is 8.4 points above 1.0 ns and
-1.3 points under the limit. In release 1.2 the threshold recovery after routing took the top from
-about 18% to 1.3%, swapping SLVT cells back to LVT until the worst path reached the setup margin of
-20 ps (+20.4 ps at sign-off). At 909 ps the same recovery has 13 ps less to spend, so the grade will
-end with a higher share than release 1.2, but the recovery stops at the margin and does not move the
-limit.
+The limit is 28% of the cells. The top's share at the tree stage is 8.4 points above 1.0 ns and 1.3
+points under the limit. In release 1.2 the threshold recovery after routing took the top down to 1.3%
+from a share that the same flow gives as about 18% at the tree stage (grade-ref-top-1), swapping SLVT
+cells back to LVT until the worst path reached the setup margin of 20 ps (+20.4 ps at sign-off). At 909
+ps the same recovery has 13 ps less to spend, so the grade will end with a higher share than release
+1.2, but the recovery stops at the margin and does not move the limit.
 
 The 20 worst endpoints of each level at the tree stage, at 909 ps, by start and end register
 (each report lists them one by one):
@@ -179,8 +179,8 @@ Shortest launch clock to pin at FF       35.9 ps             41.1 ps
 
 The partition's SDC gives the top 60% of the period ahead of its inputs and after its outputs, 545 ps
 at 909 ps. Before the top's clock is aligned to the partitions, its boundary registers are clocked up
-to 48 ps after the partitions' pins plus latency (the port clock check below), so the top takes 68% of
-the cycle ahead of the inputs, at both periods alike. The inputs go straight into registers and flat
+to 48 ps after the partitions' pins plus latency (the port clock check below), so the top takes 67% to
+73% of the cycle ahead of the inputs at either period. The inputs go straight into registers and flat
 setup still passes by 36 ps. Release 1.2's alignment stage after routing brings those registers within
 20 ps. For the grade the measured boundary gives the partition 70% for the inputs' setup budget
 (636 ps) and 55% (500 ps) for the outputs', to be confirmed on the aligned layout.
@@ -215,12 +215,12 @@ view, was 69 ps. The same step at 909 ps would leave the grade's tree near 508 p
 
 The port clock check ties the top's boundary registers to within 20 ps of each partition's pin plus
 its own latency, so the top can't be faster than the partitions' pins plus the partition's latency,
-less 20 ps. At the tree stage that sum is 556 ps (pins at 336 ps on average, 220 ps inside). To meet
-454 ps with the check passing, the two must lose 82 ps together at this stage, or about 20 ps on the
-routed figures of release 1.2 (474 ps less the partition's 182 ps puts its pins near 292 ps). The partition's tree is built of
-RVT buffers (147 of them, ``reports/7_cts.tree.rpt``), where the top's is LVT, and the partition's
-own latency is 14 ps longer than at 1.0 ns. The
-top reaches each partition's pin through 7 cells over 427 to 468 um, with an RVT tap at each column.
+less 20 ps. At the tree stage that sum is 557 ps (pins at 337 ps on average, 220 ps inside). To meet
+454 ps with the check passing, the two must lose 83 ps together at this stage, or about 20 ps on the
+routed figures of release 1.2 (474 ps less the partition's 182 ps puts its pins near 292 ps). The
+partition's tree is built of RVT buffers (147 of them, ``reports/7_cts.tree.rpt``), where the top's is
+LVT, and the partition's own latency is 14 ps longer than at 1.0 ns. The top reaches each
+partition's pin through 7 cells over 427 to 468 um, with an RVT tap at each column.
 
 Planned fixes
 =============
@@ -250,34 +250,54 @@ The partition's two logic classes and the sorter have a following stage with 55 
 than their own. The merger's stages read 53 to 63 ps all round its four-stage loop, which takes a
 batch every four cycles: nothing can be borrowed there, as the known risk of the recurrence says.
 
-=============================  =====================================================  ===========  ==========
-Class                          Fix                                                    Expected     Ports
-                                                                                      gain         cycle for
-                                                                                                   cycle
-=============================  =====================================================  ===========  ==========
-Multiply columns, adder tree   one carry-save level of tree A moved behind             +40 to       yes
-                               ``stage_a_rows`` into tree B, or ``stage_a_rows``       +50 ps
-                               clocked 50 ps late
-Head weighting, accumulation   the carry-propagate add behind ``term0`` and            +30 to       yes
-                               ``term1`` split across ``magnitude``, and              +40 ps
-                               ``sum_frame`` clocked early for the leading-zero count
-Batch sorter                   ``stage_2_key`` clocked about 20 ps late               +20 ps       yes
-Merger update recurrence       the worst path's 16-way select (fan-out 16) driven by  +10 to       yes
-                               four copies of its comparison, one for each group of   +15 ps
-                               four lanes; SLVT is already spent (13 of 24 cells)
-West port                      the credit and count registers placed at the west      +10 to       yes
-                               pins, and the credit's next state taken from a         +20 ps
-                               registered frame state in the same cycle
-Register sync, crossings       the 32-bit list counter as a carry-select increment    +30 ps       yes
-Broadcast, refill wires        fixed repeater sites on M6 and M7 at each column step  +10 to       yes
-                               of the spine and edge channels                         +20 ps
-Partition inputs and outputs   budgets from the aligned boundary, 70% and 55%         0            yes
-Clock latency                  the partition's tree of LVT buffers as the top's, an   -55 to       yes
-                               LVT tap at each column and one stage less to the       -75 ps
-                               pins, both inside the port clock check's 20 ps band    latency
-Score collection, east and     none needed (+189 ps and more)                         0            yes
-AHB-Lite ports, key macro
-=============================  =====================================================  ===========  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - Class
+     - Fix
+     - Expected gain
+     - Ports cycle for cycle
+   * - Multiply columns, adder tree
+     - One carry-save level of tree A moved behind ``stage_a_rows`` into tree B, or ``stage_a_rows`` clocked 50 ps late
+     - +40 to +50 ps
+     - yes
+   * - Head weighting, accumulation
+     - The carry-propagate add behind ``term0`` and ``term1`` split across ``magnitude``, and ``sum_frame`` clocked early for the leading-zero count
+     - +30 to +40 ps
+     - yes
+   * - Batch sorter
+     - ``stage_2_key`` clocked about 20 ps late
+     - +20 ps
+     - yes
+   * - Merger update recurrence
+     - The worst path's 16-way select (fan-out 16) driven by four copies of its comparison, one for each group of four lanes; SLVT is already spent (13 of 24 cells)
+     - +10 to +15 ps
+     - yes
+   * - West port
+     - The credit and count registers placed at the west pins, and the credit's next state taken from a registered frame state in the same cycle
+     - +10 to +20 ps
+     - yes
+   * - Register sync, crossings
+     - The 32-bit list counter as a carry-select increment
+     - +30 ps
+     - yes
+   * - Broadcast, refill wires
+     - Fixed repeater sites on M6 and M7 at each column step of the spine and edge channels
+     - +10 to +20 ps
+     - yes
+   * - Partition inputs and outputs
+     - Budgets from the aligned boundary, 70% and 55%
+     - 0
+     - yes
+   * - Clock latency
+     - The partition's tree of LVT buffers as the top's, an LVT tap at each column and one stage less to the pins, both inside the port clock check's 20 ps band
+     - 55 to 75 ps less latency
+     - yes
+   * - Score collection, east and AHB-Lite ports, key macro
+     - None needed (+189 ps and more)
+     - 0
+     - yes
 
 Each fix stays inside the existing pipeline stages and registers, so every port of the slice keeps
 its cycle. A register stage added anywhere (a broadcast register in the spine, a fourth sorter stage,
