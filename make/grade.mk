@@ -17,6 +17,76 @@ $(G_DIR)/constraints/%.sdc: constraints/%.sdc
 		{ echo "grade: $< has no single functional core period of 1000 ps"; false; }
 	@mv $@.partial $@
 
+# ---------------------------------------------------------------- Bench at any core period
+
+# Release 1.2's RTL and bench (ECO 1's patches) with the grade's bench patch
+# after them, and a description of each level at the grade's period and at
+# 1.0 ns, named by the period in ps. The grade's configurations take one of
+# them by their variable period.
+G_SRC         := $(G_DIR)/src
+G_BENCH_PATCH := eco/grade_1100mhz_bench.patch
+G_BENCH_RUNS  := score_partition_909ps selenge_idx_909ps score_partition_1000ps selenge_idx_1000ps
+G_BENCH_TARGETS := $(addprefix grade-bench-,$(G_BENCH_RUNS))
+
+$(G_SRC)/.patched: $(T_RTL_FROZEN) $(P_RTL) $(E_BENCH) $(E_PATCHES) $(G_BENCH_PATCH) \
+		designs/selenge_idx.json designs/score_partition.json scripts/grade_design.py
+	@rm -rf $(G_SRC) && mkdir -p $(G_SRC)
+	@cp --parents $(sort $(T_RTL_FROZEN) $(P_RTL) $(E_BENCH)) designs/selenge_idx.json $(G_SRC)/
+	@for patch in $(E_PATCHES) $(G_BENCH_PATCH); do \
+		echo "grade: $$patch"; patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(G_SRC) < $$patch; done
+	@for run in $(G_BENCH_RUNS); do \
+		level=$${run%_*}; period=$${run##*_}; \
+		$(PYTHON) scripts/grade_design.py --top $(G_SRC)/designs/selenge_idx.json --level designs/$$level.json \
+			--sources $(G_SRC) --period-ps $${period%ps} --output $(G_SRC)/$$run.json; done
+	@touch $@
+
+.PHONY: grade-sources
+grade-sources: $(G_SRC)/.patched
+
+# The lock, the descriptions, the bench and coverage of one level at one
+# period, in a folder of its own
+grade_bench = ( echo "sign-off: $(1)_1100mhz at $(2), bench"; mkdir -p $(CHECK_DIR); status=0; \
+	$(SIGNOFF) run signoff/$(1)_1100mhz.toml -D period=$(2) --only lock,design,bench,coverage \
+		--out $(CHECK_DIR)/$(1)_1100mhz.$(2) -j $(THREADS) > $(CHECK_DIR)/$(1)_1100mhz.$(2).log 2>&1 || status=$$?; \
+	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^ +(fail|error) |^SIGNOFF " $(CHECK_DIR)/$(1)_1100mhz.$(2).log || true; \
+	[ $$status -eq 0 ] || { echo "CHECK FAILED: $(1)_1100mhz at $(2) (exit $$status), see $(CHECK_DIR)/$(1)_1100mhz.$(2).log"; false; } )
+
+.PHONY: $(G_BENCH_TARGETS) grade-bench grade-bench-909ps
+
+$(filter grade-bench-score_partition_%,$(G_BENCH_TARGETS)): grade-bench-score_partition_%: $(G_SRC)/.patched
+	@$(call grade_bench,score_partition,$*)
+
+$(filter grade-bench-selenge_idx_%,$(G_BENCH_TARGETS)): grade-bench-selenge_idx_%: $(G_SRC)/.patched
+	@$(call grade_bench,selenge_idx,$*)
+
+# The configurations' fault, a further ECO patch that sign-off applies to a
+# copy of the project before it makes the grade's sources there, must fail
+# the bench at each level and period
+G_FAULT_TARGETS := $(addprefix grade-faults-,$(G_BENCH_RUNS))
+
+grade_faults = ( echo "sign-off: $(1)_1100mhz at $(2), faults"; mkdir -p $(CHECK_DIR); status=0; \
+	$(SIGNOFF) run signoff/$(1)_1100mhz.toml -D period=$(2) --only faults \
+		--out $(CHECK_DIR)/$(1)_1100mhz.$(2).faults -j $(THREADS) > $(CHECK_DIR)/$(1)_1100mhz.$(2).faults.log 2>&1 || status=$$?; \
+	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^ +(fail|error) |^SIGNOFF " $(CHECK_DIR)/$(1)_1100mhz.$(2).faults.log || true; \
+	[ $$status -eq 0 ] || { echo "CHECK FAILED: faults of $(1)_1100mhz at $(2) (exit $$status), see $(CHECK_DIR)/$(1)_1100mhz.$(2).faults.log"; false; } )
+
+.PHONY: $(G_FAULT_TARGETS) grade-faults
+$(filter grade-faults-score_partition_%,$(G_FAULT_TARGETS)): grade-faults-score_partition_%: $(G_SRC)/.patched
+	@$(call grade_faults,score_partition,$*)
+
+$(filter grade-faults-selenge_idx_%,$(G_FAULT_TARGETS)): grade-faults-selenge_idx_%: $(G_SRC)/.patched
+	@$(call grade_faults,selenge_idx,$*)
+
+grade-faults: $(G_FAULT_TARGETS)
+
+# Both levels at the grade's period, which the test command runs; the runs
+# at 1.0 ns, which show the same bench passing at the release's period, are
+# made with grade-bench
+grade-bench-909ps: grade-bench-selenge_idx_909ps grade-bench-score_partition_909ps
+grade-bench: $(G_BENCH_TARGETS)
+
+test: grade-bench-909ps
+
 # ---------------------------------------------------------------- Path classes
 
 # Setup endpoints by path class at SS, on wires estimated from placement, at
