@@ -6,7 +6,8 @@ The plan was reviewed against the requirements before design work, by working co
 it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and
 power plans, and the design's own hazards. Each row below is a fault that a case showed, with the fix
 now in the plan and the test or run that covers it. Rows R1 to R11 come from the first review of the
-plan, rows S1 to S3 from a second one, and rows C1 to C5 from the review of change 1.1 (ECO 1).
+plan, rows S1 to S3 from a second one, rows C1 to C5 from the review of change 1.1 (ECO 1), and
+rows G1 to G4 from the review of the 1.1 GHz grade's plan.
 
 First review
 ============
@@ -211,3 +212,56 @@ in behaviour that release 1.0 already had.
        ``P + 3`` (interface, Resets).
      - Bench starts in both allowed orders from a random state, with ERROR read as 0.
 
+1.1 GHz grade
+=============
+
+The review had the grade's plan (core period 0.909 ns, the fabric at 400 MHz and scan shift at
+100 MHz unchanged, the function cycle for cycle at the ports) and looked for what breaks or is
+budgeted wrongly when the core period changes. It also ran the slice bench at that period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 26 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - At a core period of 0.909 ns the bench's ``report_order`` run fails its own phase coverage.
+       Its sweep around a core reset moves the event one core cycle an iteration, which reaches
+       each fifth of the fabric cycle only at the 2:5 ratio of 1.0 ns. No fabric phase or drift
+       tried passes.
+     - The sweep places its events against the fabric edges at any core period, in a bench patch
+       of its own applied after ECO 1's (``eco/grade_1100mhz_bench.patch``).
+     - The whole bench at 1.0 and 0.909 ns at both levels with the sweep's phase table
+       (``make grade-bench``, run grade-bench-1), and the one-sided acknowledge fault and ECO 1's
+       own fault failing it at both periods (``make grade-faults``, run grade-faults-1); the test
+       command runs both levels at 0.909 ns.
+   * - G2
+     - high
+     - A locked setup uncertainty of 27.3 ps against constraints that compute 3% of 909 ps
+       (27.27 ps) fails the constraints check by 0.03 ps.
+     - The grade's limit is 27.27 ps, exactly 3% of the period, which the grade's constraints
+       give (``0.03 * 909``).
+     - Sign-off's constraints check in the grade's functional mode, once the grade is laid out;
+       not run yet.
+   * - G3
+     - medium
+     - The project's bound on the top's core clock latency is half the period, 500 ps at 1.0 ns and
+       454 ps at 0.909 ns. Release 1.2's tree has 473.8 ps at SS.
+     - A goal of at most 454 ps for the grade, with the port clock check still passing. Release
+       1.2's flow reads 576.9 ps at the grade's tree stage; the partition's tree of LVT buffers and
+       a shorter way to the partitions' pins are planned.
+     - The grade's clock tree stage and the own latency report (timing study grade-study-1 for
+       the starting point); closed by the grade's closure.
+   * - G4
+     - medium
+     - The partition's input hold budget, written as 1% of the period, becomes 9.09 ps while the
+       constraints keep 10 ps, inside about 0.1 ps of sign-off's port budget tolerance.
+     - The hold budget is stated in ns (0.010 ns), from the shortest clock-to-output and wire at
+       FF: 35.9 ps at the grade's tree stage, less the 20 ps band of the port clock check.
+     - Sign-off's port budget check of the grade's partition and flat timing (grade-study-1 for
+       the derivation); closed by the grade's closure.

@@ -13,7 +13,8 @@ Top-level ports
 =====================  ====  =====  ==========  ==========  ===========================================
 Port                   Dir   Width  Clock       In reset    Use
 =====================  ====  =====  ==========  ==========  ===========================================
-core_clk               in    1      (clock)                 core clock, 1.0 ns
+core_clk               in    1      (clock)                 core clock, 1.0 ns, or 0.909 ns in the 1.1
+                                                            GHz grade
 core_rst_n             in    1      (async)                 core reset, active low, asynchronous at the
                                                             pin
 fabric_clk             in    1      (clock)                 register port clock, 2.5 ns

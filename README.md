@@ -31,6 +31,14 @@ clone (`runs/release_1.2.rst`), signs off `score_partition_r12` (SIGNOFF PASS) a
 sign-off check, every own check and the hand-off check pass. Release 1.1 is signed off
 (`runs/release_1.1.rst`) and stays buildable with `RELEASE=1.0`.
 
+A 1.1 GHz grade of both levels (core period 0.909 ns, the function of release 1.2 cycle for cycle)
+is being planned. Its limits are locked beside the release's, the specification gives its figures, and
+`GRADE=1100mhz` lays out release 1.2's RTL with its flow at that period in build folders of its own.
+At the clock tree stage both levels meet setup at 909 ps (partition +36.1 ps, top +51.7 ps), with the
+top at 26.7% SLVT and a core clock latency of 577 ps against the grade's bound of 454 ps (runs
+grade-part-1 and grade-top-1, `runs/grade_1100mhz_timing.rst`). The bench judges the design at any core period from 0.8 to
+1.25 ns with the grade's bench patch (`runs/grade_1100mhz_bench.rst`). No release changes with it.
+
 ## Targets and results
 
 Figures of release 1.2 from its release run (release-4: sign-off's whole runs of both levels and
@@ -131,6 +139,10 @@ sign off and hand off release 1.1.
 - Hold repair uses the platform's hold buffers HB1xp67 to HB4xp67, which the platform's own flow
   bars with the other `xp` cells; sign-off's DRC and LVS of release 1.2 pass with them.
 - Sign-off's DRC deck runs on a sample of windows.
+- Found by reading the RTL and not tested: during a core reset the count snapshot is reloaded every
+  cycle while a fabric capture started by the request just before the reset may still sample it, so
+  in silicon a count read before STATUS bit 4 clears the counts could be mixed
+  (`runs/grade_1100mhz_bench.rst`).
 
 ## Layout of the repository
 
@@ -161,7 +173,9 @@ runs, in `runs/release_1.2.rst`; 29 minutes alone at commit f9cc610):
     make test
 
 It runs the reference model's self-test, `signoff run --only lock,design,bench,coverage,mutants` at
-both levels and on the ECO's top (the patched bench on the patched RTL), the patched bench on the
+both levels and on the ECO's top (the patched bench on the patched RTL), the lock, bench and coverage
+of both levels of the 1.1 GHz grade at 0.909 ns (release 1.2's RTL and bench with the grade's bench
+patch, `make grade-bench-909ps`; `make grade-bench` adds the same runs at 1.0 ns), the patched bench on the
 RTL of release 1.0, which must fail exactly its list cut and repeated report runs, the partition's
 flow through global placement with its constraint, macro and supply checks, the top's flow through
 scan stitching with its pin and chain check, the equivalence check of the partition's netlist
