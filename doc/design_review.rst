@@ -253,8 +253,8 @@ budgeted wrongly when the core period changes. It also ran the slice bench at th
      - The project's bound on the top's core clock latency is half the period, 500 ps at 1.0 ns and
        454 ps at 0.909 ns. Release 1.2's tree has 473.8 ps at SS.
      - A goal of at most 454 ps for the grade, with the port clock check still passing. Release
-       1.2's flow reads 576.9 ps at the grade's tree stage; the partition's tree of LVT buffers and
-       a shorter way to the partitions' pins are planned.
+       1.2's flow reads 540.3 ps at the grade's tree stage and 549.4 ps routed. The planned fix is a
+       shorter, fixed way to the partitions' pins and a partition tree of LVT buffers.
      - The grade's clock tree stage and the own latency report (timing study grade-study-1 for
        the starting point); closed by the grade's closure.
    * - G4

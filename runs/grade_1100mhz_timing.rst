@@ -25,6 +25,7 @@ grade-ref-top-1   levels at 1.0 ns, the reference
 grade-study-1     on all four: ``path-classes-score_partition``, ``path-classes-selenge_idx``,
                   ``study-flat-timing``, ``study-boundary``, ``study-port-clocks`` and
                   ``CLOCK_BREAKDOWN_STAGE=7_cts clock-breakdown-selenge_idx``
+grade-route-1     release 1.2's whole flow at 909 ps, routed, on the routed partition's views (below)
 ================  ===================================================================================
 
 The grade's constraints are release 1.2's with the functional core period at 909 ps
@@ -92,9 +93,9 @@ Top          22.63%          26.70%          18.19%          18.27%          1.3
 The limit is 28% of the cells. The top's share at the tree stage is 8.4 points above 1.0 ns and 1.3
 points under the limit. In release 1.2 the threshold recovery after routing took the top down to 1.3%
 from a share that the same flow gives as about 18% at the tree stage (grade-ref-top-1), swapping SLVT
-cells back to LVT until the worst path reached the setup margin of 20 ps (+20.4 ps at sign-off). At 909
-ps the same recovery has 13 ps less to spend, so the grade will end with a higher share than release
-1.2, but the recovery stops at the margin and does not move the limit.
+cells back to LVT until the worst path reached the setup margin of 20 ps (+20.4 ps at sign-off). Routed
+at 909 ps the same recovery took the top to 0.85%, while the partition, which has no such stage, ends
+at 8.2% (grade-route-1, below).
 
 The 20 worst endpoints of each level at the tree stage, at 909 ps, by start and end register
 (each report lists them one by one):
@@ -190,37 +191,106 @@ The input hold budget does not scale with the period. Data reaches a partition's
 partition's pin plus view latency, which leaves 15.9 ps. The grade keeps the hold budget of 0.010 ns
 (10 ps), stated in ns: written as 1% of the period it would be 9.09 ps against the SDC's 10 ps.
 
+Release 1.2's flow routed at 909 ps
+===================================
+
+Since both levels met setup at the tree stage, we also ran release 1.2's whole flow at 909 ps, with
+nothing changed, as a measurement for the closure's plan (grade-route-1: ``make GRADE=1100mhz
+P_VIEW_STAGE=9_route THREADS=6 gds-selenge_idx`` in a build folder of its own, so that the top is built
+on the routed partition's views; 5.8 minutes for both levels). It is not the grade's closure: no
+setting was tuned, and sign-off was not run on it. Timed one corner a session on the flow's extraction,
+beside release 1.2 rebuilt from this checkout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 909 ps, grade-route-1
+     - Release 1.2
+   * - Partition setup at SS, worst
+     - +60.4 ps (dot product)
+     - +45.5 ps
+   * - Partition hold at SS / FF
+     - +7.6 / +7.3 ps
+     - +10.0 / +8.1 ps
+   * - Top setup at SS, worst
+     - +18.5 ps (west port, ``west_query_credit``)
+     - +14.6 ps
+   * - Top setup, next endpoints
+     - +21.0 ps (merger, at the recovery's margin)
+     - not read
+   * - Top hold at FF, top alone
+     - +9.4 ps
+     - +11.0 ps
+   * - Flat setup at SS
+     - +20.8 ps
+     - +14.6 ps
+   * - Flat hold at FF
+     - -1.9 ps at ``u_west_port.beat_data[206]``
+     - +4.7 ps
+   * - Port clock check, query / refill / score
+     - passes, +15.3 / +16.6 / -16.0 ps
+     - passes, +15.4 / -15.1 / -16.2 ps
+   * - SLVT share, partition / top
+     - 8.17% / 0.85%
+     - 3.78% / 1.33%
+   * - Cells, partition / top
+     - 17,265 / 26,923
+     - 17,676 / 27,406
+
+Release 1.2's flow closes setup at 909 ps at both levels. The threshold recovery still takes the top
+down to 0.85% SLVT, and the partition, which has no recovery stage, keeps 8.2%. What it leaves open is
+flat hold at FF on the west port's data registers, short by 1.9 ps where release 1.2 kept 4.7 ps, and
+the clock latency below. The measured boundary at FF gives a shortest launch clock to pin of 33.3 ps,
+so the partition's hold budget of 10 ps still holds with the 20 ps band (13.3 ps). Cells and the SLVT
+share are counted on the routed netlists as the targets check counts them, which gives release 1.2's
+17,676, 27,406, 3.8% and 1.3% back.
+
 Clock latency
 =============
 
-``core_clk`` at SS at the tree stage (``clock-breakdown-selenge_idx``, estimated wires):
+The project's bound for the top's ``core_clk`` latency at SS is half the period, 454 ps at 909 ps,
+on sign-off's measure: the mean of the early and late arrival at the top's registers. The breakdown
+report (``clock-breakdown-selenge_idx``) gives both, and on release 1.2's routed top its mean of the
+two, 473.8 ps, equals sign-off's figure. Its late arrivals carry the 5% derate.
 
-===========================================  ==================  ==================  =============
-Figure                                       909 ps              1.0 ns              release 1.2,
-                                                                                     routed
-===========================================  ==================  ==================  =============
-Top's registers, mean (min, max)             576.9 (563.0,       542.8 (531.3,       473.8
-                                             584.7)              550.6)
-Partitions' clock pins                       330.5 to 342.2      317.6 to 332.6
-Partition's own latency (its view)           219.4 to 221.0      204.6 to 207.8      182
-Tree cells from the port to a partition      7                   6 to 7
-Port clock check, boundary (bound 20 ps)     +48.0 / +43.7 /     +35.9 / +44.8 /     +15.4 / -15.1
-query / refill / score                       +44.9 ps            +37.5 ps            / -16.2 ps
-===========================================  ==================  ==================  =============
+===========================================  ============  ============  ============  ============
+Figure at SS                                 909 ps, tree  1.0 ns, tree  909 ps,       release 1.2,
+                                             stage         stage         routed        routed
+===========================================  ============  ============  ============  ============
+Latency, mean of early and late              540.3 ps      507.5 ps      549.4 ps      473.8 ps
+Top's registers, late (min to max)           576.9 (563.0  542.8 (531.3  586.3 (557.1  506.5 (483.7
+                                             to 584.7)     to 550.6)     to 598.2)     to 519.2)
+Partitions' clock pins, late                 330.5 to      317.6 to      376.6 to      312.1 to
+                                             342.2         332.6         385.4         329.1
+Partition's own latency (its view)           219.4 to      204.6 to      199.8 to      184.2 to
+                                             221.0         207.8         201.7         188.3
+Tree cells and way from the port to a pin    7, 427 to     6 to 7, 392   8 to 9, 465   8 to 9, 349
+                                             468 um        to 490 um     to 491 um     to 461 um
+Port clock check, boundary (bound 20 ps)     +48.0 /       +35.9 /       +15.3 /       +15.4 /
+query / refill / score                       +43.7 /       +44.8 /       +16.6 /       -15.1 /
+                                             +44.9 ps      +37.5 ps      -16.0 ps      -16.2 ps
+===========================================  ============  ============  ============  ============
 
-The project's bound for the top's latency is half the period, 454 ps at 909 ps. The tree stage reads
-577 ps, 123 ps over it. At 1.0 ns the same stage read 543 ps where the routed and aligned release
-read 474 ps: the step from this stage to the routed and aligned layout, with the routed partition's
-view, was 69 ps. The same step at 909 ps would leave the grade's tree near 508 ps, about 54 ps over.
+The routed columns are grade-route-1 (below) and release 1.2 rebuilt from this checkout; their
+partition views come from the routed partitions. The grade's tree stage reads 540.3 ps, 86 ps over the
+bound, and release 1.2's flow routed at 909 ps reads 549.4 ps, 95 ps over. At 1.0 ns the tree stage
+read 507.5 ps where the routed release reads 473.8 ps, but at 909 ps the routed tree is no shorter
+than at the tree stage: it reaches the partitions' pins 60 ps later than release 1.2's does, over
+ways of 465 to 491 um against 349 to 461 um, and its column taps are clocked at 292 to 329 ps
+against 231 to 278 ps. The flow and its settings are the same, so the tree builder took longer
+ways on the grade's placement.
 
 The port clock check ties the top's boundary registers to within 20 ps of each partition's pin plus
 its own latency, so the top can't be faster than the partitions' pins plus the partition's latency,
-less 20 ps. At the tree stage that sum is 557 ps (pins at 337 ps on average, 220 ps inside). To meet
-454 ps with the check passing, the two must lose 83 ps together at this stage, or about 20 ps on the
-routed figures of release 1.2 (474 ps less the partition's 182 ps puts its pins near 292 ps). The
-partition's tree is built of RVT buffers (147 of them, ``reports/7_cts.tree.rpt``), where the top's is
-LVT, and the partition's own latency is 14 ps longer than at 1.0 ns. The top reaches each
-partition's pin through 7 cells over 427 to 468 um, with an RVT tap at each column.
+less the band. Routed at 909 ps that is 377 to 385 ps and 200 ps, about 580 ps late, which is what the
+top's registers read. To meet 454 ps with the check passing, the pins and the partition's latency must
+lose about 95 ps together on sign-off's measure. The partition's tree is built of RVT buffers (147 of
+them at the tree stage, ``reports/7_cts.tree.rpt``) where the top's is LVT, and the top's column taps
+are RVT. Pins reached as release 1.2's are (312 to 329 ps) and a partition tree of LVT buffers about
+20% faster (some 40 ps off its 200 ps) would give about 480 ps late, near 450 ps on sign-off's measure:
+just inside the bound, so the plan needs both, and the LVT taps for a margin.
 
 Planned fixes
 =============
@@ -291,8 +361,8 @@ batch every four cycles: nothing can be borrowed there, as the known risk of the
      - 0
      - yes
    * - Clock latency
-     - The partition's tree of LVT buffers as the top's, an LVT tap at each column and one stage less to the pins, both inside the port clock check's 20 ps band
-     - 55 to 75 ps less latency
+     - The top's way to the partitions' pins planned (a fixed trunk and taps in LVT, as short as release 1.2's at 312 to 329 ps) and the partition's tree of LVT buffers as the top's, both inside the port clock check's 20 ps band
+     - 95 to 105 ps less latency, to about 450 ps
      - yes
    * - Score collection, east and AHB-Lite ports, key macro
      - None needed (+189 ps and more)
@@ -302,16 +372,16 @@ batch every four cycles: nothing can be borrowed there, as the known risk of the
 Each fix stays inside the existing pipeline stages and registers, so every port of the slice keeps
 its cycle. A register stage added anywhere (a broadcast register in the spine, a fourth sorter stage,
 a merger stage) would move the list by a cycle at the east port and is not planned. The gains are
-judged from the path reports and the table above, not measured. The merger's recurrence has the
-least room of all and no stage to borrow from, so it is the class that the grade's closure watches
-first.
+judged from the path reports and the table above, not measured. The merger's recurrence has no stage
+to borrow from, and routed, the west port's credit is the top's worst path (grade-route-1), so these
+two are the classes that the grade's closure watches first, with the clock latency.
 
 Not run
 =======
 
-* Nothing was routed, so no figure here includes detailed routing, extraction, the hold repair after
-  routing, the threshold recovery or the clock alignment stage. Slack and latency are on wires
-  estimated from placement.
-* Hold was not studied beyond flat timing at the tree stage.
+* The path classes, the boundary's setup shares and the planned fixes are on wires estimated from
+  placement. Only grade-route-1 was routed, and its figures are the flow's own timing and the own
+  checks, not sign-off's.
+* Hold was not studied beyond flat timing and the top's and partition's own hold figures.
 * Sign-off's own timing checks were not run on the grade: its configurations hold only the bench and
   coverage until the grade is laid out.

@@ -87,11 +87,12 @@ readback-sta-2,both,ecad37f,"views of release 1.2 read back in OpenSTA: the part
 sign-off-r12-1,both,ecad37f,"whole sign-off runs with --record on r12-part-6 and r12-top-8 at 24305d3 and 2a0ab6c: score_partition_r12 fails only faults (large files missing from sign-off's copy; mended, faults alone then pass 3 of 3); selenge_idx_r12 fails only levels (the partition's run) and the power goal (378.08 mW against 362.7); placed cells 17,676 and 27,406",+20.4,0.0,+11.0,,0,27406,,release_1.2.rst
 release-4,both,ecad37f,"release 1.2: make signoff SIGNOFF_ARGS=--release on a fresh clone of 85cf8f7 (105.3 min): SIGNOFF PASS score_partition_r12; selenge_idx_r12 fails only goals (power 378.08 mW against 362.7, open); every own check passes; releases 1.0 and 1.1 rebuilt byte for byte; handoff-check passes; a first run at 8e667ed gave the same verdicts and figures",+20.4,0.0,+11.0,,0,27406,,release_1.2.rst
 grade-part-1,score_partition,ecad37f,"1.1 GHz grade study: release 1.2's flow at 909 ps to the clock tree stage, views written there; worst in the dot product; SLVT 4.59%; stage log hold at FF",+36.1,0.0,+5.3,,,,,grade_1100mhz_timing.rst
-grade-top-1,selenge_idx,ecad37f,"1.1 GHz grade study: the top at 909 ps to the clock tree stage on grade-part-1's views; worst in the batch sorter, merger +53.1 ps; SLVT 26.70%; latency 576.9 ps SS against 454; stage log hold at FF",+51.7,0.0,+5.2,,,,,grade_1100mhz_timing.rst
+grade-top-1,selenge_idx,ecad37f,"1.1 GHz grade study: the top at 909 ps to the clock tree stage on grade-part-1's views; worst in the batch sorter, merger +53.1 ps; SLVT 26.70%; latency 540.3 ps SS against 454; stage log hold at FF",+51.7,0.0,+5.2,,,,,grade_1100mhz_timing.rst
 grade-ref-part-1,score_partition,ecad37f,"reference for the grade study: grade-part-1's flow at 1.0 ns (G_PERIOD_PS=1000); SLVT 4.03%; stage log hold at FF",+49.0,0.0,+5.1,,,,,grade_1100mhz_timing.rst
-grade-ref-top-1,selenge_idx,ecad37f,"reference for the grade study: grade-top-1's flow at 1.0 ns; SLVT 18.27%; latency 542.8 ps SS",+64.5,0.0,+5.4,,,,,grade_1100mhz_timing.rst
+grade-ref-top-1,selenge_idx,ecad37f,"reference for the grade study: grade-top-1's flow at 1.0 ns; SLVT 18.27%; latency 507.5 ps SS",+64.5,0.0,+5.4,,,,,grade_1100mhz_timing.rst
 grade-study-1,both,ecad37f,"flat timing of grade-part-1 and grade-top-1 at the tree stage on estimated wires: setup +36.1 ps SS, hold -15.9 ps FF at the west data registers (hold is repaired after routing); boundary 68.3% of the cycle ahead of the partitions' inputs; port clocks +48.0/+43.7/+44.9 ps before alignment",+36.1,0.0,-15.9,,,,,grade_1100mhz_timing.rst
 grade-bench-0,both,ecad37f,"release 1.2's bench on release 1.2's RTL at 0.909 ns: every run passes but report_order, whose sweep misses a fifth of the fabric cycle at P+1 and P+2; with ECO 1's own fault planted, fabric_report misses it at 0.909 ns and catches it at 1.0 ns",,,,,,,,grade_1100mhz_bench.rst
 grade-bench-1,both,ecad37f,"make grade-bench with the grade's bench patch: lock, design, bench (16 of 16 top, 15 of 15 partition) and coverage (100% lines and branches) pass at 909 and 1000 ps at both levels; 2.000 tokens per cycle, latency 25",,,,,,,,grade_1100mhz_bench.rst
 grade-bench-2,selenge_idx,ecad37f,"report_order alone at 0.8, 0.909, 1.0 and 1.25 ns, three drifts and four phases each: 12 of 12 pass at every period; the whole list at 0.909 and 1.0 ns; fault variants fail (scratch descriptions, sign-off's bench check)",,,,,,,,grade_1100mhz_bench.rst
 grade-faults-1,both,ecad37f,"make grade-faults: the one-sided acknowledge fault (caught by crossing) and ECO 1's repeated report (caught by fabric_report) at 909 and 1000 ps at both levels, 2 of 2 each",,,,,,,,grade_1100mhz_bench.rst
+grade-route-1,both,ecad37f,"release 1.2's whole flow at 909 ps, unchanged, on the routed partition's views (measurement, not closure): partition +60.4 ps SS, hold +7.3 ps FF, SLVT 8.17%; top +18.5 ps SS at the west port, hold +9.4 ps FF, SLVT 0.85%, 26,923 cells; flat setup +20.8 ps, flat hold -1.9 ps FF at the west inputs; port clock check passes; latency 549.4 ps SS against 454",+18.5,0.0,+9.4,,,26923,,grade_1100mhz_timing.rst

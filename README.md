@@ -35,8 +35,10 @@ A 1.1 GHz grade of both levels (core period 0.909 ns, the function of release 1.
 is being planned. Its limits are locked beside the release's, the specification gives its figures, and
 `GRADE=1100mhz` lays out release 1.2's RTL with its flow at that period in build folders of its own.
 At the clock tree stage both levels meet setup at 909 ps (partition +36.1 ps, top +51.7 ps), with the
-top at 26.7% SLVT and a core clock latency of 577 ps against the grade's bound of 454 ps (runs
-grade-part-1 and grade-top-1, `runs/grade_1100mhz_timing.rst`). The bench judges the design at any core period from 0.8 to
+top at 26.7% SLVT and a core clock latency of 540 ps at SS against the grade's bound of 454 ps (runs
+grade-part-1 and grade-top-1). Release 1.2's whole flow at 909 ps, unchanged, closes setup at both
+levels and leaves flat hold 1.9 ps short at the west inputs and the latency at 549 ps (grade-route-1,
+`runs/grade_1100mhz_timing.rst`). The bench judges the design at any core period from 0.8 to
 1.25 ns with the grade's bench patch (`runs/grade_1100mhz_bench.rst`). No release changes with it.
 
 ## Targets and results
