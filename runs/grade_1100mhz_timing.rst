@@ -97,24 +97,67 @@ cells back to LVT until the worst path reached the setup margin of 20 ps (+20.4 
 at 909 ps the same recovery took the top to 0.85%, while the partition, which has no such stage, ends
 at 8.2% (grade-route-1, below).
 
-The 20 worst endpoints of each level at the tree stage, at 909 ps, by start and end register
-(each report lists them one by one):
+The 20 worst endpoints of each level at the tree stage, at 909 ps (register names without the
+synthesis suffix):
 
-=========  ==================================================  ==================================
-Slack ps   Endpoints                                           Start points
-=========  ==================================================  ==================================
-+36.13 to  partition: 13 of ``u_dot_product.stage_a_rows``     ``u_dot_product.product_shift``
-+42.24
-+38.41 to  partition: 4 of ``u_score_unit.magnitude``, 3 of    ``u_score_unit.term0``, ``term1``
-+42.79     ``u_score_unit.shift``                              and ``sum_frame``
-+51.69 to  top: 6 of ``u_batch_sorter.stage_2_key``            ``u_batch_sorter.stage_1_key[1][0]``
-+57.69
-+53.11 to  top: 9 of ``u_topk_merger.stage_2_key``, 3 of       ``u_topk_merger.stage_1_key[0][0]``
-+58.82     ``u_topk_merger.stage_1_key``                       and ``[1][1]``, the sorter's
-                                                               ``sorted_key[3][1]``
-+56.93,    top: ``u_west_port.west_query_credit`` and          ``west_last``, ``west_kind``
-+59.88     ``u_west_port.key_count[9]``
-=========  ==================================================  ==================================
+Partition:
+
+========  =======================================
+Slack ps  Endpoint
+========  =======================================
++36.13    ``u_dot_product.stage_a_rows[0][26]/D``
++36.20    ``u_dot_product.stage_a_rows[0][24]/D``
++37.18    ``u_dot_product.stage_a_rows[4][16]/D``
++37.18    ``u_dot_product.stage_a_rows[2][6]/D``
++37.23    ``u_dot_product.stage_a_rows[4][25]/D``
++38.41    ``u_score_unit.magnitude[86]/D``
++39.05    ``u_dot_product.stage_a_rows[0][15]/D``
++39.06    ``u_score_unit.shift[1]/D``
++39.68    ``u_score_unit.shift[0]/D``
++39.90    ``u_dot_product.stage_a_rows[0][31]/D``
++40.20    ``u_dot_product.stage_a_rows[2][22]/D``
++40.21    ``u_dot_product.stage_a_rows[2][20]/D``
++40.40    ``u_dot_product.stage_a_rows[0][19]/D``
++40.53    ``u_score_unit.magnitude[63]/D``
++40.81    ``u_dot_product.stage_a_rows[0][17]/D``
++41.59    ``u_score_unit.shift[2]/D``
++42.20    ``u_dot_product.stage_a_rows[4][14]/D``
++42.24    ``u_dot_product.stage_a_rows[0][33]/D``
++42.58    ``u_score_unit.magnitude[55]/D``
++42.79    ``u_score_unit.magnitude[79]/D``
+========  =======================================
+
+Top:
+
+========  ======================================
+Slack ps  Endpoint
+========  ======================================
++51.69    ``u_batch_sorter.stage_2_key[4][2]/D``
++53.11    ``u_topk_merger.stage_2_key[0][11]/D``
++53.18    ``u_topk_merger.stage_2_key[1][8]/D``
++53.34    ``u_topk_merger.stage_2_key[1][0]/D``
++53.70    ``u_batch_sorter.stage_2_key[5][3]/D``
++53.82    ``u_topk_merger.stage_2_key[1][1]/D``
++55.16    ``u_topk_merger.stage_2_key[1][4]/D``
++55.27    ``u_topk_merger.stage_2_key[1][3]/D``
++55.67    ``u_topk_merger.stage_2_key[1][2]/D``
++55.69    ``u_topk_merger.stage_2_key[1][5]/D``
++56.07    ``u_topk_merger.stage_2_key[1][7]/D``
++56.20    ``u_topk_merger.stage_1_key[4][0]/D``
++56.43    ``u_batch_sorter.stage_2_key[5][4]/D``
++56.93    ``u_west_port.west_query_credit/D``
++57.25    ``u_batch_sorter.stage_2_key[5][5]/D``
++57.69    ``u_batch_sorter.stage_2_key[4][4]/D``
++58.22    ``u_topk_merger.stage_1_key[4][2]/D``
++58.27    ``u_topk_merger.stage_1_key[4][1]/D``
++58.82    ``u_topk_merger.stage_2_key[1][9]/D``
++59.88    ``u_west_port.key_count[9]/D``
+========  ======================================
+
+The partition's start at ``u_dot_product.product_shift`` and at ``u_score_unit.term0``, ``term1``
+and ``sum_frame``. The top's start at the sorter's ``stage_1_key[1][0]``, the merger's
+``stage_1_key[0][0]`` and ``[1][1]``, the sorter's ``sorted_key[3][1]``, and ``west_last`` and
+``west_kind``.
 
 What limits each class
 ======================
