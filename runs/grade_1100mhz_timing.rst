@@ -1,6 +1,6 @@
-=====================================================
-1.1 GHz grade, timing of both levels before routing
-=====================================================
+===================================================
+1.1 GHz grade, timing of both levels at 0.909 ns
+===================================================
 
 The 1.1 GHz grade runs the core clock at 0.909 ns with the function of release 1.2 cycle for cycle.
 Before its closure is planned we laid out release 1.2's RTL with release 1.2's flow at that period,
@@ -8,7 +8,8 @@ to placement and through the clock tree, and timed both levels at SS with OCV, t
 of 27.27 ps, scan flops and clock gates in. The top was built on the partition's views of the same
 run, written at the partition's clock tree stage. For each figure the same flow at 1.0 ns (the
 release's period, built the same way) stands beside it, so that what the period costs can be told
-from what the stage costs. No RTL or flow setting was changed for the grade.
+from what the stage costs. Release 1.2's whole flow was then run to the routed layout at 0.909 ns as
+a measurement. No RTL or flow setting was changed for the grade.
 
 Runs
 ====
@@ -206,7 +207,7 @@ Hold, FF                    -15.9 ps            -8.6 ps
 
 Setup across the hierarchy is no worse than either level alone. Hold at FF fails at both periods at
 the west port's data registers (``u_west_port.beat_data``), since release 1.2 repairs the top's hold
-only after detailed routing, on the extracted wires. That step is not in this study.
+only after detailed routing, on the extracted wires; grade-route-1 below includes that step.
 
 The boundary that the partition's port budgets stand for, measured in the same flat sessions
 (``study-boundary``), from each partition's mean clock arrival:
@@ -222,12 +223,22 @@ Shortest launch clock to pin at FF       35.9 ps             41.1 ps
 =======================================  ==================  ==================
 
 The partition's SDC gives the top 60% of the period ahead of its inputs and after its outputs, 545 ps
-at 909 ps. Before the top's clock is aligned to the partitions, its boundary registers are clocked up
-to 48 ps after the partitions' pins plus latency (the port clock check below), so the top takes 67% to
-73% of the cycle ahead of the inputs at either period. The inputs go straight into registers and flat
-setup still passes by 36 ps. Release 1.2's alignment stage after routing brings those registers within
-20 ps. For the grade the measured boundary gives the partition 70% for the inputs' setup budget
-(636 ps) and 55% (500 ps) for the outputs', to be confirmed on the aligned layout.
+at 909 ps. At the tree stage the top takes 67% to 73% of the cycle ahead of the inputs at either
+period. The routed and aligned layouts read the same (``make boundary-budgets``):
+
+=======================================  =====================  =====================
+Figure, routed, at SS                    909 ps, grade-route-1  release 1.2
+=======================================  =====================  =====================
+Top's share ahead of the query inputs    651.4 ps (71.7%)       716.1 ps (71.6%)
+Top's share ahead of the refill inputs   652.6 ps (71.8%)       736.7 ps (73.7%)
+Top's share after the score outputs      407.8 ps (44.9%)       547.3 ps (54.7%)
+=======================================  =====================  =====================
+
+So the partition's input budget of 60% is 12 to 14 points short of what the top gives, in release
+1.2 as well. The inputs go straight into registers, and flat timing, which is the check that the
+budgets hold, passes (+14.6 ps in release 1.2, +20.8 ps in grade-route-1). For the grade the
+measured boundary gives the partition 75% for the inputs' setup budget (682 ps) and 55% (500 ps) for
+the outputs'.
 
 The input hold budget does not scale with the period. Data reaches a partition's inputs at least
 35.9 ps after its launching register's clock at FF, and that register may be 20 ps ahead of the
@@ -316,7 +327,7 @@ query / refill / score                       +43.7 /       +44.8 /       +16.6 /
                                              +44.9 ps      +37.5 ps      -16.0 ps      -16.2 ps
 ===========================================  ============  ============  ============  ============
 
-The routed columns are grade-route-1 (below) and release 1.2 rebuilt from this checkout; their
+The routed columns are grade-route-1 (above) and release 1.2 rebuilt from this checkout; their
 partition views come from the routed partitions. The grade's tree stage reads 540.3 ps, 86 ps over the
 bound, and release 1.2's flow routed at 909 ps reads 549.4 ps, 95 ps over. At 1.0 ns the tree stage
 read 507.5 ps where the routed release reads 473.8 ps, but at 909 ps the routed tree is no shorter
@@ -400,7 +411,7 @@ batch every four cycles: nothing can be borrowed there, as the known risk of the
      - +10 to +20 ps
      - yes
    * - Partition inputs and outputs
-     - Budgets from the aligned boundary, 70% and 55%
+     - Budgets from the aligned boundary, 75% and 55% (the SDC holds 60%, 12 to 14 points short of the top's share in release 1.2 too)
      - 0
      - yes
    * - Clock latency

@@ -141,6 +141,10 @@ sign off and hand off release 1.1.
 - Hold repair uses the platform's hold buffers HB1xp67 to HB4xp67, which the platform's own flow
   bars with the other `xp` cells; sign-off's DRC and LVS of release 1.2 pass with them.
 - Sign-off's DRC deck runs on a sample of windows.
+- The partition's input budget of 60% of the period is 12 to 14 points less than the top's
+  measured share ahead of the partitions' inputs at SS (71.6% and 73.7% in release 1.2's routed
+  slice). The inputs go straight into registers, and flat timing, the check that the budgets hold,
+  passes (`runs/grade_1100mhz_timing.rst`).
 - Found by reading the RTL and not tested: during a core reset the count snapshot is reloaded every
   cycle while a fabric capture started by the request just before the reset may still sample it, so
   in silicon a count read before STATUS bit 4 clears the counts could be mixed
