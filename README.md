@@ -38,8 +38,9 @@ At the clock tree stage both levels meet setup at 909 ps (partition +36.1 ps, to
 top at 26.7% SLVT and a core clock latency of 540 ps at SS against the grade's bound of 454 ps (runs
 grade-part-1 and grade-top-1). Release 1.2's whole flow at 909 ps, unchanged, closes setup at both
 levels and leaves flat hold 1.9 ps short at the west inputs and the latency at 549 ps (grade-route-1,
-`runs/grade_1100mhz_timing.rst`). The bench judges the design at any core period from 0.8 to
-1.25 ns with the grade's bench patch (`runs/grade_1100mhz_bench.rst`). No release changes with it.
+`runs/grade_1100mhz_timing.rst`). With the grade's bench patch the whole bench passes at 0.909 and
+1.0 ns at both levels, and its sweep around a core reset reaches every phase of the fabric clock at
+any core period from 0.8 to 1.25 ns (`runs/grade_1100mhz_bench.rst`). No release changes with it.
 
 ## Targets and results
 
