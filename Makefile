@@ -37,11 +37,8 @@ endif
 P_CONFIG := score_partition$(LAYOUT_SUFFIX)
 T_CONFIG := selenge_idx$(LAYOUT_SUFFIX)
 
-# Constraints of the levels; the grade's are copies with its period
-SDC_DIR := constraints
-ifeq ($(GRADE),1100mhz)
-SDC_DIR := $(BUILD)/flow/grade_1100mhz/constraints
-endif
+# Constraints of the levels, each serving both modes; the grade has its own
+SDC_SUFFIX := $(if $(GRADE),_$(GRADE))
 
 include $(TOOLS_DIR)/tools.mk
 
@@ -148,7 +145,7 @@ endef
 # ---------------------------------------------------------------- score_partition
 
 P_DIR := $(BUILD)/flow/score_partition$(LAYOUT_SUFFIX)
-P_SDC := $(SDC_DIR)/score_partition.sdc
+P_SDC := constraints/score_partition$(SDC_SUFFIX).sdc
 P_RTL := rtl/selenge_pkg.sv rtl/clock_gate.sv rtl/key_ram.sv rtl/key_store.sv \
 	rtl/partition_control.sv rtl/dot_product.sv rtl/score_unit.sv rtl/score_partition.sv
 
@@ -338,13 +335,10 @@ gds-score_partition: $(P_DIR)/10_final.gds $(P_TIMING)
 picture-route-score_partition: $(P_DIR)/9_route.png
 
 # Abstract views of the routed partition for the top, one corner a session,
-# timed on its extracted wires. The grade's study takes them from the clock
-# tree stage on wires estimated from placement.
+# timed on its extracted wires. A study before routing can take them from
+# the clock tree stage on wires estimated from placement (P_VIEW_STAGE=7_cts).
 P_VIEWS := $(P_DIR)/views
-P_VIEW_STAGE := 9_route
-ifeq ($(GRADE),1100mhz)
-P_VIEW_STAGE := 7_cts
-endif
+P_VIEW_STAGE ?= 9_route
 P_VIEW_INPUTS := $(P_DIR)/$(P_VIEW_STAGE).odb $(if $(filter 9_route,$(P_VIEW_STAGE)),$(P_DIR)/9_route.spef) \
 	flow/partition_views.tcl
 views_env = $(partition_env) VIEW_STAGE=$(P_VIEW_STAGE)
@@ -366,7 +360,7 @@ views-score_partition: $(P_VIEWS)/score_partition_ss.lib $(P_VIEWS)/score_partit
 
 # The top on the partition's abstract views
 T_DIR := $(BUILD)/flow/selenge_idx$(LAYOUT_SUFFIX)
-T_SDC := $(SDC_DIR)/selenge_idx.sdc
+T_SDC := constraints/selenge_idx$(SDC_SUFFIX).sdc
 T_RTL_FROZEN := rtl/selenge_pkg.sv rtl/clock_gate.sv rtl/sync_bit.sv rtl/reset_sync.sv \
 	rtl/register_sync.sv rtl/ahb_regs.sv rtl/west_port.sv rtl/query_buffer.sv \
 	rtl/query_broadcast.sv rtl/refill_router.sv rtl/pass_control.sv rtl/score_collect.sv \

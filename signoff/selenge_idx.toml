@@ -2,9 +2,11 @@
 include = ["signoff/selenge_idx.limits.toml", "signoff/selenge_idx.shared.toml"]
 design = "designs/selenge_idx.json"
 
-# The build folder; a run on another one sets it with -D build=FOLDER
+# The build folder (a run on another one sets it with -D build=FOLDER) and
+# the constraints of both modes
 [vars]
 build = "build"
+top_sdc = "constraints/selenge_idx.sdc"
 
 [files]
 synth = "$build/flow/selenge_idx/1_synth.v"

@@ -4,6 +4,7 @@ design = "$build/flow/selenge_idx_eco1/src/selenge_idx.json"
 
 [vars]
 build = "build"
+top_sdc = "constraints/selenge_idx.sdc"
 
 # The patched RTL synthesized with the release's settings, and the layout
 # that the ECO stage made of the release's routed top

@@ -2,9 +2,11 @@
 include = ["signoff/selenge_idx.limits.toml", "signoff/selenge_idx.shared.toml"]
 design = "$build/flow/selenge_idx_eco1/src/selenge_idx.json"
 
-# The build folder; a run on another one sets it with -D build=FOLDER
+# The build folder (a run on another one sets it with -D build=FOLDER) and
+# the constraints of both modes
 [vars]
 build = "build"
+top_sdc = "constraints/selenge_idx.sdc"
 
 # Release 1.2 keeps the function of release 1.1: the RTL with ECO 1's
 # patches, which make applies to a copy of the sources
