@@ -765,6 +765,12 @@ stage whose ``.odb``, ``.spef``, ``.v`` and ``.def`` the top's files come from, 
 the manifest name that stage. The top's folder under ``build/handoff/`` is removed whenever another
 database is named, since its copies keep the time of the files they copy.
 
+The 1.1 GHz grade is handed off as release 1.3 with ``make GRADE=1100mhz handoff``, from
+``build/flow/score_partition_1100mhz`` and ``build/flow/selenge_idx_1100mhz`` into
+``build/handoff_1100mhz/``, so that its files never mix with release 1.2's. Its ``README.txt`` and
+manifest name release 1.3, the grade and its ``core_clk`` period of 0.909 ns. Those of release 1.2
+give 1.000 ns.
+
 ================================  ==========================================  ========================
 File                              Contents                                    Written by
 ================================  ==========================================  ========================
@@ -786,9 +792,11 @@ File                              Contents                                    Wr
                                   in plain SDC                                ``sdc_shift``
 ``strip_platform.sh``             the script that removes the 256x128 macro   a copy of the project's
                                   from a platform copy                        own script
-``README.txt``                    a list of the files                         ``scripts/handoff.py``
-``manifest.csv``                  each file with its level, the stage and     ``scripts/handoff.py``,
-                                  log that made it, the commit and whether    at every ``make handoff``
+``README.txt``                    the release, its ``core_clk`` period and    ``scripts/handoff.py``
+                                  a list of the files
+``manifest.csv``                  each file with its level, release, grade    ``scripts/handoff.py``,
+                                  and ``core_clk`` period, the stage and      at every ``make handoff``
+                                  log that made it, the commit and whether
                                   the tree was clean, and its sha256
 ================================  ==========================================  ========================
 

@@ -9,7 +9,19 @@
 HANDOFF_TOP_DIR   ?= $(T_DIR)
 HANDOFF_TOP_STAGE ?= 9_threshold
 HANDOFF_TOP_GDS   ?= $(HANDOFF_TOP_DIR)/10_final.gds
-HANDOFF   := $(BUILD)/handoff
+
+# The 1.1 GHz grade is handed off as release 1.3, in a folder of its own.
+# Release 1.2 (and 1.1 with RELEASE=1.0) stays in build/handoff, which the
+# sign-off configurations' faults name.
+ifeq ($(GRADE),1100mhz)
+HANDOFF_RELEASE := 1.3
+HANDOFF_SUFFIX  := $(LAYOUT_SUFFIX)
+else
+HANDOFF_RELEASE := $(RELEASE)
+HANDOFF_SUFFIX  :=
+endif
+
+HANDOFF   := $(BUILD)/handoff$(HANDOFF_SUFFIX)
 H_P       := $(HANDOFF)/score_partition
 H_T       := $(HANDOFF)/selenge_idx
 T_VIEWS   := $(HANDOFF_TOP_DIR)/views
@@ -103,7 +115,7 @@ $(eval $(call handoff_level,selenge_idx,$(HANDOFF_TOP_DIR),$(T_VIEWS),$(T_HANDOF
 # The top's copies are removed whenever its database is named anew: they
 # keep the time of the files they copy, so make would take copies of a
 # newer database as up to date
-HANDOFF_TOP_SOURCE := $(BUILD)/flow/handoff_top_source.txt
+HANDOFF_TOP_SOURCE := $(BUILD)/flow/handoff_top_source$(HANDOFF_SUFFIX).txt
 handoff_top_source := $(HANDOFF_TOP_DIR) $(HANDOFF_TOP_STAGE) $(HANDOFF_TOP_GDS)
 $(shell if [ "$$(cat $(HANDOFF_TOP_SOURCE) 2>/dev/null)" != "$(handoff_top_source)" ]; then \
 	rm -rf $(H_T); mkdir -p $(dir $(HANDOFF_TOP_SOURCE)); echo "$(handoff_top_source)" > $(HANDOFF_TOP_SOURCE); fi)
@@ -113,7 +125,7 @@ $(HANDOFF)/strip_platform.sh: scripts/strip_platform.sh
 
 $(HANDOFF)/README.txt: scripts/handoff.py $(HANDOFF_TOP_SOURCE)
 	@mkdir -p $(@D)
-	@$(PYTHON) scripts/handoff.py readme --release $(RELEASE) --top-stage $(HANDOFF_TOP_STAGE) --out $@
+	@$(PYTHON) scripts/handoff.py readme --release $(HANDOFF_RELEASE) --top-stage $(HANDOFF_TOP_STAGE) --out $@
 
 HANDOFF_FILES += $(HANDOFF)/strip_platform.sh $(HANDOFF)/README.txt
 
@@ -123,8 +135,8 @@ HANDOFF_FILES += $(HANDOFF)/strip_platform.sh $(HANDOFF)/README.txt
 handoff: handoff-manifest
 
 handoff-manifest: $(HANDOFF_FILES)
-	@$(PYTHON) scripts/handoff.py manifest --folder $(HANDOFF) --top-stage $(HANDOFF_TOP_STAGE) \
-		--top-dir $(HANDOFF_TOP_DIR) --partition-dir $(P_DIR) --out $(HANDOFF)/manifest.csv
+	@$(PYTHON) scripts/handoff.py manifest --folder $(HANDOFF) --release $(HANDOFF_RELEASE) \
+		--top-stage $(HANDOFF_TOP_STAGE) --top-dir $(HANDOFF_TOP_DIR) --partition-dir $(P_DIR) --out $(HANDOFF)/manifest.csv
 
 # ============================================================================
 # Checks of the hand-off

@@ -9,6 +9,7 @@ import re
 import subprocess
 import sys
 from pathlib import Path
+from typing import NamedTuple
 
 LEVELS = ("score_partition", "selenge_idx")
 CORNER_NAMES = {"ss": "SS", "tt": "TT", "ff": "FF"}
@@ -89,9 +90,12 @@ def liberty(args):
 
 # ---------------------------------------------------------------- README
 
-README = """Hand-off views of Selenge-IDX: the routed score_partition and the routed top
+README = """Release: {release}
+Core clock: core_clk at {period} ns
+
+Hand-off views of Selenge-IDX: the routed score_partition and the routed top
 selenge_idx, one folder each, written by make handoff. manifest.csv lists every
-file with its level, the stage that made it, the commit and its sha256.
+file with its level, release, stage that made it, the commit and its sha256.
 
   LEVEL.gds          final GDS (the top's with the partitions merged)
   LEVEL.lef          abstract: size, pins, supply pins, obstructions
@@ -112,22 +116,56 @@ example strip_platform.sh $FLOW_HOME/platforms/asap7 build/platform/asap7.
 """
 
 
-# What the README says of the levels, by the make's release and the top's stage
-TOP_RELEASES = {
-    ("1.0", "9_threshold"): "The top is release 1.0's routed top (stage 9_threshold).",
-    ("1.0", "11_eco"): "The top is release 1.1's: the routed top of release 1.0 after ECO 1, which\n"
-                       "changed the next state of seven registers in place (stage 11_eco). The\n"
-                       "partition is release 1.0's, unchanged.",
-    ("1.2", "9_threshold"): "Both levels are release 1.2's: the partition (stage 9_route) and the top\n"
-                            "(stage 9_threshold) laid out again with the function of release 1.1.",
+class Release(NamedTuple):
+    name: str
+    grade: str
+    period: str
+    earlier: tuple
+    levels: str
+
+
+# The release that a hand-off is of, by the make's release and the top's
+# stage: its grade, its functional core_clk period in ns, the earlier
+# releases that its text may name, and what the README says of the levels
+RELEASES = {
+    ("1.0", "9_threshold"): Release(
+        "1.0", "", "1.000", (),
+        "The top is release 1.0's routed top (stage 9_threshold)."),
+    ("1.0", "11_eco"): Release(
+        "1.1", "", "1.000", ("1.0",),
+        "The top is release 1.1's: the routed top of release 1.0 after ECO 1, which\n"
+        "changed the next state of seven registers in place (stage 11_eco). The\n"
+        "partition is release 1.0's, unchanged."),
+    ("1.2", "9_threshold"): Release(
+        "1.2", "", "1.000", ("1.1",),
+        "Both levels are release 1.2's: the partition (stage 9_route) and the top\n"
+        "(stage 9_threshold) laid out again with the function of release 1.1."),
+    ("1.3", "9_threshold"): Release(
+        "1.3", "1.1 GHz", "0.909", ("1.2",),
+        "Both levels are release 1.3's, the 1.1 GHz grade: the partition (stage\n"
+        "9_route) and the top (stage 9_threshold) of release 1.2 laid out again at\n"
+        "a core_clk period of 0.909 ns, with the same function."),
 }
 
 
+MAKE_RELEASES = sorted({release for release, _ in RELEASES})
+
+
+def release_of(make_release, top_stage):
+    key = (make_release, top_stage or STAGES["selenge_idx"])
+    if key not in RELEASES:
+        fail(f"no release {make_release} is known with the top's stage {key[1]}")
+    return RELEASES[key]
+
+
+def release_line(release):
+    return f"{release.name}, the {release.grade} grade" if release.grade else release.name
+
+
 def readme(args):
-    key = (args.release, args.top_stage)
-    if key not in TOP_RELEASES:
-        fail(f"no release {args.release} is known with the top's stage {args.top_stage}")
-    Path(args.out).write_text(README.format(top=TOP_RELEASES[key]))
+    release = release_of(args.release, args.top_stage)
+    Path(args.out).write_text(README.format(release=release_line(release), period=release.period,
+                                            top=release.levels))
 
 
 # ---------------------------------------------------------------- Manifest
@@ -175,6 +213,7 @@ NOTES = {
 
 def manifest(args):
     folder = Path(args.folder)
+    release = release_of(args.release, args.top_stage)
     head = git("rev-parse", "HEAD")
     described = git("describe", "--always", "--tags", "--dirty")
     changes = git("status", "--porcelain", "--untracked-files=normal")
@@ -197,17 +236,18 @@ def manifest(args):
                 run, log = made_by(level, path.name, None, args.partition_dir)
         note = next((text for suffix, text in NOTES.items() if path.name.endswith(suffix)), "")
         built = datetime.datetime.fromtimestamp(path.stat().st_mtime, datetime.timezone.utc)
-        rows.append([relative, level, run, log, built.strftime("%Y-%m-%dT%H:%M:%SZ"), head, described, tree,
+        rows.append([relative, level, release.name, release.grade or "none", release.period, run, log,
+                     built.strftime("%Y-%m-%dT%H:%M:%SZ"), head, described, tree,
                      hashlib.sha256(path.read_bytes()).hexdigest(), note])
     for level in LEVELS:
         if not any(row[1] == level for row in rows):
             fail(f"no file of {level} in {folder}")
     with open(args.out, "w", newline="") as stream:
         writer = csv.writer(stream)
-        writer.writerow(["file", "level", "made_by", "log", "made_utc", "commit", "describe", "tree",
-                         "sha256", "note"])
+        writer.writerow(["file", "level", "release", "grade", "core_clk_ns", "made_by", "log", "made_utc", "commit",
+                         "describe", "tree", "sha256", "note"])
         writer.writerows(rows)
-    print(f"handoff: {len(rows)} files at {described} ({tree} tree) in {args.out}")
+    print(f"handoff: {len(rows)} files of release {release_line(release)} at {described} ({tree} tree) in {args.out}")
     if tree != "clean":
         print("handoff: the working tree has changes, so the files are not those of the commit alone")
 
@@ -229,14 +269,14 @@ def main():
 
     command = commands.add_parser("readme", help="write the folder's README")
     command.add_argument("--top-stage", default=STAGES["selenge_idx"], help="the top's handed-off stage")
-    command.add_argument("--release", choices=sorted({release for release, _ in TOP_RELEASES}), required=True,
-                         help="the release that the make builds")
+    command.add_argument("--release", choices=MAKE_RELEASES, required=True, help="the release that the make builds")
     command.add_argument("--out", required=True)
     command.set_defaults(run=readme)
 
     command = commands.add_parser("manifest", help="list every file with its origin and sha256")
     command.add_argument("--folder", required=True)
     command.add_argument("--top-stage", help="the top's handed-off stage, if not the release's")
+    command.add_argument("--release", choices=MAKE_RELEASES, required=True, help="the release that the make builds")
     command.add_argument("--top-dir", help="the folder of that stage")
     command.add_argument("--partition-dir", help="the partition's flow folder, if not build/flow/score_partition")
     command.add_argument("--out", required=True)

@@ -107,7 +107,8 @@ The first builds both levels to GDS, runs `signoff run --release` on `score_part
 `selenge_idx_r12`, and then every own check on those layouts, the breakdown of both levels and the
 rebuild of releases 1.0 and 1.1; it fails while the power goal is open. The second writes the
 views for the chip into `build/handoff/` and checks them. With `RELEASE=1.0` the same commands
-sign off and hand off release 1.1.
+sign off and hand off release 1.1. `make GRADE=1100mhz handoff handoff-check` hands off the 1.1 GHz
+grade as release 1.3 into `build/handoff_1100mhz/`.
 
 ## Limits of the result
 
