@@ -851,6 +851,13 @@ guard of 1 ps is enough. The partition needs no such stage.
 Checks of the hand-off
 ----------------------
 
+``make readme-check`` reads the hand-off's ``README.txt`` and fails unless its release line and
+``core_clk`` line name the release that the make call hands off (1.3 with ``GRADE=1100mhz``, 1.2 by
+default, 1.1 with ``RELEASE=1.0``) and that release's period. Every period in ns must be that one,
+the grade named must be that release's, and every release named must be that one or the release it
+was made from. ``make test-readme-check`` gives it the README of another release and the real
+README with only its release line changed, and sees both fail.
+
 ``make withdrawn-check`` reads the RTL of both levels, every netlist, LEF, Liberty, SDC and SPEF
 of the hand-off with the cell names of both GDS files, the routed DEFs and the platform copy under
 ``build/platform``, and fails on any name that holds ``256x128``. It builds nothing first, so it
@@ -935,9 +942,9 @@ where the chip drives two AHB-Lite control inputs from one net or from copies of
 timer of that kind asks up to 25 ps more setup and 48 ps more hold at SS than the model does. Where
 each comes from a register of its own, the model holds.
 
-``make handoff-check`` builds the hand-off and runs all three checks. ``make own-checks`` runs the
+``make handoff-check`` builds the hand-off and runs all four checks. ``make own-checks`` runs the
 withdrawn-name check (as ``handoff-withdrawn``, which builds the hand-off first) and both levels'
-read-backs, and ``make test-own-checks`` runs both tests.
+read-backs, and ``make test-own-checks`` runs all three tests.
 
 Read back in OpenSTA
 --------------------

@@ -187,6 +187,45 @@ test-withdrawn-check: handoff scripts/check_withdrawn.py tests/flow/plant_withdr
 		{ echo "FAIL test-withdrawn-check: $$item did not fail (see $(WITHDRAWN_TEST_DIR)/spoiled.log)"; exit 1; }; done
 	@echo "PASS test-withdrawn-check: fakeram_256x128 in a GDS cell and in a netlist fails both levels"
 
+# ---------------------------------------------------------------- The README's release
+
+# The README must name the release that this make hands off (1.2, 1.3 for
+# the grade, 1.1 with RELEASE=1.0) and that release's core_clk period, and
+# no release that the hand-off does not come from. It reads what is there
+# and builds nothing.
+README_CHECK_FILE ?= $(HANDOFF)/README.txt
+readme_check = $(PYTHON) scripts/handoff.py check-readme --release $(HANDOFF_RELEASE) \
+	--top-stage $(HANDOFF_TOP_STAGE) --readme $(1)
+
+.PHONY: readme-check test-readme-check
+readme-check: scripts/handoff.py
+	@echo "check: the README names release $(HANDOFF_RELEASE) and its core_clk period"
+	@$(call readme_check,$(README_CHECK_FILE)) || { echo "FAIL readme_check: exit $$? on $(README_CHECK_FILE)"; exit 1; }
+
+# Another release's README (1.2's for the grade, 1.3's otherwise) must fail
+# every item, and the real README with only its release line changed must
+# fail that line
+README_TEST_DIR   := $(OWN_DIR)/tests/readme
+README_TEST_OTHER := $(if $(filter 1.3,$(HANDOFF_RELEASE)),1.2,1.3)
+
+test-readme-check: $(HANDOFF)/README.txt scripts/handoff.py
+	@rm -rf $(README_TEST_DIR) && mkdir -p $(README_TEST_DIR)
+	@$(PYTHON) scripts/handoff.py readme --release $(README_TEST_OTHER) --out $(README_TEST_DIR)/other.txt
+	@sed 's/^Release: .*/Release: $(README_TEST_OTHER)/' $< > $(README_TEST_DIR)/relabelled.txt
+	@! cmp -s $< $(README_TEST_DIR)/relabelled.txt
+	@$(call readme_check,$<) > $(README_TEST_DIR)/real.log 2>&1 || \
+		{ cat $(README_TEST_DIR)/real.log; echo "FAIL test-readme-check: the real README failed"; exit 1; }
+	@grep -E "^PASS check_readme:" $(README_TEST_DIR)/real.log
+	@for copy in other relabelled; do \
+		! $(call readme_check,$(README_TEST_DIR)/$$copy.txt) > $(README_TEST_DIR)/$$copy.log 2>&1 || \
+		{ echo "FAIL test-readme-check: the $$copy README passed"; exit 1; }; done
+	@for item in release period other_periods grade other_releases; do \
+		grep -E "^FAIL readme/$$item:" $(README_TEST_DIR)/other.log || \
+		{ echo "FAIL test-readme-check: $$item passed on release $(README_TEST_OTHER)'s README"; exit 1; }; done
+	@grep -E "^FAIL readme/release:" $(README_TEST_DIR)/relabelled.log || \
+		{ echo "FAIL test-readme-check: the README relabelled $(README_TEST_OTHER) passed its release line"; exit 1; }
+	@echo "PASS test-readme-check: release $(README_TEST_OTHER)'s README and the README relabelled $(README_TEST_OTHER) fail, the real one passes"
+
 # ---------------------------------------------------------------- Views read back
 
 # Each level's view in a wrapper that puts a register on every port, its
@@ -292,12 +331,12 @@ test-readback: $(READBACK_P_VIEW) $(READBACK_T_VIEW) $(H_P)/score_partition.spef
 .PHONY: handoff-check test-handoff-checks
 handoff-check: handoff
 	@failed=""; \
-	for check in withdrawn-check readback-score_partition readback-selenge_idx; do \
+	for check in readme-check withdrawn-check readback-score_partition readback-selenge_idx; do \
 		$(MAKE) --no-print-directory $$check BUILD=$(BUILD) || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "handoff-check: failed:$$failed"; exit 1; fi; \
 	echo "handoff-check: every check of the hand-off passed"
 
-test-handoff-checks: test-withdrawn-check test-readback
+test-handoff-checks: test-readme-check test-withdrawn-check test-readback
 
 own-checks: handoff-withdrawn readback-score_partition readback-selenge_idx
 test-own-checks: test-handoff-checks

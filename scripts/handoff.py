@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Liberty headers, README and manifest of the hand-off folder."""
+"""Liberty headers, README, its release check and manifest of the hand-off folder."""
 
 import argparse
 import csv
@@ -95,7 +95,8 @@ Core clock: core_clk at {period} ns
 
 Hand-off views of Selenge-IDX: the routed score_partition and the routed top
 selenge_idx, one folder each, written by make handoff. manifest.csv lists every
-file with its level, release, stage that made it, the commit and its sha256.
+file with its level and release, the stage that made it, the commit and its
+sha256.
 
   LEVEL.gds          final GDS (the top's with the partitions merged)
   LEVEL.lef          abstract: size, pins, supply pins, obstructions
@@ -166,6 +167,60 @@ def readme(args):
     release = release_of(args.release, args.top_stage)
     Path(args.out).write_text(README.format(release=release_line(release), period=release.period,
                                             top=release.levels))
+
+
+# ---------------------------------------------------------------- README check
+
+# A README of another release, or one whose release line was left behind,
+# must fail: the release line and the core_clk line must state the expected
+# release and period, every period in ns must be that one, and every release
+# that the text names must be this one or one it states it comes from.
+def check_readme(args):
+    release = release_of(args.release, args.top_stage)
+    path = Path(args.readme)
+    if not path.is_file():
+        print(f"FAIL readme: {path} is missing, so it was not read")
+        sys.exit(1)
+    text = path.read_text()
+    failures = 0
+
+    def verdict(item, good, passed, failed):
+        nonlocal failures
+        if good:
+            print(f"PASS readme/{item}: {passed}")
+        else:
+            failures += 1
+            print(f"FAIL readme/{item}: {failed}")
+
+    lines = re.findall(r"^Release: (.*)$", text, re.M)
+    expected = release_line(release)
+    verdict("release", lines == [expected], f"names release {expected}",
+            f"release lines {lines or 'none'}, expected exactly one naming {expected}")
+
+    lines = re.findall(r"^Core clock: core_clk at ([0-9.]+) ns$", text, re.M)
+    verdict("period", lines == [release.period], f"core_clk at {release.period} ns",
+            f"core_clk periods {lines or 'none'}, expected exactly one of {release.period} ns")
+
+    periods = sorted(set(re.findall(r"([0-9]+\.[0-9]+) ns\b", text)) - {release.period})
+    verdict("other_periods", not periods, f"no period in ns but {release.period}",
+            f"periods of another release: {', '.join(periods)} ns")
+
+    grades = sorted(set(re.findall(r"([0-9.]+ GHz) grade", text)))
+    verdict("grade", grades == ([release.grade] if release.grade else []),
+            f"the {release.grade} grade" if release.grade else "no grade",
+            f"names {', '.join(grades) or 'no'} grade, expected {release.grade or 'none'}")
+
+    allowed = {release.name, *release.earlier}
+    named = set(re.findall(r"\brelease ([0-9]+\.[0-9]+)", text, re.I))
+    others = sorted(named - allowed)
+    verdict("other_releases", not others,
+            f"names releases {', '.join(sorted(named))}, all of them {' or '.join(sorted(allowed))}",
+            f"names release {', '.join(others)} in the README of release {release.name}")
+
+    if failures:
+        print(f"FAIL check_readme: {failures} items failed in {path}")
+        sys.exit(1)
+    print(f"PASS check_readme: {path} is the README of release {release.name}")
 
 
 # ---------------------------------------------------------------- Manifest
@@ -272,6 +327,12 @@ def main():
     command.add_argument("--release", choices=MAKE_RELEASES, required=True, help="the release that the make builds")
     command.add_argument("--out", required=True)
     command.set_defaults(run=readme)
+
+    command = commands.add_parser("check-readme", help="check the release that a README names")
+    command.add_argument("--top-stage", default=STAGES["selenge_idx"], help="the top's handed-off stage")
+    command.add_argument("--release", choices=MAKE_RELEASES, required=True, help="the release that the make builds")
+    command.add_argument("--readme", required=True)
+    command.set_defaults(run=check_readme)
 
     command = commands.add_parser("manifest", help="list every file with its origin and sha256")
     command.add_argument("--folder", required=True)
