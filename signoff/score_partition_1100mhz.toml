@@ -1,7 +1,6 @@
-# Score partition of Selenge-IDX, 1.1 GHz grade: its bench, coverage and fault
-# on release 1.2's RTL and bench with the grade's bench patch, tested where it
-# stands in the slice. The layout's files, modes and port budgets join when
-# the grade is laid out.
+# Score partition of Selenge-IDX, 1.1 GHz grade (release 1.3): release 1.2's
+# RTL laid out at a core period of 0.909 ns, with its bench and coverage on
+# the grade's bench patch
 include = "signoff/score_partition_1100mhz.limits.toml"
 design = "$src/score_partition_$period.json"
 
@@ -11,8 +10,63 @@ design = "$src/score_partition_$period.json"
 src = "build/flow/grade_1100mhz/src"
 period = "909ps"
 
+[files]
+synth = "build/flow/score_partition_1100mhz/1_synth.v"
+def = "build/flow/score_partition_1100mhz/9_route.def"
+gds = "build/flow/score_partition_1100mhz/10_final.gds"
+
 [[macro]]
 name = "fakeram_256x64"
+
+# Port budgets, derived from the slice's own at 0.909 ns (see the integration
+# notes): 60% of the period outside the partition for the top's spine and
+# edge-channel wires (545 ps), 40% for the scan wires. Inputs are driven by
+# the last repeater of a top wire and outputs load the first one. The spine
+# and edge-channel inputs keep the hold budget of 10 ps, stated in ns since
+# it comes from the top's shortest launch and wire at FF, not from the period.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+input_ns = [0.010, 0.545]
+output_ns = [0.0, 0.545]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/score_partition_1100mhz.sdc"]
+vars = { SIGNOFF_MODE = "func", PARTITION_INPUT_MIN = "10" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/score_partition_1100mhz.sdc"]
+vars = { SIGNOFF_MODE = "shift", PARTITION_INPUT_MIN = "10" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# Goals of the grade. Placed cells: the slice's bound of 178,500 shared as in
+# release 1.2, 18,200 a partition and 32,900 for the top's own cells.
+[[goal]]
+figure = "placed_cells"
+max = 18200
+
+# Faults of this project, each planted in a copy of the project and its build
+
+# A key memory on the withdrawn 256x128 macro, found in the RTL by the
+# check that no 256x128 macro is named anywhere
+[[fault]]
+patch = "tests/faults/withdrawn_key_macro.patch"
+command = "make GRADE=1100mhz withdrawn-check"
+says = "FAIL withdrawn/sources"
+needs = ["build/handoff_1100mhz/*/*", "build/flow/score_partition_1100mhz/9_route.def", "build/flow/selenge_idx_1100mhz/9_threshold.def", "build/platform/asap7/gds/*"]
 
 # The fabric's error acknowledge cleared by the core reset alone, the fault
 # of tests/faults/one_sided_acknowledge_reset.patch on release 1.2's RTL,
@@ -29,3 +83,13 @@ fails = "bench"
 patch = "tests/faults/eco1_repeated_report.patch"
 build = "make grade-sources"
 fails = "bench"
+
+# One scan input of the routed partition tied low. Sign-off traces no
+# chains, so the scan shift simulation is the check; -o keeps make from
+# rebuilding the routed files on account of their copied times.
+[[fault]]
+name = "broken_scan_chain"
+build = "tests/faults/break_scan_chain.sh build/flow/score_partition_1100mhz/9_route.v"
+command = "make GRADE=1100mhz scan-shift-score_partition -o build/flow/score_partition_1100mhz/9_route.v -o build/flow/score_partition_1100mhz/9_route.def -o build/flow/selenge_idx_1100mhz/9_threshold.v"
+says = "FAIL chain_"
+needs = ["build/flow/score_partition_1100mhz/9_route.v", "build/flow/score_partition_1100mhz/9_route.def", "build/flow/selenge_idx_1100mhz/9_threshold.v", "build/flow/selenge_idx_1100mhz/9_threshold.def"]
