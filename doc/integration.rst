@@ -553,6 +553,12 @@ r12-top-8, worst hold +4.7 ps at FF). On the shortest wire above, a top register
 partition's pin plus latency would break the budget; the port clock check at 20 ps and flat timing
 guard it.
 
+Flat timing judges the paths that start at a register's or key macro's clock pin and end anywhere but
+at a top-level port, inside the partitions and across their pins. The top's port paths are printed
+and not judged. Their budgets count from the mean clock arrival at the top's registers, and a flat
+session takes the partitions' registers into that mean, which moves the reference pin. Sign-off
+times the port paths on the top alone, where the reference is the specification's.
+
 The abstract views of the partition (LEF and Liberty, one corner a session) are written with
 ``SDC_NO_DRIVERS`` set, which leaves the driving cells out. A timing model counts the driving cell
 of the clock port into every arc, so it is left for the top to add. The top's SDC honours the same

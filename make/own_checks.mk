@@ -127,7 +127,12 @@ test-flow: test-check-floorplan-selenge_idx
 # ---------------------------------------------------------------- Flat timing
 
 # The routed top with the routed partition's netlist and SPEF under each of
-# its eight instances, at SS and FF in both modes, one corner a session
+# its eight instances, at SS and FF in both modes, one corner a session.
+# Setup and hold are judged on the paths from register and key macro clock
+# pins to every endpoint but a top-level port, within and across the
+# partitions. The top's port paths are reported and not judged, because
+# their budgets count from the mean clock arrival at the top's own
+# registers, and here the mean takes in the partitions' registers too.
 FLAT_DIR := $(OWN_DIR)/flat
 FLAT_RUNS := func_ss func_ff shift_ss shift_ff
 flat_libs = $(if $(filter ss,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
@@ -143,7 +148,7 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(T_ROUTED_V) $(P_ROUTED_
 	status=0; SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner SDC=$(T_SDC) LIB_FILES="$(call flat_libs,$(word 2,$(subst _, ,$*)))" \
 		TOP_NETLIST=$(T_ROUTED_V) BLOCK_NETLIST=$(P_ROUTED_V) TOP_SPEF=$(FLAT_TOP_SPEF) BLOCK_SPEF=$(FLAT_BLOCK_SPEF) \
 		$(PNR_CMD) scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 || status=$$?; \
-	grep -E "^(PASS|FAIL) " $(FLAT_DIR)/$*.log || true; \
+	grep -E "^(PASS|FAIL|SKIP|judged) " $(FLAT_DIR)/$*.log || true; \
 	if [ $$status -ne 0 ] || [ $$(grep -cE "^PASS flat_(setup|hold)/" $(FLAT_DIR)/$*.log) -ne 2 ]; then \
 		tail -3 $(FLAT_DIR)/$*.log; echo "FAIL flat_timing/$*: exit $$status (see $(FLAT_DIR)/$*.log)"; exit 1; fi
 
@@ -169,20 +174,28 @@ boundary-budgets-ss boundary-budgets-ff: boundary-budgets-%: $(T_ROUTED_V) $(P_R
 		|| { tail -3 $(BOUNDARY_DIR)/$*.log; echo "FAIL boundary_budgets/$* (see $(BOUNDARY_DIR)/$*.log)"; exit 1; }
 	@grep "^lowest " $(BOUNDARY_DIR)/$*.log
 
-# A core clock of 600 ps in a copy of the SDC must fail flat setup
+# Two spoiled copies of the SDC must fail: a core clock of 600 ps fails
+# flat setup at SS, and a minimum delay of 100 ps through the partitions'
+# refill inputs fails hold at FF on the paths from the top's refill router
 FLAT_TEST_DIR := $(OWN_DIR)/tests/flat
 
 .PHONY: test-flat-timing
 test-flat-timing: $(T_ROUTED_V) $(P_ROUTED_V) scripts/flat_timing.tcl $(T_SDC)
 	@mkdir -p $(FLAT_TEST_DIR)
-	@sed 's/set core_period 1000$$/set core_period 600/' $(T_SDC) > $(FLAT_TEST_DIR)/fast_clock.sdc
+	@awk '!done && /set core_period [0-9]+$$/ {sub(/[0-9]+$$/, "600"); done = 1} {print}' $(T_SDC) > $(FLAT_TEST_DIR)/fast_clock.sdc
+	@{ cat $(T_SDC); echo 'set_min_delay 100 -through [get_pins {u_partition_*/refill_data[*]}]'; } > $(FLAT_TEST_DIR)/boundary_hold.sdc
 	@! cmp -s $(T_SDC) $(FLAT_TEST_DIR)/fast_clock.sdc
 	@! $(MAKE) --no-print-directory flat-timing-func_ss BUILD=$(BUILD) T_SDC=$(FLAT_TEST_DIR)/fast_clock.sdc \
-		FLAT_DIR=$(FLAT_TEST_DIR) > $(FLAT_TEST_DIR)/spoiled.log 2>&1 || \
+		FLAT_DIR=$(FLAT_TEST_DIR) > $(FLAT_TEST_DIR)/fast_clock.log 2>&1 || \
 		{ echo "FAIL test-flat-timing: flat timing passed at a 600 ps core clock"; exit 1; }
-	@grep -E "^FAIL flat_setup/func/ss" $(FLAT_TEST_DIR)/spoiled.log || \
-		{ echo "FAIL test-flat-timing: no setup failure (see $(FLAT_TEST_DIR)/spoiled.log)"; exit 1; }
-	@echo "PASS test-flat-timing: a 600 ps core clock fails flat setup"
+	@grep -E "^FAIL flat_setup/func/ss" $(FLAT_TEST_DIR)/fast_clock.log || \
+		{ echo "FAIL test-flat-timing: no setup failure (see $(FLAT_TEST_DIR)/fast_clock.log)"; exit 1; }
+	@! $(MAKE) --no-print-directory flat-timing-func_ff BUILD=$(BUILD) T_SDC=$(FLAT_TEST_DIR)/boundary_hold.sdc \
+		FLAT_DIR=$(FLAT_TEST_DIR) > $(FLAT_TEST_DIR)/boundary_hold.log 2>&1 || \
+		{ echo "FAIL test-flat-timing: flat timing passed with 100 ps of hold through the refill inputs"; exit 1; }
+	@grep -E "^FAIL flat_hold/func/ff: worst slack -.* at u_partition_[0-7]/.* from u_refill_router\." $(FLAT_TEST_DIR)/boundary_hold.log || \
+		{ echo "FAIL test-flat-timing: no hold failure into a partition (see $(FLAT_TEST_DIR)/boundary_hold.log)"; exit 1; }
+	@echo "PASS test-flat-timing: a 600 ps core clock fails flat setup, and a minimum delay through the refill inputs fails hold into the partitions"
 
 test-own-checks: test-flat-timing
 

@@ -51,6 +51,42 @@ bound of one core period. The worst hold paths are the top's own (``u_query_buff
 boundary path between the top and a partition is worse than the top's. ``make test-flat-timing``
 sets the core clock to 600 ps in a copy of the SDC, and flat setup then fails at -363.0 ps.
 
+The runs above judged every path. A flat session counts the port budgets from the mean clock
+arrival at all of the slice's registers, three quarters of them inside the partitions, and not at
+the top's own. On the routed layouts of grade-route-1 this put the reference pin 11.3 ps earlier at
+FF, and the hold of ``west_data[206]`` into ``u_west_port.beat_data[206]`` read -1.9 ps flat
+against +9.4 ps in the top alone, with the same data path and capture clock. The check now judges
+the paths from register and key macro clock pins to every endpoint but a top-level port, and prints
+the worst port paths as SKIP lines for the top's own timing and sign-off. The script before this
+change printed the worst slack with the worst endpoint of the first path group, which was not
+always that of the worst path. On grade-route-1 the +20.8 ps of flat setup was at
+``u_west_port.west_query_credit`` from ``west_last``, not at the core reset's synchronizer.
+
+The check on grade-route-1's layouts (partition at 9_route, top at 9_threshold, about 20 s a
+session at 4 threads) judges 60,498 endpoints for setup and 60,414 for hold. Of these, 47,000 are in
+the partitions (4,736 of them pins of the key macros) and the rest in the top.
+
+=======  ======  =============  =============  ==================  ==================
+Mode     Corner  Judged setup   Judged hold    Port setup          Port hold
+                                               (not judged)        (not judged)
+=======  ======  =============  =============  ==================  ==================
+func     SS      +21.0 ps       +21.5 ps       +20.8 ps            +38.2 ps
+func     FF      +394.6 ps      +7.5 ps        +195.8 ps           -1.9 ps
+shift    SS      +8,839.3 ps    +21.5 ps       +6,605.1 ps         +38.2 ps
+shift    FF      +9,212.9 ps    +7.5 ps        +6,872.0 ps         -1.9 ps
+=======  ======  =============  =============  ==================  ==================
+
+The worst judged setup path is in the top's merger (``u_topk_merger.buffer_data[6][10]`` at SS).
+The worst judged hold is at a key macro's write data at FF (``u_partition_5``, ``wd_in[3]`` from
+``hold_data[67]``) and in partition 4's dot product at SS. Across the partitions' pins the worst
+paths are +39.6 ps setup into partition 7 at SS and +30.3 ps hold out of partition 4 at FF.
+
+``make test-flat-timing`` now spoils two copies of the grade's SDC. The 600 ps core clock fails
+flat setup at -278.7 ps, and a minimum delay of 100 ps through the partitions' ``refill_data``
+pins fails flat hold at FF at -50.4 ps, at ``u_partition_1/data[112]`` from the top's refill
+router. A path that is neither judged nor a port path (one that starts at a clock port, say) fails
+the check only when it is the worst path of its session.
+
 Not done
 ========
 
