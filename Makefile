@@ -818,8 +818,8 @@ signoff-selenge_idx: signoff-score_partition $(T_DIR)/10_final.gds $(T_TIMING)
 	@mkdir -p $(CHECK_DIR)
 	@$(call signoff_whole,$(T_CONFIG))
 
-# Release 1.2: both levels, then every own check, with releases 1.0 and 1.1
-# rebuilt from the same checkout against their checksums; the own checks run
+# Release 1.2: both levels, then every own check, with releases 1.0, 1.1 and
+# 1.2 rebuilt from the same checkout against their checksums; the own checks run
 # whatever the whole runs ended in, and make fails if either part did.
 # RELEASE=1.0 gives the sign-off of release 1.1.
 ifeq ($(RELEASE),1.2)
@@ -834,7 +834,7 @@ endif
 
 # The own checks of release 1.2 on its routed levels and the patched RTL, the
 # hand-off's, the breakdown of both levels from the sign-off runs, and the
-# files of releases 1.0 and 1.1 rebuilt from this checkout
+# files of releases 1.0, 1.1 and 1.2 rebuilt from this checkout
 ifeq ($(RELEASE),1.2)
 .PHONY: own-checks-release check-releases
 own-checks-release: $(E_SRC)/.patched
@@ -842,8 +842,12 @@ own-checks-release: $(E_SRC)/.patched
 		RESET_X_RTL="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(E_SRC)/selenge_idx.json)" \
 		own-checks breakdown check-releases
 
+# GRADE is set empty in both sub-makes because a GRADE on the command line
+# reaches them through MAKEFLAGS, and release 1.0 fails with it while release
+# 1.2 would be built in the grade's folders
 check-releases:
-	@$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) RELEASE=1.0 check-release-1.0 check-release-1.1
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) RELEASE=1.0 GRADE= check-release-1.0 check-release-1.1
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) RELEASE=1.2 GRADE= check-release-1.2
 endif
 
 include make/unit.mk

@@ -102,6 +102,27 @@ check-release-1.1: $(E_DIR)/12_final.gds $(E_DIR)/11_eco.def $(E_DIR)/11_eco.v v
 	@cd $(BUILD)/flow && sha256sum --check --strict $(CURDIR)/eco/release_1.1.sha256 | sed 's/^/    /'
 	@echo "PASS check-release-1.1: every file equals release 1.1's"
 
+# The files of release 1.2 that the chip takes, both levels' netlists, DEF,
+# GDS and views, against the checksums of a build of its release commit
+# (eco/release_1.2.sha256, written by sha256sum in that build's flow folder).
+# The SPEF files are left out because their header carries the time of
+# extraction. Only release 1.2's own settings build these files, so any
+# other RELEASE or a GRADE fails here rather than check stale folders.
+.PHONY: check-release-1.2
+ifeq ($(RELEASE)/$(GRADE),1.2/)
+check-release-1.2: $(P_DIR)/1_synth.v $(P_DIR)/9_route.def $(P_DIR)/9_route.v $(P_DIR)/10_final.gds \
+		views-score_partition $(T_DIR)/1_synth.v $(T_DIR)/9_threshold.def $(T_DIR)/9_threshold.v \
+		$(T_DIR)/10_final.gds views-selenge_idx
+	@echo "check: release 1.2's top and partition rebuilt byte for byte"
+	@cd $(BUILD)/flow && sha256sum --check --strict $(CURDIR)/eco/release_1.2.sha256 | sed 's/^/    /' \
+		|| { echo "CHECK FAILED: check-release-1.2: a file differs from release 1.2's or is missing"; false; }
+	@echo "PASS check-release-1.2: every file equals release 1.2's"
+else
+check-release-1.2:
+	@echo "CHECK FAILED: check-release-1.2 runs with RELEASE=1.2 and no GRADE, not RELEASE=$(RELEASE) GRADE=$(GRADE)"
+	@false
+endif
+
 # ---------------------------------------------------------------- Own checks of the ECO's top
 
 # The project's own checks of the routed top, run on the ECO's layout and
