@@ -77,6 +77,61 @@ CI's test command
 release 1.0's RTL (``test-eco1-bench: the list cut and the repeated report fail on release 1.0, the
 rest passes``).
 
+Rebuilding release 1.2
+======================
+
+Release 1.2's files are held to checksums, as those of releases 1.0 and 1.1 are. We built the
+release commit on a clean clone of 85cf8f7 with an empty build folder on 8 threads, on Thu Dec 24
+04:28 UTC 2026, and wrote ``eco/release_1.2.sha256`` with sha256sum in that build's flow folder::
+
+    make THREADS=8 gds-selenge_idx views-selenge_idx      6.1 minutes, exit status 0
+
+The build repeated the layouts' figures (the top at +14.6 ps setup at SS and +11.0 ps hold at FF).
+The file names sixteen files, eight of each level: the synthesized netlist, the routed DEF and
+netlist (the top's ``9_threshold``), the GDS, the Liberty views at SS, TT and FF and the LEF. The
+SPEF files are left out because their header carries the time of extraction. The partition's LEF
+has release 1.0's SHA-256 (e927eef6...), since its outline, pins and obstructions are unchanged.
+
+``make check-release-1.2`` builds those files with release 1.2's settings and compares them. It
+refuses to run with another ``RELEASE`` or with a ``GRADE``. On a clean clone of b212561 with an
+empty build folder, ``make THREADS=8 check-release-1.2`` built both levels in 6.9 minutes and
+passed, every one of the sixteen files ``OK``::
+
+    PASS check-release-1.2: every file equals release 1.2's
+
+The checks of releases 1.0 to 1.2 have no ``test-`` target, so the failures are recorded here. Each
+was made in the same build and put back afterwards, and the check then passed again:
+
+=========================================================  ============================================
+Spoiled input                                              Result
+=========================================================  ============================================
+``selenge_idx_r12/9_threshold.def`` replaced by a copy     ``selenge_idx_r12/9_threshold.def: FAILED``,
+with one byte appended, its time kept                      exit status 2
+First line of ``eco/release_1.2.sha256`` changed in the    ``score_partition_r12/1_synth.v: FAILED``,
+clone (one hex digit)                                      exit status 2
+=========================================================  ============================================
+
+Both ended the same way::
+
+    sha256sum: WARNING: 1 computed checksum did NOT match
+    CHECK FAILED: check-release-1.2: a file differs from release 1.2's or is missing
+    make: *** [make/eco.mk:117: check-release-1.2] Error 1
+
+``make check-releases`` now runs ``check-release-1.2`` in a sub-make of its own after releases 1.0
+and 1.1, and sets ``GRADE`` empty in both. Before, ``make GRADE=1100mhz check-releases`` stopped at
+once, since the grade reached release 1.0's sub-make through ``MAKEFLAGS``
+(``GRADE=1100mhz lays out release 1.2, not '1.0'``). ``make -n check-releases`` gave the same
+commands with and without ``GRADE=1100mhz``, none of them in the grade's folders, and ``make
+THREADS=8 GRADE=1100mhz check-releases`` in the same build then built releases 1.0 and 1.1 and
+passed all three in 6.1 minutes::
+
+    PASS check-release-1.0: every file equals release 1.0's
+    PASS check-release-1.1: every file equals release 1.1's
+    PASS check-release-1.2: every file equals release 1.2's
+
+Not run: ``make signoff`` and ``own-checks-release``, which now include the check of release 1.2
+through ``check-releases``.
+
 Before the release run
 ======================
 

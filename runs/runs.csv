@@ -96,3 +96,5 @@ grade-bench-1,both,ecad37f,"make grade-bench with the grade's bench patch: lock,
 grade-bench-2,selenge_idx,ecad37f,"report_order alone at 0.8, 0.909, 1.0 and 1.25 ns, three drifts and four phases each: 12 of 12 pass at every period; the whole list at 0.909 and 1.0 ns; fault variants fail (scratch descriptions, sign-off's bench check)",,,,,,,,grade_1100mhz_bench.rst
 grade-faults-1,both,ecad37f,"make grade-faults: the one-sided acknowledge fault (caught by crossing) and ECO 1's repeated report (caught by fabric_report) at 909 and 1000 ps at both levels, 2 of 2 each",,,,,,,,grade_1100mhz_bench.rst
 grade-route-1,both,ecad37f,"release 1.2's whole flow at 909 ps, unchanged, on the routed partition's views (measurement, not closure): partition +60.4 ps SS, hold +7.3 ps FF, SLVT 8.17%; top +18.5 ps SS at the west port, hold +9.4 ps FF, SLVT 0.85%, 26,923 cells; flat setup +20.8 ps, flat hold -1.9 ps FF at the west inputs; port clock check passes; latency 549.4 ps SS against 454",+18.5,0.0,+9.4,,,26923,,grade_1100mhz_timing.rst
+rebuild-r12-1,both,ecad37f,"release 1.2 rebuilt on a clean clone of 85cf8f7 with an empty build folder, 8 threads (6.1 min): eco/release_1.2.sha256 written from its sixteen files (both levels' netlists, DEFs, GDS, views), SPEF left out; top +14.6 ps setup at SS and +11.0 ps hold at FF as in r12-top-8",,,,,,,,release_1.2.rst
+rebuild-r12-2,both,ecad37f,"make check-release-1.2 on a clean clone of b212561 with an empty build folder (6.9 min): 16 of 16 files equal; a spoiled 9_threshold.def and a spoiled checksum line each fail; make GRADE=1100mhz check-releases then passes releases 1.0, 1.1 and 1.2",,,,,,,,release_1.2.rst
