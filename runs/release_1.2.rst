@@ -99,6 +99,9 @@ passed, every one of the sixteen files ``OK``::
 
     PASS check-release-1.2: every file equals release 1.2's
 
+Every other file that both builds made in the layout folders, logs apart, was equal too, but the
+nine SPEF files, which differ in their ``*DATE`` line alone.
+
 The checks of releases 1.0 to 1.2 have no ``test-`` target, so the failures are recorded here. Each
 was made in the same build and put back afterwards, and the check then passed again:
 
