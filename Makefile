@@ -151,6 +151,7 @@ P_RTL := rtl/selenge_pkg.sv rtl/clock_gate.sv rtl/key_ram.sv rtl/key_store.sv \
 
 partition_env = DESIGN=score_partition STAGE_DIR=$(P_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SDC=$(P_SDC) PARTITION_INPUT_MIN=$(P_INPUT_MIN) CROSSTALK_REPAIR=$(CROSSTALK_REPAIR) SIGNOFF_MODE=func LIB_FILES="$(SLOW_LIBS)" LEF_FILES="$(LEF_FILES)" \
+	PARTITION_CORE="$(P_CORE)" \
 	DONT_USE="$(LAYOUT_DONT_USE)" ROUTING_LAYERS=M2-M6 PLACE_DENSITY=0.55 SETUP_MARGIN=0 \
 	SCAN_CHAINS="0 core_clk 1 core_clk"
 
@@ -195,7 +196,7 @@ $(P_DIR)/9_route.png: $(P_DIR)/9_route.def flow/picture.tcl
 partition_closing_env = $(partition_env) FAST_LIB_FILES="$(FAST_LIBS)" CLOCK_ROUTING_LAYERS=M4-M6 \
 	SETUP_MARGIN=20 HOLD_MARGIN=$(P_HOLD_MARGIN) SLEW_MARGIN=15 SCAN_ENABLE=scan_en FILL_CELLS="$(FILL_CELLS)" \
 	ROUTE_STAGE=$(ROUTE_STAGE) HOLD_PADDING=$(HOLD_PADDING) POWER_RECOVERY=$(P_POWER_RECOVERY) \
-	HOLD_BUFFER_CELLS="$(HOLD_BUFFER_CELLS)"
+	HOLD_BUFFER_CELLS="$(HOLD_BUFFER_CELLS)" CLOCK_TREE_OPTIONS="$(P_CLOCK_TREE_OPTIONS)"
 
 # Release 1.2 repairs hold on the extracted wires after detailed routing
 # (flow/hold_recovery.tcl), so the estimate stages keep only a small margin
@@ -442,10 +443,15 @@ T_FAST_LIBS := $(FAST_LIBS) $(P_VIEWS)/score_partition_ff.lib
 
 top_closing_env = $(top_env) FAST_LIB_FILES="$(T_FAST_LIBS)" CLOCK_ROUTING_LAYERS=M4-M7 \
 	CLOCK_MAX_SKEW=$(T_CLOCK_MAX_SKEW) CLOCK_TAP_CELL=BUFx16f_ASAP7_75t_R CLOCK_TAP_INSET=6 \
-	CLOCK_BUFFERS="$(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)" SETUP_MARGIN=20 HOLD_MARGIN=$(T_HOLD_MARGIN) SLEW_MARGIN=$(T_SLEW_MARGIN) SCAN_ENABLE=scan_en \
+	CLOCK_BUFFERS="$(T_CLOCK_BUFFERS)" SETUP_MARGIN=20 HOLD_MARGIN=$(T_HOLD_MARGIN) SLEW_MARGIN=$(T_SLEW_MARGIN) SCAN_ENABLE=scan_en \
 	FILL_CELLS="$(FILL_CELLS)" ROUTE_STAGE=$(ROUTE_STAGE) HOLD_PADDING=$(HOLD_PADDING) POWER_RECOVERY=$(T_POWER_RECOVERY) \
 	HOLD_BUFFER_CELLS="$(HOLD_BUFFER_CELLS)" \
-	CLOCK_ALIGN_BAND=2 CLOCK_ALIGN_CELLS="$(CLOCK_ALIGN_CELLS)"
+	CLOCK_ALIGN_BAND=2 CLOCK_ALIGN_CELLS="$(CLOCK_ALIGN_CELLS)" \
+	CLOCK_TRUNK_CELL=$(T_CLOCK_TRUNK_CELL) CLOCK_TRUNK_HOP=$(T_CLOCK_TRUNK_HOP) CLOCK_TRUNK_BAND=$(T_CLOCK_TRUNK_BAND) \
+	CLOCK_TRUNK_PAD_CELLS="$(T_CLOCK_TRUNK_PAD_CELLS)"
+
+T_CLOCK_BUFFERS = $(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_$(T_CLOCK_VT))
+T_CLOCK_VT ?= L
 
 # Buffers that may stand before a partition's clock pin, from slow to fast
 CLOCK_ALIGN_CELLS := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_L \
@@ -474,7 +480,26 @@ T_SLEW_MARGIN       := 15
 T_POWER_RECOVERY    := 0
 endif
 
-$(T_DIR)/7_cts.odb: $(T_DIR)/6_place.odb flow/selenge_idx/clock_tree.tcl $(P_VIEWS)/score_partition_ff.lib
+# The 1.1 GHz grade: both levels' trees of SLVT buffers, and the top's way
+# from its clock pin to the spine's taps built again as a trunk along the
+# spine (flow/selenge_idx/clock_trunk.tcl), each to bring core_clk's latency
+# at the top within half the period (integration notes).
+# The partition keeps release 1.2's outline, whose core was sized from
+# release 1.2's netlist (53.97% starting utilization).
+ifeq ($(GRADE),1100mhz)
+P_CORE := 106.110 137.970
+PORT_PERIOD_SCALE := 0.909
+P_CLOCK_TREE_OPTIONS := -buf_list {$(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)}
+T_CLOCK_VT := SL
+T_CLOCK_TRUNK_CELL ?= BUFx16f_ASAP7_75t_SL
+T_CLOCK_TRUNK_HOP := 70
+T_CLOCK_TRUNK_BAND := 5
+T_CLOCK_TRUNK_PAD_CELLS := $(foreach vt,L R,BUFx2_ASAP7_75t_$(vt) BUFx3_ASAP7_75t_$(vt)) BUFx4f_ASAP7_75t_R \
+	$(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
+endif
+
+$(T_DIR)/7_cts.odb: $(T_DIR)/6_place.odb flow/selenge_idx/clock_tree.tcl flow/selenge_idx/clock_trunk.tcl \
+		$(P_VIEWS)/score_partition_ff.lib
 	$(call run_stage,7_cts,flow/selenge_idx/clock_tree.tcl,$(top_closing_env))
 
 $(T_DIR)/8_groute.odb: $(T_DIR)/7_cts.odb flow/global_route.tcl

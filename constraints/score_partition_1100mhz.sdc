@@ -53,10 +53,13 @@ set_load 8 [all_outputs]
 # ---------------------------------------------------------------- Port budgets
 
 # Share of the period outside the partition, counted from the mean clock
-# arrival at its registers. The top's broadcast and collection wires take
-# 60%, the scan wires from the top's pins 40%.
+# arrival at its registers. The top's spine and edge-channel wires take 72%
+# ahead of the inputs and the collection wires 50% after the outputs, as the
+# top measures them at 0.909 ns (integration notes); the scan wires from the
+# top's pins take 40%.
 set outside [at_mean_arrival core_clk]
-set top_wire [expr {0.60 * $period}]
+set top_wire_in [expr {0.72 * $period}]
+set top_wire_out [expr {0.50 * $period}]
 set scan_wire [expr {0.40 * $period}]
 
 # Hold budget of the spine and edge-channel inputs: the earliest the top's
@@ -69,17 +72,17 @@ if {[info exists ::env(PARTITION_INPUT_MIN)]} {
 
 # Query broadcast and reset from the spine, inner edge
 set query_inputs [get_ports {query_start query_half query_chunk[*] query_weight[*] core_rst_n}]
-set_input_delay {*}$outside -max $top_wire $query_inputs
+set_input_delay {*}$outside -max $top_wire_in $query_inputs
 set_input_delay {*}$outside -min $top_wire_min $query_inputs
 
 # Key refill from the edge channel, outer edge
 set refill_inputs [get_ports {refill_valid refill_address[*] refill_beat[*] refill_data[*]}]
-set_input_delay {*}$outside -max $top_wire $refill_inputs
+set_input_delay {*}$outside -max $top_wire_in $refill_inputs
 set_input_delay {*}$outside -min $top_wire_min $refill_inputs
 
 # Scores to the east region along the edge channel, outer edge
 set score_outputs [get_ports {score_valid score_value[*]}]
-set_output_delay {*}$outside -max $top_wire $score_outputs
+set_output_delay {*}$outside -max $top_wire_out $score_outputs
 set_output_delay {*}$outside -min 0 $score_outputs
 
 # Scan chains, outer edge

@@ -19,7 +19,11 @@ detailed_placement
 # ---------------------------------------------------------------- Tree
 
 estimate_parasitics -placement
-clock_tree_synthesis
+set tree_options {}
+if {[info exists ::env(CLOCK_TREE_OPTIONS)]} {
+    set tree_options $::env(CLOCK_TREE_OPTIONS)
+}
+clock_tree_synthesis {*}$tree_options
 report_cts -out_file [stage_file reports/7_cts.tree.rpt]
 
 # ---------------------------------------------------------------- Repair

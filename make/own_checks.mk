@@ -350,13 +350,13 @@ $(PORT_CLOCKS_PARTITION) $(PORT_CLOCKS_TOP): THREADS := 4
 
 $(PORT_CLOCKS_PARTITION): port-clocks-score_partition-%: $(P_ROUTED_V) $(P_DIR)/9_route.spef $(PORT_CLOCKS_VIEW) \
 		scripts/check_port_clocks.tcl $(P_SDC)
-	$(call port_clocks_run,score_partition_$*,PORT_LEVEL=score_partition SIGNOFF_MODE=$* SDC_NO_DRIVERS=1 \
+	$(call port_clocks_run,score_partition_$*,PORT_LEVEL=score_partition PORT_PERIOD_SCALE=$(PORT_PERIOD_SCALE) SIGNOFF_MODE=$* SDC_NO_DRIVERS=1 \
 		SDC=$(P_SDC) NETLIST=$(P_ROUTED_V) SPEF=$(P_DIR)/9_route.spef VIEW_LIB=$(PORT_CLOCKS_VIEW) \
 		LIB_FILES="$(SLOW_LIBS)",$(call port_clocks_items,$*,3,1))
 
 $(PORT_CLOCKS_TOP): port-clocks-selenge_idx-%: $(PORT_CLOCKS_TOP_NETLIST) $(PORT_CLOCKS_TOP_SPEF) $(PORT_CLOCKS_VIEW) \
 		scripts/check_port_clocks.tcl $(T_SDC)
-	$(call port_clocks_run,selenge_idx_$*,PORT_LEVEL=selenge_idx SIGNOFF_MODE=$* SDC=$(T_SDC) \
+	$(call port_clocks_run,selenge_idx_$*,PORT_LEVEL=selenge_idx PORT_PERIOD_SCALE=$(PORT_PERIOD_SCALE) SIGNOFF_MODE=$* SDC=$(T_SDC) \
 		NETLIST=$(PORT_CLOCKS_TOP_NETLIST) SPEF=$(PORT_CLOCKS_TOP_SPEF) VIEW_LIB=$(PORT_CLOCKS_VIEW) \
 		LIB_FILES="$(SLOW_LIBS) $(PORT_CLOCKS_VIEW)",$(call port_clocks_items,$*,11,4))
 
@@ -376,7 +376,7 @@ $(PORT_CLOCKS_CORNERS): THREADS := 4
 $(PORT_CLOCKS_CORNERS): port-clocks-report-%: $(PORT_CLOCKS_TOP_NETLIST) $(PORT_CLOCKS_TOP_SPEF) \
 		$(P_VIEWS)/score_partition_%.lib scripts/check_port_clocks.tcl $(T_SDC)
 	@mkdir -p $(PORT_CLOCKS_DIR)
-	@PORT_LEVEL=selenge_idx SIGNOFF_MODE=func SDC=$(T_SDC) NETLIST=$(PORT_CLOCKS_TOP_NETLIST) \
+	@PORT_LEVEL=selenge_idx PORT_PERIOD_SCALE=$(PORT_PERIOD_SCALE) SIGNOFF_MODE=func SDC=$(T_SDC) NETLIST=$(PORT_CLOCKS_TOP_NETLIST) \
 		SPEF=$(PORT_CLOCKS_TOP_SPEF) VIEW_LIB=$(P_VIEWS)/score_partition_$*.lib \
 		LIB_FILES="$(call port_clocks_corner_libs,$*) $(P_VIEWS)/score_partition_$*.lib" \
 		$(PNR_CMD) scripts/check_port_clocks.tcl > $(PORT_CLOCKS_DIR)/selenge_idx_func_$*.log 2>&1 || true

@@ -275,15 +275,22 @@ dict for {group names} $others {
 # ---------------------------------------------------------------- Bounds
 
 # The top's budget for a boundary wire counts 30 ps of skew between the top's
-# register and the partition's. Of it, a partition's port registers may stray
-# 10 ps from the view's latency, which leaves 20 ps between a top register and
-# the partition's pin plus that latency. Every other port register is held to
-# the top's tree target of 40 ps, against the mean that its budget counts from
-# and against every other port register of its clock.
-set boundary_skew 30.0
+# register and the partition's, 3% of a 1.0 ns core period. Of it, a
+# partition's port registers may stray 10 ps from the view's latency, which
+# leaves 20 ps between a top register and the partition's pin plus that
+# latency. Every other port register is held to the top's tree target of
+# 40 ps, 4% of the period, against the mean that its budget counts from and
+# against every other port register of its clock. At another core period
+# PORT_PERIOD_SCALE (the period over 1.0 ns) scales the two skews; the view's
+# error stays.
+set period_scale 1.0
+if {[info exists ::env(PORT_PERIOD_SCALE)] && $::env(PORT_PERIOD_SCALE) ne ""} {
+    set period_scale $::env(PORT_PERIOD_SCALE)
+}
+set boundary_skew [expr {30.0 * $period_scale}]
 set view_error 10.0
 set pair_skew [expr {$boundary_skew - $view_error}]
-set tree_skew 40.0
+set tree_skew [expr {40.0 * $period_scale}]
 
 proc judge {item value bound text} {
     set text [format "%s (bound %.0f ps)" $text $bound]

@@ -18,12 +18,13 @@ gds = "build/flow/score_partition_1100mhz/10_final.gds"
 [[macro]]
 name = "fakeram_256x64"
 
-# Port budgets, derived from the slice's own at 0.909 ns (see the integration
-# notes): 60% of the period outside the partition for the top's spine and
-# edge-channel wires (545 ps), 40% for the scan wires. Inputs are driven by
-# the last repeater of a top wire and outputs load the first one. The spine
-# and edge-channel inputs keep the hold budget of 10 ps, stated in ns since
-# it comes from the top's shortest launch and wire at FF, not from the period.
+# Port budgets, derived from the top's measured boundary at 0.909 ns (see
+# the integration notes): 72% of the period outside the partition ahead of
+# the spine and edge-channel inputs (654 ps), 50% after the score outputs
+# (454 ps), 40% for the scan wires. Inputs are driven by the last repeater of
+# a top wire and outputs load the first one. The spine and edge-channel
+# inputs keep the hold budget of 10 ps, stated in ns since it comes from the
+# top's shortest launch and wire at FF, not from the period.
 [[timing.port]]
 name = "scan_*"
 input_pct = [0.0, 40.0]
@@ -33,8 +34,8 @@ output_pct = [0.0, 40.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
-input_ns = [0.010, 0.545]
-output_ns = [0.0, 0.545]
+input_ns = [0.010, 0.654]
+output_ns = [0.0, 0.454]
 
 [[mode]]
 name = "func"

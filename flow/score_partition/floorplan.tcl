@@ -34,6 +34,13 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
 set height [expr {ceil($width * $aspect / $row_height) * $row_height}]
 
+# A layout of the frozen design at another period keeps the outline that
+# was fixed at RTL freeze (PARTITION_CORE, the core's width and height in
+# um), whatever its netlist's area
+if {[info exists ::env(PARTITION_CORE)] && $::env(PARTITION_CORE) ne ""} {
+    lassign $::env(PARTITION_CORE) width height
+}
+
 # A margin of four rows keeps the rails off the die edge, so that only the
 # M6 straps become supply pins
 set margin [expr {4 * $row_height}]
