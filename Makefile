@@ -446,9 +446,7 @@ top_closing_env = $(top_env) FAST_LIB_FILES="$(T_FAST_LIBS)" CLOCK_ROUTING_LAYER
 	CLOCK_BUFFERS="$(T_CLOCK_BUFFERS)" SETUP_MARGIN=20 HOLD_MARGIN=$(T_HOLD_MARGIN) SLEW_MARGIN=$(T_SLEW_MARGIN) SCAN_ENABLE=scan_en \
 	FILL_CELLS="$(FILL_CELLS)" ROUTE_STAGE=$(ROUTE_STAGE) HOLD_PADDING=$(HOLD_PADDING) POWER_RECOVERY=$(T_POWER_RECOVERY) \
 	HOLD_BUFFER_CELLS="$(HOLD_BUFFER_CELLS)" \
-	CLOCK_ALIGN_BAND=2 CLOCK_ALIGN_CELLS="$(CLOCK_ALIGN_CELLS)" \
-	CLOCK_TRUNK_CELL=$(T_CLOCK_TRUNK_CELL) CLOCK_TRUNK_HOP=$(T_CLOCK_TRUNK_HOP) CLOCK_TRUNK_BAND=$(T_CLOCK_TRUNK_BAND) \
-	CLOCK_TRUNK_PAD_CELLS="$(T_CLOCK_TRUNK_PAD_CELLS)"
+	CLOCK_ALIGN_BAND=2 CLOCK_ALIGN_CELLS="$(CLOCK_ALIGN_CELLS)"
 
 T_CLOCK_BUFFERS = $(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_$(T_CLOCK_VT))
 T_CLOCK_VT ?= L
@@ -480,26 +478,19 @@ T_SLEW_MARGIN       := 15
 T_POWER_RECOVERY    := 0
 endif
 
-# The 1.1 GHz grade: both levels' trees of SLVT buffers, and the top's way
-# from its clock pin to the spine's taps built again as a trunk along the
-# spine (flow/selenge_idx/clock_trunk.tcl), each to bring core_clk's latency
-# at the top within half the period (integration notes).
+# The 1.1 GHz grade: both levels' clock trees of SLVT buffers, which bring
+# core_clk's latency at the top within half the period (integration notes).
 # The partition keeps release 1.2's outline, whose core was sized from
-# release 1.2's netlist (53.97% starting utilization).
+# release 1.2's netlist (53.97% starting utilization), and the port clock
+# check's skews scale with the period.
 ifeq ($(GRADE),1100mhz)
 P_CORE := 106.110 137.970
 PORT_PERIOD_SCALE := 0.909
 P_CLOCK_TREE_OPTIONS := -buf_list {$(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)}
 T_CLOCK_VT := SL
-T_CLOCK_TRUNK_CELL ?= BUFx16f_ASAP7_75t_SL
-T_CLOCK_TRUNK_HOP := 70
-T_CLOCK_TRUNK_BAND := 5
-T_CLOCK_TRUNK_PAD_CELLS := $(foreach vt,L R,BUFx2_ASAP7_75t_$(vt) BUFx3_ASAP7_75t_$(vt)) BUFx4f_ASAP7_75t_R \
-	$(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
 endif
 
-$(T_DIR)/7_cts.odb: $(T_DIR)/6_place.odb flow/selenge_idx/clock_tree.tcl flow/selenge_idx/clock_trunk.tcl \
-		$(P_VIEWS)/score_partition_ff.lib
+$(T_DIR)/7_cts.odb: $(T_DIR)/6_place.odb flow/selenge_idx/clock_tree.tcl $(P_VIEWS)/score_partition_ff.lib
 	$(call run_stage,7_cts,flow/selenge_idx/clock_tree.tcl,$(top_closing_env))
 
 $(T_DIR)/8_groute.odb: $(T_DIR)/7_cts.odb flow/global_route.tcl

@@ -186,15 +186,8 @@ close $structure
 detailed_placement
 
 estimate_parasitics -placement
-set tree_options {}
-if {[info exists ::env(CLOCK_TREE_OPTIONS)]} {
-    set tree_options $::env(CLOCK_TREE_OPTIONS)
-}
-clock_tree_synthesis -max_skew [setting CLOCK_MAX_SKEW] -buf_list [setting CLOCK_BUFFERS] {*}$tree_options
+clock_tree_synthesis -max_skew [setting CLOCK_MAX_SKEW] -buf_list [setting CLOCK_BUFFERS]
 report_cts -out_file [stage_file reports/7_cts.tree.rpt]
-if {[info exists ::env(CLOCK_TRUNK_CELL)] && $::env(CLOCK_TRUNK_CELL) ne ""} {
-    source [file join [file dirname [info script]] clock_trunk.tcl]
-}
 
 # ---------------------------------------------------------------- Scan order
 
