@@ -478,8 +478,9 @@ T_SLEW_MARGIN       := 15
 T_POWER_RECOVERY    := 0
 endif
 
-# The 1.1 GHz grade: both levels' clock trees of SLVT buffers, which bring
-# core_clk's latency at the top within half the period (integration notes).
+# The 1.1 GHz grade: both levels' clock trees of SLVT buffers, which the
+# top's threshold recovery leaves as built, bring core_clk's latency at the
+# top within half the period (integration notes).
 # The partition keeps release 1.2's outline, whose core was sized from
 # release 1.2's netlist (53.97% starting utilization), and the port clock
 # check's skews scale with the period.
@@ -488,6 +489,7 @@ P_CORE := 106.110 137.970
 PORT_PERIOD_SCALE := 0.909
 P_CLOCK_TREE_OPTIONS := -buf_list {$(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)}
 T_CLOCK_VT := SL
+T_RECOVERY_KEEP_CLOCK := 1
 endif
 
 $(T_DIR)/7_cts.odb: $(T_DIR)/6_place.odb flow/selenge_idx/clock_tree.tcl $(P_VIEWS)/score_partition_ff.lib
@@ -544,7 +546,7 @@ else
 $(T_DIR)/9_recover.odb $(T_DIR)/9_recover.def $(T_DIR)/9_recover.v $(T_DIR)/9_recover.spef &: \
 		$(T_DIR)/9_route.odb $(T_DIR)/9_route.spef flow/threshold_recovery.tcl
 	$(call run_stage,9_recover,flow/threshold_recovery.tcl,$(top_closing_env) RECOVERY_GUARD=1 \
-		RECOVERY_START=9_route RECOVERY_STAGE=9_recover)
+		RECOVERY_START=9_route RECOVERY_STAGE=9_recover RECOVERY_KEEP_CLOCK=$(T_RECOVERY_KEEP_CLOCK))
 
 # Two passes: the second sizes the first pass's buffers on their own
 # extracted wires, which the first could only estimate

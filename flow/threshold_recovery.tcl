@@ -10,8 +10,10 @@ set stage [setting RECOVERY_STAGE]
 open_routed_corner $start ss
 
 # The LVT and SLVT layouts differ only in their implant layers, so a swap
-# needs no new placement or routing. Clock tree cells have no data slack and
-# are left alone, so the tree's skew stays as built.
+# needs no new placement or routing. Where RECOVERY_KEEP_CLOCK is 1, cells
+# that drive a clock (the tree's buffers and the clock gates) are left alone,
+# so the tree keeps the latency and skew it was built with; without it the
+# clock gates are swapped like data cells, as in release 1.2.
 set setup_floor [expr {[setting SETUP_MARGIN] + [setting RECOVERY_GUARD]}]
 set worst_floor [expr {min($setup_floor, [sta::worst_slack -max])}]
 set hold_floor [sta::worst_slack -min]
@@ -44,11 +46,21 @@ proc slvt_count {} {
 }
 lassign [slvt_count] slvt_before logic_cells
 
+proc drives_clock {cell} {
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+        if {[sta::is_clock $pin]} {
+            return 1
+        }
+    }
+    return 0
+}
+set keep_clock [expr {[info exists ::env(RECOVERY_KEEP_CLOCK)] && $::env(RECOVERY_KEEP_CLOCK) eq "1"}]
+
 # Candidates, most slack first
 set candidates {}
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
-    if {![string match *_SL $master]} {
+    if {![string match *_SL $master] || ($keep_clock && [drives_clock $cell])} {
         continue
     }
     set lvt [string range $master 0 end-2]L
