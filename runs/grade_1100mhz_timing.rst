@@ -29,6 +29,11 @@ grade-study-1     on all four: ``path-classes-score_partition``, ``path-classes-
 grade-route-1     release 1.2's whole flow at 909 ps, routed, on the routed partition's views (below)
 ================  ===================================================================================
 
+The commands are those of commit b17bee4. Since then the grade's constraints are committed files
+and the partition's views come from the routed partition unless ``P_VIEW_STAGE=7_cts`` is given,
+so the first two runs now need that setting, and the references a copy of the constraints at
+1000 ps.
+
 The grade's constraints are release 1.2's with the functional core period at 909 ps
 (``make/grade.mk``), so every budget the SDC derives from the period follows it: the setup uncertainty
 of 3%, the partition's port budgets of 60% and 40%, the quarter-period budgets of the top's other

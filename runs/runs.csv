@@ -98,3 +98,11 @@ grade-faults-1,both,ecad37f,"make grade-faults: the one-sided acknowledge fault 
 grade-route-1,both,ecad37f,"release 1.2's whole flow at 909 ps, unchanged, on the routed partition's views (measurement, not closure): partition +60.4 ps SS, hold +7.3 ps FF, SLVT 8.17%; top +18.5 ps SS at the west port, hold +9.4 ps FF, SLVT 0.85%, 26,923 cells; flat setup +20.8 ps, flat hold -1.9 ps FF at the west inputs; port clock check passes; latency 549.4 ps SS against 454",+18.5,0.0,+9.4,,,26923,,grade_1100mhz_timing.rst
 rebuild-r12-1,both,ecad37f,"release 1.2 rebuilt on a clean clone of 85cf8f7 with an empty build folder, 8 threads (6.1 min): eco/release_1.2.sha256 written from its sixteen files (both levels' netlists, DEFs, GDS, views), SPEF left out; top +14.6 ps setup at SS and +11.0 ps hold at FF as in r12-top-8",,,,,,,,release_1.2.rst
 rebuild-r12-2,both,ecad37f,"make check-release-1.2 on a clean clone of b212561 with an empty build folder (6.9 min): 16 of 16 files equal; a spoiled 9_threshold.def and a spoiled checksum line each fail; make GRADE=1100mhz check-releases then passes releases 1.0, 1.1 and 1.2",,,,,,,,release_1.2.rst
+grade-close-1,both,ecad37f,"release 1.2's flow at 909 ps on the grade's committed constraints (fb50ab1), files as grade-route-1: partition +60.4 ps SS; top +18.5 ps SS, hold +9.4 ps FF",+18.5,0.0,+9.4,,,26923,,grade_1100mhz_closure.rst
+grade-signoff-1,both,ecad37f,"sign-off on grade-close-1: the partition's whole run fails goals on its die (15209 um2 against 15172; the floorplan sized it from the larger netlist), every other check it reached passes; the top's timing checks pass (setup +18.2 ps, hold +9.2 ps, clocks 16 of 16), core_clk latency 549.3 ps against the own bound of 454",+18.2,,+9.2,,,,,grade_1100mhz_closure.rst
+grade-tree-1,both,ecad37f,"the top's tree stage on grade-close-1's placement: latency 555.9 ps (mean of late and early); no useful skew 555.9; trunk fed at the spine's middle 519.8 (RVT taps) and 517.8 (LVT taps); trunk straight from the pin 531.5; the partition's tree 219-229 ps RVT, 182-191 LVT, 152-166 SLVT",,,,,,,,grade_1100mhz_closure.rst
+grade-close-2,both,ecad37f,"eab9157: partition core fixed at release 1.2's, budgets 72% and 50%, SLVT trees, the top's trunk: tree stage 424.0 ps (419.0 without the trunk); partition routed +43.9 ps SS before hold recovery",,,,,,,,grade_1100mhz_closure.rst
+grade-close-3,selenge_idx,ecad37f,"7c6bc7e, trunk taken out: routed top +8.7 ps SS, hold +3.0 ps FF; port clock check fails (boundary +22.0/-21.0/-21.2 ps against 17.3, spread 42.2 against 36.4); latency 455.6 ps (level mean): the threshold recovery had swapped 440 of 508 tree buffers to LVT",+8.7,0.0,+3.0,,,,,grade_1100mhz_closure.rst
+grade-skew-1,selenge_idx,ecad37f,"grade-close-3 with a skew limit of 10 ps (same tree, 15.1 ps is the tree builder's floor), 25 ps (latency 420.8 ps, port registers spread 63.1 ps), -apply_ndr full (same result) and repair_clock_tree on the routed top (round undone, 48.0 against 47.5 ps of skew)",+21.0,0.0,+5.9,,,,,grade_1100mhz_closure.rst
+grade-close-4,selenge_idx,ecad37f,"92a5b39, the top's threshold recovery leaves the tree as built: routed top +21.0 ps SS, hold +12.1 ps FF; latency 417.9 ps (level mean); port clock check passes (+11.7/+11.3/-10.0 ps, spread 21.4 ps); flat timing setup +20.8 ps SS, hold +8.3 ps FF",+21.0,0.0,+12.1,,,27241,,grade_1100mhz_closure.rst
+sign-off-g13-1,both,ecad37f,"whole sign-off runs with --record on grade-close-4 (partition at 7c6bc7e, 25 min; top at 92a5b39, 39.9 min): SIGNOFF PASS score_partition_1100mhz (29 passed) and selenge_idx_1100mhz (30 passed); core_clk latency 417.9 ps at the top, 139.2 ps in the partition; slice power 415.6 mW; every own check passes",+21.4,0.0,+12.0,,0,27241,,grade_1100mhz_closure.rst

@@ -13,6 +13,20 @@ score_partition,setup_slack_ns,0.045426
 score_partition,synth_cells,15711
 score_partition,timed_endpoints,11792
 score_partition,wire_length_um,150809
+score_partition_1100mhz,bench_latency_cycles,25
+score_partition_1100mhz,bench_tokens_per_cycle,2
+score_partition_1100mhz,cell_area_um2,2619.62
+score_partition_1100mhz,core_area_um2,14640
+score_partition_1100mhz,die_area_um2,15171.9
+score_partition_1100mhz,excepted_endpoints,0
+score_partition_1100mhz,exceptions,1
+score_partition_1100mhz,hold_slack_ns,0.007352
+score_partition_1100mhz,period_ns,0.909
+score_partition_1100mhz,power_mw,50.1712
+score_partition_1100mhz,setup_slack_ns,0.042952
+score_partition_1100mhz,synth_cells,15944
+score_partition_1100mhz,timed_endpoints,11792
+score_partition_1100mhz,wire_length_um,150679
 score_partition_r12,bench_latency_cycles,25
 score_partition_r12,bench_tokens_per_cycle,2
 score_partition_r12,cell_area_um2,2649.7
@@ -42,6 +56,21 @@ selenge_idx,setup_slack_ns,0.021666
 selenge_idx,synth_cells,18712
 selenge_idx,timed_endpoints,34674
 selenge_idx,wire_length_um,608012
+selenge_idx_1100mhz,bench_latency_cycles,25
+selenge_idx_1100mhz,bench_tokens_per_cycle,2
+selenge_idx_1100mhz,cell_area_um2,4636.89
+selenge_idx_1100mhz,core_area_um2,159054
+selenge_idx_1100mhz,die_area_um2,160833
+selenge_idx_1100mhz,excepted_endpoints,340
+selenge_idx_1100mhz,exceptions,7
+selenge_idx_1100mhz,hold_slack_ns,0.011955
+selenge_idx_1100mhz,max_delays_ns,10.909
+selenge_idx_1100mhz,period_ns,0.909
+selenge_idx_1100mhz,power_mw,415.598
+selenge_idx_1100mhz,setup_slack_ns,0.021419
+selenge_idx_1100mhz,synth_cells,18816
+selenge_idx_1100mhz,timed_endpoints,34664
+selenge_idx_1100mhz,wire_length_um,617402
 selenge_idx_eco1,bench_latency_cycles,25
 selenge_idx_eco1,bench_tokens_per_cycle,2
 selenge_idx_eco1,cell_area_um2,5107.16
