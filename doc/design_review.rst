@@ -7,7 +7,8 @@ it: area and pin counts against the floorplan, timing budgets across boundaries 
 power plans, and the design's own hazards. Each row below is a fault that a case showed, with the fix
 now in the plan and the test or run that covers it. Rows R1 to R11 come from the first review of the
 plan, rows S1 to S3 from a second one, rows C1 to C5 from the review of change 1.1 (ECO 1), and
-rows G1 to G4 from the review of the 1.1 GHz grade's plan.
+rows G1 to G4 from the review of the 1.1 GHz grade's plan, and rows G5 and G6 from the review of its timing
+record.
 
 First review
 ============
@@ -246,22 +247,64 @@ budgeted wrongly when the core period changes. It also ran the slice bench at th
        (27.27 ps) fails the constraints check by 0.03 ps.
      - The grade's limit is 27.27 ps, exactly 3% of the period, which the grade's constraints
        give (``0.03 * 909``).
-     - Sign-off's constraints check in the grade's functional mode, once the grade is laid out;
-       not run yet.
+     - Sign-off's constraints check (``sdc``) in both modes of both grade configurations, passed
+       in the whole runs sign-off-g13-1.
    * - G3
      - medium
      - The project's bound on the top's core clock latency is half the period, 500 ps at 1.0 ns and
        454 ps at 0.909 ns. Release 1.2's tree has 473.8 ps at SS.
-     - A goal of at most 454 ps for the grade, with the port clock check still passing. Release
-       1.2's flow reads 540.3 ps at the grade's tree stage and 549.4 ps routed. The planned fix is a
-       shorter, fixed way to the partitions' pins and a partition tree of LVT buffers.
-     - The grade's clock tree stage and the own latency report (timing study grade-study-1 for
-       the starting point); closed by the grade's closure.
+     - A goal of at most 454 ps for the grade, with the port clock check passing. Release 1.2's
+       flow read 549.3 ps in sign-off at 0.909 ns. Both levels' trees are now SLVT buffers, which
+       the top's threshold recovery leaves as built; a trunk along the spine and an LVT partition
+       tree were tried first and not kept (run record of the grade's closure).
+     - Sign-off's latency figure of the grade's top (417.9 ps in sign-off-g13-1) and the own
+       port clock check in both modes (boundary within 11.7 ps against 17.3 ps).
    * - G4
      - medium
      - The partition's input hold budget, written as 1% of the period, becomes 9.09 ps while the
        constraints keep 10 ps, inside about 0.1 ps of sign-off's port budget tolerance.
      - The hold budget is stated in ns (0.010 ns), from the shortest clock-to-output and wire at
        FF: 35.9 ps at the grade's tree stage, less the 20 ps band of the port clock check.
-     - Sign-off's port budget check of the grade's partition and flat timing (grade-study-1 for
-       the derivation); closed by the grade's closure.
+     - Sign-off's port budget check (``sdc``) of the grade's partition and flat timing across
+       the hierarchy, both passed on the grade's layouts (sign-off-g13-1, own flat timing check).
+
+Review of the grade's timing record
+-----------------------------------
+
+The record of release 1.2's RTL and flow laid out at 0.909 ns (placement, clock tree stage and a
+routed measurement) was read for budgets that do not add up and for timings that disagree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 26 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G5
+     - high
+     - The partition's input budget raised from 60% to 75% of the period is input delay on the
+       partition's side, so its input class would read about -44 ps. The top's measured share
+       (651 ps) and what the partition's input path uses (about 244 ps) add to more than the period
+       less uncertainty, while flat timing passes.
+     - Measured at one pin, the two add to 861.6 ps. The reference register's late offset
+       (17.8 ps) is counted in both measures; the BUFx4 driving cell makes the partition's first
+       cell about 26 ps faster alone than in place; the 244 ps are a hold buffer driving the wire
+       from the pin. The split is 72% ahead of the inputs and 50% after the outputs, hold 10 ps
+       (integration notes, port budgets of the grade's partition).
+     - The grade's partition signed off at that split (sign-off-g13-1) and flat timing across the
+       hierarchy at SS and FF on the grade's layouts (own flat timing check).
+   * - G6
+     - medium
+     - Routed at 0.909 ns the top alone reads +9.4 ps of hold at FF at ``u_west_port.beat_data[206]``
+       while flat timing reads -1.9 ps, so the hold repair saw a different timing from the one
+       that fails.
+     - Flat timing picked its port budgets' reference from the mean over all 27,959 registers of
+       the slice, 11.3 ps earlier at FF than the top's own mean, which the specification's budgets
+       and sign-off count from. The top alone is right and the hold repair saw it. Flat timing now
+       judges register-to-register paths and prints the top's port paths as not judged.
+     - The own flat timing check and its test (a spoiled hold across the partitions' refill pins
+       must fail), and the top's hold at FF in sign-off-g13-1.
+

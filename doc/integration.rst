@@ -12,7 +12,8 @@ reads the partition's views, so both levels are handed off.
 The timing targets are the specification's. Every measured figure here names the run that made it.
 The release run is the whole sign-off run that judged both layouts as they are handed off.
 
-Release 1.2 is handed off. It re-implements both levels with the function of release 1.1 (the RTL
+Release 1.3, the 1.1 GHz grade of release 1.2, is handed off (`The 1.1 GHz grade`_). Release 1.2
+re-implements both levels with the function of release 1.1 (the RTL
 with ECO 1's patches), with the same outlines, pins, supply grids and partition floorplan, to
 recover hold buffers and to build the top's clock tree to the boundary budget (run record of the
 layouts of release 1.2). Its release run, on a fresh clone of commit 85cf8f7 (run record of
@@ -21,6 +22,123 @@ which is open. Release 1.1 ran on a fresh clone of commit f9cc610 (run record of
 and judged the partition of release 1.0 and the top after ECO 1, the functional change made on the
 routed top of release 1.0 (run record of ECO 1). Figures of the floorplans, pins, supply and budgets below hold for all three releases;
 figures of the clock tree, latency and hold name their release.
+
+The 1.1 GHz grade
+=================
+
+Release 1.3 is the 1.1 GHz grade: release 1.2's RTL and function, cycle for cycle at every port,
+laid out again at a ``core_clk`` period of 0.909 ns (``GRADE=1100mhz``, constraints
+``constraints/*_1100mhz.sdc``, sign-off configurations ``signoff/*_1100mhz.toml``). The fabric
+clock stays at 2.5 ns and scan shift at 10 ns. The outlines, pins, channels, key macros, layers,
+supply grids and feed points are release 1.2's, so the sections below hold for the grade as well,
+except where this section gives the grade's own figure. Release 1.2 (1.0 GHz) stays buildable and
+is rebuilt byte for byte by ``make check-releases``.
+
+What differs from release 1.2
+-----------------------------
+
+* Both levels' clock trees are built of SLVT buffers (BUFx4f to BUFx24), and the top's threshold
+  recovery leaves the tree's buffers and clock gates as built. The partition's tree is 139 ps at SS
+  on sign-off's measure, against 182 ps in release 1.2.
+* The partition's port budgets follow the top's measured boundary at 0.909 ns (below).
+* The partition's core is fixed at release 1.2's 106.110 x 137.970 um. At 0.909 ns synthesis gives
+  a netlist of 2,297.9 um2 of cells against release 1.2's 2,283.8, which the floorplan script
+  alone grows into a die of about 15,209 um2, over the outline of 15,172 um2. The starting
+  utilization is 54.07%.
+* The project's port clock check scales its skews with the period (below).
+
+Latency and skew of the grade
+-----------------------------
+
+``core_clk`` of the grade at the top (whole sign-off run sign-off-g13-1 of ``selenge_idx_1100mhz``
+on grade-close-4, and ``make GRADE=1100mhz clock-breakdown-selenge_idx`` on the same layout):
+
+======  ===========  ==========================  =============
+Corner  Latency      Top registers, late         Late against
+        (sign-off)   (mean, min to max)          early
+======  ===========  ==========================  =============
+SS      417.9 ps     447.7 (432.2 to 459.9) ps   81.9 ps
+TT      329.6 ps     352.6 (339.6 to 360.5) ps   63.8 ps
+FF      281.7 ps     301.1 (286.0 to 309.1) ps   58.4 ps
+======  ===========  ==========================  =============
+
+Both modes read the same. Sign-off's skew figure is 24.4 ps and its port skew 8.7 ps. The
+partition's own tree reads 139.2, 104.6 and 86.9 ps at SS, TT and FF with a skew of 12.2 ps
+(``score_partition_1100mhz`` in sign-off-g13-1), and its view's latency at an ideal edge is
+120.3 ps at SS, which the partition's port registers meet within 6.2 ps (own port clock check).
+
+The bound of the top's latency is half the period, 454 ps, as the chip's tree is derived for
+1.0 GHz (`Balancing the chip's tree`_). The port clock check keeps its derivation: the top's share
+of a boundary wire counts a skew of 3% of the period between the top's and a partition's registers
+(27.3 ps at 0.909 ns), of which 10 ps go to the partition's port registers against the view, which
+leaves 17.3 ps between a top register and the partition's pin plus latency; every other port
+register is held to 4% of the period (36.4 ps). On the grade's routed top the boundary registers
+lie within +11.7 ps (query), +11.3 ps (refill) and -10.0 ps (scores) of their partitions' pins plus
+latency, and the core's 1,259 port registers spread over 21.4 ps at SS (own port clock check).
+
+Port budgets of the grade's partition
+-------------------------------------
+
+==================================================  ===========  ===========
+Ports                                               Max outside  Min outside
+==================================================  ===========  ===========
+``query_*``, ``core_rst_n``, ``refill_*`` (inputs)  72%, 654 ps  10 ps
+``score_valid``, ``score_value`` (outputs)          50%, 454 ps  0
+``scan_in``, ``scan_out``                           40%          0
+==================================================  ===========  ===========
+
+The budgets come from the top's boundary as routed at 0.909 ns with release 1.2's flow
+(grade-route-1), measured at the partition's first cell inside, in flat timing of both routed
+levels at SS. The worst input is partition 7's ``refill_data[56]``: the top's share from launch to
+the first cell inside is 666.9 ps counted from the partition's mean clock arrival. The SDC counts
+an input budget from the reference register that ``at_mean_arrival`` picks, at its late arrival,
+which lies 17.8 ps after the mean, so the top needs 649.2 ps in the SDC's terms, and 72% of the
+period (654.5 ps) covers it. The worst output share is 406.3 ps. Less the reference's early offset
+(17.8 ps) and the 27.3 ps of uncertainty that the measured required time already holds, plus the
+8.4 ps of reconvergence credit that the partition takes, the top needs 369.6 ps, and 50%
+(454.5 ps) leaves 85 ps to it. The partition then has 236 ps inside for an input, with its setup
+and uncertainty, and 454 ps for an output.
+
+The release 1.2 budgets of 60% did not add up to the top's share (71.6% to 73.7% of the cycle)
+because two terms differ between the measures. The reference's late offset (17.8 ps) was counted in
+both. The driving cell went the other way: the BUFx4 of the SDC gives the pin a slew of 12.8 ps,
+while the top's last repeater gives 105 to 118 ps, so the partition's first cell inside (a hold
+buffer on most inputs) is about 26 ps faster alone than in place. The partition's input cells are
+the platform's hold buffers because the 10 ps hold budget counts from the reference's early
+arrival while capture is checked at the register's late arrival plus 8 ps, so a weak HB1 can drive
+the whole wire from the pin to its register (about 127 ps and 70 ps of setup at 250 ps of slew).
+The partition alone therefore reads up to about 21 ps more setup slack on those inputs than flat
+timing does, and flat timing across the hierarchy is the check that the split holds. On the grade's
+routed layouts it passes by +20.8 ps of setup at SS into the partitions (``u_partition_6``'s refill
+data) and by +41.8 ps of hold at FF (own flat timing check).
+
+The input hold budget stays 10 ps, stated in ns (0.010 ns) in the grade's configuration. The
+shortest launch clock to a partition pin at FF was 33.3 ps on the grade's routed top, so a top
+register may be clocked up to 23.3 ps before the partition's pin plus its latency, more than the
+17.3 ps that the port clock check allows.
+
+Flat timing and the top's ports
+-------------------------------
+
+Flat timing across the hierarchy reads the SDC with every register of the slice, so its
+``at_mean_arrival`` picks a reference from the mean over 27,959 registers, 21,312 of them inside the
+partitions, where the top alone (and sign-off) takes the mean over the top's 6,647. On the routed
+layouts at 0.909 ns with release 1.2's flow that moved every top port's delay by 11.3 ps at FF, and
+``u_west_port.beat_data[206]`` read -1.9 ps of hold flat against +9.4 ps alone, with the data path
+and capture clock equal in both. The top's port budgets are the specification's, counted from the
+top's own registers, so the top alone is the timing that the hold repair should see, as it did.
+Flat timing now judges only paths that start at a register or key macro and end at neither top
+port, within the partitions and across their pins, and prints the top's port paths as not judged.
+
+Power and drop of the grade
+---------------------------
+
+On the workload at TT at 0.909 ns a partition draws 50.17 mW in sign-off's power check, 41.90 mW
+of it in the key macros (the specification's estimate of 4.4 mW for each of the eight, 35.2 mW,
+and 6.70 mW of the macros' Liberty power), and the top's own cells 14.23 mW, so the slice draws
+415.6 mW against the grade's goal of 425 mW (sign-off-g13-1). Release 1.2 drew 378.08 mW at 1.0 ns.
+The static drop is 0.39% in the partition and 1.73% at the top, against shares of 0.7% and 2.3%,
+with each partition counted at its own sign-off power and the same 340 feed points.
 
 Floorplans and pins
 ===================
