@@ -128,3 +128,10 @@ test-path-classes: scripts/path_classes.tcl $(P_SDC)
 	@grep -q "^FAIL path_classes: no constrained path" $(CLASS_TEST_DIR)/no_paths.log
 	@grep -h "^FAIL" $(CLASS_TEST_DIR)/no_match.log $(CLASS_TEST_DIR)/no_database.log $(CLASS_TEST_DIR)/no_paths.log
 	@echo "test-path-classes: the placed partition passes, all three spoiled inputs fail"
+
+# ---------------------------------------------------------------- Sign-off of the grade
+
+# The grade's configurations describe their design from the patched sources
+ifeq ($(GRADE),1100mhz)
+signoff-score_partition signoff-selenge_idx: $(G_SRC)/.patched
+endif
