@@ -106,3 +106,4 @@ grade-close-3,selenge_idx,ecad37f,"7c6bc7e, trunk taken out: routed top +8.7 ps 
 grade-skew-1,selenge_idx,ecad37f,"grade-close-3 with a skew limit of 10 ps (same tree, 15.1 ps is the tree builder's floor), 25 ps (latency 420.8 ps, port registers spread 63.1 ps), -apply_ndr full (same result) and repair_clock_tree on the routed top (round undone, 48.0 against 47.5 ps of skew)",+21.0,0.0,+5.9,,,,,grade_1100mhz_closure.rst
 grade-close-4,selenge_idx,ecad37f,"92a5b39, the top's threshold recovery leaves the tree as built: routed top +21.0 ps SS, hold +12.1 ps FF; latency 417.9 ps (level mean); port clock check passes (+11.7/+11.3/-10.0 ps, spread 21.4 ps); flat timing setup +20.8 ps SS, hold +8.3 ps FF",+21.0,0.0,+12.1,,,27241,,grade_1100mhz_closure.rst
 sign-off-g13-1,both,ecad37f,"whole sign-off runs with --record on grade-close-4 (partition at 7c6bc7e, 25 min; top at 92a5b39, 39.9 min): SIGNOFF PASS score_partition_1100mhz (29 passed) and selenge_idx_1100mhz (30 passed); core_clk latency 417.9 ps at the top, 139.2 ps in the partition; slice power 415.6 mW; every own check passes",+21.4,0.0,+12.0,,0,27241,,grade_1100mhz_closure.rst
+release-5,both,ecad37f,"release run of release 1.3 on a clean clone of f85ac99 with an empty HOME, 8 threads: make GRADE=1100mhz signoff SIGNOFF_ARGS=--release (69.1 min, exit 0): SIGNOFF PASS score_partition_1100mhz (30 passed) and selenge_idx_1100mhz (31 passed), every own check, releases 1.0, 1.1 and 1.2 rebuilt byte for byte; make GRADE=1100mhz handoff handoff-check (49 s) passes; layouts equal sign-off-g13-1's",+21.4,0.0,+12.0,,0,27241,,release_1.3.rst

@@ -26,9 +26,10 @@ and key macros, leaving the top's own ports to the top's timing, as sign-off doe
 runs with a bench patch that places its report-order sweep against the fabric edges
 (`runs/grade_1100mhz_bench.rst`).
 
-Both levels of release 1.3 pass sign-off's whole runs at 0.909 ns (SIGNOFF PASS of
-`score_partition_1100mhz` and `selenge_idx_1100mhz`, run sign-off-g13-1), and every own check
-passes on the same layouts. The slice draws 415.6 mW on the workload at TT against the grade's goal
+Release 1.3 is commit f85ac99 and is signed off. Its release run, `make GRADE=1100mhz signoff
+SIGNOFF_ARGS=--release` on a clean clone (`runs/release_1.3.rst`), gives SIGNOFF PASS of
+`score_partition_1100mhz` and `selenge_idx_1100mhz` at 0.909 ns, and every own check, the rebuild of
+releases 1.0, 1.1 and 1.2 and the hand-off check pass. The slice draws 415.6 mW on the workload at TT against the grade's goal
 of 425 mW.
 
 Release 1.2 (1.0 GHz, commit 85cf8f7) signs off its partition and fails its top on the power goal
@@ -38,8 +39,8 @@ rebuilds releases 1.0, 1.1 and 1.2 and compares their files with the releases' c
 
 ## Targets and results
 
-Figures of release 1.3 from sign-off-g13-1 (sign-off's whole runs of both levels and the
-project's own checks on the same layouts), and of
+Figures of release 1.3 from its release run (release-5: sign-off's whole runs of both levels and
+the project's own checks on the same layouts; the same figures as sign-off-g13-1), and of
 release 1.2 from its release run (release-4), unless a row names another run.
 
 | Target | Specification or goal (1.1 GHz grade) | Release 1.3, 1.1 GHz | Release 1.2, 1.0 GHz |
@@ -76,7 +77,7 @@ No tags are kept with the project, so each release is named by its commit.
 | 1.0 | 3e662e7 | both levels signed off; four departures from the specification listed in the interface | `runs/release.rst` |
 | 1.1 | f9cc610 | the top after ECO 1 (departures D1 and D2 changed, D3 and D4 settled in the specification), the partition of 1.0, views that read back at SS, TT, FF and in the shift mode | `runs/release_1.1.rst` |
 | 1.2 | 85cf8f7 | both levels laid out again with the function of 1.1: hold repair on the extracted wires, the top's tree to the boundary budget, 168,814 placed cells; the partition signed off, the top failing only the power goal, which is open | `runs/release_1.2_layout.rst`, `runs/release_1.2.rst` |
-| 1.3 | named in its record | the 1.1 GHz grade of 1.2: both levels at a core period of 0.909 ns with 1.2's function, outlines and pins; SLVT clock trees, the partition's budgets from the top's measured boundary, flat timing across the hierarchy on register paths | `runs/grade_1100mhz_closure.rst` |
+| 1.3 | f85ac99 | the 1.1 GHz grade of 1.2: both levels at a core period of 0.909 ns with 1.2's function, outlines and pins; SLVT clock trees, the partition's budgets from the top's measured boundary, flat timing across the hierarchy on register paths | `runs/grade_1100mhz_closure.rst`, `runs/release_1.3.rst` |
 
 The layout of release 1.0 stays buildable, since ECO 1 starts from it. Its sources under `rtl/`,
 `tb/` and `constraints/` are those of 3e662e7, and `flow/` differs only by the ECO's stage
@@ -176,8 +177,9 @@ equivalence checker, plus OpenROAD, KLayout and Verilator. The project's sign-of
 `signoff` command. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7` and copied under
 `build/` without the withdrawn 256x128 macro.
 
-The test command, which CI runs (44.7 minutes on 8 threads from a clean checkout, beside other
-runs, in `runs/release_1.2.rst`; 29 minutes alone at commit f9cc610):
+The test command, which CI runs (36.2 minutes on 8 threads from a clean checkout of ed37812,
+beside the release runs of release 1.3, in `runs/release_1.3.rst`; 29 minutes alone at commit
+f9cc610):
 
     make test
 
