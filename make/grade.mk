@@ -135,3 +135,75 @@ test-path-classes: scripts/path_classes.tcl $(P_SDC)
 ifeq ($(GRADE),1100mhz)
 signoff-score_partition signoff-selenge_idx: $(G_SRC)/.patched
 endif
+
+# ---------------------------------------------------------------- Rebuilding release 1.3
+
+# The files of release 1.3 that the chip takes, both levels' netlists, DEF,
+# GDS and views, against the checksums of the release run's build, a clean
+# clone of f85ac99 built from nothing by make GRADE=1100mhz THREADS=8 signoff
+# SIGNOFF_ARGS=--release. eco/release_1.3.sha256 was written in that build's
+# flow folder by sha256sum with the sixteen files named as the list names
+# them. The SPEF files are left out because their header carries the time of
+# extraction. Only the grade's settings build these files in the folders
+# that the list names, so any other setting fails here rather than check
+# folders that it did not build.
+G_RELEASE_SUMS := $(CURDIR)/eco/release_1.3.sha256
+
+grade_release_check = ( cd $(2) && sha256sum --check --strict $(1) | sed 's/^/    /' ) \
+	|| { echo "CHECK FAILED: check-release-1.3: a file differs from release 1.3's or is missing"; false; }
+
+.PHONY: check-release-1.3 test-check-release-1.3
+ifeq ($(RELEASE)/$(GRADE)/$(LAYOUT_SUFFIX),1.2/1100mhz/_1100mhz)
+G_RELEASE_FILES := $(P_DIR)/1_synth.v $(P_DIR)/9_route.def $(P_DIR)/9_route.v $(P_DIR)/10_final.gds \
+	views-score_partition $(T_DIR)/1_synth.v $(T_DIR)/9_threshold.def $(T_DIR)/9_threshold.v \
+	$(T_DIR)/10_final.gds views-selenge_idx
+
+check-release-1.3: $(G_RELEASE_FILES)
+	@echo "check: release 1.3's top and partition rebuilt byte for byte"
+	@$(call grade_release_check,$(G_RELEASE_SUMS),$(BUILD)/flow)
+	@echo "PASS check-release-1.3: every file equals release 1.3's"
+
+# The same comparison on scratch copies of the flow folder, each a folder of
+# links to the built files: unspoiled it must pass, and it must fail with
+# one byte of the partition's LEF changed, with one sum of the list changed
+# and with the top's routed netlist missing. The spoiled LEF is a copy, never
+# the link, so the build itself is not touched.
+G_RELEASE_TEST_DIR := $(abspath $(BUILD))/flow/tests/check_release_1.3
+G_RELEASE_CASES    := good byte sum missing
+
+test-check-release-1.3: $(G_RELEASE_FILES)
+	@rm -rf $(G_RELEASE_TEST_DIR)
+	@for case in $(G_RELEASE_CASES); do \
+		awk '{ print $$2 }' $(G_RELEASE_SUMS) | while read -r file; do \
+			mkdir -p $$(dirname $(G_RELEASE_TEST_DIR)/$$case/$$file); \
+			ln -s $(abspath $(BUILD))/flow/$$file $(G_RELEASE_TEST_DIR)/$$case/$$file; done; done
+
+	@cp $(G_RELEASE_SUMS) $(G_RELEASE_TEST_DIR)/good.sha256
+	@cp $(G_RELEASE_SUMS) $(G_RELEASE_TEST_DIR)/byte.sha256
+	@cp $(G_RELEASE_SUMS) $(G_RELEASE_TEST_DIR)/missing.sha256
+	@awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' $(G_RELEASE_SUMS) \
+		> $(G_RELEASE_TEST_DIR)/sum.sha256
+	@lef=score_partition_1100mhz/views/score_partition.lef; \
+		rm $(G_RELEASE_TEST_DIR)/byte/$$lef; cp $(BUILD)/flow/$$lef $(G_RELEASE_TEST_DIR)/byte/$$lef; \
+		$(PYTHON) -c 'import sys; path = sys.argv[1]; data = bytearray(open(path, "rb").read()); \
+			data[200] ^= 1; open(path, "wb").write(data)' $(G_RELEASE_TEST_DIR)/byte/$$lef
+	@rm $(G_RELEASE_TEST_DIR)/missing/selenge_idx_1100mhz/9_threshold.v
+
+	@for case in $(G_RELEASE_CASES); do \
+		status=0; { $(call grade_release_check,$(G_RELEASE_TEST_DIR)/$$case.sha256,$(G_RELEASE_TEST_DIR)/$$case); } \
+			> $(G_RELEASE_TEST_DIR)/$$case.log 2>&1 || status=$$?; \
+		echo "$$case: exit status $$status"; grep -E "FAILED|WARNING" $(G_RELEASE_TEST_DIR)/$$case.log | sed 's/^ */    /' || true; \
+		echo $$status > $(G_RELEASE_TEST_DIR)/$$case.status; done
+	@[ $$(cat $(G_RELEASE_TEST_DIR)/good.status) -eq 0 ]
+	@! grep -q "CHECK FAILED" $(G_RELEASE_TEST_DIR)/good.log
+	@for case in byte sum missing; do [ $$(cat $(G_RELEASE_TEST_DIR)/$$case.status) -ne 0 ]; \
+		grep -q "^CHECK FAILED: check-release-1.3: " $(G_RELEASE_TEST_DIR)/$$case.log; done
+	@grep -q '^ *score_partition_1100mhz/views/score_partition.lef: FAILED$$' $(G_RELEASE_TEST_DIR)/byte.log
+	@grep -q '^ *score_partition_1100mhz/1_synth.v: FAILED$$' $(G_RELEASE_TEST_DIR)/sum.log
+	@grep -q '^ *selenge_idx_1100mhz/9_threshold.v: FAILED open or read$$' $(G_RELEASE_TEST_DIR)/missing.log
+	@echo "test-check-release-1.3: the unspoiled copy passes, a changed byte, a changed sum and a missing file each fail"
+else
+check-release-1.3 test-check-release-1.3:
+	@echo "CHECK FAILED: $@ compares score_partition_1100mhz and selenge_idx_1100mhz, which GRADE=1100mhz RELEASE=1.2 builds, not $(notdir $(P_DIR)) and $(notdir $(T_DIR)) (GRADE=$(GRADE) RELEASE=$(RELEASE))"
+	@false
+endif
