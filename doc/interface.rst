@@ -85,9 +85,11 @@ abandoned, and a write to ERROR in it is lost.
 
 Neither reset acts on the other domain, and the register port keeps answering through a core reset.
 
-``core_rst_n`` must be held low for at least four ``core_clk`` cycles. A shorter reset can leave a
-partition's last score in the collector, which then counts it as the first row of the next pass
-and shifts every later list by one row. At power-up, ``ahb_hresetn`` must be held low until at
+``core_rst_n`` must be held low for at least eight ``core_clk`` cycles. A reset of fewer than four
+can leave a partition's last score in the collector, which then counts it as the first row of the
+next pass and shifts every later list by one row. From release 1.4 on, eight cycles also cover a
+count capture that the reset cuts short (see `Counts at a core reset`_). Release 1.3 and earlier
+asked for four. At power-up, ``ahb_hresetn`` must be held low until at
 least 4 fabric cycles after the core reset's edge ``P + 3``, so that no request of the core's
 unknown start state reaches the register file.
 
@@ -292,6 +294,34 @@ allow one extra cycle at each crossing for a first stage that resolves late.
   counts. A read returns a count that the core held no more than 10 fabric cycles plus 8 core cycles
   earlier. The core counts a pass at edge ``F - 3`` and a list at the edge that ends the cycle of its
   last beat.
+
+Counts at a core reset
+----------------------
+
+The core takes its snapshot at the edge that raises the count request, and the fabric loads it at
+its first edge after the synchronized request rises. The snapshot is held from that request until
+the core has seen the acknowledge fall, so it never moves between the request and the capture.
+A core reset clears the request at edge ``P + 3`` but never loads the snapshot. After the reset the
+snapshot is loaded again only with the next request, and only once the acknowledge of any request
+that the reset cut short has come and gone. A reset held low for eight cycles outlasts every
+capture of a cut request (at most two fabric cycles after the request falls) and the round trip of
+its acknowledge, so that capture always sees a snapshot that holds still.
+
+A reset can meet the handshake before the fabric sees the request, between the fabric's
+synchronizer and its capture, or after the capture and before the acknowledge returns to the core.
+At every one of these points a read of PASS_COUNT or LIST_COUNT returns
+
+* before STATUS bit 4 reads 1: the counts of the last snapshot loaded, which may be the snapshot of
+  the request that the reset cut short, each value whole (never some bits of one snapshot and some
+  of another);
+* from the fabric cycle after STATUS bit 4 first reads 1, through the first fabric cycle after the
+  reset ends (STATUS bit 4 still reads 1 then), until the first snapshot after the reset arrives: 0;
+* after that: the passes started and lists sent since the reset, as at any other time.
+
+Release 1.3 and earlier opened the snapshot's clock gate for the whole reset, so it reloaded every
+core cycle while a capture of the cut request could still sample it. In zero-delay simulation the
+values stay whole, but in silicon a read before STATUS bit 4 clears the counts could mix old and new
+bits. ECO 2 of release 1.4 closes the gate during the reset.
 
 Where requests meet
 -------------------
