@@ -12,12 +12,25 @@ THREADS   ?= 8
 # levels in folders of their own (suffix _r12). RELEASE=1.0 builds the
 # layouts of release 1.0, on whose routed top ECO 1 makes release 1.1.
 RELEASE ?= 1.2
+
+# Release 1.4's base (RELEASE=1.4) is the 1.1 GHz grade laid out again with
+# spare cells at both levels and the partition's inputs driven as in place,
+# in folders of its own (suffix _r14); ECO 2 then changes its routed top
+# (make/eco2.mk). Its flow is the grade's, so it runs with the grade's
+# settings and BASE=r14.
+BASE :=
+ifeq ($(RELEASE),1.4)
+override RELEASE := 1.2
+override GRADE := 1100mhz
+BASE := r14
+endif
+
 ifeq ($(RELEASE),1.2)
 LAYOUT_SUFFIX := _r12
 else ifeq ($(RELEASE),1.0)
 LAYOUT_SUFFIX :=
 else
-$(error RELEASE must be 1.2 or 1.0, not '$(RELEASE)')
+$(error RELEASE must be 1.4, 1.2 or 1.0, not '$(RELEASE)')
 endif
 
 # The 1.1 GHz grade (GRADE=1100mhz) lays out release 1.2's RTL with its flow
@@ -33,12 +46,22 @@ else ifneq ($(GRADE),)
 $(error GRADE must be 1100mhz or unset, not '$(GRADE)')
 endif
 
+ifeq ($(BASE),r14)
+LAYOUT_SUFFIX := _r14
+endif
+
 # Sign-off configurations of the release's levels
 P_CONFIG := score_partition$(LAYOUT_SUFFIX)
 T_CONFIG := selenge_idx$(LAYOUT_SUFFIX)
 
-# Constraints of the levels, each serving both modes; the grade has its own
+# Constraints of the levels, each serving both modes; the grade has its own,
+# and release 1.4's partition its own input model
 SDC_SUFFIX := $(if $(GRADE),_$(GRADE))
+P_SDC_SUFFIX := $(if $(BASE),_$(BASE),$(SDC_SUFFIX))
+
+# Release 1.4's base places its spare cells after the scan chains are
+# stitched, so that no chain takes a spare flop
+PLACE_START := $(if $(BASE),5_spare,5_stitch)
 
 include $(TOOLS_DIR)/tools.mk
 
@@ -145,7 +168,7 @@ endef
 # ---------------------------------------------------------------- score_partition
 
 P_DIR := $(BUILD)/flow/score_partition$(LAYOUT_SUFFIX)
-P_SDC := constraints/score_partition$(SDC_SUFFIX).sdc
+P_SDC := constraints/score_partition$(P_SDC_SUFFIX).sdc
 P_RTL := rtl/selenge_pkg.sv rtl/clock_gate.sv rtl/key_ram.sv rtl/key_store.sv \
 	rtl/partition_control.sv rtl/dot_product.sv rtl/score_unit.sv rtl/score_partition.sv
 
@@ -176,8 +199,12 @@ $(P_DIR)/4_gplace.odb: $(P_DIR)/3_scan.odb flow/global_place.tcl
 $(P_DIR)/5_stitch.odb $(P_DIR)/5_stitch.def $(P_DIR)/5_stitch.v &: $(P_DIR)/4_gplace.odb flow/scan_stitch.tcl
 	$(call run_stage,5_stitch,flow/scan_stitch.tcl,$(partition_env))
 
-$(P_DIR)/6_place.odb: $(P_DIR)/5_stitch.odb flow/detail_place.tcl
-	$(call run_stage,6_place,flow/detail_place.tcl,$(partition_env))
+$(P_DIR)/5_spare.odb: $(P_DIR)/5_stitch.odb flow/spare_cells.tcl
+	$(call run_stage,5_spare,flow/spare_cells.tcl,$(partition_env))
+	@grep -h "^spare_cells: " $(P_DIR)/5_spare.log
+
+$(P_DIR)/6_place.odb: $(P_DIR)/$(PLACE_START).odb flow/detail_place.tcl
+	$(call run_stage,6_place,flow/detail_place.tcl,$(partition_env) PLACE_START=$(PLACE_START))
 
 $(P_DIR)/6_place.png: $(P_DIR)/6_place.odb flow/picture.tcl
 	@$(partition_env) PICTURE_DEF=$(P_DIR)/6_place.def PICTURE=$@ PICTURE_RESOLUTION=0.1 \
@@ -410,8 +437,12 @@ $(T_DIR)/4_gplace.odb: $(T_DIR)/3_scan.odb flow/global_place.tcl
 $(T_DIR)/5_stitch.odb $(T_DIR)/5_stitch.def $(T_DIR)/5_stitch.v &: $(T_DIR)/4_gplace.odb flow/selenge_idx/scan_stitch.tcl
 	$(call run_stage,5_stitch,flow/selenge_idx/scan_stitch.tcl,$(top_env))
 
-$(T_DIR)/6_place.odb: $(T_DIR)/5_stitch.odb flow/detail_place.tcl
-	$(call run_stage,6_place,flow/detail_place.tcl,$(top_env))
+$(T_DIR)/5_spare.odb: $(T_DIR)/5_stitch.odb flow/spare_cells.tcl
+	$(call run_stage,5_spare,flow/spare_cells.tcl,$(top_env))
+	@grep -h "^spare_cells: " $(T_DIR)/5_spare.log
+
+$(T_DIR)/6_place.odb: $(T_DIR)/$(PLACE_START).odb flow/detail_place.tcl
+	$(call run_stage,6_place,flow/detail_place.tcl,$(top_env) PLACE_START=$(PLACE_START))
 
 $(T_DIR)/6_place.png: $(T_DIR)/6_place.odb flow/picture.tcl
 	@$(top_env) PICTURE_DEF=$(T_DIR)/6_place.def PICTURE=$@ PICTURE_RESOLUTION=0.3 \
@@ -881,3 +912,5 @@ include make/breakdown.mk
 include make/grade.mk
 
 include make/grade_study.mk
+
+include make/input_model.mk

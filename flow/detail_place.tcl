@@ -2,7 +2,12 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 5_stitch
+# Release 1.4's base starts from its spare cells (PLACE_START=5_spare)
+set start 5_stitch
+if {[info exists ::env(PLACE_START)]} {
+    set start $::env(PLACE_START)
+}
+open_stage $start
 
 # Slew, load and wire length first; scan_en is held by case analysis in
 # both modes and would keep all its loads without -case_ports.

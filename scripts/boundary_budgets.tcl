@@ -44,6 +44,8 @@ proc register_mean {partition} {
     foreach pin [get_pins -quiet $partition/*/CLK] {
         set cell [get_cells -of_objects $pin]
         if {![string match SDFH* [get_property $cell ref_name]]} continue
+        # spare flops have their clock pins tied
+        if {[string match *spare_* [get_full_name $cell]]} continue
         lappend times [expr {([pin_value $pin arrival_min_rise] + [pin_value $pin arrival_max_rise]) / 2}]
     }
     if {![llength $times]} {

@@ -385,10 +385,16 @@ proc reaches_port {net port} {
     return 0
 }
 
+# Spare flops (spare_*) stand off the chains until an ECO takes one
 set scan_flops {}
+set spare_flops 0
 foreach inst $cells {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend scan_flops $inst
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            lappend scan_flops $inst
+        }
     }
 }
 
@@ -471,7 +477,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     verdict chain_$chain [expr {$problem eq "" && $length > 0}] \
         [expr {$problem eq "" ? "scan_in\[$chain\] to scan_out\[$chain\] through $length flops" : $problem}]
 }
-verdict chain_cover [expr {$covered == [llength $scan_flops]}] "$covered of [llength $scan_flops] scan flops on a chain"
+verdict chain_cover [expr {$covered == [llength $scan_flops]}] \
+    "$covered of [llength $scan_flops] scan flops on a chain, $spare_flops spare flops off them"
 
 # Chains of one clock differ by one flop at most: the partition's two, and
 # at the top the chains that the flow stitches from one clock's flops
