@@ -871,7 +871,12 @@ signoff-selenge_idx: signoff-score_partition $(T_DIR)/10_final.gds $(T_TIMING)
 # 1.2 rebuilt from the same checkout against their checksums; the own checks run
 # whatever the whole runs ended in, and make fails if either part did.
 # RELEASE=1.0 gives the sign-off of release 1.1.
-ifeq ($(RELEASE),1.2)
+ifeq ($(BASE),r14)
+signoff:
+	@status=0; $(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) signoff-selenge_idx_eco2 || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) -k own-checks-release || status=1; \
+	exit $$status
+else ifeq ($(RELEASE),1.2)
 signoff:
 	@status=0; $(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) signoff-selenge_idx || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) -k own-checks-release || status=1; \
@@ -884,7 +889,24 @@ endif
 # The own checks of release 1.2 on its routed levels and the patched RTL, the
 # hand-off's, the breakdown of both levels from the sign-off runs, and the
 # files of releases 1.0, 1.1 and 1.2 rebuilt from this checkout
-ifeq ($(RELEASE),1.2)
+# Release 1.4: the own checks run on the partition of the base and on the
+# top after ECO 2, with the patched RTL, and releases 1.0 to 1.3 are rebuilt
+ifeq ($(BASE),r14)
+.PHONY: own-checks-release check-releases
+X_OWN_VARS = T_ROUTED_V=$(BUILD)/flow/selenge_idx_eco2/11_eco.v T_ROUTED_DEF=$(BUILD)/flow/selenge_idx_eco2/11_eco.def \
+	T_ROUTED_SPEF=$(BUILD)/flow/selenge_idx_eco2/11_eco.spef \
+	TARGETS_STAGE_DIRS="$(P_DIR) $(T_DIR) $(BUILD)/flow/selenge_idx_eco2"
+
+own-checks-release: $(BUILD)/flow/selenge_idx_eco2/src/.patched
+	@$(MAKE) --no-print-directory -k BUILD=$(BUILD) THREADS=$(THREADS) $(X_OWN_VARS) \
+		RESET_X_RTL="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BUILD)/flow/selenge_idx_eco2/src/selenge_idx_909ps.json)" \
+		own-checks breakdown check-releases
+
+check-releases:
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) RELEASE=1.0 GRADE= check-release-1.0 check-release-1.1
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) RELEASE=1.2 GRADE= check-release-1.2
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) RELEASE=1.2 GRADE=1100mhz check-release-1.3
+else ifeq ($(RELEASE),1.2)
 .PHONY: own-checks-release check-releases
 own-checks-release: $(E_SRC)/.patched
 	@$(MAKE) --no-print-directory -k BUILD=$(BUILD) THREADS=$(THREADS) \
@@ -912,5 +934,7 @@ include make/breakdown.mk
 include make/grade.mk
 
 include make/grade_study.mk
+
+include make/eco2.mk
 
 include make/input_model.mk

@@ -6,14 +6,24 @@
 # partition (9_route) and the recovered top (9_threshold). The top's stage
 # and its folder can be named, so that a top after an ECO (a database with
 # the same files under another stage's name) is handed off the same way.
+# Release 1.4 hands off the top after ECO 2
+ifeq ($(BASE),r14)
+HANDOFF_TOP_DIR   ?= $(BUILD)/flow/selenge_idx_eco2
+HANDOFF_TOP_STAGE ?= 11_eco
+HANDOFF_TOP_GDS   ?= $(HANDOFF_TOP_DIR)/12_final.gds
+endif
 HANDOFF_TOP_DIR   ?= $(T_DIR)
 HANDOFF_TOP_STAGE ?= 9_threshold
 HANDOFF_TOP_GDS   ?= $(HANDOFF_TOP_DIR)/10_final.gds
 
-# The 1.1 GHz grade is handed off as release 1.3, in a folder of its own.
-# Release 1.2 (and 1.1 with RELEASE=1.0) stays in build/handoff, which the
-# sign-off configurations' faults name.
-ifeq ($(GRADE),1100mhz)
+# The 1.1 GHz grade is handed off as release 1.3, in a folder of its own,
+# and release 1.4 (the partition of its base with the top after ECO 2) in
+# another. Release 1.2 (and 1.1 with RELEASE=1.0) stays in build/handoff,
+# which the sign-off configurations' faults name.
+ifeq ($(BASE),r14)
+HANDOFF_RELEASE   := 1.4
+HANDOFF_SUFFIX    := $(LAYOUT_SUFFIX)
+else ifeq ($(GRADE),1100mhz)
 HANDOFF_RELEASE := 1.3
 HANDOFF_SUFFIX  := $(LAYOUT_SUFFIX)
 else
@@ -206,7 +216,7 @@ readme-check: scripts/handoff.py
 # every item, and the real README with only its release line changed must
 # fail that line
 README_TEST_DIR   := $(OWN_DIR)/tests/readme
-README_TEST_OTHER := $(if $(filter 1.3,$(HANDOFF_RELEASE)),1.2,1.3)
+README_TEST_OTHER := $(if $(filter 1.4,$(HANDOFF_RELEASE)),1.3,$(if $(filter 1.3,$(HANDOFF_RELEASE)),1.2,1.3))
 
 test-readme-check: $(HANDOFF)/README.txt scripts/handoff.py
 	@rm -rf $(README_TEST_DIR) && mkdir -p $(README_TEST_DIR)

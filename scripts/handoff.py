@@ -146,6 +146,12 @@ RELEASES = {
         "Both levels are release 1.3's, the 1.1 GHz grade: the partition (stage\n"
         "9_route) and the top (stage 9_threshold) of release 1.2 laid out again at\n"
         "a core_clk period of 0.909 ns, with the same function."),
+    ("1.4", "11_eco"): Release(
+        "1.4", "1.1 GHz", "0.909", ("1.3",),
+        "Both levels are release 1.4's, in the 1.1 GHz grade: the partition of the\n"
+        "base (stage 9_route), laid out again with spare cells, and the base's\n"
+        "routed top after ECO 2 (stage 11_eco), which moved the count snapshot's\n"
+        "gate enable onto two spare cells in the metal and via layers alone."),
 }
 
 
