@@ -54,7 +54,7 @@ proc chain_stages {net} {
                 lappend stages [list flop $inst $inversions]
             } elseif {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
                 lappend pending [list [[$inst findITerm Y] getNet] $inversions]
-            } elseif {[regexp {^INV} $master] && $pin eq "A"} {
+            } elseif {[regexp {^(INV|CKINVDC)} $master] && $pin eq "A"} {
                 lappend pending [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
             } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
                 lappend stages [list block $inst $inversions $index]
