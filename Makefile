@@ -873,7 +873,8 @@ signoff-selenge_idx: signoff-score_partition $(T_DIR)/10_final.gds $(T_TIMING)
 # RELEASE=1.0 gives the sign-off of release 1.1.
 ifeq ($(BASE),r14)
 signoff:
-	@status=0; $(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) signoff-selenge_idx_eco2 || status=1; \
+	@status=0; $(MAKE) --no-print-directory -j 2 BUILD=$(BUILD) THREADS=$(THREADS) \
+		signoff-selenge_idx signoff-selenge_idx_eco2 || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) -k own-checks-release || status=1; \
 	exit $$status
 else ifeq ($(RELEASE),1.2)

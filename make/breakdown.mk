@@ -4,7 +4,8 @@
 
 # Each level is named by its stage folder, its routed stage there and the
 # sign-off run that judged that stage: by default the release's (RELEASE),
-# release 1.1's with RELEASE=1.0. Other folders can be named, for example
+# release 1.1's with RELEASE=1.0 and release 1.4's top after ECO 2 with
+# RELEASE=1.4. Other folders can be named, for example
 #   make breakdown BREAKDOWN_TOP_DIR=build/flow/selenge_idx_r12
 # The stage's files are inputs here and never built, so a stage folder
 # without make rules serves as well.
@@ -15,7 +16,12 @@ BREAKDOWN_PARTITION_STAGE   ?= 9_route
 BREAKDOWN_PARTITION_SIGNOFF ?= $(CHECK_DIR)/$(P_CONFIG)
 BREAKDOWN_PARTITION_CONFIG  ?= signoff/$(P_CONFIG).toml
 
-ifeq ($(RELEASE),1.2)
+ifeq ($(BASE),r14)
+BREAKDOWN_TOP_DIR     ?= $(BUILD)/flow/selenge_idx_eco2
+BREAKDOWN_TOP_STAGE   ?= 11_eco
+BREAKDOWN_TOP_SIGNOFF ?= $(CHECK_DIR)/selenge_idx_eco2
+BREAKDOWN_TOP_CONFIG  ?= signoff/selenge_idx_eco2.toml
+else ifeq ($(RELEASE),1.2)
 BREAKDOWN_TOP_DIR     ?= $(T_DIR)
 BREAKDOWN_TOP_STAGE   ?= 9_threshold
 BREAKDOWN_TOP_SIGNOFF ?= $(CHECK_DIR)/$(T_CONFIG)

@@ -41,6 +41,20 @@ score_partition_r12,setup_slack_ns,0.045626
 score_partition_r12,synth_cells,15711
 score_partition_r12,timed_endpoints,11792
 score_partition_r12,wire_length_um,150014
+score_partition_r14,bench_latency_cycles,25
+score_partition_r14,bench_tokens_per_cycle,2
+score_partition_r14,cell_area_um2,2644.78
+score_partition_r14,core_area_um2,14640
+score_partition_r14,die_area_um2,15171.9
+score_partition_r14,excepted_endpoints,0
+score_partition_r14,exceptions,1
+score_partition_r14,hold_slack_ns,0.007878
+score_partition_r14,period_ns,0.909
+score_partition_r14,power_mw,50.3282
+score_partition_r14,setup_slack_ns,0.009908
+score_partition_r14,synth_cells,15812
+score_partition_r14,timed_endpoints,11792
+score_partition_r14,wire_length_um,150583
 selenge_idx,bench_latency_cycles,25
 selenge_idx,bench_tokens_per_cycle,2
 selenge_idx,cell_area_um2,5105.74

@@ -48,7 +48,7 @@ max = 32900
 patch = "tests/faults/withdrawn_key_macro.patch"
 command = "make RELEASE=1.4 withdrawn-check"
 says = "FAIL withdrawn/sources"
-needs = ["build/handoff_r14/*/*", "build/flow/score_partition_r14/9_route.def", "build/flow/selenge_idx_r14/9_threshold.def", "build/platform/asap7/gds/*"]
+needs = ["build/handoff_r14/*/*", "build/flow/score_partition_r14/9_route.def", "build/flow/selenge_idx_r14/9_threshold.def", "build/flow/selenge_idx_eco2/11_eco.def", "build/platform/asap7/gds/*"]
 
 # The fabric's error acknowledge cleared by the core reset alone, the fault
 # of tests/faults/one_sided_acknowledge_reset.patch on release 1.2's RTL,
