@@ -24,3 +24,42 @@
  
      always_ff @(posedge core_clk) begin
          if (core_reset) begin
+@@ -208,4 +213,38 @@
+         end
+     end
+ 
++    // ------------------------------------------------------------ Assertion
++
++    // The crossing scheme takes the snapshot as held from the rising request
++    // that a fabric capture is based on until that capture. The logic below
++    // only feeds the assertion and drives no output: the snapshot as each
++    // rising request left it, and whether a core reset shorter than the
++    // interface's eight cycles has since ended, after which the rule is not
++    // claimed and the capture is not judged.
++    logic        check_request_before;
++    logic [3:0]  check_reset_cycles;
++    logic [63:0] check_request_snapshot;
++    logic        check_judged;
++
++    always_ff @(posedge core_clk) begin
++        check_request_before <= count_request;
++        if (!core_reset) begin
++            check_reset_cycles <= 4'd0;
++        end else if (check_reset_cycles != 4'd15) begin
++            check_reset_cycles <= check_reset_cycles + 4'd1;
++        end
++        if (count_request & ~check_request_before) begin
++            check_request_snapshot <= {pass_snapshot, list_snapshot};
++            check_judged <= 1'b1;
++        end else if (~core_reset & (check_reset_cycles != 4'd0) & (check_reset_cycles < 4'd8)) begin
++            check_judged <= 1'b0;
++        end
++    end
++
++    count_snapshot_held: assert property (@(posedge fabric_clk) disable iff (scan_en)
++        (count_capture & ~count_clear & check_judged)
++            |-> ({pass_snapshot, list_snapshot} == check_request_snapshot))
++        else $error("count snapshot not held: pass %0d list %0d at the fabric capture, pass %0d list %0d at its rising request",
++                    pass_snapshot, list_snapshot, check_request_snapshot[63:32], check_request_snapshot[31:0]);
++
+ endmodule
