@@ -81,8 +81,12 @@ $(X_DIR)/12_final.gds: $(X_DIR)/11_eco.def $(P_GDS) scripts/def_to_gds.py
 eco-selenge_idx_eco2: $(X_DIR)/11_eco.odb $(X_TIMING)
 gds-selenge_idx_eco2: $(X_DIR)/12_final.gds $(X_TIMING)
 
-signoff-selenge_idx_eco2: signoff-selenge_idx $(X_DIR)/1_synth.v $(X_DIR)/12_final.gds $(X_TIMING) $(X_SRC)/.patched
+# The ECO's whole run needs the partition's verdict, not the base top's, so
+# the two top runs may go side by side
+signoff-selenge_idx_eco2: signoff-score_partition $(X_DIR)/1_synth.v $(X_DIR)/12_final.gds $(X_TIMING) $(X_SRC)/.patched
 	@mkdir -p $(CHECK_DIR)
 	@$(call signoff_whole,selenge_idx_eco2)
 
 endif
+
+include make/eco2_bench.mk

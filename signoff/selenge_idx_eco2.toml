@@ -99,7 +99,8 @@ build = "make grade-sources"
 fails = "bench"
 
 # Release 1.3's snapshot gate, which the core reset opens, put back as a
-# further ECO patch: the bench's snapshot assertion must catch it
+# further ECO patch: the RTL's snapshot assertion must fail the bench's
+# count reset run
 [[fault]]
 patch = "tests/faults/eco2_release_1.3_snapshot.patch"
 build = "make eco2-sources"
