@@ -97,9 +97,12 @@ puts $changes "request_n [$request_n getName], acknowledge_n [$acknowledge_n get
 
 # ---------------------------------------------------------------- Spares
 
-# The group nearest the gate with a NAND2 and a NOR2 whose inputs are still
-# on the group's tie net
-lassign [$gate getLocation] gate_x gate_y
+# The group nearest the request and acknowledge flops with a NAND2 and a NOR2
+# whose inputs are still on the group's tie net. The flops' QN outputs are
+# SDFHx1 drivers, which a wire of 70 um to a group beside the gate took past
+# the slew limit; the NOR2 drives the long wire to the gate better.
+lassign [$request getLocation] request_x request_y
+lassign [$acknowledge getLocation] acknowledge_x acknowledge_y
 proc unused {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && ![string match spare_*_low [[$iterm getNet] getName]]} {
@@ -126,7 +129,7 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    set distance [expr {abs($x - $request_x) + abs($y - $request_y) + abs($x - $acknowledge_x) + abs($y - $acknowledge_y)}]
     if {$distance < $best_distance} {
         set best [list $inst $partner]
         set best_distance $distance
@@ -136,7 +139,10 @@ if {$best eq ""} {
     error "eco2: no spare group has a free NAND2 and NOR2"
 }
 lassign $best nand nor
-puts $changes [format "spares [$nand getName] and [$nor getName], %.1f um from the gate" [microns $best_distance]]
+lassign [$nand getLocation] nand_x nand_y
+lassign [$gate getLocation] gate_x gate_y
+puts $changes [format "spares [$nand getName] and [$nor getName], %.1f um from the two flops together, %.1f um from the gate" \
+    [microns $best_distance] [microns [expr {abs($nand_x - $gate_x) + abs($nand_y - $gate_y)}]]]
 
 # ---------------------------------------------------------------- Edits
 
