@@ -168,9 +168,13 @@ test: bench-selenge_idx_eco1
 # ---------------------------------------------------------------- README picture
 
 # The pictures that the README shows, from the routed partition and the
-# top of release 1.2 (with RELEASE=1.0, the ECO's top of release 1.1)
+# top of release 1.2 (with RELEASE=1.0, the ECO's top of release 1.1; with
+# RELEASE=1.4, the top after ECO 2)
 .PHONY: readme-picture
 README_TOP_DEF := $(if $(filter 1.2,$(RELEASE)),$(T_DIR)/9_threshold.def,$(E_DIR)/11_eco.def)
+ifeq ($(BASE),r14)
+README_TOP_DEF := $(BUILD)/flow/selenge_idx_eco2/11_eco.def
+endif
 
 readme-picture: $(P_DIR)/9_route.def $(README_TOP_DEF) flow/picture.tcl
 	@mkdir -p doc/images
