@@ -100,6 +100,21 @@ selenge_idx_eco1,setup_slack_ns,0.021429
 selenge_idx_eco1,synth_cells,18553
 selenge_idx_eco1,timed_endpoints,34674
 selenge_idx_eco1,wire_length_um,609009
+selenge_idx_eco2,bench_latency_cycles,25
+selenge_idx_eco2,bench_tokens_per_cycle,2
+selenge_idx_eco2,cell_area_um2,4629.75
+selenge_idx_eco2,core_area_um2,159054
+selenge_idx_eco2,die_area_um2,160833
+selenge_idx_eco2,excepted_endpoints,340
+selenge_idx_eco2,exceptions,7
+selenge_idx_eco2,hold_slack_ns,0.012075
+selenge_idx_eco2,max_delays_ns,10.909
+selenge_idx_eco2,period_ns,0.909
+selenge_idx_eco2,power_mw,416.346
+selenge_idx_eco2,setup_slack_ns,0.021549
+selenge_idx_eco2,synth_cells,18825
+selenge_idx_eco2,timed_endpoints,34676
+selenge_idx_eco2,wire_length_um,608691
 selenge_idx_r12,bench_latency_cycles,25
 selenge_idx_r12,bench_tokens_per_cycle,2
 selenge_idx_r12,cell_area_um2,4531.58
@@ -115,3 +130,18 @@ selenge_idx_r12,setup_slack_ns,0.020366
 selenge_idx_r12,synth_cells,18622
 selenge_idx_r12,timed_endpoints,34650
 selenge_idx_r12,wire_length_um,598731
+selenge_idx_r14,bench_latency_cycles,25
+selenge_idx_r14,bench_tokens_per_cycle,2
+selenge_idx_r14,cell_area_um2,4629.75
+selenge_idx_r14,core_area_um2,159054
+selenge_idx_r14,die_area_um2,160833
+selenge_idx_r14,excepted_endpoints,340
+selenge_idx_r14,exceptions,7
+selenge_idx_r14,hold_slack_ns,0.011936
+selenge_idx_r14,max_delays_ns,10.909
+selenge_idx_r14,period_ns,0.909
+selenge_idx_r14,power_mw,416.346
+selenge_idx_r14,setup_slack_ns,0.021549
+selenge_idx_r14,synth_cells,18625
+selenge_idx_r14,timed_endpoints,34676
+selenge_idx_r14,wire_length_um,608678

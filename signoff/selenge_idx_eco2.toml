@@ -84,10 +84,12 @@ needs = ["build/handoff_r14/*/*", "build/flow/score_partition_r14/9_route.def", 
 
 # The fabric's error acknowledge cleared by the core reset alone, the fault
 # of tests/faults/one_sided_acknowledge_reset.patch on release 1.2's RTL,
-# where ECO 1 rewrote its line, as a further ECO patch
+# where ECO 1 rewrote its line, as a further ECO patch. This configuration
+# reads ECO 2's sources, so each fault's patch reaches its bench through
+# make eco2-sources, which applies ECO 1's patches first
 [[fault]]
 patch = "tests/faults/grade_one_sided_acknowledge_reset.patch"
-build = "make grade-sources"
+build = "make eco2-sources"
 fails = "bench"
 
 # ECO 1's own fault, which gives the error acknowledges release 1.0's fabric
@@ -95,7 +97,7 @@ fails = "bench"
 # patch places fabric_report's case against the fabric edges.
 [[fault]]
 patch = "tests/faults/eco1_repeated_report.patch"
-build = "make grade-sources"
+build = "make eco2-sources"
 fails = "bench"
 
 # Release 1.3's snapshot gate, which the core reset opens, put back as a
