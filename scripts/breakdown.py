@@ -16,6 +16,7 @@ from pathlib import Path
 KINDS = [
     ("logic", "synthesis logic", "logic"),
     ("eco", "ECO logic", "logic"),
+    ("spares", "spare gates and their tie cells", "logic"),
     ("registers", "registers", "registers"),
     ("clock_gates", "clock gates", "gates"),
     ("gate_copies", "clock gate copies by area", "gates"),
@@ -179,6 +180,9 @@ def kind_of(name, master, kind_type, placed_names):
         return "clock_gates" if "." in name else "gate_copies"
     if SEQUENTIAL.match(master):
         return "registers"
+    # Spare flops stay registers, as sign-off counts them sequential
+    if name.startswith("spare_"):
+        return "spares"
     if master.startswith("TIE") and not re.fullmatch(r"_\d+_", name):
         return "tie_copies"
     for pattern, kind in LAYOUT_NAMES:
