@@ -308,3 +308,56 @@ routed measurement) was read for budgets that do not add up and for timings that
      - The own flat timing check and its test (a spoiled hold across the partitions' refill pins
        must fail), and the top's hold at FF in sign-off-g13-1.
 
+
+Review of release 1.3
+=====================
+
+Release 1.3 was read for what a chip team would meet after taking its views and masks: constraints
+that read a level more hopefully than it sits in place, crossings that break the scheme that
+sign-off assumes, and what a late fix would cost. Release 1.4 answers all three rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 26 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G7
+     - medium
+     - The partition alone drives each input from the BUFx4 of its port budget, a 12.8 ps edge,
+       while in place the top's last repeater gives 105 to 118 ps at SS. The partition's own
+       timing, and so its views, read up to 21 to 26 ps more setup slack at an input than flat
+       timing does.
+     - The partition's data inputs are driven by a BUFx4 loaded to the slowest edge measured in
+       place (181 ps at SS), with the 83 ps of that loaded repeater taken off their input delay
+       (571 ps). The split of 72% and 50% was derived again from this timing and kept
+       (integration notes, Release 1.4).
+     - ``make input-model-check`` on release 1.4's base (one pin timed alone, with the view and
+       flat; the partition alone no more hopeful than flat within 5 ps at the worst pins), its
+       test on release 1.3's constraints (``make test-input-model-check``, which must fail), and
+       the partition's sign-off at the new input model (sign-off-r14-1, release-6).
+   * - G8
+     - high
+     - A core reset meets a count request before the fabric's capture. The snapshot's clock gate
+       is enabled by the core reset, so the snapshot reloads every core cycle while the fabric
+       may sample it, against the crossing scheme that sign-off takes for it (held while the
+       request is high). Zero-delay simulation hides it.
+     - The gate is closed during a core reset (ECO 2's RTL patch), the interface states the
+       counts at every point of the handshake and asks for eight cycles of core reset, and ECO 2
+       makes the change on spare cells in the top's metal layers.
+     - The assertion ``count_snapshot_held`` in ``register_sync`` and the bench's ``count_reset``
+       test (run record of ECO 2's bench), which fail on release 1.3's RTL
+       (``make test-eco2-bench``, and a fault of ECO 2's configuration) and pass on the fix at
+       909 and 1000 ps; ECO 2's sign-off (sign-off-r14-1, release-6).
+   * - G9
+     - medium
+     - Neither level has spare cells, so any fix found after the base masks are made, G8
+       included, needs new base masks for the whole slice.
+     - Spare-cell groups at both levels, chosen from what this design's fixes have needed, and
+       G8 fixed on them by a change of the metal and via layers alone.
+     - The base configurations' sign-off with the spares placed, and ECO 2's ``[frozen]`` check
+       with the base's layers, placement, pins, outline and clock tree kept, no cell added or
+       moved and seven nets routed again (sign-off-r14-1, release-6).

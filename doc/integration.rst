@@ -12,7 +12,9 @@ reads the partition's views, so both levels are handed off.
 The timing targets are the specification's. Every measured figure here names the run that made it.
 The release run is the whole sign-off run that judged both layouts as they are handed off.
 
-Release 1.3, the 1.1 GHz grade of release 1.2, is handed off (`The 1.1 GHz grade`_). Release 1.2
+Release 1.4 is handed off (`Release 1.4`_): the 1.1 GHz grade laid out again with spare cells
+and a partition input model that matches the top, with ECO 2 made on its top in the metal layers
+alone. Release 1.3, the 1.1 GHz grade of release 1.2 (`The 1.1 GHz grade`_), stays as it was signed off. Release 1.2
 re-implements both levels with the function of release 1.1 (the RTL
 with ECO 1's patches), with the same outlines, pins, supply grids and partition floorplan, to
 recover hold buffers and to build the top's clock tree to the boundary budget (run record of the
@@ -22,6 +24,177 @@ which is open. Release 1.1 ran on a fresh clone of commit f9cc610 (run record of
 and judged the partition of release 1.0 and the top after ECO 1, the functional change made on the
 routed top of release 1.0 (run record of ECO 1). Figures of the floorplans, pins, supply and budgets below hold for all three releases;
 figures of the clock tree, latency and hold name their release.
+
+Release 1.4
+===========
+
+Release 1.4 is release 1.3's grade laid out again with spare cells at both levels and with the
+partition's inputs modelled as the top drives them in place (``RELEASE=1.4``, folders
+``*_r14``, configurations ``signoff/score_partition_r14.toml`` and
+``signoff/selenge_idx_r14.toml``). On that base, ECO 2 fixes the count snapshot crossing of
+``register_sync`` in the top's metal and via layers alone (``signoff/selenge_idx_eco2.toml``).
+The chip takes the partition of the base and the top after ECO 2. RTL, function, outlines, pins,
+channels, layers, supply grids and the clock trees' design are release 1.3's, so the sections on the
+grade below hold for release 1.4, apart from the figures given here.
+
+Spare cells
+-----------
+
+Each level gets its spare cells in a stage of its own (``5_spare``, ``flow/spare_cells.tcl``),
+after the scan chains are stitched and before detailed placement, so the spares are legalized
+with the logic, take no part in the chains, and are seen as placed cells by every later stage.
+They are groups on a grid over the level's own logic, and a grid point gets a group only where the
+RTL's cells already stand within 6 um at global placement (at least ten at the top). The groups
+therefore keep off the key macros, the partition array and the empty stretches of the channels,
+where they would only block routing.
+
+The mix follows what this design's fixes have needed. ECO 1 added 23 cells, 12 for its logic
+cones (AOI21, AND3, AO32 and inverters) and 11 buffers from repair, and ECO 2 needs a
+NAND2 and a NOR2. Each group holds a reserve of each kind besides. The library has no mux, so an
+AO22 with an inverter stands in for one.
+
+===================  =============================================================  ======  =========
+Level                Group (cells)                                                  Groups  Share
+===================  =============================================================  ======  =========
+``score_partition``  INVx2 x2, BUFx2, NAND2x1 x2, NOR2x1 x2, AOI21x1, OAI21x1,      10      130, 0.74%
+                     AO22x1, SDFHx1, TIELOx1, TIEHIx1 (13)
+``selenge_idx``      INVx2 x2, BUFx2, BUFx4f, NAND2x1 x2, NOR2x1 x2, NAND3x1,       27      513, 1.80%
+                     NOR3x1, AND3x1, AOI21x1 x2, OAI21x1, AO32x1, AO22x1, SDFHx1,
+                     TIELOx1, TIEHIx1 (19)
+===================  =============================================================  ======  =========
+
+The share is of each level's placed cells in sign-off (17,655 and 28,434). A top group holds a cone
+of ECO 1's size, and 27 groups put one within about 20 um of every part of the top's own logic:
+ten in the west region (query buffer, refill router and west port), eight in the east region
+(sorter's last stage, top-k merger and east port), four in the north edge channel under the
+register file and its crossings (``register_sync``, ``ahb_regs``), and five along the spine
+(query broadcast, pass control, batch sorter). The partition's ten groups cover its inner strip,
+a 5 x 2 grid over the dot products and score units. Its fixes are expected to be fewer and
+smaller, since its logic is datapath that eight copies share, and any fix there changes all eight.
+The spare cells leave the placed counts within the goals (below).
+
+Every input of a spare gate, and the flop's clock, data and scan pins, is tied low through the
+group's TIELOx1; the TIEHIx1 stands ready for a fix that needs a 1. Outputs are left open. Every
+cell is named ``spare_<area>_<column>_<row>_<cell>_<index>`` (for example
+``spare_north_4_0_nand2x1_0``), so ``get_cells spare_*`` finds them all, and they and their tie
+nets are ``dont_touch``, which keeps repair, hold buffering and the threshold and power recovery
+away from them. The spare flops' clock pins are tied, so they are no sinks of the tree, and the
+own floorplan and scan checks and the boundary budgets leave them out and report them.
+
+The partition's input model
+---------------------------
+
+The partition's data inputs (query, refill and core reset) are now driven in its SDC as the top's
+last repeater drives them in place. Flat timing of release 1.3's layouts gave 105 to 118 ps of
+slew at SS at the partitions' first cells. The partition's SDC keeps the BUFx4 driving cell and
+loads its output with 46 fF (``set_load -max``), which gives 181 ps at the pin, the slowest edge
+measured in place with margin for the top's next layout, and takes the loaded repeater's 83 ps off
+the input delay, so the budget counted to the pin is still 72% (571 ps of input delay plus the
+repeater's 83 ps). The scan inputs keep release 1.3's model.
+
+``make input-model-check`` times the partition alone with its SDC and extracted wires, the top with
+the partition's view, and both levels flat with the top's data held at the budget, and compares
+them pin by pin. On the base's layouts (r14-base-1) the partition alone reads less setup slack than
+flat timing at every one of its 17 worst input pins (by 4.7 to 20.6 ps), and over all 3,312 input
+pins of the eight copies at most 0.74 ps more. Its test (``make test-input-model-check``) shows the
+check failing on release 1.3's constraints, where the partition alone reads 23.6 ps more at the
+worst pin. The worst pin three ways, at SS in ps from the partition's mean clock arrival:
+
+======================================  ===================  ===========  ===================
+``u_partition_6/query_chunk[159]``      Flat                 Top, view    Partition alone
+======================================  ===================  ===========  ===================
+Top's share, launch to the pin          \                    544.28       666.32 (budget)
+Slew at the first cell                  113.1                in the view  181.7
+First cell                              HB1xp67              in the view  HB1xp67
+Partition's use from its mean           220.42               219.73       231.81
+Slack                                   144.26               144.99       10.42
+Slack with the top at the budget        22.22                \            10.42
+======================================  ===================  ===========  ===================
+
+Alone, the first cell sees the loaded repeater's edge and is 11.4 ps slower than flat, so the
+partition alone is 11.8 ps more pessimistic than flat timing with the top at the budget. The view
+agrees with flat timing within 0.9 ps at these pins.
+
+The split was derived again from this timing. The partition alone leaves 10.4 ps at its worst input
+(``query_chunk[159]``) with 72% of the period outside, so 73% would leave it 1.3 ps, less than the
+4 to 6 ps by which flat timing reads a block's paths worse than the block alone. The top's worst
+shares, counted from the partition's mean clock arrival, are 685.3 ps for a query input
+(``u_partition_7/query_chunk[145]``) and 732.4 ps for a refill input
+(``u_partition_7/refill_data[56]``), 19 and 66 ps past the budget. They fall on inputs where the
+partition uses 150 ps or less, so flat timing, which pairs the top's share with the partition's
+own use at the same pin, passes there (+26.3 ps at ``u_partition_7/refill_data[56]``). No split
+holds both levels' worst pins at once, so 72% stays, with flat timing as the check of those
+pins. After the score outputs the partition's latest arrival is 257.3 ps from its mean
+(``score_value[9]``), well inside the 50% that leaves 454 ps outside, so 50% stays too.
+
+ECO 2
+-----
+
+ECO 2 changes the count snapshot's clock gate enable from ``(~request & ~acknowledge) | core_reset``
+to ``~request & ~acknowledge & ~core_reset`` (``eco/eco2_rtl.patch``, interface, Counts at a core
+reset). It changes the enable alone; no register's next state changes. The rule that every clock
+gate's enable includes its domain's reset is broken on purpose here, because the snapshot has no
+reset and must hold still through one. The stage (``make RELEASE=1.4 eco-selenge_idx_eco2``,
+``flow/selenge_idx/eco2.tcl``) starts from the routed base top (``9_threshold``) and maps the new
+enable onto a NAND2 and a NOR2 of the spare group nearest the request and acknowledge flops
+(``spare_north_2_0``, 10.2 um from both together). Their QN outputs are SDFHx1 drivers and must
+not drive a long wire, so the NOR2 drives the 70 um to the gate instead (250 ps of slew at SS,
+against the limit of 320 ps):
+
+==================================  =========================================================
+Patch                               Layout
+==================================  =========================================================
+``~request & ~acknowledge``         ``spare_north_2_0_nand2x1_1``, inputs the request's and
+                                    the synchronized acknowledge's QN, output
+                                    ``eco2_snapshot_load_n``
+``& ~core_reset``                   ``spare_north_2_0_nor2x1_0``, inputs ``eco2_snapshot_load_n``
+                                    and the core reset, output ``eco2_snapshot_enable``
+Gate enable                         ENA of ``u_register_sync.u_snapshot_gate.u_icg`` and of its
+                                    copy at the north edge's column tap
+Old enable                          release 1.3's AO21 (``_18824_``) keeps its inputs, its output
+                                    is left open
+==================================  =========================================================
+
+Seven nets change pins: the request's and acknowledge's QN, the core reset, the old enable, the
+group's tie-low net (which the two gates leave) and the two new nets. The configuration's goals
+(no cell added, moved or resized, at most seven nets routed again) were set from this table before
+the first run.
+
+The seven nets lose their wires and are routed in a session of their own, in which every other
+net's wires are held as special wiring (``flow/selenge_idx/eco2_route.tcl``), so the router can
+touch nothing else. The routed nets are then spliced into the base's DEF
+(``scripts/def_splice.py``), so no other net's wires can differ. A plain incremental route was
+tried first, on a draft of the base: it cleared one M2 spacing violation by moving the wires of two
+untouched neighbours, which a metal-only change of the routed base may not do. With the held
+wiring the router cleared the same kind of violation on the seven nets alone.
+
+The first choice of spares, the group nearest the gate (``spare_north_4_0``, 7.7 um from it),
+put 70 um of wire on each flop's QN, and sign-off's electrical check failed 10 pins at SS (up to
+343 ps of slew against 320). The group beside the flops leaves those nets at 77 and 82 ps.
+
+The ECO's timing at SS and FF equals the base's within 0.2 ps. The new enable path has a full
+core cycle, and the core reset's extra load is one NOR2 input.
+
+Figures of release 1.4
+----------------------
+
+For the chip, release 1.4 differs from release 1.3 in these figures (whole runs of release-6,
+own checks on the same layouts). Everything else in the sections on the grade holds.
+
+================================  ==========================  ==========================
+Figure                            Release 1.3                 Release 1.4
+================================  ==========================  ==========================
+``core_clk`` latency at SS        partition 139.2, top        partition 143.0, top
+                                  417.9 ps                    422.3 ps
+Skew, port skew at the top        24.4, 8.7 ps                26.4, 9.8 ps
+Partition's view at an ideal      120.3 ps, port registers    123.0 ps, port registers
+edge, SS                          within 6.2 ps               within 5.6 ps
+Top's boundary, SS                +11.7, +11.3, -10.0 ps      +12.6, +14.2, -13.8 ps
+Partition power, slice power      50.17, 415.6 mW             50.33, 416.35 mW
+Static IR drop                    0.39%, 1.73%                0.48%, 1.73%
+Partition's input model           BUFx4, 12.8 ps edge         loaded BUFx4, 181 ps edge,
+                                                              571 ps of input delay
+================================  ==========================  ==========================
 
 The 1.1 GHz grade
 =================
@@ -895,6 +1068,11 @@ The 1.1 GHz grade is handed off as release 1.3 with ``make GRADE=1100mhz handoff
 manifest name release 1.3, the grade and its ``core_clk`` period of 0.909 ns. Those of release 1.2
 give 1.000 ns.
 
+Release 1.4 is handed off with ``make RELEASE=1.4 handoff`` into ``build/handoff_r14/``: the
+partition from ``build/flow/score_partition_r14`` and the top after ECO 2 from
+``build/flow/selenge_idx_eco2`` (stage ``11_eco``, GDS ``12_final.gds``). Its ``README.txt`` and
+manifest name release 1.4 and the period of 0.909 ns.
+
 ================================  ==========================================  ========================
 File                              Contents                                    Written by
 ================================  ==========================================  ========================
@@ -1100,6 +1278,14 @@ Run readback-sta-2 read the views of release 1.2 back the same way. The partitio
 port at SS, TT and FF, and the top at every port but the same six bits, 12 port times at each
 corner, where OpenSTA asks up to 10.9 ps less setup and 16.9 ps less hold at SS (7.6 and 11.9 ps at
 TT, 5.4 and 9.0 ps at FF) than the view (run record of the read-back in OpenSTA).
+
+Run readback-sta-3 read the views of release 1.4 (the partition of the base and the top after
+ECO 2, ``make RELEASE=1.4 READBACK_CMD="sta -no_splash -exit" readback-score_partition
+readback-selenge_idx``) back the same way. The partition agreed at every port at SS, TT and FF
+(870 port times each). The top agreed at every port but the same six bits: 12 port times at SS and
+TT and 10 at FF, where OpenSTA asks 6.7 to 9.7 ps less setup and 13.8 to 16.4 ps less hold at SS
+(4.9 to 7.0 and 9.9 to 11.4 ps at TT, up to 4.8 and 8.6 ps at FF) than the view. In the shift
+mode neither level compares, as before.
 
 In the shift mode, with ``scan_en`` held at 1, OpenSTA leaves the D pins of the scan flops
 unchecked, so the functional inputs have no path in the layout there and that case does not

@@ -107,3 +107,11 @@ grade-skew-1,selenge_idx,ecad37f,"grade-close-3 with a skew limit of 10 ps (same
 grade-close-4,selenge_idx,ecad37f,"92a5b39, the top's threshold recovery leaves the tree as built: routed top +21.0 ps SS, hold +12.1 ps FF; latency 417.9 ps (level mean); port clock check passes (+11.7/+11.3/-10.0 ps, spread 21.4 ps); flat timing setup +20.8 ps SS, hold +8.3 ps FF",+21.0,0.0,+12.1,,,27241,,grade_1100mhz_closure.rst
 sign-off-g13-1,both,ecad37f,"whole sign-off runs with --record on grade-close-4 (partition at 7c6bc7e, 25 min; top at 92a5b39, 39.9 min): SIGNOFF PASS score_partition_1100mhz (29 passed) and selenge_idx_1100mhz (30 passed); core_clk latency 417.9 ps at the top, 139.2 ps in the partition; slice power 415.6 mW; every own check passes",+21.4,0.0,+12.0,,0,27241,,grade_1100mhz_closure.rst
 release-5,both,ecad37f,"release run of release 1.3 on a clean clone of f85ac99 with an empty HOME, 8 threads: make GRADE=1100mhz signoff SIGNOFF_ARGS=--release (69.1 min, exit 0): SIGNOFF PASS score_partition_1100mhz (30 passed) and selenge_idx_1100mhz (31 passed), every own check, releases 1.0, 1.1 and 1.2 rebuilt byte for byte; make GRADE=1100mhz handoff handoff-check (49 s) passes; layouts equal sign-off-g13-1's",+21.4,0.0,+12.0,,0,27241,,release_1.3.rst
+r14-base-1,both,ecad37f,"release 1.4's base (make RELEASE=1.4, 59044e1): spare stage at both levels (partition 130 cells in 10 groups, top 513 in 27), the partition's inputs driven by a BUFx4 loaded to 181 ps; partition routed +10.4 ps SS, top 9_threshold +21.0 ps SS, hold +12.1 ps FF; make input-model-check passes (worst pin alone 11.8 ps below flat at the budget), its test fails on release 1.3's SDC",+21.0,0.0,+12.1,,0,28434,,release_1.4_layout.rst
+eco2-bench-1,selenge_idx,59044e1,"ECO 2's bench with the RTL assertion count_snapshot_held: lock, design, bench 16 of 16 and coverage (898 of 898 lines, 269 of 269 branches) pass at 909 and 1000 ps; test-eco2-bench: release 1.3's enable fails the count reset run and list_cut on the assertion alone",,,,,,,,eco2_bench.rst
+r14-eco2-1,selenge_idx,579e39b,"ECO 2 on r14-base-1's routed top: spare_north_2_0's NAND2 and NOR2 beside the request and acknowledge flops, 7 nets routed with every other wire held and spliced into the base's DEF; SS +21.0 ps, FF hold +11.9 ps (flow). The first choice, the group nearest the gate, failed sign-off's slew limit at 10 pins (343.5 ps against 320)",+21.0,0.0,+11.9,,0,28434,,release_1.4_layout.rst
+sign-off-r14-1,both,ecad37f,"whole runs with --record: SIGNOFF PASS score_partition_r14 (29 passed, setup +9.9 ps, hold +7.9 ps, 50.33 mW) and selenge_idx_r14 (30 passed, +21.5 / +11.9 ps, 422.3 ps, 416.35 mW); selenge_idx_eco2 passed every check but faults (frozen 6 of 6, goals 9 of 9: 0 cells added, moved or resized, 7 nets rerouted), whose two ECO 1 faults rebuilt the grade's sources",+21.5,0.0,+11.9,,0,28434,,release_1.4_layout.rst
+readback-sta-3,both,579e39b,"release 1.4's views read back in OpenSTA (partition of the base, top after ECO 2): the partition agrees at every port at SS, TT and FF; the top at every port but ahb_hwdata[5:0] (12, 12 and 10 port times), up to 9.7 ps less setup and 16.4 ps less hold at SS in OpenSTA; the shift mode does not compare",,,,,,,,release_1.4.rst
+eco2-faults-1,selenge_idx,fefeb3e,"signoff run --only faults on ECO 2 after its two ECO 1 faults build ECO 2's sources: faults 5 of 5 passed (the withdrawn macro, both ECO 1 faults, release 1.3's snapshot enable, the broken scan chain)",,,,,,,,release_1.4_layout.rst
+release-6,both,ecad37f,"release run of release 1.4 on a clean clone of fefeb3e with an empty HOME, 7 threads a run: make RELEASE=1.4 signoff SIGNOFF_ARGS=--release (96.0 min beside CI, exit 2): SIGNOFF PASS score_partition_r14 (30 passed), selenge_idx_r14 (31) and selenge_idx_eco2 (32), releases 1.0 to 1.3 rebuilt byte for byte, every own check but the breakdown, which knew no kind for the spare cells (kinds/names, fixed in 1c0dfb2); make RELEASE=1.4 handoff handoff-check (70 s) passes; layouts equal the project build's",+21.5,0.0,+12.1,,0,28434,,release_1.4.rst
+ci-14,both,fefeb3e,".ci/run on a clean clone of fefeb3e with an empty HOME, beside release-6: test: every check passed, 45.1 min",,,,,,,,release_1.4.rst
