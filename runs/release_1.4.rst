@@ -77,8 +77,18 @@ the hand-off passed``.
 Release run release-7 (commit 1c0dfb2)
 ======================================
 
-Release run release-7 was started on a clean clone of 1c0dfb2, which adds the breakdown's spare
-kind to fefeb3e and nothing else. Its result is recorded here once it ends.
+The same commands on a clean clone of 1c0dfb2, which adds the breakdown's spare kind to fefeb3e
+and nothing else, ran alone on the machine: ``signoff`` in 86.9 minutes and ``handoff
+handoff-check`` in 63 seconds, both with exit status 0. The verdicts::
+
+    SIGNOFF PASS score_partition_r14: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS selenge_idx_r14: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS selenge_idx_eco2: 32 passed; not applicable: antenna, rebuilt
+
+Every own check passed, the breakdown among them (``PASS kinds/names: 0 instances of no known
+kind`` at both levels, power, placed cells and hold buffers adding up to sign-off's figures), the
+rebuild of releases 1.0 to 1.3 passed, and so did the hand-off check. The layouts equal
+release-6's byte for byte, so the figures above hold for it.
 
 Figures against release 1.3
 ===========================

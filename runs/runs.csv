@@ -115,3 +115,4 @@ readback-sta-3,both,579e39b,"release 1.4's views read back in OpenSTA (partition
 eco2-faults-1,selenge_idx,fefeb3e,"signoff run --only faults on ECO 2 after its two ECO 1 faults build ECO 2's sources: faults 5 of 5 passed (the withdrawn macro, both ECO 1 faults, release 1.3's snapshot enable, the broken scan chain)",,,,,,,,release_1.4_layout.rst
 release-6,both,ecad37f,"release run of release 1.4 on a clean clone of fefeb3e with an empty HOME, 7 threads a run: make RELEASE=1.4 signoff SIGNOFF_ARGS=--release (96.0 min beside CI, exit 2): SIGNOFF PASS score_partition_r14 (30 passed), selenge_idx_r14 (31) and selenge_idx_eco2 (32), releases 1.0 to 1.3 rebuilt byte for byte, every own check but the breakdown, which knew no kind for the spare cells (kinds/names, fixed in 1c0dfb2); make RELEASE=1.4 handoff handoff-check (70 s) passes; layouts equal the project build's",+21.5,0.0,+12.1,,0,28434,,release_1.4.rst
 ci-14,both,fefeb3e,".ci/run on a clean clone of fefeb3e with an empty HOME, beside release-6: test: every check passed, 45.1 min",,,,,,,,release_1.4.rst
+release-7,both,ecad37f,"release run of release 1.4 on a clean clone of 1c0dfb2 with an empty HOME, 7 threads a run: make RELEASE=1.4 signoff SIGNOFF_ARGS=--release (86.9 min, exit 0): SIGNOFF PASS score_partition_r14 (30 passed), selenge_idx_r14 (31) and selenge_idx_eco2 (32), every own check, releases 1.0 to 1.3 rebuilt byte for byte; make RELEASE=1.4 handoff handoff-check (63 s) passes; layouts equal release-6's",+21.5,0.0,+12.1,,0,28434,,release_1.4.rst

@@ -41,11 +41,12 @@ the patched RTL (`count_snapshot_held`) and a count reset test in the bench catc
 enable (`runs/eco2_bench.rst`).
 
 Release 1.4 is the partition of `score_partition_r14` with the top of `selenge_idx_eco2`.
-Its first release run, `make RELEASE=1.4 signoff SIGNOFF_ARGS=--release` on a clean clone of
-fefeb3e (release-6, `runs/release_1.4.rst`), gives SIGNOFF PASS of `score_partition_r14`,
-`selenge_idx_r14` and `selenge_idx_eco2` at 0.909 ns, and the rebuild of releases 1.0 to 1.3, the
-hand-off check and every own check pass but the breakdown, which knew no kind for the spare cells.
-Commit 1c0dfb2 fixes that, and its release run (release-7) is recorded in the same file. The slice
+Release 1.4 is commit 1c0dfb2 and is signed off. Its release run, `make RELEASE=1.4 signoff
+SIGNOFF_ARGS=--release` on a clean clone (release-7, `runs/release_1.4.rst`), gives SIGNOFF PASS of
+`score_partition_r14`, `selenge_idx_r14` and `selenge_idx_eco2` at 0.909 ns, and every own check,
+the rebuild of releases 1.0 to 1.3 and the hand-off check pass. The first release run, on fefeb3e
+(release-6), gave the same verdicts and failed only the breakdown, which knew no kind for the spare
+cells.The slice
 draws 416.35 mW on the workload at TT against the grade's goal of 425 mW.
 
 Release 1.3 (commit f85ac99) is signed off at 0.909 ns (`runs/release_1.3.rst`). Release 1.2
