@@ -40,14 +40,13 @@ layers, placement, pins, outline and clock tree (`runs/release_1.4_layout.rst`).
 the patched RTL (`count_snapshot_held`) and a count reset test in the bench catch release 1.3's
 enable (`runs/eco2_bench.rst`).
 
-Release 1.4 is the partition of `score_partition_r14` with the top of `selenge_idx_eco2`.
-Release 1.4 is commit 1c0dfb2 and is signed off. Its release run, `make RELEASE=1.4 signoff
+Release 1.4 is the partition of `score_partition_r14` with the top of `selenge_idx_eco2`, and it
+is commit 1c0dfb2, signed off. Its release run, `make RELEASE=1.4 signoff
 SIGNOFF_ARGS=--release` on a clean clone (release-7, `runs/release_1.4.rst`), gives SIGNOFF PASS of
 `score_partition_r14`, `selenge_idx_r14` and `selenge_idx_eco2` at 0.909 ns, and every own check,
 the rebuild of releases 1.0 to 1.3 and the hand-off check pass. The first release run, on fefeb3e
 (release-6), gave the same verdicts and failed only the breakdown, which knew no kind for the spare
-cells.The slice
-draws 416.35 mW on the workload at TT against the grade's goal of 425 mW.
+cells. The slice draws 416.35 mW on the workload at TT against the grade's goal of 425 mW.
 
 Release 1.3 (commit f85ac99) is signed off at 0.909 ns (`runs/release_1.3.rst`). Release 1.2
 (1.0 GHz, commit 85cf8f7) signs off its partition and fails its top on the power goal alone, which
