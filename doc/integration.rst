@@ -902,12 +902,11 @@ active half is 0, so the first access that scores is a refill of 2,048 key beats
 query with ``swap`` set. A query without ``swap`` before that is dropped with EMPTY_HALF. The
 partitions leave reset long before the first query can reach them.
 
-Until edge 4 the slice runs on as before. The east port takes the reset at edge 4, so a list whose
-first beat is presented after edge 3 loses its second beat. The receiver must drop a first beat that
-no ``east_last`` follows. The testbench does not judge the east port in the six cycles after the pin
-falls, so this case is not verified, either way. The shortest core reset that the testbench applies
-is about nine core cycles. The reset travels as a pulse of the length the pin was sampled low, and
-shorter resets are not verified.
+Until edge 4 the slice runs on as before. A list is sent whole or not at all (interface, East
+port). The testbench resets the core with a list's beat 0 due in each cycle from two before edge 1
+to five after it, and checks which lists are sent and that every beat 0 is followed by its beat 1.
+The reset travels as a pulse of the length the pin was sampled low, and that must be at least eight
+core cycles (interface, Resets).
 
 Fabric reset
 ------------
@@ -917,9 +916,9 @@ SDC times both its edges as those of an AHB-Lite input (1.375 ns outside), so th
 from the fabric clock's domain.
 
 At the first ``fabric_clk`` edge at which it is low, the register file takes its reset values: the
-ERROR bits clear, the counts read 0, and the fabric side of every crossing handshake returns to its
-idle state. While it is low the port takes no transfer, drives ``ahb_hreadyout`` high,
-``ahb_hresp`` low and ``ahb_hrdata`` to 0. Scoring, passes and lists go on, and an error event that
+ERROR bits clear and the counts read 0. While it is low, each error acknowledge can fall with its
+request but not rise, and the port takes no transfer, drives ``ahb_hreadyout`` high, ``ahb_hresp``
+low and ``ahb_hrdata`` to 0. Scoring, passes and lists go on, and an error event that
 the core raised during the reset is reported once the reset ends.
 
 The first access after a fabric reset may come straight away. A transfer whose address phase ends
