@@ -89,9 +89,10 @@ Neither reset acts on the other domain, and the register port keeps answering th
 can leave a partition's last score in the collector, which then counts it as the first row of the
 next pass and shifts every later list by one row. From release 1.4 on, eight cycles also cover a
 count capture that the reset cuts short (see `Counts at a core reset`_). Release 1.3 and earlier
-asked for four. At power-up, ``ahb_hresetn`` must be held low until at
-least 4 fabric cycles after the core reset's edge ``P + 3``, so that no request of the core's
-unknown start state reaches the register file.
+asked for four. Eight cycles, and the rules of a core reset that count core cycles from ``P``, hold
+while a fabric cycle lasts at most three core cycles, as at the rated clocks. At power-up,
+``ahb_hresetn`` must be held low until at least 4 fabric cycles after the core reset's edge
+``P + 3``, so that no request of the core's unknown start state reaches the register file.
 
 West port
 =========
@@ -258,6 +259,9 @@ Bit    Field                     Set and cleared in the core
                                  ``west_ready`` low
 =====  ========================  ===================================================================
 
+A core reset clears bits 0 to 3 and 5 at edge ``P + 3``, so in the core they are 0 from cycle
+``P + 4``.
+
 =====  ===========
 Bit    Error
 =====  ===========
@@ -285,6 +289,8 @@ allow one extra cycle at each crossing for a first stage that resolves late.
   give one further report, which sets the bit again within 12 fabric cycles plus 8 core cycles of
   the edge that accepts the beat. So while the core is out of reset no event goes unreported, and a
   bit cleared in the meantime is set again.
+* No report of a class is in progress once the class has had no event, and neither domain a reset,
+  for 16 fabric cycles plus 16 core cycles.
 * No event is reported twice. An ERROR bit is set only by a report of an event that had not been
   reported before, whatever resets and clears come between.
 * A write to ERROR clears bits in the register file only, and nothing of it reaches the core. The
@@ -352,7 +358,10 @@ Fabric reset alone                             ERROR, PASS_COUNT, LIST_COUNT and
                                                end. An event whose bit had been set before
                                                the reset acted is not reported again, so with no
                                                new events ERROR reads 0 after the reset. The
-                                               counts follow the core again as above.
+                                               counts read 0 until the first snapshot after the
+                                               reset arrives, at most 3 fabric cycles plus 4 core
+                                               cycles after its end, and then follow the core as
+                                               above.
 Core reset alone                               ERROR bits keep their values and no bit is set
                                                falsely. The reset discards the events that the
                                                core still holds, with the rest of its state. An
@@ -368,6 +377,10 @@ Core reset alone                               ERROR bits keep their values and 
                                                reset. PASS_COUNT and LIST_COUNT read 0 from the
                                                fabric cycle after STATUS bit 4 first reads 1 until
                                                the first snapshot after the reset arrives.
+Fabric reset and core reset overlapping        Each domain resets as it does alone. An event whose
+                                               bit is not yet set when the core reset clears the
+                                               requests at edge ``P + 3`` may be lost. No event is
+                                               reported twice, and no bit is set falsely.
 AHB access during a core reset                 answered as usual, and an ERROR write clears its
                                                bits
 ERROR write whose data phase is in progress    lost, as any transfer that the reset abandons

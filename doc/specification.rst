@@ -362,8 +362,8 @@ The setup uncertainty is exactly 3% of the period. Port budgets given in ns (wes
 AHB-Lite 1.375 ns) keep their values, so the west inputs leave 459 ps inside the slice instead of
 550 ps. The macro estimate scales with the clock because the macros are read at the same rate per
 cycle. The cell ceilings, the IR-drop shares of 0.7% and 2.3% and the outline goals are those of the
-1.0 GHz grade. Nothing in the function may count on the ratio of the two clocks, which is 2:5 only at
-1.0 GHz.
+1.0 GHz grade. The function holds at any phase of the two clocks and at both grades' ratios. The
+minimum core reset assumes a fabric cycle of at most three core cycles (interface, Resets).
 
 Resets
 ------
